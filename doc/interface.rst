@@ -1,0 +1,296 @@
+leeboard-TR interface
+=====================
+
+This page gives what you see at the ports and registers of leeboard_tr: every
+port, every register, and the outcome wherever two requests can meet on one
+resource. Function and cycle timing are in the leeboard-TR specification.
+
+Ports
+-----
+
+All clk_dsp ports are sampled or driven by a register within about 10 um of
+the pin, on the rising edge of clk_dsp.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - west
+     - adc_data_i, adc_data_q
+     - in
+     - 96 each
+     - clk_dsp
+     - 16 samples of 6 bits, sample 0 (the earliest) in bits 5:0
+   * - east
+     - eq_data_i, eq_data_q
+     - out
+     - 60 each
+     - clk_dsp
+     - 10 output samples of 6 bits, lane 0 (the earliest) in bits 5:0
+   * - east
+     - eq_valid
+     - out
+     - 10
+     - clk_dsp
+     - bit k high when lane k carries a sample; the data of a low bit is don't-care
+   * - north
+     - partner_out_error
+     - out
+     - 16
+     - clk_dsp
+     - own cycle error when partner_out_valid is high, else pointer bits 23:8
+   * - north
+     - partner_out_valid
+     - out
+     - 1
+     - clk_dsp
+     - own error valid
+   * - north
+     - partner_in_error, partner_in_valid
+     - in
+     - 16, 1
+     - clk_dsp
+     - the partner instance's partner_out_error and partner_out_valid
+   * - south
+     - sched_wake_req, sched_sleep_req
+     - in
+     - 1 each
+     - clk_dsp
+     - burst scheduler requests, level
+   * - south
+     - sched_wake_ack, sched_sleep_ack
+     - out
+     - 1 each
+     - clk_dsp
+     - acknowledges, level
+   * - south
+     - apb_psel, apb_penable, apb_pwrite, apb_paddr[11:0], apb_pwdata[31:0], apb_pstrb[3:0], apb_pprot[2:0]
+     - in
+     -
+     - pclk
+     - APB4 requester signals
+   * - south
+     - apb_prdata[31:0], apb_pready, apb_pslverr
+     - out
+     -
+     - pclk
+     - APB4 completer signals
+   * - south
+     - clk_dsp, pclk, scan_clk
+     - in
+     - 1 each
+     -
+     - clocks: 1.125 GHz, 100 MHz, 100 MHz (shift only)
+   * - south
+     - rst_dsp_n, presetn
+     - in
+     - 1 each
+     -
+     - active-low resets, asserted asynchronously
+   * - south
+     - scan_mode, scan_en
+     - in
+     - 1 each
+     -
+     - static in func (both 0); both 1 in shift
+   * - south
+     - scan_in, scan_out
+     - in, out
+     - 16 each
+     - scan_clk
+     - scan chains; scan_out is 0 in the RTL, chains are stitched in the layout
+
+Burst scheduler handshake
+-------------------------
+
+Both requests are levels with four-phase handshakes. Raise sched_wake_req to
+start a burst and hold it until sched_wake_ack is high, then drop it. The
+acknowledge falls in the cycle after the request falls. Sleep works the same
+way with sched_sleep_req and sched_sleep_ack. The first eq_valid appears 11
+cycles after the edge that registers the wake request, and sched_wake_ack 4
+cycles after it. sched_sleep_ack rises 17 cycles after the edge that
+registers the sleep request, when the gates have closed.
+
+.. list-table:: Where requests meet
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - wake request while asleep
+     - the block wakes; ack when ACTIVE
+   * - sleep request while asleep
+     - acknowledged at once, nothing changes
+   * - wake request while active
+     - acknowledged at once, nothing changes
+   * - both requests high
+     - the block stays in its state and acknowledges the matching one; the other acts once the first falls
+   * - sleep request during WAKING
+     - WAKING completes, then the block drains and sleeps
+   * - wake request during DRAIN
+     - DRAIN completes, then the block wakes
+   * - wake request during a coefficient access
+     - the wake waits for that one access (at most 8 cycles)
+   * - coefficient access after the block has left ASLEEP
+     - ends with PSLVERR, nothing written
+   * - wake with the latched profile's table incomplete
+     - the burst runs with no valid strobe; eq_valid and partner_out_valid stay low, EVENTS.TABLE_MISS is set
+   * - CONTROL.PROFILE write while not asleep
+     - ends with PSLVERR, nothing written; a profile takes effect at the next wake
+   * - requests during rst_dsp_n
+     - ignored, acknowledges held low
+
+Partner bus
+-----------
+
+Connect partner_out_error and partner_out_valid of each instance to
+partner_in_error and partner_in_valid of the other, registered once on the
+way (the loop latency counts one cycle for the partner's register). An
+instance adds the partner's error only in cycles where its own error and
+partner_in_valid are both high and CONTROL.PARTNER_EN is set. With
+partner_in_valid low, partner_in_error is read as the partner's pointer in
+the alignment cycle after a wake and ignored otherwise. A partner in reset or
+asleep therefore changes nothing but that one comparison.
+
+APB
+---
+
+The register file is an APB4 completer on pclk. Every access has at least the
+setup and one access cycle. Registers marked pclk answer without wait states.
+Registers on clk_dsp answer after a request and acknowledge handshake across
+the clocks, typically 6 to 8 pclk cycles. apb_pprot is ignored.
+
+.. list-table:: Access outcomes
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - write with apb_pstrb other than 4'hF
+     - PSLVERR, nothing written
+   * - access to an unused address
+     - read 0, write ignored, OKAY
+   * - access to a clk_dsp register while the dsp-reset flag is set, or pending when it becomes set
+     - PSLVERR, read data 0, nothing written
+   * - access in the first pclk cycle after the flag clears
+     - performed normally
+   * - access during presetn
+     - not accepted, apb_pready low
+   * - read-only register written
+     - write ignored, OKAY
+
+Register map
+------------
+
+Addresses are byte addresses. Unused bits read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Clock
+     - Reset
+     - Fields
+   * - 0x000
+     - ID
+     - RO
+     - pclk
+     - 0x54520001
+     - block identifier
+   * - 0x004
+     - STATUS
+     - RO
+     - clk_dsp
+     - 0
+     - [1:0] state (0 ASLEEP, 1 WAKING, 2 ACTIVE, 3 DRAIN), [2] latched profile, [3] table 0 complete, [4] table 1 complete
+   * - 0x008
+     - EVENTS
+     - RW1C
+     - clk_dsp
+     - 0
+     - [0] TABLE_MISS, a wake found its table incomplete; [1] DROP, a strobe was dropped
+   * - 0x00C
+     - DROPS
+     - RO, write clears
+     - clk_dsp
+     - 0
+     - [15:0] dropped strobes, saturating at 0xFFFF
+   * - 0x010
+     - CONTROL
+     - RW
+     - clk_dsp
+     - 0x2
+     - [0] PROFILE (0 is 9 GBd, 1 is 4.5 GBd; written only in ASLEEP), [1] PARTNER_EN
+   * - 0x014
+     - QOFFSET
+     - RW
+     - clk_dsp
+     - 0
+     - [9:0] q, two's complement, 1/1024 sample
+   * - 0x018
+     - GAIN0
+     - RW
+     - clk_dsp
+     - see below
+     - [4:0] KP shift, [12:8] KI shift for profile 0; 0 turns the path off
+   * - 0x01C
+     - GAIN1
+     - RW
+     - clk_dsp
+     - see below
+     - the same for profile 1
+   * - 0x020
+     - PITCH
+     - RW
+     - clk_dsp
+     - 0x066666
+     - [23:0] h; a write (only in ASLEEP, else PSLVERR) sets the integrator to {h, 8'h00}; a read gives the current h
+   * - 0x024
+     - POINTER
+     - RO
+     - clk_dsp
+     - 0
+     - [23:0] p
+   * - 0x028
+     - COEF_SEL
+     - RW
+     - clk_dsp
+     - 0x100
+     - [4:0] macro 0 to 19 (0 to 9 the I macros of lanes 0 to 9, 10 to 19 the Q macros), [8] BROADCAST; an index above 19 ends with PSLVERR
+   * - 0x400 to 0x7FC
+     - COEF
+     - RW
+     - clk_dsp
+     - unknown
+     - word {profile, phase} at address 0x400 + 4 x (128 profile + phase); four coefficients, tap i in bits 8i+7:8i
+
+GAIN0 and GAIN1 reset to the loop gains that the reference model gives for
+relock within 4,000 cycles (KP 7, KI 14 at both profiles unless the model
+section of the specification says otherwise).
+
+A COEF write goes to all twenty macros when COEF_SEL.BROADCAST is set, else to
+the macro that COEF_SEL selects. A COEF read always comes from the selected
+macro. COEF accesses are served only in ASLEEP.
+
+Resets and their minimum lengths
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum assertion
+     - Release
+   * - rst_dsp_n
+     - 16 clk_dsp cycles with clk_dsp running
+     - two clk_dsp flops, then two more pclk flops for the APB flag
+   * - presetn
+     - 4 pclk cycles with pclk running
+     - two pclk flops
+
+The two resets are independent and may overlap in any way.

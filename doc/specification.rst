@@ -1,0 +1,664 @@
+leeboard-TR specification
+=========================
+
+leeboard-TR recovers symbol timing for one polarization of a coherent-PON ONU
+receiver. Every clk_dsp cycle it takes one ADC word of 16 I and 16 Q samples,
+interpolates up to ten output samples per tributary at strobe positions set by
+an NCO, and passes them east with a lane-valid mask. A reduced-complexity
+Godard timing error detector on the decimated stream, summed with the partner
+polarization's error, drives a PI loop filter that steers the NCO. Between its
+own bursts the block sleeps behind regional clock gates, and the NCO keeps its
+phase and frequency.
+
+The ONU DSP carries two instances, X and Y, one per polarization. They share
+clk_dsp and the ADC word timing, and they exchange timing errors over the
+north partner bus.
+
+The ports, registers and handshakes are given in the interface description
+(leeboard-TR interface). This document gives the function, the arithmetic and
+the cycle timing to the bit, so that the reference model and the RTL agree
+exactly.
+
+Rates and sizes
+---------------
+
+clk_dsp runs at 1.125 GHz (888.8 ps in the constraints). The ADC delivers 16
+samples per tributary per cycle, which is 18 GS/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Profile
+     - Symbol rate
+     - ADC samples per symbol
+     - Strobe spacing (samples)
+     - Active lanes
+     - Output samples per cycle
+   * - 0
+     - 9 GBd
+     - 2
+     - h = 1.6
+     - 0 to 9
+     - 10
+   * - 1
+     - 4.5 GBd
+     - 4
+     - 2h = 3.2
+     - 0, 2, 4, 6, 8
+     - 5
+
+At both rates the output is 1.25 samples per symbol, so output sample n lies
+at symbol phase 0.8n. Lane k's strobe stays near sample 1.6k at both rates,
+and the odd lanes are gated off at 4.5 GBd.
+
+The size parameter TAPS sets the taps per lane filter. It is 4 in this
+design. Values 3 to 6 are accepted by the RTL; 5 and 6 need the 256x64 macro
+and have not been verified.
+
+Number formats
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Format
+   * - ADC sample, output sample
+     - 6-bit two's complement, -32 to 31
+   * - Coefficient
+     - 8-bit two's complement, 64 is unity gain
+   * - Pointer p, positions t
+     - 24-bit two's complement, 18 fraction bits (range -32 to 32 samples)
+   * - Pitch h
+     - 24 bits, 18 fraction bits, held between 1.55 and 1.65
+   * - Frequency integrator
+     - 32 bits, 26 fraction bits, h is its upper 24 bits
+   * - Q offset q
+     - 10-bit two's complement in units of 1/1024 sample (-0.5 to +0.499)
+   * - Detector error
+     - 16-bit two's complement
+
+Arithmetic on p, t and h wraps at 24 bits. The ranges below keep every value
+far from the wrap.
+
+Sample window
+-------------
+
+Each tributary has its own window of three words, W0 (oldest), W1 and W2
+(newest), with sample indexes 0 to 47. W0 holds 0 to 15, W1 16 to 31 and W2 32
+to 47, and within a word sample 0 (bits 5:0 of the port) is the earliest.
+Let A(n) be the ADC port register after clock edge n. The window shifts every
+cycle:
+
+* W2(n) = A(n-1)
+* W1(n) = A(n-2)
+* W0(n) = A(n-3)
+
+A position t is measured in samples from the start of W1, so window index
+16 + floor(t) holds the sample at or just before t. A lane filter with TAPS
+taps reads the samples from index s = 16 + floor(t) - ceil(TAPS/2) + 1
+upward. For TAPS = 4 that is floor(t) - 1 to floor(t) + 2.
+
+Each lane and tributary has its own selector, which picks TAPS consecutive
+samples starting at s. The selector of lane k covers only the starts that
+lane k can reach:
+
+* smallest start: floor(1.55 k) (the backlog limit below, the smallest pitch
+  and the most negative Q offset)
+* largest start: min(31, 15 + floor(1.65 (k + 2) + 0.625)) (the largest
+  pointer at 4.5 GBd, the largest pitch, the largest Q offset and the
+  proportional step)
+
+.. list-table:: Selector starts by lane (TAPS = 4)
+   :header-rows: 1
+
+   * - Lane
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - First start
+     - 0
+     - 1
+     - 3
+     - 4
+     - 6
+     - 7
+     - 9
+     - 10
+     - 12
+     - 13
+   * - Last start
+     - 18
+     - 20
+     - 22
+     - 23
+     - 25
+     - 27
+     - 28
+     - 30
+     - 31
+     - 31
+
+A start outside the lane's range is clamped to the nearest end. This can only
+happen with a strobe that is not valid.
+
+Strobes, pointer and rates
+--------------------------
+
+The NCO holds the pointer p, the position of lane 0's strobe relative to the
+start of W1. Lane k's strobe is at t_k = p + k h. The stride is σ = 1 at
+profile 0 and σ = 2 at profile 1, so the strobe spacing is s = σ h. The lanes
+that may carry a strobe are L = {0, ..., 9} at profile 0 and
+L = {0, 2, 4, 6, 8} at profile 1.
+
+NCO step
+~~~~~~~~
+
+At each clock edge n the NCO computes one strobe set from its registers after
+edge n-1. The set applies to the window after edge n+1. With dp the
+proportional step of the loop filter (below) and h the current pitch:
+
+1. Form the candidates c_k = p + dp + k h - 16 for k = 0 to 12. The strobe
+   of lane k lies at t_k = c_k + 16.
+2. Let K be the smallest k in L with c_k >= 0, or 10 if there is none. The
+   lanes k in L with k < K carry strobes. The number of strobes taken is
+   K / σ.
+3. The next pointer is p_next = c_K.
+4. Backlog and renormalization. If K = 10, then:
+
+   * while the controller is in ASLEEP, if c_10 < 0, the next pointer is
+     c_(10+σ) instead and one more strobe is counted as taken (a skipped
+     strobe). Repeated every cycle, this brings p into [0, s) within a few
+     cycles of sleep, so backlog builds only within a burst.
+   * otherwise, if c_10 + min(0, q) < -14.875, the next pointer is
+     c_(10+σ), one more strobe is counted as taken (a dropped strobe), and
+     the drop counter advances.
+
+5. Partner alignment. In the alignment cycle (below), if own minus partner
+   pointer exceeds s/2, the next pointer is c_(K-σ) instead of c_K and one
+   strobe fewer is counted as taken.
+
+The strobe count modulo 5 advances by the number of strobes taken, including
+skipped and dropped ones and the alignment correction. The count registered
+with a strobe set is the count of lane 0's strobe before the advance, and
+lane k's strobe has count (count + k / σ) mod 5. The count is kept in the
+always-on NCO, so it keeps step through sleep, skips and drops.
+
+With dp limited to ±1/8 sample, the drop threshold of -14.875 keeps every tap
+of every valid lane, at either Q offset sign, at or above window index 0.
+While no strobe is dropped, p stays in [-15.0, s + 0.125).
+
+A strobe is valid when its lane carries a strobe and the controller marks the
+set valid (state ACTIVE and the table of the latched profile complete). The
+lanes' SRAMs are enabled only for valid strobes.
+
+Frequency offset and burst length
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+When the OLT's symbols run faster than the ADC's nominal rate, h falls below
+1.6, ten strobes span less than 16 samples, and p drifts downward into W0.
+W0 absorbs 15 samples of backlog. At a residual frequency offset of 20 ppm
+the backlog grows by 16 x 20e-6 = 3.2e-4 samples per cycle, so a burst of up
+to 45,000 cycles (40 us) stays clear of the drop threshold. When the symbols
+run slower, h exceeds 1.6, the tenth strobe falls past the end of W1 in some
+cycles, and those cycles carry nine valid lanes. The loop holds h within 1.55
+to 1.65, which is 3% either side and far more than any PON clock offset.
+
+Q offset
+~~~~~~~~
+
+The Q strobe of lane k is at t_k + q, so the Q filter reads its own taps and
+coefficient phase. q trims I/Q skew by up to half a sample either way.
+
+Lane phase generator
+--------------------
+
+The phase generator registers each strobe set as lane positions and derives,
+for each lane and tributary, the window start index and the SRAM address.
+For a position t (t_k for I, t_k + q for Q, computed on bits 23:8 of the
+position, which is exact because q has 10 fraction bits):
+
+* integer part floor(t), from bits 23:18
+* filter phase φ = bits 17:11, the upper 7 of the 18 fraction bits
+* SRAM address {profile, φ}
+* window start 16 + floor(t) - ceil(TAPS/2) + 1, clamped to the lane's range
+
+The profile bit is the profile latched at wake, which travels with each
+strobe set.
+
+Interpolator lanes
+------------------
+
+Each lane has an I filter and a Q filter, each with its own SRAM. The SRAM
+word at {profile, φ} holds the coefficients of phase φ: coefficient i (for
+the sample at start + i) in bits 8i+7 to 8i. The filter computes
+
+   acc = sum over i of coef_i x_i
+
+   y = saturate((acc + 32) >> 6)
+
+with an arithmetic shift and saturation to -32 to 31. The coefficient tables
+of both profiles are derived by the reference model and loaded by software.
+
+Pipeline and latency
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+     - Place
+     - Content
+   * - P0, P1
+     - n
+     - timing core
+     - NCO step, lane positions, valid flags and count registered
+   * - P2
+     - n+1
+     - lane and window
+     - SRAM address and valid at the lane, window start at the window
+   * - W
+     - n+1
+     - window
+     - window holds the words that the set applies to
+   * - WS
+     - n+2
+     - window
+     - selected taps registered; SRAM read at this edge
+   * - R, S
+     - n+3
+     - lane
+     - coefficient word and taps registered
+   * - M1
+     - n+4
+     - lane
+     - products
+   * - M2
+     - n+5
+     - lane
+     - sum, round and saturate
+   * - O
+     - n+6
+     - east edge
+     - eq_data and eq_valid
+   * - T1
+     - n+6
+     - detector
+     - sample power times phase weight
+   * - T2
+     - n+7
+     - detector
+     - lane sum
+   * - T3
+     - n+8
+     - detector
+     - cycle error
+   * - X
+     - n+9
+     - north edge
+     - partner_out registered, partner_in registered (partner's T3 of the same set at n+10)
+   * - L1
+     - n+11
+     - timing core
+     - weighted sum of own error (delayed to n+10) and partner error
+   * - L2
+     - n+12
+     - timing core
+     - proportional step dp and integrator update
+   * - P0
+     - n+14
+     - timing core
+     - first NCO step that uses the update
+
+The loop filter's registers after edge n+12 feed the NCO's candidate
+registers at edge n+13, and the pointer registered at edge n+14 is the first
+that the update moves. An ADC word registered at edge a lies in W1 after edge
+a+2, so its strobes are computed at edge a+1 and the pointer update from it
+lands at edge a+15. The loop latency, ADC port to NCO update with the partner
+exchange, is therefore 15 cycles against a limit of 20. The port-to-port
+depths are ADC to eq_data 7 cycles (the word in W1) and ADC to
+partner_out_error 10 cycles.
+
+Timing error detector
+---------------------
+
+The detector works on the M2 outputs of the valid lanes of one strobe set.
+For a valid lane k with output samples y_I and y_Q and count c_k:
+
+   pw_k = y_I^2 + y_Q^2
+
+   e = saturate16((sum over valid k of pw_k W[c_k]) >> 5)
+
+with W = [0, -61, -38, 38, 61] for counts 0 to 4, which is 64 sin(2π 0.8 c)
+rounded, and an arithmetic shift. The error is valid when the set has at
+least one valid lane. It estimates minus the sine of the timing phase of the
+symbol-rate line in the signal power, so a negative error means the strobes
+are late.
+
+Loop filter
+-----------
+
+The loop filter updates only on a valid own error. The own error is delayed
+one cycle to meet the partner's registered error. With PARTNER_EN set and
+partner_in_valid high in that cycle, the sum is
+
+   u = 2 e_own + e_partner
+
+and otherwise u = 2 e_own (18 bits). With shifts kp and ki from the gain
+register of the latched profile (0 turns a path off):
+
+* dp = u >> kp, saturated to ±32767 (1/8 sample), applied once
+* integrator += sign-extended u >> ki, saturated to 1.55 and 1.65
+
+Cycles without a valid own error give dp = 0 and hold the integrator, so the
+integrator holds through sleep. The own error counts twice the partner's, so
+a phase difference between X and Y decays. The reference model gives the
+gain values in the register reset values.
+
+Partner exchange
+----------------
+
+partner_out_error carries the own error with partner_out_valid high. While it
+is low, the bus carries bits 23:8 of the pointer, one cycle old. The partner
+does the same, so each instance can compare the two pointers of the same
+edge.
+
+The alignment cycle is the first NCO step that marks strobes valid after a
+wake. In it, with PARTNER_EN set and the partner input not valid, the NCO
+compares its own pointer of two edges before with the received partner
+pointer (both bits 23:8). If own minus partner exceeds s/2, the NCO takes one
+strobe fewer, so its lane-0 strobe moves one spacing earlier, into W0. The
+partner sees the opposite sign and does nothing. Without this, two instances
+that went to sleep at p = +0.001 and p = -0.001 would be renormalized to
+0.001 and 1.599 and stay one output sample apart for the whole burst.
+
+Note that the comparison is two cycles old. If one pointer crosses the end of
+a spacing in those two cycles, the lane assignment differs for the few
+cycles until the other crosses too, as it does during a burst.
+
+Sleep, wake and loads
+---------------------
+
+The burst and sleep controller has four states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Regional gates
+     - Strobes
+     - Leaves when
+   * - ASLEEP
+     - closed (loader may open lanes)
+     - none, p renormalized
+     - wake request alone and no load in progress
+   * - WAKING
+     - open
+     - computed, not valid
+     - after 3 cycles
+   * - ACTIVE
+     - open
+     - valid if the table is complete
+     - sleep request alone
+   * - DRAIN
+     - open
+     - computed, not valid
+     - after 16 cycles
+
+Let w be the edge at which the controller's input register first holds
+sched_wake_req high with sched_sleep_req low, in ASLEEP. The sequence is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - w+1
+     - state WAKING, profile latched, gate enables set, table checked
+   * - w+2
+     - gated registers clocked, A takes the first fresh word
+   * - w+4
+     - state ACTIVE, sched_wake_ack high
+   * - w+5
+     - first valid strobe set (window fresh after w+5), alignment cycle
+   * - w+11
+     - first eq_valid at the port
+
+The first valid output is therefore 11 cycles after the wake request is
+registered, against a limit of 32.
+
+On a sleep request registered at edge r in ACTIVE, the state becomes DRAIN at
+r+1 and the last valid strobe set is the one computed at r+1. Its output
+leaves at r+7, its error at r+10, and its loop update lands at r+13. At r+17
+the state becomes ASLEEP, the gate enables fall and sched_sleep_ack rises, so
+eq_valid and partner_out_valid are low through the gap and no register holds
+a valid flag while its gate is closed.
+
+A request acts only while the other request is low. With both high, the
+controller stays in its state and acknowledges the one that matches it
+(sleep in ASLEEP, wake in ACTIVE). WAKING and DRAIN always run to the end.
+Each acknowledge stays high while its request stays high in the matching
+state and falls the cycle after the request falls. The profile is latched at
+each wake and the odd lanes' gates stay closed through a 4.5 GBd burst.
+
+A wake whose latched profile has an incomplete table marks no strobe valid
+for the whole burst and sets EVENTS.TABLE_MISS. eq_valid and
+partner_out_valid then stay low and the loop filter does not update, so
+neither this instance's integrator nor its partner's loop takes errors from
+unloaded coefficients.
+
+Memories
+--------
+
+Twenty fakeram7_256x32 macros, one per lane and tributary, each hold both
+profiles: address {profile, phase}. Software loads the tables through the
+COEF window of the register map. A write goes to all twenty macros
+(broadcast) or to the one that COEF_SEL selects, and a read comes from the
+selected one. The loader works only while the controller is in ASLEEP. For
+each access it opens the gates of the lanes that it touches and takes their
+SRAM ports, and closes them again when done. A load or read attempted in any
+other state ends with PSLVERR and touches nothing. A wake request that meets
+an access in progress waits for that access, which takes at most 8 cycles.
+
+Each profile has a table-complete flag. A broadcast write of phase 0 clears
+it and starts a new load. Each following broadcast write must be of the next
+phase. The write of phase 127 in order sets the flag. A write out of order,
+or any write to a single macro, clears the flag of its profile and spoils the
+load until the next broadcast write of phase 0. A refused write changes
+nothing.
+
+The macro's inputs need 50 ps of hold. Its clock may lead its lane's flops by
+up to 20 ps.
+
+Resets
+------
+
+rst_dsp_n resets every clk_dsp register and presetn every pclk register. Both
+are asserted asynchronously and released through a two-flop synchronizer.
+Apart from the synchronizers every register has a synchronous reset or none,
+since the scan flops have no asynchronous reset.
+
+While the synchronized rst_dsp_n is asserted, every regional gate enable is
+forced on, so the synchronous resets reach every gated register, and the
+SRAM enables are held low. The minimum rst_dsp_n assertion is 16 clk_dsp
+cycles with clk_dsp running: two edges to pass the forced enables through the
+gates and reset the gated registers, with margin. After release the block is
+in ASLEEP with p = 0, count 0, the integrator at 0x06666666 (h = 0x066666,
+about 1.6), dp = 0 and the control registers at their reset values. Both
+table-complete flags are clear, since the SRAM contents are unknown.
+
+The release is exact to the cycle, so that a testbench can follow the
+pointer from reset. If the first synchronizer flop first samples rst_dsp_n
+high at edge e, the synchronized reset is released after edge e+1. Every
+clk_dsp register holds its reset value after edge e+1, and the first NCO step
+is taken at edge e+2 from p = 0, dp = 0 and h = 0x066666. While ASLEEP the
+pointer keeps stepping at every edge, with renormalization, so its value at a
+wake follows from the number of edges since reset and the pitch.
+
+The pclk side holds a dsp-reset flag that rst_dsp_n sets asynchronously and
+that is released through a pclk synchronizer. The flag passes through two
+more pclk flops before any APB logic uses it. While it is seen set, an access
+to a clk_dsp register, or one waiting for the clk_dsp side, ends with
+PSLVERR. The clk_dsp side acts only on a rising edge of its synchronized
+request, and its edge detector resets to high, so a request left high across
+rst_dsp_n is never performed. The flag is held for at least four pclk cycles
+after rst_dsp_n rises, by which time the clk_dsp side is out of reset.
+
+The minimum presetn assertion is 4 pclk cycles. presetn alone resets the APB
+side and drops any pending request. The clk_dsp side keeps its registers and
+drops its acknowledge once it sees the request low. A new access starts only
+when the acknowledge is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum
+     - What it clears
+     - What the other domain sees
+   * - rst_dsp_n alone
+     - 16 clk_dsp cycles
+     - datapath, NCO, loop, controller, loader, clk_dsp registers
+     - APB accesses to clk_dsp registers end with PSLVERR; ID reads normally
+   * - presetn alone
+     - 4 pclk cycles
+     - APB slave and synchronizers on pclk
+     - clk_dsp side runs on and keeps its registers
+   * - both
+     - the longer of the two
+     - everything
+     - nothing
+
+No port accepts a transfer while the logic behind it is in reset: the
+acknowledges, eq_valid and partner_out_valid are low during rst_dsp_n, and
+pready is low during presetn.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - func
+     - clk_dsp 888.8 ps, pclk 10 ns, asynchronous to each other
+     - scan_mode = 0, scan_en = 0
+   * - shift
+     - scan_clk 10 ns through the clock muxes at the clk_dsp and pclk roots
+     - scan_mode = 1, scan_en = 1
+
+clk_dsp enters at the middle of the south edge, passes the scan clock mux and
+a trunk on M5 and M6, and ends at fifteen regional clock gates and one
+always-on branch matched to the gates' delay by buffers.
+
+.. list-table:: Clock regions
+   :header-rows: 1
+
+   * - Region
+     - Gate
+     - Contents
+   * - window I, window Q
+     - u_gate_window_i, u_gate_window_q
+     - ADC port register, window, selectors, select index registers
+   * - lane 0 to 9
+     - g_lane[k].u_gate_lane
+     - address registers, SRAMs, filters of both tributaries
+   * - output
+     - u_gate_output
+     - eq output registers
+   * - detector
+     - u_gate_ted
+     - detector pipeline
+   * - loader
+     - u_gate_loader
+     - loader data and read registers
+   * - always-on
+     - buffers
+     - NCO, phase generator, loop filter, partner registers, controller, clk_dsp registers of the register file, synchronizers, gate enable registers
+
+Each gate's enable comes from its own register on the always-on branch,
+placed beside the gate. The gate's test enable is scan_en. At least 80% of
+the clk_dsp flops sit behind a regional gate.
+
+The clock targets are 350 ps of insertion delay or less to every clk_dsp flop
+and SRAM, and 80 ps of skew or less over all of them. The skew is split as
+20 ps of SRAM lead, 35 ps within a leaf, 10 ps of residual gate mismatch and
+15 ps of margin. The trunk reaches each gate output within 160 ps, with the
+gates matched within 25 ps, and every leaf is built to one common insertion
+target. All clk_dsp port registers share that target within ±15 ps at SS and
+FF.
+
+Port budgets count from the mean clock arrival at the port registers. Each
+port is driven by BUFx2_ASAP7_75t_R and loaded with 4 fF, and has its
+register within about 10 um of its pin.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - Interface
+     - Outside delay
+     - Inside share
+   * - ADC in
+     - 400 ps
+     - 462 ps
+   * - equalizer out
+     - 445 ps
+     - 417 ps
+   * - partner in and out
+     - 485 ps
+     - 377 ps
+   * - scheduler in and out
+     - 355 ps
+     - 507 ps
+   * - APB, scan
+     - 4 ns
+     - 6 ns
+
+The inside share is the period less the outside delay and the 27 ps setup
+uncertainty. pclk and clk_dsp cross only inside the register file, through
+two-flop synchronizers with request and acknowledge, bounded by one clk_dsp
+period of delay. No multicycle path is used.
+
+Scan replaces every flop except the reset synchronizers with SDFH cells.
+Sixteen chains are stitched by location and no chain mixes the clk_dsp and
+pclk trees.
+
+Floorplan
+---------
+
+The core is 1.3 wide to 1 high, sized at synthesis so that cells and macros
+fill 52% of it, and it is fixed at RTL freeze. The ten I macros stand in a
+row along the north edge and the ten Q macros along the south edge, lane 0 at
+the west and lane 9 at the east. All face west (R0 in the north row, MX in
+the south row) so that their M4 pins open onto a slot of about 9 um beside
+the macro. Each slot holds that lane and tributary's address, coefficient and
+hold cells and its filter. The band between the rows holds the window and
+selectors, the timing core at its centre, the detector beside it, and the
+port registers at their edges: ADC at the west, outputs at the east, partner
+at the north above the timing core, the register file and controller at the
+south centre.
+
+A third of the M7 tracks are reserved by evenly spaced M7 routing blockages
+over the whole block for DSP feedthrough buses. Signals use M1 to M7, and M8
+and M9 carry power only.
+
+Power grid
+----------
+
+Rails run on M1 and M2, with straps on M5 and M6, sparse M7 straps in the
+unreserved two thirds, and a mesh on M8 and M9. Each macro's M4 supply pins
+join the grid through M5 straps that cross every macro. The supply is fed
+along the M9 straps under each bump pad, with 16 um pads on a 50 um pitch per
+rail, which stands for the chip's bumps over the block. The macro rows draw
+about 1.6 W/mm2 from the SRAMs alone (1.2 mW each at one read per cycle).
+The static drop limit is 3% per rail.
