@@ -182,8 +182,9 @@ proportional step of the loop filter (below) and h the current pitch:
      the drop counter advances.
 
 5. Partner alignment. In the alignment cycle (below), if own minus partner
-   pointer exceeds s/2, the next pointer is c_(K-σ) instead of c_K and one
-   strobe fewer is counted as taken.
+   pointer exceeds s/2, the next pointer is c_(K-σ) instead of c_K, only the
+   lanes below K-σ carry strobes, and one strobe fewer is counted as taken.
+   A drop or renormalization takes precedence over alignment.
 
 The strobe count modulo 5 advances by the number of strobes taken, including
 skipped and dropped ones and the alignment correction. The count registered
@@ -322,8 +323,10 @@ The loop filter's registers after edge n+12 feed the NCO's candidate
 registers at edge n+13, and the pointer registered at edge n+14 is the first
 that the update moves. An ADC word registered at edge a lies in W1 after edge
 a+2, so its strobes are computed at edge a+1 and the pointer update from it
-lands at edge a+15. The loop latency, ADC port to NCO update with the partner
-exchange, is therefore 15 cycles against a limit of 20. The port-to-port
+lands at edge a+15. Lane 9's taps can reach the first samples of W2, so a
+word can also reach the pointer one cycle earlier. The loop latency, ADC port
+to NCO update with the partner exchange, is therefore 14 to 15 cycles against
+a limit of 20. The port-to-port
 depths are ADC to eq_data 7 cycles (the word in W1) and ADC to
 partner_out_error 10 cycles.
 
@@ -355,13 +358,21 @@ partner_in_valid high in that cycle, the sum is
 and otherwise u = 2 e_own (18 bits). With shifts kp and ki from the gain
 register of the latched profile (0 turns a path off):
 
-* dp = u >> kp, saturated to ±32767 (1/8 sample), applied once
+* dp = (16 u) >> kp, saturated to ±32767 (1/8 sample), applied once
 * integrator += sign-extended u >> ki, saturated to 1.55 and 1.65
 
 Cycles without a valid own error give dp = 0 and hold the integrator, so the
 integrator holds through sleep. The own error counts twice the partner's, so
 a phase difference between X and Y decays. The reference model gives the
-gain values in the register reset values.
+gain values in the register reset values. A PITCH write sets the integrator
+as written, so software must keep it within 1.55 to 1.65.
+
+The detector's gain per sample of timing error is about six times lower at
+4.5 GBd, where a cycle carries half as many output samples and a sample is
+half as large a part of a symbol. The gains are therefore set per profile.
+Note that the detector at 1.25 samples per symbol has self-noise, so the
+locked timing wanders by about 0.1 symbol RMS in the reference model at
+these gains.
 
 Partner exchange
 ----------------
@@ -373,14 +384,18 @@ edge.
 
 The alignment cycle is the first NCO step that marks strobes valid after a
 wake. In it, with PARTNER_EN set and the partner input not valid, the NCO
-compares its own pointer of two edges before with the received partner
-pointer (both bits 23:8). If own minus partner exceeds s/2, the NCO takes one
-strobe fewer, so its lane-0 strobe moves one spacing earlier, into W0. The
+compares its own pointer with the received partner pointer of the same edge.
+The partner input register after edge n-1 holds the partner's pointer after
+edge n-3, so the own pointer after edge n-3 is used, both as bits 23:8. If
+256 times own minus partner exceeds floor(σh/2), the NCO takes one strobe
+fewer: the next pointer is c_(K-σ), and only the lanes below K-σ carry
+strobes in this set, so that no strobe is output twice. Its lane-0 strobe
+thus moves one spacing earlier, into W0. The
 partner sees the opposite sign and does nothing. Without this, two instances
 that went to sleep at p = +0.001 and p = -0.001 would be renormalized to
 0.001 and 1.599 and stay one output sample apart for the whole burst.
 
-Note that the comparison is two cycles old. If one pointer crosses the end of
+Note that the comparison is three cycles old. If one pointer crosses the end of
 a spacing in those two cycles, the lane assignment differs for the few
 cycles until the other crosses too, as it does during a burst.
 

@@ -1,0 +1,150 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second time later by reading the plan
+against the requirements. Each row gives the failing case, its severity, the
+fix that the specification now carries, and the test or run that covers it.
+Bench runs are named by their plusarg (test=NAME). Rows R7, R11, R12 and R13
+need a routed layout and are covered by the first full sign-off run.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The gates close with eq_valid = 0x3FF, so the equalizer takes one frozen set of samples as valid for the whole gap and the frozen error drives the loop.
+     - serious
+     - The NCO stops marking strobes, the pipelines drain for 16 cycles with their valid flags falling, and only then do the gates close. The loop updates only on a valid error. Lanes are valid after wake only once the window is fresh.
+     - test=wake (sleep request in each of a burst's last 16 cycles, profile change)
+   * - R2
+     - Loads are allowed only while idle, but idle lanes sit behind closed gates, so a load after reset writes nothing.
+     - serious
+     - The loader opens the gates of the lanes it touches and takes their SRAM ports. A wake waits for an access in progress. Each profile has a table-complete flag.
+     - test=loads
+   * - R3
+     - Weighting the detector by lane number gives wrong symbol phases at 4.5 GBd and after a nine-lane cycle, and the loop never locks.
+     - serious
+     - A strobe count modulo 5 is kept in the NCO and travels with each strobe set.
+     - test=relock_9g, test=relock_4g5, model relock cases
+   * - R4
+     - With p = -15.0 and a Q offset of -0.25, Q lane 0 reads window index -1.
+     - serious
+     - The drop threshold is tested on the lower of the I and Q positions of lane 0, with margin for the proportional step.
+     - test=backlog
+   * - R5
+     - Loop latency ends at the NCO, which has no port.
+     - serious
+     - The specification states each segment's depth, and an own simulation measures ADC to NCO update.
+     - tests/loop_latency
+   * - R6
+     - Synchronous resets cannot reach registers behind closed gates.
+     - serious
+     - Every gate is forced open while the synchronized rst_dsp_n is asserted, and SRAM enables are held low.
+     - test=resets, the four-state reset simulation, gate-level simulation from random starts
+   * - R7
+     - A scan enable held at 1 hides shift-mode hold from the flow.
+     - serious
+     - The flow SDC leaves scan_en and scan_mode free; only the sign-off modes hold them.
+     - sign-off timing in shift mode at FF on the routed design
+   * - R8
+     - With equal weights the two instances' phase difference is never corrected.
+     - serious
+     - The own error counts twice the partner's, and PARTNER_EN can remove the partner.
+     - test=partner, model one-sided reset case
+   * - R9
+     - An APB access during rst_dsp_n alone waits for an acknowledge that never comes.
+     - serious
+     - A pclk-side dsp-reset flag ends such accesses at once with PSLVERR.
+     - test=resets
+   * - R10
+     - The logic band is over-full while the macro slots are nearly empty.
+     - serious
+     - Each tributary's filter is placed in the slot beside its macro.
+     - first placement, with band and slot utilizations and the congestion map
+   * - R11
+     - The skew budget adds up to more than 80 ps.
+     - serious
+     - SRAM lead at most 20 ps, one insertion target for every leaf, 20 + 35 + 10 + 15 ps split.
+     - clock report on the routed design at SS and FF
+   * - R12
+     - Port registers on different branches sit about 45 ps from their mean.
+     - serious
+     - One insertion target within ±15 ps for every clk_dsp port register.
+     - sign-off clocks check and the clock report at SS and FF
+   * - R13
+     - One feed point per bump leaves no IR-drop margin in the macro rows.
+     - serious
+     - Feed along the M9 straps under each pad and M5 straps across every macro.
+     - sign-off ir with the stated feed points
+   * - R14
+     - The selectors are too narrow for the slow rate, the Q offset and the loop step.
+     - minor
+     - Each lane's selector is sized from its own range (22 to 24 samples).
+     - test=backlog, test=relock_4g5
+   * - R15
+     - The throughput figure alone cannot show dropped strobes.
+     - minor
+     - The workload fails on any drop and checks the output count against the stimulus.
+     - test=workload
+   * - R16
+     - A profile change can race a wake.
+     - minor
+     - Profile writes are accepted only in ASLEEP and latched at wake.
+     - test=wake
+   * - R17
+     - RVT trunk cells reach the lane gates in about 210 ps.
+     - minor
+     - The gates cluster near the clock entry and clock cells are LVT.
+     - clock report on the routed design
+   * - R18
+     - The gate-enable path has about 450 ps of slack, not 600.
+     - minor
+     - No exception on gate-enable paths; the enable register sits beside its gate.
+     - sign-off timing (gating checks)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A burst ends with a backlog, renormalization in sleep skips strobes, and a count kept only by the detector falls behind, so the loop pulls the held phase off at wake. A dropped strobe does the same in mid-burst.
+     - serious
+     - The modulo-5 count lives in the always-on NCO and advances for every strobe taken, skipped or dropped.
+     - test=sleep_skip, test=backlog
+   * - S2
+     - X and Y sleep at p = +0.001 and -0.001. Renormalization moves Y to 1.599, and the two streams stay one output sample apart for the whole burst.
+     - serious
+     - While its error is not valid an instance sends its pointer on the partner bus. In the first valid cycle after a wake, the instance whose pointer is more than half a spacing ahead takes one strobe fewer.
+     - test=partner, model alignment case
+   * - S3
+     - rst_dsp_n falls just before a pclk edge while a write waits for its acknowledge, and the asynchronously set flag changes the APB outputs at that edge.
+     - serious
+     - The flag passes through two more pclk flops before the APB logic uses it. The clk_dsp side acts only on a rising request, with its edge detector reset high, so a request left high across the reset is never performed.
+     - test=resets
+   * - S4
+     - A load that lost words to PSLVERR in mid-load, or a load of one macro, can still set the table-complete flag.
+     - serious
+     - The flag is set only by broadcast writes of phases 0 to 127 in order, and any single-macro write clears it.
+     - test=loads
+   * - S5
+     - A wake with an incomplete table still sends detector errors to its own integrator and the partner's loop.
+     - serious
+     - Such a wake marks no strobe valid, so eq_valid, partner_out_valid and the loop updates all stay off.
+     - test=loads
