@@ -1,0 +1,518 @@
+"""leeboard_tr reference model"""
+
+from operator import mul
+
+ONE = 1 << 18
+POINTER_MASK = (1 << 24) - 1
+DROP_THRESHOLD = -(14 * ONE + 7 * ONE // 8)
+DP_LIMIT = 32767
+INTEGRATOR_RESET = 0x06666666
+INTEGRATOR_MIN = 0x06333334
+INTEGRATOR_MAX = 0x06999999
+WEIGHTS = (0, -61, -38, 38, 61)
+FIRST_START = (0, 1, 3, 4, 6, 7, 9, 10, 12, 13)
+LAST_START = (18, 20, 22, 23, 25, 27, 28, 30, 31, 31)
+LANES = 10
+CANDIDATES = 13
+WORD_SAMPLES = 16
+TAPS = 3
+
+ASLEEP = 0
+WAKING = 1
+ACTIVE = 2
+DRAIN = 3
+STATE_NAMES = ("ASLEEP", "WAKING", "ACTIVE", "DRAIN")
+WAKING_CYCLES = 3
+DRAIN_CYCLES = 16
+
+EVENT_TABLE_MISS = 1
+EVENT_DROP = 2
+
+# KP and KI shifts by profile, chosen for relock within 4,000 cycles
+GAIN_RESET = ((5, 7), (3, 7))
+CONTROL_RESET = 0x2
+COEF_SEL_RESET = 0x100
+
+
+def wrap24(value):
+    return ((value + (1 << 23)) & POINTER_MASK) - (1 << 23)
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def saturate(value, low, high):
+    return low if value < low else high if value > high else value
+
+
+def gain_word(kp, ki):
+    return (kp & 0x1F) | ((ki & 0x1F) << 8)
+
+
+class StrobeSet:
+    __slots__ = ("valid", "carried", "positions", "count", "profile", "taken", "skipped", "dropped", "aligned")
+
+    def __init__(self):
+        self.valid = False
+        self.carried = 0
+        self.positions = [0] * LANES
+        self.count = 0
+        self.profile = 0
+        self.taken = 0
+        self.skipped = False
+        self.dropped = False
+        self.aligned = False
+
+    def lane_count(self, k):
+        stride = 2 if self.profile else 1
+        return (self.count + k // stride) % 5
+
+
+class LaneRegisters:
+    __slots__ = ("valid", "address_i", "address_q", "start_i", "start_q", "counts")
+
+    def __init__(self):
+        self.valid = 0
+        self.address_i = [0] * LANES
+        self.address_q = [0] * LANES
+        self.start_i = [0] * LANES
+        self.start_q = [0] * LANES
+        self.counts = [0] * LANES
+
+
+class Samples:
+    __slots__ = ("valid", "y_i", "y_q", "counts")
+
+    def __init__(self):
+        self.valid = 0
+        self.y_i = [0] * LANES
+        self.y_q = [0] * LANES
+        self.counts = [0] * LANES
+
+
+class LeeboardTR:
+    """One instance of leeboard_tr at the clk_dsp level.
+
+    The object holds the registers after a clock edge.  step() applies one
+    edge and returns the ports after it.  A new object is in the state after
+    edge e+1 of the reset timeline, so its first step() is edge e+2.
+    """
+
+    def __init__(self, gains=GAIN_RESET, taps=TAPS):
+        if taps not in (3, 4):
+            raise ValueError("the model covers 3 or 4 taps, not %d" % taps)
+        self.tap_count = taps
+        self.word_mask = (1 << (8 * taps)) - 1
+        self.gain_reset = tuple(gain_word(kp, ki) for kp, ki in gains)
+        self.sram = [[0] * 256 for _ in range(2 * LANES)]
+        self.taps = [[(0,) * taps] * 256 for _ in range(2 * LANES)]
+        self.reset()
+
+    # Reset values
+    def reset(self):
+        self.adc_i = [0] * WORD_SAMPLES
+        self.adc_q = [0] * WORD_SAMPLES
+        self.window_i = [0] * (3 * WORD_SAMPLES)
+        self.window_q = [0] * (3 * WORD_SAMPLES)
+        self.wake_request = 0
+        self.sleep_request = 0
+        self.partner_in_error = 0
+        self.partner_in_valid = 0
+
+        self.state = ASLEEP
+        self.timer = 0
+        self.profile = 0
+        self.table_ok = False
+        self.alignment_pending = False
+        self.wake_ack = 0
+        self.sleep_ack = 0
+
+        self.control = CONTROL_RESET
+        self.qoffset = 0
+        self.gain = list(self.gain_reset)
+        self.coef_sel = COEF_SEL_RESET
+        self.events = 0
+        self.drops = 0
+        self.event_flags = 0
+        self.complete = [False, False]
+        self.load_next = [None, None]
+
+        self.pointer = 0
+        self.pointer_delay = [0, 0]
+        self.count = 0
+        self.candidate_dp = 0
+        self.candidate_pitch = INTEGRATOR_RESET >> 8
+
+        self.strobes = StrobeSet()
+        self.lanes = LaneRegisters()
+        self.selected = Samples()
+        self.read = Samples()
+        self.products = Samples()
+        self.sums = Samples()
+
+        self.eq_i = [0] * LANES
+        self.eq_q = [0] * LANES
+        self.eq_valid = 0
+        self.terms = (0, 0)
+        self.lane_sum = (0, 0)
+        self.error = (0, 0)
+        self.partner_out_error = 0
+        self.partner_out_valid = 0
+        self.own_delayed = (0, 0)
+        self.loop_sum = (0, 0)
+        self.dp = 0
+        self.integrator = INTEGRATOR_RESET
+
+    # Register file, clk_dsp side
+    @property
+    def pitch(self):
+        return self.integrator >> 8
+
+    @property
+    def qoffset_value(self):
+        return signed(self.qoffset, 10)
+
+    def register_read(self, name):
+        if name == "ID":
+            return 0x54520001
+        if name == "STATUS":
+            return self.state | (self.profile << 2) | (int(self.complete[0]) << 3) | (int(self.complete[1]) << 4)
+        if name == "EVENTS":
+            return self.events
+        if name == "DROPS":
+            return self.drops
+        if name == "CONTROL":
+            return self.control
+        if name == "QOFFSET":
+            return self.qoffset
+        if name == "GAIN0":
+            return self.gain[0]
+        if name == "GAIN1":
+            return self.gain[1]
+        if name == "PITCH":
+            return self.pitch & POINTER_MASK
+        if name == "POINTER":
+            return self.pointer & POINTER_MASK
+        if name == "COEF_SEL":
+            return self.coef_sel
+        raise KeyError(name)
+
+    def register_write(self, write, state):
+        """Apply one write after the edge; return True when it ends with PSLVERR."""
+        name = write[0]
+        asleep = state == ASLEEP
+        if name == "EVENTS":
+            self.events &= ~write[1] & 0x3
+        elif name == "DROPS":
+            self.drops = 0
+        elif name == "CONTROL":
+            if not asleep:
+                return True
+            self.control = write[1] & 0x3
+        elif name == "QOFFSET":
+            self.qoffset = write[1] & 0x3FF
+        elif name == "GAIN0":
+            self.gain[0] = write[1] & 0x1F1F
+        elif name == "GAIN1":
+            self.gain[1] = write[1] & 0x1F1F
+        elif name == "PITCH":
+            if not asleep:
+                return True
+            self.integrator = (write[1] & POINTER_MASK) << 8
+        elif name == "COEF_SEL":
+            if (write[1] & 0x1F) > 19:
+                return True
+            self.coef_sel = write[1] & 0x11F
+        elif name == "COEF":
+            if not asleep:
+                return True
+            self.coefficient_write(write[1], write[2])
+        elif name in ("ID", "STATUS", "POINTER"):
+            pass
+        else:
+            raise KeyError(name)
+        return False
+
+    def coefficient_write(self, address, word):
+        profile = (address >> 7) & 1
+        phase = address & 0x7F
+        word &= self.word_mask
+        decoded = tuple(signed(word >> (8 * i), 8) for i in range(self.tap_count))
+        if self.coef_sel & 0x100:
+            macros = range(2 * LANES)
+            if phase == 0:
+                self.complete[profile] = False
+                self.load_next[profile] = 1
+            elif self.load_next[profile] == phase:
+                self.load_next[profile] = phase + 1
+                if phase == 127:
+                    self.complete[profile] = True
+                    self.load_next[profile] = None
+            else:
+                self.complete[profile] = False
+                self.load_next[profile] = None
+        else:
+            macros = [self.coef_sel & 0x1F]
+            self.complete[profile] = False
+            self.load_next[profile] = None
+        for macro in macros:
+            self.sram[macro][address & 0xFF] = word
+            self.taps[macro][address & 0xFF] = decoded
+
+    # NCO step, stage P0 and P1
+    def nco_step(self):
+        stride = 2 if self.profile else 1
+        pitch = self.candidate_pitch
+        base = self.pointer + self.candidate_dp - 16 * ONE
+        candidates = [wrap24(base + k * pitch) for k in range(CANDIDATES)]
+
+        first = 10
+        for k in range(0, 10, stride):
+            if candidates[k] >= 0:
+                first = k
+                break
+
+        strobes = StrobeSet()
+        index = first
+        if first == 10:
+            if self.state == ASLEEP:
+                if candidates[10] < 0:
+                    index = 10 + stride
+                    strobes.skipped = True
+            elif candidates[10] + min(0, self.qoffset_value << 8) < DROP_THRESHOLD:
+                index = 10 + stride
+                strobes.dropped = True
+
+        strobes.valid = self.state == ACTIVE and self.table_ok
+        alignment = strobes.valid and self.alignment_pending
+        moved = strobes.skipped or strobes.dropped
+        if alignment and not moved and (self.control & 0x2) and not self.partner_in_valid:
+            own = signed(self.pointer_delay[1] >> 8, 16)
+            difference = own - self.partner_in_error
+            if difference * 256 > (stride * pitch) >> 1 and index >= stride:
+                index -= stride
+                strobes.aligned = True
+
+        carried = 0
+        for k in range(0, min(first, index), stride):
+            carried |= 1 << k
+        strobes.carried = carried
+        strobes.positions = [candidates[k] + 16 * ONE for k in range(LANES)]
+        strobes.count = self.count
+        strobes.profile = self.profile
+        strobes.taken = index // stride
+
+        next_pointer = candidates[index]
+        next_count = (self.count + index // stride) % 5
+        return strobes, next_pointer, next_count, alignment
+
+    # Lane phase generator, stage P2
+    def phase_step(self):
+        strobes = self.strobes
+        lanes = LaneRegisters()
+        lanes.valid = strobes.carried if strobes.valid else 0
+        q = self.qoffset_value
+        profile_bit = strobes.profile << 7
+        for k in range(LANES):
+            position = strobes.positions[k] >> 8
+            for tributary, offset in ((0, 0), (1, q)):
+                shifted = position + offset
+                start = 16 + (shifted >> 10) - ((self.tap_count + 1) // 2) + 1
+                start = saturate(start, FIRST_START[k], LAST_START[k])
+                address = profile_bit | ((shifted >> 3) & 0x7F)
+                if tributary == 0:
+                    lanes.start_i[k] = start
+                    lanes.address_i[k] = address
+                else:
+                    lanes.start_q[k] = start
+                    lanes.address_q[k] = address
+            lanes.counts[k] = strobes.lane_count(k)
+        return lanes
+
+    # Window select, SRAM read and filter, stages WS to M2
+    def filter_step(self):
+        lanes = self.lanes
+        out = Samples()
+        out.valid = lanes.valid
+        out.counts = lanes.counts
+        if not lanes.valid:
+            return out
+        window_i = self.window_i
+        window_q = self.window_q
+        count = self.tap_count
+        for k in range(LANES):
+            if not (lanes.valid >> k) & 1:
+                continue
+            s = lanes.start_i[k]
+            acc = sum(map(mul, self.taps[k][lanes.address_i[k]], window_i[s:s + count]))
+            out.y_i[k] = saturate((acc + 32) >> 6, -32, 31)
+            s = lanes.start_q[k]
+            acc = sum(map(mul, self.taps[LANES + k][lanes.address_q[k]], window_q[s:s + count]))
+            out.y_q[k] = saturate((acc + 32) >> 6, -32, 31)
+        return out
+
+    # Controller
+    def controller_step(self):
+        state = self.state
+        timer = self.timer
+        wake = self.wake_request and not self.sleep_request
+        sleep = self.sleep_request and not self.wake_request
+        latch = False
+        if state == ASLEEP:
+            if wake:
+                state = WAKING
+                timer = 0
+                latch = True
+        elif state == WAKING:
+            if timer == WAKING_CYCLES - 1:
+                state = ACTIVE
+            else:
+                timer += 1
+        elif state == ACTIVE:
+            if sleep:
+                state = DRAIN
+                timer = 0
+        elif timer == DRAIN_CYCLES - 1:
+            state = ASLEEP
+        else:
+            timer += 1
+        return state, timer, latch
+
+    def step(self, inputs=None, writes=()):
+        """Apply one clk_dsp edge.  inputs holds the port values sampled at it."""
+        inputs = inputs or {}
+        if inputs.get("rst"):
+            self.reset()
+            return self.outputs([True] * len(writes))
+
+        # Timing core
+        strobes, next_pointer, next_count, alignment = self.nco_step()
+        state, timer, latch = self.controller_step()
+
+        # Loop filter, stages L1 and L2, then the NCO's candidate registers
+        kp = self.gain[self.profile] & 0x1F
+        ki = (self.gain[self.profile] >> 8) & 0x1F
+        candidate_dp = self.dp
+        candidate_pitch = self.integrator >> 8
+        u, update = self.loop_sum
+        if update:
+            dp = saturate((16 * u) >> kp, -DP_LIMIT, DP_LIMIT) if kp else 0
+            integrator = saturate(self.integrator + (u >> ki), INTEGRATOR_MIN, INTEGRATOR_MAX) if ki else self.integrator
+        else:
+            dp = 0
+            integrator = self.integrator
+        own, own_valid = self.own_delayed
+        partner = self.partner_in_error if (self.control & 0x2) and self.partner_in_valid else 0
+        loop_sum = (2 * own + partner, own_valid)
+
+        # Partner registers, stage X
+        error, error_valid = self.error
+        own_delayed = (self.partner_out_error, self.partner_out_valid)
+        if error_valid:
+            partner_out_error = error
+        else:
+            partner_out_error = signed(self.pointer >> 8, 16)
+
+        # Detector, stages T1 to T3
+        total, total_valid = self.lane_sum
+        new_error = (saturate(total >> 5, -32768, 32767), total_valid)
+        lane_sum = self.terms
+        sums = self.sums
+        power_sum = 0
+        for k in range(LANES):
+            if (sums.valid >> k) & 1:
+                power_sum += (sums.y_i[k] ** 2 + sums.y_q[k] ** 2) * WEIGHTS[sums.counts[k]]
+        terms = (power_sum, 1 if sums.valid else 0)
+
+        # Lane pipeline, stages P2 to O
+        eq_i = list(sums.y_i)
+        eq_q = list(sums.y_q)
+        eq_valid = sums.valid
+        new_sums = self.products
+        new_products = self.read
+        new_read = self.selected
+        new_selected = self.filter_step()
+        new_lanes = self.phase_step()
+
+        # Window and port registers
+        window_i = self.window_i[WORD_SAMPLES:] + self.adc_i
+        window_q = self.window_q[WORD_SAMPLES:] + self.adc_q
+        adc_i = [int(x) for x in inputs.get("adc_i", [0] * WORD_SAMPLES)]
+        adc_q = [int(x) for x in inputs.get("adc_q", [0] * WORD_SAMPLES)]
+
+        # Commit the edge
+        old_state = self.state
+        self.pointer_delay = [self.pointer, self.pointer_delay[0]]
+        self.pointer = next_pointer
+        self.count = next_count
+        if alignment:
+            self.alignment_pending = False
+        self.strobes = strobes
+        self.candidate_dp = candidate_dp
+        self.candidate_pitch = candidate_pitch
+        self.dp = dp
+        self.integrator = integrator
+        self.loop_sum = loop_sum
+        self.own_delayed = own_delayed
+        self.partner_out_error = partner_out_error
+        self.partner_out_valid = error_valid
+        self.error = new_error
+        self.lane_sum = lane_sum
+        self.terms = terms
+        self.eq_i = eq_i
+        self.eq_q = eq_q
+        self.eq_valid = eq_valid
+        self.sums = new_sums
+        self.products = new_products
+        self.read = new_read
+        self.selected = new_selected
+        self.lanes = new_lanes
+        self.window_i = window_i
+        self.window_q = window_q
+        self.adc_i = adc_i
+        self.adc_q = adc_q
+
+        if latch:
+            self.profile = self.control & 0x1
+            self.table_ok = self.complete[self.profile]
+            self.alignment_pending = True
+        self.state = state
+        self.timer = timer
+        self.wake_ack = 1 if state == ACTIVE and self.wake_request else 0
+        self.sleep_ack = 1 if state == ASLEEP and self.sleep_request else 0
+        self.wake_request = 1 if inputs.get("sched_wake_req") else 0
+        self.sleep_request = 1 if inputs.get("sched_sleep_req") else 0
+        self.partner_in_error = signed(int(inputs.get("partner_in_error", 0)), 16)
+        self.partner_in_valid = 1 if inputs.get("partner_in_valid") else 0
+
+        refused = [self.register_write(write, old_state) for write in writes]
+
+        # Count the event flags of the last edge
+        # The NCO and controller register their flags and the register file counts them one edge later, so a flag wins over a clear at that edge.
+        if self.event_flags & EVENT_DROP:
+            self.drops = min(self.drops + 1, 0xFFFF)
+        self.events |= self.event_flags
+        self.event_flags = (EVENT_DROP if strobes.dropped else 0) | (EVENT_TABLE_MISS if latch and not self.table_ok else 0)
+        return self.outputs(refused)
+
+    def outputs(self, refused=()):
+        return {
+            "eq_i": [y if (self.eq_valid >> k) & 1 else 0 for k, y in enumerate(self.eq_i)],
+            "eq_q": [y if (self.eq_valid >> k) & 1 else 0 for k, y in enumerate(self.eq_q)],
+            "eq_valid": self.eq_valid,
+            "partner_out_error": self.partner_out_error,
+            "partner_out_valid": self.partner_out_valid,
+            "sched_wake_ack": self.wake_ack,
+            "sched_sleep_ack": self.sleep_ack,
+            "pslverr": list(refused),
+            "p": self.pointer,
+            "h": self.pitch,
+            "integrator": self.integrator,
+            "count": self.count,
+            "state": self.state,
+            "dp": self.dp,
+            "error": self.error[0],
+            "error_valid": self.error[1],
+        }

@@ -1,0 +1,488 @@
+"""Unit tests of the reference model"""
+
+import copy
+import math
+import os
+import sys
+
+if __name__ == "__main__":
+    sys.path[0] = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+from model import coefficients
+from model import leeboard_tr_model as model
+
+ONE = model.ONE
+NOMINAL = model.INTEGRATOR_RESET >> 8
+
+
+def loaded(profile=0, partner=False):
+    tr = model.LeeboardTR()
+    writes = [("COEF", address, word) for address, word in enumerate(coefficients.table_words())]
+    writes.append(("CONTROL", profile | (0x2 if partner else 0)))
+    tr.step({}, writes)
+    return tr
+
+
+def active(profile=0, pitch=NOMINAL, pointer=0):
+    tr = loaded(profile)
+    tr.state = model.ACTIVE
+    tr.profile = profile
+    tr.table_ok = True
+    tr.candidate_pitch = pitch
+    tr.pointer = pointer
+    tr.count = 0
+    return tr
+
+
+def fraction(value):
+    return int(round(value * ONE))
+
+
+def wake(tr, edges, inputs=None):
+    history = []
+    for n in range(edges):
+        step_inputs = dict(inputs or {})
+        step_inputs["sched_wake_req"] = 1 if n < 6 else 0
+        history.append(tr.step(step_inputs))
+    return history
+
+
+# NCO step
+def test_ten_lanes():
+    tr = active(pointer=fraction(0.5))
+    strobes, pointer, count, _ = tr.nco_step()
+    assert strobes.carried == 0x3FF
+    assert strobes.taken == 10
+    assert pointer == fraction(0.5) + 10 * NOMINAL - 16 * ONE
+    assert count == 0
+
+
+def test_nine_lanes_at_high_pitch():
+    pitch = fraction(1.65)
+    tr = active(pitch=pitch, pointer=fraction(1.5))
+    strobes, pointer, count, _ = tr.nco_step()
+    assert strobes.carried == 0x1FF
+    assert strobes.taken == 9
+    assert pointer == fraction(1.5) + 9 * pitch - 16 * ONE
+    assert count == 4
+
+
+def test_slow_profile_lanes():
+    tr = active(profile=1, pointer=fraction(1.0))
+    strobes, pointer, count, _ = tr.nco_step()
+    assert strobes.carried == 0b0101010101
+    assert strobes.taken == 5
+    assert [strobes.lane_count(k) for k in (0, 2, 4, 6, 8)] == [0, 1, 2, 3, 4]
+
+
+def test_drop_at_threshold_with_most_negative_q():
+    for offset, dropped in ((0, False), (-1, True)):
+        tr = active()
+        tr.qoffset = 0x200
+        tr.pointer = model.DROP_THRESHOLD + 512 * 256 - (10 * NOMINAL - 16 * ONE) + offset
+        strobes, pointer, count, _ = tr.nco_step()
+        assert strobes.dropped == dropped
+        assert strobes.carried == 0x3FF
+        assert count == (1 if dropped else 0)
+        expected = tr.pointer + (11 if dropped else 10) * NOMINAL - 16 * ONE
+        assert pointer == expected
+        tr.step({})
+        assert tr.drops == 0
+        tr.step({})
+        assert tr.drops == (1 if dropped else 0)
+        assert tr.events == (model.EVENT_DROP if dropped else 0)
+
+
+def test_renormalization_while_asleep():
+    tr = loaded()
+    tr.pointer = fraction(-5.0)
+    tr.count = 0
+    skipped = 0
+    taken = 0
+    for _ in range(8):
+        tr.step({})
+        skipped += tr.strobes.skipped
+        taken += tr.strobes.taken
+    assert skipped == 4
+    assert 0 <= tr.pointer < NOMINAL
+    assert tr.count == taken % 5
+    assert taken == 8 * 10 + 4
+
+
+def test_alignment_takes_one_strobe_fewer():
+    cases = (
+        (fraction(1.599), fraction(0.001), 0, True),
+        (fraction(0.001), fraction(1.599), 0, False),
+        (fraction(1.599), fraction(0.001), 1, False),
+    )
+    for own, partner, partner_valid, aligned in cases:
+        tr = active(pointer=own)
+        tr.control = 0x2
+        tr.alignment_pending = True
+        tr.pointer_delay = [own, own]
+        tr.partner_in_error = partner >> 8
+        tr.partner_in_valid = partner_valid
+        strobes, pointer, count, alignment = tr.nco_step()
+        assert alignment
+        assert strobes.aligned == aligned
+        lanes = 9 if aligned else 10
+        assert strobes.carried == (1 << lanes) - 1
+        assert count == lanes % 5
+        assert pointer == own + lanes * NOMINAL - 16 * ONE
+
+
+def test_drop_takes_precedence_over_alignment():
+    tr = active()
+    tr.control = 0x2
+    tr.alignment_pending = True
+    tr.pointer = model.DROP_THRESHOLD - (10 * NOMINAL - 16 * ONE) - 1
+    tr.pointer_delay = [fraction(1.599)] * 2
+    tr.partner_in_error = fraction(0.001) >> 8
+    strobes, pointer, count, alignment = tr.nco_step()
+    assert alignment
+    assert strobes.dropped and not strobes.aligned
+    assert strobes.carried == 0x3FF
+    assert count == 1
+    assert pointer == tr.pointer + 11 * NOMINAL - 16 * ONE
+
+
+def test_alignment_only_once():
+    tr = active(pointer=fraction(1.599))
+    tr.control = 0x2
+    tr.alignment_pending = True
+    tr.pointer_delay = [fraction(1.599)] * 2
+    tr.step({})
+    assert tr.strobes.aligned
+    assert not tr.alignment_pending
+    tr.pointer_delay = [fraction(1.599)] * 2
+    tr.step({})
+    assert not tr.strobes.aligned
+
+
+# Filter
+def test_filter_rounding_and_saturation():
+    tr = loaded()
+    taps = model.TAPS
+    tr.taps[0][0] = (0, 64) + (0,) * (taps - 2)
+    tr.taps[0][1] = (0, 1) + (0,) * (taps - 2)
+    tr.taps[0][2] = (127,) * taps
+    tr.taps[0][3] = (-128,) * taps
+    lanes = model.LaneRegisters()
+    lanes.valid = 1
+    cases = (
+        (0, [0, 5], 5),
+        (1, [0, 31], 0),
+        (1, [0, 32], 1),
+        (1, [0, -32], 0),
+        (1, [0, -33], -1),
+        (2, [31] * taps, 31),
+        (3, [31] * taps, -32),
+        (3, [-32] * taps, 31),
+    )
+    for address, samples, expected in cases:
+        tr.window_i = [0] * 48
+        tr.window_i[4:4 + len(samples)] = samples
+        lanes.start_i = [4] + [0] * 9
+        lanes.address_i = [address] + [0] * 9
+        tr.lanes = lanes
+        assert tr.filter_step().y_i[0] == expected, (address, samples)
+
+
+def test_filter_reads_its_taps_only():
+    tr = loaded()
+    taps = model.TAPS
+    tr.taps[0][5] = tuple(range(1, taps + 1))
+    lanes = model.LaneRegisters()
+    lanes.valid = 1
+    lanes.start_i = [7] + [0] * 9
+    lanes.address_i = [5] + [0] * 9
+    tr.lanes = lanes
+    tr.window_i = [0] * 48
+    tr.window_i[7:7 + taps] = [64] * taps
+    tr.window_i[6] = 31
+    tr.window_i[7 + taps] = 31
+    assert tr.filter_step().y_i[0] == taps * (taps + 1) // 2
+
+
+def test_coefficient_word_upper_byte_unused():
+    tr = model.LeeboardTR(taps=3)
+    tr.step({}, [("COEF_SEL", 2), ("COEF", 9, 0x7F3F02FE)])
+    assert tr.taps[2][9] == (-2, 2, 63)
+    assert tr.sram[2][9] == 0x3F02FE
+    tr = model.LeeboardTR(taps=4)
+    tr.step({}, [("COEF_SEL", 2), ("COEF", 9, 0x7F3F02FE)])
+    assert tr.taps[2][9] == (-2, 2, 63, 127)
+
+
+def test_window_start_and_phase():
+    tr = loaded()
+    tr.strobes = model.StrobeSet()
+    tr.strobes.valid = True
+    tr.strobes.carried = 0x3FF
+    tr.strobes.positions = [fraction(-15.0) + k * NOMINAL for k in range(10)]
+    tr.qoffset = 0x200
+    lanes = tr.phase_step()
+    assert lanes.start_i[0] == 0
+    assert lanes.start_q[0] == 0
+    assert lanes.address_i[0] == 0
+    assert lanes.address_q[0] == 64
+    tr.strobes.positions = [fraction(15.99) + fraction(3.0) for _ in range(10)]
+    lanes = tr.phase_step()
+    assert lanes.start_i[9] == 31
+    assert lanes.start_i[0] == 18
+
+
+# Detector and loop filter
+def test_detector_weights():
+    expected = [int(round(64 * math.sin(2 * math.pi * 0.8 * c))) for c in range(5)]
+    assert list(model.WEIGHTS) == expected
+
+
+def test_detector_error():
+    tr = loaded()
+    sums = model.Samples()
+    sums.valid = 0b10011
+    sums.y_i = [3, -5, 0, 0, 31, 9, 9, 9, 9, 9]
+    sums.y_q = [-4, 2, 0, 0, -32, 9, 9, 9, 9, 9]
+    sums.counts = [1, 2, 0, 0, 4, 0, 0, 0, 0, 0]
+    tr.sums = sums
+    for _ in range(3):
+        tr.step({})
+    total = 25 * -61 + 29 * -38 + (31 * 31 + 32 * 32) * 61
+    assert tr.error == (total >> 5, 1)
+    tr.step({})
+    assert tr.partner_out_valid == 1
+    assert tr.partner_out_error == total >> 5
+
+
+def test_detector_saturates():
+    tr = loaded()
+    sums = model.Samples()
+    sums.valid = 0x3FF
+    sums.y_i = [-32] * 10
+    sums.y_q = [-32] * 10
+    sums.counts = [4] * 10
+    tr.sums = sums
+    for _ in range(3):
+        tr.step({})
+    assert tr.error == (32767, 1)
+
+
+def test_loop_filter_rounding_and_saturation():
+    tr = loaded()
+    tr.gain[0] = model.gain_word(7, 4)
+    tr.loop_sum = (-9, 1)
+    tr.step({})
+    assert tr.dp == -2
+    assert tr.integrator == model.INTEGRATOR_RESET - 1
+    tr.step({})
+    assert tr.dp == 0
+    assert tr.candidate_dp == -2
+
+    tr.gain[0] = model.gain_word(4, 0)
+    tr.loop_sum = (-32768, 1)
+    tr.step({})
+    assert tr.dp == -32767
+    tr.loop_sum = (32767, 1)
+    tr.step({})
+    assert tr.dp == 32767
+
+    tr.gain[0] = model.gain_word(1, 1)
+    tr.loop_sum = (98301, 1)
+    tr.integrator = model.INTEGRATOR_MAX - 10
+    tr.step({})
+    assert tr.dp == model.DP_LIMIT
+    assert tr.integrator == model.INTEGRATOR_MAX
+    tr.loop_sum = (-98304, 1)
+    tr.integrator = model.INTEGRATOR_MIN + 10
+    tr.step({})
+    assert tr.dp == -model.DP_LIMIT
+    assert tr.integrator == model.INTEGRATOR_MIN
+
+    tr.gain[0] = 0
+    tr.loop_sum = (-98304, 1)
+    tr.step({})
+    assert tr.dp == 0
+    assert tr.integrator == model.INTEGRATOR_MIN
+
+
+def test_partner_weight():
+    tr = loaded(partner=True)
+    tr.own_delayed = (100, 1)
+    tr.partner_in_error = -30
+    tr.partner_in_valid = 1
+    tr.step({})
+    assert tr.loop_sum == (170, 1)
+    tr.control = 0
+    tr.own_delayed = (100, 1)
+    tr.partner_in_error = -30
+    tr.partner_in_valid = 1
+    tr.step({})
+    assert tr.loop_sum == (200, 1)
+
+
+# Table-complete flag
+def test_table_in_order_load_sets_flag():
+    tr = loaded()
+    assert tr.complete == [True, True]
+    assert tr.register_read("STATUS") == 0x18
+
+
+def test_table_gap_leaves_flag_clear():
+    tr = model.LeeboardTR()
+    writes = [("COEF", phase, 0x40) for phase in range(128) if phase != 77]
+    tr.step({}, writes)
+    assert tr.complete == [False, False]
+
+
+def test_table_out_of_order_and_single_macro_clear():
+    tr = loaded()
+    tr.step({}, [("COEF", 128 + 5, 0x40)])
+    assert tr.complete == [True, False]
+    tr = loaded()
+    tr.step({}, [("COEF_SEL", 3), ("COEF", 9, 0x40)])
+    assert tr.complete == [False, True]
+    assert tr.sram[3][9] == 0x40
+    assert tr.sram[4][9] != 0x40
+    tr.step({}, [("COEF_SEL", 0x100)] + [("COEF", phase, 0x40) for phase in range(1, 128)])
+    assert tr.complete == [False, True]
+
+
+def test_refused_writes_change_nothing():
+    tr = loaded()
+    wake(tr, 10)
+    assert tr.state == model.ACTIVE
+    out = tr.step({}, [("COEF", 0, 0x12), ("CONTROL", 1), ("PITCH", 0x060000), ("COEF_SEL", 20)])
+    assert out["pslverr"] == [True, True, True, True]
+    assert tr.complete == [True, True]
+    assert tr.control == 0
+    assert tr.coef_sel == 0x100
+
+
+# Controller timeline
+def test_wake_timeline():
+    tr = loaded()
+    tr.step({"sched_wake_req": 1})
+    history = [tr.step({"sched_wake_req": 1}) for _ in range(14)]
+    acks = [n + 1 for n, out in enumerate(history) if out["sched_wake_ack"]]
+    valid = [n + 1 for n, out in enumerate(history) if out["eq_valid"]]
+    errors = [n + 1 for n, out in enumerate(history) if out["partner_out_valid"]]
+    assert acks[0] == 4
+    assert valid[0] == 11
+    assert errors[0] == 14
+    assert [out["state"] for out in history[:4]] == [model.WAKING] * 3 + [model.ACTIVE]
+
+
+def test_sleep_timeline():
+    tr = loaded()
+    wake(tr, 40)
+    tr.step({"sched_sleep_req": 1})
+    history = [tr.step({"sched_sleep_req": 1}) for _ in range(20)]
+    acks = [n + 1 for n, out in enumerate(history) if out["sched_sleep_ack"]]
+    valid = [n + 1 for n, out in enumerate(history) if out["eq_valid"]]
+    errors = [n + 1 for n, out in enumerate(history) if out["partner_out_valid"]]
+    assert acks[0] == 17
+    assert valid[-1] == 7
+    assert errors[-1] == 10
+    assert history[0]["state"] == model.DRAIN
+    assert history[16]["state"] == model.ASLEEP
+    history = [tr.step({}) for _ in range(2)]
+    assert [out["sched_sleep_ack"] for out in history] == [1, 0]
+
+
+def test_both_requests_hold_state():
+    tr = loaded()
+    history = [tr.step({"sched_wake_req": 1, "sched_sleep_req": 1}) for _ in range(6)]
+    assert all(out["state"] == model.ASLEEP for out in history)
+    assert [out["sched_sleep_ack"] for out in history] == [0, 1, 1, 1, 1, 1]
+    assert all(out["sched_wake_ack"] == 0 for out in history)
+
+
+def test_incomplete_table_marks_nothing_valid():
+    tr = model.LeeboardTR()
+    history = wake(tr, 40)
+    assert all(out["eq_valid"] == 0 and out["partner_out_valid"] == 0 for out in history)
+    assert tr.events & model.EVENT_TABLE_MISS
+    assert tr.integrator == model.INTEGRATOR_RESET
+
+
+# Reset and latency
+def test_reset_values_and_first_step():
+    tr = model.LeeboardTR()
+    assert tr.pointer == 0 and tr.count == 0 and tr.dp == 0
+    assert tr.integrator == 0x06666666
+    tr.step({})
+    assert tr.strobes.skipped
+    assert tr.pointer == 11 * NOMINAL - 16 * ONE
+    assert tr.count == 1
+    tr.step({"rst": 1})
+    assert tr.pointer == 0 and tr.state == model.ASLEEP and tr.complete == [False, False]
+
+
+def test_adc_to_output_depth():
+    tr = loaded()
+    tr.qoffset = 0
+    wake(tr, 30, {"adc_i": [0] * 16, "adc_q": [0] * 16})
+    edge = None
+    for n in range(12):
+        word = [20] * 16 if n == 0 else [0] * 16
+        out = tr.step({"adc_i": word, "adc_q": [0] * 16})
+        if edge is None and any(out["eq_i"]):
+            edge = n
+    assert edge == 6
+
+
+def test_loop_latency():
+    tr = loaded()
+    tr.gain[0] = model.gain_word(1, 0)
+    zero = {"adc_i": [0] * 16, "adc_q": [0] * 16}
+    wake(tr, 40, zero)
+
+    # Hold lane 0 at sample 1.0, so that lane 9's last tap is the first sample of W2 and its weight is not zero
+    tr.pointer = fraction(1.0)
+    tr.count = 0
+    for samples, depth in ((range(16), 14), (range(4, 16), 15)):
+        probe = copy.deepcopy(tr)
+        shadow = copy.deepcopy(tr)
+        word = [25 if i in samples else 0 for i in range(16)]
+        moved = None
+        for n in range(20):
+            inputs = {"adc_i": word, "adc_q": word} if n == 0 else zero
+            probe.step(inputs)
+            shadow.step(zero)
+            if moved is None and probe.pointer != shadow.pointer:
+                moved = n
+        assert moved == depth, (samples, moved)
+
+
+def test_hex_file_matches_generator():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "cases", "coefficients.hex")
+    with open(path) as handle:
+        assert "model/coefficients.py" in handle.readline()
+    words = coefficients.read_hex(path)
+    assert words == coefficients.table_words()
+    for word in words:
+        assert word >> (8 * model.TAPS) == 0
+        assert sum(coefficients.unpack(word, model.TAPS)) == 64
+
+
+def test_tables_interpolate():
+    for profile, limit in ((0, -27.0), (1, -40.0)):
+        table = coefficients.profile_table(profile)
+        assert table[0] == [0, 64, 0] or profile == 1
+        mean, worst, _ = coefficients.table_error(profile, table)
+        assert worst < limit, (profile, worst)
+
+
+if __name__ == "__main__":
+    tests = [name for name in sorted(globals()) if name.startswith("test_")]
+    failed = 0
+    for name in tests:
+        try:
+            globals()[name]()
+            print("PASS %s" % name)
+        except Exception as exception:
+            failed += 1
+            print("FAIL %s: %r" % (name, exception))
+    print("%d of %d tests passed" % (len(tests) - failed, len(tests)))
+    sys.exit(1 if failed else 0)

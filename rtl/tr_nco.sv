@@ -1,0 +1,173 @@
+// Strobe NCO
+
+module tr_nco (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [23:0]      pitch,
+  input  logic [15:0]      step,
+  input  logic [9:0]       q_offset,
+  input  logic             profile,
+  input  logic             asleep,
+  input  logic             mark_valid,
+  input  logic             align,
+  input  logic             partner_enable,
+  input  logic [15:0]      partner_pointer,
+  input  logic             partner_valid,
+  input  logic [15:0]      own_pointer,
+  output logic [23:0]      pointer,
+  output logic [9:0][15:0] lane_position,
+  output logic [9:0]       lane_strobe,
+  output logic [2:0]       strobe_count,
+  output logic             drop
+);
+
+  localparam int CANDIDATES = 13;
+  localparam int FIRST_LOOP = 6;
+  localparam logic [23:0] WINDOW_OFFSET = 24'h400000;
+  localparam logic [23:0] DROP_MARGIN = 24'h3B8000;
+
+  logic [CANDIDATES-1:0][23:0] candidate;
+  logic [23:0]                 drop_candidate;
+  logic [15:0]                 align_threshold;
+  logic [23:0]                 step_extended;
+  logic [23:0]                 q_negative;
+  logic [23:0]                 pointer_loop_n;
+  logic [CANDIDATES-1:0][23:0] sum;
+  logic [23:0]                 drop_sum;
+  logic                        drop_negative;
+  logic                        stop_8;
+  logic                        stop_9;
+  logic                        keep_10;
+  logic                        drop_event;
+  logic signed [17:0]          pointer_difference;
+  logic                        align_request;
+  logic [CANDIDATES-1:FIRST_LOOP][2:0]  count_after;
+  logic [CANDIDATES-1:FIRST_LOOP][26:0] choice;
+  logic [3:0][26:0]            leaf;
+  logic [23:0]                 pointer_next;
+  logic [2:0]                  count_next;
+  logic [2:0]                  count;
+
+  function automatic logic [2:0] modulo5(input logic [4:0] value);
+    logic [4:0] rest;
+    rest = value;
+    if (rest >= 5'd10) begin
+      rest = rest - 5'd10;
+    end
+    if (rest >= 5'd5) begin
+      rest = rest - 5'd5;
+    end
+    return rest[2:0];
+  endfunction
+
+  // Precompute candidates and thresholds
+  assign step_extended = {{8{step[15]}}, step};
+  assign q_negative = q_offset[9] ? {{6{1'b1}}, q_offset, 8'h00} : 24'h000000;
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      candidate[k] <= 24'(k) * pitch + step_extended - WINDOW_OFFSET;
+    end
+    drop_candidate <= 24'(10) * pitch + step_extended - WINDOW_OFFSET + DROP_MARGIN + q_negative;
+    align_threshold <= profile ? pitch[23:8] : {1'b0, pitch[23:9]};
+  end
+
+  // Form candidate pointers
+  always_comb begin
+    for (int k = 0; k < CANDIDATES; k++) begin
+      sum[k] = ((k < FIRST_LOOP) ? pointer : ~pointer_loop_n) + candidate[k];
+    end
+  end
+
+  assign drop_sum = ~pointer_loop_n + drop_candidate;
+  assign drop_negative = signed'(drop_sum) < 0;
+
+  // Find the first strobe past W1
+  assign stop_8 = !sum[8][23];
+  assign stop_9 = !profile && !sum[9][23];
+  assign keep_10 = asleep ? !sum[10][23] : !drop_negative;
+  assign drop_event = !stop_8 && !stop_9 && !asleep && drop_negative;
+
+  // Compare with the partner pointer
+  assign pointer_difference = 18'(signed'(own_pointer)) - 18'(signed'(partner_pointer));
+  assign align_request = align && partner_enable && !partner_valid && (pointer_difference > signed'({2'b00, align_threshold}));
+
+  // Pair each candidate with its count
+  always_comb begin
+    for (int k = FIRST_LOOP; k < CANDIDATES; k++) begin
+      count_after[k] = modulo5(5'(count) + (profile ? 5'(k / 2) : 5'(k)));
+      choice[k] = {count_after[k], sum[k]};
+    end
+  end
+
+  // Take one spacing back when aligning
+  always_comb begin
+    if (!align_request) begin
+      leaf[0] = choice[8];
+      leaf[1] = choice[9];
+      leaf[2] = choice[10];
+    end else if (profile) begin
+      leaf[0] = choice[6];
+      leaf[1] = choice[8];
+      leaf[2] = choice[8];
+    end else begin
+      leaf[0] = choice[7];
+      leaf[1] = choice[8];
+      leaf[2] = choice[9];
+    end
+    leaf[3] = profile ? choice[12] : choice[11];
+  end
+
+  // Select the next pointer and count
+  always_comb begin
+    if (stop_8) begin
+      {count_next, pointer_next} = leaf[0];
+    end else if (stop_9) begin
+      {count_next, pointer_next} = leaf[1];
+    end else if (keep_10) begin
+      {count_next, pointer_next} = leaf[2];
+    end else begin
+      {count_next, pointer_next} = leaf[3];
+    end
+  end
+
+  // Register pointer and count
+  // Keep a second, inverted copy of p for the recurrence so that synthesis does not merge it with the output copy.
+  // The copy carries only the loop's adders, which cuts the fanout on the critical path.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_loop_n <= '1;
+      pointer <= '0;
+      count <= '0;
+      drop <= 1'b0;
+    end else begin
+      pointer_loop_n <= ~pointer_next;
+      pointer <= pointer_next;
+      count <= count_next;
+      drop <= drop_event;
+    end
+  end
+
+  // Check that lanes 0 to 7 carry strobes
+  // Selection starts at lane 8 because h stays within 1.55 to 1.65, p below 3.3 and dp within 1/8, so c_7 < 0 always.
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (sum[7][23]) else $error("tr_nco: c_7 is not negative");
+    end
+  end
+
+  // Hand the strobe set to the phase generator
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      lane_strobe[k] = mark_valid && (!profile || k % 2 == 0);
+    end
+    lane_strobe[8] = mark_valid && !stop_8;
+    lane_strobe[9] = mark_valid && !profile && !stop_8 && !stop_9;
+    for (int k = 0; k < 10; k++) begin
+      lane_position[k] = sum[k][23:8];
+    end
+  end
+
+  assign strobe_count = count;
+
+endmodule

@@ -1,0 +1,352 @@
+// Model cross-check harness
+
+`timescale 1ps / 1ps
+
+module compare_tb;
+
+  localparam int DSP_HALF = 444;
+  localparam int PCLK_HALF = 5000;
+  localparam int PCLK_START = 1713;
+  localparam int RESET_CYCLES = 20;
+  localparam int SEGMENT_WORDS = 8192;
+  localparam int APB_TIMEOUT = 64;
+  localparam int HANDSHAKE_TIMEOUT = 64;
+  localparam int SETTLE_CYCLES = 40;
+
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h010;
+  localparam logic [11:0] ADDRESS_QOFFSET = 12'h014;
+  localparam logic [11:0] ADDRESS_GAIN0 = 12'h018;
+  localparam logic [11:0] ADDRESS_GAIN1 = 12'h01C;
+  localparam logic [11:0] ADDRESS_PITCH = 12'h020;
+  localparam logic [11:0] ADDRESS_COEF_SEL = 12'h028;
+  localparam logic [11:0] ADDRESS_COEF = 12'h400;
+
+  // Ports
+  logic clk_dsp = 1'b0;
+  logic pclk = 1'b0;
+  logic scan_clk = 1'b0;
+  logic rst_dsp_n = 1'b0;
+  logic presetn = 1'b0;
+  logic scan_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+  logic [95:0] adc_data_i = '0;
+  logic [95:0] adc_data_q = '0;
+  logic [59:0] eq_data_i;
+  logic [59:0] eq_data_q;
+  logic [9:0] eq_valid;
+  logic [15:0] partner_out_error;
+  logic partner_out_valid;
+  logic [15:0] partner_in_error = '0;
+  logic partner_in_valid = 1'b0;
+  logic sched_wake_req = 1'b0;
+  logic sched_sleep_req = 1'b0;
+  logic sched_wake_ack;
+  logic sched_sleep_ack;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = 4'hF;
+  logic [2:0] apb_pprot = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  leeboard_tr dut (.*);
+
+  // Scenario settings
+  string stimulus_first;
+  string stimulus_second;
+  string coefficient_file;
+  string trace_file;
+  int burst_first = 3000;
+  int burst_second = 1500;
+  int gain0 = 32'h0705;
+  int gain1 = 32'h0703;
+  int qoffset_first = 32'h3C0;
+  int qoffset_second = 32'h3A0;
+  int pitch_first = 32'h0666A5;
+  int pitch_second = 32'h0663F1;
+  int offset_first = 900;
+  int offset_second = 1700;
+
+  logic [191:0] segment_first [SEGMENT_WORDS];
+  logic [191:0] segment_second [SEGMENT_WORDS];
+  logic [31:0] coefficients [256];
+
+  int trace;
+  int edge_index = -1;
+  int segment = 0;
+  int segment_base = 0;
+  int partner_offset = 0;
+  bit init_done = 1'b0;
+  bit sleep_done = 1'b0;
+  bit finished = 1'b0;
+  int pitch_pending = -1;
+  int coef_pending = -1;
+  logic [31:0] coef_pending_data;
+
+  // Clocks
+  always #DSP_HALF clk_dsp = ~clk_dsp;
+
+  initial begin
+    #PCLK_START;
+    forever #PCLK_HALF pclk = ~pclk;
+  end
+
+  // Read the scenario
+  initial begin
+    if (!$value$plusargs("first=%s", stimulus_first) || !$value$plusargs("second=%s", stimulus_second)
+        || !$value$plusargs("coefficients=%s", coefficient_file) || !$value$plusargs("trace=%s", trace_file)) begin
+      $fatal(1, "compare_tb: +first, +second, +coefficients and +trace are required");
+    end
+    void'($value$plusargs("burst_first=%d", burst_first));
+    void'($value$plusargs("burst_second=%d", burst_second));
+    void'($value$plusargs("gain0=%h", gain0));
+    void'($value$plusargs("gain1=%h", gain1));
+    // Mark the last entries so that a short file shows
+    segment_first[SEGMENT_WORDS-1] = '1;
+    segment_second[SEGMENT_WORDS-1] = '1;
+    coefficients[255] = 32'hDEADBEEF;
+    $readmemh(stimulus_first, segment_first);
+    $readmemh(stimulus_second, segment_second);
+    $readmemh(coefficient_file, coefficients);
+    if (segment_first[SEGMENT_WORDS-1] == '1 || segment_second[SEGMENT_WORDS-1] == '1
+        || coefficients[255] == 32'hDEADBEEF) begin
+      $fatal(1, "compare_tb: a stimulus or coefficient file is short");
+    end
+    trace = $fopen(trace_file, "w");
+    if (trace == 0) begin
+      $fatal(1, "compare_tb: cannot open %s", trace_file);
+    end
+  end
+
+  // Resets
+  initial begin
+    repeat (RESET_CYCLES) @(negedge clk_dsp);
+    rst_dsp_n = 1'b1;
+  end
+
+  initial begin
+    repeat (5) @(posedge pclk);
+    #1;
+    presetn = 1'b1;
+  end
+
+  // APB transfers
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    int waited;
+    @(posedge pclk);
+    #1;
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = data;
+    apb_pstrb = 4'hF;
+    @(posedge pclk);
+    #1;
+    apb_penable = 1'b1;
+    waited = 0;
+    do begin
+      @(posedge pclk);
+      waited++;
+      if (waited > APB_TIMEOUT) begin
+        $fatal(1, "compare_tb: APB write to 0x%03h timed out", address);
+      end
+    end while (!apb_pready);
+    if (apb_pslverr) begin
+      $fatal(1, "compare_tb: APB write to 0x%03h ended with PSLVERR", address);
+    end
+    #1;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  // Load, set up, and reconfigure in the sleep gap
+  initial begin
+    wait (rst_dsp_n && presetn);
+    repeat (12) @(posedge pclk);
+    apb_write(ADDRESS_COEF_SEL, 32'h100);
+    for (int address = 0; address < 256; address++) begin
+      apb_write(ADDRESS_COEF + 12'(4 * address), coefficients[address]);
+    end
+    apb_write(ADDRESS_GAIN0, gain0);
+    apb_write(ADDRESS_GAIN1, gain1);
+    apb_write(ADDRESS_QOFFSET, qoffset_first);
+    apb_write(ADDRESS_PITCH, pitch_first);
+    apb_write(ADDRESS_CONTROL, 32'h2);
+    init_done = 1'b1;
+    $display("compare_tb: table loaded and registers set at edge %0d", edge_index);
+    wait (sleep_done);
+    apb_write(ADDRESS_CONTROL, 32'h3);
+    apb_write(ADDRESS_QOFFSET, qoffset_second);
+    apb_write(ADDRESS_PITCH, pitch_second);
+    sleep_done = 1'b0;
+  end
+
+  // Scheduler requests
+  task automatic handshake(input bit wake);
+    int waited;
+    @(negedge clk_dsp);
+    if (wake) begin
+      sched_wake_req = 1'b1;
+    end else begin
+      sched_sleep_req = 1'b1;
+    end
+    waited = 0;
+    do begin
+      @(negedge clk_dsp);
+      waited++;
+      if (waited > HANDSHAKE_TIMEOUT) begin
+        $fatal(1, "compare_tb: no %s acknowledge", wake ? "wake" : "sleep");
+      end
+    end while (!(wake ? sched_wake_ack : sched_sleep_ack));
+    sched_wake_req = 1'b0;
+    sched_sleep_req = 1'b0;
+  endtask
+
+  initial begin
+    wait (init_done);
+    repeat (SETTLE_CYCLES) @(negedge clk_dsp);
+    partner_offset = offset_first;
+    $display("compare_tb: first wake at edge %0d", edge_index);
+    handshake(1'b1);
+    repeat (burst_first) @(negedge clk_dsp);
+    $display("compare_tb: sleep at edge %0d", edge_index);
+    handshake(1'b0);
+    sleep_done = 1'b1;
+    wait (!sleep_done);
+    repeat (SETTLE_CYCLES) @(negedge clk_dsp);
+    segment = 1;
+    segment_base = edge_index;
+    repeat (SETTLE_CYCLES) @(negedge clk_dsp);
+    partner_offset = offset_second;
+    $display("compare_tb: second wake at edge %0d", edge_index);
+    handshake(1'b1);
+    repeat (burst_second) @(negedge clk_dsp);
+    finished = 1'b1;
+  end
+
+  // Count edges from the first one after reset
+  always @(posedge clk_dsp) begin
+    if (dut.rst_n) begin
+      edge_index <= edge_index + 1;
+    end
+  end
+
+  // Catch loads that land at the next edge
+  always @(negedge clk_dsp) begin
+    pitch_pending <= dut.u_apb.pitch_load ? int'(dut.u_apb.pitch_value) : -1;
+    coef_pending <= (dut.u_apb.start && dut.u_apb.coef_access && dut.u_apb.accept && dut.u_apb.request_write)
+                    ? int'(dut.u_apb.request_address[7:0]) : -1;
+    coef_pending_data <= dut.u_apb.request_data;
+  end
+
+  // Probed clk_dsp registers
+  function automatic logic [31:0] probe_control();
+    return {30'h0, dut.u_apb.partner_enable, dut.u_apb.control_profile};
+  endfunction
+
+  function automatic logic [31:0] probe_gain(input int profile);
+    return {19'h0, dut.u_apb.gain_integral[profile], 3'b000, dut.u_apb.gain_proportional[profile]};
+  endfunction
+
+  // Rebuild the 32-bit integrator from the pitch, since the RTL may keep fewer upper bits
+  function automatic logic [31:0] probe_integrator();
+    return {dut.u_loop.pitch, dut.u_loop.integrator[7:0]};
+  endfunction
+
+  function automatic logic [31:0] probe_coef_sel();
+    return {23'h0, dut.u_apb.coef_broadcast, 3'b000, dut.u_apb.coef_select};
+  endfunction
+
+  logic [31:0] last_control;
+  logic [31:0] last_qoffset;
+  logic [31:0] last_gain0;
+  logic [31:0] last_gain1;
+  logic [31:0] last_coef_sel;
+  logic [95:0] driven_i = '0;
+  logic [95:0] driven_q = '0;
+  logic driven_wake = 1'b0;
+  logic driven_sleep = 1'b0;
+  logic [15:0] driven_partner_error = '0;
+  logic driven_partner_valid = 1'b0;
+
+  // Write one trace line per edge, then drive the next inputs
+  always @(negedge clk_dsp) begin
+    logic [191:0] word;
+    if (edge_index == 0) begin
+      $fwrite(trace, "I CONTROL=%0h QOFFSET=%0h GAIN0=%0h GAIN1=%0h COEF_SEL=%0h PITCH=%0h\n",
+              probe_control(), dut.u_apb.q_offset, probe_gain(0), probe_gain(1), probe_coef_sel(), dut.u_loop.pitch);
+      last_control = probe_control();
+      last_qoffset = 32'(dut.u_apb.q_offset);
+      last_gain0 = probe_gain(0);
+      last_gain1 = probe_gain(1);
+      last_coef_sel = probe_coef_sel();
+    end
+    if (edge_index >= 0) begin
+      if (coef_pending >= 0) begin
+        $fwrite(trace, "W COEF %0h %08h\n", coef_pending, coef_pending_data);
+      end
+      if (pitch_pending >= 0) begin
+        $fwrite(trace, "W PITCH %0h\n", pitch_pending);
+      end
+      if (probe_coef_sel() != last_coef_sel) begin
+        last_coef_sel = probe_coef_sel();
+        $fwrite(trace, "W COEF_SEL %0h\n", last_coef_sel);
+      end
+      if (probe_control() != last_control) begin
+        last_control = probe_control();
+        $fwrite(trace, "W CONTROL %0h\n", last_control);
+      end
+      if (32'(dut.u_apb.q_offset) != last_qoffset) begin
+        last_qoffset = 32'(dut.u_apb.q_offset);
+        $fwrite(trace, "W QOFFSET %0h\n", last_qoffset);
+      end
+      if (probe_gain(0) != last_gain0) begin
+        last_gain0 = probe_gain(0);
+        $fwrite(trace, "W GAIN0 %0h\n", last_gain0);
+      end
+      if (probe_gain(1) != last_gain1) begin
+        last_gain1 = probe_gain(1);
+        $fwrite(trace, "W GAIN1 %0h\n", last_gain1);
+      end
+      $fwrite(trace, "E %0d %b %b %04h %b %024h %024h %03h %015h %015h %04h %b %b %b %06h %0d %04h %08h %0d %04h %b %04h %0h\n",
+              edge_index, driven_wake, driven_sleep, driven_partner_error, driven_partner_valid, driven_i, driven_q,
+              eq_valid, eq_data_i, eq_data_q, partner_out_error, partner_out_valid, sched_wake_ack, sched_sleep_ack,
+              dut.u_nco.pointer, dut.u_nco.count, dut.u_loop.step, probe_integrator(), dut.u_sleep.state,
+              dut.u_ted.error, dut.u_ted.error_valid, dut.u_apb.drops, dut.u_apb.events);
+    end
+    if (finished) begin
+      $fclose(trace);
+      $display("compare_tb: wrote %0d edges to %s", edge_index + 1, trace_file);
+      $finish;
+    end
+
+    // Drive the inputs for the next edge
+    if (segment == 0) begin
+      word = segment_first[(edge_index + 1) % SEGMENT_WORDS];
+    end else begin
+      word = segment_second[(edge_index + 1 - segment_base) % SEGMENT_WORDS];
+    end
+    adc_data_i = word[95:0];
+    adc_data_q = word[191:96];
+    partner_in_valid = partner_out_valid;
+    partner_in_error = partner_out_valid ? partner_out_error : partner_out_error - 16'(partner_offset);
+    driven_i = adc_data_i;
+    driven_q = adc_data_q;
+    driven_partner_error = partner_in_error;
+    driven_partner_valid = partner_in_valid;
+  end
+
+  // Record the requests as the edge samples them
+  always @(posedge clk_dsp) begin
+    driven_wake <= sched_wake_req;
+    driven_sleep <= sched_sleep_req;
+  end
+
+endmodule
