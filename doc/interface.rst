@@ -236,13 +236,13 @@ Addresses are byte addresses. Unused bits read 0.
      - GAIN0
      - RW
      - clk_dsp
-     - see below
+     - 0x0705
      - [4:0] KP shift, [12:8] KI shift for profile 0; 0 turns the path off
    * - 0x01C
      - GAIN1
      - RW
      - clk_dsp
-     - see below
+     - 0x0703
      - the same for profile 1
    * - 0x020
      - PITCH
@@ -267,11 +267,13 @@ Addresses are byte addresses. Unused bits read 0.
      - RW
      - clk_dsp
      - unknown
-     - word {profile, phase} at address 0x400 + 4 x (128 profile + phase); four coefficients, tap i in bits 8i+7:8i
+     - word {profile, phase} at address 0x400 + 4 x (128 profile + phase); three coefficients, tap i in bits 8i+7:8i; bits 31:24 are written as 0 and read as 0
 
-GAIN0 and GAIN1 reset to the loop gains that the reference model gives for
-relock within 4,000 cycles (KP 7, KI 14 at both profiles unless the model
-section of the specification says otherwise).
+GAIN0 resets to 0x0705 (KP 5, KI 7) and GAIN1 to 0x0703 (KP 3, KI 7), the
+gains with which the reference model relocks within 4,000 cycles at both
+rates. EVENTS and DROPS change one edge after the NCO step that drops a
+strobe, and a flag or count raised at the same edge as a clearing write wins
+over the clear. TABLE_MISS is set at edge w+2 of a wake.
 
 A COEF write goes to all twenty macros when COEF_SEL.BROADCAST is set, else to
 the macro that COEF_SEL selects. A COEF read always comes from the selected
@@ -287,7 +289,7 @@ Resets and their minimum lengths
      - Minimum assertion
      - Release
    * - rst_dsp_n
-     - 16 clk_dsp cycles with clk_dsp running
+     - 64 clk_dsp cycles (56.9 ns) with clk_dsp and pclk running
      - two clk_dsp flops, then two more pclk flops for the APB flag
    * - presetn
      - 4 pclk cycles with pclk running

@@ -51,9 +51,11 @@ At both rates the output is 1.25 samples per symbol, so output sample n lies
 at symbol phase 0.8n. Lane k's strobe stays near sample 1.6k at both rates,
 and the odd lanes are gated off at 4.5 GBd.
 
-The size parameter TAPS sets the taps per lane filter. It is 4 in this
-design. Values 3 to 6 are accepted by the RTL; 5 and 6 need the 256x64 macro
-and have not been verified.
+The size parameter TAPS sets the taps per lane filter. It is 3 in this
+design, chosen at the first synthesis to bring the block nearest its planned
+50,000 cells: at 4 taps the logic came to 61,673 cells, and 3 taps removes
+about 17% of it. Values 3 to 6 are accepted by the RTL. 5 and 6 need the
+256x64 macro, and only 3 is verified.
 
 Number formats
 --------------
@@ -97,7 +99,8 @@ cycle:
 A position t is measured in samples from the start of W1, so window index
 16 + floor(t) holds the sample at or just before t. A lane filter with TAPS
 taps reads the samples from index s = 16 + floor(t) - ceil(TAPS/2) + 1
-upward. For TAPS = 4 that is floor(t) - 1 to floor(t) + 2.
+upward. For TAPS = 3 that is floor(t) - 1 to floor(t) + 1, and for TAPS = 4
+floor(t) - 1 to floor(t) + 2.
 
 Each lane and tributary has its own selector, which picks TAPS consecutive
 samples starting at s. The selector of lane k covers only the starts that
@@ -109,7 +112,7 @@ lane k can reach:
   pointer at 4.5 GBd, the largest pitch, the largest Q offset and the
   proportional step)
 
-.. list-table:: Selector starts by lane (TAPS = 4)
+.. list-table:: Selector starts by lane (TAPS = 3 or 4)
    :header-rows: 1
 
    * - Lane
@@ -239,7 +242,8 @@ Interpolator lanes
 
 Each lane has an I filter and a Q filter, each with its own SRAM. The SRAM
 word at {profile, φ} holds the coefficients of phase φ: coefficient i (for
-the sample at start + i) in bits 8i+7 to 8i. The filter computes
+the sample at start + i) in bits 8i+7 to 8i. With three taps, bits 31:24 of
+the 32-bit macro are written as 0 and not used. The filter computes
 
    acc = sum over i of coef_i x_i
 
@@ -359,7 +363,8 @@ and otherwise u = 2 e_own (18 bits). With shifts kp and ki from the gain
 register of the latched profile (0 turns a path off):
 
 * dp = (16 u) >> kp, saturated to ±32767 (1/8 sample), applied once
-* integrator += sign-extended u >> ki, saturated to 1.55 and 1.65
+* integrator += sign-extended u >> ki, saturated to 0x06333334 and
+  0x06999999 (the nearest values inside 1.55 and 1.65)
 
 Cycles without a valid own error give dp = 0 and hold the integrator, so the
 integrator holds through sleep. The own error counts twice the partner's, so
@@ -371,8 +376,11 @@ The detector's gain per sample of timing error is about six times lower at
 4.5 GBd, where a cycle carries half as many output samples and a sample is
 half as large a part of a symbol. The gains are therefore set per profile.
 Note that the detector at 1.25 samples per symbol has self-noise, so the
-locked timing wanders by about 0.1 symbol RMS in the reference model at
-these gains.
+locked timing wanders by 0.03 to 0.065 symbol RMS in the reference model at
+these gains, with 500-set windows up to about 0.09 symbol. After a one-sided
+reset at 4.5 GBd the difference between X and Y falls to a few hundredths of
+a symbol within 4,000 cycles but takes longer to vanish, because the reset
+instance restarts at the nominal pitch.
 
 Partner exchange
 ----------------
@@ -396,7 +404,7 @@ that went to sleep at p = +0.001 and p = -0.001 would be renormalized to
 0.001 and 1.599 and stay one output sample apart for the whole burst.
 
 Note that the comparison is three cycles old. If one pointer crosses the end of
-a spacing in those two cycles, the lane assignment differs for the few
+a spacing in those three cycles, the lane assignment differs for the few
 cycles until the other crosses too, as it does during a burst.
 
 Sleep, wake and loads
@@ -503,9 +511,15 @@ since the scan flops have no asynchronous reset.
 
 While the synchronized rst_dsp_n is asserted, every regional gate enable is
 forced on, so the synchronous resets reach every gated register, and the
-SRAM enables are held low. The minimum rst_dsp_n assertion is 16 clk_dsp
-cycles with clk_dsp running: two edges to pass the forced enables through the
-gates and reset the gated registers, with margin. After release the block is
+SRAM enables are held low. The minimum rst_dsp_n assertion is 64 clk_dsp
+cycles (56.9 ns) with both clocks running. The clk_dsp side needs only two
+edges to pass the forced enables through the gates and reset the gated
+registers. The length is set by the APB side: the dsp-reset flag reaches the
+APB logic up to three pclk edges after rst_dsp_n falls, the access then ends
+and withdraws its request at the next pclk edge, and the withdrawal takes two
+clk_dsp edges to cross. That is at most 42 ns, so a request raised just
+before the flag is seen is withdrawn while the clk_dsp side is still in
+reset, and never performed. After release the block is
 in ASLEEP with p = 0, count 0, the integrator at 0x06666666 (h = 0x066666,
 about 1.6), dp = 0 and the control registers at their reset values. Both
 table-complete flags are clear, since the SRAM contents are unknown.
@@ -528,7 +542,10 @@ rst_dsp_n is never performed. The flag is held for at least four pclk cycles
 after rst_dsp_n rises, by which time the clk_dsp side is out of reset.
 
 The minimum presetn assertion is 4 pclk cycles. presetn alone resets the APB
-side and drops any pending request. The clk_dsp side keeps its registers and
+side and drops any pending request. The APB side leaves reset two pclk edges
+after presetn rises, while the requester may start an access at once. The
+completer therefore serves an access whose setup phase it missed: it acts on
+the access phase (psel and penable high) alone. The clk_dsp side keeps its registers and
 drops its acknowledge once it sees the request low. A new access starts only
 when the acknowledge is low.
 
@@ -540,7 +557,7 @@ when the acknowledge is low.
      - What it clears
      - What the other domain sees
    * - rst_dsp_n alone
-     - 16 clk_dsp cycles
+     - 64 clk_dsp cycles
      - datapath, NCO, loop, controller, loader, clk_dsp registers
      - APB accesses to clk_dsp registers end with PSLVERR; ID reads normally
    * - presetn alone

@@ -1,0 +1,93 @@
+// leeboard-TR top-level testbench
+
+module leeboard_tr_tb;
+  import tr_bench_pkg::*;
+  import tr_bench_env_pkg::*;
+
+  tr_bench_if bus ();
+  Bench env;
+
+  leeboard_tr dut (
+    .clk_dsp(bus.clk_dsp),
+    .rst_dsp_n(bus.rst_dsp_n),
+    .pclk(bus.pclk),
+    .presetn(bus.presetn),
+    .scan_clk(bus.scan_clk),
+    .scan_mode(bus.scan_mode),
+    .scan_en(bus.scan_en),
+    .scan_in(bus.scan_in),
+    .scan_out(bus.scan_out),
+    .adc_data_i(bus.adc_data_i),
+    .adc_data_q(bus.adc_data_q),
+    .eq_data_i(bus.eq_data_i),
+    .eq_data_q(bus.eq_data_q),
+    .eq_valid(bus.eq_valid),
+    .partner_out_error(bus.partner_out_error),
+    .partner_out_valid(bus.partner_out_valid),
+    .partner_in_error(bus.partner_in_error),
+    .partner_in_valid(bus.partner_in_valid),
+    .apb_psel(bus.apb_psel),
+    .apb_penable(bus.apb_penable),
+    .apb_pwrite(bus.apb_pwrite),
+    .apb_paddr(bus.apb_paddr),
+    .apb_pwdata(bus.apb_pwdata),
+    .apb_pstrb(bus.apb_pstrb),
+    .apb_pprot(bus.apb_pprot),
+    .apb_prdata(bus.apb_prdata),
+    .apb_pready(bus.apb_pready),
+    .apb_pslverr(bus.apb_pslverr),
+    .sched_sleep_req(bus.sched_sleep_req),
+    .sched_wake_req(bus.sched_wake_req),
+    .sched_sleep_ack(bus.sched_sleep_ack),
+    .sched_wake_ack(bus.sched_wake_ack)
+  );
+
+  // Clocks
+  initial begin
+    env = new();
+    env.vif = bus;
+    env.configure();
+    if (env.period_dsp < 0.1 || env.period_dsp > 100.0) begin
+      $display("BENCH FAIL: clk_dsp period %f out of range", env.period_dsp);
+      $finish;
+    end
+    fork
+      forever #(env.period_dsp / 2.0) bus.clk_dsp = ~bus.clk_dsp;
+      begin
+        #(real'((env.seed * 7919) % 1000) / 100.0);
+        forever #(env.period_apb / 2.0) bus.pclk = ~bus.pclk;
+      end
+    join_none
+  end
+
+  // Watchdog
+  initial begin
+    #1;
+    #(env.watchdog_us * 1000.0);
+    $display("BENCH FAIL: watchdog expired after %0.1f us in test %s", env.watchdog_us, env.test_name);
+    $finish;
+  end
+
+  // Edges
+  always @(negedge bus.rst_dsp_n)
+    env.rst_fell = 1;
+
+  always @(posedge bus.clk_dsp) begin
+    env.on_clk_rise();
+    env.count_outputs();
+  end
+
+  always @(negedge bus.clk_dsp)
+    env.on_clk_fall();
+
+  always @(posedge bus.pclk)
+    env.on_pclk_rise();
+
+  // Test
+  initial begin
+    #0;
+    env.run();
+    $finish;
+  end
+
+endmodule

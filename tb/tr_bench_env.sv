@@ -1,0 +1,1704 @@
+// leeboard-TR bench environment
+
+package tr_bench_env_pkg;
+  import tr_bench_pkg::*;
+
+  class Bench;
+    localparam int LAG = 16;
+    localparam int HISTORY = 64;
+    localparam int WINDOW = 100;
+    localparam int APB_TIMEOUT = 200;
+    localparam real LOCK_PHASE = 0.05;
+    localparam int SPAN_BLOCKS = 5;
+    localparam real HOLD_PHASE = 0.25;
+
+    localparam logic [11:0] A_ID = 12'h000;
+    localparam logic [11:0] A_STATUS = 12'h004;
+    localparam logic [11:0] A_EVENTS = 12'h008;
+    localparam logic [11:0] A_DROPS = 12'h00C;
+    localparam logic [11:0] A_CONTROL = 12'h010;
+    localparam logic [11:0] A_QOFFSET = 12'h014;
+    localparam logic [11:0] A_GAIN0 = 12'h018;
+    localparam logic [11:0] A_GAIN1 = 12'h01C;
+    localparam logic [11:0] A_PITCH = 12'h020;
+    localparam logic [11:0] A_COEF_SEL = 12'h028;
+    localparam logic [11:0] A_COEF = 12'h400;
+
+    typedef enum int {PIN_MIRROR, PIN_DRIVEN, PIN_EMULATED} partner_mode_t;
+
+    virtual tr_bench_if vif;
+
+    // Run settings
+    string test_name = "workload";
+    real rate_ppm = -1.0;
+    real relock_phase = -0.45;
+    int preset = 0;
+    int seed = 1;
+    real period_dsp = 0.8888;
+    real period_apb = 10.0;
+    real watchdog_us = 200.0;
+    string coef_file = "tests/cases/coefficients.hex";
+    logic [31:0] coef_table [256];
+
+    TrModel model;
+    TrModel partner;
+    Stimulus stim;
+    partner_mode_t partner_mode = PIN_MIRROR;
+    logic [15:0] drive_pin_error = '0;
+    bit drive_pin_valid = 0;
+    bit partner_wake = 0;
+    bit partner_sleep = 0;
+    bit partner_rst_n = 1;
+
+    int errors = 0;
+    longint edge_no = 0;
+    longint model_edge = 0;
+
+    // Checking ledger
+    longint first_low_edge = -1;
+    longint reset_fall_edge = -1;
+
+    // Stop on the first few failures, keep counting the rest
+    function void fail(string text);
+      errors++;
+      if (errors <= 30)
+        $display("BENCH FAIL: %s", text);
+    endfunction
+
+    function void note(string text);
+      $display("[%0t] %s", $time, text);
+    endfunction
+
+    // Reset synchronizer seen from the bench
+    bit sync1 = 0;
+    bit sync2 = 0;
+    bit rst_fell = 0;
+    bit partner_sync1 = 0;
+    bit partner_sync2 = 0;
+    bit partner_fell = 0;
+
+
+    edge_in_t hin [HISTORY];
+    edge_out_t hout [HISTORY];
+    edge_out_t partner_out;
+
+    // Phase and error vector of count-0 strobes, per block
+    bit meter_on = 0;
+    int meter_cycles;
+    int meter_lanes;
+    real meter_sin;
+    real meter_cos;
+    real meter_evm;
+    int meter_evm_count;
+    real meter_error;
+    int meter_error_count;
+    real meter_square;
+    int meter_short;
+    real window_phase [$];
+    real window_evm [$];
+    int window_lanes [$];
+    int window_cycles [$];
+    int window_short [$];
+    real window_error [$];
+    real window_square [$];
+    longint meter_first_edge;
+    real meter_first_pos;
+    real meter_last_pos;
+    longint meter_outputs;
+
+    bit partner_meter_on = 0;
+    real partner_sin;
+    real partner_cos;
+    int partner_cycles;
+    real partner_window_phase [$];
+
+    function real magnitude(real x);
+      return x < 0.0 ? -x : x;
+    endfunction
+
+
+    function void meter_close();
+      real phase;
+      phase = $atan2(meter_sin, meter_cos) / (2.0 * 3.141592653589793);
+      window_phase.push_back(phase);
+      window_evm.push_back(meter_evm_count > 0 ? meter_evm / meter_evm_count : 9.9);
+      window_lanes.push_back(meter_lanes);
+      window_cycles.push_back(meter_cycles);
+      window_short.push_back(meter_short);
+      window_error.push_back(meter_error_count > 0 ? meter_error / meter_error_count : 0.0);
+      window_square.push_back(meter_square);
+      meter_square = 0.0;
+      meter_cycles = 0;
+      meter_lanes = 0;
+      meter_sin = 0.0;
+      meter_cos = 0.0;
+      meter_evm = 0.0;
+      meter_evm_count = 0;
+      meter_error = 0.0;
+      meter_error_count = 0;
+      meter_short = 0;
+    endfunction
+
+    function void meter_reset();
+      window_phase.delete();
+      window_evm.delete();
+      window_lanes.delete();
+      window_cycles.delete();
+      window_short.delete();
+      window_error.delete();
+      window_square.delete();
+      meter_square = 0.0;
+      meter_cycles = 0;
+      meter_lanes = 0;
+      meter_sin = 0.0;
+      meter_cos = 0.0;
+      meter_evm = 0.0;
+      meter_evm_count = 0;
+      meter_error = 0.0;
+      meter_error_count = 0;
+      meter_short = 0;
+      meter_first_edge = -1;
+      meter_outputs = 0;
+    endfunction
+
+    // Feed one edge of outputs seen at the ports, with the model's positions and counts
+    function void meter_feed(longint m, edge_out_t seen);
+      int set_index;
+      int lanes;
+      real phase;
+      real a;
+      real yi;
+      real yq;
+      real cycle_sin;
+      real cycle_cos;
+      set_index = int'((m - 6) % RING);
+      lanes = $countones(seen.eq_valid);
+      if (meter_first_edge < 0) begin
+        if (lanes == 0)
+          return;
+        meter_first_edge = m;
+      end
+      a = stim.amplitude;
+      cycle_sin = 0.0;
+      cycle_cos = 0.0;
+      for (int k = 0; k < LANES; k++)
+        if (seen.eq_valid[k]) begin
+          if (meter_outputs == 0)
+            meter_first_pos = model.set_pos[set_index][k];
+          meter_last_pos = model.set_pos[set_index][k];
+          meter_outputs++;
+          phase = stim.phase_of(model.set_pos[set_index][k]) - 0.8 * model.set_count[set_index][k];
+          cycle_sin += $sin(2.0 * 3.141592653589793 * phase);
+          cycle_cos += $cos(2.0 * 3.141592653589793 * phase);
+          if (model.set_count[set_index][k] == 0) begin
+            yi = real'($signed(seen.eq_i[6 * k +: 6]));
+            yq = real'($signed(seen.eq_q[6 * k +: 6]));
+            meter_evm += ((magnitude(yi) - a) * (magnitude(yi) - a) + (magnitude(yq) - a) * (magnitude(yq) - a)) / (2.0 * a * a);
+            meter_evm_count++;
+          end
+        end
+      meter_sin += cycle_sin;
+      meter_cos += cycle_cos;
+      if (lanes > 0) begin
+        phase = $atan2(cycle_sin, cycle_cos) / (2.0 * 3.141592653589793);
+        meter_square += phase * phase;
+      end
+      if (seen.pout_valid) begin
+        meter_error += real'($signed(seen.pout_error));
+        meter_error_count++;
+      end
+      meter_cycles++;
+      meter_lanes += lanes;
+      if (lanes < 10 / (model.prof ? 2 : 1))
+        meter_short++;
+      if (meter_cycles == WINDOW)
+        meter_close();
+    endfunction
+
+    // Phase RMS over the span of SPAN_BLOCKS blocks from block i
+    function real span_rms(int i);
+      real sum;
+      int count;
+      sum = 0.0;
+      count = 0;
+      for (int j = i; j < i + SPAN_BLOCKS && j < window_square.size(); j++) begin
+        sum += window_square[j];
+        count += window_cycles[j];
+      end
+      return count > 0 ? $sqrt(sum / count) : 9.9;
+    endfunction
+
+    // First block whose span is locked, or -1
+    function int lock_window(int from);
+      for (int i = from; i + SPAN_BLOCKS <= window_square.size(); i++)
+        if (span_rms(i) < LOCK_PHASE)
+          return i;
+      return -1;
+    endfunction
+
+    // Largest block mean phase from a block on
+    function real worst_span(int from);
+      real worst;
+      worst = 0.0;
+      for (int i = from; i < window_phase.size(); i++)
+        if (magnitude(window_phase[i]) > worst)
+          worst = magnitude(window_phase[i]);
+      return worst;
+    endfunction
+
+    function void meter_print(string label);
+      string line;
+      line = "";
+      for (int i = 0; i < window_phase.size(); i++)
+        if (i < 8 || i % 5 == 0 || i >= window_phase.size() - 2)
+          $display("  %s block %0d: mean phase %0.3f, span RMS %0.3f, evm %0.3f, lanes %0d, short %0d, mean error %0.1f",
+                   label, i, window_phase[i], span_rms(i), window_evm[i], window_lanes[i], window_short[i], window_error[i]);
+    endfunction
+
+    // Compare one edge of the model with the ports
+    function void compare(longint m, edge_out_t want, edge_out_t seen);
+      string where;
+      where = $sformatf("edge %0d", m);
+      if (!want.known)
+        return;
+      if (want.wake_ack !== seen.wake_ack)
+        fail($sformatf("%s: sched_wake_ack expected %0d, seen %0d", where, want.wake_ack, seen.wake_ack));
+      if (want.sleep_ack !== seen.sleep_ack)
+        fail($sformatf("%s: sched_sleep_ack expected %0d, seen %0d", where, want.sleep_ack, seen.sleep_ack));
+      if (!want.eq_known)
+        return;
+      if (want.eq_valid !== seen.eq_valid)
+        fail($sformatf("%s: eq_valid expected %03h, seen %03h", where, want.eq_valid, seen.eq_valid));
+      for (int k = 0; k < LANES; k++)
+        if (want.eq_valid[k] && seen.eq_valid[k]) begin
+          if (want.eq_i[6 * k +: 6] !== seen.eq_i[6 * k +: 6])
+            fail($sformatf("%s: eq_data_i lane %0d expected %0d, seen %0d", where, k,
+                           $signed(want.eq_i[6 * k +: 6]), $signed(seen.eq_i[6 * k +: 6])));
+          if (want.eq_q[6 * k +: 6] !== seen.eq_q[6 * k +: 6])
+            fail($sformatf("%s: eq_data_q lane %0d expected %0d, seen %0d", where, k,
+                           $signed(want.eq_q[6 * k +: 6]), $signed(seen.eq_q[6 * k +: 6])));
+        end
+      if (want.pout_valid !== seen.pout_valid)
+        fail($sformatf("%s: partner_out_valid expected %0d, seen %0d", where, want.pout_valid, seen.pout_valid));
+      else if (want.pout_valid && want.pout_error !== seen.pout_error)
+        fail($sformatf("%s: partner_out_error (detector error) expected %0d, seen %0d", where,
+                       $signed(want.pout_error), $signed(seen.pout_error)));
+      else if (!want.pout_valid && want.pointer_known && want.pout_error !== seen.pout_error)
+        fail($sformatf("%s: partner_out_error (pointer 23:8) expected %04h, seen %04h", where,
+                       want.pout_error, seen.pout_error));
+    endfunction
+
+    // Record, step the partner, and step the model LAG edges behind.
+    // The lag lets the model look ahead at the ports where an edge depends on the APB crossing: a PITCH write, a wake that waits for a load.
+    function void on_clk_rise();
+      edge_in_t in;
+      edge_in_t pin;
+      edge_out_t want;
+      longint m;
+      int observed;
+
+      edge_no++;
+
+      hout[int'((edge_no - 1) % HISTORY)].eq_valid = vif.eq_valid;
+      hout[int'((edge_no - 1) % HISTORY)].eq_i = vif.eq_data_i;
+      hout[int'((edge_no - 1) % HISTORY)].eq_q = vif.eq_data_q;
+      hout[int'((edge_no - 1) % HISTORY)].pout_valid = vif.partner_out_valid;
+      hout[int'((edge_no - 1) % HISTORY)].pout_error = vif.partner_out_error;
+      hout[int'((edge_no - 1) % HISTORY)].wake_ack = vif.sched_wake_ack;
+      hout[int'((edge_no - 1) % HISTORY)].sleep_ack = vif.sched_sleep_ack;
+
+      if (rst_fell) begin
+        sync1 = 0;
+        sync2 = 0;
+      end
+      in.adc_i = vif.adc_data_i;
+      in.adc_q = vif.adc_data_q;
+      in.wake_req = vif.sched_wake_req;
+      in.sleep_req = vif.sched_sleep_req;
+      in.pin_error = vif.partner_in_error;
+      in.pin_valid = vif.partner_in_valid;
+      in.reset_edge = !sync2;
+      in.reset_fell = rst_fell;
+      if (rst_fell)
+        reset_fall_edge = edge_no;
+      rst_fell = 0;
+      if (vif.rst_dsp_n) begin
+        sync2 = sync1;
+        sync1 = 1;
+      end
+      else begin
+        sync1 = 0;
+        sync2 = 0;
+      end
+      hin[int'(edge_no % HISTORY)] = in;
+
+      // Emulated partner, in real time
+      if (partner_mode == PIN_EMULATED) begin
+        pin.adc_i = stim.word(edge_no, 2);
+        pin.adc_q = stim.word(edge_no, 3);
+        pin.wake_req = partner_wake;
+        pin.sleep_req = partner_sleep;
+        pin.pin_error = vif.partner_out_error;
+        pin.pin_valid = vif.partner_out_valid;
+        pin.reset_edge = !partner_sync2 || !partner_rst_n;
+        pin.reset_fell = partner_fell;
+        partner_fell = 0;
+        if (partner_rst_n) begin
+          partner_sync2 = partner_sync1;
+          partner_sync1 = 1;
+        end
+        else begin
+          partner_sync1 = 0;
+          partner_sync2 = 0;
+        end
+        partner_out = partner.step(edge_no, pin, 0, 0, 0, 0);
+        if (partner_meter_on)
+          partner_feed(edge_no, partner_out);
+      end
+
+      // Checking model
+      m = edge_no - LAG;
+      if (m >= 1) begin
+        observed = int'($signed(hout[int'((m + 1) % HISTORY)].pout_error));
+        want = model.step(m, hin[int'(m % HISTORY)], !hout[int'((m + 1) % HISTORY)].pout_valid, observed,
+                          hout[int'((m + 3) % HISTORY)].wake_ack, hout[int'((m + 10) % HISTORY)].eq_valid != 0);
+        if (model.problems > 0) begin
+          fail($sformatf("model: %s", model.problem));
+          model.problems = 0;
+        end
+        compare(m, want, hout[int'(m % HISTORY)]);
+        if (reset_fall_edge >= 0 && m > reset_fall_edge && first_low_edge < 0) begin
+          if (!hout[int'(m % HISTORY)].pout_valid && hout[int'(m % HISTORY)].eq_valid == 0 &&
+              !hout[int'(m % HISTORY)].wake_ack && !hout[int'(m % HISTORY)].sleep_ack)
+            first_low_edge = m;
+        end
+        if (meter_on)
+          meter_feed(m, hout[int'(m % HISTORY)]);
+        model_edge = m;
+      end
+    endfunction
+
+    function void partner_feed(longint n, edge_out_t o);
+      int set_index;
+      real phase;
+      set_index = int'((n - 6) % RING);
+      for (int k = 0; k < LANES; k++)
+        if (o.eq_valid[k]) begin
+          phase = stim.phase_of(partner.set_pos[set_index][k]) - 0.8 * partner.set_count[set_index][k];
+          partner_sin += $sin(2.0 * 3.141592653589793 * phase);
+          partner_cos += $cos(2.0 * 3.141592653589793 * phase);
+        end
+      partner_cycles++;
+      if (partner_cycles == WINDOW) begin
+        partner_window_phase.push_back($atan2(partner_sin, partner_cos) / (2.0 * 3.141592653589793));
+        partner_cycles = 0;
+        partner_sin = 0.0;
+        partner_cos = 0.0;
+      end
+    endfunction
+
+    // Drive inputs between edges
+    function void on_clk_fall();
+      vif.adc_data_i = stim.word(edge_no + 1, 0);
+      vif.adc_data_q = stim.word(edge_no + 1, 1);
+      case (partner_mode)
+        PIN_MIRROR: begin
+          vif.partner_in_error = vif.partner_out_error;
+          vif.partner_in_valid = vif.partner_out_valid;
+        end
+        PIN_DRIVEN: begin
+          vif.partner_in_error = drive_pin_error;
+          vif.partner_in_valid = drive_pin_valid;
+        end
+        PIN_EMULATED: begin
+          vif.partner_in_error = partner_out.pout_error;
+          vif.partner_in_valid = partner_out.pout_valid;
+        end
+      endcase
+    endfunction
+
+    // Check pready low through presetn
+    function void on_pclk_rise();
+      if (!vif.presetn && vif.apb_psel && vif.apb_penable && vif.apb_pready === 1'b1)
+        fail("apb_pready high during presetn");
+    endfunction
+
+    // APB
+    bit apb_abort = 0;
+    bit apb_now = 0;
+    int last_wait = 0;
+    logic [31:0] coef_sel = 32'h100;
+    int next_phase [2] = '{-1, -1};
+
+    function string kind_name(bit write);
+      return write ? "write" : "read";
+    endfunction
+
+    function string ack_name(bit wake);
+      return wake ? "wake" : "sleep";
+    endfunction
+
+    function string outcome_name(bit done, bit err);
+      if (!done)
+        return "no pready";
+      return err ? "PSLVERR" : "OKAY";
+    endfunction
+
+    task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                              input logic [3:0] strb, output logic [31:0] rdata, output bit slverr,
+                              output bit done);
+      int waits;
+      done = 0;
+      rdata = '0;
+      slverr = 0;
+      if (!apb_now)
+        @(negedge vif.pclk);
+      vif.apb_psel = 1;
+      vif.apb_penable = 0;
+      vif.apb_pwrite = write;
+      vif.apb_paddr = addr;
+      vif.apb_pwdata = wdata;
+      vif.apb_pstrb = write ? strb : 4'h0;
+      vif.apb_pprot = 3'b000;
+      @(negedge vif.pclk);
+      vif.apb_penable = 1;
+      waits = 0;
+      while (1) begin
+        @(posedge vif.pclk);
+        if (apb_abort)
+          break;
+        if (vif.apb_pready === 1'b1) begin
+          done = 1;
+          break;
+        end
+        waits++;
+        if (waits > APB_TIMEOUT) begin
+          fail($sformatf("APB %s of %03h hangs for %0d pclk cycles", kind_name(write), addr, waits));
+          break;
+        end
+      end
+      rdata = vif.apb_prdata;
+      slverr = vif.apb_pslverr;
+      @(negedge vif.pclk);
+      vif.apb_psel = 0;
+      vif.apb_penable = 0;
+      vif.apb_pwrite = 0;
+    endtask
+
+    // Mirror an accepted write into the model's shadows
+    function void shadow_write(logic [11:0] addr, logic [31:0] data);
+      int address;
+      int profile;
+      int phase;
+      case (addr)
+        A_EVENTS: begin
+          if (data[0])
+            model.event_miss = 0;
+          if (data[1])
+            model.event_drop = 0;
+        end
+        A_DROPS: model.drops = 0;
+        A_CONTROL: begin
+          model.profile_reg = data[0];
+          model.partner_en = data[1];
+        end
+        A_QOFFSET: model.q = int'($signed(data[9:0]));
+        A_GAIN0: begin
+          model.gain_kp[0] = data[4:0];
+          model.gain_ki[0] = data[12:8];
+        end
+        A_GAIN1: begin
+          model.gain_kp[1] = data[4:0];
+          model.gain_ki[1] = data[12:8];
+        end
+        A_COEF_SEL: coef_sel = data & 32'h11F;
+        default: ;
+      endcase
+      if (addr >= A_COEF) begin
+        address = (addr - A_COEF) / 4;
+        profile = address / 128;
+        phase = address % 128;
+        if (coef_sel[8]) begin
+          for (int k = 0; k < MACROS; k++) begin
+            model.sram[k][address] = data;
+            model.sram_known[k][address] = 1;
+          end
+          if (phase == 0) begin
+            model.table_ok[profile] = 0;
+            next_phase[profile] = 1;
+          end
+          else if (phase == next_phase[profile]) begin
+            next_phase[profile]++;
+            if (phase == 127)
+              model.table_ok[profile] = 1;
+          end
+          else begin
+            model.table_ok[profile] = 0;
+            next_phase[profile] = -1;
+          end
+        end
+        else begin
+          model.sram[coef_sel[4:0]][address] = data;
+          model.sram_known[coef_sel[4:0]][address] = 1;
+          model.table_ok[profile] = 0;
+          next_phase[profile] = -1;
+        end
+      end
+    endfunction
+
+    task reg_write(input logic [11:0] addr, input logic [31:0] data);
+      logic [31:0] r;
+      bit err;
+      bit done;
+      apb_access(1, addr, data, 4'hF, r, err, done);
+      if (!done || err)
+        fail($sformatf("write of %08h to %03h ended with %s", data, addr, outcome_name(done, err)));
+      else
+        shadow_write(addr, data);
+    endtask
+
+    task reg_read(input logic [11:0] addr, output logic [31:0] data);
+      bit err;
+      bit done;
+      apb_access(0, addr, 32'h0, 4'h0, data, err, done);
+      if (!done || err)
+        fail($sformatf("read of %03h ended with %s", addr, outcome_name(done, err)));
+    endtask
+
+    task expect_read(input logic [11:0] addr, input logic [31:0] value, input logic [31:0] mask, input string what);
+      logic [31:0] r;
+      reg_read(addr, r);
+      if ((r & mask) !== (value & mask))
+        fail($sformatf("%s: read %03h gave %08h, expected %08h under mask %08h", what, addr, r, value, mask));
+    endtask
+
+    // Expect an access to end with PSLVERR
+    task expect_refused(input bit write, input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
+                                  input string what);
+      logic [31:0] r;
+      bit err;
+      bit done;
+      apb_access(write, addr, data, strb, r, err, done);
+      if (!done)
+        fail($sformatf("%s: no pready", what));
+      else if (!err)
+        fail($sformatf("%s: ended OKAY, PSLVERR expected", what));
+    endtask
+
+    task pitch_write(input int value);
+      longint start;
+      model.pitch_value = value;
+      model.pitch_pending = 1;
+      start = edge_no;
+      reg_write(A_PITCH, value);
+      wait_model(edge_no + 4);
+      if (model.pitch_pending) begin
+        fail($sformatf("PITCH write of %06h: pointer steps never changed (edges %0d..%0d)", value, start, edge_no));
+        model.pitch_pending = 0;
+        model.integ = longint'(value) << 8;
+      end
+      else
+        note($sformatf("PITCH %06h took effect at edge %0d", value, model.pitch_applied_edge));
+    endtask
+
+    task select_macro(input int macro);
+      reg_write(A_COEF_SEL, macro < 0 ? 32'h100 : macro);
+    endtask
+
+    task load_table(input int profile, input int first, input int last);
+      select_macro(-1);
+      for (int phase = first; phase <= last; phase++)
+        reg_write(A_COEF + 4 * (128 * profile + phase), coef_table[128 * profile + phase]);
+    endtask
+
+    // Cycles and handshakes
+    task cycles(input int count);
+      repeat (count) @(negedge vif.clk_dsp);
+    endtask
+
+    task wait_model(input longint target);
+      int guard;
+      guard = 0;
+      while (model_edge < target) begin
+        @(negedge vif.clk_dsp);
+        guard++;
+        if (guard > 4 * LAG + 10) begin
+          fail("model does not advance");
+          break;
+        end
+      end
+    endtask
+
+    // Wait for an acknowledge at the ports
+    task wait_ack(input bit wake, input bit level, input int limit, input string what);
+      int count;
+      count = 0;
+      while ((wake ? vif.sched_wake_ack : vif.sched_sleep_ack) !== level) begin
+        @(negedge vif.clk_dsp);
+        count++;
+        if (count > limit) begin
+          fail($sformatf("%s: %s acknowledge not %0d after %0d cycles", what, ack_name(wake), level, limit));
+          break;
+        end
+      end
+    endtask
+
+    longint wake_edge;
+    longint sleep_edge;
+
+    task wake_up(input string what);
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 1;
+      wake_edge = edge_no + 1;
+      wait_ack(1, 1, 40, what);
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 0;
+      wait_ack(1, 0, 8, what);
+    endtask
+
+    task sleep_now(input string what);
+      @(negedge vif.clk_dsp);
+      vif.sched_sleep_req = 1;
+      sleep_edge = edge_no + 1;
+      wait_ack(0, 1, 40, what);
+      @(negedge vif.clk_dsp);
+      vif.sched_sleep_req = 0;
+      wait_ack(0, 0, 8, what);
+    endtask
+
+    // Place the stimulus so that count-0 strobes of the next burst sit at the given symbol phase
+    function void place_stimulus(longint wake_at, real phase, int stride_next);
+      int p_next;
+      int count_next;
+      int asleep_steps;
+      real position;
+      asleep_steps = int'(wake_at + 1 - model_edge);
+      model.predict(asleep_steps, model.stride(), 3, stride_next, p_next, count_next);
+      position = 16.0 * real'(wake_at + 4) + real'(p_next) / ONE;
+      stim.tau = position - stim.symbol_samples * (0.8 * count_next + phase);
+      stim.tau = stim.tau - stim.symbol_samples * $floor(stim.tau / stim.symbol_samples);
+    endfunction
+
+    // Resets
+    task dsp_reset(input int length);
+      @(negedge vif.clk_dsp);
+      vif.rst_dsp_n = 0;
+      cycles(length);
+      vif.rst_dsp_n = 1;
+      coef_sel = 32'h100;
+      next_phase = '{-1, -1};
+    endtask
+
+    task start(input bit loop_on);
+      logic [31:0] r;
+      vif.rst_dsp_n = 0;
+      vif.presetn = 0;
+      partner_rst_n = 0;
+      cycles(24 + seed % 8);
+      @(negedge vif.pclk);
+      vif.presetn = 1;
+      @(negedge vif.clk_dsp);
+      vif.rst_dsp_n = 1;
+      partner_rst_n = 1;
+      repeat (8) @(negedge vif.pclk);
+      note("out of reset");
+      expect_read(A_ID, 32'h54520001, 32'hFFFFFFFF, "ID");
+      for (int profile = 0; profile < 2; profile++) begin
+        reg_read(profile ? A_GAIN1 : A_GAIN0, r);
+        if (r[4:0] != 5'(model.reset_kp[profile]) || r[12:8] != 5'(model.reset_ki[profile])) begin
+          note($sformatf("GAIN%0d resets to %04h, the model follows it", profile, r[15:0]));
+          model.reset_kp[profile] = r[4:0];
+          model.reset_ki[profile] = r[12:8];
+          model.gain_kp[profile] = r[4:0];
+          model.gain_ki[profile] = r[12:8];
+          partner.reset_kp[profile] = r[4:0];
+          partner.reset_ki[profile] = r[12:8];
+          partner.gain_kp[profile] = r[4:0];
+          partner.gain_ki[profile] = r[12:8];
+        end
+      end
+      if (!loop_on) begin
+        reg_write(A_GAIN0, 0);
+        reg_write(A_GAIN1, 0);
+      end
+    endtask
+
+    // Tests
+    task test_workload();
+      real symbols;
+      real expected;
+      int lock;
+      longint lanes;
+      longint spent;
+      stim.symbol_samples = 2.0 / (1.0 + 20e-6);
+      start(1);
+      note("loading profile 0");
+      load_table(0, 0, 127);
+      expect_read(A_STATUS, 32'h08, 32'h1F, "STATUS after load");
+      place_stimulus(edge_no + 1, 0.0, 1);
+      meter_reset();
+      meter_on = 1;
+      wake_up("workload wake");
+      note("burst at 9 GBd, symbols 20 ppm fast");
+      for (int i = 0; i < 12; i++) begin
+        cycles(1000);
+        note($sformatf("burst cycle %0d", (i + 1) * 1000));
+      end
+      sleep_now("workload sleep");
+      wait_model(edge_no);
+      meter_on = 0;
+      meter_print("workload");
+      lock = lock_window(0);
+      if (lock < 0 || lock > 40)
+        fail($sformatf("workload does not lock (first locked block %0d)", lock));
+      else if (worst_span(lock) > HOLD_PHASE)
+        fail($sformatf("workload loses lock: block phase reaches %0.3f symbol", worst_span(lock)));
+      else
+        note($sformatf("locked from block %0d, largest block phase after %0.3f symbol", lock, worst_span(lock)));
+      lanes = 0;
+      spent = 0;
+      for (int i = (lock < 0 ? 0 : lock); i < window_lanes.size(); i++) begin
+        lanes += window_lanes[i];
+        spent += window_cycles[i];
+        if (window_short[i] != 0)
+          fail($sformatf("workload window %0d has %0d cycles with fewer than ten valid lanes", i, window_short[i]));
+      end
+      if (spent == 0)
+        fail("workload measured no cycles");
+      else
+        $display("FIGURE samples_per_cycle %0.4f", real'(lanes) / real'(spent));
+      symbols = (meter_last_pos - meter_first_pos) / stim.symbol_samples;
+      expected = 1.25 * symbols + 1.0;
+      note($sformatf("outputs %0d over %0.1f symbols, %0.1f expected", meter_outputs, symbols, expected));
+      if (magnitude(real'(meter_outputs) - expected) > 2.0)
+        fail($sformatf("output count %0d against %0.1f for the symbols sent", meter_outputs, expected));
+      expect_read(A_DROPS, 0, 32'hFFFF, "DROPS after workload");
+      expect_read(A_EVENTS, 0, 32'h3, "EVENTS after workload");
+    endtask
+
+    task relock(input int profile, input real rate_ppm, input real phase, input int burst, input bit preset);
+      int lock;
+      int short_cycles;
+      int h;
+      stim.symbol_samples = (profile ? 4.0 : 2.0) * (1.0 + rate_ppm * 1e-6);
+      h = int'(1.6 * (1.0 + rate_ppm * 1e-6) * ONE + 0.5);
+      start(1);
+      note($sformatf("loading profile %0d", profile));
+      load_table(profile, 0, 127);
+      if (profile)
+        reg_write(A_CONTROL, 32'h3);
+      if (preset)
+        pitch_write(h);
+      place_stimulus(edge_no + 1, phase, profile ? 2 : 1);
+      meter_reset();
+      meter_on = 1;
+      wake_up("relock wake");
+      note($sformatf("burst with strobes %0.2f symbol from lock, symbols %0.0f ppm slow", phase, rate_ppm));
+      for (int i = 0; i < burst / 1000; i++) begin
+        cycles(1000);
+        note($sformatf("burst cycle %0d", (i + 1) * 1000));
+      end
+      sleep_now("relock sleep");
+      wait_model(edge_no);
+      meter_on = 0;
+      meter_print("relock");
+      if (magnitude(window_phase[0]) < 0.2)
+        fail($sformatf("relock starts only %0.3f symbol from lock", window_phase[0]));
+      lock = lock_window(0);
+      short_cycles = 0;
+      foreach (window_short[i])
+        short_cycles += window_short[i];
+      note($sformatf("cycles with short strobe sets: %0d", short_cycles));
+      if (profile == 0 && short_cycles == 0)
+        fail("the frequency offset gave no short cycles");
+      if (lock < 0)
+        fail("no relock");
+      else begin
+        note($sformatf("relock after %0d cycles, largest block phase after %0.3f symbol", lock * WINDOW, worst_span(lock)));
+        $display("FIGURE relock_cycles %0d", lock * WINDOW);
+        if (lock * WINDOW > 4000)
+          fail($sformatf("relock after %0d cycles, limit 4000", lock * WINDOW));
+        if (worst_span(lock) > HOLD_PHASE)
+          fail($sformatf("lock lost after relock: block phase reaches %0.3f symbol", worst_span(lock)));
+      end
+      expect_read(A_DROPS, 0, 32'hFFFF, "DROPS after relock");
+    endtask
+
+    // Burst whose sleep request is registered `offset` edges after ACTIVE begins
+    task burst_with_sleep(input int offset, input string what);
+      longint w;
+      longint r;
+      int guard;
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 1;
+      w = edge_no + 1;
+      r = w + 4 + offset;
+      guard = 0;
+      while (1) begin
+        @(negedge vif.clk_dsp);
+        if (vif.sched_wake_ack === 1'b1)
+          vif.sched_wake_req = 0;
+        if (edge_no == r - 1)
+          vif.sched_sleep_req = 1;
+        if (vif.sched_sleep_req && vif.sched_sleep_ack === 1'b1) begin
+          vif.sched_sleep_req = 0;
+          break;
+        end
+        guard++;
+        if (guard > 80 + offset) begin
+          fail($sformatf("%s: burst with sleep at %0d never ends", what, offset));
+          vif.sched_wake_req = 0;
+          vif.sched_sleep_req = 0;
+          break;
+        end
+      end
+      wait_ack(0, 0, 8, what);
+      wait_ack(1, 0, 8, what);
+    endtask
+
+    // First valid output after a wake, in edges from the registered request
+    task measure_wake(input string what);
+      longint w;
+      int seen;
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 1;
+      w = edge_no + 1;
+      seen = -1;
+      for (int i = 0; i < 40; i++) begin
+        @(negedge vif.clk_dsp);
+        if (vif.sched_wake_ack === 1'b1)
+          vif.sched_wake_req = 0;
+        if (seen < 0 && vif.eq_valid != 0)
+          seen = int'(edge_no - w);
+      end
+      vif.sched_wake_req = 0;
+      note($sformatf("%s: first eq_valid %0d edges after the registered wake request", what, seen));
+      $display("FIGURE wake_cycles %0d", seen);
+      if (seen != 11)
+        fail($sformatf("%s: first valid output %0d edges after the registered wake request, 11 expected", what, seen));
+    endtask
+
+    task test_wake();
+      logic [31:0] r;
+      start(1);
+      note("loading both profiles");
+      load_table(0, 0, 127);
+      load_table(1, 0, 127);
+      expect_read(A_STATUS, 32'h18, 32'h1F, "STATUS with both tables");
+      place_stimulus(edge_no + 1, 0.0, 1);
+      measure_wake("first wake");
+      cycles(200);
+      sleep_now("first sleep");
+      cycles(30);
+      note("sleep requests in each cycle around the end of a burst");
+      for (int i = -3; i <= 15; i++) begin
+        if (i == 5) begin
+          note("profile 1 for the next bursts");
+          reg_write(A_CONTROL, 32'h3);
+        end
+        if (i == 11) begin
+          note("profile 0 again");
+          reg_write(A_CONTROL, 32'h2);
+        end
+        burst_with_sleep(i, $sformatf("burst %0d", i));
+        cycles(5 + (seed * 13 + i * 7) % 40);
+      end
+      note("long burst at 4.5 GBd");
+      reg_write(A_CONTROL, 32'h3);
+      stim.symbol_samples = 4.0;
+      measure_wake("4.5 GBd wake");
+      cycles(300);
+      expect_read(A_STATUS, 32'h1E, 32'h1F, "STATUS while active at profile 1");
+      note("profile and pitch writes while active");
+      expect_refused(1, A_CONTROL, 32'h2, 4'hF, "CONTROL.PROFILE write while active");
+      expect_refused(1, A_PITCH, 32'h066000, 4'hF, "PITCH write while active");
+      expect_read(A_CONTROL, 32'h3, 32'h3, "CONTROL after refused write");
+      note("wake request while active");
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 1;
+      wait_ack(1, 1, 3, "wake while active");
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 0;
+      wait_ack(1, 0, 3, "wake while active");
+      note("both requests high while active");
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 1;
+      vif.sched_sleep_req = 1;
+      cycles(10);
+      if (vif.sched_sleep_ack !== 1'b0 || vif.sched_wake_ack !== 1'b1)
+        fail("both requests high while active: wake acknowledge expected alone");
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 0;
+      wait_ack(0, 1, 24, "sleep after both high");
+      @(negedge vif.clk_dsp);
+      vif.sched_sleep_req = 0;
+      wait_ack(0, 0, 4, "sleep after both high");
+      note("sleep request while asleep");
+      @(negedge vif.clk_dsp);
+      vif.sched_sleep_req = 1;
+      wait_ack(0, 1, 3, "sleep while asleep");
+      @(negedge vif.clk_dsp);
+      vif.sched_sleep_req = 0;
+      wait_ack(0, 0, 3, "sleep while asleep");
+      note("wake request during drain");
+      stim.symbol_samples = 2.0;
+      reg_write(A_CONTROL, 32'h2);
+      wake_up("burst ahead of the drain");
+      cycles(40);
+      @(negedge vif.clk_dsp);
+      vif.sched_sleep_req = 1;
+      cycles(6);
+      vif.sched_wake_req = 1;
+      wait_ack(0, 1, 24, "sleep with wake pending");
+      @(negedge vif.clk_dsp);
+      vif.sched_sleep_req = 0;
+      wait_ack(1, 1, 12, "wake after drain");
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 0;
+      cycles(100);
+      sleep_now("last sleep");
+      cycles(40);
+    endtask
+
+    task read_word(input int macro, input int address, output logic [31:0] data);
+      select_macro(macro);
+      reg_read(A_COEF + 4 * address, data);
+    endtask
+
+    task expect_word(input int macro, input int address, input logic [31:0] value, input string what);
+      logic [31:0] r;
+      read_word(macro, address, r);
+      if (r !== value)
+        fail($sformatf("%s: macro %0d word %0d reads %08h, expected %08h", what, macro, address, r, value));
+    endtask
+
+    // Wake raised while a coefficient access is in flight; the access may end either way
+    task wake_during_access(input bit write, input int address, input int delay, input string what);
+      logic [31:0] r;
+      logic [31:0] saved [MACROS];
+      bit saved_known [MACROS];
+      bit saved_ok;
+      int saved_next;
+      int profile;
+      bit err;
+      bit done;
+      profile = address / 128;
+      for (int k = 0; k < MACROS; k++) begin
+        saved[k] = model.sram[k][address];
+        saved_known[k] = model.sram_known[k][address];
+      end
+      saved_ok = model.table_ok[profile];
+      saved_next = next_phase[profile];
+      model.wake_may_wait = 1;
+      model.table_follows = write;
+      if (write)
+        shadow_write(A_COEF + 4 * address, coef_table[address]);
+      fork
+        apb_access(write, A_COEF + 4 * address, coef_table[address], 4'hF, r, err, done);
+        begin
+          @(posedge vif.apb_psel);
+          cycles(delay);
+          vif.sched_wake_req = 1;
+          wait_ack(1, 1, 60, what);
+          @(negedge vif.clk_dsp);
+          vif.sched_wake_req = 0;
+        end
+      join
+      wait_model(edge_no);
+      last_wait = model.wake_waited;
+      if (!done)
+        fail($sformatf("%s: no pready", what));
+      else if (err) begin
+        if (r !== 32'h0)
+          fail($sformatf("%s: refused read returned %08h", what, r));
+        if (write) begin
+          for (int k = 0; k < MACROS; k++) begin
+            model.sram[k][address] = saved[k];
+            model.sram_known[k][address] = saved_known[k];
+          end
+          model.table_ok[profile] = saved_ok;
+          next_phase[profile] = saved_next;
+          if (model.table_latched)
+            fail($sformatf("%s: a refused write completed the table", what));
+        end
+      end
+      else begin
+        if (!write && r !== model.sram[coef_sel[4:0]][address])
+          fail($sformatf("%s: read %08h, expected %08h", what, r, model.sram[coef_sel[4:0]][address]));
+        if (write && !model.table_latched)
+          fail($sformatf("%s: the write was served but the wake found the table incomplete", what));
+      end
+      note($sformatf("%s: access ended %s, the wake waited %0d cycles", what, outcome_name(done, err), last_wait));
+      model.wake_may_wait = 0;
+      model.table_follows = 0;
+      cycles(20);
+      sleep_now(what);
+    endtask
+
+    task test_loads();
+      logic [31:0] r;
+      int waited;
+      int best;
+      start(1);
+      note("register reset values");
+      expect_read(A_STATUS, 32'h0, 32'h1F, "STATUS after reset");
+      expect_read(A_EVENTS, 32'h0, 32'h3, "EVENTS after reset");
+      expect_read(A_DROPS, 32'h0, 32'hFFFF, "DROPS after reset");
+      expect_read(A_CONTROL, 32'h2, 32'h3, "CONTROL after reset");
+      expect_read(A_QOFFSET, 32'h0, 32'h3FF, "QOFFSET after reset");
+      expect_read(A_GAIN0, 32'h0705, 32'h1F1F, "GAIN0 after reset");
+      expect_read(A_GAIN1, 32'h0703, 32'h1F1F, "GAIN1 after reset");
+      expect_read(A_PITCH, 32'h066666, 32'hFFFFFF, "PITCH after reset");
+      expect_read(A_COEF_SEL, 32'h100, 32'h11F, "COEF_SEL after reset");
+      note("access outcomes");
+      expect_refused(1, A_QOFFSET, 32'h155, 4'h3, "write with PSTRB 3");
+      expect_read(A_QOFFSET, 32'h0, 32'h3FF, "QOFFSET after a refused write");
+      reg_write(12'h030, 32'hFFFFFFFF);
+      expect_read(12'h030, 32'h0, 32'hFFFFFFFF, "unused address");
+      reg_write(A_STATUS, 32'hFFFFFFFF);
+      expect_read(A_STATUS, 32'h0, 32'h1B, "STATUS after a write");
+      reg_write(A_ID, 32'h0);
+      expect_read(A_ID, 32'h54520001, 32'hFFFFFFFF, "ID after a write");
+      expect_refused(1, A_COEF_SEL, 32'd20, 4'hF, "COEF_SEL index 20");
+      expect_read(A_COEF_SEL, 32'h100, 32'h11F, "COEF_SEL after a refused write");
+      reg_write(A_QOFFSET, 32'h3FF);
+      expect_read(A_QOFFSET, 32'h3FF, 32'hFFFFFFFF, "QOFFSET");
+      reg_write(A_QOFFSET, 32'h0);
+
+      note("broadcast load of profile 0");
+      load_table(0, 0, 127);
+      expect_read(A_STATUS, 32'h08, 32'h1B, "STATUS after the profile 0 load");
+      note("readback of single macros");
+      for (int macro = 0; macro < MACROS; macro += 3)
+        for (int i = 0; i < 3; i++)
+          expect_word(macro, (macro * 37 + i * 41) % 128, coef_table[(macro * 37 + i * 41) % 128], "readback");
+      expect_word(19, 127, coef_table[127], "readback");
+
+      note("wakes at each point of single-macro reads");
+      reg_write(A_CONTROL, 32'h3);
+      stim.symbol_samples = 4.0;
+      waited = 0;
+      best = -1;
+      for (int delay = 0; delay < 90; delay += 3) begin
+        select_macro(delay % 20);
+        wake_during_access(0, delay, delay, $sformatf("wake %0d cycles into a read", delay));
+        if (last_wait > 0) begin
+          waited++;
+          best = delay;
+        end
+      end
+      note($sformatf("%0d of 30 wakes met a read in progress", waited));
+      if (waited == 0)
+        fail("no wake met a coefficient access in progress");
+
+      note("load of profile 1 up to phase 126, then a wake during the last write");
+      load_table(1, 0, 126);
+      expect_read(A_STATUS, 32'h08, 32'h1B, "STATUS ahead of the last phase");
+      select_macro(-1);
+      wake_during_access(1, 255, best < 0 ? 30 : best, "wake during the last write");
+      if (!model.table_ok[1])
+        reg_write(A_COEF + 4 * 255, coef_table[255]);
+      expect_read(A_STATUS, 32'h1C, 32'h1B, "STATUS after the raced load");
+
+      note("coefficient access while active");
+      reg_write(A_CONTROL, 32'h2);
+      stim.symbol_samples = 2.0;
+      select_macro(-1);
+      wake_up("active for refused loads");
+      expect_refused(1, A_COEF + 4 * 5, 32'h12345678, 4'hF, "COEF broadcast write while active");
+      expect_refused(0, A_COEF + 4 * 5, 32'h0, 4'h0, "COEF read while active");
+      cycles(50);
+      sleep_now("after refused loads");
+      expect_word(8, 5, coef_table[5], "word after a refused write");
+      expect_read(A_STATUS, 32'h18, 32'h1B, "STATUS after refused loads");
+
+      note("profile 1 load with a gap");
+      select_macro(-1);
+      load_table(1, 0, 63);
+      wake_up("active during the gap");
+      for (int phase = 64; phase < 80; phase++)
+        expect_refused(1, A_COEF + 4 * (128 + phase), coef_table[128 + phase], 4'hF, "COEF write in the gap");
+      sleep_now("end of the gap");
+      load_table(1, 80, 127);
+      expect_read(A_STATUS, 32'h08, 32'h1B, "STATUS after a load with a gap");
+      reg_write(A_CONTROL, 32'h3);
+      stim.symbol_samples = 4.0;
+      valid_count = 0;
+      count_valid = 1;
+      wake_up("wake with an incomplete table");
+      cycles(100);
+      sleep_now("sleep after the table miss");
+      cycles(20);
+      count_valid = 0;
+      if (valid_count != 0)
+        fail($sformatf("%0d valid outputs in a burst with an incomplete table", valid_count));
+      expect_read(A_EVENTS, 32'h1, 32'h3, "EVENTS after the table miss");
+      reg_write(A_EVENTS, 32'h1);
+      expect_read(A_EVENTS, 32'h0, 32'h3, "EVENTS after clearing");
+
+      note("profile 1 reload, then a single-macro write");
+      load_table(1, 0, 127);
+      expect_read(A_STATUS, 32'h18, 32'h1B, "STATUS after the reload");
+      select_macro(12);
+      reg_write(A_COEF + 4 * (128 + 40), coef_table[128 + 40]);
+      expect_read(A_STATUS, 32'h08, 32'h1B, "STATUS after a single-macro write");
+      expect_word(12, 128 + 40, coef_table[128 + 40], "single-macro write");
+      note("out-of-order broadcast write");
+      load_table(1, 0, 127);
+      select_macro(-1);
+      reg_write(A_COEF + 4 * 7, coef_table[7]);
+      expect_read(A_STATUS, 32'h10, 32'h1B, "STATUS after an out-of-order write");
+    endtask
+
+    // Count valid outputs at the ports
+    bit count_valid = 0;
+    int valid_count = 0;
+    function void count_outputs();
+      if (count_valid && (vif.eq_valid != 0 || vif.partner_out_valid))
+        valid_count++;
+    endfunction
+
+    task test_backlog();
+      logic [31:0] r;
+      start(0);
+      load_table(0, 0, 127);
+      for (int pass = 0; pass < 2; pass++) begin
+        reg_write(A_QOFFSET, pass == 0 ? 32'h200 : 32'h1FF);
+        pitch_write(pass == 0 ? 24'h063400 : 24'h063A00);
+        note($sformatf("burst with the pitch below 1.6 and QOFFSET %0d", model.q));
+        model.min_start = '{99, 99};
+        wake_up("backlog wake");
+        cycles(300);
+        sleep_now("backlog sleep");
+        wait_model(edge_no);
+        note($sformatf("strobes dropped %0d, lowest lane 0 start I %0d Q %0d", model.drops, model.min_start[0], model.min_start[1]));
+        if (model.drops < 40)
+          fail($sformatf("only %0d strobes dropped, the backlog did not reach the limit", model.drops));
+        if (model.min_start[0] < 0 || model.min_start[1] < 0)
+          fail("lane 0 took a tap below the window");
+        if (pass == 0 && model.min_start[1] > 1)
+          fail($sformatf("lane 0 Q never came near index 0 (lowest start %0d)", model.min_start[1]));
+        expect_read(A_DROPS, model.drops, 32'hFFFF, "DROPS");
+        expect_read(A_EVENTS, 32'h2, 32'h3, "EVENTS after drops");
+        reg_write(A_DROPS, 0);
+        expect_read(A_DROPS, 0, 32'hFFFF, "DROPS after clearing");
+        reg_write(A_EVENTS, 32'h2);
+        expect_read(A_EVENTS, 0, 32'h3, "EVENTS after clearing");
+      end
+    endtask
+
+    // Drive a partner pointer during a wake and check the alignment decision
+    task wake_alignment(input int difference, input bit enable, input string what);
+      longint w;
+      int own;
+      bit expected;
+      int aligned_before;
+      reg_write(A_CONTROL, enable ? 32'h2 : 32'h0);
+      partner_mode = PIN_DRIVEN;
+      drive_pin_valid = 0;
+      aligned_before = model.aligned_edges;
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 1;
+      w = edge_no + 1;
+      while (edge_no < w + 3)
+        @(negedge vif.clk_dsp);
+      own = int'($signed(vif.partner_out_error));
+      drive_pin_error = 16'(own - difference);
+      vif.partner_in_error = drive_pin_error;
+      expected = enable && longint'(difference) * 512 > longint'(model.stride()) * model.h_now();
+      wait_ack(1, 1, 8, what);
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 0;
+      cycles(30);
+      wait_model(w + 8);
+      note($sformatf("%s: own pointer %0d, partner %0d, half spacing %0d, moved %0d", what, own, own - difference,
+                     model.stride() * model.h_now() / 512, model.aligned_edges - aligned_before));
+      if ((model.aligned_edges - aligned_before) != int'(expected))
+        fail($sformatf("%s: alignment %0d expected", what, expected));
+      sleep_now(what);
+      cycles(20);
+    endtask
+
+    task test_partner();
+      int half;
+      int lock;
+      start(1);
+      load_table(0, 0, 127);
+      partner.take_tables(model);
+      partner.table_ok[0] = 1;
+
+      note("partner_in_valid low through a burst");
+      partner_mode = PIN_DRIVEN;
+      drive_pin_valid = 0;
+      drive_pin_error = 16'h0;
+      place_stimulus(edge_no + 1, 0.0, 1);
+      meter_reset();
+      meter_on = 1;
+      wake_up("burst without partner");
+      cycles(1500);
+      sleep_now("burst without partner");
+      wait_model(edge_no);
+      meter_on = 0;
+      if (lock_window(0) != 0 || worst_span(0) > HOLD_PHASE)
+        fail("burst without partner loses lock");
+
+      note("wake alignment against a driven partner pointer");
+      half = model.h_now() / 512;
+      wake_alignment(half + 1, 1, "own ahead by one step more than half a spacing");
+      wake_alignment(half, 1, "own ahead by half a spacing");
+      wake_alignment(-half - 24, 1, "own behind");
+      wake_alignment(half + 24, 0, "PARTNER_EN clear");
+      wake_alignment(half + 300, 1, "own ahead by far");
+      reg_write(A_CONTROL, 32'h2);
+
+      note("emulated partner, both waking together");
+      partner_mode = PIN_EMULATED;
+      partner_rst_n = 0;
+      cycles(20);
+      @(negedge vif.clk_dsp);
+      partner_rst_n = 1;
+      partner.take_tables(model);
+      cycles(40);
+      partner.table_ok[0] = 1;
+      place_stimulus(edge_no + 1, 0.1, 1);
+      meter_reset();
+      meter_on = 1;
+      partner_window_phase.delete();
+      partner_meter_on = 1;
+      @(negedge vif.clk_dsp);
+      partner_wake = 1;
+      vif.sched_wake_req = 1;
+      wait_ack(1, 1, 40, "pair wake");
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 0;
+      partner_wake = 0;
+      cycles(1500);
+
+      note("one-sided partner reset");
+      @(negedge vif.clk_dsp);
+      partner_rst_n = 0;
+      partner_fell = 1;
+      cycles(16);
+      partner_rst_n = 1;
+      cycles(4);
+      partner.take_tables(model);
+      partner.table_ok[0] = 1;
+      cycles(100);
+      partner_wake = 1;
+      cycles(8);
+      partner_wake = 0;
+      for (int i = 0; i < 5; i++) begin
+        cycles(1000);
+        note($sformatf("cycle %0d after the partner's wake", (i + 1) * 1000));
+      end
+
+      note("one-sided partner sleep");
+      partner_sleep = 1;
+      cycles(24);
+      partner_sleep = 0;
+      cycles(300);
+      partner_wake = 1;
+      cycles(8);
+      partner_wake = 0;
+      cycles(600);
+      sleep_now("pair sleep");
+      wait_model(edge_no);
+      meter_on = 0;
+      partner_meter_on = 0;
+      meter_print("dut");
+      for (int i = 0; i < partner_window_phase.size(); i += 5)
+        $display("  partner block %0d: mean phase %0.3f", i, partner_window_phase[i]);
+      if (worst_span(0) > HOLD_PHASE)
+        fail($sformatf("dut loses lock while the partner resets, block phase %0.3f", worst_span(0)));
+      for (int i = 56; i < partner_window_phase.size(); i++)
+        if (magnitude(partner_window_phase[i]) > 0.1)
+          fail($sformatf("emulated partner still %0.3f symbol off in block %0d", partner_window_phase[i], i));
+    endtask
+
+    task test_sleepskip();
+      real phase_before;
+      real rate;
+      int pointer;
+      int skips;
+      rate = 1000e-6;
+      stim.symbol_samples = 2.0 / (1.0 + rate);
+      start(1);
+      load_table(0, 0, 127);
+      pitch_write(int'(1.6 / (1.0 + rate) * ONE + 0.5));
+      place_stimulus(edge_no + 1, 0.0, 1);
+      note("burst with symbols 1000 ppm fast");
+      meter_reset();
+      meter_on = 1;
+      wake_up("backlog burst");
+      cycles(700);
+      sleep_now("backlog sleep");
+      wait_model(sleep_edge);
+      meter_on = 0;
+      phase_before = window_phase[window_phase.size() - 1];
+      pointer = model.p;
+      skips = model.skips;
+      note($sformatf("pointer at the sleep request %0.3f samples, phase %0.3f symbol", real'(pointer) / ONE, phase_before));
+      if (pointer > -4 * ONE)
+        fail("the burst ended without backlog");
+      cycles(400);
+      wait_model(edge_no);
+      note($sformatf("pointer after the gap %0.3f samples, %0d strobes skipped", real'(model.p) / ONE, model.skips - skips));
+      if (model.skips - skips < 3)
+        fail("no strobes skipped in the gap");
+      if (model.p < 0 || model.p >= model.h_now())
+        fail("pointer not renormalized in the gap");
+      meter_reset();
+      meter_on = 1;
+      wake_up("wake after the gap");
+      cycles(1000);
+      sleep_now("end");
+      wait_model(edge_no);
+      meter_on = 0;
+      meter_print("after gap");
+      note($sformatf("phase step over the gap %0.3f symbol", window_phase[0] - phase_before));
+      if (magnitude(window_phase[0] - phase_before) > 0.1)
+        fail($sformatf("the phase moved %0.3f symbol over the gap", window_phase[0] - phase_before));
+      if (worst_span(0) > 0.15)
+        fail($sformatf("phase after the gap reaches %0.3f symbol", worst_span(0)));
+    endtask
+
+    // Read until the access is served, from the next pclk cycle on; returns the attempts
+    task read_until_served(input logic [11:0] addr, output logic [31:0] data, output int attempts, input string what);
+      bit err;
+      bit done;
+      attempts = 0;
+      while (1) begin
+        apb_access(0, addr, 32'h0, 4'h0, data, err, done);
+        attempts++;
+        if (!done)
+          break;
+        if (!err)
+          break;
+        if (data !== 32'h0)
+          fail($sformatf("%s: refused read returned %08h, 0 expected", what, data));
+        if (attempts > 30) begin
+          fail($sformatf("%s: still refused after %0d attempts", what, attempts));
+          break;
+        end
+      end
+    endtask
+
+    task write_until_served(input logic [11:0] addr, input logic [31:0] data, output int attempts, input string what);
+      logic [31:0] r;
+      bit err;
+      bit done;
+      attempts = 0;
+      while (1) begin
+        apb_access(1, addr, data, 4'hF, r, err, done);
+        attempts++;
+        if (!done || !err)
+          break;
+        if (attempts > 30) begin
+          fail($sformatf("%s: still refused after %0d attempts", what, attempts));
+          break;
+        end
+      end
+      if (done && !err)
+        shadow_write(addr, data);
+    endtask
+
+    // Check the clk_dsp registers that a reset must have cleared
+    task expect_reset_values(input string what);
+      logic [31:0] r;
+      int attempts;
+      read_until_served(A_STATUS, r, attempts, what);
+      note($sformatf("%s: first clk_dsp register access served after %0d attempts", what, attempts));
+      if ((r & 32'h1F) !== 32'h0)
+        fail($sformatf("%s: STATUS %08h after reset, 0 expected", what, r));
+      expect_read(A_CONTROL, 32'h2, 32'h3, what);
+      expect_read(A_QOFFSET, 32'h0, 32'h3FF, what);
+      expect_read(A_DROPS, 32'h0, 32'hFFFF, what);
+      expect_read(A_EVENTS, 32'h0, 32'h3, what);
+      expect_read(A_COEF_SEL, 32'h100, 32'h11F, what);
+      expect_read(A_PITCH, 32'h066666, 32'hFFFFFF, what);
+    endtask
+
+    // Assert rst_dsp_n at a point inside a clk_dsp cycle
+    task dsp_reset_at(input real fraction, input int length);
+      @(negedge vif.clk_dsp);
+      if (fraction > 0.4 && fraction < 0.6)
+        fraction = 0.4;
+      #(fraction * period_dsp);
+      vif.rst_dsp_n = 0;
+      partner_rst_n = 0;
+      @(negedge vif.clk_dsp);
+      cycles(length - 1);
+      vif.rst_dsp_n = 1;
+      partner_rst_n = 1;
+      coef_sel = 32'h100;
+      next_phase = '{-1, -1};
+    endtask
+
+    task traffic_burst(input string what);
+      place_stimulus(edge_no + 1, 0.0, 1);
+      wake_up(what);
+    endtask
+
+
+    task test_resets();
+      logic [31:0] r;
+      bit err;
+      bit done;
+      int attempts;
+      int length;
+      start(1);
+      load_table(0, 0, 127);
+      note("traffic, then presetn alone during a GAIN1 write");
+      traffic_burst("traffic");
+      cycles(200 + seed % 50);
+      fork
+        apb_access(1, A_GAIN1, 32'h0503, 4'hF, r, err, done);
+        begin
+          @(posedge vif.apb_psel);
+          repeat (1 + seed % 5) @(negedge vif.pclk);
+          vif.presetn = 0;
+          apb_abort = 1;
+          repeat (4) @(negedge vif.pclk);
+          apb_abort = 0;
+          vif.presetn = 1;
+          apb_now = 1;
+          apb_access(0, A_ID, 32'h0, 4'h0, r, err, done);
+          apb_now = 0;
+          if (!done || err || r !== 32'h54520001)
+            fail($sformatf("ID read in the first cycle after presetn gave %08h", r));
+        end
+      join
+      read_until_served(A_GAIN1, r, attempts, "GAIN1 after presetn");
+      note($sformatf("GAIN1 after the interrupted write %08h, served after %0d attempts", r, attempts));
+      if (attempts != 1)
+        fail("presetn alone made a clk_dsp register access fail");
+      if ((r & 32'h1F1F) !== 32'h0503 && (r & 32'h1F1F) !== {3'b0, 5'(model.gain_ki[1]), 3'b0, 5'(model.gain_kp[1])})
+        fail($sformatf("GAIN1 reads %08h after the interrupted write", r));
+      reg_write(A_GAIN1, {19'b0, 5'(model.reset_ki[1]), 3'b0, 5'(model.reset_kp[1])});
+      expect_read(A_GAIN1, {19'b0, 5'(model.reset_ki[1]), 3'b0, 5'(model.reset_kp[1])}, 32'h1F1F, "GAIN1 rewritten");
+      cycles(200);
+
+      note("rst_dsp_n alone in mid-traffic, with an access started inside it");
+      length = 16;
+      first_low_edge = -1;
+      fork
+        dsp_reset_at(real'(seed % 10) / 10.0, length);
+        begin
+          @(negedge vif.rst_dsp_n);
+          expect_refused(0, A_STATUS, 32'h0, 4'h0, "STATUS read started during rst_dsp_n");
+          expect_read(A_ID, 32'h54520001, 32'hFFFFFFFF, "ID after rst_dsp_n");
+        end
+      join
+      wait_model(edge_no);
+      note($sformatf("outputs low from edge %0d after the reset fell", first_low_edge - reset_fall_edge));
+      note("rst_dsp_n alone, then an access in the first pclk cycle after it");
+      dsp_reset_at(real'((seed + 3) % 10) / 10.0, length);
+      expect_reset_values("after rst_dsp_n");
+      note("wake with the tables cleared by the reset");
+      valid_count = 0;
+      count_valid = 1;
+      wake_up("wake after reset");
+      cycles(60);
+      sleep_now("sleep after reset");
+      cycles(20);
+      count_valid = 0;
+      if (valid_count != 0)
+        fail($sformatf("%0d valid outputs after rst_dsp_n cleared the tables", valid_count));
+      expect_read(A_EVENTS, 32'h1, 32'h3, "EVENTS after the table miss");
+
+      note("both resets together in mid-traffic");
+      load_table(0, 0, 127);
+      traffic_burst("traffic before both resets");
+      cycles(150 + seed % 70);
+      fork
+        dsp_reset_at(0.3, 16);
+        begin
+          vif.presetn = 0;
+          repeat (4) @(negedge vif.pclk);
+          vif.presetn = 1;
+        end
+      join
+      expect_reset_values("after both resets");
+      expect_read(A_ID, 32'h54520001, 32'hFFFFFFFF, "ID after both resets");
+
+      note("presetn inside rst_dsp_n, then rst_dsp_n inside presetn");
+      fork
+        dsp_reset_at(0.7, 60);
+        begin
+          repeat (1) @(negedge vif.pclk);
+          vif.presetn = 0;
+          repeat (4) @(negedge vif.pclk);
+          vif.presetn = 1;
+        end
+      join
+      expect_reset_values("after presetn inside rst_dsp_n");
+      fork
+        begin
+          @(negedge vif.pclk);
+          vif.presetn = 0;
+          repeat (6) @(negedge vif.pclk);
+          vif.presetn = 1;
+        end
+        begin
+          cycles(8);
+          dsp_reset_at(0.5, 16);
+        end
+      join
+      expect_reset_values("after rst_dsp_n inside presetn");
+      cycles(50);
+    endtask
+
+    // rst_dsp_n in each clk_dsp cycle of a coefficient transfer
+    task test_resetsweep();
+      logic [31:0] r;
+      logic [31:0] value;
+      logic [31:0] stored;
+      logic [31:0] other;
+      bit err;
+      bit done;
+      bit write;
+      int attempts;
+      longint first;
+      int span;
+      int served;
+      int refused;
+      start(1);
+      select_macro(0);
+      other = 32'h005A5A5A;
+      reg_write(A_COEF + 4 * 16, other);
+      select_macro(5);
+      stored = 32'h00020304;
+      reg_write(A_COEF + 4 * 16, stored);
+      first = edge_no;
+      reg_write(A_COEF + 4 * 16, stored);
+      span = int'(edge_no - first) + 4;
+      note($sformatf("a coefficient write spans %0d clk_dsp cycles", span));
+      served = 0;
+      refused = 0;
+      for (int k = 0; k < span; k++) begin
+        write = k % 2 == 0;
+        value = {8'h00, 8'hA0 + 8'(k), 8'(k * 3), 8'(k * 5)};
+        fork
+          apb_access(write, A_COEF + 4 * 16, value, 4'hF, r, err, done);
+          begin
+            @(posedge vif.apb_psel);
+            cycles(k);
+            dsp_reset_at(0.0, 16);
+          end
+        join
+        if (!done)
+          fail($sformatf("reset at cycle %0d of a transfer: no pready", k));
+        else if (err) begin
+          refused++;
+          if (!write && r !== 32'h0)
+            fail($sformatf("reset at cycle %0d: refused read returned %08h", k, r));
+        end
+        else begin
+          served++;
+          if (!write && r !== stored)
+            fail($sformatf("reset at cycle %0d: read served with %08h, %08h stored", k, r, stored));
+        end
+        write_until_served(A_COEF_SEL, 32'd5, attempts, "COEF_SEL after reset");
+        read_until_served(A_COEF + 4 * 16, r, attempts, "COEF read after reset");
+        if (write && done && !err && r !== value)
+          fail($sformatf("reset at cycle %0d: write served OKAY, then reads %08h, %08h written", k, r, value));
+        if (write && err && r !== value && r !== stored)
+          fail($sformatf("reset at cycle %0d: refused write left %08h", k, r));
+        if (!write && r !== stored)
+          fail($sformatf("reset at cycle %0d: read changed the word to %08h", k, r));
+        stored = r;
+        model.sram[5][16] = r;
+        model.sram_known[5][16] = 1;
+        read_word(0, 16, r);
+        if (r !== other) begin
+          fail($sformatf("reset at cycle %0d of a %s: macro 0 word 16 changed to %08h (%s)", k, kind_name(write), r,
+                         outcome_name(done, err)));
+          other = r;
+        end
+        select_macro(5);
+      end
+      note($sformatf("transfers served %0d, refused %0d", served, refused));
+      select_macro(0);
+      expect_word(0, 16, other, "other macro after the sweep");
+    endtask
+
+    // Read the run's plusargs
+    function void configure();
+      void'($value$plusargs("test=%s", test_name));
+      void'($value$plusargs("seed=%d", seed));
+      void'($value$plusargs("coef=%s", coef_file));
+      void'($value$plusargs("ppm=%f", rate_ppm));
+      void'($value$plusargs("phase=%f", relock_phase));
+      void'($value$plusargs("preset=%d", preset));
+      void'($value$plusargs("period_ns=%f", period_dsp));
+      model = new("dut");
+      partner = new("partner");
+      stim = new(seed);
+    endfunction
+
+    task run();
+      if (!read_table(coef_file))
+        return;
+      note($sformatf("test %s, seed %0d, clk_dsp %0.4f ns", test_name, seed, period_dsp));
+      run_test();
+      cycles(LAG + 4);
+      if (errors == 0 && model.problems == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL: %0d failures in test %s", errors, test_name);
+    endtask
+
+    // Read 256 words of eight hex digits, one a line, in address order
+    function bit read_table(string path);
+      int fd;
+      int words;
+      int got;
+      string line;
+      logic [31:0] value;
+      fd = $fopen(path, "r");
+      if (fd == 0) begin
+        $display("BENCH FAIL: coefficient table %s not found", path);
+        return 0;
+      end
+      words = 0;
+      while (!$feof(fd)) begin
+        line = "";
+        got = $fgets(line, fd);
+        if (got == 0 || line.len() == 0 || line == "\n" || line.substr(0, 1) == "//")
+          continue;
+        if (words >= 256 || $sscanf(line, "%h", value) != 1) begin
+          $display("BENCH FAIL: coefficient table %s: cannot read line '%s'", path, line);
+          $fclose(fd);
+          return 0;
+        end
+        coef_table[words] = value;
+        words++;
+      end
+      $fclose(fd);
+      if (words != 256) begin
+        $display("BENCH FAIL: coefficient table %s holds %0d words, 256 expected", path, words);
+        return 0;
+      end
+      note($sformatf("coefficient table %s read", path));
+      return 1;
+    endfunction
+
+    task run_test();
+      case (test_name)
+        "workload": test_workload();
+        "relock9": relock(0, rate_ppm < 0.0 ? 40.0 : rate_ppm, relock_phase, 5000, preset);
+        "relock45": relock(1, rate_ppm < 0.0 ? 20.0 : rate_ppm, relock_phase, 5000, preset);
+        "wake": test_wake();
+        "loads": test_loads();
+        "backlog": test_backlog();
+        "partner": test_partner();
+        "sleepskip": test_sleepskip();
+        "resets": test_resets();
+        "resetsweep": test_resetsweep();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+    endtask
+
+  endclass
+
+endpackage
