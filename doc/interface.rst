@@ -139,8 +139,10 @@ registers the sleep request, when the gates have closed.
      - ends with PSLVERR, nothing written
    * - wake with the latched profile's table incomplete
      - the burst runs with no valid strobe; eq_valid and partner_out_valid stay low, EVENTS.TABLE_MISS is set
-   * - CONTROL.PROFILE write while not asleep
-     - ends with PSLVERR, nothing written; a profile takes effect at the next wake
+   * - CONTROL write while not asleep
+     - ends with PSLVERR, nothing written (PARTNER_EN included); a profile takes effect at the next wake
+   * - COEF, CONTROL or PITCH access reaching the clk_dsp side at the edge a wake starts
+     - the wake wins and the access ends with PSLVERR
    * - requests during rst_dsp_n
      - ignored, acknowledges held low
 
@@ -148,8 +150,9 @@ Partner bus
 -----------
 
 Connect partner_out_error and partner_out_valid of each instance to
-partner_in_error and partner_in_valid of the other, registered once on the
-way (the loop latency counts one cycle for the partner's register). An
+partner_in_error and partner_in_valid of the other directly, with no
+register between the instances: the partner_out registers are the only
+registers on the way, and the pipeline counts them. An
 instance adds the partner's error only in cycles where its own error and
 partner_in_valid are both high and CONTROL.PARTNER_EN is set. With
 partner_in_valid low, partner_in_error is read as the partner's pointer in
@@ -160,7 +163,9 @@ APB
 ---
 
 The register file is an APB4 completer on pclk. Every access has at least the
-setup and one access cycle. Registers marked pclk answer without wait states.
+setup and one access cycle. Registers marked pclk and unused addresses
+answer without wait states, also while the dsp-reset flag is set.
+apb_paddr[1:0] are ignored.
 Registers on clk_dsp answer after a request and acknowledge handshake across
 the clocks, typically 6 to 8 pclk cycles. apb_pprot is ignored.
 
@@ -225,7 +230,7 @@ Addresses are byte addresses. Unused bits read 0.
      - RW
      - clk_dsp
      - 0x2
-     - [0] PROFILE (0 is 9 GBd, 1 is 4.5 GBd; written only in ASLEEP), [1] PARTNER_EN
+     - [0] PROFILE (0 is 9 GBd, 1 is 4.5 GBd), [1] PARTNER_EN; written only in ASLEEP
    * - 0x014
      - QOFFSET
      - RW
@@ -249,7 +254,7 @@ Addresses are byte addresses. Unused bits read 0.
      - RW
      - clk_dsp
      - 0x066666
-     - [23:0] h; a write (only in ASLEEP, else PSLVERR) sets the integrator to {h, 8'h00}; a read gives the current h
+     - [23:0] h; a write (only in ASLEEP, else PSLVERR) sets the integrator to {h, 8'h00} clamped to 0x06333334 to 0x06999999; a read gives the current h
    * - 0x024
      - POINTER
      - RO

@@ -197,7 +197,11 @@ always-on NCO, so it keeps step through sleep, skips and drops.
 
 With dp limited to ±1/8 sample, the drop threshold of -14.875 keeps every tap
 of every valid lane, at either Q offset sign, at or above window index 0.
-While no strobe is dropped, p stays in [-15.0, s + 0.125).
+The next pointer always stays below s, and the pointer that a set uses
+(with its dp) stays in [-15.0, s + 0.125). Since h stays in [1.55, 1.65], c_7
+is always negative, so K is 8, 9 or 10 and a partner alignment always has
+K >= σ. The drop test of the step at edge n uses QOFFSET as it stands after
+edge n-1, and the Q positions of that set use QOFFSET after edge n.
 
 A strobe is valid when its lane carries a strobe and the controller marks the
 set valid (state ACTIVE and the table of the latched profile complete). The
@@ -370,7 +374,9 @@ Cycles without a valid own error give dp = 0 and hold the integrator, so the
 integrator holds through sleep. The own error counts twice the partner's, so
 a phase difference between X and Y decays. The reference model gives the
 gain values in the register reset values. A PITCH write sets the integrator
-as written, so software must keep it within 1.55 to 1.65.
+to {h, 8'h00}, clamped to the same limits, because the NCO's lane selection
+and the integrator's width rely on h staying in range. Only the integrator's
+low 24 bits are stored, since its upper 8 bits are 0x06 throughout the range.
 
 The detector's gain per sample of timing error is about six times lower at
 4.5 GBd, where a cycle carries half as many output samples and a sample is

@@ -90,6 +90,7 @@ module leeboard_tr #(
   logic control_profile;
   logic partner_enable;
   logic [9:0] q_offset;
+  logic [9:0] q_offset_next;
   logic [1:0][4:0] gain_proportional;
   logic [1:0][4:0] gain_integral;
   logic pitch_load;
@@ -177,7 +178,7 @@ module leeboard_tr #(
     .rst_n           (rst_n),
     .pitch           (pitch),
     .step            (step),
-    .q_offset        (q_offset),
+    .q_offset        (q_offset_next),
     .profile         (profile),
     .asleep          (asleep),
     .mark_valid      (mark_valid),
@@ -292,6 +293,7 @@ module leeboard_tr #(
     .control_profile   (control_profile),
     .partner_enable    (partner_enable),
     .q_offset          (q_offset),
+    .q_offset_next     (q_offset_next),
     .gain_proportional (gain_proportional),
     .gain_integral     (gain_integral),
     .pitch_load        (pitch_load),

@@ -1,7 +1,7 @@
 // APB register file and coefficient loader
 
 module tr_apb_regs #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                        pclk,
   input  logic                        presetn,
@@ -29,6 +29,7 @@ module tr_apb_regs #(
   output logic                        control_profile,
   output logic                        partner_enable,
   output logic [9:0]                  q_offset,
+  output logic [9:0]                  q_offset_next,
   output logic [1:0][4:0]             gain_proportional,
   output logic [1:0][4:0]             gain_integral,
   output logic                        pitch_load,
@@ -43,8 +44,8 @@ module tr_apb_regs #(
   output logic [8*TAPS-1:0]           coef_load_data
 );
 
-  localparam logic [4:0] KP_DEFAULT = 5'd7;
-  localparam logic [4:0] KI_DEFAULT = 5'd14;
+  localparam logic [1:0][4:0] KP_DEFAULT = {5'd3, 5'd5};
+  localparam logic [1:0][4:0] KI_DEFAULT = {5'd7, 5'd7};
 
   localparam logic [31:0] ID_VALUE = 32'h5452_0001;
   localparam logic [9:0] ADDRESS_ID = 10'h000;
@@ -71,6 +72,7 @@ module tr_apb_regs #(
   logic [9:0]  request_address;
   logic [31:0] request_data;
   logic        pending;
+  logic        access_new;
   logic        acknowledge;
   logic        acknowledge_seen;
   logic        address_coef;
@@ -125,6 +127,7 @@ module tr_apb_regs #(
     .rst_out  (dsp_reset_flag)
   );
 
+  // Leave the two flag flops without reset, so that presetn alone does not make clk_dsp accesses fail.
   always_ff @(posedge pclk) begin
     dsp_reset_delay <= dsp_reset_flag;
     dsp_reset_seen <= dsp_reset_delay;
@@ -148,8 +151,12 @@ module tr_apb_regs #(
   assign address_dsp = address_coef || (apb_paddr >= ADDRESS_STATUS && apb_paddr <= ADDRESS_COEF_SELECT);
 
   // APB completer
+  // An access is taken in its setup phase, or in its access phase when the setup phase fell in the two pclk
+  // cycles in which this side was still leaving presetn.
+  assign access_new = apb_psel && !pending && !apb_pready;
+
   always_ff @(posedge pclk) begin
-    if (apb_psel && !apb_penable) begin
+    if (access_new) begin
       request_write <= apb_pwrite;
       request_address <= apb_paddr;
       request_data <= apb_pwdata;
@@ -163,7 +170,7 @@ module tr_apb_regs #(
       apb_prdata <= '0;
       pending <= 1'b0;
       request <= 1'b0;
-    end else if (apb_psel && !apb_penable) begin
+    end else if (access_new) begin
       if (apb_pwrite && apb_pstrb != 4'hF) begin
         apb_pready <= 1'b1;
         apb_pslverr <= 1'b1;
@@ -234,6 +241,8 @@ module tr_apb_regs #(
   end
 
   // Sequence one clk_dsp access
+  // Step 1 requests the gates, which open from step 2. Registers act at step 2. A coefficient access drives
+  // the macros at step 3 and captures read data at step 4. A wake that starts at the request edge refuses the access.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       access_step <= '0;
@@ -348,6 +357,10 @@ module tr_apb_regs #(
   assign write_pitch = act && request_write && request_address == ADDRESS_PITCH && !write_error;
   assign write_coef_select = act && request_write && request_address == ADDRESS_COEF_SELECT && !write_error;
 
+  // Hand on QOFFSET as it stands after this edge
+  // The NCO builds its drop constant one cycle ahead, so it needs the value that a write is about to store.
+  assign q_offset_next = write_qoffset ? request_data[9:0] : q_offset;
+
   assign pitch_load = write_pitch;
   assign pitch_value = request_data[23:0];
 
@@ -373,8 +386,8 @@ module tr_apb_regs #(
       control_profile <= 1'b0;
       partner_enable <= 1'b1;
       q_offset <= '0;
-      gain_proportional <= {KP_DEFAULT, KP_DEFAULT};
-      gain_integral <= {KI_DEFAULT, KI_DEFAULT};
+      gain_proportional <= KP_DEFAULT;
+      gain_integral <= KI_DEFAULT;
       coef_select <= '0;
       coef_broadcast <= 1'b1;
     end else begin

@@ -2,7 +2,7 @@
 
 module tr_lane #(
   parameter int LANE = 0,
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,

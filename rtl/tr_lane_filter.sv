@@ -1,7 +1,7 @@
 // Interpolator lane filter
 
 module tr_lane_filter #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                clk,
   input  logic                rst_n,

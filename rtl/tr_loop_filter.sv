@@ -23,17 +23,17 @@ module tr_loop_filter (
   output logic [15:0] own_delayed
 );
 
-  localparam logic [31:0] INTEGRATOR_RESET = 32'h0666_6600;
+  localparam logic [31:0] INTEGRATOR_RESET = 32'h0666_6666;
   localparam logic [31:0] INTEGRATOR_LOW = 32'd104018740;
   localparam logic [31:0] INTEGRATOR_HIGH = 32'd110729625;
   localparam logic [7:0] INTEGRATOR_TOP = 8'h06;
-  localparam logic signed [17:0] STEP_LIMIT = 18'sd32767;
+  localparam logic signed [21:0] STEP_LIMIT = 22'sd32767;
 
   logic               own_valid;
   logic signed [17:0] sum;
   logic [4:0]         shift_proportional;
   logic [4:0]         shift_integral;
-  logic signed [17:0] proportional;
+  logic signed [21:0] proportional;
   logic signed [17:0] integral;
   logic               proportional_valid;
   logic               integral_valid;
@@ -64,7 +64,7 @@ module tr_loop_filter (
     end
   end
 
-  // L1 own error twice, partner error once, shifted by the gains
+  // L1 own error twice, partner error once, shifted by the gains with 16 u on the proportional path
   assign sum = 18'(signed'(own_delayed)) * 18'sd2 + ((partner_enable && partner_valid) ? 18'(signed'(partner_pointer)) : 18'sd0);
   assign shift_proportional = gain_proportional[profile];
   assign shift_integral = gain_integral[profile];
@@ -76,7 +76,7 @@ module tr_loop_filter (
       proportional_valid <= 1'b0;
       integral_valid <= 1'b0;
     end else begin
-      proportional <= sum >>> shift_proportional;
+      proportional <= (22'(sum) <<< 4) >>> shift_proportional;
       integral <= sum >>> shift_integral;
       proportional_valid <= own_valid && shift_proportional != 5'd0;
       integral_valid <= own_valid && shift_integral != 5'd0;
@@ -106,6 +106,7 @@ module tr_loop_filter (
   assign below_low = signed'({1'b0, integrator} + integral_extended - {1'b0, INTEGRATOR_LOW[23:0]}) < 0;
 
   // Clamp a PITCH write to the same range
+  // The NCO picks its strobes from lane 8 up and the adder above keeps 24 bits, and both hold only while h stays in range.
   assign pitch_requested = {pitch_value, 8'h00};
 
   always_comb begin

@@ -41,6 +41,8 @@ module tr_nco (
   logic                        drop_event;
   logic signed [17:0]          pointer_difference;
   logic                        align_request;
+  logic                        align_take;
+  logic [3:0]                  first_idle;
   logic [CANDIDATES-1:FIRST_LOOP][2:0]  count_after;
   logic [CANDIDATES-1:FIRST_LOOP][26:0] choice;
   logic [3:0][26:0]            leaf;
@@ -61,6 +63,7 @@ module tr_nco (
   endfunction
 
   // Precompute candidates and thresholds
+  // q_offset is QOFFSET as it will be after this edge, so that the step at the next edge tests the q held then.
   assign step_extended = {{8{step[15]}}, step};
   assign q_negative = q_offset[9] ? {{6{1'b1}}, q_offset, 8'h00} : 24'h000000;
 
@@ -148,7 +151,7 @@ module tr_nco (
     end
   end
 
-  // Check that lanes 0 to 7 carry strobes
+  // Check that K is at least 8
   // Selection starts at lane 8 because h stays within 1.55 to 1.65, p below 3.3 and dp within 1/8, so c_7 < 0 always.
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -156,14 +159,26 @@ module tr_nco (
     end
   end
 
+  // Mark the lanes below K, or one spacing fewer when aligning
+  assign align_take = align_request && (stop_8 || stop_9 || keep_10);
+
+  always_comb begin
+    if (stop_8) begin
+      first_idle = 4'd8;
+    end else if (stop_9) begin
+      first_idle = 4'd9;
+    end else begin
+      first_idle = 4'd10;
+    end
+    if (align_take) begin
+      first_idle = first_idle - (profile ? 4'd2 : 4'd1);
+    end
+  end
+
   // Hand the strobe set to the phase generator
   always_comb begin
-    for (int k = 0; k < 8; k++) begin
-      lane_strobe[k] = mark_valid && (!profile || k % 2 == 0);
-    end
-    lane_strobe[8] = mark_valid && !stop_8;
-    lane_strobe[9] = mark_valid && !profile && !stop_8 && !stop_9;
     for (int k = 0; k < 10; k++) begin
+      lane_strobe[k] = mark_valid && (!profile || k % 2 == 0) && 4'(k) < first_idle;
       lane_position[k] = sum[k][23:8];
     end
   end

@@ -1,7 +1,7 @@
 // Lane phase generator
 
 module tr_phase_gen #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic             clk,
   input  logic             rst_n,

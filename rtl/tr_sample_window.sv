@@ -1,7 +1,7 @@
 // Sample window and lane selectors
 
 module tr_sample_window #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                      clk,
   input  logic [95:0]               adc_data,

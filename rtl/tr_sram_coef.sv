@@ -1,7 +1,7 @@
 // Coefficient SRAM
 
 module tr_sram_coef #(
-  parameter int TAPS = 4
+  parameter int TAPS = 3
 ) (
   input  logic                clk,
   input  logic                enable,
