@@ -220,7 +220,7 @@ class LeeboardTR:
         elif name == "PITCH":
             if not asleep:
                 return True
-            self.integrator = (write[1] & POINTER_MASK) << 8
+            self.integrator = saturate((write[1] & POINTER_MASK) << 8, INTEGRATOR_MIN, INTEGRATOR_MAX)
         elif name == "COEF_SEL":
             if (write[1] & 0x1F) > 19:
                 return True
