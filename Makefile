@@ -1,0 +1,157 @@
+# leeboard_tr build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := place
+
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
+THREADS := 8
+FLOW_BUILD := build/flow
+STAMPS := $(FLOW_BUILD)/stamps
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME)
+
+# Each stage stamp is named after a hash of its inputs' content and of the stamp before it, so a stage reruns exactly when something it reads has changed.
+content_hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
+
+RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+STAGE_COMMON := flow/libraries.tcl flow/common.tcl $(SDC_FILES)
+
+# ---------------------------------------------------------------------------
+# Synthesis
+
+# DFFHQx4 has no scan twin, and the platform overwrites any list set in the design's own settings.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+SYNTH_HASH := $(call content_hash,$(DONT_USE_CELLS) $(RTL_FILES),$(RTL_FILES) flow/config.mk)
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/leeboard_tr/base
+
+.PHONY: synth
+synth: $(STAMPS)/synth-$(SYNTH_HASH)
+
+$(STAMPS)/synth-$(SYNTH_HASH):
+	@test -n "$(RTL_FILES)" || { echo "no RTL files found"; exit 1; }
+	@mkdir -p $(STAMPS) $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	@echo "synthesis of $(words $(RTL_FILES)) files"
+	rm -rf $(FLOW_BUILD)/orfs
+	$(MAKE) -C $(FLOW_HOME) --no-print-directory \
+	  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  PROJECT_ROOT=$(CURDIR) \
+	  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
+	  VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
+	  NUM_CORES=$(THREADS) \
+	  YOSYS_EXE=$$(command -v yosys) \
+	  OPENROAD_EXE=$$(command -v openroad) \
+	  do-yosys-canonicalize do-yosys 2>&1 | tee $(FLOW_BUILD)/logs/synth.log
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(FLOW_BUILD)/orfs/reports/asap7/leeboard_tr/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	rm -f $(STAMPS)/synth-*
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Floorplan
+
+FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),flow/floorplan.tcl $(STAGE_COMMON))
+
+.PHONY: floorplan
+floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+
+$(STAMPS)/floorplan-$(FLOORPLAN_HASH): $(STAMPS)/synth-$(SYNTH_HASH)
+	$(FLOW_ENV) $(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/floorplan.log
+	rm -f $(STAMPS)/floorplan-*
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Power grid
+
+PDN_HASH := $(call content_hash,$(FLOORPLAN_HASH),flow/pdn.tcl $(STAGE_COMMON))
+
+.PHONY: pdn
+pdn: $(STAMPS)/pdn-$(PDN_HASH)
+
+$(STAMPS)/pdn-$(PDN_HASH): $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
+	$(FLOW_ENV) $(OPENROAD) flow/pdn.tcl 2>&1 | tee $(FLOW_BUILD)/logs/pdn.log
+	rm -f $(STAMPS)/pdn-*
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Scan flop swap
+
+SCAN_HASH := $(call content_hash,$(PDN_HASH),flow/scan.tcl $(STAGE_COMMON))
+
+.PHONY: scan
+scan: $(STAMPS)/scan-$(SCAN_HASH)
+
+$(STAMPS)/scan-$(SCAN_HASH): $(STAMPS)/pdn-$(PDN_HASH)
+	$(FLOW_ENV) $(OPENROAD) flow/scan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/scan.log
+	rm -f $(STAMPS)/scan-*
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Placement
+
+GLOBAL_PLACE_HASH := $(call content_hash,$(SCAN_HASH),flow/global_place.tcl $(STAGE_COMMON))
+PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_HASH),flow/place.tcl flow/congestion.tcl flow/layout_image.py $(STAGE_COMMON))
+
+.PHONY: global-place place
+global-place: $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
+place: $(STAMPS)/place-$(PLACE_HASH)
+
+$(STAMPS)/global_place-$(GLOBAL_PLACE_HASH): $(STAMPS)/scan-$(SCAN_HASH)
+	$(FLOW_ENV) $(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_place.log
+	rm -f $(STAMPS)/global_place-*
+	touch $@
+
+$(STAMPS)/place-$(PLACE_HASH): $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
+	$(FLOW_ENV) $(OPENROAD) flow/place.tcl 2>&1 | tee $(FLOW_BUILD)/logs/place.log
+	$(FLOW_ENV) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(FLOW_BUILD)/logs/congestion.log
+	sed -n '/GRT-0096/,/GRT-0018/p' $(FLOW_BUILD)/logs/congestion.log > $(FLOW_BUILD)/reports/congestion.rpt
+	@test -s $(FLOW_BUILD)/reports/congestion.rpt || { echo "no congestion table in the global route log"; exit 1; }
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_HOME)/platforms/asap7 $(FLOW_BUILD)/5_place.def $(FLOW_BUILD)/reports/place.png
+	rm -f $(STAMPS)/place-*
+	touch $@
+
+# ---------------------------------------------------------------------------
+# Checks
+
+.PHONY: check-floorplan ci-place
+check-floorplan:
+	$(FLOW_ENV) CHECK_DB=$(or $(DB),$(FLOW_BUILD)/5_place.odb) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW_BUILD)/logs/check_floorplan.log
+
+ci-place: global-place
+	CHECK_GLOBAL=1 $(MAKE) --no-print-directory check-floorplan DB=$(FLOW_BUILD)/5_1_global_place.odb
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(FLOW_BUILD)
+
+# ---------------------------------------------------------------------------
+# Tests
+
+SIGNOFF_CONFIG := signoff/leeboard_tr.toml
+SIGNOFF_JOBS := 8
+
+.PHONY: test test-model test-bench test-compare test-latency test-early
+test: test-model test-bench test-compare test-latency ci-place test-early
+
+test-model:
+	@echo "model unit tests"
+	python3 -m pytest -q -p no:cacheprovider model
+
+test-bench:
+	@echo "sign-off bench and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-bench
+
+test-compare:
+	@echo "model against RTL"
+	COMPARE_THREADS=4 tests/model_compare/run.sh
+
+test-latency:
+	@echo "loop latency"
+	tests/loop_latency/run.sh
+
+test-early: global-place
+	@echo "early sign-off on the placed database"
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_1_global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff-early

@@ -1,0 +1,7 @@
+# Scan ports
+
+set outside [at_mean_arrival scan_clk]
+set_input_delay {*}$outside -max 4000 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

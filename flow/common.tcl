@@ -1,0 +1,104 @@
+# Shared stage steps
+
+# Read the flow constraints and stop on any name that matches nothing
+proc read_flow_constraints {} {
+  utl::teeStringBegin
+  read_sdc $::env(PROJECT_ROOT)/constraints/leeboard_tr_flow.sdc
+  set messages [utl::teeStringEnd]
+  set misses [regexp -all -inline -line {^.*(?:STA-0366|STA-0367|STA-0368|STA-0369|not found).*$} $messages]
+  if {[llength $misses]} {
+    utl::error FLW 101 "flow constraints name objects that do not exist:\n[join $misses \n]"
+  }
+}
+
+# Set the routing layers and wire parasitics
+proc set_layers_and_parasitics {} {
+  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+  set_routing_layers -signal M2-M7 -clock M2-M7
+}
+
+# Stop on endpoints that no constraint reaches
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set messages [utl::teeStringEnd]
+  if {[regexp {Warning} $messages]} {
+    utl::error FLW 102 "check_setup found unconstrained or unclocked logic"
+  }
+  puts "check_setup clean"
+}
+
+# Stop on supply pins left off the grid nets
+proc check_supply_pins {} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ne "POWER" && $type ne "GROUND"} {
+        continue
+      }
+      if {[$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open} {
+    utl::error FLW 103 "$open supply pins are unconnected"
+  }
+  puts "supply pins connected"
+}
+
+# Stop on macros that overlap, leave the core or sit off the placement grid
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site_width [[lindex [$block getRows] 0] getSpacing]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  if {[llength $macros] != 20} {
+    utl::error FLW 104 "expected 20 coefficient macros, found [llength $macros]"
+  }
+  set faults {}
+  foreach inst $macros {
+    set box [$inst getBBox]
+    if {![$inst isFixed]} {
+      lappend faults "[$inst getName] is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "[$inst getName] leaves the core"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+      lappend faults "[$inst getName] is off the site grid"
+    }
+  }
+  for {set i 0} {$i < [llength $macros]} {incr i} {
+    set a [[lindex $macros $i] getBBox]
+    for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+      set b [[lindex $macros $j] getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        lappend faults "[[lindex $macros $i] getName] overlaps [[lindex $macros $j] getName]"
+      }
+    }
+  }
+  if {[llength $faults]} {
+    utl::error FLW 105 "illegal macro placement:\n[join $faults \n]"
+  }
+  puts "macro placement legal"
+}
+
+# Report setup slack at SS
+proc report_setup {report_file} {
+  puts "WNS [format %.1f [sta::worst_slack -max]] ps"
+  puts "TNS [format %.1f [sta::total_negative_slack -max]] ps"
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 > $report_file
+  report_worst_slack -max -digits 1 >> $report_file
+  report_tns -digits 1 >> $report_file
+}

@@ -1,0 +1,12 @@
+# Congestion estimate
+
+set flow_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/libraries.tcl
+source $flow_dir/common.tcl
+
+read_db $build_dir/5_place.odb
+set_layers_and_parasitics
+
+# Route globally and keep going through overflow
+global_route -allow_congestion

@@ -1,0 +1,107 @@
+# Repair and detailed placement
+
+set flow_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/libraries.tcl
+source $flow_dir/common.tcl
+
+read_db $build_dir/5_1_global_place.odb
+read_flow_constraints
+set_layers_and_parasitics
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design
+global_connect
+
+# Repair setup
+repair_timing -setup -skip_last_gasp
+global_connect
+
+# Dissolve the slot fences
+# The legalizer fails on fenced groups (DPL-0036) although global placement has already put each filter in its slot, so the members go back to plain inclusive region membership first.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+  foreach group [$region getGroups] {
+    set members [$group getInsts]
+    foreach inst $members {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+    foreach inst $members {
+      $region addInst $inst
+    }
+  }
+}
+
+# Legalize
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+optimize_mirroring
+utl::teeStringBegin
+check_placement -verbose
+set placement_messages [utl::teeStringEnd]
+if {[regexp {ERROR|violat} $placement_messages]} {
+  utl::error FLW 140 "detailed placement left illegal cells"
+}
+check_macros
+check_supply_pins
+
+# Report timing at SS
+estimate_parasitics -placement
+report_setup $build_dir/reports/place_paths.rpt
+check_constraints
+
+# Report band and slot utilization
+# Cells count where their centre lies. The band runs between the macro rows, and each slot is its lane region.
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set band_y0 [$core yMin]
+set band_y1 [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    if {[$box yMax] < ([$core yMin] + [$core yMax]) / 2} {
+      set band_y0 [expr {max($band_y0, [$box yMax])}]
+    } else {
+      set band_y1 [expr {min($band_y1, [$box yMin])}]
+    }
+  }
+}
+set boxes [list band [list [$core xMin] $band_y0 [$core xMax] $band_y1]]
+foreach region [$block getRegions] {
+  set box [lindex [$region getBoundaries] 0]
+  lappend boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+foreach {name box} $boxes {
+  set used($name) 0.0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  foreach {name area} $boxes {
+    lassign $area x0 y0 x1 y1
+    if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+      set used($name) [expr {$used($name) + double([$master getWidth]) * [$master getHeight]}]
+    }
+  }
+}
+set report [open $build_dir/reports/utilization.rpt w]
+foreach {name area} $boxes {
+  lassign $area x0 y0 x1 y1
+  set capacity [expr {double($x1 - $x0) * ($y1 - $y0)}]
+  puts $report [format "%-10s %8.1f um2 of %8.1f um2  %5.1f%%" $name [expr {$used($name) / $dbu / $dbu}] [expr {$capacity / $dbu / $dbu}] [expr {100 * $used($name) / $capacity}]]
+}
+close $report
+puts [exec cat $build_dir/reports/utilization.rpt]
+
+write_db $build_dir/5_place.odb
+
+# Write the DEF for the layout picture
+write_def $build_dir/5_place.def

@@ -1,0 +1,72 @@
+# leeboard-TR
+
+leeboard-TR is the timing-recovery block of a coherent-PON ONU DSP, one
+instance per polarization. Every 1.125 GHz cycle it takes 16 I and 16 Q ADC
+samples, interpolates up to ten output samples per tributary with polyphase
+filters fed by 20 coefficient SRAMs, and passes them to the equalizer with a
+lane-valid mask. A reduced-complexity Godard detector, summed with the
+partner polarization's error, steers the NCO through a PI loop, and the block
+sleeps behind regional clock gates between its bursts. It is one flat level,
+`leeboard_tr`, in ASAP7, about 50,000 cells and 20 fakeram7_256x32 macros.
+
+![Placed layout](runs/place.png)
+
+The design is **not signed off**. It is placed; clock tree, routing, GDS and
+the whole sign-off run are the next stage.
+
+## Targets and results
+
+| Target | Limit | Result | Run and commit |
+|---|---|---|---|
+| Clock (SS, 5% OCV, 27 ps uncertainty) | 888.8 ps | placed WNS -18.3 ps, TNS -49.0 ps, with scan flops, clock gates, ideal clocks | runs/placement.rst, placement of this commit |
+| Placed timing bar | WNS no worse than -44 ps | met | same |
+| Logic cells at synthesis (buffers and ties aside) | about 50,000 | 49,273 at TAPS 3 | runs/first_synthesis.rst |
+| Core outline | 1.3:1 at 52% | 183.9 x 141.5 um, 52.0% | build/flow/reports/floorplan.rpt |
+| Valid lanes per cycle, 9 GBd workload | at least 9.99 | 10.0 | bench run test=workload |
+| Loop latency, ADC to NCO update | 20 cycles | 15 cycles | tests/loop_latency |
+| First valid output after wake | 32 cycles | 11 cycles | bench run test=wake |
+| Relock, both rates | 4,000 cycles | 1,886 worst (model), 1,900 (bench, 9 GBd, 40 ppm) | python3 model/relock.py, bench runs relock9 and relock45 |
+| Gated clk_dsp flops | at least 80% | not measured on the layout yet | |
+| Insertion delay, skew, trunk, port-register spread | 350, 80, 160/25, ±15 ps | not built yet (clock tree is the next stage) | |
+| SLVT share | at most 28% | not measured yet | |
+| Static IR drop | 3% per rail | not run yet | |
+| Sign-off | SIGNOFF PASS | not run whole | |
+
+Figures from the placement are from the run recorded in runs/placement.rst.
+The SRAM model has a typical view only, so every timing figure through a
+macro is an estimate, derated 10%.
+
+## Using it
+
+The project needs these installed tools: OpenROAD with OpenROAD-flow-scripts
+($FLOW_HOME, ASAP7 platform), Yosys with read_slang, Verilator 5, Python 3
+with NumPy and pytest, and the `signoff` command, which is the project's
+sign-off.
+
+| Command | What it does |
+|---|---|
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the model-against-RTL cross-check, the loop-latency simulation, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its own failing case |
+| `make synth floorplan pdn scan global-place place` | the flow stages, each saving a database in build/flow/ |
+| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+
+Make build/ a link to a folder outside the checkout before long runs. Each
+stage reruns only when the content of its inputs changes.
+
+## Documents
+
+- doc/specification.rst: the function, arithmetic and cycle timing, floorplan and clocking.
+- doc/interface.rst: ports, registers and the outcome wherever requests meet.
+- doc/design_review.rst: the review findings and the test or run for each.
+- runs/: the table of runs and a record of each run that decided something.
+
+## Open items
+
+- The clock tree, scan stitching, routing, GDS and the whole sign-off run in
+  both modes at every corner are not done. The clock, IR-drop, SLVT and
+  gated-share figures are therefore not measured.
+- The five worst placed endpoints are in the detector's first stage, where
+  lane 0's output crosses half the band (runs/placement.rst).
+- Coverage is measured but not yet held in CI; see tb/pending and
+  signoff/pending for the open sign-off items.
+- The reference model's detector at 1.25 samples per symbol wanders by 0.03
+  to 0.065 symbol RMS when locked.
