@@ -122,6 +122,18 @@ check-floorplan:
 
 ci-place: global-place
 	CHECK_GLOBAL=1 $(MAKE) --no-print-directory check-floorplan DB=$(FLOW_BUILD)/5_1_global_place.odb
+	$(MAKE) --no-print-directory check-floorplan-bad
+
+# The check must fail on a copy with one macro turned the wrong way.
+.PHONY: check-floorplan-bad
+check-floorplan-bad: global-place
+	@echo "floorplan check on a bad copy"
+	CHECK_SOURCE=$(FLOW_BUILD)/5_1_global_place.odb CHECK_TARGET=$(FLOW_BUILD)/bad_macro.odb $(OPENROAD) scripts/turn_macro.tcl
+	if CHECK_GLOBAL=1 $(FLOW_ENV) CHECK_DB=$(FLOW_BUILD)/bad_macro.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_floorplan_bad.log 2>&1; then \
+	  echo "floorplan check passed a turned macro"; exit 1; \
+	fi
+	grep "FAIL  macro" $(FLOW_BUILD)/logs/check_floorplan_bad.log
+	@echo "floorplan check failed on the bad copy, as it must"
 
 .PHONY: clean-flow
 clean-flow:
