@@ -9,4 +9,5 @@ read_db $build_dir/5_place.odb
 set_layers_and_parasitics
 
 # Route globally and keep going through overflow
-global_route -allow_congestion
+# The usage and overflow table is printed only with -verbose.
+global_route -allow_congestion -verbose
