@@ -4,40 +4,91 @@ module leeboard_tr_tb;
   import tr_bench_pkg::*;
   import tr_bench_env_pkg::*;
 
+  localparam real RESET_COPY_NS = 0.001;
+  localparam real DSP_COPY_NS = 0.05;
+  localparam real APB_COPY_NS = 1.0;
+
   tr_bench_if bus ();
   Bench env;
 
+  // Design inputs
+  // Module processes copy the inputs from the bench signals, because a write from a class task can leave part of the design's
+  // logic unevaluated in this simulator. Each group is copied just after the falling edge of its clock, where the bench drives it.
+  logic rst_dsp_n = 1'b0;
+  logic presetn = 1'b0;
+  logic [95:0] adc_data_i = '0;
+  logic [95:0] adc_data_q = '0;
+  logic [15:0] partner_in_error = '0;
+  logic partner_in_valid = '0;
+  logic sched_sleep_req = '0;
+  logic sched_wake_req = '0;
+  logic apb_psel = '0;
+  logic apb_penable = '0;
+  logic apb_pwrite = '0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+
+  // Copy the resets at once, the rest after their clock's falling edge
+  always @(posedge bus.rst_dsp_n or negedge bus.rst_dsp_n or posedge bus.presetn or negedge bus.presetn) begin
+    #(RESET_COPY_NS);
+    rst_dsp_n = bus.rst_dsp_n;
+    presetn = bus.presetn;
+  end
+
+  always @(negedge bus.clk_dsp) begin
+    #(DSP_COPY_NS);
+    adc_data_i = bus.adc_data_i;
+    adc_data_q = bus.adc_data_q;
+    partner_in_error = bus.partner_in_error;
+    partner_in_valid = bus.partner_in_valid;
+    sched_sleep_req = bus.sched_sleep_req;
+    sched_wake_req = bus.sched_wake_req;
+  end
+
+  always @(negedge bus.pclk) begin
+    #(APB_COPY_NS);
+    apb_psel = bus.apb_psel;
+    apb_penable = bus.apb_penable;
+    apb_pwrite = bus.apb_pwrite;
+    apb_paddr = bus.apb_paddr;
+    apb_pwdata = bus.apb_pwdata;
+    apb_pstrb = bus.apb_pstrb;
+    apb_pprot = bus.apb_pprot;
+  end
+
   leeboard_tr dut (
     .clk_dsp(bus.clk_dsp),
-    .rst_dsp_n(bus.rst_dsp_n),
+    .rst_dsp_n(rst_dsp_n),
     .pclk(bus.pclk),
-    .presetn(bus.presetn),
+    .presetn(presetn),
     .scan_clk(bus.scan_clk),
     .scan_mode(bus.scan_mode),
     .scan_en(bus.scan_en),
     .scan_in(bus.scan_in),
     .scan_out(bus.scan_out),
-    .adc_data_i(bus.adc_data_i),
-    .adc_data_q(bus.adc_data_q),
+    .adc_data_i(adc_data_i),
+    .adc_data_q(adc_data_q),
     .eq_data_i(bus.eq_data_i),
     .eq_data_q(bus.eq_data_q),
     .eq_valid(bus.eq_valid),
     .partner_out_error(bus.partner_out_error),
     .partner_out_valid(bus.partner_out_valid),
-    .partner_in_error(bus.partner_in_error),
-    .partner_in_valid(bus.partner_in_valid),
-    .apb_psel(bus.apb_psel),
-    .apb_penable(bus.apb_penable),
-    .apb_pwrite(bus.apb_pwrite),
-    .apb_paddr(bus.apb_paddr),
-    .apb_pwdata(bus.apb_pwdata),
-    .apb_pstrb(bus.apb_pstrb),
-    .apb_pprot(bus.apb_pprot),
+    .partner_in_error(partner_in_error),
+    .partner_in_valid(partner_in_valid),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
     .apb_prdata(bus.apb_prdata),
     .apb_pready(bus.apb_pready),
     .apb_pslverr(bus.apb_pslverr),
-    .sched_sleep_req(bus.sched_sleep_req),
-    .sched_wake_req(bus.sched_wake_req),
+    .sched_sleep_req(sched_sleep_req),
+    .sched_wake_req(sched_wake_req),
     .sched_sleep_ack(bus.sched_sleep_ack),
     .sched_wake_ack(bus.sched_wake_ack)
   );
@@ -72,16 +123,17 @@ module leeboard_tr_tb;
   always @(negedge bus.rst_dsp_n)
     env.rst_fell = 1;
 
-  always @(posedge bus.clk_dsp) begin
+  always @(posedge bus.clk_dsp)
     env.on_clk_rise();
-    env.count_outputs();
-  end
 
   always @(negedge bus.clk_dsp)
     env.on_clk_fall();
 
   always @(posedge bus.pclk)
     env.on_pclk_rise();
+
+  always @(negedge bus.pclk)
+    env.on_pclk_fall();
 
   // Test
   initial begin

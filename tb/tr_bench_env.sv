@@ -8,9 +8,13 @@ package tr_bench_env_pkg;
     localparam int HISTORY = 64;
     localparam int WINDOW = 100;
     localparam int APB_TIMEOUT = 200;
-    localparam real LOCK_PHASE = 0.05;
+    localparam real APB_SAMPLE_LEAD = 0.1;
+    localparam real LOCK_PHASE = 0.1;
     localparam int SPAN_BLOCKS = 5;
+    localparam int HOLD_SPANS = 16;
     localparam real HOLD_PHASE = 0.25;
+    localparam int DSP_RESET_CYCLES = 64;
+    localparam int APB_RESET_CYCLES = 4;
 
     localparam logic [11:0] A_ID = 12'h000;
     localparam logic [11:0] A_STATUS = 12'h004;
@@ -228,11 +232,18 @@ package tr_bench_env_pkg;
       return count > 0 ? $sqrt(sum / count) : 9.9;
     endfunction
 
-    // First block whose span is locked, or -1
+    // First block from which HOLD_SPANS spans in a row, or all up to the end of the burst, are locked; -1 if none.
+    // A 500-cycle span below 0.1 symbol RMS, held over 2,000 cycles, is the reference model's lock.
     function int lock_window(int from);
-      for (int i = from; i + SPAN_BLOCKS <= window_square.size(); i++)
-        if (span_rms(i) < LOCK_PHASE)
+      bit held;
+      for (int i = from; i + SPAN_BLOCKS <= window_square.size(); i++) begin
+        held = 1;
+        for (int j = i; j < i + HOLD_SPANS && j + SPAN_BLOCKS <= window_square.size(); j++)
+          if (span_rms(j) >= LOCK_PHASE)
+            held = 0;
+        if (held)
           return i;
+      end
       return -1;
     endfunction
 
@@ -299,14 +310,6 @@ package tr_bench_env_pkg;
 
       edge_no++;
 
-      hout[int'((edge_no - 1) % HISTORY)].eq_valid = vif.eq_valid;
-      hout[int'((edge_no - 1) % HISTORY)].eq_i = vif.eq_data_i;
-      hout[int'((edge_no - 1) % HISTORY)].eq_q = vif.eq_data_q;
-      hout[int'((edge_no - 1) % HISTORY)].pout_valid = vif.partner_out_valid;
-      hout[int'((edge_no - 1) % HISTORY)].pout_error = vif.partner_out_error;
-      hout[int'((edge_no - 1) % HISTORY)].wake_ack = vif.sched_wake_ack;
-      hout[int'((edge_no - 1) % HISTORY)].sleep_ack = vif.sched_sleep_ack;
-
       if (rst_fell) begin
         sync1 = 0;
         sync2 = 0;
@@ -338,8 +341,8 @@ package tr_bench_env_pkg;
         pin.adc_q = stim.word(edge_no, 3);
         pin.wake_req = partner_wake;
         pin.sleep_req = partner_sleep;
-        pin.pin_error = vif.partner_out_error;
-        pin.pin_valid = vif.partner_out_valid;
+        pin.pin_error = hout[int'((edge_no - 1) % HISTORY)].pout_error;
+        pin.pin_valid = hout[int'((edge_no - 1) % HISTORY)].pout_valid;
         pin.reset_edge = !partner_sync2 || !partner_rst_n;
         pin.reset_fell = partner_fell;
         partner_fell = 0;
@@ -361,7 +364,7 @@ package tr_bench_env_pkg;
       if (m >= 1) begin
         observed = int'($signed(hout[int'((m + 1) % HISTORY)].pout_error));
         want = model.step(m, hin[int'(m % HISTORY)], !hout[int'((m + 1) % HISTORY)].pout_valid, observed,
-                          hout[int'((m + 3) % HISTORY)].wake_ack, hout[int'((m + 10) % HISTORY)].eq_valid != 0);
+                          hout[int'((m + 3) % HISTORY)].wake_ack, hout[int'((m + 10) % HISTORY)].eq_valid);
         if (model.problems > 0) begin
           fail($sformatf("model: %s", model.problem));
           model.problems = 0;
@@ -397,8 +400,18 @@ package tr_bench_env_pkg;
       end
     endfunction
 
-    // Drive inputs between edges
+    // Sample the outputs after edge edge_no, then drive the inputs for the next edge.
+    // The outputs are taken at the falling edge because a sample at the rising edge races the design's own flops.
     function void on_clk_fall();
+      hout[int'(edge_no % HISTORY)].eq_valid = vif.eq_valid;
+      hout[int'(edge_no % HISTORY)].eq_i = vif.eq_data_i;
+      hout[int'(edge_no % HISTORY)].eq_q = vif.eq_data_q;
+      hout[int'(edge_no % HISTORY)].pout_valid = vif.partner_out_valid;
+      hout[int'(edge_no % HISTORY)].pout_error = vif.partner_out_error;
+      hout[int'(edge_no % HISTORY)].wake_ack = vif.sched_wake_ack;
+      hout[int'(edge_no % HISTORY)].sleep_ack = vif.sched_sleep_ack;
+      count_outputs();
+
       vif.adc_data_i = stim.word(edge_no + 1, 0);
       vif.adc_data_q = stim.word(edge_no + 1, 1);
       case (partner_mode)
@@ -417,14 +430,26 @@ package tr_bench_env_pkg;
       endcase
     endfunction
 
-    // Check pready low through presetn
+    // Count the pclk edges since presetn rose
+    int apb_release_edges = 0;
+
     function void on_pclk_rise();
-      if (!vif.presetn && vif.apb_psel && vif.apb_penable && vif.apb_pready === 1'b1)
-        fail("apb_pready high during presetn");
+      if (!vif.presetn)
+        apb_release_edges = 0;
+      else if (apb_release_edges < 3)
+        apb_release_edges++;
+    endfunction
+
+    // Check pready low through presetn and the two edges that the APB side takes to leave reset
+    function void on_pclk_fall();
+      if (apb_release_edges < 3 && vif.apb_pready === 1'b1)
+        fail($sformatf("apb_pready high after pclk edge %0d since presetn rose, the APB side leaves reset after edge 2",
+                       apb_release_edges));
     endfunction
 
     // APB
     bit apb_abort = 0;
+    int last_waits = 0;
     bit apb_now = 0;
     int last_wait = 0;
     logic [31:0] coef_sel = 32'h100;
@@ -448,6 +473,8 @@ package tr_bench_env_pkg;
                               input logic [3:0] strb, output logic [31:0] rdata, output bit slverr,
                               output bit done);
       int waits;
+      logic ready;
+      last_waits = 0;
       done = 0;
       rdata = '0;
       slverr = 0;
@@ -463,22 +490,32 @@ package tr_bench_env_pkg;
       @(negedge vif.pclk);
       vif.apb_penable = 1;
       waits = 0;
+
+      // Sample the completer just ahead of each rising edge, clear of the design's own flops
       while (1) begin
+        #(period_apb / 2.0 - APB_SAMPLE_LEAD);
+        ready = vif.apb_pready;
+        rdata = vif.apb_prdata;
+        slverr = vif.apb_pslverr;
         @(posedge vif.pclk);
         if (apb_abort)
           break;
-        if (vif.apb_pready === 1'b1) begin
+        if (ready === 1'b1) begin
           done = 1;
           break;
         end
         waits++;
+        last_waits = waits;
         if (waits > APB_TIMEOUT) begin
           fail($sformatf("APB %s of %03h hangs for %0d pclk cycles", kind_name(write), addr, waits));
           break;
         end
+        @(negedge vif.pclk);
       end
-      rdata = vif.apb_prdata;
-      slverr = vif.apb_pslverr;
+      if (!done) begin
+        rdata = '0;
+        slverr = 0;
+      end
       @(negedge vif.pclk);
       vif.apb_psel = 0;
       vif.apb_penable = 0;
@@ -572,6 +609,13 @@ package tr_bench_env_pkg;
         fail($sformatf("%s: read %03h gave %08h, expected %08h under mask %08h", what, addr, r, value, mask));
     endtask
 
+    // Expect a pclk register or an unused address to answer OKAY without wait states
+    task expect_at_once(input logic [11:0] addr, input logic [31:0] value, input string what);
+      expect_read(addr, value, 32'hFFFFFFFF, what);
+      if (last_waits != 0)
+        fail($sformatf("%s: read %03h took %0d wait states, none expected", what, addr, last_waits));
+    endtask
+
     // Expect an access to end with PSLVERR
     task expect_refused(input bit write, input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                                   input string what);
@@ -585,9 +629,17 @@ package tr_bench_env_pkg;
         fail($sformatf("%s: ended OKAY, PSLVERR expected", what));
     endtask
 
+    // Write PITCH; the integrator takes {h, 8'h00} clamped to its limits
     task pitch_write(input int value);
       longint start;
-      model.pitch_value = value;
+      longint integ;
+      integ = longint'(value) << 8;
+      if (integ < INTEG_LOW)
+        integ = INTEG_LOW;
+      if (integ > INTEG_HIGH)
+        integ = INTEG_HIGH;
+      model.pitch_integ = integ;
+      model.pitch_value = int'(integ >> 8);
       model.pitch_pending = 1;
       start = edge_no;
       reg_write(A_PITCH, value);
@@ -595,7 +647,7 @@ package tr_bench_env_pkg;
       if (model.pitch_pending) begin
         fail($sformatf("PITCH write of %06h: pointer steps never changed (edges %0d..%0d)", value, start, edge_no));
         model.pitch_pending = 0;
-        model.integ = longint'(value) << 8;
+        model.integ = integ;
       end
       else
         note($sformatf("PITCH %06h took effect at edge %0d", value, model.pitch_applied_edge));
@@ -680,22 +732,16 @@ package tr_bench_env_pkg;
     endfunction
 
     // Resets
-    task dsp_reset(input int length);
-      @(negedge vif.clk_dsp);
-      vif.rst_dsp_n = 0;
-      cycles(length);
-      vif.rst_dsp_n = 1;
-      coef_sel = 32'h100;
-      next_phase = '{-1, -1};
-    endtask
-
     task start(input bit loop_on);
       logic [31:0] r;
       vif.rst_dsp_n = 0;
       vif.presetn = 0;
       partner_rst_n = 0;
-      cycles(24 + seed % 8);
-      @(negedge vif.pclk);
+
+      // Count both minimum lengths from the first pclk edge, since pclk starts late
+      @(posedge vif.pclk);
+      cycles(DSP_RESET_CYCLES + seed % 8);
+      repeat (APB_RESET_CYCLES) @(negedge vif.pclk);
       vif.presetn = 1;
       @(negedge vif.clk_dsp);
       vif.rst_dsp_n = 1;
@@ -880,6 +926,7 @@ package tr_bench_env_pkg;
 
     task test_wake();
       logic [31:0] r;
+      string sweep;
       start(1);
       note("loading both profiles");
       load_table(0, 0, 127);
@@ -903,14 +950,16 @@ package tr_bench_env_pkg;
         burst_with_sleep(i, $sformatf("burst %0d", i));
         cycles(5 + (seed * 13 + i * 7) % 40);
       end
-      note("long burst at 4.5 GBd");
+      note("long burst at 4.5 GBd with a pitch of 1.62, so that the count takes every value at lane 0");
       reg_write(A_CONTROL, 32'h3);
       stim.symbol_samples = 4.0;
+      pitch_write(int'(1.62 * ONE));
       measure_wake("4.5 GBd wake");
       cycles(300);
       expect_read(A_STATUS, 32'h1E, 32'h1F, "STATUS while active at profile 1");
       note("profile and pitch writes while active");
       expect_refused(1, A_CONTROL, 32'h2, 4'hF, "CONTROL.PROFILE write while active");
+      expect_refused(1, A_CONTROL, 32'h1, 4'hF, "CONTROL.PARTNER_EN write while active");
       expect_refused(1, A_PITCH, 32'h066000, 4'hF, "PITCH write while active");
       expect_read(A_CONTROL, 32'h3, 32'h3, "CONTROL after refused write");
       note("wake request while active");
@@ -958,6 +1007,65 @@ package tr_bench_env_pkg;
       cycles(100);
       sleep_now("last sleep");
       cycles(40);
+
+      note("CONTROL writes against a wake raised in each cycle of the write");
+      sweep = "";
+      for (int delay = 0; delay <= 40; delay++) begin
+        control_against_wake(delay, $sformatf("CONTROL write with a wake %0d cycles in", delay));
+        sweep = {sweep, last_outcome};
+      end
+      note($sformatf("outcomes by delay, E for PSLVERR and O for OKAY: %s", sweep));
+      if (sweep.len() == 0 || sweep[0] != "E" || sweep[sweep.len() - 1] != "O")
+        fail("the CONTROL sweep does not cover both outcomes");
+    endtask
+
+    // A CONTROL write that toggles PROFILE, with a wake raised `delay` cycles after its setup phase.
+    // An OKAY write must be the profile that the wake latches, and a refused one must leave the old profile.
+    string last_outcome;
+
+    task control_against_wake(input int delay, input string what);
+      logic [31:0] r;
+      logic [31:0] previous;
+      logic [31:0] target;
+      bit err;
+      bit done;
+      bit latched;
+      previous = {30'b0, model.partner_en, model.profile_reg};
+      target = previous ^ 32'h1;
+      model.profile_follows = 1;
+      model.wake_may_wait = 1;
+      lanes_seen = '0;
+      count_valid = 1;
+      fork
+        apb_access(1, A_CONTROL, target, 4'hF, r, err, done);
+        begin
+          @(posedge vif.apb_psel);
+          cycles(delay);
+          vif.sched_wake_req = 1;
+          wait_ack(1, 1, 60, what);
+          @(negedge vif.clk_dsp);
+          vif.sched_wake_req = 0;
+        end
+      join
+      cycles(20);
+      sleep_now(what);
+      count_valid = 0;
+      wait_model(edge_no);
+      model.profile_follows = 0;
+      model.wake_may_wait = 0;
+      latched = lanes_seen != 0 && (lanes_seen & 10'h2AA) == 0;
+      last_outcome = err ? "E" : "O";
+      if (!done)
+        fail($sformatf("%s: no pready", what));
+      else if (lanes_seen == 0)
+        fail($sformatf("%s: no valid output in the burst", what));
+      else if (!err && latched != target[0])
+        fail($sformatf("%s: the write ended OKAY, but the wake latched profile %0d", what, latched));
+      else if (err && latched != previous[0])
+        fail($sformatf("%s: the write was refused, but the wake latched profile %0d", what, latched));
+      if (done && !err)
+        shadow_write(A_CONTROL, target);
+      expect_read(A_CONTROL, done && !err ? target : previous, 32'h3, what);
     endtask
 
     task read_word(input int macro, input int address, output logic [31:0] data);
@@ -1054,7 +1162,17 @@ package tr_bench_env_pkg;
       expect_refused(1, A_QOFFSET, 32'h155, 4'h3, "write with PSTRB 3");
       expect_read(A_QOFFSET, 32'h0, 32'h3FF, "QOFFSET after a refused write");
       reg_write(12'h030, 32'hFFFFFFFF);
-      expect_read(12'h030, 32'h0, 32'hFFFFFFFF, "unused address");
+      expect_at_once(12'h030, 32'h0, "unused address");
+      expect_at_once(A_ID, 32'h54520001, "ID");
+      reg_write(A_QOFFSET | 12'h3, 32'h155);
+      expect_read(A_QOFFSET | 12'h1, 32'h155, 32'hFFFFFFFF, "QOFFSET through address bits 1:0");
+      reg_write(A_QOFFSET, 32'h0);
+      note("PITCH writes outside the integrator's limits");
+      pitch_write(24'h070000);
+      expect_read(A_PITCH, 32'h069999, 32'hFFFFFFFF, "PITCH above the limit");
+      pitch_write(24'h060000);
+      expect_read(A_PITCH, 32'h063333, 32'hFFFFFFFF, "PITCH below the limit");
+      pitch_write(24'h066666);
       reg_write(A_STATUS, 32'hFFFFFFFF);
       expect_read(A_STATUS, 32'h0, 32'h1B, "STATUS after a write");
       reg_write(A_ID, 32'h0);
@@ -1065,7 +1183,8 @@ package tr_bench_env_pkg;
       expect_read(A_QOFFSET, 32'h3FF, 32'hFFFFFFFF, "QOFFSET");
       reg_write(A_QOFFSET, 32'h0);
 
-      note("broadcast load of profile 0");
+      note("broadcast load of profile 0 inside a load of profile 1");
+      load_table(1, 0, 4);
       load_table(0, 0, 127);
       expect_read(A_STATUS, 32'h08, 32'h1B, "STATUS after the profile 0 load");
       note("readback of single macros");
@@ -1091,8 +1210,8 @@ package tr_bench_env_pkg;
       if (waited == 0)
         fail("no wake met a coefficient access in progress");
 
-      note("load of profile 1 up to phase 126, then a wake during the last write");
-      load_table(1, 0, 126);
+      note("rest of the profile 1 load up to phase 126, then a wake during the last write");
+      load_table(1, 5, 126);
       expect_read(A_STATUS, 32'h08, 32'h1B, "STATUS ahead of the last phase");
       select_macro(-1);
       wake_during_access(1, 255, best < 0 ? 30 : best, "wake during the last write");
@@ -1150,12 +1269,16 @@ package tr_bench_env_pkg;
       expect_read(A_STATUS, 32'h10, 32'h1B, "STATUS after an out-of-order write");
     endtask
 
-    // Count valid outputs at the ports
+    // Count valid outputs at the ports, and collect the lanes seen
     bit count_valid = 0;
     int valid_count = 0;
+    bit [9:0] lanes_seen;
+
     function void count_outputs();
       if (count_valid && (vif.eq_valid != 0 || vif.partner_out_valid))
         valid_count++;
+      if (count_valid)
+        lanes_seen |= vif.eq_valid;
     endfunction
 
     task test_backlog();
@@ -1362,13 +1485,15 @@ package tr_bench_env_pkg;
         fail($sformatf("phase after the gap reaches %0.3f symbol", worst_span(0)));
     endtask
 
-    // Read until the access is served, from the next pclk cycle on; returns the attempts
+    // Read until the access is served, retrying back to back; returns the attempts
     task read_until_served(input logic [11:0] addr, output logic [31:0] data, output int attempts, input string what);
       bit err;
       bit done;
       attempts = 0;
       while (1) begin
+        apb_now = attempts > 0;
         apb_access(0, addr, 32'h0, 4'h0, data, err, done);
+        apb_now = 0;
         attempts++;
         if (!done)
           break;
@@ -1389,7 +1514,9 @@ package tr_bench_env_pkg;
       bit done;
       attempts = 0;
       while (1) begin
+        apb_now = attempts > 0;
         apb_access(1, addr, data, 4'hF, r, err, done);
+        apb_now = 0;
         attempts++;
         if (!done || !err)
           break;
@@ -1426,8 +1553,8 @@ package tr_bench_env_pkg;
       #(fraction * period_dsp);
       vif.rst_dsp_n = 0;
       partner_rst_n = 0;
-      @(negedge vif.clk_dsp);
-      cycles(length - 1);
+      cycles(length);
+      #(fraction * period_dsp);
       vif.rst_dsp_n = 1;
       partner_rst_n = 1;
       coef_sel = 32'h100;
@@ -1458,20 +1585,21 @@ package tr_bench_env_pkg;
           repeat (1 + seed % 5) @(negedge vif.pclk);
           vif.presetn = 0;
           apb_abort = 1;
-          repeat (4) @(negedge vif.pclk);
+          repeat (APB_RESET_CYCLES) @(negedge vif.pclk);
           apb_abort = 0;
           vif.presetn = 1;
-          apb_now = 1;
-          apb_access(0, A_ID, 32'h0, 4'h0, r, err, done);
+
+          // Start the setup phase in the first or second cycle after the release
+          apb_now = seed % 2 == 0;
+          apb_access(0, A_GAIN1, 32'h0, 4'h0, r, err, done);
           apb_now = 0;
-          if (!done || err || r !== 32'h54520001)
-            fail($sformatf("ID read in the first cycle after presetn gave %08h", r));
+          note($sformatf("GAIN1 read with its setup phase in cycle %0d after presetn: %s, %08h", seed % 2,
+                         outcome_name(done, err), r));
+          if (!done || err)
+            fail($sformatf("GAIN1 read in cycle %0d after presetn ended with %s", seed % 2, outcome_name(done, err)));
         end
       join
-      read_until_served(A_GAIN1, r, attempts, "GAIN1 after presetn");
-      note($sformatf("GAIN1 after the interrupted write %08h, served after %0d attempts", r, attempts));
-      if (attempts != 1)
-        fail("presetn alone made a clk_dsp register access fail");
+      note($sformatf("GAIN1 after the interrupted write %08h", r));
       if ((r & 32'h1F1F) !== 32'h0503 && (r & 32'h1F1F) !== {3'b0, 5'(model.gain_ki[1]), 3'b0, 5'(model.gain_kp[1])})
         fail($sformatf("GAIN1 reads %08h after the interrupted write", r));
       reg_write(A_GAIN1, {19'b0, 5'(model.reset_ki[1]), 3'b0, 5'(model.reset_kp[1])});
@@ -1479,14 +1607,15 @@ package tr_bench_env_pkg;
       cycles(200);
 
       note("rst_dsp_n alone in mid-traffic, with an access started inside it");
-      length = 16;
+      length = DSP_RESET_CYCLES;
       first_low_edge = -1;
       fork
         dsp_reset_at(real'(seed % 10) / 10.0, length);
         begin
           @(negedge vif.rst_dsp_n);
           expect_refused(0, A_STATUS, 32'h0, 4'h0, "STATUS read started during rst_dsp_n");
-          expect_read(A_ID, 32'h54520001, 32'hFFFFFFFF, "ID after rst_dsp_n");
+          expect_at_once(A_ID, 32'h54520001, "ID during the dsp-reset flag");
+          expect_at_once(12'h030, 32'h0, "unused address during the dsp-reset flag");
         end
       join
       wait_model(edge_no);
@@ -1511,11 +1640,17 @@ package tr_bench_env_pkg;
       traffic_burst("traffic before both resets");
       cycles(150 + seed % 70);
       fork
-        dsp_reset_at(0.3, 16);
+        dsp_reset_at(0.3, DSP_RESET_CYCLES);
         begin
           vif.presetn = 0;
-          repeat (4) @(negedge vif.pclk);
+          repeat (APB_RESET_CYCLES) @(negedge vif.pclk);
           vif.presetn = 1;
+          apb_now = 1;
+          apb_access(0, A_ID, 32'h0, 4'h0, r, err, done);
+          apb_now = 0;
+          if (!done || err || r !== 32'h54520001)
+            fail($sformatf("ID read in the first cycle after presetn, inside rst_dsp_n, ended with %s, %08h",
+                           outcome_name(done, err), r));
         end
       join
       expect_reset_values("after both resets");
@@ -1523,11 +1658,11 @@ package tr_bench_env_pkg;
 
       note("presetn inside rst_dsp_n, then rst_dsp_n inside presetn");
       fork
-        dsp_reset_at(0.7, 60);
+        dsp_reset_at(0.7, DSP_RESET_CYCLES + 8);
         begin
           repeat (1) @(negedge vif.pclk);
           vif.presetn = 0;
-          repeat (4) @(negedge vif.pclk);
+          repeat (APB_RESET_CYCLES) @(negedge vif.pclk);
           vif.presetn = 1;
         end
       join
@@ -1536,12 +1671,12 @@ package tr_bench_env_pkg;
         begin
           @(negedge vif.pclk);
           vif.presetn = 0;
-          repeat (6) @(negedge vif.pclk);
+          repeat (APB_RESET_CYCLES + 7) @(negedge vif.pclk);
           vif.presetn = 1;
         end
         begin
           cycles(8);
-          dsp_reset_at(0.5, 16);
+          dsp_reset_at(0.5, DSP_RESET_CYCLES);
         end
       join
       expect_reset_values("after rst_dsp_n inside presetn");
@@ -1583,7 +1718,7 @@ package tr_bench_env_pkg;
           begin
             @(posedge vif.apb_psel);
             cycles(k);
-            dsp_reset_at(0.0, 16);
+            dsp_reset_at(0.0, DSP_RESET_CYCLES);
           end
         join
         if (!done)
@@ -1686,8 +1821,8 @@ package tr_bench_env_pkg;
     task run_test();
       case (test_name)
         "workload": test_workload();
-        "relock9": relock(0, rate_ppm < 0.0 ? 40.0 : rate_ppm, relock_phase, 5000, preset);
-        "relock45": relock(1, rate_ppm < 0.0 ? 20.0 : rate_ppm, relock_phase, 5000, preset);
+        "relock9": relock(0, rate_ppm < 0.0 ? 40.0 : rate_ppm, relock_phase, 6000, preset);
+        "relock45": relock(1, rate_ppm < 0.0 ? 20.0 : rate_ppm, relock_phase, 6000, preset);
         "wake": test_wake();
         "loads": test_loads();
         "backlog": test_backlog();

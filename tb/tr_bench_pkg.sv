@@ -249,6 +249,7 @@ package tr_bench_pkg;
     int wake_waited;
     bit wake_may_wait;
     bit table_follows;
+    bit profile_follows;
 
     // Timing core
     int p;
@@ -266,6 +267,7 @@ package tr_bench_pkg;
     // A PITCH write lands at an edge that only the pointer shows, so the model tries both pitches
     bit pitch_pending;
     int pitch_value;
+    longint pitch_integ;
     int pitch_applied_edge;
 
     // Window words after each edge
@@ -303,6 +305,7 @@ package tr_bench_pkg;
       table_ok[1] = 0;
       wake_may_wait = 0;
       table_follows = 0;
+      profile_follows = 0;
       pitch_pending = 0;
       skips = 0;
       min_start = '{99, 99};
@@ -417,7 +420,7 @@ package tr_bench_pkg;
 
     // One clk_dsp edge: inputs sampled at edge n, outputs after edge n
     function edge_out_t step(longint n, edge_in_t in, bit observed_valid, int observed_pointer, bit ack_ahead,
-                             bit valid_ahead);
+                             bit [9:0] lanes_ahead);
       edge_out_t o;
       step_t s;
       state_t st_next;
@@ -538,7 +541,7 @@ package tr_bench_pkg;
         if ((s.p_next >>> 8) != observed_pointer && (alt.p_next >>> 8) == observed_pointer) begin
           s = alt;
           cand_h = pitch_value;
-          integ = longint'(pitch_value) << 8;
+          integ = pitch_integ;
           pitch_pending = 0;
           pitch_applied_edge = int'(n);
         end
@@ -640,7 +643,11 @@ package tr_bench_pkg;
       pin_error = int'($signed(in.pin_error));
       if (st == ASLEEP && st_next == WAKING) begin
         prof = profile_reg;
-        table_latched = table_follows ? valid_ahead : table_ok[profile_reg];
+
+        // Where the bench cannot know the write's outcome in time, take the profile from the lanes of the first valid set
+        if (profile_follows && lanes_ahead != 0)
+          prof = (lanes_ahead & 10'h2AA) == 0;
+        table_latched = table_follows ? lanes_ahead != 0 : table_ok[prof];
         align_armed = 1;
         wake_waited = wake_wait;
         wake_wait = 0;

@@ -163,8 +163,8 @@ module loop_latency_tb;
     void'($value$plusargs("bound=%d", bound));
     void'($value$plusargs("coef=%s", coef_file));
 
-    // reset
-    repeat (20) @(negedge clk_dsp);
+    // Reset for the specified minimum, 64 clk_dsp cycles
+    repeat (64) @(negedge clk_dsp);
     presetn = 1;
     rst_dsp_n = 1;
     repeat (8) @(negedge pclk);
