@@ -18,17 +18,20 @@ the whole sign-off run are the next stage.
 
 | Target | Limit | Result | Run and commit |
 |---|---|---|---|
-| Clock (SS, 5% OCV, 27 ps uncertainty) | 888.8 ps | placed WNS -18.3 ps, TNS -49.0 ps, with scan flops, clock gates, ideal clocks | runs/placement.rst, placement of this commit |
+| Clock (SS, 5% OCV, 27 ps uncertainty) | 888.8 ps | placed WNS -18.3 ps, TNS -49.0 ps (stock stage -21.9 / -56.7 ps), with scan flops, clock gates, ideal clocks | runs/placement.rst, RTL of 61ad847 |
 | Placed timing bar | WNS no worse than -44 ps | met | same |
-| Logic cells at synthesis (buffers and ties aside) | about 50,000 | 49,273 at TAPS 3 | runs/first_synthesis.rst |
-| Core outline | 1.3:1 at 52% | 183.9 x 141.5 um, 52.0% | build/flow/reports/floorplan.rpt |
-| Valid lanes per cycle, 9 GBd workload | at least 9.99 | 10.0 | bench run test=workload |
-| Loop latency, ADC to NCO update | 20 cycles | 15 cycles | tests/loop_latency |
-| First valid output after wake | 32 cycles | 11 cycles | bench run test=wake |
-| Relock, both rates | 4,000 cycles | 1,886 worst (model), 1,900 (bench, 9 GBd, 40 ppm) | python3 model/relock.py, bench runs relock9 and relock45 |
+| Logic cells at synthesis (buffers and ties aside) | about 50,000 | 49,273 at TAPS 3 (61,673 at TAPS 4) | runs/first_synthesis.rst, 61ad847 |
+| Core outline | 1.3:1 at 52% | 183.9 x 141.5 um, 52.0% | make floorplan, 61ad847 |
+| Global-route overflow at placement | none | 0 (14.9% usage, M7 0.3%) | flow/congestion.tcl, 61ad847 |
+| M7 reserve | a third of the tracks | 960 of 2,908 tracks blocked (33.0%) | make check-floorplan, 61ad847 |
+| Valid lanes per cycle, 9 GBd workload | at least 9.99 | 10.0 | bench run test=workload, f8e45e3 |
+| Loop latency, ADC to NCO update | 20 cycles | 15 cycles | tests/loop_latency, f8e45e3 |
+| First valid output after wake | 32 cycles | 11 cycles | bench run test=wake, f8e45e3 |
+| Relock, both rates | 4,000 cycles | 1,886 worst in the model; 1,300 worst in the bench | python3 model/relock.py (dc85311), bench runs relock9 and relock45 (f8e45e3) |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff --only mutants, f8e45e3 |
 | Gated clk_dsp flops | at least 80% | not measured on the layout yet | |
 | Insertion delay, skew, trunk, port-register spread | 350, 80, 160/25, ±15 ps | not built yet (clock tree is the next stage) | |
-| SLVT share | at most 28% | not measured yet | |
+| SLVT share | at most 28% | 31.4% after placement, open | make check-floorplan, 61ad847 |
 | Static IR drop | 3% per rail | not run yet | |
 | Sign-off | SIGNOFF PASS | not run whole | |
 
@@ -62,11 +65,20 @@ stage reruns only when the content of its inputs changes.
 ## Open items
 
 - The clock tree, scan stitching, routing, GDS and the whole sign-off run in
-  both modes at every corner are not done. The clock, IR-drop, SLVT and
-  gated-share figures are therefore not measured.
+  both modes at every corner are not done. The clock, IR-drop and
+  gated-share figures are therefore not measured. leeboard_tr is one flat
+  level, so its own timing will be the flat timing.
+- SLVT is 31.4% of the placed cells against at most 28% (signoff/pending).
 - The five worst placed endpoints are in the detector's first stage, where
-  lane 0's output crosses half the band (runs/placement.rst).
-- Coverage is measured but not yet held in CI; see tb/pending and
-  signoff/pending for the open sign-off items.
+  lane 0's output crosses half the band (runs/placement.rst). The fix is in
+  the RTL and is not made yet.
+- The slot-mouth soft blockages are lifted during global placement, because
+  the placer counts them against each slot fence (GPL-0301), and restored
+  for legalization, so they shape only the detailed placement.
+- Once the chains are stitched, scan_in and scan_out need their functional
+  mode treatment in the constraints again.
+- Coverage is not yet held in CI.
 - The reference model's detector at 1.25 samples per symbol wanders by 0.03
   to 0.065 symbol RMS when locked.
+- The layout picture is drawn from the DEF and is dominated by the power
+  grid.
