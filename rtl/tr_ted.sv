@@ -21,6 +21,9 @@ module tr_ted (
   logic [9:0][5:0]           masked_i;
   logic [9:0][5:0]           masked_q;
   logic [PAIRS-1:0][12:0]    pair_power;
+  logic [9:0][11:0]          lane_power;
+  logic [9:0][11:0]          power;
+  logic [PAIRS-1:0]          negative;
   logic [PAIRS-1:0]          pair_outer;
   logic [PAIRS-1:0]          pair_inner;
   logic [PAIRS-1:0]          pair_negative;
@@ -117,27 +120,22 @@ module tr_ted (
     end
   end
 
-  // Sum the power of each pair, idle lanes zeroed
+  // Square each lane's samples, idle lanes zeroed
   always_comb begin
     for (int k = 0; k < 10; k++) begin
       masked_i[k] = sample_valid[k] ? sample_i[k] : 6'd0;
       masked_q[k] = sample_valid[k] ? sample_q[k] : 6'd0;
-    end
-    for (int j = 0; j < PAIRS; j++) begin
-      pair_power[j] = 13'(signed'(masked_i[j]) * signed'(masked_i[j]))
-                    + 13'(signed'(masked_q[j]) * signed'(masked_q[j]))
-                    + 13'(signed'(masked_i[j+5]) * signed'(masked_i[j+5]))
-                    + 13'(signed'(masked_q[j+5]) * signed'(masked_q[j+5]));
+      lane_power[k] = 12'(signed'(masked_i[k]) * signed'(masked_i[k])) + 12'(signed'(masked_q[k]) * signed'(masked_q[k]));
     end
   end
 
-  // T1 pair power, negated as inverse plus one
+  // T1 lane power and pair weights
+  // The pair sums wait for the second stage, since the lane outputs arrive from across the band.
   always_ff @(posedge clk) begin
-    for (int j = 0; j < PAIRS; j++) begin
-      term[j] <= pair_negative[j] ? ~{1'b0, pair_power[j]} : {1'b0, pair_power[j]};
-    end
+    power <= lane_power;
     outer <= pair_outer;
     inner <= pair_inner;
+    negative <= pair_negative;
     negative_outer <= count_ones(pair_outer & pair_negative);
     negative_inner <= count_ones(pair_inner & pair_negative);
   end
@@ -147,6 +145,14 @@ module tr_ted (
       power_valid <= 1'b0;
     end else begin
       power_valid <= |sample_valid;
+    end
+  end
+
+  // Add each pair, negated as inverse plus one
+  always_comb begin
+    for (int j = 0; j < PAIRS; j++) begin
+      pair_power[j] = 13'(power[j]) + 13'(power[j+5]);
+      term[j] = negative[j] ? ~{1'b0, pair_power[j]} : {1'b0, pair_power[j]};
     end
   end
 
