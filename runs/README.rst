@@ -36,3 +36,12 @@ own report.
      - not run
      - 6,520 at synthesis
      - placement.rst
+   * - placement, TAPS 3, detector fix
+     - detailed placement, global route
+     - -5.7
+     - -6.3
+     - not timed
+     - 0
+     - not run
+     - 6,520 at synthesis
+     - placement.rst

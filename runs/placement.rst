@@ -69,12 +69,43 @@ centre before it squares the sample:
    required                                         830.7
    slack                                            -18.3
 
-The fix belongs in the RTL: the detector's first stage adds the powers of
-lanes k and k+5 before registering them, so it carries a square and an add
-behind a wire that spans half the band. Moving the pair sum into the second
-stage, which already reduces the terms, shortens it without changing the
-pipeline's depth.
+The fix belongs in the RTL: the detector's first stage added the powers of
+lanes k and k+5 before registering them, so it carried four squares and a
+pair sum behind a wire that spans half the band. The pair sums moved into
+the second stage, which had slack, without changing the pipeline's depth
+(commit 0c73c93; the bench and the model cross-check still pass
+bit-exactly).
 
-Not run here: congestion from global routing (the router stopped without a
-message in this run), and any clock tree. The layout picture
+After the fix
+-------------
+
+The same flow, stock stages (`make FLOW_BUILD=build/lead-flow THREADS=6
+place`, with the placement padding of one site), on the fixed RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Before the fix, WNS / TNS (ps)
+     - After, WNS / TNS (ps)
+   * - global placement
+     - -105.8 / -2,371.3
+     - -52.0 / -378.2
+   * - placed
+     - -21.9 / -56.7 (stock padding)
+     - -5.7 / -6.3
+
+Global routing of the placed design finds no overflow, with 13.8% of the
+routing resource used (M2 28.2%, M3 26.8%, M7 0.3%). The band holds
+4,000.0 um2 of 10,572.0 um2 (37.8%).
+
+The worst path now starts at a lane's valid flag (g_lane[2] Q filter), which
+gates the samples into the detector's squares, and ends at u_ted/power[35]
+at -5.7 ps. The valid flag fans out through two buffers to the detector.
+Clock-tree skew and the routed parasitics will move this by more than its
+size, so it is left to the next stage.
+
+Not run here: any clock tree. The first run's global route stopped without
+a message; the congestion figures above are from the second run's own
+congestion stage. The layout picture
 (runs/place.png) shows the power grid over the floorplan.

@@ -18,11 +18,11 @@ the whole sign-off run are the next stage.
 
 | Target | Limit | Result | Run and commit |
 |---|---|---|---|
-| Clock (SS, 5% OCV, 27 ps uncertainty) | 888.8 ps | placed WNS -18.3 ps, TNS -49.0 ps (stock stage -21.9 / -56.7 ps), with scan flops, clock gates, ideal clocks | runs/placement.rst, RTL of 61ad847 |
+| Clock (SS, 5% OCV, 27 ps uncertainty) | 888.8 ps | placed WNS -5.7 ps, TNS -6.3 ps, with scan flops, clock gates, ideal clocks | runs/placement.rst, 0c73c93 |
 | Placed timing bar | WNS no worse than -44 ps | met | same |
 | Logic cells at synthesis (buffers and ties aside) | about 50,000 | 49,273 at TAPS 3 (61,673 at TAPS 4) | runs/first_synthesis.rst, 61ad847 |
 | Core outline | 1.3:1 at 52% | 183.9 x 141.5 um, 52.0% | make floorplan, 61ad847 |
-| Global-route overflow at placement | none | 0 (14.9% usage, M7 0.3%) | flow/congestion.tcl, 61ad847 |
+| Global-route overflow at placement | none | 0 (13.8% usage, M7 0.3%) | flow/congestion.tcl, 0c73c93 |
 | M7 reserve | a third of the tracks | 960 of 2,908 tracks blocked (33.0%) | make check-floorplan, 61ad847 |
 | Valid lanes per cycle, 9 GBd workload | at least 9.99 | 10.0 | bench run test=workload, f8e45e3 |
 | Loop latency, ADC to NCO update | 20 cycles | 15 cycles | tests/loop_latency, f8e45e3 |
@@ -69,9 +69,8 @@ stage reruns only when the content of its inputs changes.
   gated-share figures are therefore not measured. leeboard_tr is one flat
   level, so its own timing will be the flat timing.
 - SLVT is 31.4% of the placed cells against at most 28% (signoff/pending).
-- The five worst placed endpoints are in the detector's first stage, where
-  lane 0's output crosses half the band (runs/placement.rst). The fix is in
-  the RTL and is not made yet.
+- The worst placed path (-5.7 ps) runs from a lane's valid flag into the
+  detector's squares (runs/placement.rst).
 - The slot-mouth soft blockages are lifted during global placement, because
   the placer counts them against each slot fence (GPL-0301), and restored
   for legalization, so they shape only the detailed placement.
