@@ -153,8 +153,8 @@ test-model:
 	python3 -m pytest -q -p no:cacheprovider model
 
 test-bench:
-	@echo "sign-off bench and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff-bench
+	@echo "sign-off bench, coverage and mutants"
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-bench
 
 test-compare:
 	@echo "model against RTL"

@@ -25,6 +25,7 @@ package tr_bench_env_pkg;
     localparam logic [11:0] A_GAIN0 = 12'h018;
     localparam logic [11:0] A_GAIN1 = 12'h01C;
     localparam logic [11:0] A_PITCH = 12'h020;
+    localparam logic [11:0] A_POINTER = 12'h024;
     localparam logic [11:0] A_COEF_SEL = 12'h028;
     localparam logic [11:0] A_COEF = 12'h400;
 
@@ -616,6 +617,20 @@ package tr_bench_env_pkg;
         fail($sformatf("%s: read %03h took %0d wait states, none expected", what, addr, last_waits));
     endtask
 
+    // Read POINTER and find the value among the pointers of the last edges
+    task expect_pointer(input string what);
+      logic [31:0] r;
+      bit found;
+      reg_read(A_POINTER, r);
+      wait_model(edge_no);
+      found = 0;
+      for (int i = 0; i < RING; i++)
+        if (r[23:0] == model.p_ring[i][23:0])
+          found = 1;
+      if (!found || r[31:24] != 8'h0)
+        fail($sformatf("%s: read %08h, no pointer of the last %0d edges", what, r, RING));
+    endtask
+
     // Expect an access to end with PSLVERR
     task expect_refused(input bit write, input logic [11:0] addr, input logic [31:0] data, input logic [3:0] strb,
                                   input string what);
@@ -1173,6 +1188,7 @@ package tr_bench_env_pkg;
       pitch_write(24'h060000);
       expect_read(A_PITCH, 32'h063333, 32'hFFFFFFFF, "PITCH below the limit");
       pitch_write(24'h066666);
+      expect_pointer("POINTER while asleep");
       reg_write(A_STATUS, 32'hFFFFFFFF);
       expect_read(A_STATUS, 32'h0, 32'h1B, "STATUS after a write");
       reg_write(A_ID, 32'h0);
@@ -1262,8 +1278,24 @@ package tr_bench_env_pkg;
       reg_write(A_COEF + 4 * (128 + 40), coef_table[128 + 40]);
       expect_read(A_STATUS, 32'h08, 32'h1B, "STATUS after a single-macro write");
       expect_word(12, 128 + 40, coef_table[128 + 40], "single-macro write");
+
+      note("profile 1 load spoiled by a single-macro write of the next phase, then a profile 0 load started, then the rest");
+      load_table(1, 0, 39);
+      select_macro(12);
+      reg_write(A_COEF + 4 * (128 + 40), coef_table[128 + 40]);
+      load_table(0, 0, 0);
+      load_table(1, 40, 127);
+      expect_read(A_STATUS, 32'h00, 32'h1B, "STATUS after a load spoiled by a single-macro write");
+
+      note("profile 1 load spoiled by a repeated phase, then continued in order");
+      load_table(1, 0, 40);
+      reg_write(A_COEF + 4 * (128 + 40), coef_table[128 + 40]);
+      load_table(1, 41, 127);
+      expect_read(A_STATUS, 32'h00, 32'h1B, "STATUS after a load spoiled by a repeated phase");
+
       note("out-of-order broadcast write");
       load_table(1, 0, 127);
+      expect_read(A_STATUS, 32'h10, 32'h1B, "STATUS after the reload");
       select_macro(-1);
       reg_write(A_COEF + 4 * 7, coef_table[7]);
       expect_read(A_STATUS, 32'h10, 32'h1B, "STATUS after an out-of-order write");
@@ -1308,15 +1340,25 @@ package tr_bench_env_pkg;
         reg_write(A_EVENTS, 32'h2);
         expect_read(A_EVENTS, 0, 32'h3, "EVENTS after clearing");
       end
+
+      note("bursts at the largest gains, with the integrator at each limit");
+      reg_write(A_QOFFSET, 32'h0);
+      reg_write(A_GAIN0, 32'h0101);
+      for (int pass = 0; pass < 2; pass++) begin
+        pitch_write(pass == 0 ? 24'h070000 : 24'h060000);
+        wake_up("burst at the largest gains");
+        cycles(200);
+        sleep_now("burst at the largest gains");
+      end
     endtask
 
     // Drive a partner pointer during a wake and check the alignment decision
-    task wake_alignment(input int difference, input bit enable, input string what);
+    task wake_alignment(input int difference, input bit enable, input bit profile, input string what);
       longint w;
       int own;
       bit expected;
       int aligned_before;
-      reg_write(A_CONTROL, enable ? 32'h2 : 32'h0);
+      reg_write(A_CONTROL, {30'b0, enable, profile});
       partner_mode = PIN_DRIVEN;
       drive_pin_valid = 0;
       aligned_before = model.aligned_edges;
@@ -1328,14 +1370,14 @@ package tr_bench_env_pkg;
       own = int'($signed(vif.partner_out_error));
       drive_pin_error = 16'(own - difference);
       vif.partner_in_error = drive_pin_error;
-      expected = enable && longint'(difference) * 512 > longint'(model.stride()) * model.h_now();
+      expected = enable && longint'(difference) * 512 > longint'(profile ? 2 : 1) * model.h_now();
       wait_ack(1, 1, 8, what);
       @(negedge vif.clk_dsp);
       vif.sched_wake_req = 0;
       cycles(30);
       wait_model(w + 8);
       note($sformatf("%s: own pointer %0d, partner %0d, half spacing %0d, moved %0d", what, own, own - difference,
-                     model.stride() * model.h_now() / 512, model.aligned_edges - aligned_before));
+                     (profile ? 2 : 1) * model.h_now() / 512, model.aligned_edges - aligned_before));
       if ((model.aligned_edges - aligned_before) != int'(expected))
         fail($sformatf("%s: alignment %0d expected", what, expected));
       sleep_now(what);
@@ -1367,11 +1409,19 @@ package tr_bench_env_pkg;
 
       note("wake alignment against a driven partner pointer");
       half = model.h_now() / 512;
-      wake_alignment(half + 1, 1, "own ahead by one step more than half a spacing");
-      wake_alignment(half, 1, "own ahead by half a spacing");
-      wake_alignment(-half - 24, 1, "own behind");
-      wake_alignment(half + 24, 0, "PARTNER_EN clear");
-      wake_alignment(half + 300, 1, "own ahead by far");
+      wake_alignment(half + 1, 1, 0, "own ahead by one step more than half a spacing");
+      wake_alignment(half, 1, 0, "own ahead by half a spacing");
+      wake_alignment(-half - 24, 1, 0, "own behind");
+      wake_alignment(half + 24, 0, 0, "PARTNER_EN clear");
+      wake_alignment(half + 300, 1, 0, "own ahead by far");
+      note("wake alignment at 4.5 GBd, where the spacing is two pitches");
+      load_table(1, 0, 127);
+      partner.take_tables(model);
+      partner.table_ok[0] = 1;
+      stim.symbol_samples = 4.0;
+      wake_alignment(2 * half + 1, 1, 1, "4.5 GBd, own ahead by one step more than half a spacing");
+      wake_alignment(2 * half, 1, 1, "4.5 GBd, own ahead by half a spacing");
+      stim.symbol_samples = 2.0;
       reg_write(A_CONTROL, 32'h2);
 
       note("emulated partner, both waking together");

@@ -28,7 +28,8 @@ the whole sign-off run are the next stage.
 | Loop latency, ADC to NCO update | 20 cycles | 15 cycles | tests/loop_latency, f8e45e3 |
 | First valid output after wake | 32 cycles | 11 cycles | bench run test=wake, f8e45e3 |
 | Relock, both rates | 4,000 cycles | 1,886 worst in the model; 1,300 worst in the bench | python3 model/relock.py (dc85311), bench runs relock9 and relock45 (f8e45e3) |
-| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff --only mutants, f8e45e3 |
+| Mutants caught | 85% of 30, 70% of 20 in control | 29 of 30, 19 of 20 | signoff --only mutants, this commit |
+| RTL coverage | 90% of lines and branches | 98.7% of lines, 98.1% of branches | signoff --only coverage, this commit |
 | Gated clk_dsp flops | at least 80% | not measured on the layout yet | |
 | Insertion delay, skew, trunk, port-register spread | 350, 80, 160/25, ±15 ps | not built yet (clock tree is the next stage) | |
 | SLVT share | at most 28% | 31.4% after placement, open | make check-floorplan, 61ad847 |
@@ -48,7 +49,7 @@ sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,mutants`, the model-against-RTL cross-check, the loop-latency simulation, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its own failing case |
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the model-against-RTL cross-check, the loop-latency simulation, the flow through global placement with its checks, `signoff run --early` on the placed database, and the floorplan check with its own failing case |
 | `make synth floorplan pdn scan global-place place` | the flow stages, each saving a database in build/flow/ |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 
@@ -76,7 +77,6 @@ stage reruns only when the content of its inputs changes.
   for legalization, so they shape only the detailed placement.
 - Once the chains are stitched, scan_in and scan_out need their functional
   mode treatment in the constraints again.
-- Coverage is not yet held in CI.
 - The reference model's detector at 1.25 samples per symbol wanders by 0.03
   to 0.065 symbol RMS when locked.
 - The layout picture is drawn from the DEF and is dominated by the power
