@@ -77,6 +77,10 @@ stage reruns only when the content of its inputs changes.
   for legalization, so they shape only the detailed placement.
 - Once the chains are stitched, scan_in and scan_out need their functional
   mode treatment in the constraints again.
+- Two mutants survive with the bars met: the scan clock mux of clk_dsp
+  stuck on its functional input, which only a run clocked by scan_clk would
+  show, and an inverted reset condition of the window I gate enable, which
+  keeps that gate open and changes no port.
 - The reference model's detector at 1.25 samples per symbol wanders by 0.03
   to 0.065 symbol RMS when locked.
 - The layout picture is drawn from the DEF and is dominated by the power
