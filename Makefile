@@ -131,7 +131,7 @@ $(STAMPS)/cts-$(CTS_HASH): $(STAMPS)/place-$(PLACE_HASH)
 # ---------------------------------------------------------------------------
 # Routing
 
-GLOBAL_ROUTE_HASH := $(call content_hash,$(CTS_HASH),flow/global_route.tcl flow/corners.tcl $(STAGE_COMMON))
+GLOBAL_ROUTE_HASH := $(call content_hash,$(CTS_HASH),flow/global_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
 ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH),flow/route.tcl $(STAGE_COMMON))
 
 # The detailed router takes most of the run and has the machine to itself, so it gets more threads than the other stages.
@@ -167,9 +167,9 @@ $(STAMPS)/vt-$(VT_HASH): $(STAMPS)/route-$(ROUTE_HASH)
 
 # ---------------------------------------------------------------------------
 # Timing ECO
-# The ECO stage is not yet part of the chain to the final database: its reroute stopped with DRT-1231 on its first run.
+# Repair of slew, setup and hold on the routed, Vt-recovered database, with an incremental route of the changed nets and their neighbours.
 
-ECO_HASH := $(call content_hash,$(VT_HASH),flow/eco.tcl flow/corners.tcl $(STAGE_COMMON))
+ECO_HASH := $(call content_hash,$(VT_HASH),flow/eco.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
 
 .PHONY: eco
 eco: $(STAMPS)/eco-$(ECO_HASH)
@@ -182,7 +182,7 @@ $(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/vt-$(VT_HASH)
 # ---------------------------------------------------------------------------
 # Final database and GDS
 
-FINAL_HASH := $(call content_hash,$(VT_HASH),flow/finish.tcl $(STAGE_COMMON))
+FINAL_HASH := $(call content_hash,$(ECO_HASH),flow/finish.tcl $(STAGE_COMMON))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_DIR := $(FLOW_BUILD)/klayout
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -192,7 +192,7 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 final: $(STAMPS)/final-$(FINAL_HASH)
 
 # The layer file lists its LEFs relative to the DEF's folder, so it is written beside the DEF. The macro has no layout and stays an empty cell.
-$(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/vt-$(VT_HASH)
+$(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/eco-$(ECO_HASH)
 	$(FLOW_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/finish.log
 	mkdir -p $(KLAYOUT_DIR)
 	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(KLAYOUT_DIR)/tech.lef
@@ -302,4 +302,4 @@ signoff: final
 .PHONY: stage-hashes
 stage-hashes:
 	@echo synth $(SYNTH_HASH) floorplan $(FLOORPLAN_HASH) pdn $(PDN_HASH) scan $(SCAN_HASH) global_place $(GLOBAL_PLACE_HASH) place $(PLACE_HASH)
-	@echo cts $(CTS_HASH) global_route $(GLOBAL_ROUTE_HASH) route $(ROUTE_HASH) vt $(VT_HASH) final $(FINAL_HASH)
+	@echo cts $(CTS_HASH) global_route $(GLOBAL_ROUTE_HASH) route $(ROUTE_HASH) vt $(VT_HASH) eco $(ECO_HASH) final $(FINAL_HASH)

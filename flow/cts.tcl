@@ -145,15 +145,32 @@ foreach port {clk_dsp pclk scan_clk} {
 }
 
 # Build a tree under each leaf net
+# Clusters of 20 sinks within 35 um keep the leaf slew under the 60 ps clock-pin limit: clusters of 30 over 50 um reached 65 ps at TT with flops alone.
 set leaf_names [lmap net $leaf_nets {$net getName}]
 puts "leaf nets: [llength $leaf_names]"
+set leaf_drivers {}
+foreach net $leaf_nets {
+  set inst [[net_driver $net] getInst]
+  lappend leaf_drivers $inst [$inst getLocation]
+}
 clock_tree_synthesis -clk_nets [join $leaf_names " "] \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable \
-  -sink_clustering_size 30 \
-  -sink_clustering_max_diameter 50 \
+  -sink_clustering_size 20 \
+  -sink_clustering_max_diameter 35 \
   -repair_clock_nets
+
+# Put each leaf driver back beside its gate
+# The tree builder moves the driver of each listed net to the net's new root buffer, which left the gate's last small pad driving up to 95 um of wire at 67 ps of slew. Back at the gate, the large leaf driver drives that wire.
+foreach {inst location} $leaf_drivers {
+  $inst setLocation {*}$location
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+foreach {inst location} $leaf_drivers {
+  $inst setPlacementStatus FIRM
+}
 
 # Walk a clock tree to its sink pins
 proc tree_sinks {net} {
@@ -182,6 +199,7 @@ proc tree_sinks {net} {
   return $sinks
 }
 
+set sram_buffer_count 0
 # Hang each SRAM clock on the nearest register leaf of its lane
 # The leaf buffer nearest the macro's clock pin drives the lane's own flops, so the macro clock arrives with them.
 foreach {sram lane_net} $sram_leaf {
@@ -225,9 +243,69 @@ foreach {sram lane_net} $sram_leaf {
   if {$best eq ""} {
     set best $lane_net
   }
-  $clock_pin connect $best
-  puts [format "SRAM %s clocked from %s at %.1f um" [$sram getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  # The macro's clock pin loads 25 fF, as much as a whole cluster of flops, so it gets a buffer of its own beside the leaf buffer that it matches, fed from the same net.
+  set leaf_buffer [[net_driver $best] getInst]
+  set parent_net [[$leaf_buffer findITerm A] getNet]
+  set sram_buffer [odb::dbInst_create $block [$leaf_buffer getMaster] clock_sram_[incr ::sram_buffer_count]]
+  set sram_net [odb::dbNet_create $block "[$sram_buffer getName]_out"]
+  $sram_net setSigType CLOCK
+  [$sram_buffer findITerm A] connect $parent_net
+  [$sram_buffer findITerm Y] connect $sram_net
+  $clock_pin connect $sram_net
+  set macro_box [$sram getBBox]
+  if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+    set buffer_x [expr {max([$core xMin], [$macro_box xMin] - 3 * $dbu)}]
+  } else {
+    set buffer_x [expr {min([$core xMax] - 3 * $dbu, [$macro_box xMax] + $dbu)}]
+  }
+  $sram_buffer setLocation $buffer_x $pin_y
+  $sram_buffer setPlacementStatus PLACED
+  puts [format "SRAM %s clocked by %s beside %s at %.1f um" [$sram getName] [$sram_buffer getName] [$leaf_buffer getName] [expr {$best_distance / double($dbu)}]]
 }
+detailed_placement
+
+# Size the tree's buffers for slew
+# The clock-pin slew limit is 60 ps at TT, and the tree is built to meet it at SS. Any buffer of the tree whose loads see more than 50 ps at SS on placement parasitics goes up one size; the pads later restore each leaf's mean arrival.
+set ::clock_tree_built 1
+read_flow_constraints
+set size_steps {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+for {set round 1} {$round <= 4} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  set worst 0.0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(clkbuf_|clock_leaf_driver_|clock_sram_)} [$inst getName]]} {
+      continue
+    }
+    set slew 0.0
+    foreach iterm [net_loads $net] {
+      set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      set value [get_property $pin slew_max]
+      if {$value ne ""} {
+        set slew [expr {max($slew, $value)}]
+      }
+    }
+    set worst [expr {max($worst, $slew)}]
+    set step [lsearch -exact $size_steps [[$inst getMaster] getName]]
+    if {$slew > 50.0 && $step >= 0 && $step < [llength $size_steps] - 1} {
+      $inst swapMaster [$db findMaster [lindex $size_steps [expr {$step + 1}]]]
+      incr resized
+    }
+  }
+  puts [format "slew sizing round %d: worst clock load slew %.1f ps at SS, %d buffers up one size" $round $worst $resized]
+  if {$resized == 0} {
+    break
+  }
+}
+detailed_placement
 
 # Measure the mean clk_dsp arrival of each leaf
 # Case analysis keeps scan_clk out of the arrivals while the leaves are compared.

@@ -4,6 +4,7 @@ set flow_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/corners.tcl
 source $flow_dir/common.tcl
+source $flow_dir/slew_fix.tcl
 
 read_db $build_dir/7_3_vt.odb
 set ::clock_tree_built 1
@@ -11,6 +12,7 @@ read_flow_constraints
 set_layers_and_parasitics
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # Time on the routed wires
 # The parasitics come from the Vt recovery's own extraction of the same wires, since extracting here would drop the router's patches from this database.
@@ -32,8 +34,9 @@ foreach inst [$block getInsts] {
   }
 }
 repair_design
+upsize_slew_drivers 3
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
@@ -51,21 +54,52 @@ foreach inst [$block getInsts] {
 }
 
 # Reroute the nets whose pins changed or moved
-set touched 0
+# A new or moved cell also changes the pin access of the cells beside it in its row and the rows above and below, and the router then stops with DRT-1231 on a pin whose net it was not asked to route. The signal nets of those neighbours are rerouted too; their clock nets keep the wires that the tree was timed on.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set margin [expr {$dbu}]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+set reroute [dict create]
+proc mark_nets {inst with_clock} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && ($with_clock || [$net getSigType] ne "CLOCK")} {
+      dict set ::reroute [$net getName] $net
+    }
+  }
+}
+set changed_cells 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr touched
+  incr changed_cells
+  mark_nets $inst 1
+  set box [$inst getBBox]
+  for {set y [expr {[$box yMin] - $row_height}]} {$y < [$box yMax] + $row_height} {incr y $row_height} {
+    if {![dict exists $by_row $y]} {
+      continue
+    }
+    foreach entry [dict get $by_row $y] {
+      lassign $entry x0 x1 other
+      if {$x1 >= [$box xMin] - $margin && $x0 <= [$box xMax] + $margin} {
+        mark_nets $other 0
+      }
     }
   }
 }
-puts "ECO: $touched nets to reroute"
+set touched 0
+foreach net [dict values $reroute] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr touched
+  }
+}
+puts "ECO: $changed_cells cells new, resized or moved; $touched nets to reroute, their neighbours' included"
 global_route -end_incremental
 detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]

@@ -4,6 +4,7 @@ set flow_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/corners.tcl
 source $flow_dir/common.tcl
+source $flow_dir/slew_fix.tcl
 
 read_db $build_dir/6_cts.odb
 set ::clock_tree_built 1
@@ -25,6 +26,7 @@ global_connect
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
+upsize_slew_drivers 3
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 8
 detailed_placement
