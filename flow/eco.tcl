@@ -37,6 +37,7 @@ repair_design
 upsize_slew_drivers 3
 repair_timing -setup -skip_last_gasp
 repair_timing -hold -hold_margin 8
+puts "after the repair: setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
