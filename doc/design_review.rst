@@ -1,12 +1,16 @@
 Design review
 =============
 
-The plan was reviewed before design work by readers who had only the
-requirements and the plan, and a second time later by reading the plan
-against the requirements. Each row gives the failing case, its severity, the
-fix that the specification now carries, and the test or run that covers it.
+The plan was read against the requirements before design work, and a
+second time later. Each row gives the failing case, its severity, the fix
+that the specification now carries, and the test or run that covers it.
 Bench runs are named by their plusarg (test=NAME). Rows R7, R11, R12 and R13
-need a routed layout and are covered by the first full sign-off run.
+need a routed layout. On the fourth tree's final database (runs/signoff.rst,
+second whole sign-off run) shift-mode hold at FF is +3.1 ps (R7); no SRAM
+clock leads its lane's flops, skew is 32.8 ps at SS and 23.6 ps at FF (R11);
+port registers lie within 9.1 ps of their mean at SS and 9.4 ps at FF, and
+signoff's clocks check passes (R12); static drop is 1.15% at the stated feed
+points (R13).
 
 First review
 ------------

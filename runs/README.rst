@@ -90,3 +90,12 @@ own report.
      - router 0; signoff drc fails on lost patches
      - 7,062 cells (signoff)
      - signoff.rst
+   * - fourth tree: clusters of 20, SRAM clock buffers, ECO (e7a73c5)
+     - GDS, signoff run
+     - +0.6
+     - 0
+     - +3.1 at FF (func and shift)
+     - 0
+     - router 0; signoff drc, routing, lvs pass
+     - 7,059 (signoff)
+     - clock_tree.rst, routing.rst, signoff.rst

@@ -139,3 +139,72 @@ Gate matching is met, and the trunk is 30 ps shorter, since no gate drives a
 leaf driver directly any more. The insertion delay rose by the pad stage and
 keeps 6 ps of margin. The port registers still miss, because the balance
 uses a different wire estimate from the report's.
+
+Fourth tree: smaller clusters, leaf drivers at the gates, SRAM clock buffers
+-------------------------------------------------------------------------
+
+The first whole sign-off run failed clock-pin slew at TT (193 of 4,573 pins
+over 60 ps, worst 96 ps). A TT reading of that database's clock nets
+(signoff's own TT parasitics, every clock net with its driver, sink count,
+worst load slew and spread) showed three causes:
+
+- Every net over 80 ps carried 31 sinks: a cluster of 30 flops and the SRAM
+  clock pin hung on it, which alone loads 25 fF.
+- Clusters of 30 flops spread over up to 99 um reached 65 ps with flops
+  alone.
+- The tree builder had moved each leaf driver to its tree's new root, so the
+  gate's last small pad drove up to 95 um of wire (67 ps at TT).
+
+flow/cts.tcl of commit e7a73c5 builds leaf clusters of 20 sinks within
+35 um, puts each leaf driver back beside its gate after the tree is built
+(the large driver now drives the long wire), gives each SRAM clock its own
+buffer beside the leaf buffer that it matches, fed from the same net, and
+sizes up any tree buffer whose loads see more than 50 ps at SS on placement
+parasitics (8, then 2 buffers; 60.4 ps worst left on buffers already at
+their largest size). The run was built in a scratch folder at 6 threads for
+the tree and global route, and routed at 12 threads.
+
+Global route: 0 overflow, 20.2% usage, setup WNS -9.4 ps, hold WNS +6.9 ps
+after repair. Detailed route: 0 violations. Setup WNS after the Vt recovery
+(12,708 cells to LVT, SLVT 7.09%): +0.6 ps at SS on the flow's extraction.
+
+.. list-table:: make clock-report on the routed database before the ECO (extracted)
+   :header-rows: 1
+
+   * - Target
+     - SS
+     - FF
+     - Limit
+   * - Insertion delay
+     - 270.2 ps
+     - 180.1 ps
+     - 350 ps
+   * - Skew over all flops and SRAMs
+     - 32.9 ps
+     - 23.7 ps
+     - 80 ps
+   * - Trunk to the latest gate output
+     - 118.1 ps
+     - 77.5 ps
+     - 160 ps
+   * - Gate matching
+     - 5.0 ps
+     - 3.4 ps
+     - 25 ps
+   * - SRAM lead
+     - -7.5 ps
+     - -4.0 ps
+     - 20 ps
+   * - Port registers from their mean
+     - 8.9 ps
+     - 9.5 ps
+     - 15 ps
+   * - Gated-flop share
+     - 82.4%
+     - 82.4%
+     - 80%
+
+Against the third tree on its routed database, insertion fell from 328.9 to
+270.2 ps and skew from 57.2 to 32.9 ps at SS, since no leaf buffer carries
+an SRAM any more and the long wires from the gate cluster are driven by the
+leaf drivers.

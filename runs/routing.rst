@@ -57,3 +57,28 @@ and places plain fillers of all three threshold voltages, without decap
 cells, which can break the spacing to wires already drawn. A trial on the
 globally routed database placed 377,910 fillers with a clean
 check_placement. The current tree was then routed with 12 threads.
+
+Fourth tree: route, Vt recovery and timing ECO
+----------------------------------------------
+
+The fourth tree (runs/clock_tree.rst) was globally routed at 6 threads in a
+scratch folder and adopted, then routed, Vt-recovered and repaired by
+``make route``, ``make vt-swap``, ``make eco`` and ``make final`` at the
+committed thread counts (8, and 12 for the router).
+
+- Global route: 0 overflow, 20.2% usage (M2 35.6%, M3 35.3%, M7 0.7%);
+  setup WNS -9.4 ps, TNS -119.8 ps, hold WNS +6.9 ps on estimated wires.
+  flow/slew_fix.tcl sized up three u_nco inverters of a constant (INVx1 to
+  INVx4), which repair_design had left at 558 ps of slew.
+- Detailed route: 0 violations after 8 passes (19,782, 3,822, 3,285, 92, 6,
+  1, 1, 0), about 55 minutes at 12 threads.
+- Vt recovery: 12,708 cells from SLVT to LVT, SLVT share 7.09%, setup WNS
+  +0.6 ps, hold WNS -2.9 ps on the flow's extraction.
+- Timing ECO (flow/eco.tcl) on the same parasitics: no slew violation left
+  after repair_design, no setup violation, 182 hold endpoints; 13 hold
+  buffers and resized cells gave 172 new, resized or moved cells, hold WNS
+  +8.0 ps. With the signal nets of their neighbours, 2,043 nets were
+  rerouted: 0 violations after 7 passes (3,812, 300, 161, 6, 1, 1, 0),
+  with no DRT-1231. The stage took 45 minutes.
+- Final database: setup WNS +0.6 ps, hold WNS +4.3 ps on the flow's own
+  extraction of the final wires.

@@ -86,3 +86,65 @@ routing, drc and lvs each passed every item of their own and failed only
 because their pending rows had nothing left to cover, so the rows were
 removed. drc ran its deck on 57 of the die's 285 windows (the command's
 sample) and found markers only in the 17 rules that stock blocks break too.
+
+Second whole sign-off run: fourth tree, timing ECO
+--------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` rebuilt nothing (every stage
+stamp matched) and ran ``signoff run signoff/leeboard_tr.toml -j 8
+--record`` whole on the final database of the fourth tree (tree of commit
+e7a73c5, Vt recovery, timing ECO; runs/clock_tree.rst and
+runs/routing.rst), then the project's own checks. It wrote
+runs/signoff.csv. The verdict::
+
+    SIGNOFF PASS leeboard_tr: 28 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults, record
+
+A first pass on the same database an hour earlier had every check of its
+own passing, and failed slack, clocks and electrical only because their
+pending rows (hold, slew, clock slew) had nothing left to cover; the rows
+were removed and the run above repeated with the same database.
+
+.. list-table:: Figures of the run
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Setup slack, func, SS / TT; shift, SS
+     - +0.6 ps / +239 ps; +790 ps
+   * - Hold slack at FF, func and shift
+     - +3.1 ps (worst path from lane 5's filter address into an APB load enable)
+   * - Clock-pin slew at TT
+     - 46.9 ps worst (limit 60)
+   * - Slew, capacitance
+     - no violation
+   * - Static IR drop
+     - 1.15% (8.0 mV) at the 64 feed points per rail
+   * - Power, 9 GBd workload
+     - 79.3 mW, of which 60.2 mW in the SRAMs (power.macro_mw)
+   * - Cell area, utilization
+     - 7,059 um2 of cells, 54.95% of the core
+   * - Wire length
+     - 356,152 um, nothing on M1, M8 or M9
+   * - DRC
+     - 0 markers outside the 17 rules that stock blocks break too, on the 57 sampled windows of 285
+   * - Coverage, mutants
+     - 98.7% of lines, 98.1% of branches; 29 of 30 and 19 of 20 mutants caught
+   * - rtl
+     - 9 of 14,977 compare points rest on 20,000 random cycles (u_ted power registers)
+
+.. list-table:: Own checks in the same make signoff
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - make clock-report (extracted, SS and FF)
+     - pass: insertion 270.7 / 180.3 ps, skew 32.8 / 23.6 ps, trunk 118.2 / 77.6 ps, gate matching 5.0 / 3.4 ps, port registers 9.1 / 9.4 ps, no SRAM lead, gated share 82.4%
+   * - make layout-report
+     - pass: SLVT 7.1% (3,938 of 55,713 cells), aspect 1.300, 51.98% at synthesis and 54.95% routed, 988 of 2,908 M7 tracks reserved and free of signals, 52 tracks used, nothing above M7
+   * - tests/scan_shift on final.v
+     - pass, 16 chains, 664 cycles
+   * - tests/reset_xprop on final.v
+     - pass
+
+The worst paths are in runs/signoff_paths.rst.
