@@ -124,7 +124,7 @@ CTS_HASH := $(call content_hash,$(PLACE_HASH),flow/cts.tcl flow/corners.tcl $(ST
 cts: $(STAMPS)/cts-$(CTS_HASH)
 
 $(STAMPS)/cts-$(CTS_HASH): $(STAMPS)/place-$(PLACE_HASH)
-	$(FLOW_ENV) $(OPENROAD) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log
+	$(FLOW_ENV) openroad -exit -no_init -threads $(TREE_THREADS) flow/cts.tcl 2>&1 | tee $(FLOW_BUILD)/logs/cts.log
 	rm -f $(STAMPS)/cts-*
 	touch $@
 
@@ -136,13 +136,15 @@ ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH),flow/route.tcl $(STAGE_CO
 
 # The detailed router takes most of the run and has the machine to itself, so it gets more threads than the other stages.
 ROUTE_THREADS := 12
+# The signed-off tree and global route were built at 6 threads, and the repairs in them repeat exactly only at that count.
+TREE_THREADS := 6
 
 .PHONY: global-route route
 global-route: $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
 route: $(STAMPS)/route-$(ROUTE_HASH)
 
 $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH): $(STAMPS)/cts-$(CTS_HASH)
-	$(FLOW_ENV) $(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_route.log
+	$(FLOW_ENV) openroad -exit -no_init -threads $(TREE_THREADS) flow/global_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/global_route.log
 	rm -f $(STAMPS)/global_route-*
 	touch $@
 
