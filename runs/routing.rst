@@ -82,3 +82,12 @@ committed thread counts (8, and 12 for the router).
   with no DRT-1231. The stage took 45 minutes.
 - Final database: setup WNS +0.6 ps, hold WNS +4.3 ps on the flow's own
   extraction of the final wires.
+
+Repeatability of the tree and global route
+------------------------------------------
+
+The tree and global-route stages were run again at the pinned 6 threads
+(``make global-route`` with TREE_THREADS of commit 10ec033) in a fresh
+folder from the same placed database. 6_cts.odb, 7_1_global_route.odb and
+the route guides came out byte for byte the same as those of the signed-off
+database. Detailed routing, the Vt recovery and the ECO were not repeated.
