@@ -90,4 +90,7 @@ The tree and global-route stages were run again at the pinned 6 threads
 (``make global-route`` with TREE_THREADS of commit 10ec033) in a fresh
 folder from the same placed database. 6_cts.odb, 7_1_global_route.odb and
 the route guides came out byte for byte the same as those of the signed-off
-database. Detailed routing, the Vt recovery and the ECO were not repeated.
+database. ``make route`` at its 12 threads then repeated the same eight
+passes (19,782 down to 0 violations), and 7_0_detailed_route.odb and the
+filled 7_route.odb were byte for byte the same too. The Vt recovery and the
+ECO were not repeated.
