@@ -76,3 +76,15 @@ load_ff = 4.0
 [[goal]]                       # valid lanes per cycle in the 9 GBd workload
 figure = "bench_samples_per_cycle"
 min = 9.99
+
+[[goal]]                       # cycles from wake to the first valid output
+figure = "bench_wake_cycles"
+max = 32
+
+[[goal]]                       # cycles to relock, worst rate
+figure = "bench_relock_cycles"
+max = 4000
+
+[[goal]]                       # the outline fixed at RTL freeze: die 186.084 x 143.640 um
+figure = "die_area_um2"
+max = 26730
