@@ -250,8 +250,8 @@ SIGNOFF_JOBS := 8
 # --record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-.PHONY: test test-model test-bench test-compare test-latency test-early
-test: test-model test-bench test-compare test-latency ci-place test-early test-scan
+.PHONY: test test-model test-bench test-compare test-latency test-xprop test-early
+test: test-model test-bench test-compare test-latency test-xprop ci-place test-early test-scan
 
 test-model:
 	@echo "model unit tests"
@@ -268,6 +268,10 @@ test-compare:
 test-latency:
 	@echo "loop latency"
 	tests/loop_latency/run.sh
+
+test-xprop:
+	@echo "four-state reset simulation on the RTL"
+	tests/reset_xprop/run.sh --rtl
 
 test-early: global-place
 	@echo "early sign-off on the placed database"
@@ -297,6 +301,7 @@ signoff: final
 	$(MAKE) --no-print-directory layout-report || status=1; \
 	tests/scan_shift/run.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt || status=1; \
 	tests/reset_xprop/run.sh $(FLOW_BUILD)/final.v || status=1; \
+	tests/reset_xprop/run.sh --rtl || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some parts failed"; fi; \
 	exit $$status
 

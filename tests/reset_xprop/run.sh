@@ -3,7 +3,6 @@
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
-design=${1:-rtl}
 here=tests/reset_xprop
 cells=tests/scan_shift
 models=build/tests-scan/models
@@ -13,15 +12,31 @@ fail() {
   exit 1
 }
 
+[ $# -ge 1 ] || fail "usage: run.sh NETLIST, or run.sh --rtl [RTL_FOLDER]"
+
 # Check the tools and inputs
-for tool in iverilog vvp yosys timeout; do
+for tool in iverilog vvp yosys yosys-config python3 timeout; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
-if [ "$design" = rtl ]; then
-  sources=$(ls rtl/*.sv 2>/dev/null)
-  [ -n "$sources" ] || fail "no RTL in rtl/"
-  out=build/tests-scan/reset_xprop/rtl
+library=()
+if [ "$1" = --rtl ]; then
+  rtl=${2:-rtl}
+  [ -d "$rtl" ] || fail "$rtl is not a folder"
+  design="RTL in $rtl"
+  out=build/reset_xprop_rtl/$(basename "$rtl")
+  files=$(python3 -c 'import json, sys
+for name in json.load(open("design.json"))["files"]:
+    print(sys.argv[1] + "/" + name.removeprefix("rtl/"))' "$rtl") || fail "cannot read the file list of design.json"
+  [ -n "$files" ] || fail "design.json lists no RTL files"
+  for file in $files; do
+    [ -s $file ] || fail "$file missing or empty"
+  done
+  simlib=$(yosys-config --datdir)/simlib.v
+  [ -s $simlib ] || fail "$simlib missing"
+  library=(-l $simlib)
+  sources=$out/leeboard_tr_rtl.v
 else
+  design=$1
   [ -s "$design" ] || fail "$design missing or empty"
   sources=$design
   out=build/tests-scan/reset_xprop/$(basename $design .v)
@@ -36,6 +51,27 @@ echo "reset xprop: $design, output in $out"
 # Translate the cells
 $cells/cell_models.sh $models || fail "cell models"
 
+# Elaborate the RTL
+# proc runs without -ifx to make an unknown if condition merge both branches, as gates do. A Verilog simulator takes the
+# else branch instead, which hides an unreset state register. proc ends with opt_expr -keepdc, opt_clean drops only unused
+# logic, and no other opt, abc or techmap pass runs, so no unknown bit is folded away. The kit cells and fakeram7_256x32
+# stay black boxes and take the models of the netlist runs.
+if [ -n "${rtl:-}" ]; then
+  echo "reset xprop: elaborating $(echo $files | wc -w) RTL files with yosys read_slang (log $out/yosys.log)"
+  if ! timeout 600 yosys -q -l $out/yosys.log -p "
+      read_verilog -lib $cells/cells.v $models/cells_ss.v
+      read_slang --no-proc --keep-hierarchy --ignore-assertions --top leeboard_tr $(echo $files)
+      hierarchy -check -top leeboard_tr
+      proc
+      opt_clean
+      check -assert
+      write_verilog -noattr $sources" > /dev/null 2>&1; then
+    grep -iE "error|warning" $out/yosys.log | head -20
+    fail "yosys cannot elaborate $design"
+  fi
+  [ -s $sources ] || fail "yosys wrote no $sources"
+fi
+
 # Stub the physical cells
 # Tap, filler and decap cells have no Liberty function and no connections.
 for cell in $(grep -hoE '^ *[A-Za-z0-9_]+ +[^ ]+ +\( *\) *;' $sources | awk '{print $1}' | sort -u); do
@@ -43,8 +79,9 @@ for cell in $(grep -hoE '^ *[A-Za-z0-9_]+ +[^ ]+ +\( *\) *;' $sources | awk '{pr
 done > $out/stubs.v
 
 # Build
+# Icarus takes $bwmux, which write_verilog cannot express, from the Yosys simulation library.
 echo "reset xprop: building with iverilog (log $out/build.log)"
-if ! timeout 1200 iverilog -g2012 -o $out/sim.vvp -s reset_xprop_tb $models/cells_ss.v $cells/cells.v \
+if ! timeout 1200 iverilog -g2012 -o $out/sim.vvp -s reset_xprop_tb "${library[@]}" $models/cells_ss.v $cells/cells.v \
     $out/stubs.v $sources $here/reset_xprop_tb.sv > $out/build.log 2>&1; then
   grep -v "constant selects in always_" $out/build.log | head -30
   fail "iverilog cannot build $design"
