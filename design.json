@@ -22,7 +22,7 @@
   "clocks": [
     {"port": "clk_dsp", "period_ns": 0.8888, "target_ns": 0.8888},
     {"port": "pclk", "period_ns": 10, "target_ns": 10},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10}
+    {"port": "scan_clk", "period_ns": 10, "target_ns": 10}
   ],
   "reset": {"port": "rst_dsp_n", "active": "low", "sync": false},
   "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
@@ -44,7 +44,8 @@
       "+test=sleepskip",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=resetsweep"
+      "+test=resetsweep",
+      "+test=clocks"
     ]
   },
   "spec": "doc/specification.rst",

@@ -58,6 +58,32 @@ module leeboard_tr_tb;
     apb_pprot = bus.apb_pprot;
   end
 
+  // In scan mode both groups follow scan_clk, which then clocks both domains
+  always @(negedge bus.scan_clk) begin
+    if (bus.scan_mode) begin
+      #(DSP_COPY_NS);
+      adc_data_i = bus.adc_data_i;
+      adc_data_q = bus.adc_data_q;
+      partner_in_error = bus.partner_in_error;
+      partner_in_valid = bus.partner_in_valid;
+      sched_sleep_req = bus.sched_sleep_req;
+      sched_wake_req = bus.sched_wake_req;
+    end
+  end
+
+  always @(negedge bus.scan_clk) begin
+    if (bus.scan_mode) begin
+      #(APB_COPY_NS);
+      apb_psel = bus.apb_psel;
+      apb_penable = bus.apb_penable;
+      apb_pwrite = bus.apb_pwrite;
+      apb_paddr = bus.apb_paddr;
+      apb_pwdata = bus.apb_pwdata;
+      apb_pstrb = bus.apb_pstrb;
+      apb_pprot = bus.apb_pprot;
+    end
+  end
+
   leeboard_tr dut (
     .clk_dsp(bus.clk_dsp),
     .rst_dsp_n(rst_dsp_n),
@@ -102,11 +128,25 @@ module leeboard_tr_tb;
       $display("BENCH FAIL: clk_dsp period %f out of range", env.period_dsp);
       $finish;
     end
+    // A held clock finishes its high phase and stays low
     fork
-      forever #(env.period_dsp / 2.0) bus.clk_dsp = ~bus.clk_dsp;
+      forever begin
+        #(env.period_dsp / 2.0);
+        if (!env.func_clocks_held || bus.clk_dsp)
+          bus.clk_dsp = ~bus.clk_dsp;
+      end
       begin
         #(real'((env.seed * 7919) % 1000) / 100.0);
-        forever #(env.period_apb / 2.0) bus.pclk = ~bus.pclk;
+        forever begin
+          #(env.period_apb / 2.0);
+          if (!env.func_clocks_held || bus.pclk)
+            bus.pclk = ~bus.pclk;
+        end
+      end
+      forever begin
+        #(env.period_scan / 2.0);
+        if (env.scan_clock_on || bus.scan_clk)
+          bus.scan_clk = ~bus.scan_clk;
       end
     join_none
   end
@@ -134,6 +174,14 @@ module leeboard_tr_tb;
 
   always @(negedge bus.pclk)
     env.on_pclk_fall();
+
+  always @(posedge bus.scan_clk)
+    if (bus.scan_mode)
+      env.on_clk_rise();
+
+  always @(negedge bus.scan_clk)
+    if (bus.scan_mode)
+      env.on_clk_fall();
 
   // Test
   initial begin

@@ -41,6 +41,7 @@ package tr_bench_env_pkg;
     int seed = 1;
     real period_dsp = 0.8888;
     real period_apb = 10.0;
+    real period_scan = 10.0;
     real watchdog_us = 200.0;
     string coef_file = "tests/cases/coefficients.hex";
     logic [31:0] coef_table [256];
@@ -412,9 +413,16 @@ package tr_bench_env_pkg;
       hout[int'(edge_no % HISTORY)].wake_ack = vif.sched_wake_ack;
       hout[int'(edge_no % HISTORY)].sleep_ack = vif.sched_sleep_ack;
       count_outputs();
+      check_quiet();
 
-      vif.adc_data_i = stim.word(edge_no + 1, 0);
-      vif.adc_data_q = stim.word(edge_no + 1, 1);
+      if (adc_held) begin
+        vif.adc_data_i = adc_held_i;
+        vif.adc_data_q = adc_held_q;
+      end
+      else begin
+        vif.adc_data_i = stim.word(edge_no + 1, 0);
+        vif.adc_data_q = stim.word(edge_no + 1, 1);
+      end
       case (partner_mode)
         PIN_MIRROR: begin
           vif.partner_in_error = vif.partner_out_error;
@@ -1807,6 +1815,155 @@ package tr_bench_env_pkg;
       expect_word(0, 16, other, "other macro after the sweep");
     endtask
 
+    // Clock control, and ADC words held in place of the stimulus
+    bit func_clocks_held = 0;
+    bit scan_clock_on = 0;
+    bit adc_held = 0;
+    logic [95:0] adc_held_i = '0;
+    logic [95:0] adc_held_q = '0;
+
+    // Drive the ports at once as well, because on_clk_fall may already have run at this falling edge
+    function void hold_adc(input logic [95:0] word_i, input logic [95:0] word_q);
+      adc_held = 1;
+      adc_held_i = word_i;
+      adc_held_q = word_q;
+      vif.adc_data_i = word_i;
+      vif.adc_data_q = word_q;
+    endfunction
+
+    // With zero at every ADC word that a window may take, every output sample is zero, valid or not
+    bit quiet_on = 0;
+    int quiet_edges = 0;
+
+    function void check_quiet();
+      if (!quiet_on)
+        return;
+      quiet_edges++;
+      if (vif.eq_data_i !== '0 || vif.eq_data_q !== '0)
+        fail($sformatf("edge %0d: eq_data_i %015h, eq_data_q %015h with eq_valid %03h, but only words shown while asleep were not zero",
+                       edge_no, vif.eq_data_i, vif.eq_data_q, vif.eq_valid));
+    endfunction
+
+    // APB read clocked by scan_clk
+    task scan_read(input logic [11:0] addr, output logic [31:0] data, output bit ok);
+      logic ready;
+      logic err;
+      ok = 0;
+      data = '0;
+      @(negedge vif.scan_clk);
+      vif.apb_psel = 1;
+      vif.apb_penable = 0;
+      vif.apb_pwrite = 0;
+      vif.apb_paddr = addr;
+      vif.apb_pstrb = 4'h0;
+      @(negedge vif.scan_clk);
+      vif.apb_penable = 1;
+      for (int waits = 0; waits <= APB_TIMEOUT; waits++) begin
+        #(period_scan / 2.0 - APB_SAMPLE_LEAD);
+        ready = vif.apb_pready;
+        data = vif.apb_prdata;
+        err = vif.apb_pslverr;
+        @(posedge vif.scan_clk);
+        if (ready === 1'b1) begin
+          ok = err === 1'b0;
+          break;
+        end
+        @(negedge vif.scan_clk);
+      end
+      if (ready !== 1'b1)
+        fail($sformatf("APB read of %03h under scan_clk hangs for %0d cycles", addr, APB_TIMEOUT));
+      @(negedge vif.scan_clk);
+      vif.apb_psel = 0;
+      vif.apb_penable = 0;
+    endtask
+
+    // Regional gates through sleep, then the clk_dsp and pclk logic run from scan_clk
+    task test_clocks();
+      logic [31:0] r;
+      bit ok;
+      bit found;
+      longint first;
+      hold_adc('0, '0);
+      start(1);
+      load_table(0, 0, 127);
+      quiet_on = 1;
+
+      note("burst with the ADC at zero");
+      wake_up("first burst");
+      cycles(60);
+      sleep_now("first sleep");
+
+      // The window gates stay closed from the sleep acknowledge until two edges after the wake request is registered
+      note("full-scale words at the ADC while asleep, and a read that opens lane 3");
+      hold_adc({16{6'h1F}}, {16{6'h20}});
+      cycles(40);
+      expect_word(3, 40, coef_table[40], "read while asleep");
+      select_macro(-1);
+      cycles(40);
+
+      note("wake with the ADC at zero from the edge that registers the request");
+      @(negedge vif.clk_dsp);
+      hold_adc('0, '0);
+      vif.sched_wake_req = 1;
+      wait_ack(1, 1, 40, "second burst");
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 0;
+      wait_ack(1, 0, 8, "second burst");
+      cycles(60);
+      sleep_now("second sleep");
+      wait_model(edge_no);
+      note($sformatf("eq_data_i and eq_data_q checked at %0d edges", quiet_edges));
+      if (quiet_edges < 300)
+        fail($sformatf("eq_data checked at only %0d edges", quiet_edges));
+
+      note("PITCH 1.65, so that the pointer moves half a sample at every edge while asleep");
+      pitch_write(24'h069999);
+      cycles(20);
+
+      note("clk_dsp and pclk stopped; scan_mode high, scan_en low, scan_clk running");
+      @(negedge vif.clk_dsp);
+      func_clocks_held = 1;
+      #(2.0 * period_apb);
+      if (vif.clk_dsp !== 1'b0 || vif.pclk !== 1'b0)
+        fail("clk_dsp and pclk did not stop low");
+      // Keep scan_en low, because in the final netlist it turns every flop into a shift stage
+      vif.scan_mode = 1;
+      vif.scan_en = 0;
+      scan_clock_on = 1;
+      first = edge_no;
+      repeat (100) @(negedge vif.scan_clk);
+
+      note("APB reads under scan_clk");
+      scan_read(A_ID, r, ok);
+      if (!ok || r !== 32'h54520001)
+        fail($sformatf("ID under scan_clk: read %08h, ok %0d", r, ok));
+      scan_read(A_POINTER, r, ok);
+      repeat (LAG + 4) @(negedge vif.scan_clk);
+      found = 0;
+      for (int i = 0; i < RING; i++)
+        if (r[23:0] == model.p_ring[i][23:0])
+          found = 1;
+      if (!ok || !found || r[31:24] != 8'h0)
+        fail($sformatf("POINTER under scan_clk: read %08h, ok %0d, no pointer of the last %0d edges", r, ok, RING));
+      note($sformatf("%0d scan_clk edges, the model compared up to edge %0d, POINTER read %06h", edge_no - first,
+                     model_edge - first, r[23:0]));
+      if (model_edge - first < 100)
+        fail($sformatf("the model followed only %0d scan_clk edges", model_edge - first));
+
+      note("back to clk_dsp and pclk");
+      @(negedge vif.scan_clk);
+      scan_clock_on = 0;
+      #(2.0 * period_scan);
+      vif.scan_mode = 0;
+      func_clocks_held = 0;
+      cycles(100);
+      expect_pointer("POINTER after scan mode");
+      note("burst after scan mode");
+      wake_up("third burst");
+      cycles(60);
+      sleep_now("third sleep");
+    endtask
+
     // Read the run's plusargs
     function void configure();
       void'($value$plusargs("test=%s", test_name));
@@ -1880,6 +2037,7 @@ package tr_bench_env_pkg;
         "sleepskip": test_sleepskip();
         "resets": test_resets();
         "resetsweep": test_resetsweep();
+        "clocks": test_clocks();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
