@@ -637,8 +637,13 @@ M4 to M7.
      - buffers
      - NCO, phase generator, loop filter, partner registers, controller, clk_dsp registers of the register file, synchronizers, gate enable registers
 
-Each gate's enable comes from its own register on the always-on branch,
-placed beside the gate. The gate's test enable is scan_en. At least 80% of
+Each lane gate and the loader gate takes its enable from its own register on
+the always-on branch. The window I, window Q, detector and output enables
+have the same reset value and the same next state (awake_next), so
+synthesis merges their four registers into one, which drives all four gates
+in the cluster. The enable paths have more than 500 ps of slack at SS, so
+the shared register costs nothing, and no timing exception covers any gate
+enable. The gate's test enable is scan_en. At least 80% of
 the clk_dsp flops sit behind a regional gate.
 
 The clock targets are 350 ps of insertion delay or less to every clk_dsp flop

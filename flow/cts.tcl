@@ -443,7 +443,7 @@ write_db $build_dir/6_1_tree.odb
 # The constraints are read again with the tree in place, so that port budgets count from the propagated clock arrivals.
 read_flow_constraints
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 8
 detailed_placement
 optimize_mirroring

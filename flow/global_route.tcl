@@ -27,7 +27,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 upsize_slew_drivers 3
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_final.rpt

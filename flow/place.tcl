@@ -15,8 +15,9 @@ estimate_parasitics -placement
 repair_design
 global_connect
 
-# Repair setup
-repair_timing -setup -skip_last_gasp
+# Repair setup with margin
+# Placement times ideal clocks on estimated wires. The integrator bits that fan out to the NCO candidate adders lost 35 ps from here to sign-off (tree skew and routed wire), and a path left with a few ps here ended at +0.6 ps through an undersized BUFx2 of fanout 20, so paths are repaired to 30 ps while cells can still move.
+repair_timing -setup -setup_margin 30 -skip_last_gasp
 global_connect
 
 # Dissolve the slot fences

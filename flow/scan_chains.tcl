@@ -38,6 +38,32 @@ proc clock_root {flop} {
   return ""
 }
 
+# Find the clock gate of a flop
+# The name of the first clock gate up the clock path marks the flop's clock region, and flops without one share the region "free".
+proc clock_region {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match u_clock_mux_* [$driver getName]]} {
+      return free
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$driver getName]
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      return free
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return free
+}
+
 # Collect the scan flops by clock root
 set flops(dsp) {}
 set flops(pclk) {}
@@ -60,39 +86,58 @@ set pclk_chains [expr {max(1, round(double($chain_count) * [llength $flops(pclk)
 set dsp_chains [expr {$chain_count - $pclk_chains}]
 
 # Order flops in vertical strips
-# Each chain takes one strip of equal flop count, west to east, and runs through it in rows of 5.4 um, alternating direction, so that neighbours in a chain are neighbours on the die.
+# Each chain takes one strip of equal flop count, west to east. Inside a strip the flops of one clock region follow each other, regions in order of their mean height, and each region runs in rows of 5.4 um, alternating direction, so that neighbours in a chain are neighbours on the die.
+# A hop between two clock regions sees the skew between their gates, which costs hold margin in shift, so the chain crosses each region boundary of its strip once.
+proc serpentine {entries} {
+  set ordered {}
+  set rows {}
+  foreach entry $entries {
+    lappend rows [concat $entry [expr {[lindex $entry 2] / 5400}]]
+  }
+  set current -1
+  set band {}
+  foreach entry [concat [lsort -integer -index 4 $rows] [list {{} 0 0 {} -1}]] {
+    if {[lindex $entry 4] != $current && [llength $band]} {
+      if {$current % 2} {
+        set band [lsort -integer -decreasing -index 1 $band]
+      } else {
+        set band [lsort -integer -index 1 $band]
+      }
+      foreach item $band {
+        lappend ordered [lindex $item 0]
+      }
+      set band {}
+    }
+    set current [lindex $entry 4]
+    if {$current >= 0} {
+      lappend band $entry
+    }
+  }
+  return $ordered
+}
+
 proc order_strips {flops count} {
-  set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [$flop getLocation] 0] [lindex [$flop getLocation] 1]}]]
+  set by_x [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [$flop getLocation] 0] [lindex [$flop getLocation] 1] [clock_region $flop]}]]
   set per_chain [expr {double([llength $by_x]) / $count}]
   set strips {}
   for {set k 0} {$k < $count} {incr k} {
     set first [expr {round($k * $per_chain)}]
     set last [expr {round(($k + 1) * $per_chain) - 1}]
-    set strip [lrange $by_x $first $last]
-    set rows {}
-    foreach entry $strip {
-      lappend rows [list [lindex $entry 0] [lindex $entry 1] [lindex $entry 2] [expr {[lindex $entry 2] / 5400}]]
+    array unset members
+    foreach entry [lrange $by_x $first $last] {
+      lappend members([lindex $entry 3]) $entry
+    }
+    set regions {}
+    foreach region [array names members] {
+      set sum 0
+      foreach entry $members($region) {
+        incr sum [lindex $entry 2]
+      }
+      lappend regions [list $region [expr {$sum / [llength $members($region)]}]]
     }
     set ordered {}
-    set row_items [lsort -integer -index 3 $rows]
-    set current -1
-    set band {}
-    foreach entry [concat $row_items [list {{} 0 0 -1}]] {
-      if {[lindex $entry 3] != $current && [llength $band]} {
-        if {$current % 2} {
-          set band [lsort -integer -decreasing -index 1 $band]
-        } else {
-          set band [lsort -integer -index 1 $band]
-        }
-        foreach item $band {
-          lappend ordered [lindex $item 0]
-        }
-        set band {}
-      }
-      set current [lindex $entry 3]
-      if {$current >= 0} {
-        lappend band $entry
-      }
+    foreach region [lsort -integer -index 1 [lsort -index 0 $regions]] {
+      set ordered [concat $ordered [serpentine $members([lindex $region 0])]]
     }
     lappend strips $ordered
   }
@@ -151,7 +196,10 @@ proc port_buffer {port_name direction} {
 # Each SDFH stage inverts (QN only), so a chain of odd length returns its pattern inverted, which the shift simulation allows for.
 set report [open $::env(BUILD_DIR)/scan_chains.txt w]
 set index 0
+set all_crossings 0
 foreach chain $chains clock $chain_clocks {
+  set crossings 0
+  set previous ""
   set net [[[port_buffer "scan_in\[$index\]" in] findITerm Y] getNet]
   foreach flop $chain {
     set si [$flop findITerm SI]
@@ -169,6 +217,11 @@ foreach chain $chains clock $chain_clocks {
       }
     }
     $si connect $net
+    set region [clock_region $flop]
+    if {$previous ne "" && $region ne $previous} {
+      incr crossings
+    }
+    set previous $region
     set net [[$flop findITerm QN] getNet]
     if {$net eq "NULL"} {
       set net [odb::dbNet_create $block "[$flop getName]_qn"]
@@ -180,10 +233,12 @@ foreach chain $chains clock $chain_clocks {
   foreach flop $chain {
     puts $report [$flop getName]
   }
-  puts "chain $index: $clock, [llength $chain] flops"
+  puts "chain $index: $clock, [llength $chain] flops, $crossings clock region crossings"
+  incr all_crossings $crossings
   incr index
 }
 close $report
+puts "clock region crossings on all chains: $all_crossings"
 
 # Check that every scan flop has its SI on a chain
 set loose 0

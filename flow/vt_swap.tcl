@@ -88,8 +88,8 @@ set candidates [lsort -real -decreasing -index 2 [lmap entry $candidates {expr {
 puts "SLVT candidates with 150 ps of slack or more: [llength $candidates]"
 
 # Swap in batches while setup holds its margin
-# Each batch takes the cells with the most slack, and a batch that costs the worst setup slack more than the margin allows, or makes hold fail, is undone and ends the recovery.
-set margin [expr {min(0.0, $start_setup) - 1.0}]
+# Each batch takes the cells with the most slack, and a batch that costs the worst setup slack more than 1 ps, or makes hold fail, is undone and ends the recovery. The recovery must not spend the setup margin that repair built before routing.
+set margin [expr {$start_setup - 1.0}]
 set batch 500
 set swapped 0
 for {set first 0} {$first < [llength $candidates]} {incr first $batch} {
