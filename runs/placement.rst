@@ -8,7 +8,8 @@ tributary's filter fenced into the 9 um slot west of its macro during global
 placement. Scan flops were swapped in before placement (4,512 of 4,518 flops,
 the six others being the reset synchronizers).
 
-The run was `make FLOW_BUILD=build/lead-flow THREADS=6 global-place`, then
+The run was `make THREADS=6 global-place`, in a build folder of its own
+(FLOW_BUILD), then
 the placement stage (flow/place.tcl) with the global placement padding of
 one site on each side set to zero. The stock stage, with the padding, gave
 WNS -21.9 ps and TNS -56.7 ps on the same netlist.
@@ -32,7 +33,7 @@ WNS -21.9 ps and TNS -56.7 ps on the same netlist.
 repair_timing resized 910 cells (683 of them by threshold voltage), inserted
 69 buffers and cloned 7 gates, +0.1% area. The bar for this stage is -44 ps.
 
-.. list-table:: Utilization after placement (build/lead-flow/reports/utilization.rpt)
+.. list-table:: Utilization after placement (reports/utilization.rpt of that build folder)
    :header-rows: 1
 
    * - Area
@@ -79,8 +80,8 @@ bit-exactly).
 After the fix
 -------------
 
-The same flow, stock stages (`make FLOW_BUILD=build/lead-flow THREADS=6
-place`, with the placement padding of one site), on the fixed RTL:
+The same flow, stock stages (`make THREADS=6 place` in its own build
+folder, with the placement padding of one site), on the fixed RTL:
 
 .. list-table::
    :header-rows: 1
