@@ -141,7 +141,7 @@ keeps 6 ps of margin. The port registers still miss, because the balance
 uses a different wire estimate from the report's.
 
 Fourth tree: smaller clusters, leaf drivers at the gates, SRAM clock buffers
--------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 The first whole sign-off run failed clock-pin slew at TT (193 of 4,573 pins
 over 60 ps, worst 96 ps). A TT reading of that database's clock nets
@@ -208,3 +208,35 @@ Against the third tree on its routed database, insertion fell from 328.9 to
 270.2 ps and skew from 57.2 to 32.9 ps at SS, since no leaf buffer carries
 an SRAM any more and the long wires from the gate cluster are driven by the
 leaf drivers.
+
+Picture of the signed-off tree
+------------------------------
+
+``make clock-picture`` draws the clk_dsp tree of ``build/flow/final.def``,
+the DEF written with the signed-off ``final.odb``, with commit 390a35c
+checked out. The script (``scripts/clock_picture.py``, KLayout) walks the
+nets from the clk_dsp pin and finds 4 trunk cells, 45 cells in the gate cluster, 16 leaf
+drivers and 377 leaf cells above 4,521 clock pins (4,501 flops and 20
+SRAMs). Clock wires and cells are coloured by level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Colour
+     - Level
+   * - red
+     - trunk: pin buffer, scan clock mux, trunk root and cluster buffers
+   * - orange
+     - gate cluster: the fifteen gates, their delay pads and the always-on buffer
+   * - green
+     - leaf drivers and the wires they drive out to the regions
+   * - light blue, cells dark blue
+     - leaf trees down to the flops and SRAM clock pins
+
+Everything else is dimmed: the macros are grey, and the cell area and the
+signal wires on M4 to M6 are light grey. Vias are not drawn. The framed gate
+cluster is repeated five times enlarged at the right, where each gate can be
+seen with its pads and its leaf driver beside it.
+
+.. image:: clock_tree.png
+   :alt: clk_dsp tree of the signed-off layout, coloured by level

@@ -14,6 +14,16 @@ if {![file exists $database]} {
 }
 puts "clock report on $database at $corner"
 
+# Name the commit and the database
+# The digest ties the report to one build of the database, since the path alone is reused by every run.
+set commit [exec git -C $project_root rev-parse --short HEAD]
+set tree_state clean
+if {[exec git -C $project_root status --porcelain --untracked-files=no] ne ""} {
+  set tree_state "uncommitted changes"
+}
+set digest [string range [lindex [exec sha256sum $database] 0] 0 15]
+set tool "OpenROAD [ord::openroad_version]"
+
 # Read the libraries of the corner
 # The macro has one typical view, which both corners read.
 source $platform_dir/liberty_suppressions.tcl
@@ -168,6 +178,36 @@ if {![get_property [get_clocks clk_dsp] is_propagated]} {
   utl::error CHK 27 "clk_dsp is still an ideal clock after the constraints"
 }
 
+# Check the trace against the timer
+# A flop or SRAM that the timer clocks from clk_dsp but the trace missed would drop out of every figure below.
+set traced_pins {}
+foreach sink $sinks {
+  dict set traced_pins [get_full_name [lindex $sink 0]] 1
+}
+set timer_pins [all_registers -clock clk_dsp -edge_triggered -clock_pins]
+set missed 0
+foreach pin $timer_pins {
+  if {![dict exists $traced_pins [get_full_name $pin]]} {
+    if {$missed < 10} {
+      puts "not traced: [get_full_name $pin]"
+    }
+    incr missed
+  }
+}
+if {$missed || [llength $timer_pins] != [llength $sinks]} {
+  utl::error CHK 34 "the timer clocks [llength $timer_pins] registers from clk_dsp and the trace found [llength $sinks], $missed of them missing"
+}
+set macro_count 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macro_count
+  }
+}
+if {$srams != $macro_count} {
+  utl::error CHK 35 "the block holds $macro_count macros and clk_dsp reaches $srams of them"
+}
+puts "the trace agrees with the timer: $flops flops and $srams SRAMs"
+
 # Take the arrival midway between early and late
 # The derates spread the early and late arrivals by 5% either way, and the midpoint is the one that sign-off's mean arrival uses.
 proc arrival {pin} {
@@ -196,36 +236,43 @@ proc emit {line} {
   puts $line
 }
 
-# Record a target as passed or failed
-proc judge {ok label detail} {
+# Record a figure against its limit
+proc judge {label value relation limit unit detail} {
   global failures
-  if {$ok} {
-    emit [format "PASS  %-20s %s" $label $detail]
+  if {$relation eq "<="} {
+    set ok [expr {$value <= $limit}]
   } else {
-    emit [format "FAIL  %-20s %s" $label $detail]
+    set ok [expr {$value >= $limit}]
+  }
+  if {!$ok} {
     incr failures
   }
+  emit [format "%-4s  %-16s %7.1f %-2s  %s %3g %-2s  %s" [expr {$ok ? "PASS" : "FAIL"}] $label $value $unit $relation $limit $unit $detail]
 }
 
 emit "clk_dsp clock tree, func mode"
 emit "database    $database"
+emit "digest      sha256 $digest"
+emit "commit      $commit, $tree_state"
+emit "tool        $tool"
 emit "corner      $corner"
 emit "parasitics  $parasitics"
 emit "arrivals    rising edge in ps, midway between the early and late arrival"
 emit ""
 
 # Measure the gate outputs
+set trunk_limit 160
 set port_arrival [arrival [sta::find_pin clk_dsp]]
 set gate_times {}
 set trunk_times {}
-emit [format "%-28s %-36s %10s %9s" gate output arrival_ps trunk_ps]
+emit [format "%-28s %-36s %10s %9s %6s" gate output arrival_ps trunk_ps status]
 foreach gate [lsort -dictionary -index 0 $gates] {
   lassign $gate region clock_pin output drivers
   set time [arrival $output]
   set trunk [expr {$time - $port_arrival}]
   lappend gate_times $time
   lappend trunk_times $trunk
-  emit [format "%-28s %-36s %10.1f %9.1f" $region [get_full_name $output] $time $trunk]
+  emit [format "%-28s %-36s %10.1f %9.1f %6s" $region [get_full_name $output] $time $trunk [expr {$trunk <= $trunk_limit ? "pass" : "FAIL"}]]
 }
 
 # Find the end of the always-on branch
@@ -252,20 +299,22 @@ foreach sink $always_on_sinks {
 }
 set time [arrival $branch_end]
 lappend gate_times $time
-emit [format "%-28s %-36s %10.1f %9.1f" always-on [get_full_name $branch_end] $time [expr {$time - $port_arrival}]]
+emit [format "%-28s %-36s %10.1f %9.1f %6s" always-on [get_full_name $branch_end] $time [expr {$time - $port_arrival}] -]
 if {$bypass} {
   emit "note: $bypass ungated sinks do not pass [get_full_name $branch_end]"
 }
 emit ""
 
 # Measure the sinks by region
+set region_limit 35
 set times {}
 foreach sink $sinks {
   lappend times [arrival [lindex $sink 0]]
 }
 set regions [lsort -dictionary [lmap gate $gates {lindex $gate 0}]]
 lappend regions always-on
-emit [format "%-28s %6s %6s %8s %8s %8s %8s" region flops srams min_ps max_ps mean_ps skew_ps]
+set region_skews {}
+emit [format "%-28s %6s %6s %8s %8s %8s %8s %6s" region flops srams min_ps max_ps mean_ps skew_ps status]
 foreach region $regions {
   set values {}
   set flop_values {}
@@ -286,12 +335,14 @@ foreach region $regions {
   }
   lassign [spread $values] low high mean skew
   set flop_mean($region) [lindex [spread $flop_values] 2]
-  emit [format "%-28s %6d %6d %8.1f %8.1f %8.1f %8.1f" $region [llength $flop_values] $sram_count $low $high $mean $skew]
+  lappend region_skews $skew
+  emit [format "%-28s %6d %6d %8.1f %8.1f %8.1f %8.1f %6s" $region [llength $flop_values] $sram_count $low $high $mean $skew [expr {$skew <= $region_limit ? "pass" : "FAIL"}]]
 }
 lassign [spread $times] low high mean skew
-emit [format "%-28s %6d %6d %8.1f %8.1f %8.1f %8.1f" all $flops $srams $low $high $mean $skew]
+emit [format "%-28s %6d %6d %8.1f %8.1f %8.1f %8.1f %6s" all $flops $srams $low $high $mean $skew -]
 set insertion $high
 set overall_skew $skew
+set leaf_means [lindex [spread [lmap region $regions {set flop_mean($region)}]] 3]
 emit ""
 
 # Measure the SRAM clock lead
@@ -312,7 +363,6 @@ foreach row [lsort -dictionary -index 0 $rows] {
   emit [format "%-52s %-24s %10.1f %9.1f %8.1f" $name $region $time $flop_mean($region) $lead]
 }
 emit ""
-
 # Find the port registers
 # Paths from the ports that clk_dsp captures end at the input registers. On the output side the path pins run from the clock source, so the first register clock pin on it names the launching register.
 puts "finding the port registers"
@@ -360,7 +410,8 @@ foreach name [lsort -dictionary [dict keys $port_registers]] {
   set port_offset [expr {max($port_offset, abs($offset))}]
   emit [format "%-60s %-8s %10.1f %9.1f" $name [dict get $port_registers $name] $flop_time($name) $offset]
 }
-emit [format "%d port registers, mean arrival %.1f ps" [dict size $port_registers] $port_mean]
+lassign [spread $port_times] port_low port_high
+emit [format "%d port registers, mean arrival %.1f ps, spread %.1f ps" [dict size $port_registers] $port_mean [expr {$port_high - $port_low}]]
 emit ""
 
 # Count the gated flops
@@ -374,16 +425,18 @@ set gated_share [expr {100.0 * $gated / $flops}]
 
 # Judge the targets
 emit "targets at $corner"
-judge [expr {$insertion <= 350}] insertion [format "%.1f ps at most, limit 350 ps" $insertion]
-judge [expr {$overall_skew <= 80}] skew [format "%.1f ps over %d flops and %d SRAMs, limit 80 ps" $overall_skew $flops $srams]
-set worst_trunk [tcl::mathfunc::max {*}$trunk_times]
-judge [expr {$worst_trunk <= 160}] trunk [format "%.1f ps at the latest gate output, limit 160 ps" $worst_trunk]
-set matching [lindex [spread $gate_times] 3]
-judge [expr {$matching <= 25}] gate_matching [format "%.1f ps over %d gate outputs and the always-on end, limit 25 ps" $matching [llength $gates]]
-set worst_lead [tcl::mathfunc::max {*}$leads]
-judge [expr {$worst_lead <= 20}] sram_lead [format "largest lead %.1f ps over %d SRAMs, limit 20 ps" $worst_lead [llength $leads]]
-judge [expr {$port_offset <= 15}] port_registers [format "%.1f ps from their mean at most, limit 15 ps" $port_offset]
-judge [expr {$gated_share >= 80}] gated_share [format "%.1f%% (%d of %d flops), limit 80%%" $gated_share $gated $flops]
+judge insertion $insertion <= 350 ps "latest of $flops flops and $srams SRAMs"
+judge skew $overall_skew <= 80 ps "over $flops flops and $srams SRAMs"
+judge trunk [tcl::mathfunc::max {*}$trunk_times] <= $trunk_limit ps "latest of [llength $gates] gate outputs"
+judge gate_matching [lindex [spread $gate_times] 3] <= 25 ps "over [llength $gates] gate outputs and the always-on end"
+judge region_skew [tcl::mathfunc::max {*}$region_skews] <= $region_limit ps "worst of [llength $regions] regions"
+judge sram_lead [tcl::mathfunc::max {*}$leads] <= 20 ps "largest over [llength $leads] SRAMs"
+judge port_registers $port_offset <= 15 ps "farthest of [dict size $port_registers] from their mean"
+judge gated_share $gated_share >= 80 % "$gated of $flops flops"
+
+# Show the leaf match without judging it
+# The skew budget gives 10 ps to the residual mismatch between regions. It is printed only, because gate matching and the total skew carry the limits.
+emit [format "NOTE  %-16s %7.1f %-2s  budget %3g %-2s  between the regions' mean flop arrivals" leaf_means $leaf_means ps 10 ps]
 
 # Write the report
 file mkdir [file dirname $report_file]

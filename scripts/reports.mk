@@ -4,8 +4,11 @@ REPORT_OPENROAD := openroad -exit -no_init -threads 4
 REPORT_DIR ?= $(FLOW_BUILD)/reports
 REPORT_LOG_DIR ?= $(FLOW_BUILD)/logs
 
-.PHONY: clock-report layout-report
-clock-report layout-report: DB ?= $(FLOW_BUILD)/final.odb
+.PHONY: clock-report clock-doc clock-report-bad clock-picture layout-report
+clock-report clock-doc layout-report: DB ?= $(FLOW_BUILD)/final.odb
+clock-picture: DEF ?= $(FLOW_BUILD)/final.def
+CLOCK_DOC ?= doc/clock_report.rst
+CLOCK_PICTURE ?= runs/clock_tree.png
 layout-report: NETLIST ?= $(FLOW_BUILD)/1_synth.v
 
 # Both corners always run, so that one failing corner still leaves the other's report.
@@ -22,3 +25,38 @@ layout-report:
 	@mkdir -p $(REPORT_DIR) $(REPORT_LOG_DIR)
 	REPORT_DB=$(DB) REPORT_NETLIST=$(NETLIST) REPORT_FILE=$(REPORT_DIR)/layout.rpt PLACED_ONLY=$(PLACED_ONLY) \
 	  $(REPORT_OPENROAD) scripts/layout_report.tcl 2>&1 | tee $(REPORT_LOG_DIR)/layout_report.log
+
+# The document is written only when both corners meet every target.
+clock-doc: clock-report
+	$(PYTHON_EXE) scripts/clock_doc.py --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
+	  --spec doc/specification.rst --target $@ --out $(CLOCK_DOC)
+
+# The report must fail on the placed database, which has no clock tree, and on a tree with one leaf driver shrunk. The document must refuse a report with a missed target.
+clock-report-bad:
+	@mkdir -p $(REPORT_DIR)/bad $(REPORT_LOG_DIR)
+	@echo "clock report on the placed database"
+	if CORNER=SS REPORT_DB=$(FLOW_BUILD)/5_place.odb REPORT_FILE=$(REPORT_DIR)/bad/clock_SS.rpt FLOW_HOME=$(FLOW_HOME) \
+	    $(REPORT_OPENROAD) scripts/clock_report.tcl > $(REPORT_LOG_DIR)/clock_report_bad.log 2>&1; then \
+	  echo "clock report passed a database without a tree"; exit 1; \
+	fi
+	grep "CHK-0026" $(REPORT_LOG_DIR)/clock_report_bad.log
+	@echo "clock report on a tree with a weak leaf driver"
+	CLOCK_SOURCE=$(FLOW_BUILD)/6_cts.odb CLOCK_TARGET=$(REPORT_DIR)/bad/weak_driver.odb $(REPORT_OPENROAD) scripts/weaken_clock.tcl
+	if CORNER=SS REPORT_DB=$(REPORT_DIR)/bad/weak_driver.odb REPORT_FILE=$(REPORT_DIR)/bad/weak_driver_SS.rpt FLOW_HOME=$(FLOW_HOME) \
+	    $(REPORT_OPENROAD) scripts/clock_report.tcl > $(REPORT_LOG_DIR)/clock_report_weak.log 2>&1; then \
+	  echo "clock report passed a tree with a weak leaf driver"; exit 1; \
+	fi
+	grep "^FAIL\|CHK-0032" $(REPORT_LOG_DIR)/clock_report_weak.log
+	@echo "clock document from a report with a missed skew target"
+	sed 's/^PASS  skew /FAIL  skew /' $(REPORT_DIR)/clock_SS.rpt > $(REPORT_DIR)/bad/clock_SS_skew.rpt
+	if $(PYTHON_EXE) scripts/clock_doc.py --slow $(REPORT_DIR)/bad/clock_SS_skew.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
+	    --spec doc/specification.rst --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_bad.log; then \
+	  echo "clock document accepted a missed target"; exit 1; \
+	fi
+	grep "misses skew" $(REPORT_LOG_DIR)/clock_doc_bad.log
+	test ! -e $(REPORT_DIR)/bad/clock_report.rst
+	@echo "all three failed on the bad inputs, as they must"
+
+clock-picture:
+	@mkdir -p $(REPORT_LOG_DIR)
+	$(PYTHON_EXE) scripts/clock_picture.py $(FLOW_HOME)/platforms/asap7 $(DEF) $(CLOCK_PICTURE) 2>&1 | tee $(REPORT_LOG_DIR)/clock_picture.log
