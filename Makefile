@@ -287,6 +287,7 @@ test-scan: global-place
 
 include scripts/reports.mk
 include flow/views.mk
+include scripts/integration.mk
 
 # Hand-off views come from the final database.
 views: $(STAMPS)/final-$(FINAL_HASH)

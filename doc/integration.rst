@@ -1,0 +1,534 @@
+leeboard-TR integration notes
+=============================
+
+leeboard_tr is a flat hard block in ASAP7, 186.084 um wide and 143.640 um
+high, with its core of 183.924 x 141.480 um inset by 1.08 um on every side.
+The ONU DSP carries two instances, X and Y, one per polarization. Both run on
+the same clk_dsp and the same ADC word timing, and they exchange timing
+errors over the partner bus on their north edges. Signals use M1 to M7, and
+M8 and M9 carry power only. A third of the M7 tracks over the block are left
+free for the DSP's feedthrough buses. Function and cycle timing are given in
+the leeboard-TR specification, and ports and registers in the leeboard-TR
+interface description.
+
+Every figure below names the run that made it. Unless stated otherwise the
+database is build/flow/final.odb of the second whole sign-off run
+(runs/signoff.rst, section "Second whole sign-off run: fourth tree, timing
+ECO"), and the project's own scripts ran on it at commit cee7315. The targets of
+scripts/integration.mk (``make pin-map``, ``make grid-map``, ``make
+partner-slack``, ``make sleep-power`` and ``make layout-picture``) regenerate
+the figures of this guide from a newer database. Their reports go to
+build/integration unless you set ``INTEGRATION_DIR``.
+
+.. image:: ../runs/layout.png
+   :alt: Cells of leeboard_tr coloured by unit, with the SRAM macros, pins and the M7 reserve
+
+The picture (runs/layout.png, from ``make layout-picture`` on
+build/flow/final.def) shows the standard cells by unit, the twenty SRAM
+macros as outlines, the pins as ticks outside the die edge and the reserved
+M7 stripes. Wires and the supply grid are left out.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from build/flow/final.odb into
+build/flow/views (``VIEWS_DIR`` moves them) and reads each one back.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+     - How to use it
+   * - leeboard_tr.lef
+     - abstract with every signal pin, VDD and VSS pins on the grid's shapes, and obstructions over the whole block on M1 to M9
+     - placement and top-level routing
+   * - leeboard_tr_slow.lib, leeboard_tr_fast.lib
+     - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional mode only
+     - top-level timing in functional mode
+   * - leeboard_tr.v
+     - netlist without taps, fillers and decaps
+     - gate-level simulation and top-level timing with the SPEF
+   * - leeboard_tr_slow.spef, leeboard_tr_fast.spef
+     - parasitics of the routed block
+     - flat top-level timing with the netlist
+   * - leeboard_tr_func.sdc, leeboard_tr_shift.sdc
+     - the block's constraints of each mode, flattened into one file
+     - the budgets that the block was signed off against
+   * - build/flow/final.gds (``make final``)
+     - the routed, filled layout
+     - stream-out of the DSP
+
+Note these points when you read them:
+
+* The Liberty models hold the functional mode only. Shift-mode timing of
+  the block is given by the netlist, the SPEF and leeboard_tr_shift.sdc,
+  where it was signed off with +790 ps of setup slack at SS and +3.1 ps of
+  hold at FF.
+* The models were written from the functional constraints without the
+  port driver and the 4 fF output load, so their arcs contain neither. Your
+  top-level netlist supplies both.
+* The kit has one extraction rule set, so the slow and fast SPEF files are
+  the same extraction.
+* Both SDC files source /opt/signoff/sdc.tcl, which provides
+  ``at_mean_arrival``. The port delays count from the mean clock arrival at
+  the block's registers, so a top-level tool that reads these files needs
+  that script, or you replace the reference pins by the insertion delays of
+  the table in the section on clocks.
+* fakeram7_256x32 has no layout in the kit, so its 20 instances are empty
+  cells in final.gds. You merge the SRAM layout at the top.
+* The SRAM has a typical view only. Its delays are derated by 10% (0.90
+  early, 1.10 late) at every corner instead of the 5% of the cells. Every
+  timing figure through an SRAM, in the models as in the sign-off, is
+  therefore an estimate, and so are the SRAM's power and the IR drop.
+
+Timing model accuracy
+~~~~~~~~~~~~~~~~~~~~~
+
+runs/model_comparison.rst (``make views-compare``) compares each Liberty
+model with the block's own timing at the same corner, on the final database
+with its extracted parasitics: setup and hold at ADC and partner inputs, and
+clock to output at equalizer and partner outputs. The file names the command
+that writes it, the limit on the difference and the result. Read its table
+before you rely on the models for the partner exchange, where the two
+instances meet without a register between them.
+
+Pins
+----
+
+Every signal pin is a 0.084 um deep, 0.024 um wide shape on M4 (east and
+west edges) or M5 (north and south edges), at least 0.096 um from the next.
+clk_dsp alone is 0.384 um deep. The table gives each bus's edge, layer and
+span along the edge, measured from the die's lower left corner. It comes
+from ``make pin-map`` (scripts/pin_map.tcl), which also writes pin_map.tsv
+with the layer and position of each of the 487 pins.
+
+.. list-table:: Pins by edge (make pin-map on build/flow/final.odb)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Layer
+     - Span (um)
+     - Bit 0 at (um)
+   * - north
+     - partner_in_error[15:0], partner_in_valid, partner_out_error[15:0], partner_out_valid
+     - M5
+     - x 94.140 to 97.308
+     - see below
+   * - east
+     - eq_data_i[59:0]
+     - M4
+     - y 74.844 to 80.508
+     - 80.508
+   * - east
+     - eq_valid[9:0]
+     - M4
+     - y 71.772 to 72.636
+     - 72.636
+   * - east
+     - eq_data_q[59:0]
+     - M4
+     - y 55.644 to 61.308
+     - 61.308
+   * - south
+     - scan_in[15:0]
+     - M5
+     - x 4.092 to 5.532
+     - 5.532
+   * - south
+     - APB, scheduler, resets, clocks, scan_mode, scan_en
+     - M5
+     - x 57.084 to 58.236 and 87.420 to 95.388
+     - see pin_map.tsv
+   * - south
+     - clk_dsp
+     - M5
+     - x 93.036
+     -
+   * - south
+     - scan_out[15:0]
+     - M5
+     - x 131.100 to 132.540
+     - 132.540
+   * - west
+     - adc_data_i[95:0]
+     - M4
+     - y 81.180 to 90.300
+     - 90.300
+   * - west
+     - adc_data_q[95:0]
+     - M4
+     - y 61.692 to 70.812
+     - 70.812
+
+The ADC, equalizer and scan buses run in bit order from bit 0 at the end
+given in the table. The partner pins and the south cluster are placed in
+the order of their names, not of their bits (partner_in_error[10] to [15]
+come before [1] on the partner span), so take the position of each bit from
+pin_map.tsv.
+
+Placing the two instances
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Place Y directly north of X and mirrored about the x axis (MX), so that the
+two north edges face each other across the channel between them. Because
+MX keeps every x coordinate, each partner_out pin of one instance then lies
+1.632 um from the partner_in pin of the same bit on the other instance, for
+all 17 pairs. Turned R180 instead, Y would put its partner pins 3.828 to
+6.900 um away (``make pin-map``, partner pairs). MX also keeps the ADC bus on
+the west and the equalizer bus on the east of both instances. Y's south-edge
+pins (clocks, resets, APB, scheduler and scan) then face north, away from X.
+The die height is 532 rows of 0.270 um, so the mirrored instance stays on
+the row grid.
+
+Connect partner_out_error and partner_out_valid of each instance straight to
+partner_in_error and partner_in_valid of the other. Add no register, since
+the loop latency counts the partner_out registers as the only registers on
+the way.
+
+Partner wire budget
+~~~~~~~~~~~~~~~~~~~
+
+Both sides of the partner bus have 485 ps of outside delay in the block's
+constraints. Each instance therefore keeps its own share of the period for
+its inside path, and what is left after two shares is the wire.
+
+.. list-table:: Wire budget between X and Y
+   :header-rows: 1
+
+   * - Item
+     - ps
+   * - clk_dsp period
+     - 888.8
+   * - setup uncertainty
+     - 27.0
+   * - inside share of each side (888.8 - 27.0 - 485)
+     - 376.8
+   * - wire and clock skew between the instances, both shares used (888.8 - 27.0 - 2 x 376.8)
+     - 108.2
+   * - setup slack of partner_out ports at SS
+     - 173.4
+   * - setup slack of partner_in ports at SS
+     - 177.6
+   * - wire and clock skew with the present slack (108.2 + 173.4 + 177.6)
+     - 459.3
+
+The slacks are from ``make partner-slack`` (scripts/partner_slack.tcl, func
+mode, SS, build/flow/final.spef). The 108.2 ps hold for any instance that
+meets its own constraints. The larger figure holds for this database and
+will change with the next one, so budget the top to 108.2 ps. The clock
+skew between the partner registers of X and Y counts against the same
+figure, and for hold the budgets assume the same mean clock arrival at both
+instances (minimum outside delay 0 on both sides).
+
+M7 feedthrough reserve
+----------------------
+
+The M7 tracks are vertical, on a 0.064 um pitch from x = 0.016 um. The
+floorplan (flow/floorplan.tcl) blocks the first 32 tracks of every period of
+96 tracks with an M7 routing obstruction over the full die height.
+
+.. list-table:: Reserved M7 stripes in die coordinates
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - period
+     - 6.144 um (96 tracks)
+   * - offset of the first stripe
+     - x = 0, at the die's west edge
+   * - width
+     - 2.016 um (32 tracks)
+   * - stripe n
+     - x = 6.144 n to 6.144 n + 2.016 um, y = 0 to 143.640 um, n = 0 to 30
+   * - track centres in stripe n
+     - x = 6.144 n + 0.016 + 0.064 j, j = 0 to 31
+
+The last stripe (n = 30) ends at the die edge, 186.084 um, and holds 28
+tracks. ``make layout-report`` on the final database found 988 of the 2,908
+M7 tracks reserved (34.0%) under 31 obstructions, no signal shape inside
+them, and block signals on 52 of the other 1,920 tracks. The grid's M7
+straps lie in the free columns between the stripes, as the power grid table
+shows.
+
+Note that leeboard_tr.lef obstructs the whole of M7, like every other
+layer, so a router that reads only the abstract will not use the reserve.
+Route the feedthrough buses inside the stripes above, and open them in the
+abstract's M7 obstruction before you route the DSP.
+
+Power grid
+----------
+
+The block has one supply, VDD, and its ground, VSS. Both are fed from above
+through the M9 straps. There are no supply pins on the block's edges, and
+the abstract's VDD and VSS pins are the grid's own shapes.
+
+.. list-table:: Grid layers (flow/pdn.tcl, straps from make grid-map)
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Centres in die coordinates (um)
+   * - M1, M2
+     - horizontal rails
+     - 0.018
+     - on every row boundary, 0.54 pitch per net
+   * - M5
+     - vertical
+     - 0.12
+     - 5.4 pitch per net over the core, 1.92 pitch per net across each macro
+   * - M6
+     - horizontal
+     - 0.288
+     - VSS from 1.593, VDD from 1.977, 5.4 pitch
+   * - M7
+     - vertical, in pairs between the reserved stripes
+     - 0.544
+     - VSS from 3.036, VDD from 4.580, 12.288 pitch
+   * - M8
+     - horizontal
+     - 1.6
+     - VSS 3.080 to 139.080, VDD 7.080 to 135.080, 8.0 pitch
+   * - M9
+     - vertical
+     - 1.6
+     - VSS 3.080 to 179.080, VDD 7.080 to 183.080, 8.0 pitch
+
+The grid was checked against bumps of 16 um on a 50 um pitch for each rail,
+with the array centred on the die and VSS offset from VDD by half a pitch
+in both axes. This stands for the chip's bump array over the block and is
+an assumption that your package plan must confirm. Over the die the VDD
+bumps sit at x = 30.542 + 50 i and y = 9.320 + 50 j um, and the VSS bumps
+at x = 5.542 + 50 i and y = 34.320 + 50 j um, for i = 0 to 3 and j = 0 to
+2. Each bump feeds the M9 straps of its own net that run under it, at up to
+three points 6 um apart. That gives 64 feed points
+per rail, listed in signoff/power_sources.toml, which ``make pdn`` writes
+and ``make signoff`` compares with the grid.
+
+The sign-off ir check found a static drop of 1.15% (8.02 mV of 0.7 V) on
+VSS at lane 9's I macro and 1.09% (7.61 mV) on VDD near a leaf clock
+buffer, against a limit of 3% per rail. It ran at TT with the power of the 9
+GBd workload below, in which each SRAM draws its Liberty power of 1.81 mW
+plus the 1.2 mW that the specification states for one read per cycle. The
+SRAMs therefore carry 3.0 mW each in that run, and the drop at the stated
+1.2 mW per SRAM is lower than the figure above.
+
+Clocks
+------
+
+.. list-table:: Clock ports (constraints/)
+   :header-rows: 1
+
+   * - Port
+     - Period
+     - Modes
+     - Uncertainty, setup and hold
+   * - clk_dsp
+     - 888.8 ps
+     - func
+     - 27 ps, 10 ps
+   * - pclk
+     - 10 ns, asynchronous to clk_dsp
+     - func
+     - 27 ps, 10 ps
+   * - scan_clk
+     - 10 ns
+     - shift
+     - 27 ps, 10 ps
+
+Every input port, clock ports included, is driven by BUFx2_ASAP7_75t_R in
+the constraints, and every output carries 4 fF. Cells and wires are derated
+by 5% (0.95 early, 1.05 late) and the SRAM by 10%.
+
+The port budgets count from the mean clock arrival at the block's
+registers. Balance your clock tree so that the registers on the other side
+of each interface see the clock at that same time. The insertion delays
+below are the ones to balance each clock port to.
+
+.. list-table:: Insertion delay from the clock port, mean over the registers
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+     - Registers
+     - Run
+   * - clk_dsp, all flops and SRAMs
+     - 252.7 ps (237.9 to 270.7)
+     - 166.9 ps (156.7 to 180.3)
+     - 4,501 flops, 20 SRAMs
+     - make clock-report (clock_SS.rpt, clock_FF.rpt)
+   * - clk_dsp, port registers only
+     - 254.3 ps
+     - 170.9 ps
+     - 360
+     - same
+   * - pclk
+     - 151.3 ps
+     - 88.4 ps
+     - pclk registers
+     - sign-off clocks figures (report.json)
+   * - scan_clk, shift mode
+     - 262.2 ps
+     - 169.7 ps
+     - every scan flop
+     - same
+
+At TT the sign-off measured 196.8 ps for clk_dsp and 111.0 ps for pclk. The
+clk_dsp port registers lie within 9.1 ps of their mean at SS and 9.4 ps at
+FF, so every clk_dsp interface sees the same insertion delay. The clock
+reports are those of ``make signoff`` on the same database, with extracted
+parasitics.
+
+Resets, scan and test controls
+------------------------------
+
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Port
+     - Minimum assertion
+     - Release
+   * - rst_dsp_n
+     - 64 clk_dsp cycles (56.9 ns) with clk_dsp and pclk running
+     - two clk_dsp flops, then two more pclk flops for the APB side's reset flag
+   * - presetn
+     - 4 pclk cycles with pclk running
+     - two pclk flops
+
+Both resets may be asserted asynchronously and may overlap in any way. The
+block synchronizes each release itself. Its constraints bound each reset
+wire to one clk_dsp period (888.8 ps) from the port and check no hold on
+it.
+
+.. list-table:: Scan and test ports
+   :header-rows: 1
+
+   * - Port
+     - Functional mode
+     - Shift mode
+   * - scan_mode
+     - tie low
+     - high, the root clock muxes pass scan_clk to both the clk_dsp and the pclk trees
+   * - scan_en
+     - tie low
+     - high, every scan flop shifts and every regional clock gate is open
+   * - scan_clk
+     - may stay low
+     - 10 ns shift clock
+   * - scan_in[15:0], scan_out[15:0]
+     - scan_in held still, scan_out not read
+     - chain k runs from scan_in[k] to scan_out[k], with 4 ns of outside delay on both
+
+Every flop except the reset synchronizers is a scan flop. Chains 0 to 14
+are on the clk_dsp tree with 300 flops each, except chain 7 with 299, and
+chain 15 holds the 68 pclk flops. The scan flops have only an inverted
+output, so chain 7 with its odd length returns its pattern inverted. The
+chain order is written to build/flow/scan_chains.txt by the scan stitching,
+and tests/scan_shift passed a pattern through every chain of final.v in the
+sign-off run.
+
+Coefficient load
+~~~~~~~~~~~~~~~~
+
+The twenty coefficient SRAMs must be loaded after every power-up, since
+both table-complete flags are clear after rst_dsp_n. Load while the block is
+in ASLEEP, which it is after reset:
+
+1. Set COEF_SEL.BROADCAST (0x028, its reset value 0x100 already has it).
+2. Write the 128 phases of a profile in order, phase 0 first, to
+   0x400 + 4 x (128 profile + phase). Each word holds three coefficients,
+   tap i in bits 8i+7:8i, with bits 31:24 zero.
+3. Check STATUS (0x004): bit 3 is set when profile 0 is complete and bit 4
+   when profile 1 is.
+4. Repeat steps 2 and 3 for the other profile if you use both rates.
+5. Write CONTROL, QOFFSET, GAIN0, GAIN1 and PITCH as needed, still in
+   ASLEEP.
+6. Raise sched_wake_req.
+
+Each COEF access crosses to clk_dsp and typically takes 6 to 8 pclk
+cycles. A write out of order, or a write to a single macro, clears the flag
+of its profile until the next broadcast write of phase 0. A COEF read always
+comes from the macro that COEF_SEL[4:0] selects (0 to 9 for the I macros of
+lanes 0 to 9, 10 to 19 for the Q macros), so you can read a table back with
+BROADCAST left set. An access outside ASLEEP ends with PSLVERR and changes
+nothing.
+
+Power
+-----
+
+Both figures are estimates. The SRAM's power is only what its Liberty and
+the sign-off configuration state, and the activity comes from simulations
+without cell delays, so glitch power is left out.
+
+.. list-table:: Power at TT (0.7 V, 25 C)
+   :header-rows: 1
+
+   * - Case
+     - Total
+     - SRAMs
+     - Run
+   * - 9 GBd workload, sign-off convention
+     - 79.3 mW
+     - 60.2 mW (20 x (1.81 + 1.2) mW)
+     - signoff run, power check (test=workload, 20.3 us, func mode)
+   * - 9 GBd workload, SRAMs at 1.2 mW each
+     - 43.2 mW
+     - 24.0 mW
+     - the same run, with the Liberty SRAM power replaced by the stated 1.2 mW
+   * - sleep gap, all 15 regional gates closed
+     - 5.35 mW
+     - 2.58 mW (leakage)
+     - make sleep-power
+
+The sign-off power check adds the specification's 1.2 mW for one read per
+cycle to each SRAM's Liberty power, which came to 1.81 mW per SRAM in that
+run. The second row takes the Liberty SRAM power out and puts the stated
+1.2 mW in its place (79.3 - 60.2 + 24.0 mW).
+
+The sleep-gap figure comes from ``make sleep-power``. scripts/sleep_gap_tb.sv
+simulates build/flow/final.v in Icarus through both resets at their minimum
+lengths, waits 64 cycles in ASLEEP and then dumps 1,125 clk_dsp cycles (1 us)
+with clk_dsp and pclk running, fresh random ADC words and a changing partner
+pointer on every cycle. scripts/vcd_activity.py turns the VCD into the
+activity of every net, and scripts/sleep_power.tcl annotates every pin with
+it and runs report_power at TT on build/flow/final.odb with
+build/flow/final.spef, which is the corner of the sign-off power check. The
+script fails unless all 15 regional gate outputs stay still through the
+window and the always-on branch toggles at the clk_dsp rate, and
+``make sleep-power-bad`` shows it failing on a window taken inside
+rst_dsp_n, where every gate is forced open.
+
+.. list-table:: Sleep-gap power by unit (make sleep-power)
+   :header-rows: 1
+
+   * - Unit
+     - mW
+   * - SRAMs (leakage only)
+     - 2.578
+   * - clock tree (trunk, gates and always-on branch)
+     - 0.811
+   * - NCO
+     - 0.713
+   * - port buffers, repair buffers and reset synchronizers
+     - 0.426
+   * - loop filter
+     - 0.275
+   * - phase generator
+     - 0.245
+   * - APB
+     - 0.147
+   * - sleep control
+     - 0.046
+   * - window I and Q, lanes, detector, output
+     - 0.109
+   * - total, of which 2.688 mW is leakage
+     - 5.351
+
+The SRAMs are not clocked in a gap, so the sign-off's 1.2 mW per SRAM for
+one read per cycle does not apply there. Half of the gap power is SRAM
+leakage. Most of the rest is on the always-on branch: the clock trunk and
+branch themselves, and the NCO, phase generator and loop filter, since the
+NCO keeps stepping the pointer every cycle while the block sleeps.
