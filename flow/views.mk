@@ -1,11 +1,12 @@
 # Hand-off views
 
 FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= python3
 FLOW_BUILD ?= build/flow
 VIEWS_DB ?= $(FLOW_BUILD)/final.odb
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_PARASITICS ?= extract
-VIEWS_OPENROAD := timeout 1800 openroad -exit -no_init -threads 4
+VIEWS_OPENROAD := timeout 1800 openroad -exit -no_init -threads 2
 VIEWS_ENV = FLOW_HOME=$(FLOW_HOME) VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_PARASITICS=$(VIEWS_PARASITICS)
 
 .PHONY: views
@@ -21,6 +22,8 @@ views:
 	@echo "abstract, netlist, parasitics and constraints from $(VIEWS_DB)"
 	$(VIEWS_ENV) VIEWS_STEP=layout $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/run/layout.log
 	for corner in slow fast; do \
+	  echo "input slews at the $$corner corner"; \
+	  $(VIEWS_ENV) VIEWS_STEP=slews VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/run/slews_$$corner.log; \
 	  echo "timing model at the $$corner corner"; \
 	  $(VIEWS_ENV) VIEWS_STEP=model VIEWS_CORNER=$$corner $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/run/model_$$corner.log; \
 	done
@@ -35,3 +38,67 @@ views:
 	done
 	@if cmp -s $(VIEWS_DIR)/leeboard_tr_slow.spef $(VIEWS_DIR)/leeboard_tr_fast.spef; then echo "slow and fast parasitics are equal, from the kit's one extraction rule set"; fi
 	@echo "views written to $(VIEWS_DIR)"
+
+# Model comparison
+
+MODEL_INPUTS := adc_data_i[0] adc_data_q[95] partner_in_error[0] partner_in_valid
+MODEL_OUTPUTS := eq_data_i[0] eq_valid[9] partner_out_error[15] partner_out_valid
+MODEL_LIMIT_PS := 3
+MODEL_COMPARE = $(PYTHON_EXE) scripts/compare_models.py --inputs '$(MODEL_INPUTS)' --outputs '$(MODEL_OUTPUTS)' \
+  --sdc $(VIEWS_DIR)/leeboard_tr_func.sdc --limit $(MODEL_LIMIT_PS) \
+  $(foreach corner,slow fast,$(foreach derates,kept cleared,--block $(corner)=$(VIEWS_DIR)/run/block_$(corner)_$(derates).tsv))
+
+.PHONY: views-compare views-compare-bad views-update
+views-compare: SHELL := /bin/bash
+views-compare: .SHELLFLAGS := -o pipefail -ec
+
+views-compare:
+	@test -f $(VIEWS_DIR)/leeboard_tr_slow.lib || { echo "no models in $(VIEWS_DIR), run make views first"; exit 1; }
+	for corner in slow fast; do \
+	  for derates in kept cleared; do \
+	    echo "block timing at the $$corner corner, derates $$derates"; \
+	    rm -f $(VIEWS_DIR)/run/block_$${corner}_$$derates.tsv; \
+	    FLOW_HOME=$(FLOW_HOME) COMPARE_CORNER=$$corner COMPARE_DERATES=$$derates COMPARE_DB=$(VIEWS_DB) \
+	      COMPARE_SPEF=$(FLOW_BUILD)/final.spef COMPARE_SDC=$(VIEWS_DIR)/leeboard_tr_func.sdc \
+	      COMPARE_OUTPUT=$(VIEWS_DIR)/run/block_$${corner}_$$derates.tsv \
+	      COMPARE_INPUTS='$(MODEL_INPUTS)' COMPARE_OUTPUTS='$(MODEL_OUTPUTS)' \
+	      $(VIEWS_OPENROAD) scripts/compare_models.tcl 2>&1 | tee $(VIEWS_DIR)/run/block_$${corner}_$$derates.log; \
+	  done; \
+	done
+	$(MODEL_COMPARE) --model slow=$(VIEWS_DIR)/leeboard_tr_slow.lib --model fast=$(VIEWS_DIR)/leeboard_tr_fast.lib \
+	  --database $(VIEWS_DB) --rst runs/model_comparison.rst
+
+# The comparison must fail on a slow model with one setup value moved by 10 ps, and on one with a hold arc taken out.
+views-compare-bad:
+	@test -f $(VIEWS_DIR)/run/block_slow_cleared.tsv || { echo "no block timing in $(VIEWS_DIR)/run, run make views-compare first"; exit 1; }
+	mkdir -p $(VIEWS_DIR)/run/bad
+	$(PYTHON_EXE) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	  at = text.index("pin(\"adc_data_i[0]\")"); at = text.index("setup_rising", at); \
+	  match = re.compile(r"values\(\"(-?[0-9.]+)\"\)").search(text, at); \
+	  moved = float(match.group(1)) + 10; print(f"setup rise at adc_data_i[0] moved from {match.group(1)} to {moved:.5f}"); \
+	  open(sys.argv[2], "w").write(text[:match.start(1)] + f"{moved:.5f}" + text[match.end(1):])' \
+	  $(VIEWS_DIR)/leeboard_tr_slow.lib $(VIEWS_DIR)/run/bad/moved_slow.lib
+	if $(MODEL_COMPARE) --model slow=$(VIEWS_DIR)/run/bad/moved_slow.lib --model fast=$(VIEWS_DIR)/leeboard_tr_fast.lib \
+	    > $(VIEWS_DIR)/run/bad/moved.log 2>&1; then \
+	  cat $(VIEWS_DIR)/run/bad/moved.log; echo "the comparison passed a moved setup value"; exit 1; \
+	fi
+	grep "^FAIL slow adc_data_i\[0\] setup rise" $(VIEWS_DIR)/run/bad/moved.log
+	$(PYTHON_EXE) -c 'import sys; text = open(sys.argv[1]).read(); \
+	  at = text.index("pin(\"partner_in_valid\")"); at = text.index("timing()", at); \
+	  end = text.index("timing()", at + 1); print("hold arc at partner_in_valid taken out"); \
+	  open(sys.argv[2], "w").write(text[:at] + text[end:])' \
+	  $(VIEWS_DIR)/leeboard_tr_slow.lib $(VIEWS_DIR)/run/bad/dropped_slow.lib
+	if $(MODEL_COMPARE) --model slow=$(VIEWS_DIR)/run/bad/dropped_slow.lib --model fast=$(VIEWS_DIR)/leeboard_tr_fast.lib \
+	    > $(VIEWS_DIR)/run/bad/dropped.log 2>&1; then \
+	  cat $(VIEWS_DIR)/run/bad/dropped.log; echo "the comparison passed a missing hold arc"; exit 1; \
+	fi
+	grep "^FAIL a value could not be read" $(VIEWS_DIR)/run/bad/dropped.log
+	@echo "the comparison failed on both bad models, as it must"
+
+# Copy the hand-off views into the repository
+VIEWS_COMMITTED := leeboard_tr.lef leeboard_tr_slow.lib leeboard_tr_fast.lib leeboard_tr_func.sdc leeboard_tr_shift.sdc
+views-update:
+	@for name in $(VIEWS_COMMITTED); do test -s $(VIEWS_DIR)/$$name || { echo "missing $(VIEWS_DIR)/$$name, run make views first"; exit 1; }; done
+	mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
+	@echo "copied $(VIEWS_COMMITTED) to views/"

@@ -67,3 +67,23 @@ scheme = "qualified"
 from = ["u_apb.response_data", "u_apb.response_error"]
 to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
 reason = "held in clk_dsp from before the acknowledge rises until the request falls, and taken in pclk only on the synchronized acknowledge"
+
+[[rebuilt]]
+committed = "views/leeboard_tr.lef"
+built = "build/flow/views/leeboard_tr.lef"
+
+[[rebuilt]]
+committed = "views/leeboard_tr_slow.lib"
+built = "build/flow/views/leeboard_tr_slow.lib"
+
+[[rebuilt]]
+committed = "views/leeboard_tr_fast.lib"
+built = "build/flow/views/leeboard_tr_fast.lib"
+
+[[rebuilt]]
+committed = "views/leeboard_tr_func.sdc"
+built = "build/flow/views/leeboard_tr_func.sdc"
+
+[[rebuilt]]
+committed = "views/leeboard_tr_shift.sdc"
+built = "build/flow/views/leeboard_tr_shift.sdc"
