@@ -35,7 +35,10 @@ foreach inst [$block getInsts] {
 }
 repair_design
 upsize_slew_drivers 3
-repair_timing -setup -skip_last_gasp
+
+# Repair setup with margin
+# The detailed route moves setup slack by some ps either way against global route (u_nco/drop_candidate[23] went from +3.2 to +0.7 ps), so the routed paths are repaired to 10 ps here, where their wires are known.
+repair_timing -setup -setup_margin 10 -skip_last_gasp
 repair_timing -hold -hold_margin 8
 puts "after the repair: setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
 foreach inst [$block getInsts] {
