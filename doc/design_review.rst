@@ -5,10 +5,10 @@ The plan was read against the requirements before design work, and a
 second time later. Each row gives the failing case, its severity, the fix
 that the specification now carries, and the test or run that covers it.
 Bench runs are named by their plusarg (test=NAME). Rows R7, R11, R12 and R13
-need a routed layout. On the fourth tree's final database (runs/signoff.rst,
-second whole sign-off run) shift-mode hold at FF is +3.1 ps (R7); no SRAM
-clock leads its lane's flops, skew is 32.8 ps at SS and 23.6 ps at FF (R11);
-port registers lie within 9.1 ps of their mean at SS and 9.4 ps at FF, and
+need a routed layout. On the final database of the clean-checkout rebuild
+(runs/rebuild.rst) shift-mode hold at FF is +6.9 ps (R7); no SRAM clock
+leads its lane's flops, skew is 32.5 ps at SS and 23.3 ps at FF (R11); port
+registers lie within 10.3 ps of their mean at SS and 10.0 ps at FF, and
 signoff's clocks check passes (R12); static drop is 1.15% at the stated feed
 points (R13).
 

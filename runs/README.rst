@@ -99,3 +99,21 @@ own report.
      - router 0; signoff drc, routing, lvs pass
      - 7,059 (signoff)
      - clock_tree.rst, routing.rst, signoff.rst
+   * - repair margins, scan chains by clock region (dc21c66), scratch folder
+     - global route
+     - -2.0
+     - -2.0
+     - +6.6 at FF (estimated)
+     - 0
+     - not run
+     - not reported
+     - closure.rst
+   * - clean-checkout rebuild, ECO setup margin (16980b0, make signoff at 142df39)
+     - GDS, views, signoff run
+     - +12.9
+     - 0
+     - +6.9 at FF (func and shift)
+     - 0
+     - router 0; signoff drc, routing, lvs pass
+     - 7,055 (signoff)
+     - rebuild.rst, closure.rst, signoff_paths.rst

@@ -147,4 +147,13 @@ were removed and the run above repeated with the same database.
    * - tests/reset_xprop on final.v
      - pass
 
-The worst paths are in runs/signoff_paths.rst.
+Its worst paths are given in runs/closure.rst.
+
+Third whole sign-off run: clean-checkout rebuild
+------------------------------------------------
+
+The flow with the repair margins and the region-wise scan chains of
+runs/closure.rst was rebuilt from a clean checkout, and its ``make
+signoff`` gave SIGNOFF PASS with 30 checks, the record and rebuilt checks
+among them (runs/rebuild.rst). Its worst paths are in
+runs/signoff_paths.rst.
