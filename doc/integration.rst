@@ -12,13 +12,15 @@ the leeboard-TR specification, and ports and registers in the leeboard-TR
 interface description.
 
 Every figure below names the run that made it. Unless stated otherwise the
-database is build/flow/final.odb of the second whole sign-off run
-(runs/signoff.rst, section "Second whole sign-off run: fourth tree, timing
-ECO"), and the project's own scripts ran on it at commit cee7315. The targets of
-scripts/integration.mk (``make pin-map``, ``make grid-map``, ``make
-partner-slack``, ``make sleep-power`` and ``make layout-picture``) regenerate
-the figures of this guide from a newer database. Their reports go to
-build/integration unless you set ``INTEGRATION_DIR``.
+database is build/flow/final.odb of the clean-checkout rebuild
+(runs/rebuild.rst, sha256 c7ad6feb183e7aac), made by the flow of commit
+16980b0. The sign-off figures come from that rebuild's ``make signoff``,
+which passed, and the project's own scripts ran on the database at commit
+16980b0 or at 142df39, which adds only the rebuilt Liberty models. The
+targets of scripts/integration.mk (``make pin-map``, ``make grid-map``,
+``make partner-slack``, ``make sleep-power`` and ``make layout-picture``)
+regenerate the figures of this guide from a newer database. Their reports
+go to build/integration unless you set ``INTEGRATION_DIR``.
 
 .. image:: ../runs/layout.png
    :alt: Cells of leeboard_tr coloured by unit, with the SRAM macros, pins and the M7 reserve
@@ -41,7 +43,7 @@ build/flow/views (``VIEWS_DIR`` moves them) and reads each one back.
      - Content
      - How to use it
    * - leeboard_tr.lef
-     - abstract with every signal pin, VDD and VSS pins on the grid's shapes, and obstructions over the whole block on M1 to M9
+     - abstract with every signal pin, VDD and VSS pins on the grid's shapes, and obstructions over the whole block on M1 to M9, except the 31 reserved M7 stripes
      - placement and top-level routing
    * - leeboard_tr_slow.lib, leeboard_tr_fast.lib
      - timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), functional mode only
@@ -63,7 +65,7 @@ Note these points when you read them:
 
 * The Liberty models hold the functional mode only. Shift-mode timing of
   the block is given by the netlist, the SPEF and leeboard_tr_shift.sdc,
-  where it was signed off with +790 ps of setup slack at SS and +3.1 ps of
+  where it was signed off with +792 ps of setup slack at SS and +6.9 ps of
   hold at FF.
 * The models were written from the functional constraints without the
   port driver and the 4 fF output load, so their arcs contain neither. Your
@@ -92,6 +94,18 @@ clock to output at equalizer and partner outputs. The file names the command
 that writes it, the limit on the difference and the result. Read its table
 before you rely on the models for the partner exchange, where the two
 instances meet without a register between them.
+
+On the clean-checkout rebuild, setup and hold at the ADC inputs and
+partner_in_valid lie within 3 ps of the block at both corners, and clock to
+output at the equalizer outputs within 4 ps. The partner ports differ by
+more. In the slow model, clock to output at partner_out_error[15] comes
+21.7 ps earlier than in the block, and at partner_out_valid 21.1 ps earlier
+(10.6 and 10.5 ps in the fast model), and setup at partner_in_error[0] is
+4.0 ps optimistic. The error follows the wire that the port's net has
+inside the block, because write_timing_model builds each output arc from
+the load outside the block only. Until the models carry that wire, time the
+partner exchange flat, with the netlist and the SPEF of both instances, or
+add the differences of runs/model_comparison.rst to the partner arcs.
 
 Pins
 ----
@@ -208,11 +222,11 @@ its inside path, and what is left after two shares is the wire.
    * - wire and clock skew between the instances, both shares used (888.8 - 27.0 - 2 x 376.8)
      - 108.2
    * - setup slack of partner_out ports at SS
-     - 173.4
+     - 105.4
    * - setup slack of partner_in ports at SS
-     - 177.6
-   * - wire and clock skew with the present slack (108.2 + 173.4 + 177.6)
-     - 459.3
+     - 165.4
+   * - wire and clock skew with the present slack (108.2 + 105.4 + 165.4)
+     - 379.0
 
 The slacks are from ``make partner-slack`` (scripts/partner_slack.tcl, func
 mode, SS, build/flow/final.spef). The 108.2 ps hold for any instance that
@@ -248,14 +262,13 @@ floorplan (flow/floorplan.tcl) blocks the first 32 tracks of every period of
 The last stripe (n = 30) ends at the die edge, 186.084 um, and holds 28
 tracks. ``make layout-report`` on the final database found 988 of the 2,908
 M7 tracks reserved (34.0%) under 31 obstructions, no signal shape inside
-them, and block signals on 52 of the other 1,920 tracks. The grid's M7
+them, and block signals on 53 of the other 1,920 tracks. The grid's M7
 straps lie in the free columns between the stripes, as the power grid table
 shows.
 
-Note that leeboard_tr.lef obstructs the whole of M7, like every other
-layer, so a router that reads only the abstract will not use the reserve.
-Route the feedthrough buses inside the stripes above, and open them in the
-abstract's M7 obstruction before you route the DSP.
+The M7 obstruction of leeboard_tr.lef leaves out the 31 reserved stripes,
+so a router that reads the abstract can route the feedthrough buses inside
+them. Keep the DSP's own M7 wiring out of the rest of the block.
 
 Power grid
 ----------
@@ -308,7 +321,7 @@ per rail, listed in signoff/power_sources.toml, which ``make pdn`` writes
 and ``make signoff`` compares with the grid.
 
 The sign-off ir check found a static drop of 1.15% (8.02 mV of 0.7 V) on
-VSS at lane 9's I macro and 1.09% (7.61 mV) on VDD near a leaf clock
+VSS at lane 9's I macro and 1.09% (7.65 mV) on VDD near a leaf clock
 buffer, against a limit of 3% per rail. It ran at TT with the power of the 9
 GBd workload below, in which each SRAM draws its Liberty power of 1.81 mW
 plus the 1.2 mW that the specification states for one read per cycle. The
@@ -356,31 +369,31 @@ below are the ones to balance each clock port to.
      - Registers
      - Run
    * - clk_dsp, all flops and SRAMs
-     - 252.7 ps (237.9 to 270.7)
-     - 166.9 ps (156.7 to 180.3)
+     - 257.4 ps (241.9 to 274.4)
+     - 171.2 ps (161.8 to 185.1)
      - 4,501 flops, 20 SRAMs
-     - make clock-report (clock_SS.rpt, clock_FF.rpt)
+     - make clock-doc (doc/clock_report.rst)
    * - clk_dsp, port registers only
-     - 254.3 ps
-     - 170.9 ps
+     - 258.8 ps
+     - 175.1 ps
      - 360
      - same
    * - pclk
-     - 151.3 ps
-     - 88.4 ps
+     - 152.4 ps
+     - 89.3 ps
      - pclk registers
      - sign-off clocks figures (report.json)
    * - scan_clk, shift mode
-     - 262.2 ps
-     - 169.7 ps
+     - 265.6 ps
+     - 173.4 ps
      - every scan flop
      - same
 
-At TT the sign-off measured 196.8 ps for clk_dsp and 111.0 ps for pclk. The
-clk_dsp port registers lie within 9.1 ps of their mean at SS and 9.4 ps at
-FF, so every clk_dsp interface sees the same insertion delay. The clock
-reports are those of ``make signoff`` on the same database, with extracted
-parasitics.
+At TT the sign-off measured 201.3 ps for clk_dsp and 111.9 ps for pclk. The
+clk_dsp port registers lie within 10.3 ps of their mean at SS and 10.0 ps at
+FF, so every clk_dsp interface sees the same insertion delay. The clk_dsp
+figures are from ``make clock-doc`` on the same database, with extracted
+parasitics, and the sign-off's own ``make clock-report`` gave the same.
 
 Resets, scan and test controls
 ------------------------------
@@ -471,7 +484,7 @@ without cell delays, so glitch power is left out.
      - SRAMs
      - Run
    * - 9 GBd workload, sign-off convention
-     - 79.3 mW
+     - 79.4 mW
      - 60.2 mW (20 x (1.81 + 1.2) mW)
      - signoff run, power check (test=workload, 20.3 us, func mode)
    * - 9 GBd workload, SRAMs at 1.2 mW each
@@ -479,14 +492,14 @@ without cell delays, so glitch power is left out.
      - 24.0 mW
      - the same run, with the Liberty SRAM power replaced by the stated 1.2 mW
    * - sleep gap, all 15 regional gates closed
-     - 5.35 mW
+     - 5.36 mW
      - 2.58 mW (leakage)
      - make sleep-power
 
 The sign-off power check adds the specification's 1.2 mW for one read per
 cycle to each SRAM's Liberty power, which came to 1.81 mW per SRAM in that
 run. The second row takes the Liberty SRAM power out and puts the stated
-1.2 mW in its place (79.3 - 60.2 + 24.0 mW).
+1.2 mW in its place (79.4 - 60.2 + 24.0 mW).
 
 The sleep-gap figure comes from ``make sleep-power``. scripts/sleep_gap_tb.sv
 simulates build/flow/final.v in Icarus through both resets at their minimum
@@ -509,23 +522,23 @@ rst_dsp_n, where every gate is forced open.
    * - SRAMs (leakage only)
      - 2.578
    * - clock tree (trunk, gates and always-on branch)
-     - 0.811
+     - 0.812
    * - NCO
-     - 0.713
+     - 0.715
    * - port buffers, repair buffers and reset synchronizers
-     - 0.426
+     - 0.432
    * - loop filter
-     - 0.275
+     - 0.274
    * - phase generator
      - 0.245
    * - APB
-     - 0.147
+     - 0.148
    * - sleep control
      - 0.046
    * - window I and Q, lanes, detector, output
-     - 0.109
-   * - total, of which 2.688 mW is leakage
-     - 5.351
+     - 0.111
+   * - total, of which 2.690 mW is leakage
+     - 5.361
 
 The SRAMs are not clocked in a gap, so the sign-off's 1.2 mW per SRAM for
 one read per cycle does not apply there. Half of the gap power is SRAM

@@ -212,9 +212,10 @@ leaf drivers.
 Picture of the signed-off tree
 ------------------------------
 
-``make clock-picture`` draws the clk_dsp tree of ``build/flow/final.def``,
-the DEF written with the signed-off ``final.odb``, with commit 390a35c
-checked out. The script (``scripts/clock_picture.py``, KLayout) walks the
+``make clock-picture`` draws the clk_dsp tree of ``build/flow/final.def``
+of the clean-checkout rebuild (runs/rebuild.rst), the DEF written with its
+``final.odb`` by the flow of commit 16980b0, with commit 16980b0 checked
+out. The script (``scripts/clock_picture.py``, KLayout) walks the
 nets from the clk_dsp pin and finds 4 trunk cells, 45 cells in the gate cluster, 16 leaf
 drivers and 377 leaf cells above 4,521 clock pins (4,501 flops and 20
 SRAMs). Clock wires and cells are coloured by level:

@@ -89,7 +89,12 @@ The chains are still cut into 16 strips of equal flop count by location,
 but inside a strip the flops of each clock region (the first clock gate up
 the clock path) now follow each other, regions in order of their mean
 height, each in rows of 5.4 um of alternating direction
-(flow/scan_chains.tcl). The stitching reports its region crossings.
+(flow/scan_chains.tcl). The stitching reports its region crossings. The
+always-on flops lie sparse in a strip, so some of their hops grew long: in
+the rebuild the partner output register partner_out_error[8] also drives
+the scan input of a lane 5 coefficient register over 15.2 fF, and the
+partner output's setup slack at SS fell from 173.4 to 105.4 ps. It still
+meets, but port registers should end a chain or hop only to a neighbour.
 
 Before and after
 ----------------

@@ -134,6 +134,13 @@ stage reruns only when the content of its inputs changes.
   12.8 ps at FF, over the 10 ps share of residual gate mismatch in the
   skew budget, while total skew (32.5 ps) and gate matching (6.3 ps) meet
   their limits. The clock report prints it as a note and does not judge it.
+- Inside each strip the scan chain now visits a clock region's flops
+  together, and the always-on flops lie sparse, so some of their hops are
+  long. The partner output register partner_out_error[8] also drives the
+  scan input of a lane 5 coefficient register over a 15.2 fF net, and the
+  partner output's setup slack at SS fell from 173.4 ps to 105.4 ps (it
+  still meets, and the 108.2 ps budget of doc/integration.rst stands).
+  Port registers should end their chain or hop only to a neighbour.
 - The sleep check of test=clocks sees only the window gates at the ports.
   A lane, detector, loader or output gate that passed edges in sleep would
   reload unchanged values, which no port shows.
