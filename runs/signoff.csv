@@ -2,16 +2,16 @@ name,figure,value
 leeboard_tr,bench_relock_cycles,1300
 leeboard_tr,bench_samples_per_cycle,10
 leeboard_tr,bench_wake_cycles,11
-leeboard_tr,cell_area_um2,7058.72
+leeboard_tr,cell_area_um2,7054.98
 leeboard_tr,core_area_um2,26021.6
 leeboard_tr,die_area_um2,26729.1
 leeboard_tr,excepted_endpoints,1452
 leeboard_tr,exceptions,20
-leeboard_tr,hold_slack_ns,0.003089
+leeboard_tr,hold_slack_ns,0.006851
 leeboard_tr,max_delays_ns,10.8888
 leeboard_tr,period_ns,0.8888
-leeboard_tr,power_mw,79.3334
-leeboard_tr,setup_slack_ns,0.000566
+leeboard_tr,power_mw,79.4065
+leeboard_tr,setup_slack_ns,0.012867
 leeboard_tr,synth_cells,53534
 leeboard_tr,timed_endpoints,20000
-leeboard_tr,wire_length_um,356152
+leeboard_tr,wire_length_um,358996
