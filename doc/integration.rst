@@ -95,17 +95,16 @@ that writes it, the limit on the difference and the result. Read its table
 before you rely on the models for the partner exchange, where the two
 instances meet without a register between them.
 
-On the clean-checkout rebuild, setup and hold at the ADC inputs and
-partner_in_valid lie within 3 ps of the block at both corners, and clock to
-output at the equalizer outputs within 4 ps. The partner ports differ by
-more. In the slow model, clock to output at partner_out_error[15] comes
-21.7 ps earlier than in the block, and at partner_out_valid 21.1 ps earlier
-(10.6 and 10.5 ps in the fast model), and setup at partner_in_error[0] is
-4.0 ps optimistic. The error follows the wire that the port's net has
-inside the block, because write_timing_model builds each output arc from
-the load outside the block only. Until the models carry that wire, time the
-partner exchange flat, with the netlist and the SPEF of both instances, or
-add the differences of runs/model_comparison.rst to the partner arcs.
+Each output pin of the models carries the capacitance of its net inside
+the block (6.7 fF at partner_out_error[15], 6.3 fF at partner_out_valid,
+about 0.3 fF at the equalizer outputs), and your timer adds it to the load
+outside. Read so, the models of the clean-checkout rebuild lie within 3 ps
+of the block for setup and hold at the ADC inputs and partner_in_valid. At
+SS every clock-to-output arc comes 3.3 to 4.7 ps earlier than in the block
+(1.7 ps or less at FF), and setup at partner_in_error[0] is 4.0 ps
+optimistic. These exceed the 3 ps limit of the comparison, and their cause
+is not found. Add 5 ps to the partner arcs of the slow model, or time the
+partner exchange flat with the netlist and the SPEF of both instances.
 
 Pins
 ----

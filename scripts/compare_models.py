@@ -87,6 +87,12 @@ def model_value(pins, port, arc, edge, load):
             raise Unreadable(f"{table_kind} at {port} is not a scalar")
         return values[0]
 
+    # Add the pin's own capacitance
+    # The model gives each output pin the capacitance of its net inside the block, and a timer adds it to the load outside, so the table is read at their sum.
+    if "capacitance" not in pins[port]["attributes"]:
+        raise Unreadable(f"no capacitance at output {port}")
+    load += float(pins[port]["attributes"]["capacitance"])
+
     # Interpolate the load table
     # Outside the index the end segment is extended, as OpenSTA does.
     index = numbers(tables[0]["attributes"].get("index_1", []))
@@ -159,7 +165,7 @@ def main():
     try:
         load = output_load(args.sdc)
         for corner in models:
-            print(f"{corner} model {models[corner]} against {' '.join(blocks[corner])}, outputs at {load:g} fF")
+            print(f"{corner} model {models[corner]} against {' '.join(blocks[corner])}, outputs at {load:g} fF and the pin's capacitance")
             pins = find_pins(parse_liberty(Path(models[corner]).read_text()), {})
             block = read_block(blocks[corner], corner, expected)
             print(f"{'port':<22} {'arc':<16} {'edge':<5} {'model':>9} {'block':>9} {'diff':>7} {'OCV':>9}")
@@ -197,7 +203,8 @@ def main():
             "",
             "Setup and hold are the worst margins over every register that the port reaches, as",
             "write_timing_model finds them. Clock to output is read from the model's load table at the",
-            f"constraints' output load of {load:g} fF. write_timing_model sets the derates aside, so the",
+            f"constraints' output load of {load:g} fF plus the capacitance that the model gives the output pin,",
+            "as a timer adds them. write_timing_model sets the derates aside, so the",
             "models carry no on-chip variation and the block column is timed without the derates.",
             "The last column gives the block with the derates, to show what the top must add.",
             "",

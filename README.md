@@ -21,9 +21,9 @@ them; frozen, antenna, levels and faults do not apply), and the project's
 own clock, layout, scan-shift and reset checks passed on the same database
 (runs/rebuild.rst). The stages before the ECO were built at commit dc21c66,
 whose stage inputs are the same. One own item stays open in
-signoff/pending: the Liberty models miss the block's clock to output at the
-partner ports by up to 21.7 ps (see Open items). Release 1.0 is not yet
-declared. RTL is frozen (see below).
+signoff/pending: the Liberty models miss the block's clock to output by up
+to 4.7 ps, over the 3 ps limit of the model comparison (see Open items).
+Release 1.0 is not yet declared. RTL is frozen (see below).
 
 ## Targets and results
 
@@ -115,13 +115,13 @@ stage reruns only when the content of its inputs changes.
 
 ## Open items
 
-- The Liberty models miss the block's clock to output at the partner
-  outputs by up to 21.7 ps at SS (10.6 ps at FF) and setup at
-  partner_in_error[0] by 4.0 ps, against the 3 ps limit of `make
-  views-compare` (runs/model_comparison.rst, signoff/pending). The error
-  follows the wire that each port net has inside the block, which
-  write_timing_model leaves out of the output arcs. Until it is fixed, the
-  partner exchange must be timed flat (doc/integration.rst).
+- The Liberty models give every clock-to-output arc 3.3 to 4.7 ps earlier
+  than the block at SS, and setup at partner_in_error[0] 4.0 ps
+  optimistic, against the 3 ps limit of `make views-compare`
+  (runs/model_comparison.rst, signoff/pending). The cause is not found.
+  A first reading of 21.7 ps at the partner outputs came from the
+  comparison, which read the tables without the capacitance that the model
+  gives each output pin; it now adds it, as a timer does.
 - Release 1.0 is not declared. It needs a clean-checkout `make signoff` of
   the release commit and `signoff run --release`, which an open item fails.
 - Setup at SS is met by +12.9 ps. The worst path is a pclk-to-clk_dsp
