@@ -115,3 +115,11 @@ the same ``make signoff`` passed:
 
 A later ``signoff run --record`` on the same build folder renewed
 runs/signoff.csv with this run's figures.
+
+The clone then moved to commit f23a950, which holds the renewed record, and
+``make signoff`` ran again on the same build folder (36 min 57 s): views
+rebuilt, SIGNOFF PASS with 30 checks (the record check now against the
+renewed runs/signoff.csv, the rebuilt check again on the committed views),
+and the same own checks passed with the same figures. Later commits change
+only documents, run records, the pending list and the model comparison
+script, none of which a flow stage or the views read.

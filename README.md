@@ -20,7 +20,8 @@ against runs/signoff.csv and the rebuilt check on the committed views among
 them; frozen, antenna, levels and faults do not apply), and the project's
 own clock, layout, scan-shift and reset checks passed on the same database
 (runs/rebuild.rst). The stages before the ECO were built at commit dc21c66,
-whose stage inputs are the same. One own item stays open in
+whose stage inputs are the same, and `make signoff` passed again at f23a950
+with the renewed record. One own item stays open in
 signoff/pending: the Liberty models miss the block's clock to output by up
 to 4.7 ps, over the 3 ps limit of the model comparison (see Open items).
 Release 1.0 is not yet declared. RTL is frozen (see below).
