@@ -297,6 +297,7 @@ views: $(STAMPS)/final-$(FINAL_HASH)
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-compare MODEL_RST=$(FLOW_BUILD)/views/model_comparison.rst || status=1; \
 	grep -v '^#' signoff/power_sources.toml | cmp - $(FLOW_BUILD)/power_sources.toml || { echo "FAIL the grid's feed points differ from signoff/power_sources.toml"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \

@@ -72,6 +72,11 @@ Note these points when you read them:
   top-level netlist supplies both.
 * The kit has one extraction rule set, so the slow and fast SPEF files are
   the same extraction.
+* If you time the block flat in OpenSTA, put set_load in the constraints
+  that you read. A set_load given after the constraints had been read and
+  timed was not added to a net's extracted capacitance here: the net's
+  total read the larger of the two (6.3 fF at partner_out_valid instead
+  of 10.3 fF).
 * Both SDC files source /opt/signoff/sdc.tcl, which provides
   ``at_mean_arrival``. The port delays count from the mean clock arrival at
   the block's registers, so a top-level tool that reads these files needs
@@ -98,13 +103,26 @@ instances meet without a register between them.
 Each output pin of the models carries the capacitance of its net inside
 the block (6.7 fF at partner_out_error[15], 6.3 fF at partner_out_valid,
 about 0.3 fF at the equalizer outputs), and your timer adds it to the load
-outside. Read so, the models of the clean-checkout rebuild lie within 3 ps
-of the block for setup and hold at the ADC inputs and partner_in_valid. At
-SS every clock-to-output arc comes 3.3 to 4.7 ps earlier than in the block
-(1.7 ps or less at FF), and setup at partner_in_error[0] is 4.0 ps
-optimistic. These exceed the 3 ps limit of the comparison, and their cause
-is not found. Add 5 ps to the partner arcs of the slow model, or time the
-partner exchange flat with the netlist and the SPEF of both instances.
+outside.
+
+The block is timed there under the conditions that the models were
+written in: no derates, no driving cells, and at each input the slew that
+the constraints' driving cell gives. Setup and hold of the models then
+equal the block's to 0.01 ps at both corners, since write_timing_model
+takes them from the same timing. Clock to output of the models is 0.2 to
+1.7 ps earlier than the block's, within the 3 ps limit: a model adds the
+outside load through its output buffer's delay table, and leaves out the
+delay that the load adds on the net's own wire. The partner outputs show
+most of it, since the net from output5204 to partner_out_valid runs about
+49 um up to the north edge.
+
+The last column of that table times the block under sign-off conditions,
+with the constraints' driving cells and derates. It is 22 to 25 ps later
+for clock to output at SS, of which about 3 ps is the clock port's driving
+cell; your top-level timing adds its own drivers and on-chip variation in
+the same way. An earlier comparison timed the block under sign-off
+driving cells and set the derates aside: the clock's driving cell then
+made every clock-to-output arc of the models look 3.3 to 4.7 ps early.
 
 Pins
 ----

@@ -44,9 +44,11 @@ views:
 MODEL_INPUTS := adc_data_i[0] adc_data_q[95] partner_in_error[0] partner_in_valid
 MODEL_OUTPUTS := eq_data_i[0] eq_valid[9] partner_out_error[15] partner_out_valid
 MODEL_LIMIT_PS := 3
+# make signoff writes the record into the build folder; make views-compare alone renews the committed one.
+MODEL_RST ?= runs/model_comparison.rst
 MODEL_COMPARE = $(PYTHON_EXE) scripts/compare_models.py --inputs '$(MODEL_INPUTS)' --outputs '$(MODEL_OUTPUTS)' \
   --sdc $(VIEWS_DIR)/leeboard_tr_func.sdc --limit $(MODEL_LIMIT_PS) \
-  $(foreach corner,slow fast,$(foreach derates,kept cleared,--block $(corner)=$(VIEWS_DIR)/run/block_$(corner)_$(derates).tsv))
+  $(foreach corner,slow fast,$(foreach conditions,model signoff,--block $(corner)=$(VIEWS_DIR)/run/block_$(corner)_$(conditions).tsv))
 
 .PHONY: views-compare views-compare-bad views-update
 views-compare: SHELL := /bin/bash
@@ -54,23 +56,31 @@ views-compare: .SHELLFLAGS := -o pipefail -ec
 
 views-compare:
 	@test -f $(VIEWS_DIR)/leeboard_tr_slow.lib || { echo "no models in $(VIEWS_DIR), run make views first"; exit 1; }
+	pids=""; \
 	for corner in slow fast; do \
-	  for derates in kept cleared; do \
-	    echo "block timing at the $$corner corner, derates $$derates"; \
-	    rm -f $(VIEWS_DIR)/run/block_$${corner}_$$derates.tsv; \
-	    FLOW_HOME=$(FLOW_HOME) COMPARE_CORNER=$$corner COMPARE_DERATES=$$derates COMPARE_DB=$(VIEWS_DB) \
+	  for conditions in model signoff; do \
+	    echo "block timing at the $$corner corner under $$conditions conditions"; \
+	    rm -f $(VIEWS_DIR)/run/block_$${corner}_$$conditions.tsv; \
+	    FLOW_HOME=$(FLOW_HOME) COMPARE_CORNER=$$corner COMPARE_CONDITIONS=$$conditions COMPARE_DB=$(VIEWS_DB) \
 	      COMPARE_SPEF=$(FLOW_BUILD)/final.spef COMPARE_SDC=$(VIEWS_DIR)/leeboard_tr_func.sdc \
-	      COMPARE_OUTPUT=$(VIEWS_DIR)/run/block_$${corner}_$$derates.tsv \
+	      COMPARE_SLEWS=$(VIEWS_DIR)/run/leeboard_tr_slews_$$corner.sdc \
+	      COMPARE_OUTPUT=$(VIEWS_DIR)/run/block_$${corner}_$$conditions.tsv \
 	      COMPARE_INPUTS='$(MODEL_INPUTS)' COMPARE_OUTPUTS='$(MODEL_OUTPUTS)' \
-	      $(VIEWS_OPENROAD) scripts/compare_models.tcl 2>&1 | tee $(VIEWS_DIR)/run/block_$${corner}_$$derates.log; \
+	      $(VIEWS_OPENROAD) scripts/compare_models.tcl > $(VIEWS_DIR)/run/block_$${corner}_$$conditions.log 2>&1 & \
+	    pids="$$pids $$!"; \
 	  done; \
-	done
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in slow fast; do for conditions in model signoff; do \
+	  tail -n 3 $(VIEWS_DIR)/run/block_$${corner}_$$conditions.log; \
+	done; done; \
+	if [ $$status -ne 0 ]; then echo "a block timing session failed, see $(VIEWS_DIR)/run/block_*.log"; exit 1; fi
 	$(MODEL_COMPARE) --model slow=$(VIEWS_DIR)/leeboard_tr_slow.lib --model fast=$(VIEWS_DIR)/leeboard_tr_fast.lib \
-	  --database $(VIEWS_DB) --rst runs/model_comparison.rst
+	  --database $(VIEWS_DB) --rst $(MODEL_RST)
 
 # The comparison must fail on a slow model with one setup value moved by 10 ps, and on one with a hold arc taken out.
 views-compare-bad:
-	@test -f $(VIEWS_DIR)/run/block_slow_cleared.tsv || { echo "no block timing in $(VIEWS_DIR)/run, run make views-compare first"; exit 1; }
+	@test -f $(VIEWS_DIR)/run/block_slow_model.tsv || { echo "no block timing in $(VIEWS_DIR)/run, run make views-compare first"; exit 1; }
 	mkdir -p $(VIEWS_DIR)/run/bad
 	$(PYTHON_EXE) -c 'import re, sys; text = open(sys.argv[1]).read(); \
 	  at = text.index("pin(\"adc_data_i[0]\")"); at = text.index("setup_rising", at); \

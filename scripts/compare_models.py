@@ -120,12 +120,12 @@ def read_block(paths, corner, expected):
             for row in csv.DictReader(file, delimiter="\t"):
                 if row["corner"] != corner:
                     raise Unreadable(f"{path} holds a {row['corner']} row")
-                rows[(row["derates"], row["port"], row["arc"], row["edge"])] = float(row["value"])
-    for derates in ("cleared", "kept"):
-        missing = [key for key in expected if (derates, *key) not in rows]
+                rows[(row["conditions"], row["port"], row["arc"], row["edge"])] = float(row["value"])
+    for conditions in ("model", "signoff"):
+        missing = [key for key in expected if (conditions, *key) not in rows]
         if missing:
-            raise Unreadable(f"no {corner} block value with derates {derates} for {' '.join(missing[0])}")
-    return {key: (rows[("cleared", *key)], rows[("kept", *key)]) for key in expected}
+            raise Unreadable(f"no {corner} block value under {conditions} conditions for {' '.join(missing[0])}")
+    return {key: (rows[("model", *key)], rows[("signoff", *key)]) for key in expected}
 
 
 def rst_table(header, rows):
@@ -140,7 +140,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--model", action="append", required=True, metavar="CORNER=LIB")
     parser.add_argument("--block", action="append", required=True, metavar="CORNER=TSV",
-                        help="block timing, once with derates kept and once cleared")
+                        help="block timing, once under the model's conditions and once under sign-off conditions")
     parser.add_argument("--inputs", required=True)
     parser.add_argument("--outputs", required=True)
     parser.add_argument("--sdc", required=True, help="functional constraints with the output load")
@@ -168,7 +168,7 @@ def main():
             print(f"{corner} model {models[corner]} against {' '.join(blocks[corner])}, outputs at {load:g} fF and the pin's capacitance")
             pins = find_pins(parse_liberty(Path(models[corner]).read_text()), {})
             block = read_block(blocks[corner], corner, expected)
-            print(f"{'port':<22} {'arc':<16} {'edge':<5} {'model':>9} {'block':>9} {'diff':>7} {'OCV':>9}")
+            print(f"{'port':<22} {'arc':<16} {'edge':<5} {'model':>9} {'block':>9} {'diff':>7} {'signoff':>9}")
             results[corner] = []
             for key in expected:
                 model = model_value(pins, *key, load)
@@ -196,17 +196,24 @@ def main():
             "",
             "This page compares the Liberty models that make views writes with the block's own timing",
             "in functional mode. The block is read from " + (args.database or "the final database") + " with the",
-            "flow's extracted parasitics and the functional constraints, at the model's corner, at commit",
-            commit + (" with local changes" if dirty else "") + ". The block keeps the buffer that the constraints",
-            "put in front of every input. The models are written without these buffers and with the",
-            "slews that they give at each input.",
+            "flow's extracted parasitics, at the model's corner, at commit",
+            commit + (" with local changes" if dirty else "") + ".",
+            "",
+            "The block column times the block under the conditions that the model was written in:",
+            "the functional constraints without the derates, which write_timing_model sets aside, and",
+            "without the driving cells, which the top provides; each input, the clock included, gets",
+            "the slew that its driving cell gave, from the file that make views wrote the model with.",
+            "The outputs carry the constraints' load.",
             "",
             "Setup and hold are the worst margins over every register that the port reaches, as",
             "write_timing_model finds them. Clock to output is read from the model's load table at the",
             f"constraints' output load of {load:g} fF plus the capacitance that the model gives the output pin,",
-            "as a timer adds them. write_timing_model sets the derates aside, so the",
-            "models carry no on-chip variation and the block column is timed without the derates.",
-            "The last column gives the block with the derates, to show what the top must add.",
+            "as a timer adds them, and from the block at the output port with that load.",
+            "",
+            "The last column times the block under sign-off conditions, with the driving cells and the",
+            "derates of the functional constraints, to show what the top adds: its own drivers and",
+            "on-chip variation. The clock's driving cell alone adds about 3 ps to every clock-to-output",
+            "value there.",
             "",
             f"The comparison fails when a model value lies more than {args.limit:g} ps from the block.",
             f"The largest difference in this run is {worst:.2f} ps.",
@@ -215,7 +222,7 @@ def main():
         for corner, rows in results.items():
             title = f"{corner.capitalize()} corner"
             lines += [title, "-" * len(title), ""]
-            lines += rst_table(["Port", "Arc", "Edge", "Model (ps)", "Block (ps)", "Difference (ps)", "Block with OCV (ps)"],
+            lines += rst_table(["Port", "Arc", "Edge", "Model (ps)", "Block (ps)", "Difference (ps)", "Block at sign-off (ps)"],
                                [[key[0], ARC_NAMES[key[1]], key[2], f"{model:.2f}", f"{measured:.2f}",
                                  f"{difference:+.2f}", f"{derated:.2f}"] for key, model, measured, difference, derated in rows])
             lines.append("")

@@ -3,8 +3,8 @@
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 set corner $::env(COMPARE_CORNER)
 set output_path $::env(COMPARE_OUTPUT)
-set derates $::env(COMPARE_DERATES)
-puts "block timing at the $corner corner from $::env(COMPARE_DB), derates $derates"
+set conditions $::env(COMPARE_CONDITIONS)
+puts "block timing at the $corner corner from $::env(COMPARE_DB), $conditions conditions"
 
 # Read the corner libraries
 # The fast list is the slow one with the process letters swapped, as the views use it.
@@ -28,25 +28,41 @@ read_spef $::env(COMPARE_SPEF)
 set ::clock_tree_built 1
 
 # Read the constraints
-# write_timing_model sets the derates aside, so the block is also timed from a copy without the derate lines.
+# Under the model's conditions the block is timed as write_timing_model times it: without the derates, which it sets aside, and without the driving cells, which the top provides; each input gets instead the slew that its driving cell gave, from the file that the model was written with. The 4 fF output load stays in place in the constraints. Under sign-off conditions the functional constraints are read as they stand.
+# Every change goes into one copy that is read once: a set_load given after the constraints had been read and timed was not added to a net's extracted capacitance (the total read the larger of the two), so nothing is set afterwards.
 set sdc_path $::env(COMPARE_SDC)
-switch $derates {
-  kept {}
-  cleared {
+switch $conditions {
+  signoff {}
+  model {
     set file [open $sdc_path]
     set lines [split [read -nonewline $file] \n]
     close $file
+    set file [open $::env(COMPARE_SLEWS)]
+    set slews [split [read -nonewline $file] \n]
+    close $file
+    if {[llength [lsearch -all -regexp $slews {^set_input_transition\s}]] != [llength $slews] || ![llength $slews]} {
+      error "$::env(COMPARE_SLEWS) holds lines other than set_input_transition"
+    }
     set kept [lsearch -all -inline -not -regexp $lines {^\s*set_timing_derate\s}]
     if {[llength $kept] == [llength $lines]} {
       error "$sdc_path has no set_timing_derate line"
     }
-    set sdc_path [file rootname $output_path]_underated.sdc
+    set drivers [lsearch -all -regexp $kept {^\s*set_driving_cell\s}]
+    if {[llength $drivers] != 1} {
+      error "$sdc_path has [llength $drivers] set_driving_cell lines, not one"
+    }
+    if {[llength [lsearch -all -regexp $kept {^\s*set_load\s}]] != 1} {
+      error "$sdc_path has no single set_load line"
+    }
+    set kept [lreplace $kept $drivers $drivers {*}$slews]
+    set sdc_path [file rootname $output_path]_model.sdc
     set file [open $sdc_path w]
     puts $file [join $kept \n]
     close $file
+    puts "constraints without derates and driving cells, with [llength $slews] input slews: $sdc_path"
   }
   default {
-    error "COMPARE_DERATES must be kept or cleared, not '$derates'"
+    error "COMPARE_CONDITIONS must be model or signoff, not '$conditions'"
   }
 }
 read_sdc $sdc_path
@@ -107,12 +123,12 @@ proc measure {port arc edge} {
 
 # Measure every port arc
 set output [open $output_path w]
-puts $output "corner\tderates\tport\tarc\tedge\tvalue"
+puts $output "corner\tconditions\tport\tarc\tedge\tvalue"
 foreach port $::env(COMPARE_INPUTS) {
   foreach arc {setup hold} {
     foreach edge {rise fall} {
       set value [measure $port $arc $edge]
-      puts $output [join [list $corner $derates $port $arc $edge [format %.3f $value]] \t]
+      puts $output [join [list $corner $conditions $port $arc $edge [format %.3f $value]] \t]
       puts [format "%-22s %-16s %-5s %9.3f ps" $port $arc $edge $value]
     }
   }
@@ -120,7 +136,7 @@ foreach port $::env(COMPARE_INPUTS) {
 foreach port $::env(COMPARE_OUTPUTS) {
   foreach edge {rise fall} {
     set value [measure $port clock_to_output $edge]
-    puts $output [join [list $corner $derates $port clock_to_output $edge [format %.3f $value]] \t]
+    puts $output [join [list $corner $conditions $port clock_to_output $edge [format %.3f $value]] \t]
     puts [format "%-22s %-16s %-5s %9.3f ps" $port clock_to_output $edge $value]
   }
 }

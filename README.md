@@ -21,10 +21,11 @@ them; frozen, antenna, levels and faults do not apply), and the project's
 own clock, layout, scan-shift and reset checks passed on the same database
 (runs/rebuild.rst). The stages before the ECO were built at commit dc21c66,
 whose stage inputs are the same, and `make signoff` passed again at f23a950
-with the renewed record. One own item stays open in
-signoff/pending: the Liberty models miss the block's clock to output by up
-to 4.7 ps, over the 3 ps limit of the model comparison (see Open items).
-Release 1.0 is not yet declared. RTL is frozen (see below).
+with the renewed record. No item is open in signoff/pending: the Liberty
+models lie within 1.7 ps of the block's own timing (runs/model_comparison.rst).
+Release 1.0 is not yet declared: it waits for the clean-checkout release run,
+`make signoff SIGNOFF_FLAGS=--release`, of the release commit. RTL is frozen
+(see below).
 
 ## Targets and results
 
@@ -63,6 +64,7 @@ runs/rebuild.rst and runs/signoff.csv.
 | Clock-pin slew at TT | 60 ps | 48.7 ps worst | signoff run (clocks) |
 | Routing, DRC, LVS | clean | pass (drc: 0 markers outside the 17 rules that stock blocks break too, on 57 of 285 windows) | signoff run |
 | Hand-off views | committed views equal to the rebuilt ones | LEF, two Liberty models and two SDC files equal | signoff run (rebuilt) |
+| Liberty models against the block | 3 ps at the sampled ports | setup and hold equal; clock to output 0.2 to 1.7 ps early at SS and FF | make views-compare on the rebuild's database (runs/model_comparison.rst) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 pass, 4 not applicable) | make signoff, runs/rebuild.rst |
 
 ## RTL freeze
@@ -83,7 +85,7 @@ the `signoff` command, which is the project's sign-off.
 |---|---|
 | `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the model-against-RTL cross-check, the loop-latency simulation, the four-state reset simulation on the RTL, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check with its own failing case, and the scan shift simulation on the placed chains |
 | `make synth floorplan pdn scan global-place place cts global-route route vt-swap eco final` | the flow stages, each saving a database in build/flow/; `final` also writes final.def, final.v and final.gds |
-| `make signoff` | builds the level to GDS and its views, runs `signoff run signoff/leeboard_tr.toml` whole, then the project's own checks below, and fails if any part fails |
+| `make signoff` | builds the level to GDS and its views, compares the Liberty models with the block, runs `signoff run signoff/leeboard_tr.toml` whole, then the project's own checks below, and fails if any part fails; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make views` | the hand-off views in build/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/ |
 | `make views-compare` | the Liberty models against the block's own timing at ADC, partner and equalizer ports (runs/model_comparison.rst) |
 | `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, doc/clock_report.rst from it, and the picture of the clk_dsp tree (`DB=` picks the database) |
@@ -116,15 +118,14 @@ stage reruns only when the content of its inputs changes.
 
 ## Open items
 
-- The Liberty models give every clock-to-output arc 3.3 to 4.7 ps earlier
-  than the block at SS, and setup at partner_in_error[0] 4.0 ps
-  optimistic, against the 3 ps limit of `make views-compare`
-  (runs/model_comparison.rst, signoff/pending). The cause is not found.
-  A first reading of 21.7 ps at the partner outputs came from the
-  comparison, which read the tables without the capacitance that the model
-  gives each output pin; it now adds it, as a timer does.
-- Release 1.0 is not declared. It needs a clean-checkout `make signoff` of
-  the release commit and `signoff run --release`, which an open item fails.
+- Release 1.0 is not declared. It needs a clean-checkout `make signoff
+  SIGNOFF_FLAGS=--release` of the release commit.
+- The model comparison's setup and hold come from the same timer as the
+  models and equal them to 0.01 ps: they show that each model was written
+  from the right constraints, parasitics and corner, not an independent
+  timing of its arcs. Clock to output is the part that the models derive
+  (0.2 to 1.7 ps early, from the wire delay that an outside load adds on
+  the long partner output nets).
 - Setup at SS is met by +12.9 ps. The worst path is a pclk-to-clk_dsp
   crossing under its one-period max delay, from the register file's
   request_address[5] into u_nco/drop_candidate[23], the endpoint that the
