@@ -14,9 +14,12 @@ interface description.
 Every figure below names the run that made it. Unless stated otherwise the
 database is build/flow/final.odb of the clean-checkout rebuild
 (runs/rebuild.rst, sha256 c7ad6feb183e7aac), made by the flow of commit
-16980b0. The sign-off figures come from that rebuild's ``make signoff``,
-which passed, and the project's own scripts ran on the database at commit
-16980b0 or at 142df39, which adds only the rebuilt Liberty models. The
+16980b0. The release run of release 1.0 (runs/release.rst), a fresh clone
+of commit a8c485b built from an empty folder, made a byte-identical
+final.odb, and its ``make signoff`` passed with the same figures. The
+project's own scripts of this guide ran on the database at commit 16980b0
+or at 142df39, which adds only the rebuilt Liberty models; the model
+comparison and the clock report come from the release run. The
 targets of scripts/integration.mk (``make pin-map``, ``make grid-map``,
 ``make partner-slack``, ``make sleep-power`` and ``make layout-picture``)
 regenerate the figures of this guide from a newer database. Their reports

@@ -117,3 +117,12 @@ own report.
      - router 0; signoff drc, routing, lvs pass
      - 7,055 (signoff)
      - rebuild.rst, closure.rst, signoff_paths.rst
+   * - release 1.0 run: fresh clone of a8c485b, empty build folder, make signoff SIGNOFF_FLAGS=--release
+     - GDS, views, model comparison, signoff run --release
+     - +12.9
+     - 0
+     - +6.9 at FF (func and shift)
+     - 0
+     - router 0; signoff drc, routing, lvs pass
+     - 7,055 (signoff)
+     - release.rst, model_comparison.rst

@@ -1,5 +1,7 @@
 # leeboard-TR
 
+![Standard cells by unit, SRAM macros and the M7 reserve](runs/layout.png)
+
 leeboard-TR is the timing-recovery block of a coherent-PON ONU DSP, one
 instance per polarization. Every 1.125 GHz cycle it takes 16 I and 16 Q ADC
 samples, interpolates up to ten output samples per tributary with polyphase
@@ -9,31 +11,29 @@ partner polarization's error, steers the NCO through a PI loop, and the block
 sleeps behind regional clock gates between its bursts. It is one flat level,
 `leeboard_tr`, in ASAP7, about 50,000 cells and 20 fakeram7_256x32 macros.
 
-![Standard cells by unit, SRAM macros and the M7 reserve](runs/layout.png)
-
-The design is **signed off** from a clean checkout: a fresh clone with an
-empty build folder ran every stage (Vt recovery and the scripted timing ECO
-on the routed database included) and then `make signoff` at commit 142df39,
-which ran `signoff run signoff/leeboard_tr.toml` whole in both modes at SS,
-TT and FF with the verdict SIGNOFF PASS (30 checks pass, the record check
-against runs/signoff.csv and the rebuilt check on the committed views among
-them; frozen, antenna, levels and faults do not apply), and the project's
-own clock, layout, scan-shift and reset checks passed on the same database
-(runs/rebuild.rst). The stages before the ECO were built at commit dc21c66,
-whose stage inputs are the same, and `make signoff` passed again at f23a950
-with the renewed record. No item is open in signoff/pending: the Liberty
-models lie within 1.7 ps of the block's own timing (runs/model_comparison.rst).
-Release 1.0 is not yet declared: it waits for the clean-checkout release run,
-`make signoff SIGNOFF_FLAGS=--release`, of the release commit. RTL is frozen
-(see below).
+**Release 1.0 is commit a8c485b.** A fresh clone of that commit with an
+empty build folder ran every flow stage (Vt recovery and the scripted
+timing ECO on the routed database included) and then `make signoff
+SIGNOFF_FLAGS=--release` in 3 h 5 min: `signoff run
+signoff/leeboard_tr.toml --release` ran whole in both modes at SS, TT and
+FF with the verdict SIGNOFF PASS (30 checks pass, the record check against
+runs/signoff.csv and the rebuilt check on the committed views among them;
+frozen, antenna, levels and faults do not apply), and the project's own
+model comparison, clock, layout, scan-shift and reset checks passed on the
+same database (runs/release.rst). No item is pending: signoff/pending is gone. The
+release run's final database is byte for byte the one of the earlier
+clean-checkout rebuild (runs/rebuild.rst), whose `make signoff` passed at
+142df39 and f23a950. RTL is frozen (see below).
 
 ## Targets and results
 
 leeboard_tr is one flat level, so its own timing is the flat timing. Every
 timing figure through a macro rests on the SRAM's typical-only view, derated
-10%, so it is an estimate. Unless a row says otherwise, the run is the
-clean-checkout rebuild and its `make signoff` at commit 142df39, recorded in
-runs/rebuild.rst and runs/signoff.csv.
+10%, so it is an estimate. Unless a row says otherwise, the run is the release
+run, the clean-checkout `make signoff SIGNOFF_FLAGS=--release` at commit
+a8c485b (runs/release.rst); the clean-checkout rebuild at 142df39
+(runs/rebuild.rst, runs/signoff.csv) gave the same figures from the same
+database.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -42,7 +42,7 @@ runs/rebuild.rst and runs/signoff.csv.
 | Slew, capacitance | Liberty's limits (320 ps slew) | met | signoff run (electrical) |
 | Logic cells (buffers and ties aside) | 100,000 ceiling | 49,110 | signoff run (size) |
 | Core outline | 1.3:1 at 52%, die at most 26,730 um2 | core 183.924 x 141.480 um, die 186.084 x 143.640 um (26,729 um2), 51.98% at synthesis, 54.94% routed | make layout-report, signoff run (goals) |
-| Router violations | none | 0 after 6 passes of the full route and 7 of the ECO reroute, at 12 threads | make route, make eco, runs/rebuild.rst |
+| Router violations | none | 0 after 6 passes of the full route and 7 of the ECO reroute, at 12 threads | make route, make eco, runs/rebuild.rst, runs/release.rst |
 | M7 reserve | a third of the tracks, unused | 988 of 2,908 tracks blocked; no signal inside; open in the abstract LEF | make layout-report, make views |
 | Signal layers | M1 to M7 | no signal above M7 | make layout-report |
 | Insertion delay, clk_dsp flops and SRAMs | 350 ps | 274.4 ps at SS, 185.1 ps at FF | make clock-report (extracted), doc/clock_report.rst |
@@ -64,8 +64,8 @@ runs/rebuild.rst and runs/signoff.csv.
 | Clock-pin slew at TT | 60 ps | 48.7 ps worst | signoff run (clocks) |
 | Routing, DRC, LVS | clean | pass (drc: 0 markers outside the 17 rules that stock blocks break too, on 57 of 285 windows) | signoff run |
 | Hand-off views | committed views equal to the rebuilt ones | LEF, two Liberty models and two SDC files equal | signoff run (rebuilt) |
-| Liberty models against the block | 3 ps at the sampled ports | setup and hold equal; clock to output 0.2 to 1.7 ps early at SS and FF | make views-compare on the rebuild's database (runs/model_comparison.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 pass, 4 not applicable) | make signoff, runs/rebuild.rst |
+| Liberty models against the block | 3 ps at the sampled ports | setup and hold equal; clock to output 0.2 to 1.7 ps early at SS and FF | make signoff of the release run (runs/model_comparison.rst) |
+| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS with --release (30 pass, 4 not applicable), no pending row | make signoff SIGNOFF_FLAGS=--release, runs/release.rst |
 
 ## RTL freeze
 
@@ -116,10 +116,22 @@ stage reruns only when the content of its inputs changes.
 - views/: the hand-off abstract, Liberty models and constraints, generated by `make views`.
 - runs/: the table of runs and a record of each run that decided something.
 
+## Closed for release 1.0
+
+- The Liberty models lie within 1.7 ps of the block (runs/model_comparison.rst,
+  limit 3 ps). The 3.3 to 4.7 ps offset of the earlier comparison came from
+  timing the block with the constraints' driving cell on clk_dsp, which
+  added 3.1 ps to every clock-to-output value, and the driving cells on the
+  data inputs; the models are written without them, since the top drives
+  the ports. The comparison now times the block under the model's own
+  conditions and shows the sign-off timing beside it.
+- Hand-off views, clock report, integration notes and layout picture are in
+  place (views/, doc/clock_report.rst, doc/integration.rst, runs/layout.png,
+  runs/clock_tree.rst), and `make signoff` rebuilds and checks them.
+
 ## Open items
 
-- Release 1.0 is not declared. It needs a clean-checkout `make signoff
-  SIGNOFF_FLAGS=--release` of the release commit.
+
 - The model comparison's setup and hold come from the same timer as the
   models and equal them to 0.01 ps: they show that each model was written
   from the right constraints, parasitics and corner, not an independent
