@@ -193,6 +193,19 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 .PHONY: final
 final: $(STAMPS)/final-$(FINAL_HASH)
 
+# Stream out a DEF with the cell layouts: (DEF, GDS, log)
+define write_gds
+	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
+	  -rd design_name=leeboard_tr \
+	  -rd in_def=$(1) \
+	  -rd in_files="$(CELL_GDS)" \
+	  -rd seal_file="" \
+	  -rd out_file=$(2) \
+	  -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt \
+	  -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3)
+endef
+
 # The layer file lists its LEFs relative to the DEF's folder, so it is written beside the DEF. The macro has no layout and stays an empty cell.
 $(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/eco-$(ECO_HASH)
 	$(FLOW_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/finish.log
@@ -203,18 +216,59 @@ $(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/eco-$(ECO_HASH)
 	  --output $(KLAYOUT_DIR)/asap7.lyt \
 	  --lef-files $(KLAYOUT_DIR)/tech.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 	  --reference-dir $(FLOW_BUILD)
-	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
-	  -rd design_name=leeboard_tr \
-	  -rd in_def=$(FLOW_BUILD)/final.def \
-	  -rd in_files="$(CELL_GDS)" \
-	  -rd seal_file="" \
-	  -rd out_file=$(FLOW_BUILD)/final.gds \
-	  -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt \
-	  -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(FLOW_BUILD)/logs/gds.log
+	$(call write_gds,$(FLOW_BUILD)/final.def,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/logs/gds.log)
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_HOME)/platforms/asap7 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/reports/final.png
 	rm -f $(STAMPS)/final-*
 	touch $@
+
+# ---------------------------------------------------------------------------
+# Scan ECO of release 1.0.1
+# A metal-only change of the final database: new scan connections, and only the nets whose pins change are routed again.
+
+SCAN_ECO_HASH := $(call content_hash,$(FINAL_HASH),eco/scan_eco.tcl eco/scan_plan.py flow/corners.tcl $(STAGE_COMMON))
+ECO_BUILD := $(FLOW_BUILD)/scan_eco
+SCAN_ECO_THREADS := 8
+
+.PHONY: scan-eco
+scan-eco: $(STAMPS)/scan_eco-$(SCAN_ECO_HASH)
+
+$(STAMPS)/scan_eco-$(SCAN_ECO_HASH): $(STAMPS)/final-$(FINAL_HASH)
+	rm -rf $(ECO_BUILD)
+	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
+	$(FLOW_ENV) ECO_DIR=$(ECO_BUILD) openroad -exit -no_init -threads $(SCAN_ECO_THREADS) eco/scan_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/scan_eco.log
+	$(call write_gds,$(ECO_BUILD)/final.def,$(ECO_BUILD)/final.gds,$(ECO_BUILD)/logs/gds.log)
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_HOME)/platforms/asap7 $(ECO_BUILD)/final.def $(ECO_BUILD)/reports/final.png
+	rm -f $(STAMPS)/scan_eco-*
+	touch $@
+
+# Every output-port register must end its chain or feed a scan input within 10 um; release 1.0 breaks the rule and must fail.
+HOPS_OPENROAD := openroad -exit -no_init -threads 2
+.PHONY: scan-hops scan-hops-bad
+scan-hops: scan-eco
+	HOPS_DB=$(ECO_BUILD)/final.odb HOPS_SPEF=$(ECO_BUILD)/final.spef HOPS_REPORT=$(ECO_BUILD)/reports/scan_hops.rpt FLOW_HOME=$(FLOW_HOME) \
+	  $(HOPS_OPENROAD) scripts/port_scan_hops.tcl > $(ECO_BUILD)/logs/scan_hops.log 2>&1 || { cat $(ECO_BUILD)/logs/scan_hops.log; exit 1; }
+	cat $(ECO_BUILD)/reports/scan_hops.rpt
+
+scan-hops-bad: final
+	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
+	@echo "scan hop check on the release 1.0 database"
+	if HOPS_DB=$(FLOW_BUILD)/final.odb HOPS_SPEF=$(FLOW_BUILD)/final.spef HOPS_REPORT=$(FLOW_BUILD)/reports/scan_hops.rpt FLOW_HOME=$(FLOW_HOME) \
+	    $(HOPS_OPENROAD) scripts/port_scan_hops.tcl > $(FLOW_BUILD)/logs/scan_hops.log 2>&1; then \
+	  echo "the scan hop check passed release 1.0"; exit 1; \
+	fi
+	grep "partner_out_error\[8\] .* FAIL" $(FLOW_BUILD)/reports/scan_hops.rpt
+	@echo "the scan hop check failed on release 1.0, as it must"
+
+# Partner output slack at SS must reach 170 ps after the ECO, and the equalizer outputs must lose nothing against release 1.0.
+PARTNER_MIN_PS := 170
+.PHONY: scan-eco-slack
+scan-eco-slack: scan-eco
+	$(MAKE) --no-print-directory partner-slack INTEGRATION_DB=$(FLOW_BUILD)/final.odb INTEGRATION_SPEF=$(FLOW_BUILD)/final.spef \
+	  INTEGRATION_DIR=$(FLOW_BUILD)/integration > /dev/null
+	$(MAKE) --no-print-directory partner-slack INTEGRATION_DB=$(ECO_BUILD)/final.odb INTEGRATION_SPEF=$(ECO_BUILD)/final.spef \
+	  INTEGRATION_DIR=$(ECO_BUILD)/integration > /dev/null
+	$(PYTHON_EXE) scripts/eco_slack.py --before $(FLOW_BUILD)/integration/partner_slack.rpt --after $(ECO_BUILD)/integration/partner_slack.rpt \
+	  --partner-min $(PARTNER_MIN_PS)
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -251,7 +305,7 @@ SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: test test-model test-bench test-compare test-latency test-xprop test-early
-test: test-model test-bench test-compare test-latency test-xprop ci-place test-early test-scan
+test: test-model test-bench test-compare test-latency test-xprop ci-place test-early test-scan test-sleep-gates test-sleep-gates-bad
 
 test-model:
 	@echo "model unit tests"
@@ -282,6 +336,25 @@ test-scan: global-place
 	NETLIST_DB=$(FLOW_BUILD)/5_1_global_place.odb NETLIST_FILE=$(FLOW_BUILD)/5_1_global_place.v $(OPENROAD) scripts/write_netlist.tcl
 	tests/scan_shift/run.sh $(FLOW_BUILD)/5_1_global_place.v $(FLOW_BUILD)/scan_chains.txt
 
+# The sleep gate watch must fail on a copy of the RTL that holds lane 6's gate open while asleep.
+SLEEP_BAD := build/sleep-gates-bad
+.PHONY: test-sleep-gates test-sleep-gates-bad
+test-sleep-gates:
+	@echo "sign-off bench with every regional gate watched in sleep"
+	tests/sleep_gates/run.sh rtl
+
+test-sleep-gates-bad:
+	@echo "sleep gate watch on a bad copy of the RTL"
+	rm -rf $(SLEEP_BAD)
+	mkdir -p $(SLEEP_BAD)
+	cp -r rtl $(SLEEP_BAD)/rtl
+	patch -s -p1 -d $(SLEEP_BAD) < tests/sleep_gates/lane_open_asleep.patch
+	if tests/sleep_gates/run.sh --out $(SLEEP_BAD)/sim $(SLEEP_BAD)/rtl +test=clocks > $(SLEEP_BAD)/run.log 2>&1; then \
+	  echo "sleep gate watch passed a lane gate held open while asleep"; exit 1; \
+	fi
+	grep -m 3 "BENCH FAIL: sleep gates: g_lane\[6\].u_gate_lane ticked" $(SLEEP_BAD)/sim/run.test=clocks.log
+	@echo "sleep gate watch failed on the bad copy, as it must"
+
 # ---------------------------------------------------------------------------
 # Sign-off
 
@@ -305,7 +378,29 @@ signoff: final
 	tests/scan_shift/run.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt || status=1; \
 	tests/reset_xprop/run.sh $(FLOW_BUILD)/final.v || status=1; \
 	tests/reset_xprop/run.sh --rtl || status=1; \
+	$(MAKE) --no-print-directory signoff-scan-eco || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some parts failed"; fi; \
+	exit $$status
+
+# Release 1.0.1: the scan ECO's own configuration, views and checks
+SCAN_ECO_CONFIG := signoff/leeboard_tr_scan_eco.toml
+ECO_VIEWS := VIEWS_DB=$(ECO_BUILD)/final.odb VIEWS_DIR=$(ECO_BUILD)/views
+ECO_REPORTS := DB=$(ECO_BUILD)/final.odb REPORT_DIR=$(ECO_BUILD)/reports REPORT_LOG_DIR=$(ECO_BUILD)/logs
+
+.PHONY: signoff-scan-eco
+signoff-scan-eco: scan-eco
+	@status=0; \
+	$(MAKE) --no-print-directory views $(ECO_VIEWS) || status=1; \
+	$(MAKE) --no-print-directory views-compare FLOW_BUILD=$(ECO_BUILD) $(ECO_VIEWS) MODEL_RST=$(ECO_BUILD)/views/model_comparison.rst || status=1; \
+	signoff run $(SCAN_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory clock-report $(ECO_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory layout-report $(ECO_REPORTS) || status=1; \
+	$(MAKE) --no-print-directory scan-hops || status=1; \
+	$(MAKE) --no-print-directory scan-hops-bad || status=1; \
+	$(MAKE) --no-print-directory scan-eco-slack || status=1; \
+	tests/scan_shift/run.sh $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt || status=1; \
+	tests/reset_xprop/run.sh $(ECO_BUILD)/final.v || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff-scan-eco: some parts failed"; fi; \
 	exit $$status
 
 # Print the stage hashes
@@ -313,3 +408,4 @@ signoff: final
 stage-hashes:
 	@echo synth $(SYNTH_HASH) floorplan $(FLOORPLAN_HASH) pdn $(PDN_HASH) scan $(SCAN_HASH) global_place $(GLOBAL_PLACE_HASH) place $(PLACE_HASH)
 	@echo cts $(CTS_HASH) global_route $(GLOBAL_ROUTE_HASH) route $(ROUTE_HASH) vt $(VT_HASH) eco $(ECO_HASH) final $(FINAL_HASH)
+	@echo scan_eco $(SCAN_ECO_HASH)

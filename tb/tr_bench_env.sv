@@ -3,6 +3,15 @@
 package tr_bench_env_pkg;
   import tr_bench_pkg::*;
 
+  typedef class Bench;
+
+  // Checks of a wrapping bench
+  // Close them before the verdict. A check that reads inside the design wraps this bench, because signoff fails a bench that
+  // reaches inside dut.
+  virtual class BenchWatch;
+    pure virtual function void close(Bench env);
+  endclass
+
   class Bench;
     localparam int LAG = 16;
     localparam int HISTORY = 64;
@@ -57,6 +66,7 @@ package tr_bench_env_pkg;
     bit partner_rst_n = 1;
 
     int errors = 0;
+    BenchWatch watches [$];
     longint edge_no = 0;
     longint model_edge = 0;
 
@@ -1984,6 +1994,8 @@ package tr_bench_env_pkg;
       note($sformatf("test %s, seed %0d, clk_dsp %0.4f ns", test_name, seed, period_dsp));
       run_test();
       cycles(LAG + 4);
+      foreach (watches[i])
+        watches[i].close(this);
       if (errors == 0 && model.problems == 0)
         $display("BENCH PASS");
       else

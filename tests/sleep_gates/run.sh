@@ -1,0 +1,92 @@
+#!/bin/bash
+# Sign-off bench with every regional clock gate watched against the sleep controller, on the RTL or a copy of it
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+
+here=tests/sleep_gates
+cells=tests/loop_latency/cells.sv
+
+fail() {
+  echo "SLEEP GATES FAIL: $*"
+  exit 1
+}
+
+usage="usage: run.sh [--out FOLDER] RTL_FOLDER [+PLUSARG ...]; with no plusargs every run of design.json"
+out=""
+if [ "${1:-}" = --out ]; then
+  [ $# -ge 2 ] || fail "$usage"
+  out=$2
+  shift 2
+fi
+[ $# -ge 1 ] || fail "$usage"
+rtl=$1
+shift
+[ -d "$rtl" ] || fail "$rtl is not a folder"
+out=${out:-build/sleep_gates/$(basename "$rtl")}
+
+# Check the tools and inputs
+for tool in verilator make python3 timeout; do
+  command -v $tool >/dev/null || fail "$tool not found"
+done
+for file in design.json $cells $here/sleep_gates_tb.sv; do
+  [ -s $file ] || fail "$file missing or empty"
+done
+
+# Read the file lists, runs and clk_dsp period from design.json
+listing=$(python3 -c 'import json, sys
+design = json.load(open("design.json"))
+for name in design["files"]:
+    print("rtl", sys.argv[1] + "/" + name.removeprefix("rtl/"))
+for name in design["bench"]["files"]:
+    print("bench", name)
+for words in design["bench"]["plusargs"]:
+    print("run", words)
+print("period", design["clocks"][0]["period_ns"])' "$rtl") || fail "cannot read design.json"
+rtl_files=$(awk '$1 == "rtl" {print $2}' <<< "$listing")
+bench_files=$(awk '$1 == "bench" {print $2}' <<< "$listing")
+period=$(awk '$1 == "period" {print $2}' <<< "$listing")
+[ -n "$rtl_files" ] && [ -n "$bench_files" ] && [ -n "$period" ] || fail "design.json lacks RTL files, bench files or a clock period"
+for file in $rtl_files $bench_files; do
+  [ -s $file ] || fail "$file missing or empty"
+done
+if [ $# -gt 0 ]; then
+  runs=("$*")
+else
+  mapfile -t runs < <(awk '$1 == "run" {$1 = ""; print substr($0, 2)}' <<< "$listing")
+fi
+[ ${#runs[@]} -gt 0 ] || fail "no run to make"
+
+# Build with the sign-off bench's Verilator options
+# The kit cells and the RAM take the project's own models, because signoff writes its models into its own build folder.
+rm -rf $out
+mkdir -p $out
+echo "sleep gates: building the bench around the RTL in $rtl (log $out/build.log)"
+timeout 900 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  --top-module tr_sleep_gates_tb -Mdir $out/obj -o bench $cells $rtl_files $bench_files $here/sleep_gates_tb.sv \
+  > $out/build.log 2>&1 || { grep -m 10 "%Error" $out/build.log; fail "the bench does not build around $rtl"; }
+
+# Run each case
+status=0
+for words in "${runs[@]}"; do
+  name=$(tr -d '+' <<< "$words" | tr ' ' ',')
+  log=$out/run.$name.log
+  timeout 300 $out/obj/bench +verilator+seed+1 $words +period_ns=$period > $log 2>&1
+  code=$?
+  grep "sleep gates: .* watched" $log
+  verdict=$(grep -v "^- " $log | grep -v "^FIGURE " | tail -1)
+  if [ $code -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" $log; then
+    grep -m 5 "BENCH FAIL" $log
+    echo "sleep gates: $name fails (status $code, last line '$verdict'), see $log"
+    status=1
+  elif ! grep -q "sleep gates: .* watched" $log; then
+    echo "sleep gates: $name passed without the watch closing, see $log"
+    status=1
+  else
+    echo "sleep gates: $name passes"
+  fi
+done
+
+# Give the verdict
+[ $status -eq 0 ] || fail "some of the runs on $rtl failed"
+echo "SLEEP GATES PASS: every run on $rtl (${#runs[@]} in all)"
