@@ -77,7 +77,7 @@ First review
    * - R11
      - The skew budget adds up to more than 80 ps.
      - serious
-     - SRAM lead at most 20 ps, one insertion target for every leaf, 20 + 35 + 10 + 15 ps split.
+     - One insertion target for every leaf and a 25 + 35 + 5 + 15 ps split (mean arrivals between regions, within a leaf, SRAM lead, margin), each share judged by the clock report.
      - clock report on the routed design at SS and FF
    * - R12
      - Port registers on different branches sit about 45 ps from their mean.

@@ -648,11 +648,19 @@ the clk_dsp flops sit behind a regional gate.
 
 The clock targets are 350 ps of insertion delay or less to every clk_dsp flop
 and SRAM, and 80 ps of skew or less over all of them. The skew is split as
-20 ps of SRAM lead, 35 ps within a leaf, 10 ps of residual gate mismatch and
-15 ps of margin. The trunk reaches each gate output within 160 ps, with the
-gates matched within 25 ps, and every leaf is built to one common insertion
-target. All clk_dsp port registers share that target within ±15 ps at SS and
-FF.
+25 ps between the regions' mean flop arrivals, 35 ps within a leaf, 5 ps of
+SRAM lead and 15 ps of margin. The total skew is the difference between the
+mean flop arrivals of the regions that hold the latest and the earliest sink,
+plus the distance of each of those two sinks from its region's mean. The two
+distances add up to no more than the skew within a leaf where each region's
+flops and SRAMs lie evenly about its mean, and an SRAM clocked ahead of its
+flops lengthens the early one by at most its lead, so the first three shares
+bound the total under that assumption alone. The SRAMs of the built tree lag
+their flops and leave the lanes uneven, so the margin is kept for that and
+the total skew is judged on its own as well. The trunk reaches each gate
+output within 160 ps, with the gates matched within 25 ps, and every leaf is
+built to one common insertion target. All clk_dsp port registers share that
+target within ±15 ps at SS and FF.
 
 Port budgets count from the mean clock arrival at the port registers. Each
 port is driven by BUFx2_ASAP7_75t_R and loaded with 4 fF, and has its

@@ -17,10 +17,10 @@ SPEC_WORDING = {
     "trunk": "reaches each gate output within {limit} ps",
     "gate_matching": "gates matched within {limit} ps",
     "region_skew": "{limit} ps within a leaf",
+    "leaf_means": "{limit} ps between the regions' mean flop arrivals",
     "sram_lead": "{limit} ps of SRAM lead",
     "port_registers": "within ±{limit} ps at SS and FF",
     "gated_share": "At least {limit}% of the clk_dsp flops sit behind a regional gate",
-    "leaf_means": "{limit} ps of residual gate mismatch",
 }
 
 FIGURE_NAMES = {
@@ -29,10 +29,10 @@ FIGURE_NAMES = {
     "trunk": "Trunk latency, latest gate output",
     "gate_matching": "Gate matching (gate outputs and always-on end)",
     "region_skew": "Skew within a region, worst region",
+    "leaf_means": "Spread of the regions' mean flop arrivals",
     "sram_lead": "SRAM lead on its lane's flops, largest",
     "port_registers": "Port registers, farthest from their mean",
     "gated_share": "Flops behind a regional gate",
-    "leaf_means": "Spread of the regions' mean flop arrivals",
 }
 
 HEADER_KEYS = ("database", "digest", "commit", "tool", "corner", "parasitics", "arrivals")
@@ -44,7 +44,7 @@ TABLES = {
     "sram": re.compile(rf"(\S+)\s+(\S+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})$"),
     "port register": re.compile(rf"(\S+)\s+(in|out|in, out)\s+({NUMBER})\s+({NUMBER})$"),
 }
-JUDGEMENT = re.compile(rf"(PASS|FAIL|NOTE)\s+(\w+)\s+({NUMBER})\s+(ps|%)\s+(?:<=|>=|budget)\s+({NUMBER})\s+(?:ps|%)\s+(.*)$")
+JUDGEMENT = re.compile(rf"(PASS|FAIL)\s+(\w+)\s+({NUMBER})\s+(ps|%)\s+(?:<=|>=)\s+({NUMBER})\s+(?:ps|%)\s+(.*)$")
 PORT_SUMMARY = re.compile(rf"(\d+) port registers, mean arrival ({NUMBER}) ps, spread ({NUMBER}) ps$")
 
 
@@ -133,10 +133,12 @@ def quote_targets(reports, spec_text):
         if len(limits) != 1:
             raise ReportError(f"the corners judge {label} against different limits")
         phrase = wording.format(limit=f"{limits.pop():g}")
-        if phrase not in spec_text:
+        # Match the limit as a whole number, so that a limit of 5 ps is not found inside 25 ps.
+        pattern = re.compile(r"(?<![\d.])" + re.escape(phrase))
+        sentences = [part for part in re.split(r"(?<=\.) ", spec_text) if pattern.search(part)]
+        if not sentences:
             raise ReportError(f"the report's limit for {label} is not in the specification: '{phrase}'")
-        sentence = next(part for part in re.split(r"(?<=\.) ", spec_text) if phrase in part)
-        quotes[label] = sentence
+        quotes[label] = sentences[0]
     return quotes
 
 
@@ -169,8 +171,6 @@ def limit(label, target):
     unit = " ps" if target["unit"] == "ps" else "%"
     if label == "gated_share":
         return f"at least {target['limit']:g}{unit}"
-    if label == "leaf_means":
-        return f"{target['limit']:g}{unit} (budget share)"
     if label == "port_registers":
         return f"±{target['limit']:g}{unit}"
     return f"at most {target['limit']:g}{unit}"
@@ -211,20 +211,16 @@ def write_document(reports, quotes, target_name, out_path):
     lines += heading("Targets", "-")
     lines += [
         "The targets are those of the leeboard-TR specification, section Clocks and",
-        "modes. The sign-off limits file sets none of these figures. Skew within a",
-        f"region is judged against the {slow['targets']['region_skew']['limit']:g} ps that the skew budget gives to a leaf. The",
-        f"spread of the regions' mean arrivals is shown against the {slow['targets']['leaf_means']['limit']:g} ps that the",
-        "budget gives to residual gate mismatch but is not judged, because the gates",
-        "are held by their matching and the whole tree by its total skew.",
+        "modes. The sign-off limits file sets none of these figures. The skew within",
+        "a region, the spread of the regions' mean flop arrivals and the SRAM lead",
+        "are each judged against their share of the skew budget, and the total skew",
+        "against the whole budget.",
         "",
     ]
     rows = []
     for label, name in FIGURE_NAMES.items():
         slow_target, fast_target = slow["targets"][label], fast["targets"][label]
-        result = "budget" if slow_target["status"] == "NOTE" else "met"
-        if result == "budget" and max(slow_target["value"], fast_target["value"]) > slow_target["limit"]:
-            result = "over budget share"
-        rows.append([name, limit(label, slow_target), value(slow_target), value(fast_target), result])
+        rows.append([name, limit(label, slow_target), value(slow_target), value(fast_target), "met"])
     lines += table("", ["Figure", "Target", "SS", "FF", "Result"], rows, widths=[40, 18, 12, 12, 18])
     sentences = {}
     for label, sentence in quotes.items():

@@ -14,6 +14,39 @@ if {![file exists $database]} {
 }
 puts "clock report on $database at $corner"
 
+# Clock targets in ps and percent
+array set limit {
+  insertion 350
+  skew 80
+  trunk 160
+  gate_matching 25
+  region_skew 35
+  sram_lead 5
+  leaf_means 25
+  port_registers 15
+  gated_share 80
+}
+
+# Tighten limits from CLOCK_LIMITS
+# A run may only tighten a target, so that a report with a loosened limit cannot pass. The report prints the limit it judged against.
+if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
+  set overrides $::env(CLOCK_LIMITS)
+  if {[catch {dict size $overrides}]} {
+    utl::error CHK 36 "CLOCK_LIMITS must be pairs of a target and a limit, not '$overrides'"
+  }
+  dict for {label value} $overrides {
+    if {![info exists limit($label)] || ![string is double -strict $value]} {
+      utl::error CHK 36 "CLOCK_LIMITS names no known target with a number in '$label $value'"
+    }
+    set tighter [expr {$label eq "gated_share" ? $value >= $limit($label) : $value <= $limit($label)}]
+    if {!$tighter} {
+      utl::error CHK 36 "CLOCK_LIMITS may only tighten $label, whose limit is $limit($label)"
+    }
+    puts "limit of $label tightened from $limit($label) to $value by CLOCK_LIMITS"
+    set limit($label) $value
+  }
+}
+
 # Name the commit and the database
 # The digest ties the report to one build of the database, since the path alone is reused by every run.
 set commit [exec git -C $project_root rev-parse --short HEAD]
@@ -237,17 +270,17 @@ proc emit {line} {
 }
 
 # Record a figure against its limit
-proc judge {label value relation limit unit detail} {
-  global failures
+proc judge {label value relation unit detail} {
+  global failures limit
   if {$relation eq "<="} {
-    set ok [expr {$value <= $limit}]
+    set ok [expr {$value <= $limit($label)}]
   } else {
-    set ok [expr {$value >= $limit}]
+    set ok [expr {$value >= $limit($label)}]
   }
   if {!$ok} {
     incr failures
   }
-  emit [format "%-4s  %-16s %7.1f %-2s  %s %3g %-2s  %s" [expr {$ok ? "PASS" : "FAIL"}] $label $value $unit $relation $limit $unit $detail]
+  emit [format "%-4s  %-16s %7.1f %-2s  %s %3g %-2s  %s" [expr {$ok ? "PASS" : "FAIL"}] $label $value $unit $relation $limit($label) $unit $detail]
 }
 
 emit "clk_dsp clock tree, func mode"
@@ -261,7 +294,6 @@ emit "arrivals    rising edge in ps, midway between the early and late arrival"
 emit ""
 
 # Measure the gate outputs
-set trunk_limit 160
 set port_arrival [arrival [sta::find_pin clk_dsp]]
 set gate_times {}
 set trunk_times {}
@@ -272,7 +304,7 @@ foreach gate [lsort -dictionary -index 0 $gates] {
   set trunk [expr {$time - $port_arrival}]
   lappend gate_times $time
   lappend trunk_times $trunk
-  emit [format "%-28s %-36s %10.1f %9.1f %6s" $region [get_full_name $output] $time $trunk [expr {$trunk <= $trunk_limit ? "pass" : "FAIL"}]]
+  emit [format "%-28s %-36s %10.1f %9.1f %6s" $region [get_full_name $output] $time $trunk [expr {$trunk <= $limit(trunk) ? "pass" : "FAIL"}]]
 }
 
 # Find the end of the always-on branch
@@ -306,7 +338,6 @@ if {$bypass} {
 emit ""
 
 # Measure the sinks by region
-set region_limit 35
 set times {}
 foreach sink $sinks {
   lappend times [arrival [lindex $sink 0]]
@@ -336,7 +367,7 @@ foreach region $regions {
   lassign [spread $values] low high mean skew
   set flop_mean($region) [lindex [spread $flop_values] 2]
   lappend region_skews $skew
-  emit [format "%-28s %6d %6d %8.1f %8.1f %8.1f %8.1f %6s" $region [llength $flop_values] $sram_count $low $high $mean $skew [expr {$skew <= $region_limit ? "pass" : "FAIL"}]]
+  emit [format "%-28s %6d %6d %8.1f %8.1f %8.1f %8.1f %6s" $region [llength $flop_values] $sram_count $low $high $mean $skew [expr {$skew <= $limit(region_skew) ? "pass" : "FAIL"}]]
 }
 lassign [spread $times] low high mean skew
 emit [format "%-28s %6d %6d %8.1f %8.1f %8.1f %8.1f %6s" all $flops $srams $low $high $mean $skew -]
@@ -425,18 +456,15 @@ set gated_share [expr {100.0 * $gated / $flops}]
 
 # Judge the targets
 emit "targets at $corner"
-judge insertion $insertion <= 350 ps "latest of $flops flops and $srams SRAMs"
-judge skew $overall_skew <= 80 ps "over $flops flops and $srams SRAMs"
-judge trunk [tcl::mathfunc::max {*}$trunk_times] <= $trunk_limit ps "latest of [llength $gates] gate outputs"
-judge gate_matching [lindex [spread $gate_times] 3] <= 25 ps "over [llength $gates] gate outputs and the always-on end"
-judge region_skew [tcl::mathfunc::max {*}$region_skews] <= $region_limit ps "worst of [llength $regions] regions"
-judge sram_lead [tcl::mathfunc::max {*}$leads] <= 20 ps "largest over [llength $leads] SRAMs"
-judge port_registers $port_offset <= 15 ps "farthest of [dict size $port_registers] from their mean"
-judge gated_share $gated_share >= 80 % "$gated of $flops flops"
-
-# Show the leaf match without judging it
-# The skew budget gives 10 ps to the residual mismatch between regions. It is printed only, because gate matching and the total skew carry the limits.
-emit [format "NOTE  %-16s %7.1f %-2s  budget %3g %-2s  between the regions' mean flop arrivals" leaf_means $leaf_means ps 10 ps]
+judge insertion $insertion <= ps "latest of $flops flops and $srams SRAMs"
+judge skew $overall_skew <= ps "over $flops flops and $srams SRAMs"
+judge trunk [tcl::mathfunc::max {*}$trunk_times] <= ps "latest of [llength $gates] gate outputs"
+judge gate_matching [lindex [spread $gate_times] 3] <= ps "over [llength $gates] gate outputs and the always-on end"
+judge region_skew [tcl::mathfunc::max {*}$region_skews] <= ps "worst of [llength $regions] regions"
+judge leaf_means $leaf_means <= ps "between the mean flop arrivals of [llength $regions] regions"
+judge sram_lead [tcl::mathfunc::max {*}$leads] <= ps "largest over [llength $leads] SRAMs"
+judge port_registers $port_offset <= ps "farthest of [dict size $port_registers] from their mean"
+judge gated_share $gated_share >= % "$gated of $flops flops"
 
 # Write the report
 file mkdir [file dirname $report_file]

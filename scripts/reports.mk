@@ -5,7 +5,7 @@ REPORT_DIR ?= $(FLOW_BUILD)/reports
 REPORT_LOG_DIR ?= $(FLOW_BUILD)/logs
 
 .PHONY: clock-report clock-doc clock-report-bad clock-picture layout-report
-clock-report clock-doc layout-report: DB ?= $(FLOW_BUILD)/final.odb
+clock-report clock-doc clock-report-bad layout-report: DB ?= $(FLOW_BUILD)/final.odb
 clock-picture: DEF ?= $(FLOW_BUILD)/final.def
 CLOCK_DOC ?= doc/clock_report.rst
 CLOCK_PICTURE ?= runs/clock_tree.png
@@ -31,7 +31,7 @@ clock-doc: clock-report
 	$(PYTHON_EXE) scripts/clock_doc.py --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
 	  --spec doc/specification.rst --target $@ --out $(CLOCK_DOC)
 
-# The report must fail on the placed database, which has no clock tree, and on a tree with one leaf driver shrunk. The document must refuse a report with a missed target.
+# The report must fail on the placed database, which has no clock tree, on a tree with one leaf driver shrunk, and on the finished tree judged against a leaf-means limit that it cannot meet, and it must refuse to loosen a limit. The document must refuse a report with a missed target.
 clock-report-bad:
 	@mkdir -p $(REPORT_DIR)/bad $(REPORT_LOG_DIR)
 	@echo "clock report on the placed database"
@@ -55,7 +55,28 @@ clock-report-bad:
 	fi
 	grep "misses skew" $(REPORT_LOG_DIR)/clock_doc_bad.log
 	test ! -e $(REPORT_DIR)/bad/clock_report.rst
-	@echo "all three failed on the bad inputs, as they must"
+	@echo "clock report on $(DB) with the leaf-means limit tightened to 5 ps"
+	if CLOCK_LIMITS="leaf_means 5" CORNER=SS REPORT_DB=$(DB) REPORT_FILE=$(REPORT_DIR)/bad/leaf_means_SS.rpt FLOW_HOME=$(FLOW_HOME) \
+	    $(REPORT_OPENROAD) scripts/clock_report.tcl > $(REPORT_LOG_DIR)/clock_report_leaf_means.log 2>&1; then \
+	  echo "clock report passed a leaf-means spread over its limit"; exit 1; \
+	fi
+	grep "^FAIL  leaf_means .* <=   5 ps" $(REPORT_LOG_DIR)/clock_report_leaf_means.log
+	grep "CHK-0032" $(REPORT_LOG_DIR)/clock_report_leaf_means.log
+	@echo "clock document from that report"
+	if $(PYTHON_EXE) scripts/clock_doc.py --slow $(REPORT_DIR)/bad/leaf_means_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
+	    --spec doc/specification.rst --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_leaf_means.log; then \
+	  echo "clock document accepted a missed leaf-means share"; exit 1; \
+	fi
+	grep "misses leaf_means" $(REPORT_LOG_DIR)/clock_doc_leaf_means.log
+	test ! -e $(REPORT_DIR)/bad/clock_report.rst
+	@echo "clock report asked to loosen the leaf-means limit"
+	if CLOCK_LIMITS="leaf_means 30" CORNER=SS REPORT_DB=$(DB) REPORT_FILE=$(REPORT_DIR)/bad/loose_SS.rpt FLOW_HOME=$(FLOW_HOME) \
+	    $(REPORT_OPENROAD) scripts/clock_report.tcl > $(REPORT_LOG_DIR)/clock_report_loose.log 2>&1; then \
+	  echo "clock report accepted a loosened limit"; exit 1; \
+	fi
+	grep "CHK-0036" $(REPORT_LOG_DIR)/clock_report_loose.log
+	test ! -e $(REPORT_DIR)/bad/loose_SS.rpt
+	@echo "all six failed on the bad inputs, as they must"
 
 clock-picture:
 	@mkdir -p $(REPORT_LOG_DIR)
