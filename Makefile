@@ -269,6 +269,13 @@ scan-eco-slack: scan-eco
 	  INTEGRATION_DIR=$(ECO_BUILD)/integration > /dev/null
 	$(PYTHON_EXE) scripts/eco_slack.py --before $(FLOW_BUILD)/integration/partner_slack.rpt --after $(ECO_BUILD)/integration/partner_slack.rpt \
 	  --partner-min $(PARTNER_MIN_PS)
+	@echo "slack comparison with release 1.0 in place of the ECO"
+	if $(PYTHON_EXE) scripts/eco_slack.py --before $(FLOW_BUILD)/integration/partner_slack.rpt --after $(FLOW_BUILD)/integration/partner_slack.rpt \
+	    --partner-min $(PARTNER_MIN_PS) > $(ECO_BUILD)/logs/eco_slack_bad.log 2>&1; then \
+	  echo "the slack comparison passed release 1.0"; exit 1; \
+	fi
+	grep "^FAIL partner output slack" $(ECO_BUILD)/logs/eco_slack_bad.log
+	@echo "the slack comparison failed on release 1.0, as it must"
 
 # ---------------------------------------------------------------------------
 # Checks

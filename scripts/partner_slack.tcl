@@ -38,6 +38,7 @@ proc worst_slack {ports} {
 
 set output_slack [worst_slack [get_ports {partner_out_error[*] partner_out_valid}]]
 set input_slack [worst_slack [get_ports {partner_in_error[*] partner_in_valid}]]
+set equalizer_slack [worst_slack [get_ports {eq_data_i[*] eq_data_q[*] eq_valid[*]}]]
 
 # Derive the wire budget between two instances
 # Two instances that use their whole inside shares leave the period, less the uncertainty and both shares, to the wire, and their slacks add to it.
@@ -55,6 +56,7 @@ puts $report [format "output setup slack       %6.1f ps  partner_out_error, part
 puts $report [format "input setup slack        %6.1f ps  partner_in_error, partner_in_valid" $input_slack]
 puts $report [format "wire budget by the SDC   %6.1f ps" $guaranteed]
 puts $report [format "wire budget with slack   %6.1f ps" $wire]
+puts $report [format "equalizer output slack   %6.1f ps  eq_data_i, eq_data_q, eq_valid" $equalizer_slack]
 close $report
 puts [exec cat $output_file]
 
