@@ -193,7 +193,7 @@ CELL_GDS := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a
 .PHONY: final
 final: $(STAMPS)/final-$(FINAL_HASH)
 
-# Stream out a DEF with the cell layouts: (DEF, GDS, log)
+# Stream out a DEF with the cell layouts: (DEF, GDS, log, layer file)
 define write_gds
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
 	  -rd design_name=leeboard_tr \
@@ -201,7 +201,7 @@ define write_gds
 	  -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file="" \
 	  -rd out_file=$(2) \
-	  -rd tech_file=$(KLAYOUT_DIR)/asap7.lyt \
+	  -rd tech_file=$(4) \
 	  -rd layer_map="" \
 	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3)
 endef
@@ -216,7 +216,7 @@ $(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/eco-$(ECO_HASH)
 	  --output $(KLAYOUT_DIR)/asap7.lyt \
 	  --lef-files $(KLAYOUT_DIR)/tech.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 	  --reference-dir $(FLOW_BUILD)
-	$(call write_gds,$(FLOW_BUILD)/final.def,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/logs/gds.log)
+	$(call write_gds,$(FLOW_BUILD)/final.def,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/logs/gds.log,$(KLAYOUT_DIR)/asap7.lyt)
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_HOME)/platforms/asap7 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/reports/final.png
 	rm -f $(STAMPS)/final-*
 	touch $@
@@ -236,10 +236,24 @@ $(STAMPS)/scan_eco-$(SCAN_ECO_HASH): $(STAMPS)/final-$(FINAL_HASH)
 	rm -rf $(ECO_BUILD)
 	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	$(FLOW_ENV) ECO_DIR=$(ECO_BUILD) openroad -exit -no_init -threads $(SCAN_ECO_THREADS) eco/scan_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/scan_eco.log
-	$(call write_gds,$(ECO_BUILD)/final.def,$(ECO_BUILD)/final.gds,$(ECO_BUILD)/logs/gds.log)
+	$(MAKE) --no-print-directory scan-eco-gds
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_HOME)/platforms/asap7 $(ECO_BUILD)/final.def $(ECO_BUILD)/reports/final.png
 	rm -f $(STAMPS)/scan_eco-*
 	touch $@
+
+# The layer file names its LEFs relative to the DEF's folder, so the ECO gets its own beside its DEF.
+.PHONY: scan-eco-gds
+scan-eco-gds:
+	mkdir -p $(ECO_BUILD)/klayout
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_BUILD)/klayout/tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --output $(ECO_BUILD)/klayout/asap7.lyt \
+	  --lef-files $(ECO_BUILD)/klayout/tech.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	  --reference-dir $(ECO_BUILD)
+	$(call write_gds,$(ECO_BUILD)/final.def,$(ECO_BUILD)/final.gds,$(ECO_BUILD)/logs/gds.log,$(ECO_BUILD)/klayout/asap7.lyt)
+	grep -q "No orphan cells" $(ECO_BUILD)/logs/gds.log
+	! grep -q "Invalid via name" $(ECO_BUILD)/logs/gds.log
 
 # Every output-port register must end its chain or feed a scan input within 10 um; release 1.0 breaks the rule and must fail.
 HOPS_OPENROAD := openroad -exit -no_init -threads 2

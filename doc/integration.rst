@@ -36,8 +36,24 @@ M7 stripes. Wires and the supply grid are left out.
 Hand-off views
 --------------
 
+Two releases are handed off. Release 1.0 (commit a8c485b) is the final
+database build/flow/final.odb, and its views are in views/. Release 1.0.1
+is the same database after a metal-only scan ECO (build/flow/scan_eco,
+runs/scan_eco.rst), and its views are in views/1.0.1/. The ECO changes scan
+connections and the wires of 84 nets, some clock leaf nets among them.
+Cells, places, pins, outline, clock tree cells and supply grid are those of
+1.0, so the abstract and the constraints are the same. Clock to output in the slow Liberty model comes up to 102 ps
+earlier at the outputs whose registers lost a long scan wire
+(eq_data_i[41], partner_out_error[8], eq_data_i[8]). Its values move by 1
+to 28 ps at 26 more pins whose nets or neighbours were rerouted, and by
+less than 1 ps elsewhere. Take both models from the same
+release as the netlist and SPEF that you use.
+
 ``make views`` writes the views from build/flow/final.odb into
-build/flow/views (``VIEWS_DIR`` moves them) and reads each one back.
+build/flow/views (``VIEWS_DIR`` moves them) and reads each one back, and
+``make signoff-scan-eco`` writes those of 1.0.1 into
+build/flow/scan_eco/views. The netlist and SPEF are written there but not
+committed.
 
 .. list-table::
    :header-rows: 1
@@ -241,15 +257,24 @@ its inside path, and what is left after two shares is the wire.
      - 376.8
    * - wire and clock skew between the instances, both shares used (888.8 - 27.0 - 2 x 376.8)
      - 108.2
-   * - setup slack of partner_out ports at SS
+   * - setup slack of partner_out ports at SS, release 1.0
      - 105.4
-   * - setup slack of partner_in ports at SS
+   * - setup slack of partner_in ports at SS, release 1.0
      - 165.4
-   * - wire and clock skew with the present slack (108.2 + 105.4 + 165.4)
+   * - wire and clock skew with the present slack, release 1.0 (108.2 + 105.4 + 165.4)
      - 379.0
+   * - setup slack of partner_out ports at SS, release 1.0.1
+     - 178.7
+   * - setup slack of partner_in ports at SS, release 1.0.1
+     - 165.7
+   * - wire and clock skew with the present slack, release 1.0.1 (108.2 + 178.7 + 165.7)
+     - 452.6
 
 The slacks are from ``make partner-slack`` (scripts/partner_slack.tcl, func
-mode, SS, build/flow/final.spef). The 108.2 ps hold for any instance that
+mode, SS), on build/flow/final.spef for 1.0 and on build/flow/scan_eco/final.spef
+for 1.0.1 (``make scan-eco-slack``, runs/scan_eco.rst). Release 1.0.1 gains
+73 ps at the partner outputs because partner_out_error[8] no longer drives
+a 79.6 um scan wire. The 108.2 ps hold for any instance that
 meets its own constraints. The larger figure holds for this database and
 will change with the next one, so budget the top to 108.2 ps. The clock
 skew between the partner registers of X and Y counts against the same
@@ -455,13 +480,43 @@ it.
      - scan_in held still, scan_out not read
      - chain k runs from scan_in[k] to scan_out[k], with 4 ns of outside delay on both
 
-Every flop except the reset synchronizers is a scan flop. Chains 0 to 14
-are on the clk_dsp tree with 300 flops each, except chain 7 with 299, and
-chain 15 holds the 68 pclk flops. The scan flops have only an inverted
-output, so chain 7 with its odd length returns its pattern inverted. The
-chain order is written to build/flow/scan_chains.txt by the scan stitching,
-and tests/scan_shift passed a pattern through every chain of final.v in the
-sign-off run.
+Every flop except the reset synchronizers is a scan flop. In release 1.0
+chains 0 to 14 are on the clk_dsp tree with 300 flops each, except chain 7
+with 299, and chain 15 holds the 68 pclk flops. The chain order is written
+to build/flow/scan_chains.txt by the scan stitching, and tests/scan_shift
+passed a pattern through every chain of final.v in the sign-off run.
+
+Release 1.0.1 moves 16 flops inside the clk_dsp chains, so that every
+output-port register feeds a scan input within 10 um. Its chain order is
+written to build/flow/scan_eco/scan_chains.txt, and the moves to
+scan_moves.tsv beside it. Use the list of the release whose netlist you
+test.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - Chains
+     - Release 1.0
+     - Release 1.0.1
+   * - 0 to 6, 8 to 12
+     - 300
+     - 300
+   * - 7
+     - 299
+     - 299
+   * - 13
+     - 300
+     - 302
+   * - 14
+     - 300
+     - 298
+   * - 15 (pclk)
+     - 68
+     - 68
+
+The first and last flop of every chain are the same in both releases. The
+scan flops have only an inverted output, so chain 7, whose length is odd,
+returns its pattern inverted.
 
 Coefficient load
 ~~~~~~~~~~~~~~~~

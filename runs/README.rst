@@ -126,3 +126,12 @@ own report.
      - router 0; signoff drc, routing, lvs pass
      - 7,055 (signoff)
      - release.rst, model_comparison.rst
+   * - release 1.0.1 scan ECO: eco/scan_eco.tcl (d13dcc6) on the release 1.0 final.odb, make signoff-scan-eco, signoff run of leeboard_tr-scan_eco
+     - metal-only ECO, views, signoff run
+     - +12.9
+     - 0
+     - +4.4 at FF (func and shift)
+     - 0
+     - router 0 after 6 passes; signoff drc, routing, lvs pass
+     - 7,055 (no cell changed)
+     - scan_eco.rst

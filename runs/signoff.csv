@@ -15,3 +15,19 @@ leeboard_tr,setup_slack_ns,0.012867
 leeboard_tr,synth_cells,53534
 leeboard_tr,timed_endpoints,20000
 leeboard_tr,wire_length_um,358996
+leeboard_tr-scan_eco,bench_relock_cycles,1300
+leeboard_tr-scan_eco,bench_samples_per_cycle,10
+leeboard_tr-scan_eco,bench_wake_cycles,11
+leeboard_tr-scan_eco,cell_area_um2,7054.98
+leeboard_tr-scan_eco,core_area_um2,26021.6
+leeboard_tr-scan_eco,die_area_um2,26729.1
+leeboard_tr-scan_eco,excepted_endpoints,1452
+leeboard_tr-scan_eco,exceptions,20
+leeboard_tr-scan_eco,hold_slack_ns,0.004397
+leeboard_tr-scan_eco,max_delays_ns,10.8888
+leeboard_tr-scan_eco,period_ns,0.8888
+leeboard_tr-scan_eco,power_mw,79.404
+leeboard_tr-scan_eco,setup_slack_ns,0.012922
+leeboard_tr-scan_eco,synth_cells,53534
+leeboard_tr-scan_eco,timed_endpoints,20000
+leeboard_tr-scan_eco,wire_length_um,358946

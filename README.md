@@ -11,6 +11,19 @@ partner polarization's error, steers the NCO through a PI loop, and the block
 sleeps behind regional clock gates between its bursts. It is one flat level,
 `leeboard_tr`, in ASAP7, about 50,000 cells and 20 fakeram7_256x32 macros.
 
+**Release 1.0.1 is in preparation on main.** It is release 1.0
+after a metal-only scan ECO (eco/, `make scan-eco`, runs/scan_eco.rst):
+16 flops change place in the scan chains, 33 scan inputs are reconnected
+and 84 nets rerouted, and no cell is added, removed, resized or moved. Every
+register that drives an output port now feeds a scan input within 10 um,
+and the partner output setup slack at SS rose from 105.4 ps to 178.7 ps.
+`signoff run signoff/leeboard_tr_scan_eco.toml` gave SIGNOFF PASS (30 checks pass; antenna, levels and faults do not apply, and record wrote the configuration's rows of runs/signoff.csv) on the
+ECO database built from the released one, and `signoff run
+signoff/leeboard_tr.toml` still gave SIGNOFF PASS on release 1.0 with the
+new bench check. The clean-checkout `make signoff` of 1.0.1, which builds
+1.0 from an empty folder and applies the ECO, has not run yet, so 1.0.1 is
+not released.
+
 **Release 1.0 is commit a8c485b.** A fresh clone of that commit with an
 empty build folder ran every flow stage (Vt recovery and the scripted
 timing ECO on the routed database included) and then `make signoff
@@ -20,10 +33,29 @@ FF with the verdict SIGNOFF PASS (30 checks pass, the record check against
 runs/signoff.csv and the rebuilt check on the committed views among them;
 frozen, antenna, levels and faults do not apply), and the project's own
 model comparison, clock, layout, scan-shift and reset checks passed on the
-same database (runs/release.rst). No item is pending: signoff/pending is gone. The
-release run's final database is byte for byte the one of the earlier
-clean-checkout rebuild (runs/rebuild.rst), whose `make signoff` passed at
-142df39 and f23a950. RTL is frozen (see below).
+same database (runs/release.rst). The release run's final database is byte
+for byte the one of the earlier clean-checkout rebuild (runs/rebuild.rst).
+RTL is frozen (see below).
+
+## Release 1.0.1 targets
+
+The run is the development build of runs/scan_eco.rst: eco/scan_eco.tcl at
+d13dcc6 on the released final.odb, then `make signoff-scan-eco` and a whole
+`signoff run signoff/leeboard_tr_scan_eco.toml`.
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Scan hop of every output-port register | ends its chain or at most 10 um | 176 registers, longest hop 10.0 um (1.0: eleven over, up to 90.3 um) | make scan-hops, make scan-hops-bad |
+| Partner output setup slack at SS | at least 170 ps | 178.7 ps (1.0: 105.4 ps) | make scan-eco-slack |
+| Equalizer output setup slack at SS | no worse than 1.0 | 220.8 ps (1.0: 146.3 ps) | make scan-eco-slack |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | signoff run (frozen) |
+| Base layers, pins, pin order, outline, clock tree, layers V7 to M9 | unchanged | unchanged | signoff run (frozen) |
+| Nets rerouted | recorded | 84 (33 with new pins, 51 neighbours, clock leaf nets among them) | signoff run (frozen) |
+| Setup and hold, both modes, every corner | met | setup +12.9 ps func at SS; hold +4.4 ps at FF over the new hop from window Q to eq_data_i[38], with no buffer added | signoff run (slack) |
+| Clock targets at SS and FF | as for 1.0 | all met; port registers 10.4 ps at SS, 10.1 ps at FF from their mean, the other figures as 1.0's | make clock-report on the ECO database |
+| Liberty models of 1.0.1 against the block | 3 ps | within 1.70 ps | make views-compare on the ECO database |
+| Scan shift and reset | pass | a pattern through all 16 chains of the ECO netlist with its chain list; no unknown control output after reset | tests/scan_shift, tests/reset_xprop |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; antenna, levels and faults do not apply, and record wrote the configuration's rows of runs/signoff.csv) | signoff run signoff/leeboard_tr_scan_eco.toml |
 
 ## Targets and results
 
@@ -49,7 +81,8 @@ database.
 | Skew over every clk_dsp flop and SRAM | 80 ps | 32.5 ps at SS, 23.3 ps at FF | same |
 | Trunk to each gate output, gate matching | 160 ps, 25 ps | 122.9 ps and 6.3 ps at SS, 81.8 and 4.5 ps at FF | same |
 | Port registers around their mean | ±15 ps at SS and FF | 10.3 ps at SS, 10.0 ps at FF (signoff clocks check: pass) | same |
-| SRAM clock lead | 20 ps | none (SRAMs 7.4 ps or more after their lane's flops at SS) | same |
+| SRAM clock lead | 5 ps share of the skew budget | none (SRAMs 7.4 ps or more after their lane's flops at SS) | same |
+| Spread of the regions' mean flop arrivals | 25 ps share of the skew budget | 19.1 ps at SS, 12.8 ps at FF | same, judged since a5ffd34 |
 | Gated clk_dsp flops | at least 80% | 82.4% (3,707 of 4,501) | same |
 | SLVT share | at most 28% | 7.3% after the Vt recovery stage (4,045 of 55,605 cells) | make layout-report |
 | Scan chains | 16, by location, no mixed trees | 16 chains (15 of 299 or 300 clk_dsp flops, one of 68 pclk flops), each clock region contiguous in its strip (52 region crossings), shift simulation on final.v passes | tests/scan_shift |
@@ -83,7 +116,7 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the model-against-RTL cross-check, the loop-latency simulation, the four-state reset simulation on the RTL, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check with its own failing case, and the scan shift simulation on the placed chains |
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench with every regional clock gate watched in sleep (tests/sleep_gates) and its failing case, the model-against-RTL cross-check, the loop-latency simulation, the four-state reset simulation on the RTL, the flow through global placement with its checks, `signoff run --early` on the placed database, the floorplan check with its own failing case, and the scan shift simulation on the placed chains |
 | `make synth floorplan pdn scan global-place place cts global-route route vt-swap eco final` | the flow stages, each saving a database in build/flow/; `final` also writes final.def, final.v and final.gds |
 | `make signoff` | builds the level to GDS and its views, compares the Liberty models with the block, runs `signoff run signoff/leeboard_tr.toml` whole, then the project's own checks below, and fails if any part fails; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make views` | the hand-off views in build/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/ |
@@ -92,6 +125,8 @@ the `signoff` command, which is the project's sign-off.
 | `make layout-report` | SLVT share, outline, M7 reserve use and signal layers |
 | `make pin-map grid-map partner-slack sleep-power layout-picture` | the figures of doc/integration.rst: pin and strap maps, partner slack and wire budget, sleep-gap power at TT, and runs/layout.png |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make scan-eco` | release 1.0.1: the metal-only scan ECO on a copy of final.odb, with its database, DEF, netlist, SPEF, GDS and chain list in build/flow/scan_eco |
+| `make signoff-scan-eco` | the 1.0.1 views, model comparison, `signoff run signoff/leeboard_tr_scan_eco.toml`, clock and layout reports, scan hops (`make scan-hops`, and `make scan-hops-bad`, which must fail on 1.0), port slack against 1.0 (`make scan-eco-slack`), scan shift with the new chain list and the reset simulation; `make signoff` runs it after the 1.0 parts |
 
 The project's own checks cover what the `signoff` command does not measure:
 scripts/clock_report.tcl (insertion, skew per region and overall, trunk
@@ -113,7 +148,7 @@ stage reruns only when the content of its inputs changes.
 - doc/integration.rst: placing, connecting, clocking and powering the two instances in the ONU DSP.
 - doc/clock_report.rst: the clock report at SS and FF against every clock target.
 - doc/design_review.rst: the review findings and the test or run for each.
-- views/: the hand-off abstract, Liberty models and constraints, generated by `make views`.
+- views/: the hand-off abstract, Liberty models and constraints of release 1.0, generated by `make views`; views/1.0.1/ holds those of release 1.0.1 (abstract and constraints equal to 1.0's).
 - runs/: the table of runs and a record of each run that decided something.
 
 ## Closed for release 1.0
@@ -129,8 +164,41 @@ stage reruns only when the content of its inputs changes.
   place (views/, doc/clock_report.rst, doc/integration.rst, runs/layout.png,
   runs/clock_tree.rst), and `make signoff` rebuilds and checks them.
 
+## Closed for release 1.0.1
+
+- Output-port registers no longer drive long scan hops (runs/scan_eco.rst).
+- The skew budget is rederived from the tree (doc/specification.rst,
+  clocking): 25 ps between the regions' mean arrivals, 35 ps within a
+  leaf, 5 ps of SRAM lead and 15 ps of margin, and the clock report judges
+  every share that it prints.
+- The bench watches every regional clock gate in sleep (tests/sleep_gates),
+  and fails on a copy whose lane 6 gate is held open.
+
 ## Open items
 
+- Release 1.0.1 has not had its clean-checkout `make signoff` (1.0 from an
+  empty folder, then the ECO and both configurations). Its figures come
+  from the ECO applied to the release 1.0 database in the development
+  build (runs/scan_eco.rst).
+- The scan ECO's detailed route sweeps the whole die on every pass, so 33
+  changed nets took six passes and 59 min at 8 threads, and the router
+  also rerouted 51 neighbour nets, clock leaf nets among them. The clock
+  tree's cells and sinks are unchanged; its wires are judged by the clock
+  report of the ECO database.
+- The frozen check of the ECO leaves logic out: the command compares scan
+  inputs as logic, so each of the 33 reconnected scan inputs counts as a
+  change. equiv and rtl compare the functional mode of the ECO netlist
+  instead. Its `layers` key lists the layers that must stay unchanged (V7
+  to M9); M1 cannot be among them, since every new V1 via lands on an M1
+  pin.
+- The sleep watch (tests/sleep_gates) runs on the RTL only. The sign-off
+  bench may not reach inside the design and its netlist runs rename the
+  nets, so it wraps the bench instead. By design the loader opens the lane
+  and loader gates for coefficient accesses in sleep; the watch allows an
+  edge only on the gate that the loader asked for at the edge before.
+- eco/scan_eco.tcl and scripts/port_scan_hops.tcl each carry their own
+  copy of the walk from a flop's clock pin to its clock gate, as
+  flow/scan_chains.tcl does.
 
 - The model comparison's setup and hold come from the same timer as the
   models and equal them to 0.01 ps: they show that each model was written
@@ -144,20 +212,6 @@ stage reruns only when the content of its inputs changes.
   detailed route had brought to +0.7 ps before the ECO's 10 ps repair; the
   worst clk_dsp path has +16.8 ps (runs/closure.rst,
   runs/signoff_paths.rst).
-- The spread of the regions' mean flop arrivals is 19.1 ps at SS and
-  12.8 ps at FF, over the 10 ps share of residual gate mismatch in the
-  skew budget, while total skew (32.5 ps) and gate matching (6.3 ps) meet
-  their limits. The clock report prints it as a note and does not judge it.
-- Inside each strip the scan chain now visits a clock region's flops
-  together, and the always-on flops lie sparse, so some of their hops are
-  long. The partner output register partner_out_error[8] also drives the
-  scan input of a lane 5 coefficient register over a 15.2 fF net, and the
-  partner output's setup slack at SS fell from 173.4 ps to 105.4 ps (it
-  still meets, and the 108.2 ps budget of doc/integration.rst stands).
-  Port registers should end their chain or hop only to a neighbour.
-- The sleep check of test=clocks sees only the window gates at the ports.
-  A lane, detector, loader or output gate that passed edges in sleep would
-  reload unchanged values, which no port shows.
 - Synthesis keeps the module boundaries, so constants that one module drives
   into another are not folded. Three inverters of such a constant in u_nco
   drove up to 40 pins at 558 ps; repair_design leaves constant nets alone,
