@@ -19,8 +19,9 @@ first attempt lacked that rule and handed the long hop of eq_data_i[8] to
 u_ted/power[17], which then missed setup by 18.3 ps on its own paths, so
 the rule was added before this run. A hold buffer on a hop belongs to the
 scan input that it feeds and moves with it. The fill is taken out for the
-reroute, since the router flagged its rails against the routed wires in a
-first attempt, and put back in the released places.
+reroute, as in the flow's own timing ECO, and put back in the released
+places. A first attempt that routed with the fill in place was stopped at
+153 violations after its first pass, before its cause was found.
 
 Run: eco/scan_eco.tcl of commit d13dcc6 at 8 threads in the development
 build, with the final.odb of runs/release.rst (sha256 c7ad6feb183e7aac) as
@@ -191,7 +192,9 @@ was added and the ECO stayed metal-only. The model comparison of the 1.0.1
 views is within 1.70 ps (limit 3 ps). The abstract and both SDC files equal
 those of 1.0; the two Liberty models differ.
 
-The first whole run failed drc and lvs on a broken GDS: KLayout's layer
+The first whole run also failed frozen, whose configuration then listed
+the layers that may change and kept logic, and rebuilt, which ran before
+the 1.0.1 views were committed. It failed drc and lvs on a broken GDS: KLayout's layer
 file names its LEFs relative to the DEF's folder, and the one of the 1.0
 stage, read for the DEF in build/flow/scan_eco, found no LEF ("Invalid via
 name", every cell off its place). The stage now writes a layer file beside
