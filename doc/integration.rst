@@ -38,8 +38,12 @@ Hand-off views
 
 Two releases are handed off. Release 1.0 (commit a8c485b) is the final
 database build/flow/final.odb, and its views are in views/. Release 1.0.1
-is the same database after a metal-only scan ECO (build/flow/scan_eco,
-runs/scan_eco.rst), and its views are in views/1.0.1/. The ECO changes scan
+(commit 07e6867) is the same database after a metal-only scan ECO
+(build/flow/scan_eco, runs/scan_eco.rst), and its views are in
+views/1.0.1/. Its clean-checkout ``make signoff`` (runs/release_1.0.1.rst)
+built both databases and gave SIGNOFF PASS on both configurations; its ECO
+database is byte for byte the one from which the 1.0.1 figures of this
+guide were taken. The ECO changes scan
 connections and the wires of 84 nets, some clock leaf nets among them.
 Cells, places, pins, outline, clock tree cells and supply grid are those of
 1.0, so the abstract and the constraints are the same. Clock to output in the slow Liberty model comes up to 102 ps

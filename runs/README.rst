@@ -135,3 +135,12 @@ own report.
      - router 0 after 6 passes; signoff drc, routing, lvs pass
      - 7,055 (no cell changed)
      - scan_eco.rst
+   * - release 1.0.1 run: fresh clone of 07e6867, empty build folder, make signoff SIGNOFF_FLAGS=--release (1.0, then the scan ECO, both configurations)
+     - GDS and views of 1.0 and 1.0.1, signoff run --release of both
+     - +12.9
+     - 0
+     - +6.9 (1.0), +4.4 (1.0.1) at FF
+     - 0
+     - router 0 in both; signoff drc, routing, lvs pass
+     - 7,055 (no cell changed by the ECO)
+     - release_1.0.1.rst

@@ -213,8 +213,8 @@ gave SIGNOFF PASS with 30 checks and the record within its bounds.
 Not checked
 -----------
 
-* This is a development run on the released database, not a
-  clean-checkout build of the commit. The clean-checkout ``make signoff``
-  of release 1.0.1 has not run yet.
+* This is a development run on the released database. The clean-checkout
+  ``make signoff`` of release 1.0.1 at 07e6867 (runs/release_1.0.1.rst)
+  later built the same ECO database byte for byte and passed.
 * The chain order is checked by the scan shift simulation of the ECO
   netlist with the new chain list. No ATPG was run on it.

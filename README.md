@@ -11,18 +11,21 @@ partner polarization's error, steers the NCO through a PI loop, and the block
 sleeps behind regional clock gates between its bursts. It is one flat level,
 `leeboard_tr`, in ASAP7, about 50,000 cells and 20 fakeram7_256x32 macros.
 
-**Release 1.0.1 is in preparation on main.** It is release 1.0
-after a metal-only scan ECO (eco/, `make scan-eco`, runs/scan_eco.rst):
-16 flops change place in the scan chains, 33 scan inputs are reconnected
-and 84 nets rerouted, and no cell is added, removed, resized or moved. Every
-register that drives an output port now feeds a scan input within 10 um,
-and the partner output setup slack at SS rose from 105.4 ps to 178.7 ps.
-`signoff run signoff/leeboard_tr_scan_eco.toml` gave SIGNOFF PASS (30 checks pass; antenna, levels and faults do not apply, and record wrote the configuration's rows of runs/signoff.csv) on the
-ECO database built from the released one, and `signoff run
-signoff/leeboard_tr.toml` still gave SIGNOFF PASS on release 1.0 with the
-new bench check. The clean-checkout `make signoff` of 1.0.1, which builds
-1.0 from an empty folder and applies the ECO, has not run yet, so 1.0.1 is
-not released.
+**Release 1.0.1 is commit 07e6867.** It is release 1.0 after a metal-only
+scan ECO (eco/, `make scan-eco`, runs/scan_eco.rst): 16 flops change place
+in the scan chains, 33 scan inputs are reconnected and 84 nets rerouted,
+and no cell is added, removed, resized or moved. Every register that drives
+an output port now feeds a scan input within 10 um, and the partner output
+setup slack at SS rose from 105.4 ps to 178.7 ps. A fresh clone of
+07e6867 with an empty build folder ran `make signoff
+SIGNOFF_FLAGS=--release` in 2 h 53 min (runs/release_1.0.1.rst): it built
+release 1.0 through every stage, its final.odb byte for byte the released
+one, gave SIGNOFF PASS on `signoff/leeboard_tr.toml --release` (30 checks
+pass), applied the ECO to a copy, and gave SIGNOFF PASS on
+`signoff/leeboard_tr_scan_eco.toml --release` (31 checks pass, frozen
+among them; antenna, levels and faults do not apply), with every own check
+of both databases passing. The ECO database of that run is byte for byte
+the one of the development build in runs/scan_eco.rst.
 
 **Release 1.0 is commit a8c485b.** A fresh clone of that commit with an
 empty build folder ran every flow stage (Vt recovery and the scripted
@@ -39,9 +42,10 @@ RTL is frozen (see below).
 
 ## Release 1.0.1 targets
 
-The run is the development build of runs/scan_eco.rst: eco/scan_eco.tcl at
-d13dcc6 on the released final.odb, then `make signoff-scan-eco` and a whole
-`signoff run signoff/leeboard_tr_scan_eco.toml`.
+The run is the release run of 1.0.1, the clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` at commit 07e6867 (runs/release_1.0.1.rst). Its
+figures equal those of the development build (runs/scan_eco.rst), whose
+ECO database it reproduced byte for byte.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -52,10 +56,10 @@ d13dcc6 on the released final.odb, then `make signoff-scan-eco` and a whole
 | Base layers, pins, pin order, outline, clock tree, layers V7 to M9 | unchanged | unchanged | signoff run (frozen) |
 | Nets rerouted | recorded | 84 (33 with new pins, 51 neighbours, clock leaf nets among them) | signoff run (frozen) |
 | Setup and hold, both modes, every corner | met | setup +12.9 ps func at SS; hold +4.4 ps at FF over the new hop from window Q to eq_data_i[38], with no buffer added | signoff run (slack) |
-| Clock targets at SS and FF | as for 1.0 | all met; port registers 10.4 ps at SS, 10.1 ps at FF from their mean, the other figures as 1.0's | make clock-report on the ECO database |
+| Clock targets at SS and FF | as for 1.0 | all met; as 1.0 at SS but for the port registers, 10.4 ps from their mean; at FF skew 23.6 ps, worst region 18.6 ps, port registers 10.1 ps | make clock-report on the ECO database |
 | Liberty models of 1.0.1 against the block | 3 ps | within 1.70 ps | make views-compare on the ECO database |
 | Scan shift and reset | pass | a pattern through all 16 chains of the ECO netlist with its chain list; no unknown control output after reset | tests/scan_shift, tests/reset_xprop |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS (30 checks pass; antenna, levels and faults do not apply, and record wrote the configuration's rows of runs/signoff.csv) | signoff run signoff/leeboard_tr_scan_eco.toml |
+| Sign-off | SIGNOFF PASS, nothing open | SIGNOFF PASS with --release (31 pass, frozen among them; antenna, levels and faults not applicable), no pending row; 1.0 in the same run: SIGNOFF PASS with --release (30 pass) | make signoff SIGNOFF_FLAGS=--release, runs/release_1.0.1.rst |
 
 ## Targets and results
 
@@ -65,7 +69,8 @@ timing figure through a macro rests on the SRAM's typical-only view, derated
 run, the clean-checkout `make signoff SIGNOFF_FLAGS=--release` at commit
 a8c485b (runs/release.rst); the clean-checkout rebuild at 142df39
 (runs/rebuild.rst, runs/signoff.csv) gave the same figures from the same
-database.
+database, and so did the 1.0 part of the release 1.0.1 run
+(runs/release_1.0.1.rst).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -164,7 +169,7 @@ stage reruns only when the content of its inputs changes.
   place (views/, doc/clock_report.rst, doc/integration.rst, runs/layout.png,
   runs/clock_tree.rst), and `make signoff` rebuilds and checks them.
 
-## Closed for release 1.0.1
+## Changed in release 1.0.1
 
 - Output-port registers no longer drive long scan hops (runs/scan_eco.rst).
 - The skew budget is rederived from the tree (doc/specification.rst,
@@ -173,15 +178,18 @@ stage reruns only when the content of its inputs changes.
   every share that it prints.
 - The bench watches every regional clock gate in sleep (tests/sleep_gates),
   and fails on a copy whose lane 6 gate is held open.
+- Views of 1.0.1 in views/1.0.1/: the abstract and both SDC files equal
+  those of 1.0, the Liberty models differ; doc/integration.rst gives the
+  new chain lengths, partner slack and wire budget, and which views belong
+  to which release.
+- RTL, constraints and flow stages of 1.0 are unchanged, so `make` still
+  builds the 1.0 database byte for byte.
 
 ## Open items
 
-- Release 1.0.1 has not had its clean-checkout `make signoff` (1.0 from an
-  empty folder, then the ECO and both configurations). Its figures come
-  from the ECO applied to the release 1.0 database in the development
-  build (runs/scan_eco.rst).
 - The scan ECO's detailed route sweeps the whole die on every pass, so 33
-  changed nets took six passes and 59 min at 8 threads, and the router
+  changed nets took six passes, 24 min at 8 threads in the release run
+  (59 min in the development build, with the machine shared), and the router
   also rerouted 51 neighbour nets, clock leaf nets among them. The clock
   tree's cells and sinks are unchanged; its wires are judged by the clock
   report of the ECO database.
