@@ -52,9 +52,9 @@ ECO database it reproduced byte for byte.
 | Scan hop of every output-port register | ends its chain or at most 10 um | 176 registers, longest hop 10.0 um (1.0: eleven over, up to 90.3 um) | make scan-hops, make scan-hops-bad |
 | Partner output setup slack at SS | at least 170 ps | 178.7 ps (1.0: 105.4 ps) | make scan-eco-slack |
 | Equalizer output setup slack at SS | no worse than 1.0 | 220.8 ps (1.0: 146.3 ps) | make scan-eco-slack |
-| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | signoff run (frozen) |
+| Cells added, removed, resized, moved | 0 | 0, 0, 0, 0 | signoff run (frozen, goals) |
 | Base layers, pins, pin order, outline, clock tree, layers V7 to M9 | unchanged | unchanged | signoff run (frozen) |
-| Nets rerouted | recorded | 84 (33 with new pins, 51 neighbours, clock leaf nets among them) | signoff run (frozen) |
+| Nets rerouted | recorded | 84 (33 with new pins, 51 neighbours, clock leaf nets among them) | signoff run (goals) |
 | Setup and hold, both modes, every corner | met | setup +12.9 ps func at SS; hold +4.4 ps at FF over the new hop from window Q to eq_data_i[38], with no buffer added | signoff run (slack) |
 | Clock targets at SS and FF | as for 1.0 | all met; as 1.0 at SS but for the port registers, 10.4 ps from their mean; at FF skew 23.6 ps, worst region 18.6 ps, port registers 10.1 ps | make clock-report on the ECO database |
 | Liberty models of 1.0.1 against the block | 3 ps | within 1.70 ps | make views-compare on the ECO database |
