@@ -12,7 +12,8 @@ INTEGRATION_OPENROAD := openroad -exit -no_init -threads 2
 SLEEP_ENV = FLOW_HOME=$(FLOW_HOME) SLEEP_NETLIST=$(INTEGRATION_NETLIST) SLEEP_DB=$(INTEGRATION_DB) \
   SLEEP_SPEF=$(INTEGRATION_SPEF) SLEEP_DIR=$(INTEGRATION_DIR)/sleep
 
-.PHONY: pin-map grid-map partner-slack sleep-power sleep-power-bad layout-picture
+.PHONY: pin-map grid-map partner-slack sleep-power sleep-power-bad half-rate-power full-rate-power \
+  half-rate-power-bad full-rate-power-bad layout-picture
 
 pin-map:
 	@mkdir -p $(INTEGRATION_DIR)
@@ -42,6 +43,55 @@ sleep-power-bad:
 	fi
 	grep "so the gate is not closed" $(INTEGRATION_DIR)/sleep/bad.log
 	@echo "the sleep power check failed on open gates, as it must"
+
+# The sleep gap may draw no more than release 1.0.1, which measured 5.361 mW by this method.
+SLEEP_MAX_MW ?= 5.361
+.PHONY: sleep-power-limit sleep-power-limit-bad
+sleep-power-limit:
+	@awk -v max=$(SLEEP_MAX_MW) '/^SLEEP POWER PASS/ { found = 1; if ($$4 + 0 > max) { printf "FAIL sleep gap %.3f mW is above %.3f mW\n", $$4, max; exit 1 } \
+	  printf "PASS sleep gap %.3f mW, at most %.3f mW\n", $$4, max } END { if (!found) { print "FAIL no sleep power figure"; exit 1 } }' \
+	  $(INTEGRATION_DIR)/sleep/power_gap.log
+
+# The same figure against a bound of 1 mW must fail.
+sleep-power-limit-bad:
+	if $(MAKE) --no-print-directory sleep-power-limit SLEEP_MAX_MW=1 > $(INTEGRATION_DIR)/sleep/limit_bad.log 2>&1; then \
+	  echo "the sleep gap bound passed 1 mW"; exit 1; \
+	fi
+	grep "^FAIL sleep gap" $(INTEGRATION_DIR)/sleep/limit_bad.log
+	@echo "the sleep gap bound failed at 1 mW, as it must"
+
+half-rate-power:
+	$(SLEEP_ENV) SLEEP_WINDOW=half scripts/sleep_power.sh
+
+full-rate-power:
+	$(SLEEP_ENV) SLEEP_WINDOW=full scripts/sleep_power.sh
+
+# The half-rate checks must refuse a burst programmed at profile 0, whose odd lanes run.
+half-rate-power-bad:
+	@mkdir -p $(INTEGRATION_DIR)/sleep/half_bad
+	@echo "half-rate power on a burst programmed at profile 0"
+	if $(SLEEP_ENV) SLEEP_DIR=$(INTEGRATION_DIR)/sleep/half_bad SLEEP_WINDOW=half SLEEP_PLUSARGS=+program_profile=0 \
+	    scripts/sleep_power.sh > $(INTEGRATION_DIR)/sleep/half_bad.log 2>&1; then \
+	  echo "the half-rate power check passed a burst with the odd lanes running"; exit 1; \
+	fi
+	grep -E "eq_valid\[[13579]\] is high in [0-9]+ cycles, but the lane is gated" $(INTEGRATION_DIR)/sleep/half_bad.log
+	grep -E "g_lane\[[13579]\]\.u_gate_lane/u_icg/GCLK toggles .* so the gate is not closed" \
+	  $(INTEGRATION_DIR)/sleep/half_bad.log
+	@echo "the half-rate power check failed on running odd lanes, as it must"
+
+# The full-rate checks must refuse a burst programmed at profile 1, whose odd lanes stay gated.
+full-rate-power-bad:
+	@mkdir -p $(INTEGRATION_DIR)/sleep/full_bad
+	@echo "full-rate power on a burst programmed at profile 1"
+	if $(SLEEP_ENV) SLEEP_DIR=$(INTEGRATION_DIR)/sleep/full_bad SLEEP_WINDOW=full SLEEP_PLUSARGS=+program_profile=1 \
+	    scripts/sleep_power.sh > $(INTEGRATION_DIR)/sleep/full_bad.log 2>&1; then \
+	  echo "the full-rate power check passed a burst with the odd lanes gated"; exit 1; \
+	fi
+	grep -E "SLEEP GAP FAIL: lane [13579] carries 0\.0000 samples per cycle" $(INTEGRATION_DIR)/sleep/full_bad.log
+	grep -E "SLEEP GAP FAIL: 10 lanes carry [0-9.]+ samples per cycle" $(INTEGRATION_DIR)/sleep/full_bad.log
+	grep -E "g_lane\[[13579]\]\.u_gate_lane/u_icg/GCLK toggles .* so the gate is not open" \
+	  $(INTEGRATION_DIR)/sleep/full_bad.log
+	@echo "the full-rate power check failed on gated odd lanes, as it must"
 
 layout-picture:
 	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 $(INTEGRATION_DEF) runs/layout.png

@@ -10,6 +10,19 @@ module sleep_gap_tb;
   localparam realtime APB_RESET = 40.0;
   localparam int SETTLE_CYCLES = 64;
   localparam int GAP_CYCLES = 1125;
+  localparam int APB_FLAG_CYCLES = 16;
+  localparam int APB_TIMEOUT = 100;
+  localparam int WAKE_TIMEOUT = 64;
+  localparam int TABLE_WORDS = 256;
+  localparam real RATE_MARGIN = 0.04;
+
+  localparam logic [11:0] ADDRESS_STATUS = 12'h004;
+  localparam logic [11:0] ADDRESS_CONTROL = 12'h010;
+  localparam logic [11:0] ADDRESS_GAIN0 = 12'h018;
+  localparam logic [11:0] ADDRESS_GAIN1 = 12'h01C;
+  localparam logic [11:0] ADDRESS_PITCH = 12'h020;
+  localparam logic [11:0] ADDRESS_COEF_SELECT = 12'h028;
+  localparam logic [11:0] ADDRESS_COEF = 12'h400;
 
   logic         clk_dsp;
   logic         pclk;
@@ -18,6 +31,13 @@ module sleep_gap_tb;
   logic [95:0]  adc_data_i;
   logic [95:0]  adc_data_q;
   logic [15:0]  partner_in_error;
+  logic         sched_wake_req = 1'b0;
+  logic         apb_psel = 1'b0;
+  logic         apb_penable = 1'b0;
+  logic         apb_pwrite = 1'b0;
+  logic [11:0]  apb_paddr = 12'h0;
+  logic [31:0]  apb_pwdata = 32'h0;
+  logic [3:0]   apb_pstrb = 4'h0;
   wire  [15:0]  scan_out;
   wire  [59:0]  eq_data_i;
   wire  [59:0]  eq_data_q;
@@ -49,16 +69,16 @@ module sleep_gap_tb;
     .partner_out_valid (partner_out_valid),
     .partner_in_error  (partner_in_error),
     .partner_in_valid  (1'b0),
-    .sched_wake_req    (1'b0),
+    .sched_wake_req    (sched_wake_req),
     .sched_sleep_req   (1'b0),
     .sched_wake_ack    (sched_wake_ack),
     .sched_sleep_ack   (sched_sleep_ack),
-    .apb_psel          (1'b0),
-    .apb_penable       (1'b0),
-    .apb_pwrite        (1'b0),
-    .apb_paddr         (12'h0),
-    .apb_pwdata        (32'h0),
-    .apb_pstrb         (4'h0),
+    .apb_psel          (apb_psel),
+    .apb_penable       (apb_penable),
+    .apb_pwrite        (apb_pwrite),
+    .apb_paddr         (apb_paddr),
+    .apb_pwdata        (apb_pwdata),
+    .apb_pstrb         (apb_pstrb),
     .apb_pprot         (3'h0),
     .apb_prdata        (apb_prdata),
     .apb_pready        (apb_pready),
@@ -69,6 +89,17 @@ module sleep_gap_tb;
   bit    during_reset;
   int    seed;
   int    valid_cycles;
+
+  string      rate;
+  string      coef_file;
+  int         profile;
+  int         programmed_profile;
+  logic [9:0] active_lanes;
+  bit         window_open;
+  int         window_cycles;
+  int         lane_samples [10];
+  int         lane_unknown [10];
+  int         failures;
 
   // Clocks
   initial begin
@@ -96,12 +127,218 @@ module sleep_gap_tb;
     if (rst_dsp_n && (eq_valid !== 10'h0 || partner_out_valid !== 1'b0))
       valid_cycles++;
 
+  // Count the valid samples of every lane in a running window
+  always @(negedge clk_dsp)
+    if (window_open) begin
+      window_cycles++;
+      for (int lane = 0; lane < 10; lane++) begin
+        if (eq_valid[lane] === 1'b1)
+          lane_samples[lane]++;
+        else if (eq_valid[lane] !== 1'b0)
+          lane_unknown[lane]++;
+      end
+    end
+
+  function automatic void fail(string text);
+    $display("SLEEP GAP FAIL: %0s", text);
+    failures++;
+  endfunction
+
+  // Dump the window, which starts a quarter cycle after a rising edge
+  task automatic dump_window(input string name);
+    $display("%0s window opens at %0.1f ns for %0d cycles", name, $realtime, GAP_CYCLES);
+    $dumpfile(vcd_file);
+    $dumpvars(1, dut);
+    window_open = 1'b1;
+    for (int cycle = 1; cycle <= GAP_CYCLES; cycle++) begin
+      @(posedge clk_dsp);
+      if (cycle % 250 == 0)
+        $display("cycle %0d of the %0s, %0.1f ns", cycle, name, $realtime);
+    end
+    #(DSP_HALF / 2);
+    window_open = 1'b0;
+    $dumpflush;
+  endtask
+
+  // Access one register, driving on the falling pclk edge
+  // pready and pslverr are registered, so their values half a cycle after the falling edge are those the next rising edge sees.
+  task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] read_data);
+    int waits;
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = write ? data : 32'h0;
+    apb_pstrb = write ? 4'hF : 4'h0;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    #(PCLK_HALF / 2);
+    while (apb_pready !== 1'b1 && waits < APB_TIMEOUT) begin
+      @(negedge pclk);
+      #(PCLK_HALF / 2);
+      waits++;
+    end
+    if (apb_pready !== 1'b1) begin
+      $display("SLEEP GAP FAIL: no pready for %0s of %03h after %0d pclk cycles", write ? "write" : "read", address, waits);
+      $fatal(1);
+    end
+    if (apb_pslverr !== 1'b0) begin
+      $display("SLEEP GAP FAIL: %0s of %03h ended with pslverr", write ? "write" : "read", address);
+      $fatal(1);
+    end
+    read_data = apb_prdata;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+  endtask
+
+  task automatic apb_write(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] ignored;
+    apb_access(1'b1, address, data, ignored);
+  endtask
+
+  // Broadcast both coefficient tables in {profile, phase} order
+  task automatic load_tables();
+    int          file;
+    int          words;
+    string       line;
+    logic [31:0] value;
+    file = $fopen(coef_file, "r");
+    if (file == 0) begin
+      $display("SLEEP GAP FAIL: cannot open %0s", coef_file);
+      $fatal(1);
+    end
+    apb_write(ADDRESS_COEF_SELECT, 32'h100);
+    words = 0;
+    while ($fgets(line, file) > 0) begin
+      if (line.len() < 8 || line.substr(0, 1) == "//")
+        continue;
+      if ($sscanf(line, "%h", value) != 1 || words >= TABLE_WORDS) begin
+        $display("SLEEP GAP FAIL: unexpected line '%0s' in %0s", line, coef_file);
+        $fatal(1);
+      end
+      apb_write(ADDRESS_COEF + 4 * words, value);
+      words++;
+    end
+    $fclose(file);
+    if (words != TABLE_WORDS) begin
+      $display("SLEEP GAP FAIL: %0d coefficient words in %0s, expected %0d", words, coef_file, TABLE_WORDS);
+      $fatal(1);
+    end
+    $display("%0d coefficient words of %0s broadcast by %0.1f ns", words, coef_file, $realtime);
+  endtask
+
+  // Program a rate and the tables, then wake the block
+  task automatic start_burst();
+    logic [31:0] status;
+    int          waits;
+    repeat (APB_FLAG_CYCLES) @(negedge pclk);
+    load_tables();
+
+    // Write the rate profile, its loop gains and the nominal pitch
+    // CONTROL keeps PARTNER_EN at its reset value, as in a dual-polarization receiver.
+    apb_write(ADDRESS_CONTROL, programmed_profile ? 32'h3 : 32'h2);
+    apb_write(programmed_profile ? ADDRESS_GAIN1 : ADDRESS_GAIN0, programmed_profile ? 32'h0703 : 32'h0705);
+    apb_write(ADDRESS_PITCH, 32'h066666);
+
+    // Confirm both tables complete while asleep
+    apb_access(1'b0, ADDRESS_STATUS, 32'h0, status);
+    if (status[4:3] !== 2'b11 || status[1:0] !== 2'd0) begin
+      $display("SLEEP GAP FAIL: STATUS reads %08h, expected both tables complete in ASLEEP", status);
+      $fatal(1);
+    end
+    $display("profile %0d programmed, STATUS %08h, at %0.1f ns", programmed_profile, status, $realtime);
+
+    // Wake with the four-phase handshake
+    @(negedge clk_dsp);
+    sched_wake_req = 1'b1;
+    waits = 0;
+    while (sched_wake_ack !== 1'b1 && waits < WAKE_TIMEOUT) begin
+      @(negedge clk_dsp);
+      waits++;
+    end
+    if (sched_wake_ack !== 1'b1) begin
+      $display("SLEEP GAP FAIL: no sched_wake_ack within %0d cycles", WAKE_TIMEOUT);
+      $fatal(1);
+    end
+    @(negedge clk_dsp);
+    sched_wake_req = 1'b0;
+
+    // Wait for the first valid output
+    waits = 0;
+    while (eq_valid === 10'h0 && waits < WAKE_TIMEOUT) begin
+      @(negedge clk_dsp);
+      waits++;
+    end
+    if (eq_valid === 10'h0) begin
+      $display("SLEEP GAP FAIL: no eq_valid within %0d cycles of the acknowledge", WAKE_TIMEOUT);
+      $fatal(1);
+    end
+    $display("first valid output %03h at %0.1f ns", eq_valid, $realtime);
+  endtask
+
+  // Judge the lanes of a running window
+  // 1.25 samples per symbol is 10 samples per 1.125 GHz cycle at 9 GBd and 5 at 4.5 GBd, one for each active lane.
+  // At the 1.65 pitch limit the sum falls 3% short and only the highest lane loses samples. The sum must therefore
+  // reach 96% of one per active lane and cycle, and a single lane may fall below one by no more than that shortfall
+  // (0.2 at 4.5 GBd, 0.4 at 9 GBd).
+  task automatic check_lanes();
+    int  total;
+    int  lanes;
+    real lane_rate;
+    real total_rate;
+    if (window_cycles != GAP_CYCLES)
+      fail($sformatf("the window counted %0d cycles, expected %0d", window_cycles, GAP_CYCLES));
+    total = 0;
+    lanes = 0;
+    for (int lane = 0; lane < 10; lane++) begin
+      lane_rate = real'(lane_samples[lane]) / GAP_CYCLES;
+      $display("lane %0d: %0d valid samples in %0d cycles, %0.4f per cycle%0s", lane, lane_samples[lane], GAP_CYCLES,
+               lane_rate, active_lanes[lane] ? "" : ", gated at this profile");
+      if (lane_unknown[lane] != 0)
+        fail($sformatf("eq_valid[%0d] is unknown in %0d cycles", lane, lane_unknown[lane]));
+      if (active_lanes[lane]) begin
+        total += lane_samples[lane];
+        lanes++;
+        if (lane_rate < 1.0 - RATE_MARGIN * $countones(active_lanes))
+          fail($sformatf("lane %0d carries %0.4f samples per cycle", lane, lane_rate));
+      end else if (lane_samples[lane] != 0) begin
+        fail($sformatf("eq_valid[%0d] is high in %0d cycles, but the lane is gated at profile %0d", lane,
+                       lane_samples[lane], profile));
+      end
+    end
+    total_rate = real'(total) / GAP_CYCLES;
+    $display("%0d lanes carry %0.4f samples per cycle, %0.3f GS/s, limits %0.2f to %0d", lanes, total_rate,
+             total_rate / (2.0 * DSP_HALF), (1.0 - RATE_MARGIN) * lanes, lanes);
+    if (total_rate < (1.0 - RATE_MARGIN) * lanes || total_rate > lanes)
+      fail($sformatf("%0d lanes carry %0.4f samples per cycle", lanes, total_rate));
+  endtask
+
   initial begin
     if (!$value$plusargs("vcd=%s", vcd_file)) begin
       $display("SLEEP GAP FAIL: no +vcd=FILE");
       $fatal(1);
     end
     during_reset = $test$plusargs("during_reset");
+    if (!$value$plusargs("rate=%s", rate))
+      rate = "";
+    if (!$value$plusargs("coefficients=%s", coef_file))
+      coef_file = "tests/cases/coefficients.hex";
+    if (rate == "") begin
+      profile = -1;
+    end else if (rate == "half") begin
+      profile = 1;
+    end else if (rate == "full") begin
+      profile = 0;
+    end else begin
+      $display("SLEEP GAP FAIL: +rate must be half or full, not %0s", rate);
+      $fatal(1);
+    end
+    active_lanes = profile == 1 ? 10'h155 : 10'h3FF;
+    if (!$value$plusargs("program_profile=%d", programmed_profile))
+      programmed_profile = profile;
     seed = 1;
     adc_data_i = '0;
     adc_data_q = '0;
@@ -128,19 +365,26 @@ module sleep_gap_tb;
     join
     $display("resets released at %0.1f ns, block left in ASLEEP", $realtime);
 
+    // Run a burst at the chosen rate
+    if (profile >= 0) begin
+      $display("burst at %0s rate, profile %0d expected, profile %0d programmed", rate, profile, programmed_profile);
+      start_burst();
+      @(posedge clk_dsp);
+      #(DSP_HALF / 2);
+      dump_window(profile ? "4.5 GBd burst" : "9 GBd burst");
+      check_lanes();
+      $display("SLEEP GAP DONE: window of %0d cycles in %0s", GAP_CYCLES, vcd_file);
+      if (failures != 0) begin
+        $display("SLEEP GAP FAIL: %0d checks of the %0s-rate window failed", failures, rate);
+        $fatal(1);
+      end
+      $finish;
+    end
+
     // Let the gates close, then dump the gap
     repeat (SETTLE_CYCLES) @(posedge clk_dsp);
     #(DSP_HALF / 2);
-    $display("gap window opens at %0.1f ns for %0d cycles", $realtime, GAP_CYCLES);
-    $dumpfile(vcd_file);
-    $dumpvars(1, dut);
-    for (int cycle = 1; cycle <= GAP_CYCLES; cycle++) begin
-      @(posedge clk_dsp);
-      if (cycle % 250 == 0)
-        $display("cycle %0d of the gap, %0.1f ns", cycle, $realtime);
-    end
-    #(DSP_HALF / 2);
-    $dumpflush;
+    dump_window("gap");
 
     // Verdict
     if (valid_cycles != 0) begin

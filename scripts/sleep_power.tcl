@@ -4,6 +4,7 @@ set database $::env(SLEEP_DB)
 set parasitics $::env(SLEEP_SPEF)
 set activity_file $::env(SLEEP_ACTIVITY)
 set output_file $::env(SLEEP_REPORT)
+set window $::env(SLEEP_WINDOW)
 set project_root [file dirname [file dirname [file normalize [info script]]]]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 foreach path [list $database $parasitics $activity_file] {
@@ -81,13 +82,40 @@ if {$pin_count == 0 || $unannotated > 0.01 * $pin_count} {
   utl::error INT 23 "$unannotated of $pin_count pins have no activity"
 }
 
-# Check that every regional gate stays closed
+# Name the regional gates that run in the window
+# The loader gate opens only for coefficient accesses, which are served in ASLEEP, so it stays closed in a burst.
+switch -- $window {
+  gap - reset {
+    set title "sleep gap power"
+    set running {^$}
+  }
+  half {
+    set title "4.5 GBd power (profile 1, odd lanes gated)"
+    set running {^(g_lane\[[02468]\]\.u_gate_lane|u_gate_(window_i|window_q|ted|output))/u_icg$}
+  }
+  full {
+    set title "9 GBd power (profile 0, all lanes)"
+    set running {^(g_lane\[[0-9]\]\.u_gate_lane|u_gate_(window_i|window_q|ted|output))/u_icg$}
+  }
+  default {
+    utl::error INT 29 "SLEEP_WINDOW must be gap, reset, half or full, not $window"
+  }
+}
+
+# Check every regional gate against the window
 set period [get_property [get_clocks clk_dsp] period]
+set clock_density [expr {2.0 / ($period * 1e-9)}]
 set gates 0
+set open_gates 0
 foreach gate [get_cells -filter "ref_name =~ ICG*"] {
   set output [get_pins -of_objects $gate -filter "lib_pin_name == GCLK"]
   lassign [get_property $output activity] density duty origin
-  if {$origin ne "user" || $density != 0} {
+  if {[regexp $running [string map {\\ ""} [get_full_name $gate]]]} {
+    if {$origin ne "user" || abs($density / $clock_density - 1.0) > 0.01} {
+      utl::error INT 30 "[get_full_name $output] toggles at $density per second ($origin), so the gate is not open"
+    }
+    incr open_gates
+  } elseif {$origin ne "user" || $density != 0} {
     utl::error INT 24 "[get_full_name $output] toggles at $density per second ($origin), so the gate is not closed"
   }
   incr gates
@@ -95,14 +123,19 @@ foreach gate [get_cells -filter "ref_name =~ ICG*"] {
 if {$gates != 15} {
   utl::error INT 25 "found $gates regional gates, expected 15"
 }
-puts "$gates regional gates closed through the window"
+set closed_gates [expr {$gates - $open_gates}]
+if {$open_gates == 0} {
+  set gate_summary "$gates regional gates closed"
+} else {
+  set gate_summary "$open_gates regional gates open, $closed_gates closed"
+}
+puts "$gate_summary through the window"
 
 # Check that the always-on branch runs at the clock rate
 set branch [get_pins -of_objects [get_cells clock_always_on*] -filter "direction == output"]
 if {[llength $branch] != 1} {
   utl::error INT 26 "expected one always-on branch buffer, found [llength $branch]"
 }
-set clock_density [expr {2.0 / ($period * 1e-9)}]
 set branch_density [lindex [get_property $branch activity] 0]
 if {abs($branch_density / $clock_density - 1.0) > 0.01} {
   utl::error INT 27 "the always-on branch toggles at $branch_density per second, the clock at $clock_density"
@@ -151,8 +184,8 @@ foreach inst [get_cells *] {
 
 # Write the report
 set report [open $output_file w]
-puts $report "sleep gap power of $database, func mode, TT, extracted parasitics"
-puts $report "activity $activity_file, window $window_ns ns, $gates regional gates closed"
+puts $report "$title of $database, func mode, TT, extracted parasitics"
+puts $report "activity $activity_file, window $window_ns ns, $gate_summary"
 puts $report ""
 puts $report [string trim $groups]
 puts $report ""
@@ -162,6 +195,12 @@ foreach unit [lsort [dict keys $units]] {
 }
 puts $report [format "%-22s %9.3f" total [expr {1e3 * $total}]]
 puts $report [format "%-22s %9.3f" leakage [expr {1e3 * $leakage}]]
+if {$window in {half full}} {
+  set macro_total [dict get $units SRAMs]
+  puts $report ""
+  puts $report [format "%-22s %9.3f" "standard cells" [expr {1e3 * ($total - $macro_total)}]]
+  puts $report [format "%-22s %9.3f" "SRAM macros" [expr {1e3 * $macro_total}]]
+}
 close $report
 puts [exec cat $output_file]
 puts [format "SLEEP POWER PASS %.3f mW at TT, %.3f mW of it leakage" [expr {1e3 * $total}] [expr {1e3 * $leakage}]]
