@@ -37,6 +37,10 @@ module leeboard_tr #(
   output logic         apb_pslverr
 );
 
+  // Top byte of the lane pitch
+  // The loop filter's clamps keep the pitch within 0x063333 to 0x069999, so the byte is a parameter and not a port.
+  localparam logic [7:0] PITCH_TOP = 8'h06;
+
   // Clocks and reset
   logic clk;
   logic pclk_root;
@@ -70,7 +74,7 @@ module leeboard_tr #(
   logic [2:0] set_count;
   logic set_profile;
   logic [15:0] step;
-  logic [23:0] pitch;
+  logic [15:0] pitch_low;
   logic [15:0] partner_pointer;
   logic partner_valid;
   logic [15:0] own_pointer;
@@ -173,10 +177,12 @@ module leeboard_tr #(
   );
 
   // Timing core
-  tr_nco u_nco (
+  tr_nco #(
+    .PITCH_TOP (PITCH_TOP)
+  ) u_nco (
     .clk             (clk),
     .rst_n           (rst_n),
-    .pitch           (pitch),
+    .pitch_low       (pitch_low),
     .step            (step),
     .q_offset        (q_offset_next),
     .profile         (profile),
@@ -213,7 +219,9 @@ module leeboard_tr #(
     .set_profile   (set_profile)
   );
 
-  tr_loop_filter u_loop (
+  tr_loop_filter #(
+    .PITCH_TOP (PITCH_TOP)
+  ) u_loop (
     .clk               (clk),
     .rst_n             (rst_n),
     .error             (error),
@@ -230,7 +238,7 @@ module leeboard_tr #(
     .partner_out_error (partner_out_error),
     .partner_out_valid (partner_out_valid),
     .step              (step),
-    .pitch             (pitch),
+    .pitch_low         (pitch_low),
     .partner_pointer   (partner_pointer),
     .partner_valid     (partner_valid),
     .own_delayed       (own_pointer)
@@ -265,7 +273,8 @@ module leeboard_tr #(
   );
 
   tr_apb_regs #(
-    .TAPS (TAPS)
+    .TAPS      (TAPS),
+    .PITCH_TOP (PITCH_TOP)
   ) u_apb (
     .pclk              (pclk_root),
     .presetn           (presetn),
@@ -288,7 +297,7 @@ module leeboard_tr #(
     .table_miss        (table_miss),
     .drop              (drop),
     .pointer           (pointer),
-    .pitch             (pitch),
+    .pitch_low         (pitch_low),
     .coef_read_data    (coef_read_data),
     .control_profile   (control_profile),
     .partner_enable    (partner_enable),

@@ -1,7 +1,8 @@
 // APB register file and coefficient loader
 
 module tr_apb_regs #(
-  parameter int TAPS = 3
+  parameter int TAPS = 3,
+  parameter logic [7:0] PITCH_TOP = 8'h06
 ) (
   input  logic                        pclk,
   input  logic                        presetn,
@@ -24,7 +25,7 @@ module tr_apb_regs #(
   input  logic                        table_miss,
   input  logic                        drop,
   input  logic [23:0]                 pointer,
-  input  logic [23:0]                 pitch,
+  input  logic [15:0]                 pitch_low,
   input  logic [19:0][8*TAPS-1:0]     coef_read_data,
   output logic                        control_profile,
   output logic                        partner_enable,
@@ -329,7 +330,7 @@ module tr_apb_regs #(
       ADDRESS_QOFFSET: read_value[9:0] = q_offset;
       ADDRESS_GAIN0: read_value[12:0] = {gain_integral[0], 3'b000, gain_proportional[0]};
       ADDRESS_GAIN1: read_value[12:0] = {gain_integral[1], 3'b000, gain_proportional[1]};
-      ADDRESS_PITCH: read_value[23:0] = pitch;
+      ADDRESS_PITCH: read_value[23:0] = {PITCH_TOP, pitch_low};
       ADDRESS_POINTER: read_value[23:0] = pointer;
       ADDRESS_COEF_SELECT: read_value[8:0] = {coef_broadcast, 3'b000, coef_select};
       default: read_value = '0;

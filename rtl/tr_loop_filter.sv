@@ -1,6 +1,8 @@
 // Timing loop filter
 
-module tr_loop_filter (
+module tr_loop_filter #(
+  parameter logic [7:0] PITCH_TOP = 8'h06
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [15:0] error,
@@ -17,7 +19,7 @@ module tr_loop_filter (
   output logic [15:0] partner_out_error,
   output logic        partner_out_valid,
   output logic [15:0] step,
-  output logic [23:0] pitch,
+  output logic [15:0] pitch_low,
   output logic [15:0] partner_pointer,
   output logic        partner_valid,
   output logic [15:0] own_delayed
@@ -26,7 +28,6 @@ module tr_loop_filter (
   localparam logic [31:0] INTEGRATOR_RESET = 32'h0666_6666;
   localparam logic [31:0] INTEGRATOR_LOW = 32'd104018740;
   localparam logic [31:0] INTEGRATOR_HIGH = 32'd110729625;
-  localparam logic [7:0] INTEGRATOR_TOP = 8'h06;
   localparam logic signed [21:0] STEP_LIMIT = 22'sd32767;
 
   logic               own_valid;
@@ -136,6 +137,8 @@ module tr_loop_filter (
     end
   end
 
-  assign pitch = {INTEGRATOR_TOP, integrator[23:8]};
+  // Output the pitch below its fixed top byte
+  // The clamps hold the pitch between 0x063333 and 0x069999, so its top byte is the parameter PITCH_TOP and only the low 16 bits travel.
+  assign pitch_low = integrator[23:8];
 
 endmodule

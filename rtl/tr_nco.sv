@@ -1,9 +1,11 @@
 // Strobe NCO
 
-module tr_nco (
+module tr_nco #(
+  parameter logic [7:0] PITCH_TOP = 8'h06
+) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic [23:0]      pitch,
+  input  logic [15:0]      pitch_low,
   input  logic [15:0]      step,
   input  logic [9:0]       q_offset,
   input  logic             profile,
@@ -26,6 +28,9 @@ module tr_nco (
   localparam logic [23:0] WINDOW_OFFSET = 24'h400000;
   localparam logic [23:0] DROP_MARGIN = 24'h3B8000;
 
+  logic [23:0]                 pitch;
+  logic [CANDIDATES-1:1][23:0] candidate_reg;
+  logic [22:0]                 first_candidate;
   logic [CANDIDATES-1:0][23:0] candidate;
   logic [23:0]                 drop_candidate;
   logic [15:0]                 align_threshold;
@@ -64,16 +69,22 @@ module tr_nco (
 
   // Precompute candidates and thresholds
   // q_offset is QOFFSET as it will be after this edge, so that the step at the next edge tests the q held then.
+  assign pitch = {PITCH_TOP, pitch_low};
   assign step_extended = {{8{step[15]}}, step};
   assign q_negative = q_offset[9] ? {{6{1'b1}}, q_offset, 8'h00} : 24'h000000;
 
   always_ff @(posedge clk) begin
-    for (int k = 0; k < CANDIDATES; k++) begin
-      candidate[k] <= 24'(k) * pitch + step_extended - WINDOW_OFFSET;
+    first_candidate <= 23'(step_extended - WINDOW_OFFSET);
+    for (int k = 1; k < CANDIDATES; k++) begin
+      candidate_reg[k] <= 24'(k) * pitch + step_extended - WINDOW_OFFSET;
     end
     drop_candidate <= 24'(10) * pitch + step_extended - WINDOW_OFFSET + DROP_MARGIN + q_negative;
     align_threshold <= profile ? pitch[23:8] : {1'b0, pitch[23:9]};
   end
+
+  // Set bit 23 of the first candidate
+  // The step lies within 2^15 of zero, so the step less the window offset always lies between 0xBF8000 and 0xC07FFF and needs no flop for that bit.
+  assign candidate = {candidate_reg, {1'b1, first_candidate}};
 
   // Form candidate pointers
   always_comb begin

@@ -30,8 +30,6 @@ module tr_ted (
   logic [PAIRS-1:0][13:0]    term;
   logic [PAIRS-1:0]          outer;
   logic [PAIRS-1:0]          inner;
-  logic [2:0]                negative_outer;
-  logic [2:0]                negative_inner;
   logic                      power_valid;
   logic [15:0]               operand_outer [6];
   logic [15:0]               operand_inner [6];
@@ -53,15 +51,6 @@ module tr_ted (
       rest = rest - 4'd5;
     end
     return rest[2:0];
-  endfunction
-
-  function automatic logic [2:0] count_ones(input logic [PAIRS-1:0] bits);
-    logic [2:0] total;
-    total = '0;
-    for (int j = 0; j < PAIRS; j++) begin
-      total = total + 3'(bits[j]);
-    end
-    return total;
   endfunction
 
   function automatic logic [31:0] compress(input logic [15:0] a, input logic [15:0] b, input logic [15:0] c);
@@ -136,8 +125,6 @@ module tr_ted (
     outer <= pair_outer;
     inner <= pair_inner;
     negative <= pair_negative;
-    negative_outer <= count_ones(pair_outer & pair_negative);
-    negative_inner <= count_ones(pair_inner & pair_negative);
   end
 
   always_ff @(posedge clk) begin
@@ -157,13 +144,14 @@ module tr_ted (
   end
 
   // Sum each weight group in carry-save form
+  // The five pair counts are 0 to 4 in some order, so each group negates exactly one pair and takes one carry-in to complete its two's complement.
   always_comb begin
     for (int j = 0; j < PAIRS; j++) begin
       operand_outer[j] = outer[j] ? 16'(signed'(term[j])) : 16'h0000;
       operand_inner[j] = inner[j] ? 16'(signed'(term[j])) : 16'h0000;
     end
-    operand_outer[PAIRS] = 16'(negative_outer);
-    operand_inner[PAIRS] = 16'(negative_inner);
+    operand_outer[PAIRS] = 16'd1;
+    operand_inner[PAIRS] = 16'd1;
     sum_outer = reduce(operand_outer);
     sum_inner = reduce(operand_inner);
   end
