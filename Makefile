@@ -24,8 +24,8 @@ STAGE_COMMON := flow/libraries.tcl flow/common.tcl $(SDC_FILES)
 # ---------------------------------------------------------------------------
 # Synthesis
 
-# DFFHQx4 has no scan twin, and the platform overwrites any list set in the design's own settings.
-DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+# The list lives in flow/common.tcl, and the platform overwrites any list set in the design's own settings.
+DONT_USE_CELLS := $(shell sed -n 's/^set dont_use_cells {\(.*\)}$$/\1/p' flow/common.tcl)
 SYNTH_HASH := $(call content_hash,$(DONT_USE_CELLS) $(RTL_FILES),$(RTL_FILES) flow/config.mk)
 ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/leeboard_tr/base
 
@@ -94,7 +94,7 @@ $(STAMPS)/scan-$(SCAN_HASH): $(STAMPS)/pdn-$(PDN_HASH)
 # ---------------------------------------------------------------------------
 # Placement
 
-GLOBAL_PLACE_HASH := $(call content_hash,$(SCAN_HASH),flow/global_place.tcl flow/scan_chains.tcl $(STAGE_COMMON))
+GLOBAL_PLACE_HASH := $(call content_hash,$(SCAN_HASH),flow/global_place.tcl flow/scan_chains.tcl flow/clock_walk.tcl $(STAGE_COMMON))
 PLACE_HASH := $(call content_hash,$(GLOBAL_PLACE_HASH),flow/place.tcl flow/congestion.tcl flow/layout_image.py $(STAGE_COMMON))
 
 .PHONY: global-place place
@@ -222,74 +222,47 @@ $(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/eco-$(ECO_HASH)
 	touch $@
 
 # ---------------------------------------------------------------------------
-# Scan ECO of release 1.0.1
-# A metal-only change of the final database: new scan connections, and only the nets whose pins change are routed again.
+# Scan hops and port slack
 
-SCAN_ECO_HASH := $(call content_hash,$(FINAL_HASH),eco/scan_eco.tcl eco/scan_plan.py flow/corners.tcl $(STAGE_COMMON))
-ECO_BUILD := $(FLOW_BUILD)/scan_eco
-SCAN_ECO_THREADS := 8
-
-.PHONY: scan-eco
-scan-eco: $(STAMPS)/scan_eco-$(SCAN_ECO_HASH)
-
-$(STAMPS)/scan_eco-$(SCAN_ECO_HASH): $(STAMPS)/final-$(FINAL_HASH)
-	rm -rf $(ECO_BUILD)
-	mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports
-	$(FLOW_ENV) ECO_DIR=$(ECO_BUILD) openroad -exit -no_init -threads $(SCAN_ECO_THREADS) eco/scan_eco.tcl 2>&1 | tee $(ECO_BUILD)/logs/scan_eco.log
-	$(MAKE) --no-print-directory scan-eco-gds
-	$(PYTHON_EXE) flow/layout_image.py $(FLOW_HOME)/platforms/asap7 $(ECO_BUILD)/final.def $(ECO_BUILD)/reports/final.png
-	rm -f $(STAMPS)/scan_eco-*
-	touch $@
-
-# The layer file names its LEFs relative to the DEF's folder, so the ECO gets its own beside its DEF.
-.PHONY: scan-eco-gds
-scan-eco-gds:
-	mkdir -p $(ECO_BUILD)/klayout
-	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(ECO_BUILD)/klayout/tech.lef
-	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
-	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-	  --output $(ECO_BUILD)/klayout/asap7.lyt \
-	  --lef-files $(ECO_BUILD)/klayout/tech.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
-	  --reference-dir $(ECO_BUILD)
-	$(call write_gds,$(ECO_BUILD)/final.def,$(ECO_BUILD)/final.gds,$(ECO_BUILD)/logs/gds.log,$(ECO_BUILD)/klayout/asap7.lyt)
-	grep -q "No orphan cells" $(ECO_BUILD)/logs/gds.log
-	! grep -q "Invalid via name" $(ECO_BUILD)/logs/gds.log
-
-# Every output-port register must end its chain or feed a scan input within 10 um; release 1.0 breaks the rule and must fail.
+# Every output-port register must end its chain or feed a scan input within 10 um.
 HOPS_OPENROAD := openroad -exit -no_init -threads 2
+HOPS_LIMIT_UM := 10
 .PHONY: scan-hops scan-hops-bad
-scan-hops: scan-eco
-	HOPS_DB=$(ECO_BUILD)/final.odb HOPS_SPEF=$(ECO_BUILD)/final.spef HOPS_REPORT=$(ECO_BUILD)/reports/scan_hops.rpt FLOW_HOME=$(FLOW_HOME) \
-	  $(HOPS_OPENROAD) scripts/port_scan_hops.tcl > $(ECO_BUILD)/logs/scan_hops.log 2>&1 || { cat $(ECO_BUILD)/logs/scan_hops.log; exit 1; }
-	cat $(ECO_BUILD)/reports/scan_hops.rpt
+scan-hops: final
+	HOPS_DB=$(FLOW_BUILD)/final.odb HOPS_SPEF=$(FLOW_BUILD)/final.spef HOPS_REPORT=$(FLOW_BUILD)/reports/scan_hops.rpt \
+	  HOPS_LIMIT_UM=$(HOPS_LIMIT_UM) FLOW_HOME=$(FLOW_HOME) \
+	  $(HOPS_OPENROAD) scripts/port_scan_hops.tcl > $(FLOW_BUILD)/logs/scan_hops.log 2>&1 || { cat $(FLOW_BUILD)/logs/scan_hops.log; exit 1; }
+	cat $(FLOW_BUILD)/reports/scan_hops.rpt
 
+# The same check with a limit of 1 um must fail on the same database.
 scan-hops-bad: final
-	@mkdir -p $(FLOW_BUILD)/reports $(FLOW_BUILD)/logs
-	@echo "scan hop check on the release 1.0 database"
-	if HOPS_DB=$(FLOW_BUILD)/final.odb HOPS_SPEF=$(FLOW_BUILD)/final.spef HOPS_REPORT=$(FLOW_BUILD)/reports/scan_hops.rpt FLOW_HOME=$(FLOW_HOME) \
-	    $(HOPS_OPENROAD) scripts/port_scan_hops.tcl > $(FLOW_BUILD)/logs/scan_hops.log 2>&1; then \
-	  echo "the scan hop check passed release 1.0"; exit 1; \
+	@echo "scan hop check with a limit of 1 um"
+	if HOPS_DB=$(FLOW_BUILD)/final.odb HOPS_SPEF=$(FLOW_BUILD)/final.spef HOPS_REPORT=$(FLOW_BUILD)/reports/scan_hops_bad.rpt \
+	    HOPS_LIMIT_UM=1 FLOW_HOME=$(FLOW_HOME) $(HOPS_OPENROAD) scripts/port_scan_hops.tcl > $(FLOW_BUILD)/logs/scan_hops_bad.log 2>&1; then \
+	  echo "the scan hop check passed a limit of 1 um"; exit 1; \
 	fi
-	grep "partner_out_error\[8\] .* FAIL" $(FLOW_BUILD)/reports/scan_hops.rpt
-	@echo "the scan hop check failed on release 1.0, as it must"
+	grep -m 3 " FAIL" $(FLOW_BUILD)/reports/scan_hops_bad.rpt
+	@echo "the scan hop check failed at 1 um, as it must"
 
-# Partner output slack at SS must reach 170 ps after the ECO, and the equalizer outputs must lose nothing against release 1.0.
+# Partner output slack at SS must stay at 170 ps or more, as in release 1.0.1.
 PARTNER_MIN_PS := 170
-.PHONY: scan-eco-slack
-scan-eco-slack: scan-eco
+PARTNER_REFERENCE := runs/partner_slack_1.0.1.rpt
+.PHONY: port-slack port-slack-bad
+port-slack: final
 	$(MAKE) --no-print-directory partner-slack INTEGRATION_DB=$(FLOW_BUILD)/final.odb INTEGRATION_SPEF=$(FLOW_BUILD)/final.spef \
 	  INTEGRATION_DIR=$(FLOW_BUILD)/integration > /dev/null
-	$(MAKE) --no-print-directory partner-slack INTEGRATION_DB=$(ECO_BUILD)/final.odb INTEGRATION_SPEF=$(ECO_BUILD)/final.spef \
-	  INTEGRATION_DIR=$(ECO_BUILD)/integration > /dev/null
-	$(PYTHON_EXE) scripts/eco_slack.py --before $(FLOW_BUILD)/integration/partner_slack.rpt --after $(ECO_BUILD)/integration/partner_slack.rpt \
+	$(PYTHON_EXE) scripts/port_slack.py --reference $(PARTNER_REFERENCE) --report $(FLOW_BUILD)/integration/partner_slack.rpt \
 	  --partner-min $(PARTNER_MIN_PS)
-	@echo "slack comparison with release 1.0 in place of the ECO"
-	if $(PYTHON_EXE) scripts/eco_slack.py --before $(FLOW_BUILD)/integration/partner_slack.rpt --after $(FLOW_BUILD)/integration/partner_slack.rpt \
-	    --partner-min $(PARTNER_MIN_PS) > $(ECO_BUILD)/logs/eco_slack_bad.log 2>&1; then \
-	  echo "the slack comparison passed release 1.0"; exit 1; \
+
+# Release 1.0's figures, with the long scan hop on partner_out_error[8], must fail.
+port-slack-bad:
+	@echo "port slack check on the figures of release 1.0"
+	if $(PYTHON_EXE) scripts/port_slack.py --reference $(PARTNER_REFERENCE) --report runs/partner_slack_1.0.rpt \
+	    --partner-min $(PARTNER_MIN_PS) > build/port_slack_bad.log 2>&1; then \
+	  echo "the port slack check passed release 1.0"; exit 1; \
 	fi
-	grep "^FAIL partner output slack" $(ECO_BUILD)/logs/eco_slack_bad.log
-	@echo "the slack comparison failed on release 1.0, as it must"
+	grep "^FAIL partner output slack" build/port_slack_bad.log
+	@echo "the port slack check failed on release 1.0, as it must"
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -326,7 +299,8 @@ SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: test test-model test-bench test-compare test-latency test-xprop test-early
-test: test-model test-bench test-compare test-latency test-xprop ci-place test-early test-scan test-sleep-gates test-sleep-gates-bad
+test: test-model test-bench test-compare test-latency test-xprop ci-place test-early test-scan test-sleep-gates test-sleep-gates-bad \
+  test-dead-logic
 
 test-model:
 	@echo "model unit tests"
@@ -382,6 +356,8 @@ test-sleep-gates-bad:
 include scripts/reports.mk
 include flow/views.mk
 include scripts/integration.mk
+include scripts/power_split.mk
+include scripts/dead_logic.mk
 
 # Hand-off views come from the final database.
 views: $(STAMPS)/final-$(FINAL_HASH)
@@ -399,29 +375,18 @@ signoff: final
 	tests/scan_shift/run.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt || status=1; \
 	tests/reset_xprop/run.sh $(FLOW_BUILD)/final.v || status=1; \
 	tests/reset_xprop/run.sh --rtl || status=1; \
-	$(MAKE) --no-print-directory signoff-scan-eco || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: some parts failed"; fi; \
-	exit $$status
-
-# Release 1.0.1: the scan ECO's own configuration, views and checks
-SCAN_ECO_CONFIG := signoff/leeboard_tr_scan_eco.toml
-ECO_VIEWS := VIEWS_DB=$(ECO_BUILD)/final.odb VIEWS_DIR=$(ECO_BUILD)/views
-ECO_REPORTS := DB=$(ECO_BUILD)/final.odb REPORT_DIR=$(ECO_BUILD)/reports REPORT_LOG_DIR=$(ECO_BUILD)/logs
-
-.PHONY: signoff-scan-eco
-signoff-scan-eco: scan-eco
-	@status=0; \
-	$(MAKE) --no-print-directory views $(ECO_VIEWS) || status=1; \
-	$(MAKE) --no-print-directory views-compare FLOW_BUILD=$(ECO_BUILD) $(ECO_VIEWS) MODEL_RST=$(ECO_BUILD)/views/model_comparison.rst || status=1; \
-	signoff run $(SCAN_ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory clock-report $(ECO_REPORTS) || status=1; \
-	$(MAKE) --no-print-directory layout-report $(ECO_REPORTS) || status=1; \
 	$(MAKE) --no-print-directory scan-hops || status=1; \
 	$(MAKE) --no-print-directory scan-hops-bad || status=1; \
-	$(MAKE) --no-print-directory scan-eco-slack || status=1; \
-	tests/scan_shift/run.sh $(ECO_BUILD)/final.v $(ECO_BUILD)/scan_chains.txt || status=1; \
-	tests/reset_xprop/run.sh $(ECO_BUILD)/final.v || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff-scan-eco: some parts failed"; fi; \
+	$(MAKE) --no-print-directory port-slack || status=1; \
+	$(MAKE) --no-print-directory port-slack-bad || status=1; \
+	$(MAKE) --no-print-directory dead-logic || status=1; \
+	$(MAKE) --no-print-directory power-split || status=1; \
+	$(MAKE) --no-print-directory power-split-bad || status=1; \
+	$(MAKE) --no-print-directory sleep-power INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
+	$(MAKE) --no-print-directory sleep-power-limit INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
+	$(MAKE) --no-print-directory sleep-power-limit-bad INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
+	$(MAKE) --no-print-directory half-rate-power INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: some parts failed"; fi; \
 	exit $$status
 
 # Print the stage hashes
@@ -429,4 +394,3 @@ signoff-scan-eco: scan-eco
 stage-hashes:
 	@echo synth $(SYNTH_HASH) floorplan $(FLOORPLAN_HASH) pdn $(PDN_HASH) scan $(SCAN_HASH) global_place $(GLOBAL_PLACE_HASH) place $(PLACE_HASH)
 	@echo cts $(CTS_HASH) global_route $(GLOBAL_ROUTE_HASH) route $(ROUTE_HASH) vt $(VT_HASH) eco $(ECO_HASH) final $(FINAL_HASH)
-	@echo scan_eco $(SCAN_ECO_HASH)

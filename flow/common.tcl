@@ -1,5 +1,10 @@
 # Shared stage steps
 
+# Cells kept out of synthesis and repair
+# Scan flops and clock gates come only from their own stages, and DFFHQx4 has no scan twin. The platform also keeps out every gate below x1 to ease congestion, but this block routes with room to spare, so the half-drive gates (xp5, xp67) and hold buffers (HB*xp67) are used. The quarter- and third-drive gates stay out, since they left the NCO and phase adders with 60 to 80 ps slews at SS.
+set dont_use_cells {SDF* ICG* DFFHQx4_ASAP7* *xp25_ASAP7* *xp33_ASAP7*}
+
+
 # Read the flow constraints and stop on any name that matches nothing
 proc read_flow_constraints {} {
   utl::teeStringBegin

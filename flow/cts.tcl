@@ -8,7 +8,7 @@ source $flow_dir/common.tcl
 read_db $build_dir/5_place.odb
 read_flow_constraints
 set_layers_and_parasitics
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_use $dont_use_cells
 
 set db [ord::get_db]
 set block [ord::get_db_block]

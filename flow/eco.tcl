@@ -10,7 +10,7 @@ read_db $build_dir/7_3_vt.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_layers_and_parasitics
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -34,16 +34,16 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Size the core for 52% utilization at an aspect of 1.3
+# Keep the frozen outline
+# The core was sized at the first synthesis for 52% utilization at an aspect of 1.3 and has been fixed since RTL freeze, so every release keeps the die, pins and grid of release 1.0 whatever its synthesized area.
 set site_width 0.054
 set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / 0.52}]
-set core_height [expr {$row_height * round(sqrt($core_area / 1.3) / $row_height)}]
-set core_width [expr {$site_width * round(1.3 * $core_height / $site_width)}]
+set core_width [expr {3406 * $site_width}]
+set core_height [expr {524 * $row_height}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
-puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height $die_width $die_height]
+puts [format "core %.3f x %.3f um, die %.3f x %.3f um, %.1f%% filled at synthesis" $core_width $core_height $die_width $die_height [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

@@ -8,7 +8,7 @@ source $flow_dir/common.tcl
 read_db $build_dir/4_scan.odb
 read_flow_constraints
 set_layers_and_parasitics
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_use $dont_use_cells
 
 # Check the constraints and the database
 check_constraints

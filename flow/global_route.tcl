@@ -10,7 +10,7 @@ read_db $build_dir/6_cts.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_layers_and_parasitics
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}
+set_dont_use $dont_use_cells
 
 # Set the routing layers
 # Clock nets stay on M4 and above, where the wires are wider and the tree's estimate was made. Signals may use M2 to M7, and M1 only for pin access.
@@ -23,11 +23,12 @@ global_connect
 
 # Repair on the routed estimate
 # Wires now follow their guides, which moves some slack, so setup and hold are repaired once more before detailed routing.
+# Legalization and the incremental route after the repair took 22 ps from the worst path on the half-drive cells of release 1.1 (11 ps in 1.0.1), so the margin here is 20 ps.
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 upsize_slew_drivers 3
-repair_timing -setup -setup_margin 10 -skip_last_gasp
+repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 8
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/global_route_congestion_final.rpt

@@ -12,3 +12,4 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
 }
 read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
+
