@@ -5,64 +5,7 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set chain_count 16
 
-# Find the clock root of a flop
-# Clock paths run from a root mux through clock gates and buffers, so the walk follows each driver's clock or data input back to one of the two muxes.
-proc clock_root {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$depth < 20} {incr depth} {
-    if {$net eq "NULL"} {
-      return ""
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq ""} {
-      return ""
-    }
-    set name [$driver getName]
-    if {[regexp {^u_clock_mux_(dsp|pclk)/} $name -> root]} {
-      return $root
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      set net [[$driver findITerm CLK] getNet]
-    } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      set net [[$driver findITerm A] getNet]
-    } else {
-      return ""
-    }
-  }
-  return ""
-}
-
-# Find the clock gate of a flop
-# The name of the first clock gate up the clock path marks the flop's clock region, and flops without one share the region "free".
-proc clock_region {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$depth < 20} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || [string match u_clock_mux_* [$driver getName]]} {
-      return free
-    }
-    set master [[$driver getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$driver getName]
-    }
-    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
-      return free
-    }
-    set net [[$driver findITerm A] getNet]
-  }
-  return free
-}
+source [file join [file dirname [info script]] clock_walk.tcl]
 
 # Collect the scan flops by clock root
 set flops(dsp) {}
@@ -158,6 +101,348 @@ foreach chain $chains {
   lappend reordered $chain
 }
 set chains $reordered
+
+# Find the output-port registers
+# A register whose QN reaches an output port through repeaters also drives its scan hop, so a long hop loads the port path.
+set port_registers [dict create]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  for {set depth 0} {$depth < 10} {incr depth} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match SDFH* $master]} {
+      dict set port_registers $driver 1
+      break
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+if {[dict size $port_registers] == 0} {
+  utl::error FLW 152 "no output port traces back to a scan flop"
+}
+
+# Note flop centres and clock regions
+foreach chain $chains {
+  foreach flop $chain {
+    set box [$flop getBBox]
+    set centre($flop) [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set region_of($flop) [clock_region $flop]
+  }
+}
+
+proc hop_length {from to} {
+  lassign $::centre($from) x0 y0
+  lassign $::centre($to) x1 y1
+  return [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+}
+
+proc long_hops {chain} {
+  set found {}
+  foreach flop [lrange $chain 0 end-1] next [lrange $chain 1 end] {
+    if {[dict exists $::port_registers $flop] && [hop_length $flop $next] > $::hop_limit} {
+      lappend found $flop
+    }
+  }
+  return $found
+}
+
+# Walk a group of flops along its spanning tree, ending on the root
+# A flop at even depth comes before its subtree and one at odd depth after it, so neighbours in the walk are at most three tree edges apart.
+proc walk_subtree {tree flop odd} {
+  set order {}
+  if {!$odd} {
+    lappend order $flop
+  }
+  if {[dict exists $tree $flop]} {
+    foreach child [dict get $tree $flop] {
+      lappend order {*}[walk_subtree $tree $child [expr {!$odd}]]
+    }
+  }
+  if {$odd} {
+    lappend order $flop
+  }
+  return $order
+}
+
+proc tree_walk {members root} {
+  set tree [dict create]
+  set outside [lsearch -all -inline -exact -not $members $root]
+  foreach flop $outside {
+    set gap($flop) [hop_length $root $flop]
+    set link($flop) $root
+  }
+  while {[llength $outside]} {
+    set nearest [lindex $outside 0]
+    foreach flop $outside {
+      if {$gap($flop) < $gap($nearest)} {
+        set nearest $flop
+      }
+    }
+    set outside [lsearch -all -inline -exact -not $outside $nearest]
+    dict lappend tree $link($nearest) $nearest
+    foreach flop $outside {
+      if {[hop_length $nearest $flop] < $gap($flop)} {
+        set gap($flop) [hop_length $nearest $flop]
+        set link($flop) $nearest
+      }
+    }
+  }
+  return [walk_subtree $tree $root 1]
+}
+
+# Count the long port-register hops of the row order
+# 8 um between cell centres, since detailed placement still moves cells by about 1 um and the sign-off hop check allows 10 um.
+set hop_limit 8.0
+set row_order $chains
+set long {}
+foreach chain $chains {
+  lappend long {*}[long_hops $chain]
+}
+puts "output-port registers: [dict size $port_registers], [llength $long] with a scan hop over $hop_limit um in the row order"
+
+# Rebuild the runs made of port registers only
+# Every hop of such a run loads a port, its exit included, and inside the run there is no flop that could take a long hop over. Such a run is split into groups whose flops reach each other within the limit. Each group is walked to its flop nearest to a flop of the chain that drives no port, and that flop is then brought in after the walk.
+set rebuilt 0
+set brought 0
+set reordered {}
+foreach chain $chains {
+  set others {}
+  foreach flop $chain {
+    if {![dict exists $port_registers $flop]} {
+      lappend others $flop
+    }
+  }
+  set runs {}
+  set run {}
+  foreach flop $chain {
+    if {[llength $run] && $region_of($flop) ne $region_of([lindex $run end])} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $flop
+  }
+  lappend runs $run
+
+  set result {}
+  set exits {}
+  foreach run $runs next [lrange $runs 1 end] {
+    set mixed 0
+    foreach flop $run {
+      incr mixed [expr {![dict exists $port_registers $flop]}]
+    }
+    if {$mixed || [llength [long_hops [concat $run [lindex $next 0]]]] == 0} {
+      lappend result {*}$run
+      continue
+    }
+    incr rebuilt
+
+    # Split the run into groups
+    set left $run
+    while {[llength $left]} {
+      set group [list [lindex $left 0]]
+      set left [lrange $left 1 end]
+      for {set k 0} {$k < [llength $group]} {incr k} {
+        set far {}
+        foreach flop $left {
+          if {[hop_length [lindex $group $k] $flop] <= $hop_limit} {
+            lappend group $flop
+          } else {
+            lappend far $flop
+          }
+        }
+        set left $far
+      }
+
+      # Walk each group to its exit
+      set root [lindex $group 0]
+      set root_gap 1e9
+      foreach flop $group {
+        foreach other $others {
+          if {[hop_length $flop $other] < $root_gap} {
+            set root $flop
+            set root_gap [hop_length $flop $other]
+          }
+        }
+      }
+      lappend result {*}[tree_walk $group $root]
+      lappend exits $root
+    }
+  }
+
+  # Bring a flop that drives no port in after each walk
+  # The chain's last flop keeps its place, and each flop serves one walk.
+  set taken {}
+  foreach root $exits {
+    set position [lsearch -exact $result $root]
+    if {$position == [llength $result] - 1 || [hop_length $root [lindex $result [expr {$position + 1}]]] <= $hop_limit} {
+      continue
+    }
+    set guest ""
+    foreach other [lrange $result 0 end-1] {
+      if {![dict exists $port_registers $other] && $other ni $taken && [hop_length $root $other] <= $hop_limit
+          && ($guest eq "" || [hop_length $root $other] < [hop_length $root $guest])} {
+        set guest $other
+      }
+    }
+    if {$guest ne ""} {
+      set result [lsearch -all -inline -exact -not $result $guest]
+      set result [linsert $result [expr {[lsearch -exact $result $root] + 1}] $guest]
+      lappend taken $guest
+      incr brought
+    }
+  }
+  lappend reordered $result
+}
+set chains $reordered
+set long {}
+foreach chain $chains {
+  lappend long {*}[long_hops $chain]
+}
+puts "rebuilt $rebuilt runs of port registers, brought $brought flops in after their walks, [llength $long] long hops left"
+
+# Move port registers off the long hops left
+# A register is first put right before the nearest flop of its chain and clock region within the limit, alone or with up to 7 flops of its region before it, in their order or turned round. Failing that, the nearest flop of its chain within the limit that drives no port is brought in after it, and only then does it go to the end of its chain, if no port register holds that end. The end comes last because the last flop drives the wire to the scan_out buffer at the south edge, which the hop check does not count.
+# A move is taken only if the chain is left with fewer long port-register hops. Otherwise a register at the end of a run of port registers would just hand its hop to the one before it.
+set ends 0
+while {[llength $long]} {
+  set progress 0
+  foreach flop $long {
+    for {set index 0} {[lsearch -exact [lindex $chains $index] $flop] < 0} {incr index} {}
+    set chain [lindex $chains $index]
+    set position [lsearch -exact $chain $flop]
+    if {$position == [llength $chain] - 1} {
+      continue
+    }
+    set old_hop [hop_length $flop [lindex $chain [expr {$position + 1}]]]
+    if {$old_hop <= $hop_limit} {
+      continue
+    }
+    set count [llength [long_hops $chain]]
+    set result ""
+
+    # Try the register and the flops of its region before it
+    for {set size 1} {$size <= 8 && $result eq ""} {incr size} {
+      set first [expr {$position - $size + 1}]
+      if {$first < 0 || $region_of([lindex $chain $first]) ne $region_of($flop)} {
+        break
+      }
+      set stretch [lrange $chain $first $position]
+      set rest [lreplace $chain $first $position]
+      set orders [list $stretch]
+      if {$size > 1} {
+        lappend orders [lreverse $stretch]
+      }
+      foreach order $orders {
+        set targets {}
+        foreach other $rest {
+          if {$region_of($other) eq $region_of($flop) && [hop_length [lindex $order end] $other] <= $hop_limit} {
+            lappend targets [list $other [hop_length [lindex $order end] $other]]
+          }
+        }
+        foreach target [lsort -real -index 1 $targets] {
+          set other [lindex $target 0]
+          set trial [linsert $rest [lsearch -exact $rest $other] {*}$order]
+          if {[llength [long_hops $trial]] < $count} {
+            set result $trial
+            set what [$flop getName]
+            if {$size == 2} {
+              append what " and the flop before it"
+            } elseif {$size > 2} {
+              append what " and the [expr {$size - 1}] flops before it"
+            }
+            puts "moved $what off a [format %.1f $old_hop] um hop, to before [$other getName]"
+            break
+          }
+        }
+        if {$result ne ""} {
+          break
+        }
+      }
+    }
+
+    # Try a flop that drives no port
+    if {$result eq ""} {
+      set candidates {}
+      foreach other [lrange $chain 0 end-1] {
+        if {![dict exists $port_registers $other] && [hop_length $flop $other] <= $hop_limit} {
+          lappend candidates [list $other [hop_length $flop $other]]
+        }
+      }
+      foreach candidate [lsort -real -index 1 $candidates] {
+        set other [lindex $candidate 0]
+        set trial [lsearch -all -inline -exact -not $chain $other]
+        set trial [linsert $trial [expr {[lsearch -exact $trial $flop] + 1}] $other]
+        if {[llength [long_hops $trial]] < $count} {
+          set result $trial
+          incr brought
+          puts "brought [$other getName] ($region_of($other)) in after [$flop getName], off a [format %.1f $old_hop] um hop"
+          break
+        }
+      }
+    }
+
+    # Try the chain end
+    if {$result eq ""} {
+      set rest [lreplace $chain $position $position]
+      set trial [concat $rest [list $flop]]
+      if {![dict exists $port_registers [lindex $rest end]] && ![string match *sync_stage1* [$flop getName]] && [llength [long_hops $trial]] < $count} {
+        set result $trial
+        incr ends
+        set pin [[lindex [[$block findBTerm "scan_out\[$index\]"] getBPins] 0] getBBox]
+        lassign $centre($flop) x y
+        set wire [expr {abs($x - ([$pin xMin] + [$pin xMax]) / 2.0 / $dbu) + abs($y - ([$pin yMin] + [$pin yMax]) / 2.0 / $dbu)}]
+        puts "moved [$flop getName] off a [format %.1f $old_hop] um hop to the end of chain $index, [format %.1f $wire] um from its scan_out pin"
+      }
+    }
+
+    if {$result ne ""} {
+      set chains [lreplace $chains $index $index $result]
+      set progress 1
+    }
+  }
+  set long {}
+  foreach chain $chains {
+    lappend long {*}[long_hops $chain]
+  }
+  if {[llength $long] && !$progress} {
+    utl::error FLW 153 "no move within $hop_limit um shortens the scan hop of output-port registers [join [lmap flop $long {$flop getName}] {, }]"
+  }
+}
+
+# Report the moved registers and the longest hop
+foreach chain $row_order {
+  foreach flop $chain next [lrange $chain 1 end] {
+    set row_next($flop) $next
+  }
+}
+set moved 0
+set longest 0.0
+set longest_name none
+foreach chain $chains {
+  foreach flop $chain next [lrange $chain 1 end] {
+    if {![dict exists $port_registers $flop]} {
+      continue
+    }
+    if {$next ne $row_next($flop)} {
+      incr moved
+    }
+    if {$next ne "" && [hop_length $flop $next] > $longest} {
+      set longest [hop_length $flop $next]
+      set longest_name [$flop getName]
+    }
+  }
+}
+puts "$moved output-port registers have a new successor, $brought flops were brought in after port registers, $ends port registers went to chain ends"
+puts "longest output-port register scan hop [format %.1f $longest] um ($longest_name)"
 
 # Buffer a scan port next to its pin
 # The synthesized scan_out ports are tied low, so their ties go and every scan port gets a buffer beside its pin.

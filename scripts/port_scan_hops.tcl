@@ -5,14 +5,30 @@ set database $::env(HOPS_DB)
 set parasitics $::env(HOPS_SPEF)
 set report_file $::env(HOPS_REPORT)
 set limit [expr {[info exists ::env(HOPS_LIMIT_UM)] ? $::env(HOPS_LIMIT_UM) : 10.0}]
-foreach path [list $database $parasitics] {
+set inputs [list $database]
+if {$parasitics ne "placement"} {
+  lappend inputs $parasitics
+}
+foreach path $inputs {
   if {![file exists $path]} {
     utl::error INT 61 "missing $path"
   }
 }
 source $project_root/flow/libraries.tcl
+source $project_root/flow/clock_walk.tcl
 read_db $database
-read_spef $parasitics
+
+# Read the extracted wires, or estimate them before routing
+# HOPS_SPEF set to "placement" stands for a database that has no SPEF yet. Its wires are then estimated from the cell places.
+if {$parasitics eq "placement"} {
+  source $project_root/flow/common.tcl
+  set_layers_and_parasitics
+  estimate_parasitics -placement
+  set wire_source "estimated from placement"
+} else {
+  read_spef $parasitics
+  set wire_source "on its extracted wires"
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -59,7 +75,7 @@ proc pin_cap {iterm} {
   }
   return [get_property [lindex $lib_pins 0] capacitance]
 }
-# Total capacitance of a net on its extracted wires, at SS (the larger figure of report_net)
+# Total capacitance of a net at SS (the larger figure of report_net)
 proc net_capacitance {net} {
   sta::with_output_to_variable text [list report_net -digits 2 [$net getName]]
   if {![regexp {Total capacitance: *[0-9.]+-([0-9.]+)} $text -> total]} {
@@ -67,30 +83,6 @@ proc net_capacitance {net} {
   }
   return $total
 }
-# The first clock gate up a flop's clock path names its clock region; flops without one share "free".
-proc clock_region {flop} {
-  set net [[$flop findITerm CLK] getNet]
-  for {set depth 0} {$depth < 30} {incr depth} {
-    if {$net eq "NULL"} {
-      return free
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      return free
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst getName]
-    }
-    if {![is_repeater $master]} {
-      return free
-    }
-    set net [[input_of $inst] getNet]
-  }
-  return free
-}
-
 # Follow a scan load to the scan input that it reaches: through hold buffers to an SI pin, or to a scan_out port.
 proc scan_target {iterm} {
   set inst [$iterm getInst]
@@ -255,7 +247,7 @@ foreach name [lsort -dictionary [array names ports_of]] {
 set report [open $report_file w]
 puts $report "scan hops of the output-port registers in $database, limit $limit um"
 puts $report "hop: register to the next scan flop, or to a hold buffer on the way if farther (cell centres, Manhattan)"
-puts $report "load_fF: pin capacitance at SS of the first cell on the scan path; net_fF: the register's net on its extracted wires at SS"
+puts $report "load_fF: pin capacitance at SS of the first cell on the scan path; net_fF: the register's net $wire_source at SS"
 puts $report "a register passes when it ends its chain, hops at most the limit, or feeds the nearest flop of its clock region where none lies within the limit"
 puts $report ""
 puts $report [format "%-34s %-45s %6s %6s %7s  %s" port register hop_um load_fF net_fF status]
