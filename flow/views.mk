@@ -107,8 +107,11 @@ views-compare-bad:
 
 # Copy the hand-off views into the repository
 VIEWS_COMMITTED := leeboard_tr.lef leeboard_tr_slow.lib leeboard_tr_fast.lib leeboard_tr_func.sdc leeboard_tr_shift.sdc
+# Each release keeps its views in a folder of its own.
+VIEWS_RELEASE ?= views/1.1
+
 views-update:
 	@for name in $(VIEWS_COMMITTED); do test -s $(VIEWS_DIR)/$$name || { echo "missing $(VIEWS_DIR)/$$name, run make views first"; exit 1; }; done
-	mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) views/
-	@echo "copied $(VIEWS_COMMITTED) to views/"
+	mkdir -p $(VIEWS_RELEASE)
+	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) $(VIEWS_RELEASE)/
+	@echo "copied $(VIEWS_COMMITTED) to $(VIEWS_RELEASE)/"

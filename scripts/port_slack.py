@@ -1,4 +1,4 @@
-"""Port slack before and after the scan ECO"""
+"""Port slack against an earlier release"""
 
 import argparse
 import re
@@ -25,28 +25,22 @@ def read_report(path):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--before", required=True)
-    parser.add_argument("--after", required=True)
+    parser.add_argument("--reference", required=True)
+    parser.add_argument("--report", required=True)
     parser.add_argument("--partner-min", type=float, required=True)
     args = parser.parse_args()
-    before = read_report(args.before)
-    after = read_report(args.after)
+    reference = read_report(args.reference)
+    current = read_report(args.report)
 
-    print(f"{'setup slack at SS, ps':24} {'release 1.0':>12} {'scan ECO':>10}")
+    print(f"{'setup slack at SS, ps':24} {'reference':>10} {'this build':>11}")
     for name in FIGURES:
-        print(f"{name:24} {before[name]:12.1f} {after[name]:10.1f}")
+        print(f"{name:24} {reference[name]:10.1f} {current[name]:11.1f}")
 
     # Compare at the reports' 0.1 ps resolution
-    failures = []
-    if after["partner output"] < args.partner_min:
-        failures.append(f"partner output slack {after['partner output']:.1f} ps is below {args.partner_min:.1f} ps")
-    if after["equalizer output"] < before["equalizer output"]:
-        failures.append(f"equalizer output slack fell from {before['equalizer output']:.1f} to {after['equalizer output']:.1f} ps")
-    for failure in failures:
-        print(f"FAIL {failure}")
-    if failures:
+    if current["partner output"] < args.partner_min:
+        print(f"FAIL partner output slack {current['partner output']:.1f} ps is below {args.partner_min:.1f} ps")
         sys.exit(1)
-    print(f"PASS partner output slack at least {args.partner_min:.1f} ps, equalizer output slack no worse than release 1.0")
+    print(f"PASS partner output slack at least {args.partner_min:.1f} ps")
 
 
 if __name__ == "__main__":

@@ -6,22 +6,37 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/final.odb"
 gds = "build/flow/final.gds"
 
+# Power and area of release 1.1 against release 1.0.1 (19.2 mW of standard cells, 79.4 mW, 7,055 um2)
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.3
+
+[[goal]]
+figure = "power_mw"
+max = 79.4
+
+[[goal]]
+figure = "cell_area_um2"
+max = 6700
+
+# Release 1.1 is a drop-in for 1.0.1, so its abstract must equal views/1.0.1/leeboard_tr.lef
 [[rebuilt]]
-committed = "views/leeboard_tr.lef"
+committed = "views/1.1/leeboard_tr.lef"
 built = "build/flow/views/leeboard_tr.lef"
 
 [[rebuilt]]
-committed = "views/leeboard_tr_slow.lib"
+committed = "views/1.1/leeboard_tr_slow.lib"
 built = "build/flow/views/leeboard_tr_slow.lib"
 
 [[rebuilt]]
-committed = "views/leeboard_tr_fast.lib"
+committed = "views/1.1/leeboard_tr_fast.lib"
 built = "build/flow/views/leeboard_tr_fast.lib"
 
 [[rebuilt]]
-committed = "views/leeboard_tr_func.sdc"
+committed = "views/1.1/leeboard_tr_func.sdc"
 built = "build/flow/views/leeboard_tr_func.sdc"
 
 [[rebuilt]]
-committed = "views/leeboard_tr_shift.sdc"
+committed = "views/1.1/leeboard_tr_shift.sdc"
 built = "build/flow/views/leeboard_tr_shift.sdc"

@@ -257,7 +257,7 @@ module compare_tb;
 
   // Rebuild the 32-bit integrator from the pitch, since the RTL may keep fewer upper bits
   function automatic logic [31:0] probe_integrator();
-    return {dut.u_loop.pitch, dut.u_loop.integrator[7:0]};
+    return {{dut.u_loop.PITCH_TOP, dut.u_loop.pitch_low}, dut.u_loop.integrator[7:0]};
   endfunction
 
   function automatic logic [31:0] probe_coef_sel();
@@ -281,7 +281,7 @@ module compare_tb;
     logic [191:0] word;
     if (edge_index == 0) begin
       $fwrite(trace, "I CONTROL=%0h QOFFSET=%0h GAIN0=%0h GAIN1=%0h COEF_SEL=%0h PITCH=%0h\n",
-              probe_control(), dut.u_apb.q_offset, probe_gain(0), probe_gain(1), probe_coef_sel(), dut.u_loop.pitch);
+              probe_control(), dut.u_apb.q_offset, probe_gain(0), probe_gain(1), probe_coef_sel(), {dut.u_loop.PITCH_TOP, dut.u_loop.pitch_low});
       last_control = probe_control();
       last_qoffset = 32'(dut.u_apb.q_offset);
       last_gain0 = probe_gain(0);
