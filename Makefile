@@ -300,7 +300,7 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: test test-model test-bench test-compare test-latency test-xprop test-early
 test: test-model test-bench test-compare test-latency test-xprop ci-place test-early test-scan test-sleep-gates test-sleep-gates-bad \
-  test-dead-logic
+  test-dead-logic test-crossing-hold test-crossing-hold-bad
 
 test-model:
 	@echo "model unit tests"
@@ -358,6 +358,7 @@ include flow/views.mk
 include scripts/integration.mk
 include scripts/power_split.mk
 include scripts/dead_logic.mk
+include tests/crossing_hold/crossing_hold.mk
 
 # Hand-off views come from the final database.
 views: $(STAMPS)/final-$(FINAL_HASH)

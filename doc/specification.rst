@@ -377,6 +377,9 @@ gain values in the register reset values. A PITCH write sets the integrator
 to {h, 8'h00}, clamped to the same limits, because the NCO's lane selection
 and the integrator's width rely on h staying in range. Only the integrator's
 low 24 bits are stored, since its upper 8 bits are 0x06 throughout the range.
+For the same reason the top byte of h is the parameter PITCH_TOP of the loop
+filter, NCO and register file, and only the low 16 bits of h pass between
+them.
 
 The detector's gain per sample of timing error is about six times lower at
 4.5 GBd, where a cycle carries half as many output samples and a sample is
@@ -693,15 +696,29 @@ uncertainty. pclk and clk_dsp cross only inside the register file, through
 two-flop synchronizers with request and acknowledge, bounded by one clk_dsp
 period of delay. No multicycle path is used.
 
+Each bound covers two kinds of path. The request and acknowledge flops drive
+the first stages of their synchronizers, and the bound keeps each level
+within one clk_dsp cycle of its launch. The request bus (address, data,
+write) and the response (read data, error) are held buses. The request bus
+is loaded at least one pclk cycle before the request rises and is first
+used at the third clk_dsp edge after the request reaches its synchronizer,
+and the response is stable for at least two pclk periods before the pclk
+side takes it, so one clk_dsp period settles them long before their first
+capture. An own test checks that the request bus never changes while the
+clk_dsp side can sample it.
+
 Scan replaces every flop except the reset synchronizers with SDFH cells.
 Sixteen chains are stitched by location and no chain mixes the clk_dsp and
-pclk trees.
+pclk trees. Every output-port register ends its chain or drives a scan input
+at most 10 um away, so that the scan wire adds little load to a port path.
 
 Floorplan
 ---------
 
-The core is 1.3 wide to 1 high, sized at synthesis so that cells and macros
-fill 52% of it, and it is fixed at RTL freeze. The ten I macros stand in a
+The core is 1.3 wide to 1 high, sized at the first synthesis so that cells
+and macros fill 52% of it, and it has been fixed since RTL freeze at
+183.924 x 141.480 um (die 186.084 x 143.640 um). Every release keeps it,
+whatever its synthesized area, so that the block drops into the same place. The ten I macros stand in a
 row along the north edge and the ten Q macros along the south edge, lane 0 at
 the west and lane 9 at the east. All face west (R0 in the north row, MX in
 the south row) so that their M4 pins open onto a slot of about 9 um beside

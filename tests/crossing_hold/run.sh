@@ -1,0 +1,95 @@
+#!/bin/bash
+# Held crossing buses watched over the sign-off bench runs, on the RTL or a copy of it
+set -u -o pipefail
+cd "$(dirname "$0")/../.."
+
+here=tests/crossing_hold
+cells=tests/loop_latency/cells.sv
+
+fail() {
+  echo "CROSSING HOLD FAIL: $*"
+  exit 1
+}
+
+usage="usage: run.sh [--out FOLDER] RTL_FOLDER [+PLUSARG ...]; with no plusargs every run of design.json"
+out=""
+if [ "${1:-}" = --out ]; then
+  [ $# -ge 2 ] || fail "$usage"
+  out=$2
+  shift 2
+fi
+[ $# -ge 1 ] || fail "$usage"
+rtl=$1
+shift
+[ -d "$rtl" ] || fail "$rtl is not a folder"
+out=${out:-build/crossing_hold/$(basename "$rtl")}
+
+# Check for the tools and inputs
+for tool in verilator python3 timeout; do
+  command -v $tool >/dev/null || fail "$tool not found"
+done
+for file in design.json $cells $here/crossing_hold_tb.sv; do
+  [ -s $file ] || fail "$file missing or empty"
+done
+
+# Read the file lists, the runs and the clk_dsp period from design.json
+# Every run starts with APB reads of clk_dsp registers, so every run crosses the clocks and is taken.
+listing=$(python3 -c 'import json, sys
+design = json.load(open("design.json"))
+for name in design["files"]:
+    print("rtl", sys.argv[1] + "/" + name.removeprefix("rtl/"))
+for name in design["bench"]["files"]:
+    print("bench", name)
+for words in design["bench"]["plusargs"]:
+    print("run", words)
+periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_dsp"]
+print("period", *periods)' "$rtl") || fail "cannot read design.json"
+rtl_files=$(awk '$1 == "rtl" {print $2}' <<< "$listing")
+bench_files=$(awk '$1 == "bench" {print $2}' <<< "$listing")
+period=$(awk '$1 == "period" && NF == 2 {print $2}' <<< "$listing")
+[ -n "$rtl_files" ] && [ -n "$bench_files" ] && [ -n "$period" ] || fail "design.json lacks RTL files, bench files or one clk_dsp period"
+for file in $rtl_files $bench_files; do
+  [ -s $file ] || fail "$file missing or empty"
+done
+if [ $# -gt 0 ]; then
+  runs=("$*")
+else
+  mapfile -t runs < <(awk '$1 == "run" {$1 = ""; print substr($0, 2)}' <<< "$listing")
+fi
+[ ${#runs[@]} -gt 0 ] || fail "no run to make"
+
+# Build with the options of the sign-off bench
+# Take the project's own models of the kit cells and the RAM, since signoff keeps its models in its own build folder.
+rm -rf "$out"
+mkdir -p "$out"
+echo "crossing hold: building the bench around the RTL in $rtl (log $out/build.log)"
+timeout 900 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  --top-module tr_crossing_hold_tb -Mdir "$out/obj" -o bench $cells $rtl_files $bench_files $here/crossing_hold_tb.sv \
+  > "$out/build.log" 2>&1 || { grep -m 10 "%Error" "$out/build.log"; fail "the bench does not build around $rtl"; }
+
+# Run every case and read its verdict
+status=0
+for words in "${runs[@]}"; do
+  name=$(tr -d '+' <<< "$words" | tr ' ' ',')
+  log=$out/run.$name.log
+  echo "crossing hold: running $words"
+  timeout 600 "$out/obj/bench" +verilator+seed+1 $words +period_ns=$period > "$log" 2>&1
+  code=$?
+  grep "crossing hold: .* watched\|crossing hold: .* stable for" "$log"
+  verdict=$(grep -v "^- " "$log" | grep -v "^FIGURE " | tail -1)
+  if [ $code -ne 0 ] || [ "$verdict" != "BENCH PASS" ] || grep -q "BENCH FAIL" "$log"; then
+    grep -m 5 "BENCH FAIL" "$log"
+    echo "crossing hold: $name fails (status $code, last line '$verdict'), see $log"
+    status=1
+  elif ! grep -q "crossing hold: .* watched" "$log"; then
+    echo "crossing hold: $name passed without the watch closing, see $log"
+    status=1
+  else
+    echo "crossing hold: $name passes"
+  fi
+done
+
+# Sum up
+[ $status -eq 0 ] || fail "some of the runs on $rtl failed"
+echo "CROSSING HOLD PASS: every run on $rtl (${#runs[@]} in all)"
