@@ -889,13 +889,14 @@ def evaluate(instance, values):
     return {}
 
 
-def initial_values(design):
+def initial_values(design, hold_modes=True):
     values = [None] * len(design.names)
     for identity, value in design.constants.items():
         values[identity] = value
-    for identity in design.port_inputs:
-        if design.driver[identity][1] in FUNCTIONAL_ZERO_PORTS:
-            values[identity] = 0
+    if hold_modes:
+        for identity in design.port_inputs:
+            if design.driver[identity][1] in FUNCTIONAL_ZERO_PORTS:
+                values[identity] = 0
     return values
 
 
@@ -984,8 +985,8 @@ def cone_value(design, root, values, depth_limit, leaf_limit):
     return None
 
 
-def settle_constants(design, depth_limit, leaf_limit):
-    values = initial_values(design)
+def settle_constants(design, depth_limit, leaf_limit, hold_modes=True):
+    values = initial_values(design, hold_modes)
     found = [identity for identity, value in enumerate(values) if value is not None]
     found += propagate_constants(design, values, list(range(len(design.instances))))
     gate_count = sum(1 for value in values if value is not None)
@@ -1605,6 +1606,19 @@ def run(arguments):
     progress(f"observation settled: {sum(observed_nets)} observed nets")
 
     test = find_test_structure(design, observed_nets)
+
+    # Count cells that only the held scan_en and scan_mode make constant as test structure
+    # Such cells (the scan clock mux selects, the scan_mode port buffer) switch in shift mode, so they are not dead.
+    free_values, _, _ = settle_constants(design, arguments.cone_depth, arguments.cone_leaves, hold_modes=False)
+    mode_held = 0
+    for number, instance in enumerate(design.instances):
+        nets = output_nets(instance)
+        if number in test or not nets or instance.cell.kind == "tie":
+            continue
+        if all(values[net] is not None for net in nets) and any(free_values[net] is None for net in nets):
+            test.add(number)
+            mode_held += 1
+    progress(f"test structure held constant only by scan_en and scan_mode: {mode_held} cells")
     test_area = sum(design.instances[number].cell.area for number in test)
     progress(f"test structure: {len(test)} cells")
 
