@@ -152,3 +152,54 @@ Second review
      - serious
      - Such a wake marks no strobe valid, so eq_valid, partner_out_valid and the loop updates all stay off.
      - test=loads
+
+Release 1.1 review
+------------------
+
+The power and area recovery of release 1.1 was read against the power and
+area record of release 1.0.1 (runs/power_area.rst) before its changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - Synthesis keeps module boundaries, so the loop filter's constant pitch byte reaches the NCO through a port and 522 NCO cells compute with it. Two registers (the NCO's first candidate bit 23 and the detector's negation counts) hold constants.
+     - minor
+     - PITCH_TOP is a parameter of the loop filter, NCO and register file, and the constant bits leave the registers.
+     - make dead-logic (611 cells on 1.0.1, 0 required)
+   * - P2
+     - The floorplan sizes the core from the synthesized area, so a smaller netlist shrinks the die and moves every pin. The first floorplan of 1.1 came out at 177.3 x 136.9 um.
+     - serious
+     - The outline is the frozen one (core 183.924 x 141.480 um) whatever the synthesized area.
+     - die_area_um2 goal, [[rebuilt]] abstract equal to 1.0.1's
+   * - P3
+     - The platform keeps every gate below x1 out, so logic maps to larger two-stage cells and hold delay is built of BUFx2 chains (1,718 hold buffers in 1.0.1).
+     - moderate
+     - The half-drive gates and HB hold buffers are used. The quarter- and third-drive gates stay out, since they left the NCO adders 7 ps short after global routing.
+     - runs/power_area.rst, sign-off goals
+   * - P4
+     - Stitching by location lets an output-port register drive a scan input far away (14 registers over 10 um after global placement, up to 89.6 um), which loads the port path.
+     - moderate
+     - The stitching keeps every output-port register within 8 um of the scan input it drives, or at its chain end.
+     - make scan-hops on the final database, make port-slack
+   * - P5
+     - The crossing constraints say that the pclk to clk_dsp bound covers synchronizer first stages, but 203 of its 204 endpoints are the held request bus.
+     - minor
+     - The comments and the specification say what each bound covers and why one clk_dsp period is right for a held bus. No bound changed.
+     - make test-crossing-hold (at least 14 clk_dsp edges from a bus change to its first use)
+   * - P6
+     - The walk from a flop's clock pin to its gate is written three times, in the stitching, the hop check and the scan ECO, and the copies can drift apart.
+     - minor
+     - One sourced copy (flow/clock_walk.tcl). The ECO is built only from release 1.0.1's commit.
+     - scan stitching and hop check give the same regions on 4,567 flops
+   * - P7
+     - The clock tree builder drives each 20-sink leaf cluster with BUFx8 and adds dummy loads that the later pads make unnecessary.
+     - minor
+     - BUFx6f leaf drivers and no dummy loads.
+     - make clock-report

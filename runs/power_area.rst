@@ -1,0 +1,218 @@
+Power and area recovery of release 1.1
+======================================
+
+Release 1.0.1 draws 79.4 mW at TT on the 9 GBd workload of the sign-off
+power check. The 20 SRAMs take 60.2 mW of it by the specification's SRAM
+power and the standard cells 19.2 mW, on 7,055 um2 of cells. Release 1.1
+must take the standard cells to 17.3 mW or less and the cell area to
+6,700 um2 or less at the same outline, pins, grid and clock, with the bench
+of 1.0.1 locked. This record splits the power and area of 1.0.1 by unit and
+class, weighs each cause and lists the trial runs that chose the fixes.
+
+Where release 1.0.1's power and area go
+---------------------------------------
+
+The split is made by scripts/power_split.py (``make power-split``) from the
+per-instance power table of the 1.0.1 release run's sign-off power check,
+its final netlist and SPEF, and the Liberty areas. Its sums equal the
+sign-off figures (19.236 mW, 7,055.0 um2). The whole generated split is
+runs/power_split_1.0.1.rst.
+
+.. list-table:: Release 1.0.1 by class, 9 GBd workload at TT
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Dynamic power (mW)
+     - Share
+     - Area (um2)
+   * - clock tree (buffers, pads, dummy loads)
+     - 449
+     - 3.122
+     - 16.2%
+     - 85.9
+   * - clock gates
+     - 15
+     - 0.028
+     - 0.1%
+     - 4.2
+   * - flops
+     - 4,573
+     - 6.339
+     - 33.0%
+     - 1,666.9
+   * - repair buffers
+     - 3,865
+     - 2.028
+     - 10.5%
+     - 330.4
+   * - port buffers
+     - 466
+     - 0.172
+     - 0.9%
+     - 34.1
+   * - hold buffers
+     - 1,718
+     - 0.374
+     - 1.9%
+     - 125.2
+   * - tie cells
+     - 189
+     - 0.000
+     - 0.0%
+     - 8.3
+   * - combinational logic
+     - 44,519
+     - 7.081
+     - 36.8%
+     - 4,799.9
+   * - leakage, all classes
+     -
+     - 0.092
+     - 0.5%
+     -
+   * - standard cells
+     - 55,794
+     - 19.236
+     -
+     - 7,055.0
+
+By unit, the ten lanes take 7.22 mW (0.72 mW each), the cells added at the
+top (clock tree, hold and port buffers) 4.08 mW, the two window halves
+1.80 and 1.78 mW, the detector 1.70 mW and the NCO 1.43 mW.
+
+The repair buffers come mostly from the timing pass of global placement,
+which kept 3,625 buffers (463 um2 by its own count). Their power is the
+wire that they drive: the lane outputs crossing the band to the output
+registers (0.39 mW), the window words fanned out to the lane selectors
+(0.86 mW) and the lane tap registers (0.22 mW). 1,064 of the hold buffers
+sit at the top, 750 of them on the ADC inputs, whose minimum input delay
+of 0 ps at the port registers' mean clock arrival needs about four BUFx2
+per bit at FF.
+
+The dead logic is counted by scripts/dead_logic.py (``make dead-logic``)
+on the final netlist, with constants propagated across module boundaries.
+On 1.0.1 it fails with 611 cells (76.4 um2, 0.05 mW):
+
+.. list-table:: Dead logic of release 1.0.1
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+     - Cause
+   * - u_nco
+     - 522
+     - 60.0
+     - the pitch's top byte, a constant 0x06 driven by u_loop through a port
+   * - u_nco
+     - 1
+     - 0.4
+     - bit 23 of the first candidate, always 1 but registered
+   * - u_ted
+     - 22
+     - 4.0
+     - the two negation counts, always 1 but registered
+   * - top
+     - 66
+     - 12.1
+     - dummy loads of the clock tree builder, with open outputs
+
+At 4.5 GBd, with the odd lanes gated, the block draws 57.7 mW on the
+gate-level activity of ``make half-rate-power``, of which 24.9 mW in the
+standard cells. The same method gives 97.3 mW at 9 GBd, because it drives
+random full-scale ADC words and clocks every SRAM on every cycle, and
+5.36 mW in the sleep gap (``make sleep-power``). These three figures
+compare releases with each other, not with the sign-off workload.
+
+Causes weighed
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cause
+     - Share in 1.0.1
+     - Taken
+   * - The platform keeps every gate below x1 out of synthesis and repair, so logic maps to larger two-stage cells and hold delay is built of BUFx2 chains
+     - combinational logic 36.8% of power and 68% of area, hold buffers 1.9%
+     - yes: the half-drive gates and the HB hold buffers join the cell set
+   * - Constants across module boundaries, and two constant registers
+     - 611 cells, 76.4 um2, 0.3% of power
+     - yes: the pitch's top byte is a parameter, the constant bits leave the registers, and the tree builder adds no dummy loads
+   * - Clock tree with 274 of 350 ps insertion and 32.5 of 80 ps skew
+     - 16.2% of power
+     - yes, in part: BUFx6f leaf drivers where the builder chose BUFx8
+   * - Repair margins of 30, 20 and 10 ps, and the placer's own buffering
+     - repair buffers 10.5%
+     - no: undoing the placer's buffers gave more area at placement (below), and the margins hold the setup target
+   * - Cells upsized off the critical paths
+     - part of the logic
+     - no separate pass: the smaller cell set already maps most logic to the smallest gates, and the Vt recovery stays
+   * - Registers loaded every cycle
+     - flops 33.0%
+     - no: at 9 GBd all ten lanes are valid in every cycle, so the large register groups (products, taps, window words, coefficients) change every cycle, and the always-on registers that could hold are about 100 flops (about 0.14 mW)
+
+Trial runs
+----------
+
+Each trial ran from the stage that changed, in a development build at the
+thread counts of the flow. Area is standard-cell area from the stage's
+database, WNS is setup at SS with the flow constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placement area (um2)
+     - WNS after the tree (ps)
+     - WNS after global route (ps)
+     - Area after global route (um2)
+     - Outcome
+   * - 1.0.1 as released
+     - 6,830
+     - +9.3
+     - -2.0 (10 ps margin)
+     - 7,039
+     - reference
+   * - placer's buffers undone (keep_resize_below_overflow 0)
+     - 6,930
+     - not run
+     - not run
+     - not run
+     - dropped: repair on the legal placement inserted 1,923 buffers and 913 long-wire buffers, more area than the placer's 3,625
+   * - every gate below x1 allowed
+     - 5,764
+     - +16.2
+     - -11.7 (10 ps margin), -6.7 (20 ps margin)
+     - 5,945
+     - dropped: quarter- and third-drive compound gates (A2O1A1O1Ixp25, OAI321xp33) in the NCO and phase adders reach 60 to 80 ps slews at SS
+   * - the same with ABC told 715 ps instead of 888.8 ps
+     - 5,764
+     - not run
+     - not run
+     - not run
+     - dropped: the platform's ABC script ignores the delay target, so the netlist did not change
+   * - half-drive gates allowed, xp25 and xp33 kept out
+     - 6,073
+     - -3.8
+     - +1.8 (20 ps margin)
+     - 6,254
+     - taken
+   * - with the RTL fixes and the new scan stitching
+     - 5,917
+     - +3.0
+     - -0.5
+     -
+     - taken
+   * - with BUFx6f leaf drivers and no dummy loads
+     - 5,917
+     - +5.3
+     - -0.6
+     -
+     - taken
+
+The tree trial was judged on the tree's own power at placement parasitics
+with every clock toggling (OpenSTA, vectorless): 1.01 mW against 1.17 mW,
+with the worst leaf slew at 54.5 ps at SS against the 60 ps clock-pin
+limit at TT.
