@@ -20,6 +20,15 @@ max = 79.4
 figure = "cell_area_um2"
 max = 6700
 
+# Margins kept from release 1.0.1 (setup +12.9 ps at SS, hold +4.4 ps at FF)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.004
+
 # Release 1.1 is a drop-in for 1.0.1, so its abstract must equal views/1.0.1/leeboard_tr.lef
 [[rebuilt]]
 committed = "views/1.1/leeboard_tr.lef"
