@@ -275,7 +275,7 @@ ci-place: global-place
 	CHECK_GLOBAL=1 $(MAKE) --no-print-directory check-floorplan DB=$(FLOW_BUILD)/5_1_global_place.odb
 	$(MAKE) --no-print-directory check-floorplan-bad
 
-# The check must fail on a copy with one macro turned the wrong way.
+# The check must fail on a copy with one macro turned the wrong way, and on one with a core lower than the frozen outline.
 .PHONY: check-floorplan-bad
 check-floorplan-bad: global-place
 	@echo "floorplan check on a bad copy"
@@ -285,6 +285,13 @@ check-floorplan-bad: global-place
 	fi
 	grep "FAIL  macro" $(FLOW_BUILD)/logs/check_floorplan_bad.log
 	@echo "floorplan check failed on the bad copy, as it must"
+	@echo "floorplan check on a copy one row lower than the frozen outline"
+	CHECK_SOURCE=$(FLOW_BUILD)/5_1_global_place.odb CHECK_TARGET=$(FLOW_BUILD)/bad_outline.odb $(OPENROAD) scripts/shrink_core.tcl
+	if CHECK_GLOBAL=1 $(FLOW_ENV) CHECK_DB=$(FLOW_BUILD)/bad_outline.odb $(OPENROAD) scripts/check_floorplan.tcl > $(FLOW_BUILD)/logs/check_outline_bad.log 2>&1; then \
+	  echo "floorplan check passed a core one row lower"; exit 1; \
+	fi
+	grep "FAIL  outline" $(FLOW_BUILD)/logs/check_outline_bad.log
+	@echo "floorplan check failed on the lower core, as it must"
 
 .PHONY: clean-flow
 clean-flow:

@@ -57,9 +57,11 @@ if {$synth_cells == 0 || [llength $reset_prefixes] == 0} {
   utl::error CHK 3 "the netlist holds no cells or no reset synchronizers"
 }
 
-# Check utilization and aspect
+# Check the frozen outline and aspect
+# The first synthesis sized the core for 52% and RTL freeze fixed it, so a later netlist fills a different share of the same core.
 set utilization [expr {100 * $synth_area / ($core_width * $core_height)}]
-judge [expr {abs($utilization - 52) <= 0.5}] utilization [format "%.2f%% of the core at synthesis, %d cells" $utilization $synth_cells]
+judge [expr {abs($core_width - 183.924) < 0.001 && abs($core_height - 141.480) < 0.001}] outline [format "core %.3f x %.3f um, frozen at 183.924 x 141.480 um" $core_width $core_height]
+puts [format "info  utilization  %.2f%% of the core at synthesis, %d cells" $utilization $synth_cells]
 set aspect [expr {$core_width / $core_height}]
 judge [expr {abs($aspect - 1.3) <= 0.01}] aspect [format "%.3f (%.2f x %.2f um)" $aspect $core_width $core_height]
 
