@@ -28,9 +28,15 @@ module tr_nco #(
   localparam logic [23:0] WINDOW_OFFSET = 24'h400000;
   localparam logic [23:0] DROP_MARGIN = 24'h3B8000;
 
+  // Range of the precomputed sums
+  // The pitch's top byte is fixed and the step is a 16-bit signed value, so every sum below spans a known interval. Its bits above the highest bit that differs across the interval never change and are not registered.
+  localparam longint PITCH_LOWEST = longint'(PITCH_TOP) << 16;
+  localparam longint PITCH_HIGHEST = PITCH_LOWEST + 65535;
+  localparam longint STEP_LOWEST = -32768;
+  localparam longint STEP_HIGHEST = 32767;
+  localparam longint Q_LOWEST = -131072;
+
   logic [23:0]                 pitch;
-  logic [CANDIDATES-1:1][23:0] candidate_reg;
-  logic [22:0]                 first_candidate;
   logic [CANDIDATES-1:0][23:0] candidate;
   logic [23:0]                 drop_candidate;
   logic [15:0]                 align_threshold;
@@ -55,6 +61,25 @@ module tr_nco #(
   logic [2:0]                  count_next;
   logic [2:0]                  count;
 
+  function automatic int varying_bits(input longint lowest, input longint highest);
+    longint difference;
+    int width;
+    if ((lowest >>> 24) != (highest >>> 24)) begin
+      return 24;
+    end
+    difference = (lowest ^ highest) & longint'(24'hFFFFFF);
+    width = 0;
+    while (difference != 0) begin
+      difference = difference >> 1;
+      width++;
+    end
+    return width;
+  endfunction
+
+  function automatic logic [23:0] fixed_bits(input longint lowest, input int width);
+    return 24'(lowest) & ~24'((longint'(1) << width) - 1);
+  endfunction
+
   function automatic logic [2:0] modulo5(input logic [4:0] value);
     logic [4:0] rest;
     rest = value;
@@ -73,18 +98,31 @@ module tr_nco #(
   assign step_extended = {{8{step[15]}}, step};
   assign q_negative = q_offset[9] ? {{6{1'b1}}, q_offset, 8'h00} : 24'h000000;
 
-  always_ff @(posedge clk) begin
-    first_candidate <= 23'(step_extended - WINDOW_OFFSET);
-    for (int k = 1; k < CANDIDATES; k++) begin
-      candidate_reg[k] <= 24'(k) * pitch + step_extended - WINDOW_OFFSET;
+  for (genvar k = 0; k < CANDIDATES; k++) begin : g_candidate
+    localparam longint LOWEST = k * PITCH_LOWEST + STEP_LOWEST - longint'(WINDOW_OFFSET);
+    localparam int WIDTH = varying_bits(LOWEST, k * PITCH_HIGHEST + STEP_HIGHEST - longint'(WINDOW_OFFSET));
+    logic [WIDTH-1:0] varying;
+
+    always_ff @(posedge clk) begin
+      varying <= WIDTH'(24'(k) * pitch + step_extended - WINDOW_OFFSET);
     end
-    drop_candidate <= 24'(10) * pitch + step_extended - WINDOW_OFFSET + DROP_MARGIN + q_negative;
+
+    assign candidate[k] = fixed_bits(LOWEST, WIDTH) | 24'(varying);
+  end
+
+  // Drop candidate
+  // q_negative is 0 or lies between -2^17 and -2^8.
+  localparam longint DROP_LOWEST = 10 * PITCH_LOWEST + STEP_LOWEST - longint'(WINDOW_OFFSET) + longint'(DROP_MARGIN) + Q_LOWEST;
+  localparam int DROP_WIDTH = varying_bits(DROP_LOWEST,
+    10 * PITCH_HIGHEST + STEP_HIGHEST - longint'(WINDOW_OFFSET) + longint'(DROP_MARGIN));
+  logic [DROP_WIDTH-1:0] drop_varying;
+
+  always_ff @(posedge clk) begin
+    drop_varying <= DROP_WIDTH'(24'(10) * pitch + step_extended - WINDOW_OFFSET + DROP_MARGIN + q_negative);
     align_threshold <= profile ? pitch[23:8] : {1'b0, pitch[23:9]};
   end
 
-  // Set bit 23 of the first candidate
-  // The step lies within 2^15 of zero, so the step less the window offset always lies between 0xBF8000 and 0xC07FFF and needs no flop for that bit.
-  assign candidate = {candidate_reg, {1'b1, first_candidate}};
+  assign drop_candidate = fixed_bits(DROP_LOWEST, DROP_WIDTH) | 24'(drop_varying);
 
   // Form candidate pointers
   always_comb begin
