@@ -313,6 +313,8 @@ puts "rebuilt $rebuilt runs of port registers, brought $brought flops in after t
 # A register is first put right before the nearest flop of its chain and clock region within the limit, alone or with up to 7 flops of its region before it, in their order or turned round. Failing that, the nearest flop of its chain within the limit that drives no port is brought in after it, and only then does it go to the end of its chain, if no port register holds that end. The end comes last because the last flop drives the wire to the scan_out buffer at the south edge, which the hop check does not count.
 # A move is taken only if the chain is left with fewer long port-register hops. Otherwise a register at the end of a run of port registers would just hand its hop to the one before it.
 set ends 0
+set borrowed 0
+set turned 0
 while {[llength $long]} {
   set progress 0
   foreach flop $long {
@@ -369,6 +371,28 @@ while {[llength $long]} {
       }
     }
 
+    # Try turning round the stretch after the register
+    # Reversing the flops from its successor up to a flop within the limit gives the register that flop as its successor, and the old successor the flop after the stretch.
+    if {$result eq ""} {
+      set targets {}
+      for {set last [expr {$position + 2}]} {$last < [llength $chain] && $last <= $position + 40} {incr last} {
+        set distance [hop_length $flop [lindex $chain $last]]
+        if {$distance <= $hop_limit} {
+          lappend targets [list $last $distance]
+        }
+      }
+      foreach target [lsort -real -index 1 $targets] {
+        set last [lindex $target 0]
+        set trial [concat [lrange $chain 0 $position] [lreverse [lrange $chain [expr {$position + 1}] $last]] [lrange $chain [expr {$last + 1}] end]]
+        if {[llength [long_hops $trial]] < $count} {
+          set result $trial
+          incr turned
+          puts "turned round [expr {$last - $position}] flops after [$flop getName], off a [format %.1f $old_hop] um hop"
+          break
+        }
+      }
+    }
+
     # Try a flop that drives no port
     if {$result eq ""} {
       set candidates {}
@@ -385,6 +409,38 @@ while {[llength $long]} {
           set result $trial
           incr brought
           puts "brought [$other getName] ($region_of($other)) in after [$flop getName], off a [format %.1f $old_hop] um hop"
+          break
+        }
+      }
+    }
+
+    # Try a flop of another chain of the same tree that drives no port
+    # Where every nearby flop of the register's own chain drives a port too, a flop is borrowed from the chain beside it, so the two chains differ in length by one more flop.
+    if {$result eq ""} {
+      set candidates {}
+      for {set other_index 0} {$other_index < [llength $chains]} {incr other_index} {
+        if {$other_index == $index || [lindex $chain_clocks $other_index] ne [lindex $chain_clocks $index]} {
+          continue
+        }
+        foreach other [lrange [lindex $chains $other_index] 0 end-1] {
+          if {![dict exists $port_registers $other] && [hop_length $flop $other] <= $hop_limit} {
+            lappend candidates [list $other [hop_length $flop $other] $other_index]
+          }
+        }
+      }
+      foreach candidate [lsort -real -index 1 $candidates] {
+        lassign $candidate other distance other_index
+        set donor [lindex $chains $other_index]
+        set shorter [lsearch -all -inline -exact -not $donor $other]
+        if {[llength [long_hops $shorter]] > [llength [long_hops $donor]]} {
+          continue
+        }
+        set trial [linsert $chain [expr {$position + 1}] $other]
+        if {[llength [long_hops $trial]] < $count} {
+          set result $trial
+          set chains [lreplace $chains $other_index $other_index $shorter]
+          incr borrowed
+          puts "borrowed [$other getName] ($region_of($other)) from chain $other_index after [$flop getName], off a [format %.1f $old_hop] um hop"
           break
         }
       }
@@ -413,7 +469,16 @@ while {[llength $long]} {
   foreach chain $chains {
     lappend long {*}[long_hops $chain]
   }
-  if {[llength $long] && !$progress} {
+  # Widen the search once before giving up
+  # The hop check allows 10 um after routing, so a register that no move helps within 8 um may still keep a hop of up to 9.5 um, leaving 0.5 um for detailed placement.
+  if {[llength $long] && !$progress && $hop_limit < 9.5} {
+    puts "no move within $hop_limit um shortens the hops of [join [lmap flop $long {$flop getName}] {, }], so the limit rises to 9.5 um"
+    set hop_limit 9.5
+    set long {}
+    foreach chain $chains {
+      lappend long {*}[long_hops $chain]
+    }
+  } elseif {[llength $long] && !$progress} {
     utl::error FLW 153 "no move within $hop_limit um shortens the scan hop of output-port registers [join [lmap flop $long {$flop getName}] {, }]"
   }
 }
@@ -441,7 +506,7 @@ foreach chain $chains {
     }
   }
 }
-puts "$moved output-port registers have a new successor, $brought flops were brought in after port registers, $ends port registers went to chain ends"
+puts "$moved output-port registers have a new successor, $brought flops were brought in after port registers, $turned stretches turned round, $borrowed flops borrowed from other chains, $ends port registers went to chain ends"
 puts "longest output-port register scan hop [format %.1f $longest] um ($longest_name)"
 
 # Buffer a scan port next to its pin
