@@ -306,7 +306,7 @@ SIGNOFF_JOBS := 8
 SIGNOFF_FLAGS ?=
 
 .PHONY: test test-model test-bench test-compare test-latency test-xprop test-early
-test: test-model test-bench test-compare test-latency test-xprop ci-place test-early test-scan test-sleep-gates test-sleep-gates-bad \
+test: test-model test-bench test-compare test-compare-bad test-latency test-xprop ci-place test-early test-scan test-sleep-gates test-sleep-gates-bad \
   test-dead-logic test-crossing-hold test-crossing-hold-bad
 
 test-model:
@@ -320,6 +320,21 @@ test-bench:
 test-compare:
 	@echo "model against RTL"
 	COMPARE_THREADS=4 tests/model_compare/run.sh
+
+# The formula check on the NCO's sums must catch the mutant that the sign-off draw leaves: bit 0 of 10 x pitch stuck at 1.
+COMPARE_BAD := build/model/compare-bad
+.PHONY: test-compare-bad
+test-compare-bad:
+	@echo "model against RTL on a copy with the drop candidate one LSB high"
+	rm -rf $(COMPARE_BAD)
+	mkdir -p $(COMPARE_BAD)
+	cp -r rtl $(COMPARE_BAD)/rtl
+	patch -s -p1 -d $(COMPARE_BAD) < tests/model_compare/drop_lsb_stuck.patch
+	if COMPARE_RTL=$(COMPARE_BAD)/rtl COMPARE_WORK=$(COMPARE_BAD)/work COMPARE_THREADS=4 tests/model_compare/run.sh > $(COMPARE_BAD)/run.log 2>&1; then \
+	  echo "the model comparison passed a drop candidate one LSB high"; exit 1; \
+	fi
+	grep -m 1 "NCO drop candidate is .* its formula gives" $(COMPARE_BAD)/run.log
+	@echo "the model comparison failed on the bad copy, as it must"
 
 test-latency:
 	@echo "loop latency"

@@ -212,6 +212,19 @@ database, WNS is setup at SS with the flow constraints.
      -
      - taken
 
+The first full build with these fixes (run B, the flow of 09bcdd9 with the
+RTL of 493dc02) reached SIGNOFF FAIL on the rebuilt check alone, since its
+Liberty models were not yet committed: 16.35 mW of standard cells, 76.51 mW
+in all, 6,081 um2, setup +10.8 ps at SS and hold +5.3 ps at FF. Its
+dead-logic check failed with 53 cells in u_nco: once the pitch's top byte
+was a parameter, synthesis tied the D pins of 29 candidate bits that the
+pitch and step ranges fix, but kept the flops, which have no reset. The NCO
+now registers only the bits that vary, and run C is the build with that
+fix. In run B's timing ECO, 11 hold buffers took the flow's worst setup
+slack from +12.0 to +1.7 ps on the held request bus. A rerun of that stage
+with a 10 ps setup margin on the hold repair inserted the same 11 buffers
+and ended equal, so the margin was not kept.
+
 The tree trial was judged on the tree's own power at placement parasitics
 with every clock toggling (OpenSTA, vectorless): 1.01 mW against 1.17 mW,
 with the worst leaf slew at 54.5 ps at SS against the 60 ps clock-pin

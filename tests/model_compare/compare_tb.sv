@@ -246,6 +246,34 @@ module compare_tb;
     coef_pending_data <= dut.u_apb.request_data;
   end
 
+  // Check the NCO's precomputed sums against their formulas
+  // The NCO registers only the bits of each sum that the pitch and step ranges let vary, so every sum must still equal its full 24-bit formula.
+  logic [12:0][23:0] expected_candidate;
+  logic [23:0]       expected_drop;
+  logic              sums_known = 1'b0;
+
+  always @(posedge clk_dsp) begin
+    for (int k = 0; k < 13; k++) begin
+      expected_candidate[k] <= 24'(k) * dut.u_nco.pitch + dut.u_nco.step_extended - dut.u_nco.WINDOW_OFFSET;
+    end
+    expected_drop <= 24'(10) * dut.u_nco.pitch + dut.u_nco.step_extended - dut.u_nco.WINDOW_OFFSET
+                     + dut.u_nco.DROP_MARGIN + dut.u_nco.q_negative;
+    sums_known <= 1'b1;
+  end
+
+  always @(negedge clk_dsp) begin
+    if (sums_known) begin
+      for (int k = 0; k < 13; k++) begin
+        if (dut.u_nco.candidate[k] !== expected_candidate[k]) begin
+          $fatal(1, "compare_tb: NCO candidate %0d is %06h, its formula gives %06h", k, dut.u_nco.candidate[k], expected_candidate[k]);
+        end
+      end
+      if (dut.u_nco.drop_candidate !== expected_drop) begin
+        $fatal(1, "compare_tb: NCO drop candidate is %06h, its formula gives %06h", dut.u_nco.drop_candidate, expected_drop);
+      end
+    end
+  end
+
   // Probed clk_dsp registers
   function automatic logic [31:0] probe_control();
     return {30'h0, dut.u_apb.partner_enable, dut.u_apb.control_profile};
