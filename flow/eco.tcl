@@ -50,6 +50,9 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+# Legalize with the padding of the placement stage
+# Without it a new cell can abut a flop so closely that a pin loses every access point: the first build with the NCO fix placed 108 hold buffers and the router then stopped with DRT-1231 on the scan enable pin of u_output/eq_data_i[39].
+set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
@@ -59,9 +62,8 @@ foreach inst [$block getInsts] {
 
 # Reroute the nets whose pins changed or moved
 # A new or moved cell also changes the pin access of the cells beside it in its row and the rows above and below, and the router then stops with DRT-1231 on a pin whose net it was not asked to route. The signal nets of those neighbours are rerouted too; their clock nets keep the wires that the tree was timed on.
-# Neighbours count within two rows and 3 um, since with 1 um and one row the first release 1.1 build with 108 hold buffers stopped on the scan enable pin of u_output/eq_data_i[39].
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set margin [expr {3 * $dbu}]
+set margin [expr {$dbu}]
 set by_row [dict create]
 foreach inst [$block getInsts] {
   set box [$inst getBBox]
@@ -85,7 +87,7 @@ foreach inst [$block getInsts] {
   incr changed_cells
   mark_nets $inst 1
   set box [$inst getBBox]
-  for {set y [expr {[$box yMin] - 2 * $row_height}]} {$y < [$box yMax] + 2 * $row_height} {incr y $row_height} {
+  for {set y [expr {[$box yMin] - $row_height}]} {$y < [$box yMax] + $row_height} {incr y $row_height} {
     if {![dict exists $by_row $y]} {
       continue
     }
