@@ -50,9 +50,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-# Legalize with the padding of the placement stage
-# Without it a new cell can abut a flop so closely that a pin loses every access point: the first build with the NCO fix placed 108 hold buffers and the router then stopped with DRT-1231 on the scan enable pin of u_output/eq_data_i[39].
-set_placement_padding -global -left 1 -right 1
 detailed_placement
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
