@@ -36,8 +36,18 @@ M7 stripes. Wires and the supply grid are left out.
 Hand-off views
 --------------
 
-Two releases are handed off. Release 1.0 (commit a8c485b) is the final
-database build/flow/final.odb, and its views are in views/. Release 1.0.1
+Release 1.1 is built on main and has not been declared. Its first full
+development build (run B of runs/power_area.rst) wrote an abstract byte for
+byte that of 1.0.1 and SDC files with the same commands, so it drops into
+the same place, and it draws 16.35 mW of standard cells (19.24 mW in
+1.0.1), 76.51 mW in all, 4.86 mW in the sleep gap and 53.98 mW at 4.5 GBd
+by the gate-level method (57.74 mW in 1.0.1). views/1.1/ holds only that
+abstract until a build of main is signed off. Its flow stitches the scan
+chains itself, so no scan ECO follows it. The rest of this guide gives the
+figures of release 1.0.1.
+
+Two earlier releases are handed off. Release 1.0 (commit a8c485b) is the final
+database build/flow/final.odb of that commit, and its views are in views/1.0/. Release 1.0.1
 (commit 07e6867) is the same database after a metal-only scan ECO
 (build/flow/scan_eco, runs/scan_eco.rst), and its views are in
 views/1.0.1/. Its clean-checkout ``make signoff`` (runs/release_1.0.1.rst)

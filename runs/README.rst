@@ -144,3 +144,30 @@ own report.
      - router 0 in both; signoff drc, routing, lvs pass
      - 7,055 (no cell changed by the ECO)
      - release_1.0.1.rst
+   * - release 1.1 trials from placement to global route: placer's buffers undone, every gate below x1 allowed, xp25 and xp33 kept out, BUFx6f leaf drivers (power_area.rst)
+     - placement, tree, global route
+     - +1.8 to -11.7 after global route
+     - 0 to -28.4
+     - +3.1 to +7.4 (flow)
+     - 0
+     - not run
+     - 5,764 to 6,930 at placement, 5,945 to 6,254 after global route
+     - power_area.rst
+   * - release 1.1, run B: the flow of 09bcdd9 with the RTL of 493dc02, development build, signoff run --record
+     - GDS, views, signoff run
+     - +10.8 (signoff)
+     - 0
+     - +5.3 at FF (shift)
+     - 0
+     - router 0; signoff drc, routing, lvs pass; rebuilt failed (Liberty models not yet committed), dead logic 53 cells
+     - 6,081 (signoff)
+     - power_area.rst
+   * - release 1.1, run C: the flow of 93cdb04 with the RTL of fe6085a (NCO fix), development build
+     - timing ECO, stopped
+     - +2.4 before the ECO, +16.9 after its repair
+     - 0
+     - +8.0 after the ECO's repair (flow)
+     - 0
+     - router 0 after the detailed route; the ECO's reroute stopped with DRT-1231 on u_output/eq_data_i[39]/SE in three attempts
+     - not measured
+     - power_area.rst

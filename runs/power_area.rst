@@ -225,6 +225,62 @@ slack from +12.0 to +1.7 ps on the held request bus. A rerun of that stage
 with a 10 ps setup margin on the hold repair inserted the same 11 buffers
 and ended equal, so the margin was not kept.
 
+Run C is the flow of 93cdb04 with the NCO fix (RTL of fe6085a). Its scan
+stitching first stopped on eq_data_q[33], whose 9.7 um hop no move
+shortened, and now turns round the stretch after such a register
+(ed2b8af), which left the longest port-register hop at 7.9 um. The tree
+gave +4.2 ps and global route +0.9 ps, the detailed route ended with 0
+violations, and the Vt recovery left +2.4 ps. The timing ECO repaired to
++16.9 ps setup and +8.0 ps hold with 108 hold buffers (130 changed cells)
+and then stopped in its reroute with DRT-1231 on the scan enable pin of
+u_output/eq_data_i[39]. Rerouting the neighbours within two rows and 3 um
+(4,313 nets, 3079d4e) and legalizing with the placement padding (1e88cee)
+each stopped the same way in the second pass, and both were taken back
+(d80d52e). Run C therefore has no final database, and its power and area
+are not measured.
+
+.. list-table:: Run B against release 1.0.1, standard-cell power by class at the 9 GBd workload
+   :header-rows: 1
+
+   * - Class
+     - 1.0.1 (mW)
+     - run B (mW)
+   * - clock tree
+     - 3.122
+     - 2.749
+   * - clock gates
+     - 0.028
+     - 0.028
+   * - flops
+     - 6.339
+     - 6.298
+   * - repair buffers
+     - 2.028
+     - 1.641
+   * - port buffers
+     - 0.172
+     - 0.140
+   * - hold buffers
+     - 0.374
+     - 0.100
+   * - combinational logic
+     - 7.081
+     - 5.314
+   * - leakage
+     - 0.092
+     - 0.076
+   * - standard cells
+     - 19.236
+     - 16.346
+
+Run B's split comes from ``make power-split`` on its sign-off power report.
+Its sleep gap draws 4.856 mW (``make sleep-power``, 5.361 mW in 1.0.1), and
+the gate-level method gives 53.98 mW at 4.5 GBd (57.74 mW in 1.0.1). Its
+partner output setup slack at SS is 188.5 ps, its clock targets are met at
+SS and FF (skew 36.4 and 25.5 ps), and every output-port register hops at
+most 10 um with no ECO. Not run on run B: the model comparison of its
+Liberty models.
+
 The tree trial was judged on the tree's own power at placement parasitics
 with every clock toggling (OpenSTA, vectorless): 1.01 mW against 1.17 mW,
 with the worst leaf slew at 54.5 ps at SS against the 60 ps clock-pin
