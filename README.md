@@ -117,7 +117,7 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench with every regional clock gate watched in sleep (tests/sleep_gates) and with the held crossing buses watched (tests/crossing_hold), each with its failing case, the model-against-RTL cross-check, the loop-latency simulation, the four-state reset simulation on the RTL, the flow through global placement with the floorplan check and its two failing cases, `signoff run --early` on the placed database, the scan shift simulation on the placed chains, and the dead-logic check's own tests |
+| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench with every regional clock gate watched in sleep (tests/sleep_gates) and with the held crossing buses watched (tests/crossing_hold), each with its failing case, the model-against-RTL cross-check with its check of the NCO sums and its failing copy, the loop-latency simulation, the four-state reset simulation on the RTL, the flow through global placement with the floorplan check and its two failing cases, `signoff run --early` on the placed database, the scan shift simulation on the placed chains, and the dead-logic check's own tests |
 | `make synth floorplan pdn scan global-place place cts global-route route vt-swap eco final` | the flow stages, each saving a database in build/flow/; `final` also writes final.def, final.v and final.gds |
 | `make signoff` | builds the level to GDS and its views, compares the Liberty models with the block, runs `signoff run signoff/leeboard_tr.toml` whole, then the project's own checks below, and fails if any part fails; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make views` | the hand-off views in build/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 |
