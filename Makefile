@@ -169,22 +169,56 @@ $(STAMPS)/vt-$(VT_HASH): $(STAMPS)/route-$(ROUTE_HASH)
 
 # ---------------------------------------------------------------------------
 # Timing ECO
-# Repair of slew, setup and hold on the routed, Vt-recovered database, with an incremental route of the changed nets and their neighbours.
+# Repair of slew, setup and hold on the routed, Vt-recovered database, with an incremental route of the changed nets and their neighbours, in two rounds.
+# The first round repairs on the Vt recovery's extraction. Its new cells' wires are only estimated there, and the route of its hold buffers took 7.4 ps of setup from the pclk to clk_dsp bound (+16.9 ps before the route, +9.5 ps after), so the second round repairs again on the extraction of the first round's route, where every wire is known.
+# The route can stop with DRT-1231 on a pin of a net that the round did not touch. Each such pin goes into the round's access-pin list and the route runs again from the same placed database with that pin's whole net rerouted; a pin that comes back, or more than ECO_ROUTE_ATTEMPTS attempts, stops the stage.
 
-ECO_HASH := $(call content_hash,$(VT_HASH),flow/eco.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
+ECO_HASH := $(call content_hash,$(VT_HASH),flow/eco.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
+ECO2_HASH := $(call content_hash,$(ECO_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
+ECO_ROUTE_ATTEMPTS := 6
 
-.PHONY: eco
+# One ECO round: (name, input database, its parasitics, placed database, routed database, setup margin, hold margin)
+define eco_round
+	$(FLOW_ENV) ECO_IN_DB=$(2) ECO_IN_SPEF=$(3) ECO_PLACED=$(4) ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(7) \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+	rm -f $(FLOW_BUILD)/$(1)_access_pins.txt $(FLOW_BUILD)/logs/$(1)_route_*.log
+	pins=$(FLOW_BUILD)/$(1)_access_pins.txt; \
+	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
+	  log=$(FLOW_BUILD)/logs/$(1)_route_$$attempt.log; \
+	  if $(FLOW_ENV) ECO_PLACED=$(4) ECO_OUT=$(5) ECO_PINS=$$pins ECO_DRC=$(FLOW_BUILD)/reports/$(1)_drc.rpt \
+	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_route.tcl 2>&1 | tee $$log; then \
+	    echo "$(1) route passed at attempt $$attempt"; break; \
+	  fi; \
+	  pin=$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$/\1/p' $$log); \
+	  test -n "$$pin" || { echo "the $(1) route failed other than by DRT-1231, see $$log"; exit 1; }; \
+	  if test -f $$pins && grep -qxF "$$pin" $$pins; then echo "DRT-1231 again on $$pin after its net was rerouted"; exit 1; fi; \
+	  test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || { echo "the $(1) route still stops with DRT-1231 after $$attempt attempts"; exit 1; }; \
+	  printf '%s\n' "$$pin" >> $$pins; \
+	  echo "DRT-1231 on $$pin: its net is rerouted in attempt $$((attempt + 1))"; \
+	done
+endef
+
+.PHONY: eco eco2
 eco: $(STAMPS)/eco-$(ECO_HASH)
+eco2: $(STAMPS)/eco2-$(ECO2_HASH)
 
+# First round: to 10 ps of setup and 8 ps of hold.
 $(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/vt-$(VT_HASH)
-	$(FLOW_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco.log
+	$(call eco_round,eco,$(FLOW_BUILD)/7_3_vt.odb,$(FLOW_BUILD)/7_route.spef,$(FLOW_BUILD)/7_4_eco_placed.odb,$(FLOW_BUILD)/7_4_eco.odb,10,8)
 	rm -f $(STAMPS)/eco-*
+	touch $@
+
+# Second round: to 15 ps of setup, 5 ps above the goal for the moves of its own route, and 4 ps of hold, the goal, so that it adds hold buffers only where the first round's route left less.
+$(STAMPS)/eco2-$(ECO2_HASH): $(STAMPS)/eco-$(ECO_HASH)
+	$(FLOW_ENV) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_extract.log
+	$(call eco_round,eco2,$(FLOW_BUILD)/7_4_eco.odb,$(FLOW_BUILD)/7_4_eco.spef,$(FLOW_BUILD)/7_5_eco_placed.odb,$(FLOW_BUILD)/7_5_eco.odb,15,4)
+	rm -f $(STAMPS)/eco2-*
 	touch $@
 
 # ---------------------------------------------------------------------------
 # Final database and GDS
 
-FINAL_HASH := $(call content_hash,$(ECO_HASH),flow/finish.tcl $(STAGE_COMMON))
+FINAL_HASH := $(call content_hash,$(ECO2_HASH),flow/finish.tcl $(STAGE_COMMON))
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 KLAYOUT_DIR := $(FLOW_BUILD)/klayout
 CELL_LEFS := $(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -207,7 +241,7 @@ define write_gds
 endef
 
 # The layer file lists its LEFs relative to the DEF's folder, so it is written beside the DEF. The macro has no layout and stays an empty cell.
-$(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/eco-$(ECO_HASH)
+$(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/eco2-$(ECO2_HASH)
 	$(FLOW_ENV) $(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW_BUILD)/logs/finish.log
 	mkdir -p $(KLAYOUT_DIR)
 	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(KLAYOUT_DIR)/tech.lef
@@ -416,4 +450,4 @@ signoff: final
 .PHONY: stage-hashes
 stage-hashes:
 	@echo synth $(SYNTH_HASH) floorplan $(FLOORPLAN_HASH) pdn $(PDN_HASH) scan $(SCAN_HASH) global_place $(GLOBAL_PLACE_HASH) place $(PLACE_HASH)
-	@echo cts $(CTS_HASH) global_route $(GLOBAL_ROUTE_HASH) route $(ROUTE_HASH) vt $(VT_HASH) eco $(ECO_HASH) final $(FINAL_HASH)
+	@echo cts $(CTS_HASH) global_route $(GLOBAL_ROUTE_HASH) route $(ROUTE_HASH) vt $(VT_HASH) eco $(ECO_HASH) eco2 $(ECO2_HASH) final $(FINAL_HASH)

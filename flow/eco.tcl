@@ -1,4 +1,5 @@
-# Timing ECO on the routed database
+# Timing ECO on the routed database, one round
+# The Makefile names the round's input database and parasitics (ECO_IN_DB, ECO_IN_SPEF), the placed database that it writes for the route (ECO_PLACED) and its setup and hold margins in ps (ECO_SETUP_MARGIN, ECO_HOLD_MARGIN).
 
 set flow_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
@@ -6,7 +7,12 @@ source $flow_dir/corners.tcl
 source $flow_dir/common.tcl
 source $flow_dir/slew_fix.tcl
 
-read_db $build_dir/7_3_vt.odb
+foreach name {ECO_IN_DB ECO_IN_SPEF ECO_PLACED ECO_SETUP_MARGIN ECO_HOLD_MARGIN} {
+  if {![info exists ::env($name)]} {
+    utl::error FLW 235 "$name is not set"
+  }
+}
+read_db $::env(ECO_IN_DB)
 set ::clock_tree_built 1
 read_flow_constraints
 set_layers_and_parasitics
@@ -15,8 +21,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Time on the routed wires
-# The parasitics come from the Vt recovery's own extraction of the same wires, since extracting here would drop the router's patches from this database.
-read_spef $build_dir/7_route.spef
+# The parasitics come from an extraction of the same wires in a session of its own (the Vt recovery's for the first round, eco_extract.tcl's for the second), since extracting here would drop the router's patches from this database.
+read_spef $::env(ECO_IN_SPEF)
 puts "before the ECO: setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
 
 # Remember every cell and its place
@@ -37,9 +43,9 @@ repair_design
 upsize_slew_drivers 3
 
 # Repair setup with margin
-# The detailed route moves setup slack by some ps either way against global route (u_nco/drop_candidate[23] went from +3.2 to +0.7 ps), so the routed paths are repaired to 10 ps here, where their wires are known.
-repair_timing -setup -setup_margin 10 -skip_last_gasp
-repair_timing -hold -hold_margin 8
+# The detailed route moves setup slack by some ps either way against global route (u_nco/drop_candidate[23] went from +3.2 to +0.7 ps), so the routed paths are repaired with margin here, where their wires are known. The wires of the round's own new cells are only estimated until they are routed, which is why a second round repairs again on the first round's extracted route.
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 puts "after the repair: setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -105,19 +111,4 @@ foreach net [dict values $reroute] {
 }
 puts "ECO: $changed_cells cells new, resized or moved; $touched nets to reroute, their neighbours' included"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-write_db $build_dir/7_4_eco_unfilled.odb
-
-# Fill the rows again
-set fillers {}
-foreach vt {L R SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-global_connect
-check_supply_pins
-write_db $build_dir/7_4_eco.odb
-if {$violations > 0} {
-  utl::error FLW 185 "the ECO route left $violations violations"
-}
+write_db $::env(ECO_PLACED)

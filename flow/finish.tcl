@@ -5,7 +5,7 @@ set build_dir $::env(BUILD_DIR)
 source $flow_dir/corners.tcl
 source $flow_dir/common.tcl
 
-read_db $build_dir/7_4_eco.odb
+read_db $build_dir/7_5_eco.odb
 set ::clock_tree_built 1
 read_flow_constraints
 
