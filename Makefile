@@ -429,6 +429,7 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory layout-report || status=1; \
+	$(MAKE) --no-print-directory layout-report-bad || status=1; \
 	tests/scan_shift/run.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt || status=1; \
 	tests/reset_xprop/run.sh $(FLOW_BUILD)/final.v || status=1; \
 	tests/reset_xprop/run.sh --rtl || status=1; \

@@ -4,12 +4,12 @@ REPORT_OPENROAD := openroad -exit -no_init -threads 4
 REPORT_DIR ?= $(FLOW_BUILD)/reports
 REPORT_LOG_DIR ?= $(FLOW_BUILD)/logs
 
-.PHONY: clock-report clock-doc clock-report-bad clock-picture layout-report
-clock-report clock-doc clock-report-bad layout-report: DB ?= $(FLOW_BUILD)/final.odb
+.PHONY: clock-report clock-doc clock-report-bad clock-picture layout-report layout-report-bad
+clock-report clock-doc clock-report-bad layout-report layout-report-bad: DB ?= $(FLOW_BUILD)/final.odb
 clock-picture: DEF ?= $(FLOW_BUILD)/final.def
 CLOCK_DOC ?= doc/clock_report.rst
 CLOCK_PICTURE ?= runs/clock_tree.png
-layout-report: NETLIST ?= $(FLOW_BUILD)/1_synth.v
+layout-report layout-report-bad: NETLIST ?= $(FLOW_BUILD)/1_synth.v
 
 # Both corners always run, so that one failing corner still leaves the other's report.
 clock-report:
@@ -25,6 +25,17 @@ layout-report:
 	@mkdir -p $(REPORT_DIR) $(REPORT_LOG_DIR)
 	REPORT_DB=$(DB) REPORT_NETLIST=$(NETLIST) REPORT_FILE=$(REPORT_DIR)/layout.rpt PLACED_ONLY=$(PLACED_ONLY) \
 	  $(REPORT_OPENROAD) scripts/layout_report.tcl 2>&1 | tee $(REPORT_LOG_DIR)/layout_report.log
+
+# The report must fail on a copy of the database whose core is one row lower than the frozen outline.
+layout-report-bad:
+	@mkdir -p $(REPORT_DIR)/bad $(REPORT_LOG_DIR)
+	CHECK_SOURCE=$(DB) CHECK_TARGET=$(REPORT_DIR)/bad/low_core.odb $(REPORT_OPENROAD) scripts/shrink_core.tcl > $(REPORT_LOG_DIR)/layout_report_shrink.log 2>&1
+	if REPORT_DB=$(REPORT_DIR)/bad/low_core.odb REPORT_NETLIST=$(NETLIST) REPORT_FILE=$(REPORT_DIR)/bad/layout.rpt PLACED_ONLY=$(PLACED_ONLY) \
+	    $(REPORT_OPENROAD) scripts/layout_report.tcl > $(REPORT_LOG_DIR)/layout_report_bad.log 2>&1; then \
+	  echo "layout report passed a core one row lower"; exit 1; \
+	fi
+	grep "FAIL  outline" $(REPORT_LOG_DIR)/layout_report_bad.log
+	@echo "layout report failed on the lower core, as it must"
 
 # The document is written only when both corners meet every target.
 clock-doc: clock-report

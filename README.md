@@ -123,7 +123,7 @@ the `signoff` command, which is the project's sign-off.
 | `make views` | the hand-off views in build/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 |
 | `make views-compare` | the Liberty models against the block's own timing at ADC, partner and equalizer ports (runs/model_comparison.rst) |
 | `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, doc/clock_report.rst from it, and the picture of the clk_dsp tree (`DB=` picks the database) |
-| `make layout-report` | SLVT share, outline, M7 reserve use and signal layers |
+| `make layout-report` | SLVT share, the frozen outline and aspect, M7 reserve use and signal layers; `make layout-report-bad` shows it failing on a core one row lower |
 | `make scan-hops`, `make port-slack` | every output-port register at a chain end or within 10 um of the scan input it drives, and partner output setup slack at SS of at least 170 ps, each with a failing case |
 | `make dead-logic` | the cells of build/flow/final.v that constants, propagated across module boundaries, leave constant or unobserved (scripts/dead_logic.py) |
 | `make power-split` | power and cell area by unit and class from the sign-off power report, netlist and SPEF (scripts/power_split.py) |
