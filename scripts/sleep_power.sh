@@ -40,6 +40,22 @@ echo "sleep power: $netlist, window $window, output in $out"
 # Translate the cells
 tests/scan_shift/cell_models.sh $out/models || fail "cell models"
 
+# Start every cell's state at a random value in the burst windows
+# Silicon powers up with each register and SRAM output at 0 or 1. In four-state simulation they start at X, and the gate models carry that X further than the logic does: the detector masks an idle lane's samples with its valid bit, but in a build of a66c909 the synthesized squares of a gated lane, whose pipeline took X from unwritten SRAM words, came out X with the valid bit at 0, and the X ran through the loop filter into the NCO and every lane (eq_valid[8] unknown). The burst windows therefore start each cell's state, each SRAM's read register and each SRAM word at a value of $random; the half-rate burst programs profile 1 alone, and a gated lane's macro also reads words of profile 0, which stay unwritten. The gap window keeps the four-state start, as release 1.0.1's figure was measured.
+models=$out/models/cells_ss.v
+macros=tests/scan_shift/cells.v
+if [ $window = half ] || [ $window = full ]; then
+  models=$out/models/cells_ss_random_start.v
+  macros=$out/models/cells_random_start.v
+  sed -E 's/^(  reg ([A-Za-z0-9_]+);)$/\1\n  initial \2 = $random;/' $out/models/cells_ss.v > $models || fail "random-start models"
+  count=$(grep -c 'initial .* = \$random;' $models)
+  [ $count -gt 0 ] || fail "no cell state found in $out/models/cells_ss.v"
+  sed -E 's/^  reg \[31:0\] memory \[0:255\];$/&\n  initial begin\n    rd_out = $random;\n    for (int word = 0; word < 256; word++) memory[word] = $random;\n  end/' \
+    tests/scan_shift/cells.v > $macros || fail "random-start SRAM model"
+  grep -q '^    rd_out = \$random;$' $macros || fail "no SRAM read register found in tests/scan_shift/cells.v"
+  echo "sleep power: $count cell states, the SRAM read registers and the SRAM words start at random values"
+fi
+
 # Stub the physical cells
 for cell in $(grep -hoE '^ *[A-Za-z0-9_]+ +[^ ]+ +\( *\) *;' $netlist | awk '{print $1}' | sort -u); do
   grep -q "^module $cell\b" $out/models/cells_ss.v || printf 'module %s ();\nendmodule\n' $cell
@@ -47,7 +63,7 @@ done > $out/stubs.v
 
 # Build the bench
 echo "sleep power: building with iverilog (log $out/build.log)"
-timeout 1800 iverilog -g2012 -o $out/sleep_gap.vvp -s sleep_gap_tb $out/models/cells_ss.v tests/scan_shift/cells.v \
+timeout 1800 iverilog -g2012 -o $out/sleep_gap.vvp -s sleep_gap_tb $models $macros \
   $out/stubs.v $netlist scripts/sleep_gap_tb.sv > $out/build.log 2>&1 || fail "iverilog, see $out/build.log"
 
 # Simulate the window
