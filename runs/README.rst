@@ -171,3 +171,12 @@ own report.
      - router 0 after the detailed route; the ECO's reroute stopped with DRT-1231 on u_output/eq_data_i[39]/SE in three attempts
      - not measured
      - power_area.rst
+   * - release 1.1, run C continued with the flow of a66c909: ECO route with the DRT-1231 retry, second ECO round; signoff run --record
+     - GDS, views, signoff run
+     - +9.5 after the first ECO round, +18.2 after the second (signoff +18.2)
+     - 0
+     - +8.4 at FF (signoff)
+     - 0
+     - router 0 in both rounds; SIGNOFF PASS, 29 checks; own checks failed on the layout report's 52% rule and the 4.5 GBd window's X, both fixed
+     - 6,162 (signoff)
+     - power_area.rst

@@ -236,44 +236,94 @@ and then stopped in its reroute with DRT-1231 on the scan enable pin of
 u_output/eq_data_i[39]. Rerouting the neighbours within two rows and 3 um
 (4,313 nets, 3079d4e) and legalizing with the placement padding (1e88cee)
 each stopped the same way in the second pass, and both were taken back
-(d80d52e). Run C therefore has no final database, and its power and area
-are not measured.
+(d80d52e).
 
-.. list-table:: Run B against release 1.0.1, standard-cell power by class at the 9 GBd workload
+A dump of the ECO database before its detailed route showed that no cell
+within two rows and 3 um of u_output/eq_data_i[39] was new, resized or
+moved. Its scan enable net (net9856, 38 pins) kept its wires, so the router
+had not computed access points for its pins, and it ripped that net up
+where it crossed a rerouted region. A route of the same database with
+net9856's wires also taken away, its global-route guides kept, ended with
+0 violations. The ECO's route is now a stage of its own (a66c909): on
+DRT-1231 it adds the pin to a list and routes the same placed database
+again with that pin's whole net rerouted. Run C's first ECO round routed
+clean at the second attempt. Its route took the flow's setup slack from
++16.9 ps (estimated wires of the new cells) to +9.5 ps: the worst path was
+then the pclk to clk_dsp bound from u_apb/request_data[4] into
+u_loop/integrator[22] through two HB4xp67 hold buffers of the ECO, the
+second driving six loads at a 197 ps slew. A second ECO round now repairs
+on the extraction of the first round's route, to 15 ps of setup and 4 ps
+of hold: it swapped two cells to a faster Vt and added one hold buffer,
+which gave +18.2 ps setup and +5.4 ps hold in the flow's constraints after
+its own route, with 0 violations at the first attempt.
+
+Run C's ``signoff run --record`` (development build of a66c909 with the
+views of aabb3f2 committed) gave SIGNOFF PASS with 29 checks: 16.56 mW of
+standard cells, 76.72 mW in all, 6,162 um2 of cells, setup +18.2 ps func
+SS, hold +8.4 ps FF, IR drop 1.13%, coverage 99.0% lines and 98.6%
+branches, mutants 29 of 30 (survivor 28, caught by the model comparison's
+NCO check). Its own checks found two faults, fixed before the release run:
+the layout report still judged 52% utilization at synthesis, which the
+frozen outline no longer gives (48.52%; 8683979 judges the outline, as the
+floorplan check does), and the 4.5 GBd window failed with eq_valid[8]
+unknown. X from unwritten profile-0 SRAM words in a gated lane passed the
+detector's valid masks in the gate models, though the netlist is
+equivalent to the RTL, which masks them, and reached the loop, the NCO and
+every lane. The burst windows now start every cell state, SRAM read
+register and SRAM word at a random value (8d98d98): no net is then unknown
+and every lane check passes. Release 1.0.1 by the same method draws
+57.76 mW at 4.5 GBd (57.74 mW with the four-state start), run C 54.22 mW.
+Its split by class is in runs/power_split_1.1.rst.
+
+.. list-table:: Runs B and C against release 1.0.1, standard-cell power by class at the 9 GBd workload
    :header-rows: 1
 
    * - Class
      - 1.0.1 (mW)
      - run B (mW)
+     - run C (mW)
    * - clock tree
      - 3.122
      - 2.749
+     - 2.763
    * - clock gates
+     - 0.028
      - 0.028
      - 0.028
    * - flops
      - 6.339
      - 6.298
+     - 6.212
    * - repair buffers
      - 2.028
      - 1.641
+     - 1.725
    * - port buffers
      - 0.172
      - 0.140
+     - 0.141
    * - hold buffers
      - 0.374
+     - 0.100
      - 0.100
    * - combinational logic
      - 7.081
      - 5.314
+     - 5.506
    * - leakage
      - 0.092
      - 0.076
+     - 0.082
    * - standard cells
      - 19.236
      - 16.346
+     - 16.557
 
-Run B's split comes from ``make power-split`` on its sign-off power report.
+Run B's and run C's splits come from ``make power-split`` on their sign-off power reports.
+Run C draws 4.793 mW in the sleep gap and 54.22 mW at 4.5 GBd (burst
+windows with the random start); its partner output setup slack at SS is
+202.9 ps and its partner input slack 24.1 ps, where an HB4xp67 hold buffer
+of the ECO on partner_in_error[9] takes 160 ps (``make partner-slack``).
 Its sleep gap draws 4.856 mW (``make sleep-power``, 5.361 mW in 1.0.1), and
 the gate-level method gives 53.98 mW at 4.5 GBd (57.74 mW in 1.0.1). Its
 partner output setup slack at SS is 188.5 ps, its clock targets are met at
