@@ -36,15 +36,16 @@ M7 stripes. Wires and the supply grid are left out.
 Hand-off views
 --------------
 
-Release 1.1 is built on main and has not been declared. Its first full
-development build (run B of runs/power_area.rst) wrote an abstract byte for
-byte that of 1.0.1 and SDC files with the same commands, so it drops into
-the same place, and it draws 16.35 mW of standard cells (19.24 mW in
-1.0.1), 76.51 mW in all, 4.86 mW in the sleep gap and 53.98 mW at 4.5 GBd
-by the gate-level method (57.74 mW in 1.0.1). views/1.1/ holds only that
-abstract until a build of main is signed off. Its flow stitches the scan
-chains itself, so no scan ECO follows it. The rest of this guide gives the
-figures of release 1.0.1.
+Release 1.1 is the final database build/flow/final.odb of main, and its
+views are in views/1.1/. Its abstract is byte for byte that of 1.0.1 and
+its SDC files hold the same commands, so it drops into the same place. Its
+flow stitches the scan chains itself, so no scan ECO follows it. The
+figures of release 1.1 below come from run C (runs/power_area.rst), the
+development build of the flow of a66c909, whose views are the committed
+ones; sections that name no release give those of 1.0.1. It draws
+16.56 mW of standard cells (19.24 mW in 1.0.1), 76.72 mW in all, 4.79 mW
+in the sleep gap and 54.22 mW at 4.5 GBd by the gate-level method
+(57.76 mW in 1.0.1 by the same method).
 
 Two earlier releases are handed off. Release 1.0 (commit a8c485b) is the final
 database build/flow/final.odb of that commit, and its views are in views/1.0/. Release 1.0.1
@@ -283,12 +284,21 @@ its inside path, and what is left after two shares is the wire.
      - 165.7
    * - wire and clock skew with the present slack, release 1.0.1 (108.2 + 178.7 + 165.7)
      - 452.6
+   * - setup slack of partner_out ports at SS, release 1.1
+     - 202.9
+   * - setup slack of partner_in ports at SS, release 1.1
+     - 24.1
+   * - wire and clock skew with the present slack, release 1.1 (108.2 + 202.9 + 24.1)
+     - 335.2
 
 The slacks are from ``make partner-slack`` (scripts/partner_slack.tcl, func
 mode, SS), on build/flow/final.spef for 1.0 and on build/flow/scan_eco/final.spef
 for 1.0.1 (``make scan-eco-slack``, runs/scan_eco.rst). Release 1.0.1 gains
 73 ps at the partner outputs because partner_out_error[8] no longer drives
-a 79.6 um scan wire. The 108.2 ps hold for any instance that
+a 79.6 um scan wire. In release 1.1 (run C, ``make partner-slack`` on its
+build/flow/final.spef) the partner inputs keep only 24.1 ps, since the
+timing ECO's hold repair put an HB4xp67 of 160 ps on partner_in_error[9];
+the outputs gain 24 ps. The 108.2 ps hold for any instance that
 meets its own constraints. The larger figure holds for this database and
 will change with the next one, so budget the top to 108.2 ps. The clock
 skew between the partner registers of X and Y counts against the same
@@ -503,8 +513,10 @@ passed a pattern through every chain of final.v in the sign-off run.
 Release 1.0.1 moves 16 flops inside the clk_dsp chains, so that every
 output-port register feeds a scan input within 10 um. Its chain order is
 written to build/flow/scan_eco/scan_chains.txt, and the moves to
-scan_moves.tsv beside it. Use the list of the release whose netlist you
-test.
+scan_moves.tsv beside it. Release 1.1 has 45 flops fewer in the NCO; its
+own stitching keeps every output-port register within 10 um and writes its
+order to build/flow/scan_chains.txt. Use the list of the release whose
+netlist you test.
 
 .. list-table:: Chain lengths
    :header-rows: 1
@@ -512,25 +524,35 @@ test.
    * - Chains
      - Release 1.0
      - Release 1.0.1
-   * - 0 to 6, 8 to 12
+     - Release 1.1
+   * - 0 to 2, 4 to 6, 8 to 10, 12
      - 300
      - 300
+     - 296
+   * - 3, 11
+     - 300
+     - 300
+     - 297
    * - 7
      - 299
      - 299
+     - 296
    * - 13
      - 300
      - 302
+     - 296
    * - 14
      - 300
      - 298
+     - 296
    * - 15 (pclk)
      - 68
      - 68
+     - 68
 
-The first and last flop of every chain are the same in both releases. The
-scan flops have only an inverted output, so chain 7, whose length is odd,
-returns its pattern inverted.
+The first and last flop of every chain are the same in releases 1.0 and
+1.0.1. The scan flops have only an inverted output, so a chain whose length
+is odd (7 in 1.0 and 1.0.1, 3 and 11 in 1.1) returns its pattern inverted.
 
 Coefficient load
 ~~~~~~~~~~~~~~~~
@@ -584,6 +606,22 @@ without cell delays, so glitch power is left out.
      - 5.36 mW
      - 2.58 mW (leakage)
      - make sleep-power
+   * - release 1.1: 9 GBd workload, sign-off convention
+     - 76.7 mW
+     - 60.2 mW
+     - signoff run of run C, power check
+   * - release 1.1: 9 GBd workload, SRAMs at 1.2 mW each
+     - 40.6 mW
+     - 24.0 mW
+     - the same run, 76.7 - 60.2 + 24.0 mW
+   * - release 1.1: 4.5 GBd burst, odd lanes gated
+     - 54.2 mW
+     - 32.8 mW
+     - make half-rate-power (1.0.1: 57.8 mW)
+   * - release 1.1: sleep gap, all 15 regional gates closed
+     - 4.79 mW
+     - 2.58 mW (leakage)
+     - make sleep-power
 
 The sign-off power check adds the specification's 1.2 mW for one read per
 cycle to each SRAM's Liberty power, which came to 1.81 mW per SRAM in that
@@ -603,31 +641,54 @@ window and the always-on branch toggles at the clk_dsp rate, and
 ``make sleep-power-bad`` shows it failing on a window taken inside
 rst_dsp_n, where every gate is forced open.
 
-.. list-table:: Sleep-gap power by unit (make sleep-power)
+``make half-rate-power`` and ``make full-rate-power`` run the same bench
+through a burst at 4.5 or 9 GBd after loading the coefficients of that
+profile, check that exactly the active lanes carry samples and that the
+gated lanes' regional gates stay closed, and give the power of a 1 us
+window. These burst windows start every cell state, SRAM read register and
+SRAM word at a random value, since in four-state simulation X from
+unwritten SRAM words of a gated lane passed the detector's valid masks in
+the gate models of release 1.1. The gap window keeps the four-state start.
+
+.. list-table:: Sleep-gap power by unit, mW (make sleep-power)
    :header-rows: 1
 
    * - Unit
-     - mW
+     - Release 1.0.1
+     - Release 1.1
    * - SRAMs (leakage only)
+     - 2.578
      - 2.578
    * - clock tree (trunk, gates and always-on branch)
      - 0.812
+     - 0.679
    * - NCO
      - 0.715
+     - 0.575
    * - port buffers, repair buffers and reset synchronizers
      - 0.432
+     - 0.155
    * - loop filter
      - 0.274
+     - 0.257
    * - phase generator
      - 0.245
+     - 0.244
    * - APB
      - 0.148
+     - 0.144
    * - sleep control
      - 0.046
+     - 0.047
    * - window I and Q, lanes, detector, output
      - 0.111
-   * - total, of which 2.690 mW is leakage
+     - 0.114
+   * - total
      - 5.361
+     - 4.793
+   * - of which leakage
+     - 2.690
+     - 2.677
 
 The SRAMs are not clocked in a gap, so the sign-off's 1.2 mW per SRAM for
 one read per cycle does not apply there. Half of the gap power is SRAM
