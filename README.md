@@ -11,20 +11,15 @@ partner polarization's error, steers the NCO through a PI loop, and the block
 sleeps behind regional clock gates between its bursts. It is one flat level,
 `leeboard_tr`, in ASAP7, about 50,000 cells and 20 fakeram7_256x32 macros.
 
-**Release 1.1 is being built on main.** It recovers power and area at the
-outline, pins, pin order, M7 reserve, power grid and clock of release 1.0.1,
-as a drop-in for it, with no change of function and the sign-off bench of
-1.0.1 unchanged. Its development builds (runs/power_area.rst) met
-every power, area and margin goal in its first full build (run B, the flow of
-09bcdd9 with the RTL of 493dc02): 16.35 mW of standard cells against
-19.24 mW in 1.0.1, 76.51 mW in all, 6,081 um2 of cells against 7,055 um2,
-setup +10.8 ps at SS and hold +5.3 ps at FF, with its abstract byte for byte
-that of 1.0.1. That run's `signoff run` failed only on the rebuilt check,
-because its Liberty models were not yet committed, and its dead-logic check
-found 53 cells in u_nco, which the RTL of fe6085a removes. The build of that
-RTL (run C, the flow of 93cdb04) stopped in the timing ECO with DRT-1231 on the scan enable pin
-of u_output/eq_data_i[39], so main has no signed-off database yet. Release 1.1
-is not declared.
+**Release 1.1 is built on main and waits for its release run.** It
+recovers power and area at the outline, pins, pin order, M7 reserve, power
+grid and clock of release 1.0.1, as a drop-in for it, with no change of
+function and the sign-off bench of 1.0.1 unchanged. Its development build
+(run C of runs/power_area.rst, the flow of a66c909) gave SIGNOFF PASS in
+`signoff run --record`: 16.56 mW of standard cells against 19.24 mW in
+1.0.1, 76.72 mW in all, 6,162 um2 of cells against 7,055 um2, setup
++18.2 ps at SS and hold +8.4 ps at FF, with its abstract byte for byte
+that of 1.0.1 and no dead logic.
 
 ## Releases
 
@@ -32,7 +27,7 @@ is not declared.
 |---|---|---|---|
 | 1.0 | a8c485b | the flow of that commit | `git checkout a8c485b`, then `make signoff SIGNOFF_FLAGS=--release` (runs/release.rst, 3 h 5 min) |
 | 1.0.1 | 07e6867 | 1.0 after the metal-only scan ECO of eco/ | `git checkout 07e6867`, then `make signoff SIGNOFF_FLAGS=--release`, which builds 1.0, applies the ECO and signs off both configurations (runs/release_1.0.1.rst, 2 h 53 min) |
-| 1.1 | main, not yet released | the flow of main | `make signoff SIGNOFF_FLAGS=--release` |
+| 1.1 | main, release run pending | the flow of main | `make signoff SIGNOFF_FLAGS=--release` |
 
 On main, `make signoff` builds and signs off release 1.1 alone: one
 configuration, `signoff/leeboard_tr.toml`, and the project's own checks on
@@ -41,37 +36,36 @@ and views/1.1.
 
 ## Release 1.1 targets
 
-The figures are those of run B (runs/power_area.rst), the development
-build of the flow at 09bcdd9 with the RTL of 493dc02, except where a row
-names another run. Its `signoff run --record` gave 28 passes and failed on
-rebuilt alone.
+The figures are those of run C (runs/power_area.rst), the development build
+of the flow of a66c909, whose `signoff run --record` gave SIGNOFF PASS with
+29 checks, except where a row names another run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Standard-cell power, 9 GBd workload at TT | at most 17.3 mW (1.0.1: 19.24 mW) | 16.35 mW | signoff run (goals: power_mw - macro_power_mw) |
-| Power, 9 GBd workload | at most 79.4 mW | 76.51 mW (SRAMs 60.16 mW by the specification's convention) | signoff run (power, goals) |
-| Cell area | at most 6,700 um2 (1.0.1: 7,055 um2) | 6,081 um2 | signoff run (goals) |
-| Dead logic | none (1.0.1: 611 cells, 76.4 um2) | 53 cells, 11.6 um2 in u_nco, removed by the RTL of fe6085a, whose build has not finished | make dead-logic |
-| Sleep-gap power | at most 5.361 mW | 4.856 mW | make sleep-power, make sleep-power-limit |
-| Power at 4.5 GBd, gate-level method | stated | 53.98 mW (1.0.1: 57.74 mW) | make half-rate-power |
-| Setup, both modes, every corner | at least +10 ps | +10.8 ps func at SS (request_write into u_nco/drop_candidate[19]) | signoff run (slack, goals) |
-| Hold, both modes, every corner | at least +4 ps | +5.3 ps at FF (shift, scan_in[5]) | signoff run (slack, goals) |
-| Partner output setup slack at SS | at least 170 ps | 188.5 ps (partner inputs 145.5 ps, equalizer outputs 173.9 ps) | make port-slack |
+| Standard-cell power, 9 GBd workload at TT | at most 17.3 mW (1.0.1: 19.24 mW) | 16.56 mW | signoff run (goals: power_mw - macro_power_mw) |
+| Power, 9 GBd workload | at most 79.4 mW | 76.72 mW (SRAMs 60.16 mW by the specification's convention) | signoff run (power, goals) |
+| Cell area | at most 6,700 um2 (1.0.1: 7,055 um2) | 6,162 um2 | signoff run (goals) |
+| Dead logic | none (1.0.1: 611 cells, 76.4 um2) | 0 cells | make dead-logic |
+| Sleep-gap power | at most 5.361 mW | 4.793 mW | make sleep-power, make sleep-power-limit |
+| Power at 4.5 GBd, gate-level method | stated | 54.22 mW (1.0.1: 57.76 mW by the same method) | make half-rate-power |
+| Setup, both modes, every corner | at least +10 ps | +18.2 ps func at SS (u_apb/request_address[0] into u_apb/response_data[12]) | signoff run (slack, goals) |
+| Hold, both modes, every corner | at least +4 ps | +8.4 ps at FF | signoff run (slack, goals) |
+| Partner output setup slack at SS | at least 170 ps | 202.9 ps (partner inputs 24.1 ps, equalizer outputs 175.2 ps) | make port-slack, make partner-slack |
 | Scan hop of every output-port register | chain end or at most 10 um | 176 registers, 0 over | make scan-hops, no ECO |
-| Clock targets at SS | insertion 350 ps, skew 80 ps, trunk 160 ps, gates 25 ps, regions 35 ps, leaf means 25 ps, SRAM lead 5 ps, port registers 15 ps | 273.8, 36.4, 124.9, 6.3, 26.4, 18.3, -9.7 and 11.3 ps | make clock-report |
-| Clock targets at FF | the same | 184.2, 25.5, 83.5, 4.5, 23.5, 11.1, -5.3 and 9.3 ps | make clock-report |
-| Gated clk_dsp flops | at least 80% | 82.8% (3,701 of 4,472) | make clock-report |
-| SLVT share | at most 28% | 10.1% | make layout-report |
-| IR drop | at most 3% per rail | 1.13% (VSS), 1.09% (VDD) | signoff run (ir) |
+| Clock targets at SS | insertion 350 ps, skew 80 ps, trunk 160 ps, gates 25 ps, regions 35 ps, leaf means 25 ps, SRAM lead 5 ps, port registers 15 ps | 273.5, 39.6, 122.0, 6.0, 25.5, 16.8, -10.1 and 9.7 ps | make clock-report |
+| Clock targets at FF | the same | 184.8, 29.4, 80.8, 4.1, 23.7, 10.9, -5.2 and 7.8 ps | make clock-report |
+| Gated clk_dsp flops | at least 80% | 83.3% (3,701 of 4,444) | make clock-report |
+| SLVT share | at most 28% | 12.7% | make layout-report |
+| IR drop | at most 3% per rail | 1.13% | signoff run (ir) |
 | M7 reserve, signal layers | a third free, M1 to M7 | 988 of 2,908 tracks reserved, none used; no signal above M7 | make layout-report, signoff run (routing) |
 | Throughput, wake, relock | 9.99, 32 and 4,000 cycles | 10.0, 11 and 1,300 | signoff run (bench) |
 | Loop latency | 20 cycles | 15 | tests/loop_latency |
-| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | 99.0% lines, 98.6% branches; 30 of 30 and 20 of 20 (the RTL of fe6085a: 29 of 30, survivor 28 caught by tests/model_compare) | signoff run (coverage, mutants) |
+| Coverage, mutants | 90%; 85% of 30 and 70% of 20 | 99.0% lines, 98.6% branches; 29 of 30 (survivor 28 caught by tests/model_compare) and 20 of 20 control mutants | signoff run (coverage, mutants) |
 | Equivalence | synthesis to layout and RTL to layout | equiv and rtl pass | signoff run |
 | Routing, DRC, LVS | clean | 0 router violations; drc, routing and lvs pass | signoff run |
-| Drop-in | outline, pins, pin order, reserve and feed points of 1.0.1 | die 186.084 x 143.640 um; abstract byte for byte views/1.0.1/leeboard_tr.lef; SDC commands equal, comments of the crossing bounds new | views compared by hand, die_area_um2 goal |
-| Liberty models against the block | 3 ps | not run on run B | make views-compare |
-| Sign-off | SIGNOFF PASS | not reached: rebuilt failed on run B, run C stopped in the ECO | make signoff |
+| Drop-in | outline, pins, pin order, reserve and feed points of 1.0.1 | die 186.084 x 143.640 um; abstract byte for byte views/1.0.1/leeboard_tr.lef; SDC commands equal, comments of the crossing bounds new; feed points equal signoff/power_sources.toml | rebuilt (views/1.1), die_area_um2 goal, make signoff |
+| Liberty models against the block | 3 ps | every difference within 3 ps | make views-compare (runs/model_comparison.rst) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS on run C; release run pending | signoff run --record, make signoff SIGNOFF_FLAGS=--release |
 
 ## Changed in release 1.1
 
@@ -92,6 +86,15 @@ rebuilt alone.
   8 um of the scan input it drives, so release 1.1 needs no scan ECO; one
   sourced clock walk (flow/clock_walk.tcl) serves the stitching and the hop
   check.
+- The timing ECO runs in two rounds, the second on the extraction of the
+  first round's route (+9.5 to +18.2 ps of setup in run C), and each
+  round's route is a stage of its own that reroutes the whole net of a pin
+  that loses its access point (DRT-1231) and routes again.
+- The layout report judges the frozen outline, as the floorplan check does,
+  instead of 52% at synthesis.
+- The 4.5 and 9 GBd power windows start every cell state and SRAM word at a
+  random value, since four-state X from unwritten SRAM words of a gated
+  lane passed the detector's valid masks in the gate models.
 - The crossing constraints say what each bound covers, and an own test
   watches the held request bus (tests/crossing_hold). No bound changed.
 - New own checks: dead logic, power split, power at 4.5 and 9 GBd, the
@@ -118,7 +121,7 @@ the `signoff` command, which is the project's sign-off.
 | Command | What it does |
 |---|---|
 | `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench with every regional clock gate watched in sleep (tests/sleep_gates) and with the held crossing buses watched (tests/crossing_hold), each with its failing case, the model-against-RTL cross-check with its check of the NCO sums and its failing copy, the loop-latency simulation, the four-state reset simulation on the RTL, the flow through global placement with the floorplan check and its two failing cases, `signoff run --early` on the placed database, the scan shift simulation on the placed chains, and the dead-logic check's own tests |
-| `make synth floorplan pdn scan global-place place cts global-route route vt-swap eco final` | the flow stages, each saving a database in build/flow/; `final` also writes final.def, final.v and final.gds |
+| `make synth floorplan pdn scan global-place place cts global-route route vt-swap eco eco2 final` | the flow stages, each saving a database in build/flow/; `final` also writes final.def, final.v and final.gds |
 | `make signoff` | builds the level to GDS and its views, compares the Liberty models with the block, runs `signoff run signoff/leeboard_tr.toml` whole, then the project's own checks below, and fails if any part fails; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make views` | the hand-off views in build/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 |
 | `make views-compare` | the Liberty models against the block's own timing at ADC, partner and equalizer ports (runs/model_comparison.rst) |
@@ -157,26 +160,24 @@ stage reruns only when the content of its inputs changes.
 
 ## Open items
 
-- The timing ECO of main's flow stops with DRT-1231 on the scan enable pin
-  of u_output/eq_data_i[39] for the netlist of fe6085a (run C, 108 hold
-  buffers and 130 changed cells). Rerouting the neighbours within two rows
-  and 3 um, and legalizing with the placement padding, each stopped the
-  same way; the cause is not found. Main therefore has no signed-off
-  database, and release 1.1's clean-checkout `make signoff
-  SIGNOFF_FLAGS=--release` has not run.
-- views/1.1 holds only the abstract (equal to 1.0.1's), so the rebuilt
-  check fails until the models and SDC files of the signed-off build are
-  committed with `make views-update`, and runs/signoff.csv still holds
-  release 1.0.1's figures.
-- Setup at SS was met by +10.8 ps in run B against the 10 ps margin goal. The worst
-  path is the held request bus into u_nco/drop_candidate under its
-  one-period crossing bound. The flow's own constraints leave scan_en
-  free, so scan_clk also times the register file's pclk registers into
-  clk_dsp registers through their D pins, a hold that neither sign-off
-  mode checks; the timing ECO's hold buffers on that bus took the flow's
-  worst setup slack from +12.0 to +1.7 ps before the reroute. Giving the
-  hold repair a 10 ps setup margin did not change its choice (trial in
-  runs/power_area.rst).
+- Release 1.1's clean-checkout `make signoff SIGNOFF_FLAGS=--release` is
+  running; the release is declared only on its SIGNOFF PASS.
+- The partner inputs keep 24.1 ps of setup slack at SS in run C (165.7 ps
+  in 1.0.1): the timing ECO's hold repair put a 160 ps HB4xp67 on
+  partner_in_error[9]. The port budgets are met, and the wire budget
+  between the instances stays the SDC's 108.2 ps, but the present-slack
+  allowance fell from 452.6 to 335.2 ps (doc/integration.rst).
+- The flow's own constraints leave scan_en free, so scan_clk also times the
+  register file's pclk registers into clk_dsp registers through their D
+  pins, a hold that neither sign-off mode checks, and the timing ECO puts
+  hold buffers on the held request bus; the second ECO round now repairs
+  the setup that they cost on the routed wires.
+- The ECO route's retry reroutes a whole net per DRT-1231 and allows six
+  attempts; run C needed two in its first round and one in its second.
+- The burst power windows start every cell and SRAM word at a random
+  value, so an X that a register without reset would carry in silicon
+  does not show there; tests/reset_xprop checks the control outputs after
+  reset in four states, on the RTL and the final netlist.
 - The dead-logic check propagates constants gate by gate; reconvergent
   constants are found only with `--cone-depth`, which is not part of the
   verdict.
@@ -192,6 +193,8 @@ stage reruns only when the content of its inputs changes.
   arcs.
 - The timing ECO reroutes the signal nets of every cell beside a changed
   one, since the router otherwise stops with DRT-1231 on a neighbour's pin.
+- runs/signoff.csv still holds the figures of the 1.0.1 scan-ECO
+  configuration, which main no longer signs off, beside release 1.1's.
 - 1_synth.v carries the checkout's folder in its source attributes, so two
   checkouts give netlists that differ in those comments only.
 - The trunk is routed on the clock layers M4 to M7, not held to M5 and M6,
