@@ -36,8 +36,10 @@ M7 stripes. Wires and the supply grid are left out.
 Hand-off views
 --------------
 
-Release 1.1 is the final database build/flow/final.odb of main, and its
-views are in views/1.1/. Its abstract is byte for byte that of 1.0.1 and
+Release 1.1 (commit 8d98d98) is the final database build/flow/final.odb of
+that commit, and its views are in views/1.1/. Its clean-checkout ``make
+signoff`` (runs/release_1.1.rst) gave SIGNOFF PASS and rebuilt run C's
+database byte for byte. Its abstract is byte for byte that of 1.0.1 and
 its SDC files hold the same commands, so it drops into the same place. Its
 flow stitches the scan chains itself, so no scan ECO follows it. The
 figures of release 1.1 below come from run C (runs/power_area.rst), the

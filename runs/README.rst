@@ -180,3 +180,12 @@ own report.
      - router 0 in both rounds; SIGNOFF PASS, 29 checks; own checks failed on the layout report's 52% rule and the 4.5 GBd window's X, both fixed
      - 6,162 (signoff)
      - power_area.rst
+   * - release 1.1: clean clone of 8d98d98, make signoff SIGNOFF_FLAGS=--release, 3 h 4 min
+     - GDS, views, signoff run, own checks
+     - +18.2 (signoff)
+     - 0
+     - +8.4 at FF (signoff)
+     - 0
+     - router 0 in the route and both ECO rounds; SIGNOFF PASS, 30 checks; every own check passes; final.odb byte for byte run C's
+     - 6,162 (signoff)
+     - release_1.1.rst

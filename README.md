@@ -11,15 +11,15 @@ partner polarization's error, steers the NCO through a PI loop, and the block
 sleeps behind regional clock gates between its bursts. It is one flat level,
 `leeboard_tr`, in ASAP7, about 50,000 cells and 20 fakeram7_256x32 macros.
 
-**Release 1.1 is built on main and waits for its release run.** It
-recovers power and area at the outline, pins, pin order, M7 reserve, power
-grid and clock of release 1.0.1, as a drop-in for it, with no change of
-function and the sign-off bench of 1.0.1 unchanged. Its development build
-(run C of runs/power_area.rst, the flow of a66c909) gave SIGNOFF PASS in
-`signoff run --record`: 16.56 mW of standard cells against 19.24 mW in
-1.0.1, 76.72 mW in all, 6,162 um2 of cells against 7,055 um2, setup
-+18.2 ps at SS and hold +8.4 ps at FF, with its abstract byte for byte
-that of 1.0.1 and no dead logic.
+**Release 1.1 is commit 8d98d98, signed off.** It recovers power and area
+at the outline, pins, pin order, M7 reserve, power grid and clock of
+release 1.0.1, as a drop-in for it, with no change of function and the
+sign-off bench of 1.0.1 unchanged. Its clean-checkout `make signoff
+SIGNOFF_FLAGS=--release` (runs/release_1.1.rst) took 3 h 4 min and gave
+SIGNOFF PASS with every own check passing: 16.56 mW of standard cells
+against 19.24 mW in 1.0.1, 76.72 mW in all, 6,162 um2 of cells against
+7,055 um2, setup +18.2 ps at SS and hold +8.4 ps at FF, with its abstract
+byte for byte that of 1.0.1 and no dead logic.
 
 ## Releases
 
@@ -27,7 +27,7 @@ that of 1.0.1 and no dead logic.
 |---|---|---|---|
 | 1.0 | a8c485b | the flow of that commit | `git checkout a8c485b`, then `make signoff SIGNOFF_FLAGS=--release` (runs/release.rst, 3 h 5 min) |
 | 1.0.1 | 07e6867 | 1.0 after the metal-only scan ECO of eco/ | `git checkout 07e6867`, then `make signoff SIGNOFF_FLAGS=--release`, which builds 1.0, applies the ECO and signs off both configurations (runs/release_1.0.1.rst, 2 h 53 min) |
-| 1.1 | main, release run pending | the flow of main | `make signoff SIGNOFF_FLAGS=--release` |
+| 1.1 | 8d98d98 | the flow of that commit | `make signoff SIGNOFF_FLAGS=--release` on main (runs/release_1.1.rst, 3 h 4 min) |
 
 On main, `make signoff` builds and signs off release 1.1 alone: one
 configuration, `signoff/leeboard_tr.toml`, and the project's own checks on
@@ -36,9 +36,12 @@ and views/1.1.
 
 ## Release 1.1 targets
 
-The figures are those of run C (runs/power_area.rst), the development build
-of the flow of a66c909, whose `signoff run --record` gave SIGNOFF PASS with
-29 checks, except where a row names another run.
+The figures are those of the release run of 8d98d98 (runs/release_1.1.rst,
+clean checkout, `make signoff SIGNOFF_FLAGS=--release`), whose final
+database is byte for byte that of run C, the development build of
+runs/power_area.rst. The partner input and equalizer output slacks and the
+4.5 GBd figure of 1.0.1 come from `make partner-slack` and `make
+half-rate-power` on run C's and 1.0.1's databases.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -65,7 +68,7 @@ of the flow of a66c909, whose `signoff run --record` gave SIGNOFF PASS with
 | Routing, DRC, LVS | clean | 0 router violations; drc, routing and lvs pass | signoff run |
 | Drop-in | outline, pins, pin order, reserve and feed points of 1.0.1 | die 186.084 x 143.640 um; abstract byte for byte views/1.0.1/leeboard_tr.lef; SDC commands equal, comments of the crossing bounds new; feed points equal signoff/power_sources.toml | rebuilt (views/1.1), die_area_um2 goal, make signoff |
 | Liberty models against the block | 3 ps | every difference within 3 ps | make views-compare (runs/model_comparison.rst) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on run C; release run pending | signoff run --record, make signoff SIGNOFF_FLAGS=--release |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, every own check passing | make signoff SIGNOFF_FLAGS=--release |
 
 ## Changed in release 1.1
 
@@ -160,8 +163,6 @@ stage reruns only when the content of its inputs changes.
 
 ## Open items
 
-- Release 1.1's clean-checkout `make signoff SIGNOFF_FLAGS=--release` is
-  running; the release is declared only on its SIGNOFF PASS.
 - The partner inputs keep 24.1 ps of setup slack at SS in run C (165.7 ps
   in 1.0.1): the timing ECO's hold repair put a 160 ps HB4xp67 on
   partner_in_error[9]. The port budgets are met, and the wire budget
