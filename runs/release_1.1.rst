@@ -111,6 +111,10 @@ All passed in the same ``make signoff``, on build/flow/final.odb:
 - 4.5 GBd burst: 5 lanes carry 5.0000 samples a cycle, odd-lane gates
   closed, 54.216 mW at TT (SRAMs 32.844 mW).
 
+A CI trial (.ci/run in a fresh clone of 156a708, which differs from
+8d98d98 in documents only, empty HOME) passed in about 17 minutes on the
+same machine after the run.
+
 Not checked
 -----------
 
@@ -120,4 +124,3 @@ Not checked
   tests/crossing_hold) run on the RTL in ``make test``, not on the netlist.
 - The burst power windows start every cell and SRAM word at a random
   value; the four-state reset simulation covers the control outputs.
-- No CI trial of 8d98d98 ran during this run.
