@@ -7,7 +7,19 @@ SHELL := /bin/bash
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 THREADS := 8
-FLOW_BUILD := build/flow
+
+# Level: leeboard_tr (three taps, 256x32 macros) or leeboard_tr6 (six taps, 256x64 macros), each in its own build folder
+LEVEL ?= leeboard_tr
+ifeq ($(LEVEL),leeboard_tr)
+MACRO := fakeram7_256x32
+else ifeq ($(LEVEL),leeboard_tr6)
+MACRO := fakeram_256x64
+else
+$(error unknown level $(LEVEL))
+endif
+export LEVEL MACRO
+BUILD_ROOT := build/$(LEVEL)
+FLOW_BUILD := $(BUILD_ROOT)/flow
 STAMPS := $(FLOW_BUILD)/stamps
 OPENROAD := openroad -exit -no_init -threads $(THREADS)
 FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME)
@@ -15,7 +27,8 @@ FLOW_ENV := BUILD_DIR=$(FLOW_BUILD) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME
 # Each stage stamp is named after a hash of its inputs' content and of the stamp before it, so a stage reruns exactly when something it reads has changed.
 content_hash = $(shell (echo '$(1)'; cat $(2)) | sha256sum | cut -c1-16)
 
-RTL_FILES ?= $(sort $(wildcard rtl/*.sv))
+RTL_FILES ?= $(sort $(wildcard rtl/tr_*.sv)) rtl/$(LEVEL).sv
+RTL_HEADERS := $(sort $(wildcard rtl/*.svh))
 # The flow reads only its own constraints file and what that sources, so the sign-off mode files stay out of the stage hashes.
 SDC_FILES := $(addprefix constraints/,leeboard_tr_flow.sdc clk_dsp.sdc pclk.sdc scan_clk.sdc environment.sdc \
   adc.sdc equalizer.sdc partner.sdc scheduler.sdc apb.sdc scan.sdc resets.sdc crossings.sdc)
@@ -26,8 +39,8 @@ STAGE_COMMON := flow/libraries.tcl flow/common.tcl $(SDC_FILES)
 
 # The list lives in flow/common.tcl, and the platform overwrites any list set in the design's own settings.
 DONT_USE_CELLS := $(shell sed -n 's/^set dont_use_cells {\(.*\)}$$/\1/p' flow/common.tcl)
-SYNTH_HASH := $(call content_hash,$(DONT_USE_CELLS) $(RTL_FILES),$(RTL_FILES) flow/config.mk)
-ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/leeboard_tr/base
+SYNTH_HASH := $(call content_hash,$(LEVEL) $(DONT_USE_CELLS) $(RTL_FILES),$(RTL_FILES) $(RTL_HEADERS) flow/config.mk)
+ORFS_RESULTS := $(FLOW_BUILD)/orfs/results/asap7/$(LEVEL)/base
 
 .PHONY: synth
 synth: $(STAMPS)/synth-$(SYNTH_HASH)
@@ -42,20 +55,21 @@ $(STAMPS)/synth-$(SYNTH_HASH):
 	  PROJECT_ROOT=$(CURDIR) \
 	  WORK_HOME=$(CURDIR)/$(FLOW_BUILD)/orfs \
 	  VERILOG_FILES="$(abspath $(RTL_FILES))" \
+	  LEVEL=$(LEVEL) MACRO=$(MACRO) \
 	  DONT_USE_CELLS="$(DONT_USE_CELLS)" \
 	  NUM_CORES=$(THREADS) \
 	  YOSYS_EXE=$$(command -v yosys) \
 	  OPENROAD_EXE=$$(command -v openroad) \
 	  do-yosys-canonicalize do-yosys 2>&1 | tee $(FLOW_BUILD)/logs/synth.log
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
-	cp $(FLOW_BUILD)/orfs/reports/asap7/leeboard_tr/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+	cp $(FLOW_BUILD)/orfs/reports/asap7/$(LEVEL)/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
 	rm -f $(STAMPS)/synth-*
 	touch $@
 
 # ---------------------------------------------------------------------------
 # Floorplan
 
-FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),flow/floorplan.tcl $(STAGE_COMMON))
+FLOORPLAN_HASH := $(call content_hash,$(SYNTH_HASH),flow/floorplan.tcl flow/level.tcl $(STAGE_COMMON))
 
 .PHONY: floorplan
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_HASH)
@@ -230,7 +244,7 @@ final: $(STAMPS)/final-$(FINAL_HASH)
 # Stream out a DEF with the cell layouts: (DEF, GDS, log, layer file)
 define write_gds
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz \
-	  -rd design_name=leeboard_tr \
+	  -rd design_name=$(LEVEL) \
 	  -rd in_def=$(1) \
 	  -rd in_files="$(CELL_GDS)" \
 	  -rd seal_file="" \
@@ -248,7 +262,7 @@ $(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/eco2-$(ECO2_HASH)
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(KLAYOUT_DIR)/asap7.lyt \
-	  --lef-files $(KLAYOUT_DIR)/tech.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	  --lef-files $(KLAYOUT_DIR)/tech.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/$(MACRO).lef \
 	  --reference-dir $(FLOW_BUILD)
 	$(call write_gds,$(FLOW_BUILD)/final.def,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/logs/gds.log,$(KLAYOUT_DIR)/asap7.lyt)
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_HOME)/platforms/asap7 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/reports/final.png
@@ -292,10 +306,10 @@ port-slack: final
 port-slack-bad:
 	@echo "port slack check on the figures of release 1.0"
 	if $(PYTHON_EXE) scripts/port_slack.py --reference $(PARTNER_REFERENCE) --report runs/partner_slack_1.0.rpt \
-	    --partner-min $(PARTNER_MIN_PS) > build/port_slack_bad.log 2>&1; then \
+	    --partner-min $(PARTNER_MIN_PS) > $(BUILD_ROOT)/port_slack_bad.log 2>&1; then \
 	  echo "the port slack check passed release 1.0"; exit 1; \
 	fi
-	grep "^FAIL partner output slack" build/port_slack_bad.log
+	grep "^FAIL partner output slack" $(BUILD_ROOT)/port_slack_bad.log
 	@echo "the port slack check failed on release 1.0, as it must"
 
 # ---------------------------------------------------------------------------
@@ -334,14 +348,21 @@ clean-flow:
 # ---------------------------------------------------------------------------
 # Tests
 
-SIGNOFF_CONFIG := signoff/leeboard_tr.toml
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 SIGNOFF_JOBS := 8
 # --record renews runs/signoff.csv after a change that moves the main figures.
 SIGNOFF_FLAGS ?=
 
-.PHONY: test test-model test-bench test-compare test-latency test-xprop test-early
-test: test-model test-bench test-compare test-compare-bad test-latency test-xprop ci-place test-early test-scan test-sleep-gates test-sleep-gates-bad \
-  test-dead-logic test-crossing-hold test-crossing-hold-bad
+# make test runs the checks that need no level once, and those of each level in its own make, side by side under -j.
+LEVELS := leeboard_tr leeboard_tr6
+.PHONY: test test-common test-level test-model test-bench test-compare test-latency test-xprop test-early
+test: test-common $(addprefix test-level-,$(LEVELS))
+test-common: test-model test-compare test-compare-bad test-dead-logic
+test-level: test-bench test-latency test-xprop ci-place test-early test-scan test-sleep-gates test-sleep-gates-bad \
+  test-crossing-hold test-crossing-hold-bad
+
+test-level-%:
+	$(MAKE) --no-print-directory LEVEL=$* test-level
 
 test-model:
 	@echo "model unit tests"
@@ -349,14 +370,14 @@ test-model:
 
 test-bench:
 	@echo "sign-off bench, coverage and mutants"
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff-bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff-bench
 
 test-compare:
 	@echo "model against RTL"
 	COMPARE_THREADS=4 tests/model_compare/run.sh
 
 # The formula check on the NCO's sums must catch the mutant that the sign-off draw leaves: bit 0 of 10 x pitch stuck at 1.
-COMPARE_BAD := build/model/compare-bad
+COMPARE_BAD := $(BUILD_ROOT)/model/compare-bad
 .PHONY: test-compare-bad
 test-compare-bad:
 	@echo "model against RTL on a copy with the drop candidate one LSB high"
@@ -380,7 +401,7 @@ test-xprop:
 
 test-early: global-place
 	@echo "early sign-off on the placed database"
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_1_global_place.odb -j $(SIGNOFF_JOBS) --out build/signoff-early
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_1_global_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff-early
 
 test-scan: global-place
 	@echo "scan shift simulation on the placed chains"
@@ -388,7 +409,7 @@ test-scan: global-place
 	tests/scan_shift/run.sh $(FLOW_BUILD)/5_1_global_place.v $(FLOW_BUILD)/scan_chains.txt
 
 # The sleep gate watch must fail on a copy of the RTL that holds lane 6's gate open while asleep.
-SLEEP_BAD := build/sleep-gates-bad
+SLEEP_BAD := $(BUILD_ROOT)/sleep-gates-bad
 .PHONY: test-sleep-gates test-sleep-gates-bad
 test-sleep-gates:
 	@echo "sign-off bench with every regional gate watched in sleep"
@@ -420,12 +441,23 @@ include tests/crossing_hold/crossing_hold.mk
 views: $(STAMPS)/final-$(FINAL_HASH)
 
 # Every part runs even when an earlier one fails, and the target fails at the end if any did.
+# Hand-off views, their comparison and the partner slack against release 1.0.1 belong to leeboard_tr alone, whose release they serve.
+ifeq ($(LEVEL),leeboard_tr)
+POWER_SOURCES := signoff/power_sources.toml
+HANDOFF := 1
+else
+POWER_SOURCES := signoff/$(LEVEL).power_sources.toml
+HANDOFF :=
+endif
+
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	$(MAKE) --no-print-directory views || status=1; \
-	$(MAKE) --no-print-directory views-compare MODEL_RST=$(FLOW_BUILD)/views/model_comparison.rst || status=1; \
-	grep -v '^#' signoff/power_sources.toml | cmp - $(FLOW_BUILD)/power_sources.toml || { echo "FAIL the grid's feed points differ from signoff/power_sources.toml"; status=1; }; \
+	if [ -n "$(HANDOFF)" ]; then \
+	  $(MAKE) --no-print-directory views || status=1; \
+	  $(MAKE) --no-print-directory views-compare MODEL_RST=$(FLOW_BUILD)/views/model_comparison.rst || status=1; \
+	fi; \
+	grep -v '^#' $(POWER_SOURCES) | cmp - $(FLOW_BUILD)/power_sources.toml || { echo "FAIL the grid's feed points differ from $(POWER_SOURCES)"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory layout-report || status=1; \
@@ -435,8 +467,10 @@ signoff: final
 	tests/reset_xprop/run.sh --rtl || status=1; \
 	$(MAKE) --no-print-directory scan-hops || status=1; \
 	$(MAKE) --no-print-directory scan-hops-bad || status=1; \
-	$(MAKE) --no-print-directory port-slack || status=1; \
-	$(MAKE) --no-print-directory port-slack-bad || status=1; \
+	if [ -n "$(HANDOFF)" ]; then \
+	  $(MAKE) --no-print-directory port-slack || status=1; \
+	  $(MAKE) --no-print-directory port-slack-bad || status=1; \
+	fi; \
 	$(MAKE) --no-print-directory dead-logic || status=1; \
 	$(MAKE) --no-print-directory power-split || status=1; \
 	$(MAKE) --no-print-directory power-split-bad || status=1; \

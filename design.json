@@ -18,7 +18,7 @@
     "rtl/tr_apb_regs.sv",
     "rtl/leeboard_tr.sv"
   ],
-  "inc": [],
+  "inc": ["rtl"],
   "clocks": [
     {"port": "clk_dsp", "period_ns": 0.8888, "target_ns": 0.8888},
     {"port": "pclk", "period_ns": 10, "target_ns": 10},

@@ -11,5 +11,5 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # The coefficient SRAM has a typical view only, so its delays carry 10% instead of 5%.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
-set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram*]

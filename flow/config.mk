@@ -1,10 +1,11 @@
-# Synthesis settings for leeboard_tr
+# Synthesis settings
 
 # Design
-export DESIGN_NAME         = leeboard_tr
-export DESIGN_NICKNAME     = leeboard_tr
+export DESIGN_NAME         = $(LEVEL)
+export DESIGN_NICKNAME     = $(LEVEL)
 export PLATFORM            = asap7
-export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+export VERILOG_FILES      ?= $(sort $(wildcard $(PROJECT_ROOT)/rtl/tr_*.sv)) $(PROJECT_ROOT)/rtl/$(LEVEL).sv
+export VERILOG_INCLUDE_DIRS = $(PROJECT_ROOT)/rtl
 export SDC_FILE            = $(PROJECT_ROOT)/constraints/leeboard_tr_flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 888.8
 
@@ -14,8 +15,8 @@ export SYNTH_HDL_FRONTEND  = slang
 # Corner and libraries
 export CORNER              = WC
 export ASAP7_USE_VT        = LVT RVT SLVT
-export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
-export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/$(MACRO).lef
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/NLDM/$(MACRO).lib
 
 # Hierarchy
 # Keep every module so that the floorplan finds lanes and filters by instance name.

@@ -14,5 +14,5 @@ foreach corner {slow fast} process {SS FF} {
     read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${process}_nldm_220123.lib
     read_liberty -corner $corner $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${process}_nldm_211120.lib.gz
   }
-  read_liberty -corner $corner $platform_dir/lib/NLDM/fakeram7_256x32.lib
+  read_liberty -corner $corner $platform_dir/lib/NLDM/$::env(MACRO).lib
 }

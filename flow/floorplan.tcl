@@ -4,15 +4,16 @@ set flow_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
 source $flow_dir/libraries.tcl
 source $flow_dir/common.tcl
+source $flow_dir/level.tcl
 
 # Read the synthesized netlist
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform_dir/lef/fakeram7_256x32.lef
+read_lef $platform_dir/lef/$::env(MACRO).lef
 read_verilog $build_dir/1_synth.v
-link_design leeboard_tr
+link_design $::env(LEVEL)
 read_flow_constraints
 
 set block [ord::get_db_block]
@@ -34,12 +35,12 @@ foreach inst [$block getInsts] {
 }
 puts [format "synthesized cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
 
-# Keep the frozen outline
-# The core was sized at the first synthesis for 52% utilization at an aspect of 1.3 and has been fixed since RTL freeze, so every release keeps the die, pins and grid of release 1.0 whatever its synthesized area.
+# Keep the level's outline
+# The core was sized at the first synthesis for 52% utilization at an aspect of 1.3 and is fixed from RTL freeze, so every release of a level keeps its die, pins and grid whatever its synthesized area.
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {3406 * $site_width}]
-set core_height [expr {524 * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
+set core_height [expr {$core_rows * $row_height}]
 set margin 1.08
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -95,6 +96,7 @@ check_macros
 
 # Fence each lane filter into its slot
 # The global placer fences each group into its region. The regions are inclusive, so the legalizer may still put hold and repair buffers for the macro pins beside the filter cells.
+# At six taps the slot holds only the macro's address, read and hold cells, and the filter's region adds a strip of the band under the I macro and over the Q macro.
 set band_y0 [expr {$core_y0 + $macro_height}]
 set band_y1 [expr {$core_y1 - $macro_height}]
 set slot_width_sum 0.0
@@ -112,6 +114,12 @@ for {set lane 0} {$lane < 10} {incr lane} {
     odb::dbBox_create $region \
       [expr {round($slot_x0 * $dbu)}] [expr {round($y0 * $dbu)}] \
       [expr {round($slot_x1 * $dbu)}] [expr {round($y1 * $dbu)}]
+    if {$strip_depth > 0} {
+      set strip_y0 [expr {$tributary eq "i" ? $band_y1 - $strip_depth : $band_y0}]
+      odb::dbBox_create $region \
+        [expr {round($slot_x0 * $dbu)}] [expr {round($strip_y0 * $dbu)}] \
+        [expr {round(($macro_x($lane) + $macro_width) * $dbu)}] [expr {round(($strip_y0 + $strip_depth) * $dbu)}]
+    }
     set group [odb::dbGroup_create $region slot_${lane}_$tributary]
     set prefix "g_lane\[$lane\].u_lane/u_filter_$tributary/"
     set members 0
@@ -132,9 +140,9 @@ for {set lane 0} {$lane < 10} {incr lane} {
 }
 
 # Keep the slot mouths open
-# A soft blockage in the band in front of each slot stops the placer from walling off the slot, and leaves the mouth to its wires.
+# A soft blockage in the band in front of each slot stops the placer from walling off the slot, and leaves the mouth to its wires. The filter strips at six taps take the band's edge, so they have no such blockage.
 set mouth_depth [expr {6 * $row_height}]
-for {set lane 0} {$lane < 10} {incr lane} {
+for {set lane 0} {$strip_depth == 0 && $lane < 10} {incr lane} {
   set mouth_x0 [expr {$lane == 0 ? $core_x0 : $macro_x([expr {$lane - 1}]) + $macro_width}]
   set mouth_x1 $macro_x($lane)
   foreach y0 [list [expr {$band_y1 - $mouth_depth}] $band_y0] {
@@ -265,7 +273,7 @@ foreach mux {u_clock_mux_dsp u_clock_mux_pclk} {
 
 # Place the clock gate cluster
 # The regional gates stand together in the band above the clk_dsp pin, about 55 um from it, so that the trunk to every gate is the same. Lane gates run west to east in lane order, the others in a second row.
-set gate_y [expr {$band_y0 + 10.0}]
+set gate_y [expr {$band_y0 + $gate_lift}]
 set gate_pitch 2.7
 set other_gates {u_gate_window_i u_gate_window_q u_gate_loader u_gate_ted u_gate_output}
 set gate_count 0

@@ -56,7 +56,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Macro grid
 # M5 straps cross each macro and join its M4 supply pins to the core's M6 straps.
-define_pdn_grid -name macro -voltage_domains CORE -macro -cells fakeram7_256x32 -halo {0.54 0.54 0.54 0.54}
+define_pdn_grid -name macro -voltage_domains CORE -macro -cells $::env(MACRO) -halo {0.54 0.54 0.54 0.54}
 add_pdn_stripe -grid macro -layer M5 -width 0.12 -spacing 0.72 -pitch 1.92 -offset 0.6
 add_pdn_connect -grid macro -layers {M4 M5}
 add_pdn_connect -grid macro -layers {M5 M6}

@@ -14,7 +14,7 @@ set block [ord::get_db_block]
 set netlist [open $build_dir/1_synth.v]
 set kept_prefixes {}
 while {[gets $netlist line] >= 0} {
-  if {[regexp {^module \\tr_reset_sync\$leeboard_tr\.(\S+) } $line -> path]} {
+  if {[regexp "^module \\\\tr_reset_sync\\\$$::env(LEVEL)\\.(\\S+) " $line -> path]} {
     lappend kept_prefixes "$path."
   }
 }

@@ -2,7 +2,7 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-FLOW_BUILD ?= build/flow
+FLOW_BUILD ?= build/$(LEVEL)/flow
 VIEWS_DB ?= $(FLOW_BUILD)/final.odb
 VIEWS_DIR ?= $(FLOW_BUILD)/views
 VIEWS_PARASITICS ?= extract
@@ -34,9 +34,9 @@ views:
 	    echo "$$mode constraints read from the $$source copy"; \
 	    $(VIEWS_ENV) VIEWS_STEP=check_sdc VIEWS_MODE=$$mode VIEWS_SDC=$$source $(VIEWS_OPENROAD) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/run/check_sdc_$${mode}_$$source.log; \
 	  done; \
-	  cmp $(VIEWS_DIR)/run/leeboard_tr_$${mode}_flat.sdc $(VIEWS_DIR)/run/leeboard_tr_$${mode}_project.sdc || { echo "the flat $$mode constraints read differently from the project's"; exit 1; }; \
+	  cmp $(VIEWS_DIR)/run/$(LEVEL)_$${mode}_flat.sdc $(VIEWS_DIR)/run/$(LEVEL)_$${mode}_project.sdc || { echo "the flat $$mode constraints read differently from the project's"; exit 1; }; \
 	done
-	@if cmp -s $(VIEWS_DIR)/leeboard_tr_slow.spef $(VIEWS_DIR)/leeboard_tr_fast.spef; then echo "slow and fast parasitics are equal, from the kit's one extraction rule set"; fi
+	@if cmp -s $(VIEWS_DIR)/$(LEVEL)_slow.spef $(VIEWS_DIR)/$(LEVEL)_fast.spef; then echo "slow and fast parasitics are equal, from the kit's one extraction rule set"; fi
 	@echo "views written to $(VIEWS_DIR)"
 
 # Model comparison
@@ -47,7 +47,7 @@ MODEL_LIMIT_PS := 3
 # make signoff writes the record into the build folder; make views-compare alone renews the committed one.
 MODEL_RST ?= runs/model_comparison.rst
 MODEL_COMPARE = $(PYTHON_EXE) scripts/compare_models.py --inputs '$(MODEL_INPUTS)' --outputs '$(MODEL_OUTPUTS)' \
-  --sdc $(VIEWS_DIR)/leeboard_tr_func.sdc --limit $(MODEL_LIMIT_PS) \
+  --sdc $(VIEWS_DIR)/$(LEVEL)_func.sdc --limit $(MODEL_LIMIT_PS) \
   $(foreach corner,slow fast,$(foreach conditions,model signoff,--block $(corner)=$(VIEWS_DIR)/run/block_$(corner)_$(conditions).tsv))
 
 .PHONY: views-compare views-compare-bad views-update
@@ -55,15 +55,15 @@ views-compare: SHELL := /bin/bash
 views-compare: .SHELLFLAGS := -o pipefail -ec
 
 views-compare:
-	@test -f $(VIEWS_DIR)/leeboard_tr_slow.lib || { echo "no models in $(VIEWS_DIR), run make views first"; exit 1; }
+	@test -f $(VIEWS_DIR)/$(LEVEL)_slow.lib || { echo "no models in $(VIEWS_DIR), run make views first"; exit 1; }
 	pids=""; \
 	for corner in slow fast; do \
 	  for conditions in model signoff; do \
 	    echo "block timing at the $$corner corner under $$conditions conditions"; \
 	    rm -f $(VIEWS_DIR)/run/block_$${corner}_$$conditions.tsv; \
 	    FLOW_HOME=$(FLOW_HOME) COMPARE_CORNER=$$corner COMPARE_CONDITIONS=$$conditions COMPARE_DB=$(VIEWS_DB) \
-	      COMPARE_SPEF=$(FLOW_BUILD)/final.spef COMPARE_SDC=$(VIEWS_DIR)/leeboard_tr_func.sdc \
-	      COMPARE_SLEWS=$(VIEWS_DIR)/run/leeboard_tr_slews_$$corner.sdc \
+	      COMPARE_SPEF=$(FLOW_BUILD)/final.spef COMPARE_SDC=$(VIEWS_DIR)/$(LEVEL)_func.sdc \
+	      COMPARE_SLEWS=$(VIEWS_DIR)/run/$(LEVEL)_slews_$$corner.sdc \
 	      COMPARE_OUTPUT=$(VIEWS_DIR)/run/block_$${corner}_$$conditions.tsv \
 	      COMPARE_INPUTS='$(MODEL_INPUTS)' COMPARE_OUTPUTS='$(MODEL_OUTPUTS)' \
 	      $(VIEWS_OPENROAD) scripts/compare_models.tcl > $(VIEWS_DIR)/run/block_$${corner}_$$conditions.log 2>&1 & \
@@ -75,7 +75,7 @@ views-compare:
 	  tail -n 3 $(VIEWS_DIR)/run/block_$${corner}_$$conditions.log; \
 	done; done; \
 	if [ $$status -ne 0 ]; then echo "a block timing session failed, see $(VIEWS_DIR)/run/block_*.log"; exit 1; fi
-	$(MODEL_COMPARE) --model slow=$(VIEWS_DIR)/leeboard_tr_slow.lib --model fast=$(VIEWS_DIR)/leeboard_tr_fast.lib \
+	$(MODEL_COMPARE) --model slow=$(VIEWS_DIR)/$(LEVEL)_slow.lib --model fast=$(VIEWS_DIR)/$(LEVEL)_fast.lib \
 	  --database $(VIEWS_DB) --rst $(MODEL_RST)
 
 # The comparison must fail on a slow model with one setup value moved by 10 ps, and on one with a hold arc taken out.
@@ -87,8 +87,8 @@ views-compare-bad:
 	  match = re.compile(r"values\(\"(-?[0-9.]+)\"\)").search(text, at); \
 	  moved = float(match.group(1)) + 10; print(f"setup rise at adc_data_i[0] moved from {match.group(1)} to {moved:.5f}"); \
 	  open(sys.argv[2], "w").write(text[:match.start(1)] + f"{moved:.5f}" + text[match.end(1):])' \
-	  $(VIEWS_DIR)/leeboard_tr_slow.lib $(VIEWS_DIR)/run/bad/moved_slow.lib
-	if $(MODEL_COMPARE) --model slow=$(VIEWS_DIR)/run/bad/moved_slow.lib --model fast=$(VIEWS_DIR)/leeboard_tr_fast.lib \
+	  $(VIEWS_DIR)/$(LEVEL)_slow.lib $(VIEWS_DIR)/run/bad/moved_slow.lib
+	if $(MODEL_COMPARE) --model slow=$(VIEWS_DIR)/run/bad/moved_slow.lib --model fast=$(VIEWS_DIR)/$(LEVEL)_fast.lib \
 	    > $(VIEWS_DIR)/run/bad/moved.log 2>&1; then \
 	  cat $(VIEWS_DIR)/run/bad/moved.log; echo "the comparison passed a moved setup value"; exit 1; \
 	fi
@@ -97,8 +97,8 @@ views-compare-bad:
 	  at = text.index("pin(\"partner_in_valid\")"); at = text.index("timing()", at); \
 	  end = text.index("timing()", at + 1); print("hold arc at partner_in_valid taken out"); \
 	  open(sys.argv[2], "w").write(text[:at] + text[end:])' \
-	  $(VIEWS_DIR)/leeboard_tr_slow.lib $(VIEWS_DIR)/run/bad/dropped_slow.lib
-	if $(MODEL_COMPARE) --model slow=$(VIEWS_DIR)/run/bad/dropped_slow.lib --model fast=$(VIEWS_DIR)/leeboard_tr_fast.lib \
+	  $(VIEWS_DIR)/$(LEVEL)_slow.lib $(VIEWS_DIR)/run/bad/dropped_slow.lib
+	if $(MODEL_COMPARE) --model slow=$(VIEWS_DIR)/run/bad/dropped_slow.lib --model fast=$(VIEWS_DIR)/$(LEVEL)_fast.lib \
 	    > $(VIEWS_DIR)/run/bad/dropped.log 2>&1; then \
 	  cat $(VIEWS_DIR)/run/bad/dropped.log; echo "the comparison passed a missing hold arc"; exit 1; \
 	fi
@@ -106,7 +106,7 @@ views-compare-bad:
 	@echo "the comparison failed on both bad models, as it must"
 
 # Copy the hand-off views into the repository
-VIEWS_COMMITTED := leeboard_tr.lef leeboard_tr_slow.lib leeboard_tr_fast.lib leeboard_tr_func.sdc leeboard_tr_shift.sdc
+VIEWS_COMMITTED := $(LEVEL).lef $(LEVEL)_slow.lib $(LEVEL)_fast.lib $(LEVEL)_func.sdc $(LEVEL)_shift.sdc
 # Each release keeps its views in a folder of its own.
 VIEWS_RELEASE ?= views/1.1
 

@@ -3,7 +3,7 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set project_root [file dirname $flow_dir]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set design leeboard_tr
+set design $::env(LEVEL)
 set step $::env(VIEWS_STEP)
 set database $::env(VIEWS_DB)
 set views_dir $::env(VIEWS_DIR)
@@ -363,7 +363,7 @@ switch $step {
     foreach vt {L R SL} {
       read_lef -library $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
     }
-    read_lef -library $platform_dir/lef/fakeram7_256x32.lef
+    read_lef -library $platform_dir/lef/$::env(MACRO).lef
     read_lef -library $views_dir/$design.lef
     read_corner_libraries slow
 

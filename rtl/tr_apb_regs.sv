@@ -64,6 +64,9 @@ module tr_apb_regs #(
   localparam logic [2:0] STEP_ACT = 3'd2;
   localparam logic [2:0] STEP_COEF_DONE = 3'd4;
 
+  // A word wider than 32 bits takes two accesses, the low half first
+  localparam bit TWO_HALVES = TAPS > 4;
+
   logic        reset_apb_n;
   logic        dsp_reset_flag;
   logic        dsp_reset_delay;
@@ -83,6 +86,16 @@ module tr_apb_regs #(
   logic        start;
   logic [2:0]  access_step;
   logic        access_coef;
+  logic        access_stage;
+  logic        request_staged;
+  logic        apb_staged;
+  logic        coef_high;
+  logic        coef_stage;
+  logic        coef_take;
+  logic        staged_match;
+  logic        staged_valid;
+  logic [7:0]  staged_address;
+  logic [31:0] staged_data;
   logic        act;
   logic        coef_access;
   logic        coef_write_single;
@@ -148,7 +161,7 @@ module tr_apb_regs #(
   );
 
   // Decode the APB address
-  assign address_coef = apb_paddr[11:10] == 2'b01;
+  assign address_coef = apb_paddr[11:10] == 2'b01 || (TWO_HALVES && apb_paddr[11:10] == 2'b10);
   assign address_dsp = address_coef || (apb_paddr >= ADDRESS_STATUS && apb_paddr <= ADDRESS_COEF_SELECT);
 
   // APB completer
@@ -161,6 +174,18 @@ module tr_apb_regs #(
       request_write <= apb_pwrite;
       request_address <= apb_paddr;
       request_data <= apb_pwdata;
+      request_staged <= apb_staged;
+    end
+  end
+
+  // Track a staged low half on this side too, so that presetn discards it
+  always_ff @(posedge pclk) begin
+    if (!reset_apb_n || !TWO_HALVES) begin
+      apb_staged <= 1'b0;
+    end else if (pending && !dsp_reset_seen && request && acknowledge_seen && request_write && request_address[9:8] == 2'b01) begin
+      apb_staged <= !response_error;
+    end else if (pending && request_write && request_address[9:8] == 2'b10) begin
+      apb_staged <= 1'b0;
     end
   end
 
@@ -222,12 +247,19 @@ module tr_apb_regs #(
   assign start = request_seen && !request_last;
 
   // Decode the coefficient access
-  assign coef_access = request_address[9:8] == 2'b01;
+  assign coef_access = request_address[9:8] == 2'b01 || coef_high;
+  assign coef_high = TWO_HALVES && request_address[9:8] == 2'b10;
   assign coef_profile = request_address[7];
   assign coef_phase = request_address[6:0];
   assign coef_lane_index = 4'((coef_select >= 5'd10) ? coef_select - 5'd10 : coef_select);
   assign coef_write_broadcast = request_write && coef_broadcast;
   assign coef_write_single = request_write && !coef_broadcast;
+
+  // Take a coefficient access to the macros
+  // With two halves, the low half only stages, and the high half writes the word when the same word's low half is staged on both sides.
+  assign coef_stage = TWO_HALVES && request_write && !coef_high;
+  assign staged_match = staged_valid && request_staged && staged_address == request_address[7:0];
+  assign coef_take = coef_access && accept && !coef_stage && !(coef_high && request_write && !staged_match);
 
   always_comb begin
     coef_macros = '0;
@@ -248,14 +280,17 @@ module tr_apb_regs #(
     if (!rst_n) begin
       access_step <= '0;
       access_coef <= 1'b0;
+      access_stage <= 1'b0;
       loader_lanes <= '0;
     end else if (start) begin
       access_step <= 3'd1;
-      access_coef <= coef_access && accept;
-      loader_lanes <= (coef_access && accept) ? coef_lanes : 10'h000;
+      access_coef <= coef_take;
+      access_stage <= coef_access && accept && coef_stage;
+      loader_lanes <= coef_take ? coef_lanes : 10'h000;
     end else if (act || access_step == STEP_COEF_DONE) begin
       access_step <= '0;
       access_coef <= 1'b0;
+      access_stage <= 1'b0;
       loader_lanes <= '0;
     end else if (access_step != 3'd0) begin
       access_step <= access_step + 3'd1;
@@ -266,16 +301,41 @@ module tr_apb_regs #(
   assign loader_busy = access_coef;
   assign loader_clock = access_step != 3'd0;
 
+  // Hold the staged low half
+  // Leaving ASLEEP discards it, and so does any high-half write, which writes the word only when it matches.
+  if (TWO_HALVES) begin : g_staged
+    always_ff @(posedge clk) begin
+      if (!rst_n || !accept) begin
+        staged_valid <= 1'b0;
+      end else if (act && access_stage) begin
+        staged_valid <= 1'b1;
+      end else if (start && coef_high && request_write) begin
+        staged_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (act && access_stage) begin
+        staged_address <= request_address[7:0];
+        staged_data <= request_data;
+      end
+    end
+  end else begin : g_single
+    assign staged_valid = 1'b0;
+    assign staged_address = '0;
+    assign staged_data = '0;
+  end
+
   // Track table loads
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       table_complete <= '0;
       table_loading <= '0;
       table_next <= '0;
-    end else if (start && coef_access && accept && coef_write_single) begin
+    end else if (start && coef_take && coef_write_single) begin
       table_complete[coef_profile] <= 1'b0;
       table_loading[coef_profile] <= 1'b0;
-    end else if (start && coef_access && accept && coef_write_broadcast) begin
+    end else if (start && coef_take && coef_write_broadcast) begin
       if (coef_phase == 7'd0) begin
         table_complete[coef_profile] <= 1'b0;
         table_loading[coef_profile] <= 1'b1;
@@ -306,7 +366,7 @@ module tr_apb_regs #(
     if (access_coef && access_step == STEP_ACT) begin
       coef_load_write <= request_write;
       coef_load_address <= request_address[7:0];
-      coef_load_data <= (8*TAPS)'(request_data);
+      coef_load_data <= TWO_HALVES ? (8*TAPS)'({request_data, staged_data}) : (8*TAPS)'(request_data);
     end
   end
 
@@ -315,7 +375,7 @@ module tr_apb_regs #(
     if (act) begin
       response_data <= read_value;
     end else if (access_coef && access_step == STEP_COEF_DONE) begin
-      response_data <= 32'(coef_read_data[coef_select]);
+      response_data <= coef_high ? 32'(coef_read_data[coef_select] >> 32) : 32'(coef_read_data[coef_select]);
     end
   end
 
@@ -341,7 +401,7 @@ module tr_apb_regs #(
   always_comb begin
     write_error = 1'b0;
     if (coef_access) begin
-      write_error = 1'b1;
+      write_error = !access_stage;
     end else if (request_write && (request_address == ADDRESS_CONTROL || request_address == ADDRESS_PITCH)) begin
       write_error = !accept;
     end else if (request_write && request_address == ADDRESS_COEF_SELECT) begin

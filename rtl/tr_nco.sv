@@ -1,6 +1,7 @@
 // Strobe NCO
 
 module tr_nco #(
+  parameter int TAPS = 3,
   parameter logic [7:0] PITCH_TOP = 8'h06
 ) (
   input  logic             clk,
@@ -26,7 +27,9 @@ module tr_nco #(
   localparam int CANDIDATES = 13;
   localparam int FIRST_LOOP = 6;
   localparam logic [23:0] WINDOW_OFFSET = 24'h400000;
-  localparam logic [23:0] DROP_MARGIN = 24'h3B8000;
+  // Drop below the lowest pointer whose lowest tap, with its dp, stays in W0
+  localparam int HALF = (TAPS + 1) / 2;
+  localparam logic [23:0] DROP_MARGIN = 24'((17 - HALF) * 24'h040000 - 24'h008000);
 
   // Range of the precomputed sums
   // The pitch's top byte is fixed and the step is a 16-bit signed value, so every sum below spans a known interval. Its bits above the highest bit that differs across the interval never change and are not registered.

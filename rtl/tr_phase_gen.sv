@@ -30,12 +30,7 @@ module tr_phase_gen #(
 
   // Smallest and largest start of lane k
   function automatic int first_start(input int lane);
-    int value;
-    value = (155 * lane) / 100 + 2 - HALF;
-    if (value < 0) begin
-      value = 0;
-    end
-    return value;
+    return (155 * lane) / 100;
   endfunction
 
   function automatic int last_start(input int lane);

@@ -13,12 +13,7 @@ module tr_sample_window #(
 
   // Lowest start that lane k can reach
   function automatic int first_start(int k);
-    int start;
-    start = (155 * k) / 100 + 2 - HALF;
-    if (start < 0) begin
-      start = 0;
-    end
-    return start;
+    return (155 * k) / 100;
   endfunction
 
   // Highest start that a valid strobe of lane k can reach

@@ -38,9 +38,9 @@ set synth_area 0.0
 set synth_cells 0
 set reset_prefixes {}
 while {[gets $netlist_file line] >= 0} {
-  if {[regexp {^module \\tr_reset_sync\$leeboard_tr\.(\S+) } $line -> path]} {
+  if {[regexp "^module \\\\tr_reset_sync\\\$$::env(LEVEL)\\.(\\S+) " $line -> path]} {
     lappend reset_prefixes "$path."
-  } elseif {[regexp {^\s+(\S+_ASAP7_75t_\S+|fakeram7_256x32)\s+\S+\s+\($} $line -> cell]} {
+  } elseif {[regexp "^\\s+(\\S+_ASAP7_75t_\\S+|$::env(MACRO))\\s+\\S+\\s+\\(\$" $line -> cell]} {
     if {![info exists master_area($cell)]} {
       set master [$db findMaster $cell]
       if {$master eq "NULL"} {
@@ -60,7 +60,8 @@ if {$synth_cells == 0 || [llength $reset_prefixes] == 0} {
 # Check the frozen outline and aspect
 # The first synthesis sized the core for 52% and RTL freeze fixed it, so a later netlist fills a different share of the same core.
 set utilization [expr {100 * $synth_area / ($core_width * $core_height)}]
-judge [expr {abs($core_width - 183.924) < 0.001 && abs($core_height - 141.480) < 0.001}] outline [format "core %.3f x %.3f um, frozen at 183.924 x 141.480 um" $core_width $core_height]
+source [file join [file dirname [info script]] .. flow level.tcl]
+judge [expr {abs($core_width - $core_width_frozen) < 0.001 && abs($core_height - $core_height_frozen) < 0.001}] outline [format "core %.3f x %.3f um, frozen at %.3f x %.3f um" $core_width $core_height $core_width_frozen $core_height_frozen]
 puts [format "info  utilization  %.2f%% of the core at synthesis, %d cells" $utilization $synth_cells]
 set aspect [expr {$core_width / $core_height}]
 judge [expr {abs($aspect - 1.3) <= 0.01}] aspect [format "%.3f (%.2f x %.2f um)" $aspect $core_width $core_height]

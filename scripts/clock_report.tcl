@@ -70,7 +70,7 @@ foreach vt {LVT RVT SLVT} {
     read_liberty $platform_dir/lib/NLDM/$file
   }
 }
-read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
+read_liberty $platform_dir/lib/NLDM/$::env(MACRO).lib
 read_db $database
 set block [ord::get_db_block]
 

@@ -1,6 +1,6 @@
 # Dead logic check
 
-FLOW_BUILD ?= build/flow
+FLOW_BUILD ?= build/$(LEVEL)/flow
 FLOW_HOME ?= /opt/orfs/flow
 DEAD_LOGIC_NETLIST ?= $(FLOW_BUILD)/final.v
 DEAD_LOGIC_KEEP ?= scripts/dead_logic_keep.txt

@@ -1,13 +1,13 @@
 # Integration figures
 
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_BUILD ?= build/flow
+FLOW_BUILD ?= build/$(LEVEL)/flow
 PYTHON_EXE ?= python3
 INTEGRATION_DB ?= $(FLOW_BUILD)/final.odb
 INTEGRATION_DEF ?= $(FLOW_BUILD)/final.def
 INTEGRATION_NETLIST ?= $(FLOW_BUILD)/final.v
 INTEGRATION_SPEF ?= $(FLOW_BUILD)/final.spef
-INTEGRATION_DIR ?= build/integration
+INTEGRATION_DIR ?= build/$(LEVEL)/integration
 INTEGRATION_OPENROAD := openroad -exit -no_init -threads 2
 SLEEP_ENV = FLOW_HOME=$(FLOW_HOME) SLEEP_NETLIST=$(INTEGRATION_NETLIST) SLEEP_DB=$(INTEGRATION_DB) \
   SLEEP_SPEF=$(INTEGRATION_SPEF) SLEEP_DIR=$(INTEGRATION_DIR)/sleep

@@ -97,7 +97,7 @@ set channel [open $netlist]
 set synth_area 0.0
 set synth_cells 0
 while {[gets $channel line] >= 0} {
-  if {![regexp {^\s+(\S+_ASAP7_75t_\S+|fakeram7_256x32)\s+\S+\s+\($} $line -> cell]} {
+  if {![regexp "^\\s+(\\S+_ASAP7_75t_\\S+|$::env(MACRO))\\s+\\S+\\s+\\(\$" $line -> cell]} {
     continue
   }
   if {![info exists master_area($cell)]} {
@@ -259,7 +259,8 @@ emit ""
 emit "targets"
 judge [expr {$slvt_share <= 28}] slvt_share [format "%.1f%% (%d of %d cells), limit 28%%" $slvt_share [dict get $counts SL] $cells]
 judge [expr {abs($aspect - 1.3) <= 0.01}] aspect [format "%.3f (%.2f x %.2f um), target 1.3" $aspect $core_width $core_height]
-judge [expr {abs($core_width - 183.924) < 0.001 && abs($core_height - 141.480) < 0.001}] outline [format "core %.3f x %.3f um, frozen at 183.924 x 141.480 um; %.2f%% at synthesis, %.2f%% now" $core_width $core_height $synth_utilization $utilization]
+source [file join [file dirname [info script]] .. flow level.tcl]
+judge [expr {abs($core_width - $core_width_frozen) < 0.001 && abs($core_height - $core_height_frozen) < 0.001}] outline [format "core %.3f x %.3f um, frozen at %.3f x %.3f um; %.2f%% at synthesis, %.2f%% now" $core_width $core_height $core_width_frozen $core_height_frozen $synth_utilization $utilization]
 judge [expr {3 * $reserved_count >= $track_count}] m7_reserved [format "%d of %d tracks under %d obstructions, at least a third" $reserved_count $track_count [llength $reserves]]
 if {$routed_nets == 0} {
   emit "wire checks need a routed database"

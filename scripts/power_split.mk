@@ -2,11 +2,11 @@
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
-POWER_INSTANCES ?= build/signoff/leeboard_tr/power/instances.tsv
-POWER_NETLIST ?= build/flow/final.v
-POWER_REPORT_JSON ?= build/signoff/leeboard_tr/report.json
-POWER_SPEF ?= build/flow/final.spef
-POWER_OUT ?= build/flow/reports/power_split.rst
+POWER_INSTANCES ?= build/signoff/$(LEVEL)/power/instances.tsv
+POWER_NETLIST ?= $(FLOW_BUILD)/final.v
+POWER_REPORT_JSON ?= build/signoff/$(LEVEL)/report.json
+POWER_SPEF ?= $(FLOW_BUILD)/final.spef
+POWER_OUT ?= $(FLOW_BUILD)/reports/power_split.rst
 POWER_LIB_DIR ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
 POWER_BAD_DIR ?= $(dir $(POWER_OUT))power_split_bad
 POWER_SPLIT = $(PYTHON_EXE) scripts/power_split.py --netlist $(POWER_NETLIST) --report-json $(POWER_REPORT_JSON) \

@@ -23,7 +23,7 @@ foreach vt {LVT RVT SLVT} {
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_TT_nldm_220123.lib
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_TT_nldm_211120.lib.gz
 }
-read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
+read_liberty $platform_dir/lib/NLDM/$::env(MACRO).lib
 read_db $database
 read_spef $parasitics
 

@@ -2,9 +2,9 @@ include = ["signoff/leeboard_tr.limits.toml", "signoff/power_sources.toml", "sig
 design = "design.json"
 
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/final.odb"
-gds = "build/flow/final.gds"
+synth = "build/leeboard_tr/flow/1_synth.v"
+odb = "build/leeboard_tr/flow/final.odb"
+gds = "build/leeboard_tr/flow/final.gds"
 
 # Power and area of release 1.1 against release 1.0.1 (19.2 mW of standard cells, 79.4 mW, 7,055 um2)
 [[goal]]
@@ -32,20 +32,20 @@ min = 0.004
 # Release 1.1 is a drop-in for 1.0.1, so its abstract must equal views/1.0.1/leeboard_tr.lef
 [[rebuilt]]
 committed = "views/1.1/leeboard_tr.lef"
-built = "build/flow/views/leeboard_tr.lef"
+built = "build/leeboard_tr/flow/views/leeboard_tr.lef"
 
 [[rebuilt]]
 committed = "views/1.1/leeboard_tr_slow.lib"
-built = "build/flow/views/leeboard_tr_slow.lib"
+built = "build/leeboard_tr/flow/views/leeboard_tr_slow.lib"
 
 [[rebuilt]]
 committed = "views/1.1/leeboard_tr_fast.lib"
-built = "build/flow/views/leeboard_tr_fast.lib"
+built = "build/leeboard_tr/flow/views/leeboard_tr_fast.lib"
 
 [[rebuilt]]
 committed = "views/1.1/leeboard_tr_func.sdc"
-built = "build/flow/views/leeboard_tr_func.sdc"
+built = "build/leeboard_tr/flow/views/leeboard_tr_func.sdc"
 
 [[rebuilt]]
 committed = "views/1.1/leeboard_tr_shift.sdc"
-built = "build/flow/views/leeboard_tr_shift.sdc"
+built = "build/leeboard_tr/flow/views/leeboard_tr_shift.sdc"

@@ -41,7 +41,7 @@ python3 "$here/stimulus.py" --first "$work/first.hex" --second "$work/second.hex
 # Build the harness
 echo "building compare_tb with verilator, $threads threads (log $work/build.log)"
 if ! timeout 1800 verilator --binary --timing -j "$threads" --threads "$threads" \
-    -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN \
+    -Wno-fatal -Wno-TIMESCALEMOD -Wno-SPECIFYIGN -I"$rtl" \
     --top-module compare_tb -Mdir "$work/obj" -o compare_tb \
     "${sources[@]}" >"$work/build.log" 2>&1; then
   tail -20 "$work/build.log"
