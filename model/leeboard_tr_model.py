@@ -4,14 +4,12 @@ from operator import mul
 
 ONE = 1 << 18
 POINTER_MASK = (1 << 24) - 1
-DROP_THRESHOLD = -(14 * ONE + 7 * ONE // 8)
+SUPPORTED_TAPS = (3, 4, 6)
 DP_LIMIT = 32767
 INTEGRATOR_RESET = 0x06666666
 INTEGRATOR_MIN = 0x06333334
 INTEGRATOR_MAX = 0x06999999
 WEIGHTS = (0, -61, -38, 38, 61)
-FIRST_START = (0, 1, 3, 4, 6, 7, 9, 10, 12, 13)
-LAST_START = (18, 20, 22, 23, 25, 27, 28, 30, 31, 31)
 LANES = 10
 CANDIDATES = 13
 WORD_SAMPLES = 16
@@ -49,6 +47,53 @@ def saturate(value, low, high):
 
 def gain_word(kp, ki):
     return (kp & 0x1F) | ((ki & 0x1F) << 8)
+
+
+def half_taps(taps):
+    return (taps + 1) // 2
+
+
+def first_start(lane):
+    return (155 * lane) // 100
+
+
+def last_start(lane, taps=TAPS):
+    # Cap the start where the strobe's own sample is the first sample of W2, and keep the taps in the window
+    half = half_taps(taps)
+    value = 17 - half + (330 * (lane + 2) + 125) // 200
+    return min(value, 33 - half, 3 * WORD_SAMPLES - taps)
+
+
+def start_limits(taps=TAPS):
+    return tuple(first_start(k) for k in range(LANES)), tuple(last_start(k, taps) for k in range(LANES))
+
+
+def selector_span(lane, taps=TAPS):
+    return last_start(lane, taps) - first_start(lane) + taps
+
+
+def drop_threshold(taps=TAPS):
+    # Keep the lowest tap of lane 0, with its dp, inside W0
+    return -((17 - half_taps(taps)) * ONE - ONE // 8)
+
+
+def two_halves(taps):
+    return taps > 4
+
+
+def coefficient_accesses(words, taps=TAPS):
+    """Register writes that load a list of packed words at index 0 upwards."""
+    if not two_halves(taps):
+        return [("COEF", n, word) for n, word in enumerate(words)]
+    writes = []
+    for n, word in enumerate(words):
+        writes.append(("COEF", n, word & 0xFFFFFFFF))
+        writes.append(("COEF_HIGH", n, (word >> 32) & 0xFFFF))
+    return writes
+
+
+FIRST_START, LAST_START = start_limits(TAPS)
+DROP_THRESHOLD = drop_threshold(TAPS)
 
 
 class StrobeSet:
@@ -93,7 +138,7 @@ class Samples:
 
 
 class LeeboardTR:
-    """One instance of leeboard_tr at the clk_dsp level.
+    """One instance of leeboard_tr, or of leeboard_tr6 at six taps, at the clk_dsp level.
 
     The object holds the registers after a clock edge.  step() applies one
     edge and returns the ports after it.  A new object is in the state after
@@ -101,10 +146,12 @@ class LeeboardTR:
     """
 
     def __init__(self, gains=GAIN_RESET, taps=TAPS):
-        if taps not in (3, 4):
-            raise ValueError("the model covers 3 or 4 taps, not %d" % taps)
+        if taps not in SUPPORTED_TAPS:
+            raise ValueError("the model covers 3, 4 or 6 taps, not %d" % taps)
         self.tap_count = taps
         self.word_mask = (1 << (8 * taps)) - 1
+        self.first_start, self.last_start = start_limits(taps)
+        self.drop_threshold = drop_threshold(taps)
         self.gain_reset = tuple(gain_word(kp, ki) for kp, ki in gains)
         self.sram = [[0] * 256 for _ in range(2 * LANES)]
         self.taps = [[(0,) * taps] * 256 for _ in range(2 * LANES)]
@@ -138,6 +185,7 @@ class LeeboardTR:
         self.event_flags = 0
         self.complete = [False, False]
         self.load_next = [None, None]
+        self.staged = None
 
         self.pointer = 0
         self.pointer_delay = [0, 0]
@@ -200,9 +248,17 @@ class LeeboardTR:
         raise KeyError(name)
 
     def register_write(self, write, state):
-        """Apply one write after the edge; return True when it ends with PSLVERR."""
+        """Apply one write after the edge; return True when it ends with PSLVERR.
+
+        A write is (name, value) or ("COEF", n, data) and ("COEF_HIGH", n, data)
+        for word index n.  A PSTRB value may follow; anything but 0xF is refused
+        on the pclk side and changes nothing.
+        """
         name = write[0]
         asleep = state == ASLEEP
+        fields = 3 if name in ("COEF", "COEF_HIGH") else 2
+        if len(write) > fields and write[fields] != 0xF:
+            return True
         if name == "EVENTS":
             self.events &= ~write[1] & 0x3
         elif name == "DROPS":
@@ -228,12 +284,32 @@ class LeeboardTR:
         elif name == "COEF":
             if not asleep:
                 return True
-            self.coefficient_write(write[1], write[2])
+            if two_halves(self.tap_count):
+                self.staged = (write[1] & 0xFF, write[2] & 0xFFFFFFFF)
+            else:
+                self.coefficient_write(write[1], write[2])
+        elif name == "COEF_HIGH":
+            if not two_halves(self.tap_count):
+                return False
+            staged = self.staged
+            self.staged = None
+            if not asleep or staged is None or staged[0] != write[1] & 0xFF:
+                return True
+            self.coefficient_write(write[1], ((write[2] & 0xFFFF) << 32) | staged[1])
         elif name in ("ID", "STATUS", "POINTER"):
             pass
         else:
             raise KeyError(name)
         return False
+
+    def coefficient_read(self, address, high=False):
+        """Read one coefficient half of the macro that COEF_SEL selects; return (PRDATA, PSLVERR)."""
+        if high and not two_halves(self.tap_count):
+            return 0, False
+        if self.state != ASLEEP:
+            return 0, True
+        word = self.sram[self.coef_sel & 0x1F][address & 0xFF]
+        return ((word >> 32) & 0xFFFF, False) if high else (word & 0xFFFFFFFF, False)
 
     def coefficient_write(self, address, word):
         profile = (address >> 7) & 1
@@ -281,7 +357,7 @@ class LeeboardTR:
                 if candidates[10] < 0:
                     index = 10 + stride
                     strobes.skipped = True
-            elif candidates[10] + min(0, self.qoffset_value << 8) < DROP_THRESHOLD:
+            elif candidates[10] + min(0, self.qoffset_value << 8) < self.drop_threshold:
                 index = 10 + stride
                 strobes.dropped = True
 
@@ -320,7 +396,7 @@ class LeeboardTR:
             for tributary, offset in ((0, 0), (1, q)):
                 shifted = position + offset
                 start = 16 + (shifted >> 10) - ((self.tap_count + 1) // 2) + 1
-                start = saturate(start, FIRST_START[k], LAST_START[k])
+                start = saturate(start, self.first_start[k], self.last_start[k])
                 address = profile_bit | ((shifted >> 3) & 0x7F)
                 if tributary == 0:
                     lanes.start_i[k] = start
@@ -386,6 +462,9 @@ class LeeboardTR:
         if inputs.get("rst"):
             self.reset()
             return self.outputs([True] * len(writes))
+        apb_reset = bool(inputs.get("apb_rst"))
+        if apb_reset:
+            self.staged = None
 
         # Timing core
         strobes, next_pointer, next_count, alignment = self.nco_step()
@@ -487,7 +566,14 @@ class LeeboardTR:
         self.partner_in_error = signed(int(inputs.get("partner_in_error", 0)), 16)
         self.partner_in_valid = 1 if inputs.get("partner_in_valid") else 0
 
-        refused = [self.register_write(write, old_state) for write in writes]
+        if apb_reset:
+            refused = [True] * len(writes)
+        else:
+            refused = [self.register_write(write, old_state) for write in writes]
+
+        # Drop a staged low half outside ASLEEP, so that a wake discards it
+        if self.state != ASLEEP:
+            self.staged = None
 
         # Count the event flags of the last edge
         # The NCO and controller register their flags and the register file counts them one edge later, so a flag wins over a clear at that edge.

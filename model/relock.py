@@ -30,11 +30,13 @@ class Instance:
 
     taps = model.TAPS
 
-    def __init__(self, name, profile, partner, signal, gains):
+    def __init__(self, name, profile, partner, signal, gains, taps=None):
         self.name = name
         self.signal = signal
         self.profile = profile
         self.partner = partner
+        if taps is not None:
+            self.taps = taps
         self.model = model.LeeboardTR(gains, self.taps)
         self.load()
         self.cycles = []
@@ -46,7 +48,7 @@ class Instance:
         self.reset = 0
 
     def load(self):
-        writes = [("COEF", address, word) for address, word in enumerate(coefficients.table_words(self.taps))]
+        writes = model.coefficient_accesses(coefficients.table_words(self.taps), self.taps)
         writes.append(("CONTROL", self.profile | (0x2 if self.partner else 0)))
         self.pending = writes
 
@@ -127,10 +129,10 @@ def lock_time(instance, start):
     return int(cycles[first] - start), float(np.sqrt(np.mean(errors[first:] ** 2)))
 
 
-def solo(profile, phase, ppm, gains, cycles, seed):
+def solo(profile, phase, ppm, gains, cycles, seed, taps=None):
     samples_per_symbol = 2 if profile == 0 else 4
     signal = source.Signal(WAKE_EDGE + cycles + 16, samples_per_symbol, 0.2, phase, ppm, seed=seed)
-    instance = Instance("X", profile, False, signal, gains)
+    instance = Instance("X", profile, False, signal, gains, taps)
     instance.wake = 6
     run([instance], 0, WAKE_EDGE)
     instance.wake = 6
@@ -312,7 +314,7 @@ def main():
     parser.add_argument("--cycles", type=int, default=6200)
     parser.add_argument("--case", action="append", help="run only these cases")
     parser.add_argument("--gains", help="KP0,KI0,KP1,KI1 in place of the reset values")
-    parser.add_argument("--taps", type=int, default=model.TAPS, choices=(3, 4), help="taps per lane filter")
+    parser.add_argument("--taps", type=int, default=model.TAPS, choices=model.SUPPORTED_TAPS, help="taps per lane filter")
     arguments = parser.parse_args()
     Instance.taps = arguments.taps
 

@@ -4,6 +4,7 @@ import copy
 import math
 import os
 import sys
+import tempfile
 
 if __name__ == "__main__":
     sys.path[0] = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -472,6 +473,302 @@ def test_tables_interpolate():
         assert table[0] == [0, 64, 0] or profile == 1
         mean, worst, _ = coefficients.table_error(profile, table)
         assert worst < limit, (profile, worst)
+
+
+# Six taps
+SIX = 6
+
+
+def loaded6(profile=0):
+    tr = model.LeeboardTR(taps=SIX)
+    writes = model.coefficient_accesses(coefficients.table_words(SIX), SIX)
+    writes.append(("CONTROL", profile))
+    out = tr.step({}, writes)
+    assert not any(out["pslverr"])
+    return tr
+
+
+def asleep6():
+    tr = model.LeeboardTR(taps=SIX)
+    tr.step({})
+    return tr
+
+
+def test_six_tap_hex_file_matches_generator():
+    words = coefficients.check_hex(coefficients.HEX6_PATH, SIX)
+    with open(coefficients.HEX6_PATH) as handle:
+        header = handle.readline()
+    assert "model/coefficients.py" in header and coefficients.REGENERATE6 in header
+    assert words == coefficients.table_words(SIX)
+    assert all(word >> 48 == 0 for word in words)
+
+
+def test_hex_check_refuses_bad_files():
+    good = coefficients.hex_header(SIX) + "".join("%012x\n" % word for word in coefficients.table_words(SIX))
+    lines = good.splitlines(True)
+    bad_cases = {
+        "three-tap header": coefficients.hex_header(3) + "".join(lines[1:]),
+        "eight digits": lines[0] + "%08x\n" % 0x40 + "".join(lines[2:]),
+        "255 words": "".join(lines[:-1]),
+        "tap sum 63": lines[0] + "%012x\n" % 0x3F00 + "".join(lines[2:]),
+        "bits above tap 5": lines[0] + "%012x\n" % ((1 << 48) | int(lines[1], 16)) + "".join(lines[2:]),
+    }
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "table.hex")
+        with open(path, "w") as handle:
+            handle.write(good)
+        assert len(coefficients.check_hex(path, SIX)) == 256
+        for label, text in bad_cases.items():
+            with open(path, "w") as handle:
+                handle.write(text)
+            try:
+                coefficients.check_hex(path, SIX)
+            except ValueError:
+                continue
+            raise AssertionError("check_hex passed a file with %s" % label)
+
+
+def test_six_tap_tables_interpolate():
+    for profile, limit in ((0, -40.0), (1, -43.0)):
+        table = coefficients.profile_table(profile, SIX)
+        assert all(sum(phase_taps) == 64 for phase_taps in table)
+        assert max(range(SIX), key=lambda i: table[0][i]) == 2
+        assert max(range(SIX), key=lambda i: table[127][i]) == 3
+        mean, worst, _ = coefficients.table_error(profile, table, SIX)
+        assert worst < limit, (profile, worst)
+    assert coefficients.table_error(0, coefficients.profile_table(0, SIX), SIX)[1] < coefficients.table_error(0, coefficients.profile_table(0), 3)[1]
+
+
+def test_six_tap_selector_spans():
+    first, last = model.start_limits(SIX)
+    assert first == (0, 1, 3, 4, 6, 7, 9, 10, 12, 13)
+    assert last == (17, 19, 21, 22, 24, 26, 27, 29, 30, 30)
+    spans = [model.selector_span(k, SIX) for k in range(model.LANES)]
+    assert spans == [23, 24, 24, 24, 24, 25, 24, 25, 24, 23]
+    assert spans[8] == 24
+    assert (first[8], last[8] + SIX - 1) == (12, 35)
+    assert model.start_limits(3) == (model.FIRST_START, model.LAST_START)
+
+
+def test_six_tap_window_samples():
+    tr = loaded6()
+    tr.strobes = model.StrobeSet()
+    tr.strobes.valid = True
+    tr.strobes.carried = 0x3FF
+    for t in (-14.0, -0.5, 0.0, 2.75, 9.99):
+        tr.strobes.positions = [fraction(t)] * 10
+        lanes = tr.phase_step()
+        assert lanes.start_i[0] == max(0, min(17, 16 + math.floor(t) - 2)), t
+    tr.strobes.positions = [fraction(-14.0) - 256] * 10
+    assert tr.phase_step().start_i[0] == 0
+    tr.strobes.positions = [fraction(16.99)] * 10
+    assert tr.phase_step().start_i[9] == 30
+
+    # Weight each window sample by its index, so that the output names the first tap
+    tr.taps[0][0] = (64, 0, 0, 0, 0, 0)
+    tr.taps[0][1] = (0, 0, 0, 0, 0, 64)
+    lanes = model.LaneRegisters()
+    lanes.valid = 1
+    tr.window_i = [i % 32 for i in range(48)]
+    for address, start, expected in ((0, 5, 5), (1, 5, 10), (1, 24, 29)):
+        lanes.start_i = [start] + [0] * 9
+        lanes.address_i = [address] + [0] * 9
+        tr.lanes = lanes
+        assert tr.filter_step().y_i[0] == expected
+
+
+def test_six_tap_filter_sum():
+    tr = loaded6()
+    lanes = model.LaneRegisters()
+    lanes.valid = 1
+    tr.taps[0][0] = tuple(range(1, 7))
+    tr.taps[0][1] = (-128,) * SIX
+    tr.taps[0][2] = (1, -1, 1, -1, 1, 31)
+    cases = ((0, [64] * 6, 21), (1, [-32] * 6, 31), (1, [31] * 6, -32), (2, [0] * 5 + [1], 0), (2, [0] * 5 + [2], 1))
+    for address, samples, expected in cases:
+        tr.window_i = [0] * 48
+        tr.window_i[3:9] = samples
+        lanes.start_i = [3] + [0] * 9
+        lanes.address_i = [address] + [0] * 9
+        tr.lanes = lanes
+        assert tr.filter_step().y_i[0] == expected, (address, samples)
+
+    # Check that the widest sum fits the adder of 14 + clog2(6) bits
+    assert SIX * 128 * 32 + 32 < 1 << (14 + 3 - 1)
+
+
+def test_six_tap_drop_limit():
+    assert model.drop_threshold(SIX) == -(13 * ONE + 7 * ONE // 8)
+    assert model.drop_threshold(3) == model.DROP_THRESHOLD == -(14 * ONE + 7 * ONE // 8)
+    for qoffset, offset, dropped in ((0, 0, False), (0, -1, True), (0x200, 0, False), (0x200, -1, True)):
+        tr = loaded6()
+        tr.state = model.ACTIVE
+        tr.table_ok = True
+        tr.candidate_pitch = NOMINAL
+        tr.qoffset = qoffset
+        q = min(0, tr.qoffset_value << 8)
+        tr.pointer = model.drop_threshold(SIX) - q - (10 * NOMINAL - 16 * ONE) + offset
+        strobes, pointer, count, _ = tr.nco_step()
+        assert strobes.dropped == dropped
+        assert pointer == tr.pointer + (11 if dropped else 10) * NOMINAL - 16 * ONE
+
+    # Keep lane 0's lowest tap in W0 at the lowest kept pointer less the most negative dp
+    lowest = model.drop_threshold(SIX) - model.DP_LIMIT
+    assert lowest > -14 * ONE
+    assert 16 + math.floor(lowest / ONE) - 2 == 0
+
+
+def test_two_access_load():
+    tr = loaded6(profile=1)
+    words = coefficients.table_words(SIX)
+    assert tr.complete == [True, True]
+    assert tr.register_read("STATUS") == 0x18
+    for macro in (0, 9, 10, 19):
+        assert tr.sram[macro] == words
+    assert tr.taps[3][128 + 40] == tuple(coefficients.unpack(words[128 + 40], SIX))
+    assert tr.staged is None
+
+
+def test_two_access_staging():
+    tr = asleep6()
+    out = tr.step({}, [("COEF_SEL", 4), ("COEF", 9, 0x11111111), ("COEF", 9, 0x7F3F02FE)])
+    assert out["pslverr"] == [False, False, False]
+    assert tr.sram[4][9] == 0 and tr.staged == (9, 0x7F3F02FE)
+    out = tr.step({}, [("COEF_HIGH", 9, 0xABCD80C0)])
+    assert out["pslverr"] == [False]
+    assert tr.sram[4][9] == 0x80C07F3F02FE
+    assert tr.taps[4][9] == (-2, 2, 63, 127, -64, -128)
+    assert tr.sram[5][9] == 0 and tr.staged is None
+    assert tr.coefficient_read(9) == (0x7F3F02FE, False)
+    assert tr.coefficient_read(9, high=True) == (0x80C0, False)
+    tr.coef_sel = 5
+    assert tr.coefficient_read(9) == (0, False)
+
+
+def test_two_access_refusals():
+    tr = asleep6()
+
+    # Refuse a high half with nothing staged
+    out = tr.step({}, [("COEF_HIGH", 3, 0x1234)])
+    assert out["pslverr"] == [True]
+    assert all(tr.sram[macro][3] == 0 for macro in range(20))
+
+    # Refuse one for another word, and drop the staged half with it
+    out = tr.step({}, [("COEF", 3, 0x40), ("COEF_HIGH", 4, 0x1234), ("COEF_HIGH", 3, 0x1234)])
+    assert out["pslverr"] == [False, True, True]
+    assert tr.staged is None
+    assert all(tr.sram[macro][3] == 0 and tr.sram[macro][4] == 0 for macro in range(20))
+
+    # Drop the staged half after a completing write too
+    out = tr.step({}, [("COEF", 3, 0x40), ("COEF_HIGH", 3, 0x01), ("COEF_HIGH", 3, 0x02)])
+    assert out["pslverr"] == [False, False, True]
+    assert tr.sram[0][3] == 0x0100000040
+
+
+def test_two_access_other_accesses_keep_staged_half():
+    tr = asleep6()
+    writes = [
+        ("COEF", 200, 0x00004000),
+        ("GAIN0", 0x0604),
+        ("COEF_SEL", 20),
+        ("COEF_HIGH", 200, 0x0002, 0x3),
+        ("COEF", 201, 0x1, 0x1),
+        ("QOFFSET", 0x10, 0x7),
+        ("COEF_SEL", 0x100),
+    ]
+    out = tr.step({}, writes)
+    assert out["pslverr"] == [False, False, True, True, True, True, False]
+    assert tr.register_read("STATUS") == 0 and tr.coefficient_read(200, high=True) == (0, False)
+    assert tr.qoffset == 0 and tr.gain[0] == 0x0604
+    assert tr.staged == (200, 0x4000)
+    out = tr.step({}, [("COEF_HIGH", 200, 0x0002)])
+    assert out["pslverr"] == [False]
+    assert all(tr.sram[macro][200] == 0x000200004000 for macro in range(20))
+
+
+def test_two_access_discard_at_wake_and_resets():
+    for inputs in ({"rst": 1}, {"apb_rst": 1}):
+        tr = asleep6()
+        tr.step({}, [("COEF", 7, 0x40)])
+        out = tr.step(inputs, [("COEF", 8, 0x40)])
+        assert out["pslverr"] == [True]
+        assert tr.staged is None
+        out = tr.step({}, [("COEF_HIGH", 7, 0)])
+        assert out["pslverr"] == [True]
+        assert tr.sram[0][7] == 0
+
+    # Wake, fall asleep again, and find the staged half gone
+    tr = loaded6()
+    tr.step({}, [("COEF", 7, 0x12345678)])
+    wake(tr, 12)
+    assert tr.state == model.ACTIVE and tr.staged is None
+    assert tr.step({}, [("COEF", 7, 0x40), ("COEF_HIGH", 7, 0), ("STATUS", 0)])["pslverr"] == [True, True, False]
+    assert tr.coefficient_read(7) == (0, True) and tr.coefficient_read(7, high=True) == (0, True)
+    for _ in range(2):
+        tr.step({"sched_sleep_req": 1})
+    while tr.state != model.ASLEEP:
+        tr.step({})
+    out = tr.step({}, [("COEF_HIGH", 7, 0)])
+    assert out["pslverr"] == [True]
+    assert tr.sram[0][7] == coefficients.table_words(SIX)[7]
+
+
+def test_two_access_table_complete():
+    words = coefficients.table_words(SIX)
+    tr = asleep6()
+    tr.step({}, [("COEF", n, words[n] & 0xFFFFFFFF) for n in range(256)])
+    assert tr.complete == [False, False]
+    tr.step({}, model.coefficient_accesses(words, SIX))
+    assert tr.complete == [True, True]
+    tr.step({}, [("COEF_SEL", 6), ("COEF", 130, 0x40), ("COEF_HIGH", 130, 0)])
+    assert tr.complete == [True, False]
+    assert tr.sram[6][130] == 0x40 and tr.sram[7][130] == words[130]
+
+    # Count nothing for a refused high half in the middle of a broadcast load
+    tr = asleep6()
+    writes = model.coefficient_accesses(words[:128], SIX)
+    writes[2 * 77] = ("COEF", 78, words[77] & 0xFFFFFFFF)
+    tr.step({}, writes)
+    assert tr.complete == [False, False]
+
+
+def test_two_access_three_tap_map_unchanged():
+    tr = model.LeeboardTR(taps=3)
+    tr.step({})
+    out = tr.step({}, [("COEF_SEL", 2), ("COEF", 9, 0x7F3F02FE), ("COEF_HIGH", 9, 0x1234)])
+    assert out["pslverr"] == [False, False, False]
+    assert tr.sram[2][9] == 0x3F02FE and tr.staged is None
+    assert tr.coefficient_read(9) == (0x3F02FE, False)
+    assert tr.coefficient_read(9, high=True) == (0, False)
+
+
+def test_six_tap_wake_timeline():
+    tr = loaded6()
+    tr.step({"sched_wake_req": 1}, [("COEF", 0, 0x40)])
+    history = [tr.step({"sched_wake_req": 1}) for _ in range(14)]
+    valid = [n + 1 for n, out in enumerate(history) if out["eq_valid"]]
+    assert valid[0] == 11
+    assert tr.sram[0][0] == coefficients.table_words(SIX)[0]
+
+
+# Relock at six taps with the reset gains, at the initial phases that relock slowest in the relock0 and relock1 cases
+def test_six_tap_relock():
+    from model import relock
+    cases = ((0, 0.5, 0, 14), (0, 0.375, 20, 13), (1, 0.125, -20, 11), (1, 0.125, 20, 11))
+    for profile, phase, ppm, seed in cases:
+        instance = relock.solo(profile, phase, ppm, model.GAIN_RESET, 6200, seed, SIX)
+        cycles, rms = relock.lock_time(instance, relock.WAKE_EDGE)
+        print("profile %d, phase %.3f, %+d ppm: relock %s cycles, RMS after lock %.3f" % (profile, phase, ppm, cycles, rms))
+        assert cycles is not None and cycles <= relock.BOUND, (profile, phase, ppm, cycles)
+        assert rms < relock.LIMIT
+        assert instance.model.drops == 0
+
+
+def test_relock_check_fails_open_loop():
+    from model import relock
+    instance = relock.solo(0, 0.5, 20, ((0, 0), (0, 0)), 6200, 14, SIX)
+    cycles, _ = relock.lock_time(instance, relock.WAKE_EDGE)
+    assert cycles is None
 
 
 if __name__ == "__main__":
