@@ -203,3 +203,36 @@ area record of release 1.0.1 (runs/power_area.rst) before its changes.
      - minor
      - BUFx6f leaf drivers and no dummy loads.
      - make clock-report
+
+Six-tap derivative review
+-------------------------
+
+These rows are the findings on the plan of the six-tap derivative
+leeboard_tr6, taken against leeboard_tr as released in release 1.1. The last
+column names the test or run that covers each row at six taps. Its results
+are not part of this review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - D1
+     - A 48-bit word takes two APB accesses, and a wake request arrives after the low half has been staged and before the high half. With the rule of leeboard_tr that a wake waits for a write in progress, the wake waits at least 22.5 cycles for the second access and about 16 more to the first valid output, which breaks the 32-cycle limit, and it never ends if the second access never comes.
+     - moderate
+     - A wake waits only for a macro write that the clk_dsp side has already taken. The wake discards a staged half, and so does either reset. The completing access after it ends with PSLVERR and writes nothing.
+     - sign-off bench at six taps: a wake in every cycle between the two halves (first valid output within 32 cycles, the word unchanged in the macros, PSLVERR on the completing access), and either reset between the halves
+   * - D2
+     - The loop latency and the port depths at six taps are not tied to a build. The plan gives 15 to 16 cycles where its part for leeboard_tr gives 15 to 17, and a third filter stage would move the ADC to eq_data and ADC to partner_out_error depths and the first valid output by one cycle each.
+     - moderate
+     - The figures count from the 15 cycles measured on leeboard_tr and add one per added filter stage. The filter stages of leeboard_tr6 are decided at its first placement, the specification gives stages and depths once, in one table per level, and the bench takes the depths of the build that it tests.
+     - tests/loop_latency at six taps (fails above 20 cycles), the bench's depth checks at both levels
+   * - D3
+     - The plan does not say at which size leeboard_tr is built, and its part for leeboard_tr describes four taps. A rule that keeps one access per word at three taps and two at any other size would give a four-tap build the two-access map.
+     - moderate
+     - leeboard_tr is recorded at TAPS 3, and the one-access register map holds at TAPS 3 and 4, where a word fits 32 bits. Two accesses start at TAPS 5.
+     - the bench's coefficient load and readback at three and six taps, the three-tap register map unchanged in the interface description

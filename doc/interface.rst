@@ -1,9 +1,14 @@
 leeboard-TR interface
 =====================
 
-This page gives what you see at the ports and registers of leeboard_tr: every
-port, every register, and the outcome wherever two requests can meet on one
-resource. Function and cycle timing are in the leeboard-TR specification.
+This page gives what you see at the ports and registers of leeboard_tr and
+of its six-tap derivative leeboard_tr6: every port, every register, and the
+outcome wherever two requests can meet on one resource. The two levels have
+the same ports, handshakes and registers. At the ports they can differ only
+in the depths that a third filter stage would add, and in the registers only
+in the coefficient window, which takes two accesses per word at leeboard_tr6
+(Coefficient words at six taps). Function and cycle timing are in the
+leeboard-TR specification.
 
 Ports
 -----
@@ -111,10 +116,12 @@ Burst scheduler handshake
 Both requests are levels with four-phase handshakes. Raise sched_wake_req to
 start a burst and hold it until sched_wake_ack is high, then drop it. The
 acknowledge falls in the cycle after the request falls. Sleep works the same
-way with sched_sleep_req and sched_sleep_ack. The first eq_valid appears 11
-cycles after the edge that registers the wake request, and sched_wake_ack 4
-cycles after it. sched_sleep_ack rises 17 cycles after the edge that
-registers the sleep request, when the gates have closed.
+way with sched_sleep_req and sched_sleep_ack. sched_wake_ack rises 4 cycles
+after the edge that registers the wake request. The first eq_valid follows
+that edge by the wake depth given for each level in the leeboard-TR
+specification (Pipeline and latency), which is within 32 cycles at both
+levels. sched_sleep_ack rises 17 cycles after the edge that registers the
+sleep request, when the gates have closed.
 
 .. list-table:: Where requests meet
    :header-rows: 1
@@ -133,8 +140,10 @@ registers the sleep request, when the gates have closed.
      - WAKING completes, then the block drains and sleeps
    * - wake request during DRAIN
      - DRAIN completes, then the block wakes
-   * - wake request during a coefficient access
+   * - wake request during a coefficient access that reaches the macros (a read, or a write of a whole word)
      - the wake waits for that one access (at most 8 cycles)
+   * - wake request with a low half staged (leeboard_tr6)
+     - the wake does not wait; it discards the staged half, and the high-half write that follows ends with PSLVERR
    * - coefficient access after the block has left ASLEEP
      - ends with PSLVERR, nothing written
    * - wake with the latched profile's table incomplete
@@ -272,7 +281,13 @@ Addresses are byte addresses. Unused bits read 0.
      - RW
      - clk_dsp
      - unknown
-     - word {profile, phase} at address 0x400 + 4 x (128 profile + phase); three coefficients, tap i in bits 8i+7:8i; bits 31:24 are written as 0 and read as 0
+     - word {profile, phase} at address 0x400 + 4 x (128 profile + phase), tap i in bits 8i+7:8i. leeboard_tr: the whole word of three coefficients, bits 31:24 written as 0 and read as 0. leeboard_tr6: the low half, word bits 31:0 (taps 0 to 3)
+   * - 0x800 to 0xBFC
+     - COEF_HIGH
+     - RW
+     - clk_dsp
+     - unknown
+     - leeboard_tr6: the high half of the word at 0x800 + 4 x (128 profile + phase), word bits 47:32 (taps 4 and 5) in [15:0]. leeboard_tr: unused address
 
 GAIN0 resets to 0x0705 (KP 5, KI 7) and GAIN1 to 0x0703 (KP 3, KI 7), the
 gains with which the reference model relocks within 4,000 cycles at both
@@ -283,6 +298,77 @@ over the clear. TABLE_MISS is set at edge w+2 of a wake.
 A COEF write goes to all twenty macros when COEF_SEL.BROADCAST is set, else to
 the macro that COEF_SEL selects. A COEF read always comes from the selected
 macro. COEF accesses are served only in ASLEEP.
+
+leeboard_tr is built at TAPS 3. At TAPS 3 and 4 the register map is exactly
+the one of leeboard_tr given here, with one access per word at 0x400 to
+0x7FC and 0x800 to 0xBFC unused (read 0, write ignored, OKAY), because a
+word of three or four taps fits 32 bits. At TAPS 4, which is not built,
+tap 3 takes bits 31:24.
+
+Coefficient words at six taps
+-----------------------------
+
+At leeboard_tr6 a coefficient word is 48 bits, six taps of 8 bits with tap i
+in bits 8i+7:8i, and bits 63:48 of the macro word are written as 0. Word
+n = 128 x profile + phase takes two accesses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half
+     - Address
+     - Word bits
+     - Bus bits
+   * - low
+     - 0x400 + 4n (COEF)
+     - 31:0, taps 0 to 3
+     - apb_pwdata and apb_prdata 31:0
+   * - high
+     - 0x800 + 4n (COEF_HIGH)
+     - 47:32, taps 4 and 5
+     - 15:0; apb_pwdata 31:16 ignored, apb_prdata 31:16 read 0
+
+Write the low half first and then the high half of the same word. The
+low-half write only stages its half, and no macro is written. The high-half
+write completes the word and writes {high[15:0], low[31:0]} into the macro
+that COEF_SEL selects, or into all twenty with BROADCAST set, as a COEF
+write does at leeboard_tr. A read of either address returns that half of
+the word in the selected macro and never touches a staged half.
+
+.. list-table:: Two-access outcomes
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - low-half write in ASLEEP
+     - the half is staged, no macro is written, OKAY
+   * - second low-half write before the high half
+     - replaces the staged half and its word index, OKAY
+   * - high-half write with the low half of the same word staged
+     - writes the word, OKAY
+   * - high-half write with no low half staged, or with one staged for another word
+     - PSLVERR, nothing written
+   * - any high-half write that reaches the clk_dsp side, OKAY or not
+     - the staged half is discarded
+   * - wake (the controller leaving ASLEEP), rst_dsp_n or presetn between the halves
+     - the staged half is discarded; the high-half write that follows ends with PSLVERR and writes nothing
+   * - between the halves, a register read or write, a COEF or COEF_HIGH read, or an access refused with PSLVERR for another reason (apb_pstrb other than 4'hF, a COEF_SEL index above 19)
+     - the staged half stays; a high-half write with apb_pstrb other than 4'hF is refused before it reaches the clk_dsp side, so it also leaves the half
+   * - any COEF or COEF_HIGH access, read or write, outside ASLEEP
+     - PSLVERR, nothing done
+
+A wake that starts while a low-half write is in flight discards that half
+even when the write ends OKAY. After PSLVERR on a high-half write, write
+both halves of the word again.
+
+The table-complete bits of STATUS count the completing broadcast writes in
+phase order, as one-access broadcast writes count at leeboard_tr. Low-half
+writes count nothing, and a completing write to a single macro clears its
+profile's bit.
+
+A wake waits only for a macro access that the clk_dsp side has already
+taken, which is a read or a completing write, and never for a staged half.
+The first valid output after a wake therefore stays within 32 cycles.
 
 Resets and their minimum lengths
 --------------------------------

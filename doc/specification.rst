@@ -14,6 +14,50 @@ The ONU DSP carries two instances, X and Y, one per polarization. They share
 clk_dsp and the ADC word timing, and they exchange timing errors over the
 north partner bus.
 
+The block is built at two levels from the same RTL and flow scripts.
+leeboard_tr, released as release 1.1, has three taps per lane filter. Its
+derivative leeboard_tr6 has six, with 64-bit coefficient macros in place of
+the 32-bit ones, and the same function, ports, clocks, modes, targets and
+throughput. Both top modules take their ports and body from
+rtl/tr_top_ports.svh and rtl/tr_top_body.svh, so the hierarchy below the top
+is the same at both levels. Where the levels differ, this document gives a
+table column or a section per level, and everything else holds at both.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Item
+     - leeboard_tr
+     - leeboard_tr6
+   * - Top module
+     - leeboard_tr (rtl/leeboard_tr.sv)
+     - leeboard_tr6 (rtl/leeboard_tr6.sv)
+   * - TAPS
+     - 3
+     - 6
+   * - Coefficient macros
+     - 20 fakeram7_256x32, 8.36 x 42 um, 32-bit words
+     - 20 fakeram_256x64, 16.72 x 42 um, 64-bit words
+   * - Coefficient word
+     - 24 bits, one APB access
+     - 48 bits, two APB accesses
+   * - Cells at synthesis
+     - planned 50,000
+     - about 82,000 with buffers and ties (81,585 at the first full-size synthesis), ceiling 180,000 in the sign-off limits
+   * - Design file
+     - design.json
+     - design_tr6.json
+   * - Sign-off configuration
+     - signoff/leeboard_tr.toml
+     - signoff/leeboard_tr6.toml
+
+Each level has its own outline, floorplan and build folder. The plan
+scaled leeboard_tr6 from a four-tap synthesis to about 90,000 cells. Its
+first full-size synthesis gave 81,585 cells and 20 macros (runs/tr6_synthesis.rst),
+about 9% fewer, mainly because each sample window came to 9,486 cells
+against the 11,000 that the scaling gave, so the planned size is about
+82,000.
+
 The ports, registers and handshakes are given in the interface description
 (leeboard-TR interface). This document gives the function, the arithmetic and
 the cycle timing to the bit, so that the reference model and the RTL agree
@@ -51,11 +95,13 @@ At both rates the output is 1.25 samples per symbol, so output sample n lies
 at symbol phase 0.8n. Lane k's strobe stays near sample 1.6k at both rates,
 and the odd lanes are gated off at 4.5 GBd.
 
-The size parameter TAPS sets the taps per lane filter. It is 3 in this
-design, chosen at the first synthesis to bring the block nearest its planned
-50,000 cells: at 4 taps the logic came to 61,673 cells, and 3 taps removes
-about 17% of it. Values 3 to 6 are accepted by the RTL. 5 and 6 need the
-256x64 macro, and only 3 is verified.
+The size parameter TAPS sets the taps per lane filter. leeboard_tr is built
+at TAPS 3, chosen at the first synthesis to bring the block nearest its
+planned 50,000 cells: at 4 taps the logic came to 61,673 cells, and 3 taps
+removes about 17% of it. leeboard_tr6 is built at TAPS 6. The RTL accepts
+3 to 6. At 3 and 4 a coefficient word fits the 32-bit macro and one APB
+access, and at 5 and 6 it needs the 64-bit macro and two accesses. TAPS 4
+and 5 are not built, and release 1.1 is signed off at TAPS 3.
 
 Number formats
 --------------
@@ -99,20 +145,26 @@ cycle:
 A position t is measured in samples from the start of W1, so window index
 16 + floor(t) holds the sample at or just before t. A lane filter with TAPS
 taps reads the samples from index s = 16 + floor(t) - ceil(TAPS/2) + 1
-upward. For TAPS = 3 that is floor(t) - 1 to floor(t) + 1, and for TAPS = 4
-floor(t) - 1 to floor(t) + 2.
+upward. That is floor(t) - 1 to floor(t) + 1 at TAPS 3, floor(t) - 1 to
+floor(t) + 2 at TAPS 4 and floor(t) - 2 to floor(t) + 3 at TAPS 6.
 
 Each lane and tributary has its own selector, which picks TAPS consecutive
 samples starting at s. The selector of lane k covers only the starts that
 lane k can reach:
 
-* smallest start: floor(1.55 k) (the backlog limit below, the smallest pitch
-  and the most negative Q offset)
-* largest start: min(31, 15 + floor(1.65 (k + 2) + 0.625)) (the largest
-  pointer at 4.5 GBd, the largest pitch, the largest Q offset and the
-  proportional step)
+* smallest start: floor(1.55 k) (the overflow limit below, the smallest
+  pitch and the most negative Q offset)
+* largest start: min(33 - ceil(TAPS/2), 17 - ceil(TAPS/2) +
+  floor(1.65 (k + 2) + 0.625)) (the largest pointer at 4.5 GBd, the largest
+  pitch, the largest Q offset and the proportional step), which is
+  min(31, 15 + floor(1.65 (k + 2) + 0.625)) at TAPS 3 and 4 and
+  min(30, 14 + floor(1.65 (k + 2) + 0.625)) at TAPS 6
 
-.. list-table:: Selector starts by lane (TAPS = 3 or 4)
+The smallest start is the same at every size, because the overflow limit
+moves up by one sample where the selector reaches one sample further below
+floor(t).
+
+.. list-table:: Selector starts and samples read by lane
    :header-rows: 1
 
    * - Lane
@@ -137,7 +189,7 @@ lane k can reach:
      - 10
      - 12
      - 13
-   * - Last start
+   * - Last start, TAPS 3 or 4
      - 18
      - 20
      - 22
@@ -148,6 +200,42 @@ lane k can reach:
      - 30
      - 31
      - 31
+   * - Last start, TAPS 6
+     - 17
+     - 19
+     - 21
+     - 22
+     - 24
+     - 26
+     - 27
+     - 29
+     - 30
+     - 30
+   * - Samples read, TAPS 3
+     - 21
+     - 22
+     - 22
+     - 22
+     - 22
+     - 23
+     - 22
+     - 23
+     - 22
+     - 21
+   * - Samples read, TAPS 6
+     - 23
+     - 24
+     - 24
+     - 24
+     - 24
+     - 25
+     - 24
+     - 25
+     - 24
+     - 23
+
+At TAPS 6 lane 8 reads window indexes 12 to 35, which is 24 samples, and
+lanes 6 to 9 reach into W2.
 
 A start outside the lane's range is clamped to the nearest end. This can only
 happen with a strobe that is not valid.
@@ -180,9 +268,9 @@ proportional step of the loop filter (below) and h the current pitch:
      c_(10+σ) instead and one more strobe is counted as taken (a skipped
      strobe). Repeated every cycle, this brings p into [0, s) within a few
      cycles of sleep, so backlog builds only within a burst.
-   * otherwise, if c_10 + min(0, q) < -14.875, the next pointer is
-     c_(10+σ), one more strobe is counted as taken (a dropped strobe), and
-     the drop counter advances.
+   * otherwise, if c_10 + min(0, q) is below the drop threshold D (table
+     below), the next pointer is c_(10+σ), one more strobe is counted as
+     taken (a dropped strobe), and the drop counter advances.
 
 5. Partner alignment. In the alignment cycle (below), if own minus partner
    pointer exceeds s/2, the next pointer is c_(K-σ) instead of c_K, only the
@@ -195,10 +283,26 @@ with a strobe set is the count of lane 0's strobe before the advance, and
 lane k's strobe has count (count + k / σ) mod 5. The count is kept in the
 always-on NCO, so it keeps step through sleep, skips and drops.
 
-With dp limited to ±1/8 sample, the drop threshold of -14.875 keeps every tap
-of every valid lane, at either Q offset sign, at or above window index 0.
+The drop threshold is D = -(17 - ceil(TAPS/2)) + 1/8 sample. With dp limited
+to ±1/8 sample, it keeps the lower of the I and Q positions of lane 0 in
+every set at or above the overflow limit P = D - 1/8, so the lowest tap of
+every valid lane, at either Q offset sign, stays at or above window index 0.
+
+.. list-table:: Overflow limit
+   :header-rows: 1
+
+   * - Limit
+     - TAPS 3 or 4 (leeboard_tr)
+     - TAPS 6 (leeboard_tr6)
+   * - Overflow limit P, lower of the I and Q positions
+     - -15.0
+     - -14.0
+   * - Drop threshold D on c_10 + min(0, q)
+     - -14.875
+     - -13.875
+
 The next pointer always stays below s, and the pointer that a set uses
-(with its dp) stays in [-15.0, s + 0.125). Since h stays in [1.55, 1.65], c_7
+(with its dp) stays in [P, s + 0.125). Since h stays in [1.55, 1.65], c_7
 is always negative, so K is 8, 9 or 10 and a partner alignment always has
 K >= σ. The drop test of the step at edge n uses QOFFSET as it stands after
 edge n-1, and the Q positions of that set use QOFFSET after edge n.
@@ -212,12 +316,37 @@ Frequency offset and burst length
 
 When the OLT's symbols run faster than the ADC's nominal rate, h falls below
 1.6, ten strobes span less than 16 samples, and p drifts downward into W0.
-W0 absorbs 15 samples of backlog. At a residual frequency offset of 20 ppm
-the backlog grows by 16 x 20e-6 = 3.2e-4 samples per cycle, so a burst of up
-to 45,000 cycles (40 us) stays clear of the drop threshold. When the symbols
-run slower, h exceeds 1.6, the tenth strobe falls past the end of W1 in some
-cycles, and those cycles carry nine valid lanes. The loop holds h within 1.55
-to 1.65, which is 3% either side and far more than any PON clock offset.
+W0 absorbs 15 samples of backlog at leeboard_tr and 14 at leeboard_tr6,
+whose selectors reach one sample further back. At a residual frequency
+offset of 20 ppm the backlog grows by 16 x 20e-6 = 3.2e-4 samples per cycle.
+A burst starts with p in [0, s). From p = 0 at the most negative Q offset
+(-0.5) it can build -D - 0.5 samples of backlog before its first drop,
+which is W0 less 1/8 sample for dp and half a sample for the Q offset.
+
+.. list-table:: Burst length at 20 ppm
+   :header-rows: 1
+
+   * - Level
+     - Backlog before the first drop
+     - Cycles
+     - Time at 1.125 GHz
+   * - leeboard_tr
+     - 14.375 samples
+     - 44,900
+     - 39.9 us
+   * - leeboard_tr6
+     - 13.375 samples
+     - 41,800
+     - 37.2 us
+
+These lengths are derived, not simulated. A burst whose wake took the
+partner alignment starts up to half a spacing lower (0.8 sample at 9 GBd,
+1.6 at 4.5 GBd), which shortens it by up to 2,500 or 5,000 cycles.
+
+When the symbols run slower, h exceeds 1.6, the tenth strobe falls past the
+end of W1 in some cycles, and those cycles carry nine valid lanes. The loop
+holds h within 1.55 to 1.65, which is 3% either side and far more than any
+PON clock offset.
 
 Q offset
 ~~~~~~~~
@@ -246,14 +375,17 @@ Interpolator lanes
 
 Each lane has an I filter and a Q filter, each with its own SRAM. The SRAM
 word at {profile, φ} holds the coefficients of phase φ: coefficient i (for
-the sample at start + i) in bits 8i+7 to 8i. With three taps, bits 31:24 of
-the 32-bit macro are written as 0 and not used. The filter computes
+the sample at start + i) in bits 8i+7 to 8i. The word has 8 x TAPS bits.
+Bits 31:24 of the 32-bit macro of leeboard_tr and bits 63:48 of the 64-bit
+macro of leeboard_tr6 are written as 0 and not used. The filter computes
 
    acc = sum over i of coef_i x_i
 
    y = saturate((acc + 32) >> 6)
 
-with an arithmetic shift and saturation to -32 to 31. The coefficient tables
+with an arithmetic shift and saturation to -32 to 31. Each product is 14
+bits wide and the sum 14 + clog2(TAPS) bits, which is 16 at leeboard_tr and
+17 at leeboard_tr6. The coefficient tables
 of both profiles are derived by the reference model and loaded by software.
 
 Pipeline and latency
@@ -286,62 +418,86 @@ Pipeline and latency
      - n+3
      - lane
      - coefficient word and taps registered
-   * - M1
-     - n+4
+   * - M1 to MF
+     - n+4 to n+3+F
      - lane
-     - products
-   * - M2
-     - n+5
-     - lane
-     - sum, round and saturate
+     - lane filter stages (table below)
    * - O
-     - n+6
+     - n+4+F
      - east edge
      - eq_data and eq_valid
    * - T1
-     - n+6
+     - n+4+F
      - detector
      - sample power times phase weight
    * - T2
-     - n+7
+     - n+5+F
      - detector
      - lane sum
    * - T3
-     - n+8
+     - n+6+F
      - detector
      - cycle error
    * - X
-     - n+9
+     - n+7+F
      - north edge
-     - partner_out registered, partner_in registered (partner's T3 of the same set at n+10)
+     - partner_out registered, partner_in registered (partner's T3 of the same set at n+8+F)
    * - L1
-     - n+11
+     - n+9+F
      - timing core
-     - weighted sum of own error (delayed to n+10) and partner error
+     - weighted sum of own error (delayed to n+8+F) and partner error
    * - L2
-     - n+12
+     - n+10+F
      - timing core
      - proportional step dp and integrator update
    * - P0
-     - n+14
+     - n+12+F
      - timing core
      - first NCO step that uses the update
 
-The loop filter's registers after edge n+12 feed the NCO's candidate
-registers at edge n+13, and the pointer registered at edge n+14 is the first
-that the update moves. An ADC word registered at edge a lies in W1 after edge
-a+2, so its strobes are computed at edge a+1 and the pointer update from it
-lands at edge a+15. Lane 9's taps can reach the first samples of W2, so a
-word can also reach the pointer one cycle earlier. The loop latency, ADC port
-to NCO update with the partner exchange, is therefore 14 to 15 cycles against
-a limit of 20. The port-to-port
-depths are ADC to eq_data 7 cycles (the word in W1) and ADC to
-partner_out_error 10 cycles.
+F is the number of lane filter stages after R, S, given for each level in
+the table below. The loop filter's registers after edge n+10+F feed the
+NCO's candidate registers at edge n+11+F, and the pointer registered at
+edge n+12+F is the first that the update moves. An ADC word registered at
+edge a lies in W1 after edge a+2, so its strobes are computed at edge a+1
+and the pointer update from it lands at edge a+13+F. The upper lanes' taps
+can reach the first samples of W2, so a word can also reach the pointer one
+cycle earlier. The loop latency, ADC port to NCO update with the partner
+exchange, is therefore 12+F to 13+F cycles against a limit of 20. The
+port-to-port depths are 5+F cycles from ADC to eq_data (the word in W1) and
+8+F cycles from ADC to partner_out_error.
+
+.. list-table:: Filter stages and depths by level
+   :header-rows: 1
+
+   * - Item
+     - leeboard_tr
+     - leeboard_tr6
+   * - Filter stages after R, S
+     - M1 products, M2 sum of three, round and saturate (F = 2)
+     - M1 products, M2 sum of six, round and saturate (F = 2)
+   * - ADC to eq_data
+     - 7 cycles
+     - 7 cycles
+   * - ADC to partner_out_error
+     - 10 cycles
+     - 10 cycles
+   * - Wake request registered to first eq_valid
+     - 11 cycles
+     - 11 cycles
+   * - Loop latency, ADC to NCO update
+     - 15 cycles, measured by tests/loop_latency
+     - 15 cycles, derived from F, not yet measured
+
+Whether leeboard_tr6 takes a third filter stage is decided at its first
+placement. Its column counts the two stages that it has now, and each stage
+added moves every figure in it by one cycle.
 
 Timing error detector
 ---------------------
 
-The detector works on the M2 outputs of the valid lanes of one strobe set.
+The detector works on the outputs of the last filter stage (MF) for the
+valid lanes of one strobe set.
 For a valid lane k with output samples y_I and y_Q and count c_k:
 
    pw_k = y_I^2 + y_Q^2
@@ -431,7 +587,7 @@ The burst and sleep controller has four states.
    * - ASLEEP
      - closed (loader may open lanes)
      - none, p renormalized
-     - wake request alone and no load in progress
+     - wake request alone and no macro access in progress
    * - WAKING
      - open
      - computed, not valid
@@ -461,15 +617,18 @@ sched_wake_req high with sched_sleep_req low, in ASLEEP. The sequence is:
      - state ACTIVE, sched_wake_ack high
    * - w+5
      - first valid strobe set (window fresh after w+5), alignment cycle
-   * - w+11
+   * - w+9+F
      - first eq_valid at the port
 
-The first valid output is therefore 11 cycles after the wake request is
-registered, against a limit of 32.
+The first valid output therefore follows the registered wake request by
+the wake depth of the table in Pipeline and latency, against a limit of 32
+at both levels. A wake that meets a macro access in progress starts up to 8
+cycles later (Memories), and a staged coefficient half never delays it.
 
 On a sleep request registered at edge r in ACTIVE, the state becomes DRAIN at
 r+1 and the last valid strobe set is the one computed at r+1. Its output
-leaves at r+7, its error at r+10, and its loop update lands at r+13. At r+17
+leaves at r+5+F, its error at r+8+F, and its loop update lands at r+11+F,
+so the 16 cycles of DRAIN also cover a third filter stage. At r+17
 the state becomes ASLEEP, the gate enables fall and sched_sleep_ack rises, so
 eq_valid and partner_out_valid are low through the gap and no register holds
 a valid flag while its gate is closed.
@@ -490,15 +649,17 @@ unloaded coefficients.
 Memories
 --------
 
-Twenty fakeram7_256x32 macros, one per lane and tributary, each hold both
-profiles: address {profile, phase}. Software loads the tables through the
-COEF window of the register map. A write goes to all twenty macros
-(broadcast) or to the one that COEF_SEL selects, and a read comes from the
-selected one. The loader works only while the controller is in ASLEEP. For
-each access it opens the gates of the lanes that it touches and takes their
-SRAM ports, and closes them again when done. A load or read attempted in any
-other state ends with PSLVERR and touches nothing. A wake request that meets
-an access in progress waits for that access, which takes at most 8 cycles.
+Twenty macros, one per lane and tributary, each hold both profiles: address
+{profile, phase}. They are fakeram7_256x32 at leeboard_tr and fakeram_256x64
+at leeboard_tr6, which have the same timing models. Software loads the
+tables through the COEF window of the register map. A write goes to all
+twenty macros (broadcast) or to the one that COEF_SEL selects, and a read
+comes from the selected one. The loader works only while the controller is
+in ASLEEP. For each access that reaches the macros it opens the gates of the
+lanes that it touches and takes their SRAM ports, and closes them again when
+done. A load or read attempted in any other state ends with PSLVERR and
+touches nothing. A wake request that meets a macro access in progress waits
+for that access, which takes at most 8 cycles.
 
 Each profile has a table-complete flag. A broadcast write of phase 0 clears
 it and starts a new load. Each following broadcast write must be of the next
@@ -510,10 +671,36 @@ nothing.
 The macro's inputs need 50 ps of hold. Its clock may lead its lane's flops by
 up to 20 ps.
 
+Two-access words at six taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A 48-bit word does not fit one APB access, so leeboard_tr6 takes it in two:
+the low half (taps 0 to 3) first, then the high half (taps 4 and 5). The
+low-half write only stages its half in a register on the always-on clk_dsp
+branch, and a flag on the pclk side records that the half was accepted. The
+high-half write of the same word is the one access that reaches the macros,
+and it writes the whole word. Every high-half write that reaches the clk_dsp
+side empties the staging register, whatever its outcome. The outcome of each
+access is listed in the interface description (leeboard-TR interface,
+Coefficient words at six taps).
+
+A wake waits only for a macro access that the clk_dsp side has already
+taken, and never for a staged half. It discards the staged half instead, as
+rst_dsp_n and presetn do, and the high-half write that follows ends with
+PSLVERR and writes nothing. A wake that waited for the high half would wait
+at least two pclk periods (22.5 cycles) for that access alone, and without
+end if it never came.
+
+The table-complete flags count the completing broadcast writes of phases 0
+to 127 in order, as the one-access broadcast writes of leeboard_tr do.
+Low-half writes count nothing, and a completing write to a single macro
+clears its profile's flag.
+
 Resets
 ------
 
-rst_dsp_n resets every clk_dsp register and presetn every pclk register. Both
+rst_dsp_n resets every clk_dsp register and presetn every pclk register, so
+either reset discards a staged coefficient half at leeboard_tr6. Both
 are asserted asynchronously and released through a two-flop synchronizer.
 Apart from the synchronizers every register has a synchronous reset or none,
 since the scan flops have no asynchronous reset.
@@ -567,12 +754,12 @@ when the acknowledge is low.
      - What the other domain sees
    * - rst_dsp_n alone
      - 64 clk_dsp cycles
-     - datapath, NCO, loop, controller, loader, clk_dsp registers
+     - datapath, NCO, loop, controller, loader with its staged coefficient half, clk_dsp registers
      - APB accesses to clk_dsp registers end with PSLVERR; ID reads normally
    * - presetn alone
      - 4 pclk cycles
-     - APB slave and synchronizers on pclk
-     - clk_dsp side runs on and keeps its registers
+     - APB slave with its record of a staged coefficient half, synchronizers on pclk
+     - clk_dsp side runs on and keeps its registers, and a staged half can no longer complete a word
    * - both
      - the longer of the two
      - everything
@@ -714,6 +901,10 @@ at most 10 um away, so that the scan wire adds little load to a port path.
 
 Floorplan
 ---------
+
+This section and the power grid below describe leeboard_tr. leeboard_tr6
+has its own outline, sized by the same rule from its own first synthesis,
+and its own floorplan for the wider macros.
 
 The core is 1.3 wide to 1 high, sized at the first synthesis so that cells
 and macros fill 52% of it, and it has been fixed since RTL freeze at
