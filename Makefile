@@ -358,8 +358,8 @@ LEVELS := leeboard_tr leeboard_tr6
 .PHONY: test test-common test-level test-model test-bench test-compare test-latency test-xprop test-early
 test: test-common $(addprefix test-level-,$(LEVELS))
 test-common: test-model test-compare test-compare-bad test-dead-logic
-test-level: test-bench test-latency test-xprop ci-place test-early test-scan test-sleep-gates test-sleep-gates-bad \
-  test-crossing-hold test-crossing-hold-bad
+test-level: test-bench test-latency $(if $(filter leeboard_tr6,$(LEVEL)),test-latency-bad) test-xprop ci-place test-early test-scan \
+  test-sleep-gates test-sleep-gates-bad test-sleep-gates-level-bad test-crossing-hold test-crossing-hold-bad test-crossing-hold-level-bad
 
 test-level-%:
 	$(MAKE) --no-print-directory LEVEL=$* test-level
@@ -392,12 +392,24 @@ test-compare-bad:
 	@echo "the model comparison failed on the bad copy, as it must"
 
 test-latency:
-	@echo "loop latency"
-	tests/loop_latency/run.sh
+	@echo "loop latency of $(LEVEL)"
+	tests/loop_latency/run.sh --level $(LEVEL)
+
+# The latency bench must fail when only the low halves of the six-tap words are written.
+LATENCY_BAD := $(BUILD_ROOT)/loop-latency-bad
+.PHONY: test-latency-bad
+test-latency-bad:
+	@echo "loop latency of $(LEVEL) with only the low coefficient halves written"
+	mkdir -p $(LATENCY_BAD)
+	if FAULT=1 tests/loop_latency/run.sh --level $(LEVEL) > $(LATENCY_BAD)/run.log 2>&1; then \
+	  echo "the loop latency bench passed a table with only its low halves written"; exit 1; \
+	fi
+	grep -m 1 "macro words differ" $(LATENCY_BAD)/run.log
+	@echo "the loop latency bench failed on the half-written table, as it must"
 
 test-xprop:
-	@echo "four-state reset simulation on the RTL"
-	tests/reset_xprop/run.sh --rtl
+	@echo "four-state reset simulation on the RTL of $(LEVEL)"
+	tests/reset_xprop/run.sh --level $(LEVEL) --rtl
 
 test-early: global-place
 	@echo "early sign-off on the placed database"
@@ -406,14 +418,14 @@ test-early: global-place
 test-scan: global-place
 	@echo "scan shift simulation on the placed chains"
 	NETLIST_DB=$(FLOW_BUILD)/5_1_global_place.odb NETLIST_FILE=$(FLOW_BUILD)/5_1_global_place.v $(OPENROAD) scripts/write_netlist.tcl
-	tests/scan_shift/run.sh $(FLOW_BUILD)/5_1_global_place.v $(FLOW_BUILD)/scan_chains.txt
+	tests/scan_shift/run.sh --level $(LEVEL) $(FLOW_BUILD)/5_1_global_place.v $(FLOW_BUILD)/scan_chains.txt
 
 # The sleep gate watch must fail on a copy of the RTL that holds lane 6's gate open while asleep.
 SLEEP_BAD := $(BUILD_ROOT)/sleep-gates-bad
-.PHONY: test-sleep-gates test-sleep-gates-bad
+.PHONY: test-sleep-gates test-sleep-gates-bad test-sleep-gates-level-bad
 test-sleep-gates:
-	@echo "sign-off bench with every regional gate watched in sleep"
-	tests/sleep_gates/run.sh rtl
+	@echo "sign-off bench of $(LEVEL) with every regional gate watched in sleep"
+	tests/sleep_gates/run.sh --level $(LEVEL) rtl
 
 test-sleep-gates-bad:
 	@echo "sleep gate watch on a bad copy of the RTL"
@@ -421,11 +433,24 @@ test-sleep-gates-bad:
 	mkdir -p $(SLEEP_BAD)
 	cp -r rtl $(SLEEP_BAD)/rtl
 	patch -s -p1 -d $(SLEEP_BAD) < tests/sleep_gates/lane_open_asleep.patch
-	if tests/sleep_gates/run.sh --out $(SLEEP_BAD)/sim $(SLEEP_BAD)/rtl +test=clocks > $(SLEEP_BAD)/run.log 2>&1; then \
+	if tests/sleep_gates/run.sh --level $(LEVEL) --out $(SLEEP_BAD)/sim $(SLEEP_BAD)/rtl +test=clocks > $(SLEEP_BAD)/run.log 2>&1; then \
 	  echo "sleep gate watch passed a lane gate held open while asleep"; exit 1; \
 	fi
 	grep -m 3 "BENCH FAIL: sleep gates: g_lane\[6\].u_gate_lane ticked" $(SLEEP_BAD)/sim/run.test=clocks.log
 	@echo "sleep gate watch failed on the bad copy, as it must"
+
+# The watch must stop when the bench's design has other taps than the level, here the taps of the other level.
+SLEEP_LEVEL_BAD := $(BUILD_ROOT)/sleep-gates-level-bad
+test-sleep-gates-level-bad:
+	@echo "sleep gate watch of $(LEVEL) told that the level has $(WRONG_TAPS) taps"
+	rm -rf $(SLEEP_LEVEL_BAD)
+	mkdir -p $(SLEEP_LEVEL_BAD)
+	if tests/sleep_gates/run.sh --level $(LEVEL) --out $(SLEEP_LEVEL_BAD)/sim rtl +test=clocks +level_taps=$(WRONG_TAPS) \
+	    > $(SLEEP_LEVEL_BAD)/run.log 2>&1; then \
+	  echo "sleep gate watch passed a bench whose design has other taps than the level"; exit 1; \
+	fi
+	grep -m 1 "BENCH FAIL: sleep gates: the bench's design has .* taps, the level has $(WRONG_TAPS)" $(SLEEP_LEVEL_BAD)/run.log
+	@echo "sleep gate watch stopped on the wrong taps, as it must"
 
 # ---------------------------------------------------------------------------
 # Sign-off
@@ -462,9 +487,9 @@ signoff: final
 	$(MAKE) --no-print-directory clock-report || status=1; \
 	$(MAKE) --no-print-directory layout-report || status=1; \
 	$(MAKE) --no-print-directory layout-report-bad || status=1; \
-	tests/scan_shift/run.sh $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt || status=1; \
-	tests/reset_xprop/run.sh $(FLOW_BUILD)/final.v || status=1; \
-	tests/reset_xprop/run.sh --rtl || status=1; \
+	tests/scan_shift/run.sh --level $(LEVEL) $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt || status=1; \
+	tests/reset_xprop/run.sh --level $(LEVEL) $(FLOW_BUILD)/final.v || status=1; \
+	tests/reset_xprop/run.sh --level $(LEVEL) --rtl || status=1; \
 	$(MAKE) --no-print-directory scan-hops || status=1; \
 	$(MAKE) --no-print-directory scan-hops-bad || status=1; \
 	if [ -n "$(HANDOFF)" ]; then \

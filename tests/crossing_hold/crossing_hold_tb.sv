@@ -163,7 +163,7 @@ package tr_crossing_hold_pkg;
       armed = pclk_released && dsp_released;
     endfunction
 
-    // Judge a change of request_address, request_data or request_write
+    // Judge a change of request_address, request_data, request_staged or request_write
     // request_before is the value that the pclk edge making the change found, and request the value that it left.
     function void bus_change(bit request, bit start, logic [2:0] step, bit scan_mode);
       if (armed) begin
@@ -229,6 +229,20 @@ module tr_crossing_hold_tb;
   leeboard_tr_tb bench ();
 
   CrossingHoldWatch watch;
+  int level_taps;
+
+  // Stop a bench whose design is not the level under test
+  // A bench that ignored TR_TAPS would otherwise pass at six taps on the three-tap top.
+  initial begin
+    if (!$value$plusargs("level_taps=%d", level_taps)) begin
+      $display("BENCH FAIL: crossing hold: no +level_taps given");
+      $fatal(1);
+    end
+    if (bench.dut.TAPS != level_taps) begin
+      $display("BENCH FAIL: crossing hold: the bench's design has %0d taps, the level has %0d", bench.dut.TAPS, level_taps);
+      $fatal(1);
+    end
+  end
 
   // Join the bench once it has built its environment
   initial begin
@@ -250,7 +264,8 @@ module tr_crossing_hold_tb;
                      bench.dut.u_apb.acknowledge, bench.dut.u_apb.rst_n, bench.dut.scan_mode);
 
   // Judge every change of the held buses after the edge that made it has settled
-  always @(bench.dut.u_apb.request_address or bench.dut.u_apb.request_data or bench.dut.u_apb.request_write)
+  always @(bench.dut.u_apb.request_address or bench.dut.u_apb.request_data or bench.dut.u_apb.request_staged
+           or bench.dut.u_apb.request_write)
     if (watch != null)
       watch.bus_change(bench.dut.u_apb.request, bench.dut.u_apb.start, bench.dut.u_apb.access_step, bench.dut.scan_mode);
 

@@ -11,43 +11,62 @@ fail() {
   exit 1
 }
 
-usage="usage: run.sh [--out FOLDER] RTL_FOLDER [+PLUSARG ...]; with no plusargs every run of design.json"
+usage="usage: run.sh [--level LEVEL] [--out FOLDER] RTL_FOLDER [+PLUSARG ...]; LEVEL leeboard_tr or leeboard_tr6 (default \$LEVEL, else leeboard_tr); with no plusargs every run of the level's design file"
+level=${LEVEL:-leeboard_tr}
 out=""
-if [ "${1:-}" = --out ]; then
+while [ "${1:-}" = --level ] || [ "${1:-}" = --out ]; do
   [ $# -ge 2 ] || fail "$usage"
-  out=$2
+  [ "$1" = --level ] && level=$2 || out=$2
   shift 2
-fi
+done
 [ $# -ge 1 ] || fail "$usage"
 rtl=$1
 shift
 [ -d "$rtl" ] || fail "$rtl is not a folder"
-out=${out:-build/crossing_hold/$(basename "$rtl")}
+out=${out:-build/$level/crossing_hold/$(basename "$rtl")}
 
 # Check for the tools and inputs
-for tool in verilator python3 timeout; do
+for tool in verilator make python3 timeout; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
-for file in design.json $cells $here/crossing_hold_tb.sv; do
+[ -s signoff/$level.toml ] || fail "no signoff/$level.toml for level $level"
+for file in $cells $here/crossing_hold_tb.sv; do
   [ -s $file ] || fail "$file missing or empty"
 done
 
-# Read the file lists, the runs and the clk_dsp period from design.json
+# Read the file lists, options, runs and clk_dsp period from the level's design file
+# The sign-off configuration of the level names the design file. Its RTL files and include folders are taken from the
+# folder under test, and the defines of the design and of the bench are passed as the sign-off bench build passes them.
 # Every run starts with APB reads of clk_dsp registers, so every run crosses the clocks and is taken.
-listing=$(python3 -c 'import json, sys
-design = json.load(open("design.json"))
-for name in design["files"]:
-    print("rtl", sys.argv[1] + "/" + name.removeprefix("rtl/"))
-for name in design["bench"]["files"]:
-    print("bench", name)
+listing=$(python3 -c 'import json, sys, tomllib
+level, rtl = sys.argv[1:3]
+name = tomllib.load(open(f"signoff/{level}.toml", "rb"))["design"]
+design = json.load(open(name))
+if design["top"] != level:
+    sys.exit(f"{name} describes {design['top']}, not {level}")
+def moved(path):
+    return rtl + path.removeprefix("rtl") if path == "rtl" or path.startswith("rtl/") else path
+print("design", name)
+for path in design["files"]:
+    print("rtl", moved(path))
+for path in design["inc"]:
+    print("option", "+incdir+" + moved(path))
+for path in design["bench"]["files"]:
+    print("bench", path)
+for path in design["bench"].get("inc") or []:
+    print("option", "+incdir+" + path)
+for define in (design.get("defines") or []) + (design["bench"].get("defines") or []):
+    print("option", "-D" + define)
 for words in design["bench"]["plusargs"]:
     print("run", words)
 periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_dsp"]
-print("period", *periods)' "$rtl") || fail "cannot read design.json"
+print("period", *periods)' "$level" "$rtl") || fail "cannot read the design of $level"
+design_file=$(awk '$1 == "design" {print $2}' <<< "$listing")
 rtl_files=$(awk '$1 == "rtl" {print $2}' <<< "$listing")
 bench_files=$(awk '$1 == "bench" {print $2}' <<< "$listing")
+options=$(awk '$1 == "option" {print $2}' <<< "$listing")
 period=$(awk '$1 == "period" && NF == 2 {print $2}' <<< "$listing")
-[ -n "$rtl_files" ] && [ -n "$bench_files" ] && [ -n "$period" ] || fail "design.json lacks RTL files, bench files or one clk_dsp period"
+[ -n "$rtl_files" ] && [ -n "$bench_files" ] && [ -n "$period" ] || fail "$design_file lacks RTL files, bench files or one clk_dsp period"
 for file in $rtl_files $bench_files; do
   [ -s $file ] || fail "$file missing or empty"
 done
@@ -57,6 +76,11 @@ else
   mapfile -t runs < <(awk '$1 == "run" {$1 = ""; print substr($0, 2)}' <<< "$listing")
 fi
 [ ${#runs[@]} -gt 0 ] || fail "no run to make"
+top_file=$(awk '$1 == "rtl" {print $2}' <<< "$listing" | grep "/$level.sv$")
+[ -n "$top_file" ] || fail "$design_file lists no $level.sv"
+taps=$(sed -n 's/^ *parameter int TAPS = \([0-9]\+\)$/\1/p' $top_file)
+[ $(wc -w <<< "$taps") -eq 1 ] || fail "cannot read the TAPS parameter of $top_file"
+echo "crossing hold: level $level from $design_file, $taps taps, options $(echo $options)"
 
 # Build with the options of the sign-off bench
 # Take the project's own models of the kit cells and the RAM, since signoff keeps its models in its own build folder.
@@ -64,7 +88,7 @@ rm -rf "$out"
 mkdir -p "$out"
 echo "crossing hold: building the bench around the RTL in $rtl (log $out/build.log)"
 timeout 900 verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique $options \
   --top-module tr_crossing_hold_tb -Mdir "$out/obj" -o bench $cells $rtl_files $bench_files $here/crossing_hold_tb.sv \
   > "$out/build.log" 2>&1 || { grep -m 10 "%Error" "$out/build.log"; fail "the bench does not build around $rtl"; }
 
@@ -74,7 +98,7 @@ for words in "${runs[@]}"; do
   name=$(tr -d '+' <<< "$words" | tr ' ' ',')
   log=$out/run.$name.log
   echo "crossing hold: running $words"
-  timeout 600 "$out/obj/bench" +verilator+seed+1 $words +period_ns=$period > "$log" 2>&1
+  timeout 600 "$out/obj/bench" +verilator+seed+1 $words +level_taps=$taps +period_ns=$period > "$log" 2>&1
   code=$?
   grep "crossing hold: .* watched\|crossing hold: .* stable for" "$log"
   verdict=$(grep -v "^- " "$log" | grep -v "^FIGURE " | tail -1)
@@ -91,5 +115,5 @@ for words in "${runs[@]}"; do
 done
 
 # Sum up
-[ $status -eq 0 ] || fail "some of the runs on $rtl failed"
-echo "CROSSING HOLD PASS: every run on $rtl (${#runs[@]} in all)"
+[ $status -eq 0 ] || fail "some of the runs on $rtl at $level failed"
+echo "CROSSING HOLD PASS: every run on $rtl at $level (${#runs[@]} in all)"

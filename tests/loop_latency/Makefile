@@ -1,7 +1,8 @@
 # Loop latency simulation
 
 BOUND ?= 20
+LEVEL ?= leeboard_tr
 
 .PHONY: run
 run:
-	BOUND=$(BOUND) ./run.sh
+	BOUND=$(BOUND) LEVEL=$(LEVEL) ./run.sh

@@ -1,5 +1,9 @@
 // Loop latency from the ADC port to the NCO pointer
 
+`ifndef TR_TOP
+`define TR_TOP leeboard_tr
+`endif
+
 module loop_latency_tb;
 
   localparam int PAIRS = 2;
@@ -8,6 +12,7 @@ module loop_latency_tb;
   int sample = 16;
   int bound = 20;
   string coef_file = "tests/cases/coefficients.hex";
+  bit low_only = 0;
 
   logic clk_dsp = 0;
   logic pclk = 0;
@@ -38,7 +43,7 @@ module loop_latency_tb;
     logic [15:0] scan_out;
     logic sleep_ack;
 
-    leeboard_tr dut (
+    `TR_TOP dut (
       .clk_dsp(clk_dsp),
       .pclk(pclk),
       .scan_clk(1'b0),
@@ -155,13 +160,23 @@ module loop_latency_tb;
   initial begin
     int fd;
     int words;
+    int taps;
     string line;
-    logic [31:0] value;
+    logic [63:0] value;
+    logic [63:0] table_words [128];
+    int mismatches;
     int own;
     int partner;
     void'($value$plusargs("sample=%d", sample));
     void'($value$plusargs("bound=%d", bound));
     void'($value$plusargs("coef=%s", coef_file));
+    low_only = $test$plusargs("low_only");
+    taps = g_unit[0].dut.TAPS;
+    $display("%0d taps, table %s", taps, coef_file);
+    if (low_only && taps <= 4) begin
+      $display("LOOP LATENCY FAIL: +low_only needs words of two halves");
+      $finish;
+    end
 
     // Reset for the specified minimum, 64 clk_dsp cycles
     repeat (64) @(negedge clk_dsp);
@@ -181,11 +196,26 @@ module loop_latency_tb;
       void'($fgets(line, fd));
       if (line.len() < 8 || line.substr(0, 1) == "//")
         continue;
+      value = '0;
       if ($sscanf(line, "%h", value) != 1) begin
         $display("LOOP LATENCY FAIL: cannot read '%s'", line);
         $finish;
       end
-      apb_write(12'h400 + 4 * words, value);
+      if (value >> (8 * taps) != 0) begin
+        $display("LOOP LATENCY FAIL: word %0d of %s is wider than %0d taps", words, coef_file, taps);
+        $finish;
+      end
+
+      // Stage the low half of a word wider than 32 bits, then write the high half
+      // +low_only leaves out the high halves, so that no word is completed and the macro check below must fail.
+      if (taps > 4) begin
+        apb_write(12'h400 + 4 * words, value[31:0]);
+        if (!low_only)
+          apb_write(12'h800 + 4 * words, value[63:32]);
+      end
+      else
+        apb_write(12'h400 + 4 * words, value[31:0]);
+      table_words[words] = value;
       words++;
     end
     $fclose(fd);
@@ -193,7 +223,21 @@ module loop_latency_tb;
       $display("LOOP LATENCY FAIL: %0d words in %s", words, coef_file);
       $finish;
     end
-    $display("table loaded");
+
+    // Check that whole words reached the macros of the first and last lane
+    repeat (8) @(negedge clk_dsp);
+    mismatches = 0;
+    for (int n = 0; n < 128; n++) begin
+      if (64'(g_unit[0].dut.g_lane[0].u_lane.u_filter_i.u_sram.g_macro.u_macro.memory[n]) !== table_words[n])
+        mismatches++;
+      if (64'(g_unit[0].dut.g_lane[9].u_lane.u_filter_q.u_sram.g_macro.u_macro.memory[n]) !== table_words[n])
+        mismatches++;
+    end
+    if (mismatches != 0) begin
+      $display("LOOP LATENCY FAIL: %0d macro words differ from %s", mismatches, coef_file);
+      $finish;
+    end
+    $display("table loaded, lanes 0 and 9 hold every word");
 
     // wake every unit and let the loops run
     @(negedge clk_dsp);

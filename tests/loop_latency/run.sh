@@ -2,46 +2,101 @@
 # Loop latency, ADC port to the NCO pointer, with the partner exchange
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
+
+fail() {
+  echo "LOOP LATENCY FAIL: $*"
+  exit 1
+}
+
+usage="usage: run.sh [--level LEVEL], with LEVEL leeboard_tr or leeboard_tr6 (default \$LEVEL, else leeboard_tr)"
+level=${LEVEL:-leeboard_tr}
+if [ "${1:-}" = --level ]; then
+  [ $# -ge 2 ] || fail "$usage"
+  level=$2
+  shift 2
+fi
+[ $# -eq 0 ] || fail "$usage"
 bound=${BOUND:-20}
-out=build/tb/loop_latency
-for tool in verilator make; do
-  command -v $tool >/dev/null || { echo "LOOP LATENCY FAIL: $tool not found"; exit 1; }
-done
-for file in tests/cases/coefficients.hex $(ls rtl/*.sv); do
-  [ -f "$file" ] || { echo "LOOP LATENCY FAIL: $file missing"; exit 1; }
+fault=${FAULT:-0}
+out=build/$level/tests/loop_latency
+[ "$bound" = 20 ] || out=$out-bound$bound
+[ "$fault" = 1 ] && out=$out-fault
+
+# Check the tools
+for tool in verilator python3 timeout; do
+  command -v $tool >/dev/null || fail "$tool not found"
 done
 
+# Read the level's design description
+# The sign-off configuration of the level names its design file, which gives the top, the RTL and the coefficient table.
+[ -s signoff/$level.toml ] || fail "no signoff/$level.toml for level $level"
+listing=$(python3 -c 'import json, sys, tomllib
+level = sys.argv[1]
+name = tomllib.load(open(f"signoff/{level}.toml", "rb"))["design"]
+design = json.load(open(name))
+if design["top"] != level:
+    sys.exit(f"{name} describes {design['top']}, not {level}")
+print("design", name)
+print("top", design["top"])
+for file in design["files"]:
+    print("rtl", file)
+for folder in design["inc"]:
+    print("inc", folder)
+for define in design.get("defines") or []:
+    print("define", define)
+print("table", design["bench"]["data"][0])' "$level") || fail "cannot read the design of $level"
+design_file=$(awk '$1 == "design" {print $2}' <<< "$listing")
+top=$(awk '$1 == "top" {print $2}' <<< "$listing")
+rtl_files=$(awk '$1 == "rtl" {print $2}' <<< "$listing")
+options=$(awk '$1 == "inc" {print "+incdir+" $2} $1 == "define" {print "-D" $2}' <<< "$listing")
+table=$(awk '$1 == "table" {print $2}' <<< "$listing")
+for file in $table $rtl_files tests/loop_latency/cells.sv tests/loop_latency/loop_latency_tb.sv; do
+  [ -s "$file" ] || fail "$file missing or empty"
+done
+echo "loop latency: level $level from $design_file, table $table, bound $bound cycles"
+
 # Build
-echo "building the four-instance simulation in $out"
+echo "loop latency: building the four-instance simulation in $out"
+rm -rf $out
 mkdir -p $out
-verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  --top-module loop_latency_tb -Mdir $out/obj tests/loop_latency/cells.sv rtl/*.sv \
+timeout 900 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+  --top-module loop_latency_tb -Mdir $out/obj $options -DTR_TOP=$top tests/loop_latency/cells.sv $rtl_files \
   tests/loop_latency/loop_latency_tb.sv > $out/build.log 2>&1 \
-  || { tail -20 $out/build.log; echo "LOOP LATENCY FAIL: build"; exit 1; }
+  || { tail -20 $out/build.log; fail "build"; }
+
+# Leave out the high halves of the table
+plusargs="+bound=$bound +coef=$table"
+samples="16 $(seq 0 15)"
+if [ "$fault" = 1 ]; then
+  echo "loop latency: loading the low halves only"
+  plusargs="$plusargs +low_only"
+  samples=16
+fi
 
 # Change the whole word, then each sample alone
 worst=0
-for sample in 16 $(seq 0 15); do
+used=0
+for sample in $samples; do
   log=$out/sample_$sample.log
-  timeout 300 $out/obj/Vloop_latency_tb +sample=$sample +bound=$bound > $log 2>&1
+  timeout 300 $out/obj/Vloop_latency_tb +sample=$sample $plusargs > $log 2>&1
   status=$?
   grep "^sample" $log
   if [ $status -ne 0 ] || grep -q "LOOP LATENCY FAIL" $log; then
     grep "LOOP LATENCY FAIL" $log
-    echo "LOOP LATENCY FAIL: run for sample $sample, see $log"
-    exit 1
+    fail "run for sample $sample, see $log"
   fi
   if grep -q "LOOP LATENCY UNUSED" $log; then
     continue
   fi
-  line=$(grep "^LOOP LATENCY PASS" $log) || { echo "LOOP LATENCY FAIL: no verdict in $log"; exit 1; }
+  line=$(grep "^LOOP LATENCY PASS" $log) || fail "no verdict in $log"
+  used=$((used + 1))
   for value in $(echo $line | cut -d' ' -f4-5); do
     [ $value -gt $worst ] && worst=$value
   done
 done
+[ $used -gt 0 ] || fail "no run moved a pointer"
+
+# Verdict
 echo "FIGURE loop_latency_cycles $worst"
-if [ $worst -gt $bound ]; then
-  echo "LOOP LATENCY FAIL: $worst cycles against $bound"
-  exit 1
-fi
-echo "LOOP LATENCY PASS: $worst cycles, bound $bound"
+[ $worst -le $bound ] || fail "$worst cycles against $bound at $level"
+echo "LOOP LATENCY PASS: $worst cycles, bound $bound, level $level"

@@ -1,5 +1,9 @@
 // Reset X propagation bench
 
+`ifndef TR_TOP
+`define TR_TOP leeboard_tr
+`endif
+
 `timescale 1ns/100fs
 
 module reset_xprop_tb;
@@ -28,7 +32,7 @@ module reset_xprop_tb;
   wire          apb_pready;
   wire          apb_pslverr;
 
-  leeboard_tr dut (
+  `TR_TOP dut (
     .clk_dsp           (clk_dsp),
     .pclk              (pclk),
     .scan_clk          (1'b0),

@@ -5,48 +5,77 @@ cd "$(dirname "$0")/../.."
 
 here=tests/reset_xprop
 cells=tests/scan_shift
-models=build/tests-scan/models
 
 fail() {
   echo "RESET XPROP FAIL: $*"
   exit 1
 }
 
-[ $# -ge 1 ] || fail "usage: run.sh NETLIST, or run.sh --rtl [RTL_FOLDER]"
+usage="usage: run.sh [--level LEVEL] NETLIST, or run.sh [--level LEVEL] --rtl [RTL_FOLDER]; LEVEL leeboard_tr or leeboard_tr6 (default \$LEVEL, else leeboard_tr)"
+level=${LEVEL:-leeboard_tr}
+if [ "${1:-}" = --level ]; then
+  [ $# -ge 2 ] || fail "$usage"
+  level=$2
+  shift 2
+fi
+[ $# -ge 1 ] || fail "$usage"
+models=build/$level/tests-scan/models
 
 # Check the tools and inputs
 for tool in iverilog vvp yosys yosys-config python3 timeout; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
+for file in $cells/cells.v $cells/cell_models.sh $here/reset_xprop_tb.sv; do
+  [ -s $file ] || fail "$file missing"
+done
+
+# Read the level's design description
+# The sign-off configuration of the level names its design file, which gives the top, the RTL and its include folders.
+[ -s signoff/$level.toml ] || fail "no signoff/$level.toml for level $level"
+listing=$(python3 -c 'import json, sys, tomllib
+level = sys.argv[1]
+name = tomllib.load(open(f"signoff/{level}.toml", "rb"))["design"]
+design = json.load(open(name))
+if design["top"] != level:
+    sys.exit(f"{name} describes {design['top']}, not {level}")
+print("design", name)
+print("top", design["top"])
+for file in design["files"]:
+    print("rtl", file.removeprefix("rtl/"))
+for folder in design["inc"]:
+    print("inc", folder)
+for define in design.get("defines") or []:
+    print("define", define)' "$level") || fail "cannot read the design of $level"
+design_file=$(awk '$1 == "design" {print $2}' <<< "$listing")
+top=$(awk '$1 == "top" {print $2}' <<< "$listing")
+
 library=()
 if [ "$1" = --rtl ]; then
   rtl=${2:-rtl}
   [ -d "$rtl" ] || fail "$rtl is not a folder"
-  design="RTL in $rtl"
-  out=build/reset_xprop_rtl/$(basename "$rtl")
-  files=$(python3 -c 'import json, sys
-for name in json.load(open("design.json"))["files"]:
-    print(sys.argv[1] + "/" + name.removeprefix("rtl/"))' "$rtl") || fail "cannot read the file list of design.json"
-  [ -n "$files" ] || fail "design.json lists no RTL files"
+  design="RTL of $top in $rtl"
+  out=build/$level/reset_xprop_rtl/$(basename "$rtl")
+  files=$(awk -v rtl="$rtl" '$1 == "rtl" {print rtl "/" $2}' <<< "$listing")
+  [ -n "$files" ] || fail "$design_file lists no RTL files"
   for file in $files; do
     [ -s $file ] || fail "$file missing or empty"
   done
+  slang_options=$(awk -v rtl="$rtl" '$1 == "inc" {sub(/^rtl(\/|$)/, rtl "/", $2); print "-I " $2} $1 == "define" {print "-D " $2}' <<< "$listing")
   simlib=$(yosys-config --datdir)/simlib.v
   [ -s $simlib ] || fail "$simlib missing"
   library=(-l $simlib)
-  sources=$out/leeboard_tr_rtl.v
+  sources=$out/${top}_rtl.v
 else
-  design=$1
-  [ -s "$design" ] || fail "$design missing or empty"
-  sources=$design
-  out=build/tests-scan/reset_xprop/$(basename $design .v)
+  netlist=$1
+  [ -s "$netlist" ] || fail "$netlist missing or empty"
+  design="netlist $netlist"
+  sources=$netlist
+  out=build/$level/tests-scan/reset_xprop/$(basename $netlist .v)
+  grep -q "^module $top\b" $netlist || fail "$netlist holds no module $top, so it is not a netlist of level $level"
 fi
-for file in $cells/cells.v $cells/cell_models.sh $here/reset_xprop_tb.sv; do
-  [ -s $file ] || fail "$file missing"
-done
 rm -rf $out
 mkdir -p $out
-echo "reset xprop: $design, output in $out"
+echo "reset xprop: level $level from $design_file, $design, output in $out"
 
 # Translate the cells
 $cells/cell_models.sh $models || fail "cell models"
@@ -54,14 +83,14 @@ $cells/cell_models.sh $models || fail "cell models"
 # Elaborate the RTL
 # proc runs without -ifx to make an unknown if condition merge both branches, as gates do. A Verilog simulator takes the
 # else branch instead, which hides an unreset state register. proc ends with opt_expr -keepdc, opt_clean drops only unused
-# logic, and no other opt, abc or techmap pass runs, so no unknown bit is folded away. The kit cells and fakeram7_256x32
-# stay black boxes and take the models of the netlist runs.
+# logic, and no other opt, abc or techmap pass runs, so no unknown bit is folded away. The kit cells and the macro stay
+# black boxes and take the models of the netlist runs.
 if [ -n "${rtl:-}" ]; then
   echo "reset xprop: elaborating $(echo $files | wc -w) RTL files with yosys read_slang (log $out/yosys.log)"
   if ! timeout 600 yosys -q -l $out/yosys.log -p "
       read_verilog -lib $cells/cells.v $models/cells_ss.v
-      read_slang --no-proc --keep-hierarchy --ignore-assertions --top leeboard_tr $(echo $files)
-      hierarchy -check -top leeboard_tr
+      read_slang --no-proc --keep-hierarchy --ignore-assertions $(echo $slang_options) --top $top $(echo $files)
+      hierarchy -check -top $top
       proc
       opt_clean
       check -assert
@@ -81,7 +110,7 @@ done > $out/stubs.v
 # Build
 # Icarus takes $bwmux, which write_verilog cannot express, from the Yosys simulation library.
 echo "reset xprop: building with iverilog (log $out/build.log)"
-if ! timeout 1200 iverilog -g2012 -o $out/sim.vvp -s reset_xprop_tb "${library[@]}" $models/cells_ss.v $cells/cells.v \
+if ! timeout 1200 iverilog -g2012 -o $out/sim.vvp -s reset_xprop_tb -DTR_TOP=$top "${library[@]}" $models/cells_ss.v $cells/cells.v \
     $out/stubs.v $sources $here/reset_xprop_tb.sv > $out/build.log 2>&1; then
   grep -v "constant selects in always_" $out/build.log | head -30
   fail "iverilog cannot build $design"
@@ -95,4 +124,4 @@ status=$?
 # Verdict
 [ $status -eq 0 ] || fail "simulation ended with status $status"
 grep -q "^RESET XPROP PASS" $out/sim.log || fail "the simulation gave no pass"
-echo "RESET XPROP PASS: $design"
+echo "RESET XPROP PASS: $design, level $level"

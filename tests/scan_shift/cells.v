@@ -80,3 +80,24 @@ module fakeram7_256x32 (
     end
 
 endmodule
+
+module fakeram_256x64 (
+  output reg [63:0] rd_out,
+  input      [7:0]  addr_in,
+  input             we_in,
+  input      [63:0] wd_in,
+  input             clk,
+  input             ce_in
+);
+
+  reg [63:0] memory [0:255];
+
+  // Read before write, one port
+  always @(posedge clk)
+    if (ce_in) begin
+      if (we_in)
+        memory[addr_in] <= wd_in;
+      rd_out <= memory[addr_in];
+    end
+
+endmodule

@@ -3,18 +3,26 @@
 set -u -o pipefail
 cd "$(dirname "$0")/../.."
 
-netlist=${1:-build/flow/final.v}
-chain_file=${2:-build/flow/scan_chains.txt}
-fault=${FAULT:-0}
-here=tests/scan_shift
-models=build/tests-scan/models
-out=build/tests-scan/scan_shift/$(basename $netlist .v)
-[ "$fault" = 1 ] && out=$out-fault
-
 fail() {
   echo "SCAN SHIFT FAIL: $*"
   exit 1
 }
+
+usage="usage: run.sh [--level LEVEL] [NETLIST [CHAINS]]; LEVEL leeboard_tr or leeboard_tr6 (default \$LEVEL, else leeboard_tr)"
+level=${LEVEL:-leeboard_tr}
+if [ "${1:-}" = --level ]; then
+  [ $# -ge 2 ] || fail "$usage"
+  level=$2
+  shift 2
+fi
+[ $# -le 2 ] || fail "$usage"
+netlist=${1:-build/$level/flow/final.v}
+chain_file=${2:-build/$level/flow/scan_chains.txt}
+fault=${FAULT:-0}
+here=tests/scan_shift
+models=build/$level/tests-scan/models
+out=build/$level/tests-scan/scan_shift/$(basename $netlist .v)
+[ "$fault" = 1 ] && out=$out-fault
 
 # Check the tools and inputs
 for tool in iverilog vvp yosys python3 timeout; do
@@ -23,15 +31,39 @@ done
 for file in $netlist $chain_file $here/cells.v $here/check_chains.py $here/scan_shift_tb.sv; do
   [ -s $file ] || fail "$file missing or empty"
 done
+
+# Read the level's top and macro
+# The sign-off configuration of the level names its design file. MACRO, when set, must be the macro that it lists.
+[ -s signoff/$level.toml ] || fail "no signoff/$level.toml for level $level"
+listing=$(python3 -c 'import json, sys, tomllib
+level = sys.argv[1]
+name = tomllib.load(open(f"signoff/{level}.toml", "rb"))["design"]
+design = json.load(open(name))
+if design["top"] != level:
+    sys.exit(f"{name} describes {design['top']}, not {level}")
+if len(design["macros"]) != 1:
+    sys.exit(f"{name} lists {len(design['macros'])} macros, one expected")
+print(name, design["top"], design["macros"][0])' "$level") || fail "cannot read the design of $level"
+read -r design_file top macro <<< "$listing"
+[ -z "${MACRO:-}" ] || [ "$MACRO" = "$macro" ] || fail "MACRO is $MACRO, but $design_file lists $macro for $level"
+grep -q "^module $macro (" $here/cells.v || fail "$here/cells.v holds no model of $macro"
 rm -rf $out
 mkdir -p $out
-echo "scan shift: netlist $netlist, chains $chain_file, output in $out"
+echo "scan shift: level $level from $design_file, netlist $netlist, chains $chain_file, output in $out"
 
 # Take a snapshot of the inputs
 # The flow may rewrite them while this runs, and both the walk and the build must see the same netlist.
 cp $netlist $out/input.v && cp $chain_file $out/scan_chains.txt || fail "cannot copy the inputs"
+source_netlist=$netlist
 netlist=$out/input.v
 chain_file=$out/scan_chains.txt
+
+# Check the netlist's top and macros against the level
+grep -q "^module $top\b" $netlist || fail "$source_netlist holds no module $top, so it is not a netlist of level $level"
+macros_used=$(grep -oE '^ *fakeram[A-Za-z0-9_]* ' $netlist | sort | uniq -c | awk '{print $2 " " $1}' | paste -sd' ')
+[ "${macros_used%% *}" = "$macro" ] && [ $(wc -w <<< "$macros_used") -eq 2 ] \
+  || fail "$source_netlist instantiates '$macros_used', not $macro alone"
+echo "scan shift: top $top, $macros_used instances"
 
 # Translate the cells
 $here/cell_models.sh $models || fail "cell models"
@@ -52,7 +84,7 @@ structure=$?
 
 # Build
 echo "scan shift: building with iverilog (log $out/build.log)"
-timeout 1200 iverilog -g2012 -o $out/sim.vvp -s scan_shift_tb $models/cells_ss.v $here/cells.v \
+timeout 1200 iverilog -g2012 -o $out/sim.vvp -s scan_shift_tb -DTR_TOP=$top $models/cells_ss.v $here/cells.v \
   $out/extra_models.v $netlist $here/scan_shift_tb.sv > $out/build.log 2>&1 \
   || { tail -20 $out/build.log; fail "iverilog build"; }
 
@@ -66,4 +98,4 @@ simulation=$?
 grep -q "^SCAN SHIFT PASS" $out/sim.log || fail "the simulation gave no pass"
 [ $(grep -c "^chain .*, PASS$" $out/sim.log) -eq 16 ] || fail "fewer than 16 chains passed"
 [ $structure -eq 0 ] || fail "the chains in the netlist differ from $chain_file"
-echo "SCAN SHIFT PASS: 16 chains"
+echo "SCAN SHIFT PASS: 16 chains, level $level"

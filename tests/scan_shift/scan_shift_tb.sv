@@ -1,5 +1,9 @@
 // Scan shift bench
 
+`ifndef TR_TOP
+`define TR_TOP leeboard_tr
+`endif
+
 `timescale 1ns/1ps
 
 module scan_shift_tb;
@@ -28,7 +32,7 @@ module scan_shift_tb;
   wire          apb_pready;
   wire          apb_pslverr;
 
-  leeboard_tr dut (
+  `TR_TOP dut (
     .clk_dsp           (clk_dsp),
     .pclk              (pclk),
     .scan_clk          (scan_clk),

@@ -11,41 +11,60 @@ fail() {
   exit 1
 }
 
-usage="usage: run.sh [--out FOLDER] RTL_FOLDER [+PLUSARG ...]; with no plusargs every run of design.json"
+usage="usage: run.sh [--level LEVEL] [--out FOLDER] RTL_FOLDER [+PLUSARG ...]; LEVEL leeboard_tr or leeboard_tr6 (default \$LEVEL, else leeboard_tr); with no plusargs every run of the level's design file"
+level=${LEVEL:-leeboard_tr}
 out=""
-if [ "${1:-}" = --out ]; then
+while [ "${1:-}" = --level ] || [ "${1:-}" = --out ]; do
   [ $# -ge 2 ] || fail "$usage"
-  out=$2
+  [ "$1" = --level ] && level=$2 || out=$2
   shift 2
-fi
+done
 [ $# -ge 1 ] || fail "$usage"
 rtl=$1
 shift
 [ -d "$rtl" ] || fail "$rtl is not a folder"
-out=${out:-build/sleep_gates/$(basename "$rtl")}
+out=${out:-build/$level/sleep_gates/$(basename "$rtl")}
 
 # Check the tools and inputs
 for tool in verilator make python3 timeout; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
-for file in design.json $cells $here/sleep_gates_tb.sv; do
+[ -s signoff/$level.toml ] || fail "no signoff/$level.toml for level $level"
+for file in $cells $here/sleep_gates_tb.sv; do
   [ -s $file ] || fail "$file missing or empty"
 done
 
-# Read the file lists, runs and clk_dsp period from design.json
-listing=$(python3 -c 'import json, sys
-design = json.load(open("design.json"))
-for name in design["files"]:
-    print("rtl", sys.argv[1] + "/" + name.removeprefix("rtl/"))
-for name in design["bench"]["files"]:
-    print("bench", name)
+# Read the file lists, options, runs and clk_dsp period from the level's design file
+# The sign-off configuration of the level names the design file. Its RTL files and include folders are taken from the
+# folder under test, and the defines of the design and of the bench are passed as the sign-off bench build passes them.
+listing=$(python3 -c 'import json, sys, tomllib
+level, rtl = sys.argv[1:3]
+name = tomllib.load(open(f"signoff/{level}.toml", "rb"))["design"]
+design = json.load(open(name))
+if design["top"] != level:
+    sys.exit(f"{name} describes {design['top']}, not {level}")
+def moved(path):
+    return rtl + path.removeprefix("rtl") if path == "rtl" or path.startswith("rtl/") else path
+print("design", name)
+for path in design["files"]:
+    print("rtl", moved(path))
+for path in design["inc"]:
+    print("option", "+incdir+" + moved(path))
+for path in design["bench"]["files"]:
+    print("bench", path)
+for path in design["bench"].get("inc") or []:
+    print("option", "+incdir+" + path)
+for define in (design.get("defines") or []) + (design["bench"].get("defines") or []):
+    print("option", "-D" + define)
 for words in design["bench"]["plusargs"]:
     print("run", words)
-print("period", design["clocks"][0]["period_ns"])' "$rtl") || fail "cannot read design.json"
+print("period", design["clocks"][0]["period_ns"])' "$level" "$rtl") || fail "cannot read the design of $level"
+design_file=$(awk '$1 == "design" {print $2}' <<< "$listing")
 rtl_files=$(awk '$1 == "rtl" {print $2}' <<< "$listing")
 bench_files=$(awk '$1 == "bench" {print $2}' <<< "$listing")
+options=$(awk '$1 == "option" {print $2}' <<< "$listing")
 period=$(awk '$1 == "period" {print $2}' <<< "$listing")
-[ -n "$rtl_files" ] && [ -n "$bench_files" ] && [ -n "$period" ] || fail "design.json lacks RTL files, bench files or a clock period"
+[ -n "$rtl_files" ] && [ -n "$bench_files" ] && [ -n "$period" ] || fail "$design_file lacks RTL files, bench files or a clock period"
 for file in $rtl_files $bench_files; do
   [ -s $file ] || fail "$file missing or empty"
 done
@@ -55,6 +74,11 @@ else
   mapfile -t runs < <(awk '$1 == "run" {$1 = ""; print substr($0, 2)}' <<< "$listing")
 fi
 [ ${#runs[@]} -gt 0 ] || fail "no run to make"
+top_file=$(awk '$1 == "rtl" {print $2}' <<< "$listing" | grep "/$level.sv$")
+[ -n "$top_file" ] || fail "$design_file lists no $level.sv"
+taps=$(sed -n 's/^ *parameter int TAPS = \([0-9]\+\)$/\1/p' $top_file)
+[ $(wc -w <<< "$taps") -eq 1 ] || fail "cannot read the TAPS parameter of $top_file"
+echo "sleep gates: level $level from $design_file, $taps taps, options $(echo $options)"
 
 # Build with the sign-off bench's Verilator options
 # The kit cells and the RAM take the project's own models, because signoff writes its models into its own build folder.
@@ -62,7 +86,7 @@ rm -rf $out
 mkdir -p $out
 echo "sleep gates: building the bench around the RTL in $rtl (log $out/build.log)"
 timeout 900 verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
-  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique $options \
   --top-module tr_sleep_gates_tb -Mdir $out/obj -o bench $cells $rtl_files $bench_files $here/sleep_gates_tb.sv \
   > $out/build.log 2>&1 || { grep -m 10 "%Error" $out/build.log; fail "the bench does not build around $rtl"; }
 
@@ -71,7 +95,7 @@ status=0
 for words in "${runs[@]}"; do
   name=$(tr -d '+' <<< "$words" | tr ' ' ',')
   log=$out/run.$name.log
-  timeout 300 $out/obj/bench +verilator+seed+1 $words +period_ns=$period > $log 2>&1
+  timeout 300 $out/obj/bench +verilator+seed+1 $words +level_taps=$taps +period_ns=$period > $log 2>&1
   code=$?
   grep "sleep gates: .* watched" $log
   verdict=$(grep -v "^- " $log | grep -v "^FIGURE " | tail -1)
@@ -88,5 +112,5 @@ for words in "${runs[@]}"; do
 done
 
 # Give the verdict
-[ $status -eq 0 ] || fail "some of the runs on $rtl failed"
-echo "SLEEP GATES PASS: every run on $rtl (${#runs[@]} in all)"
+[ $status -eq 0 ] || fail "some of the runs on $rtl at $level failed"
+echo "SLEEP GATES PASS: every run on $rtl at $level (${#runs[@]} in all)"

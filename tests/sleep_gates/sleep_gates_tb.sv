@@ -169,6 +169,21 @@ module tr_sleep_gates_tb;
   SleepGateWatch watch;
   wire [GATES-1:0] gated;
 
+  int level_taps;
+
+  // Stop a bench whose design is not the level under test
+  // A bench that ignored TR_TAPS would otherwise pass at six taps on the three-tap top.
+  initial begin
+    if (!$value$plusargs("level_taps=%d", level_taps)) begin
+      $display("BENCH FAIL: sleep gates: no +level_taps given");
+      $fatal(1);
+    end
+    if (bench.dut.TAPS != level_taps) begin
+      $display("BENCH FAIL: sleep gates: the bench's design has %0d taps, the level has %0d", bench.dut.TAPS, level_taps);
+      $fatal(1);
+    end
+  end
+
   // Collect the gate outputs in the watch's order
   assign gated[0] = bench.dut.u_gate_window_i.clk_gated;
   assign gated[1] = bench.dut.u_gate_window_q.clk_gated;
