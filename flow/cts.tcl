@@ -447,7 +447,15 @@ write_db $build_dir/6_1_tree.odb
 read_flow_constraints
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20 -skip_last_gasp
+
+# Give the data inputs 20 ps more hold margin than the rest
+# Their hold delay then goes in here, at the port registers, where it is small and placed. In release 1.1 the route took the margin away and the timing ECO put a 160 ps buffer on the partner_in_error[9] wire, which left the input 24.1 ps of setup slack. The constraints are read again afterwards.
+set outside [at_mean_arrival clk_dsp]
+set_input_delay {*}$outside -min -20 [get_ports {adc_data_i[*] adc_data_q[*] partner_in_error[*] partner_in_valid sched_sleep_req sched_wake_req}]
+set outside [at_mean_arrival pclk]
+set_input_delay {*}$outside -min -20 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*] apb_pstrb[*] apb_pprot[*]}]
 repair_timing -hold -hold_margin 8
+read_flow_constraints
 detailed_placement
 optimize_mirroring
 utl::teeStringBegin

@@ -227,7 +227,7 @@ proc place_fixed {inst x y} {
   set column [expr {round(($x * $dbu - $row_x) / $site)}]
   set width [[$inst getMaster] getWidth]
 
-  # Step east past any fixed cell, such as a tap, already in the row
+  # Step east past any fixed cell, such as a tap, already in the row, keeping both cells' one-site padding clear
   set taken {}
   foreach other [$block getInsts] {
     if {$other ne $inst && [$other isFixed] && ![[$other getMaster] isBlock]} {
@@ -242,7 +242,7 @@ proc place_fixed {inst x y} {
     set x0 [expr {$row_x + $column * $site}]
     set clear 1
     foreach span $taken {
-      if {$x0 < [lindex $span 1] && [lindex $span 0] < $x0 + $width} {
+      if {$x0 - 2 * $site < [lindex $span 1] && [lindex $span 0] < $x0 + $width + 2 * $site} {
         set clear 0
         incr column
         break

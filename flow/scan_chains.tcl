@@ -460,6 +460,38 @@ while {[llength $long]} {
       }
     }
 
+    # Try the end of another chain of the same tree
+    # A register far from every flop that drives no port, inside a run of port registers whose own chain ends on a port register, goes to the end of the nearest chain of its tree that ends on a flop driving no port, together with the run before it, so that the run's exit hop is the chain's scan_out wire.
+    if {$result eq ""} {
+      set first $position
+      while {$first > 0 && [dict exists $port_registers [lindex $chain [expr {$first - 1}]]]
+          && [hop_length [lindex $chain [expr {$first - 1}]] [lindex $chain $first]] <= $hop_limit} {
+        incr first -1
+      }
+      set stretch [lrange $chain $first $position]
+      set rest [lreplace $chain $first $position]
+      set candidates {}
+      for {set other_index 0} {$other_index < [llength $chains]} {incr other_index} {
+        set other_chain [lindex $chains $other_index]
+        if {$other_index == $index || [lindex $chain_clocks $other_index] ne [lindex $chain_clocks $index]
+            || [dict exists $port_registers [lindex $other_chain end]] || [llength [lsearch -all -glob [lmap item $stretch {$item getName}] *sync_stage1*]]} {
+          continue
+        }
+        lappend candidates [list $other_index [hop_length [lindex $other_chain end] [lindex $stretch 0]]]
+      }
+      foreach candidate [lsort -real -index 1 $candidates] {
+        set other_index [lindex $candidate 0]
+        set longer [concat [lindex $chains $other_index] $stretch]
+        if {[llength [long_hops $rest]] < $count && [llength [long_hops $longer]] == [llength [long_hops [lindex $chains $other_index]]]} {
+          set result $rest
+          set chains [lreplace $chains $other_index $other_index $longer]
+          incr ends
+          puts "moved [$flop getName] and the [expr {[llength $stretch] - 1}] port registers before it off a [format %.1f $old_hop] um hop to the end of chain $other_index"
+          break
+        }
+      }
+    }
+
     if {$result ne ""} {
       set chains [lreplace $chains $index $index $result]
       set progress 1

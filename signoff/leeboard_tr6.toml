@@ -1,4 +1,4 @@
-include = ["signoff/leeboard_tr6.limits.toml", "signoff/leeboard_tr6.design.toml"]
+include = ["signoff/leeboard_tr6.limits.toml", "signoff/leeboard_tr6.power_sources.toml", "signoff/leeboard_tr6.design.toml"]
 design = "design_tr6.json"
 
 [files]
