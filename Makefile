@@ -357,7 +357,7 @@ SIGNOFF_FLAGS ?=
 LEVELS := leeboard_tr leeboard_tr6
 .PHONY: test test-common test-level test-model test-bench test-compare test-latency test-xprop test-early
 test: test-common $(addprefix test-level-,$(LEVELS))
-test-common: test-model test-compare test-compare-bad test-dead-logic
+test-common: test-model test-compare test-compare-bad test-dead-logic test-bench-faults
 test-level: test-bench test-latency $(if $(filter leeboard_tr6,$(LEVEL)),test-latency-bad) test-xprop ci-place test-early test-scan \
   test-sleep-gates test-sleep-gates-bad test-sleep-gates-level-bad test-crossing-hold test-crossing-hold-bad test-crossing-hold-level-bad
 
@@ -371,6 +371,12 @@ test-model:
 test-bench:
 	@echo "sign-off bench, coverage and mutants"
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_ROOT)/signoff-bench
+
+# The sign-off bench of each level must fail on the RTL faults of tb/faults and on the other level's table.
+.PHONY: test-bench-faults
+test-bench-faults:
+	@echo "sign-off bench on faulty copies of the RTL"
+	tb/faults/run.sh build/tb_faults
 
 test-compare:
 	@echo "model against RTL"

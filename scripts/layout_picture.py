@@ -1,5 +1,6 @@
 # Layout picture by unit
 
+import os
 import re
 import struct
 import sys
@@ -11,6 +12,7 @@ import klayout.lay as lay
 platform = sys.argv[1]
 def_file = sys.argv[2]
 image_file = sys.argv[3]
+macro = os.environ.get("MACRO", "fakeram7_256x32")
 
 # Units by instance name, drawn in this order
 UNITS = [
@@ -52,7 +54,7 @@ cell_lefs = [
     f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-    f"{platform}/lef/fakeram7_256x32.lef",
+    f"{platform}/lef/{macro}.lef",
 ]
 config.lef_files = [f"{platform}/lef/asap7_tech_1x_201209.lef"] + cell_lefs
 config.produce_routing = False
@@ -78,7 +80,7 @@ for path in cell_lefs:
         text = lef.read()
     for name, width, height in re.findall(r"^MACRO\s+(\S+)\s.*?^\s*SIZE\s+([0-9.]+)\s+BY\s+([0-9.]+)", text, re.M | re.S):
         sizes[name] = db.DBox(0, 0, float(width), float(height)).to_itype(source.dbu)
-if "fakeram7_256x32" not in sizes or len(sizes) < 100:
+if macro not in sizes or len(sizes) < 100:
     fail(f"read the sizes of only {len(sizes)} masters from the LEFs")
 outline_layer = source.find_layer(db.LayerInfo("OUTLINE"))
 if outline_layer is None:
@@ -134,7 +136,7 @@ print(f"die {die.width():.3f} x {die.height():.3f} um, {macros.count()} macros, 
 # Build the picture's own layout
 picture = db.Layout()
 picture.dbu = source.dbu
-cell = picture.create_cell("leeboard_tr")
+cell = picture.create_cell(os.environ.get("LEVEL", "leeboard_tr"))
 styles = []
 
 

@@ -1,5 +1,12 @@
 // leeboard-TR top-level testbench
 
+// Select the level from the build's tap count
+`ifdef TR_TAPS
+`define TR_BENCH_TOP leeboard_tr6
+`else
+`define TR_BENCH_TOP leeboard_tr
+`endif
+
 module leeboard_tr_tb;
   import tr_bench_pkg::*;
   import tr_bench_env_pkg::*;
@@ -84,7 +91,7 @@ module leeboard_tr_tb;
     end
   end
 
-  leeboard_tr dut (
+  `TR_BENCH_TOP dut (
     .clk_dsp(bus.clk_dsp),
     .rst_dsp_n(rst_dsp_n),
     .pclk(bus.pclk),
@@ -124,6 +131,14 @@ module leeboard_tr_tb;
     env = new();
     env.vif = bus;
     env.configure();
+
+    // Only the six-tap level sets the tap count
+`ifdef TR_TAPS
+    if (TAPS != 6) begin
+      $display("BENCH FAIL: TR_TAPS %0d, but leeboard_tr6 has six taps", TAPS);
+      $finish;
+    end
+`endif
     if (env.period_dsp < 0.1 || env.period_dsp > 100.0) begin
       $display("BENCH FAIL: clk_dsp period %f out of range", env.period_dsp);
       $finish;

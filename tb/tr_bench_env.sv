@@ -37,6 +37,7 @@ package tr_bench_env_pkg;
     localparam logic [11:0] A_POINTER = 12'h024;
     localparam logic [11:0] A_COEF_SEL = 12'h028;
     localparam logic [11:0] A_COEF = 12'h400;
+    localparam logic [11:0] A_COEF_HIGH = 12'h800;
 
     typedef enum int {PIN_MIRROR, PIN_DRIVEN, PIN_EMULATED} partner_mode_t;
 
@@ -52,8 +53,8 @@ package tr_bench_env_pkg;
     real period_apb = 10.0;
     real period_scan = 10.0;
     real watchdog_us = 200.0;
-    string coef_file = "tests/cases/coefficients.hex";
-    logic [31:0] coef_table [256];
+    string coef_file = TAPS == 6 ? "tests/cases/coefficients6.hex" : "tests/cases/coefficients.hex";
+    logic [63:0] coef_table [256];
 
     TrModel model;
     TrModel partner;
@@ -187,7 +188,7 @@ package tr_bench_env_pkg;
       real yq;
       real cycle_sin;
       real cycle_cos;
-      set_index = int'((m - 6) % RING);
+      set_index = int'((m - EQ_DEPTH) % RING);
       lanes = $countones(seen.eq_valid);
       if (meter_first_edge < 0) begin
         if (lanes == 0)
@@ -326,6 +327,8 @@ package tr_bench_env_pkg;
         sync1 = 0;
         sync2 = 0;
       end
+      if (!vif.rst_dsp_n || (vif.sched_wake_req && !vif.sched_sleep_req))
+        staged_valid = 0;
       in.adc_i = vif.adc_data_i;
       in.adc_q = vif.adc_data_q;
       in.wake_req = vif.sched_wake_req;
@@ -376,7 +379,7 @@ package tr_bench_env_pkg;
       if (m >= 1) begin
         observed = int'($signed(hout[int'((m + 1) % HISTORY)].pout_error));
         want = model.step(m, hin[int'(m % HISTORY)], !hout[int'((m + 1) % HISTORY)].pout_valid, observed,
-                          hout[int'((m + 3) % HISTORY)].wake_ack, hout[int'((m + 10) % HISTORY)].eq_valid);
+                          hout[int'((m + 3) % HISTORY)].wake_ack, hout[int'((m + WAKE_CYCLES - 1) % HISTORY)].eq_valid);
         if (model.problems > 0) begin
           fail($sformatf("model: %s", model.problem));
           model.problems = 0;
@@ -396,7 +399,7 @@ package tr_bench_env_pkg;
     function void partner_feed(longint n, edge_out_t o);
       int set_index;
       real phase;
-      set_index = int'((n - 6) % RING);
+      set_index = int'((n - EQ_DEPTH) % RING);
       for (int k = 0; k < LANES; k++)
         if (o.eq_valid[k]) begin
           phase = stim.phase_of(partner.set_pos[set_index][k]) - 0.8 * partner.set_count[set_index][k];
@@ -453,8 +456,10 @@ package tr_bench_env_pkg;
     int apb_release_edges = 0;
 
     function void on_pclk_rise();
-      if (!vif.presetn)
+      if (!vif.presetn) begin
         apb_release_edges = 0;
+        staged_valid = 0;
+      end
       else if (apb_release_edges < 3)
         apb_release_edges++;
     endfunction
@@ -539,13 +544,76 @@ package tr_bench_env_pkg;
       vif.apb_psel = 0;
       vif.apb_penable = 0;
       vif.apb_pwrite = 0;
+
+      // Every high-half write that reaches the clk_dsp side ends the staged half, whatever its outcome
+      if (write && is_high(addr) && strb == 4'hF)
+        staged_valid = 0;
     endtask
+
+    // Coefficient addresses
+    // With two halves the bench keeps its own copy of the staged low half. A wake, either reset and every high-half write
+    // end it.
+    bit staged_valid = 0;
+    int staged_address = 0;
+    logic [31:0] staged_low = '0;
+
+    function logic [11:0] coef_address(int address, bit high);
+      return (high ? A_COEF_HIGH : A_COEF) + 12'(4 * address);
+    endfunction
+
+    function bit is_low(logic [11:0] addr);
+      return addr >= A_COEF && addr < A_COEF_HIGH;
+    endfunction
+
+    function bit is_high(logic [11:0] addr);
+      return TWO_HALVES && addr >= A_COEF_HIGH && addr < 12'hC00;
+    endfunction
+
+    function int word_of(logic [11:0] addr);
+      return int'(addr[9:2]);
+    endfunction
+
+    // Bus value of one half of a word
+    function logic [31:0] half_of(logic [63:0] word, bit high);
+      return high ? {16'h0, word[47:32]} : word[31:0];
+    endfunction
+
+    // Mirror a complete coefficient word into the model, with the table-complete flags
+    function void shadow_word(int address, logic [63:0] data);
+      int profile;
+      int phase;
+      profile = address / 128;
+      phase = address % 128;
+      data = data & WORD_MASK;
+      if (coef_sel[8]) begin
+        for (int k = 0; k < MACROS; k++) begin
+          model.sram[k][address] = data;
+          model.sram_known[k][address] = 1;
+        end
+        if (phase == 0) begin
+          model.table_ok[profile] = 0;
+          next_phase[profile] = 1;
+        end
+        else if (phase == next_phase[profile]) begin
+          next_phase[profile]++;
+          if (phase == 127)
+            model.table_ok[profile] = 1;
+        end
+        else begin
+          model.table_ok[profile] = 0;
+          next_phase[profile] = -1;
+        end
+      end
+      else begin
+        model.sram[coef_sel[4:0]][address] = data;
+        model.sram_known[coef_sel[4:0]][address] = 1;
+        model.table_ok[profile] = 0;
+        next_phase[profile] = -1;
+      end
+    endfunction
 
     // Mirror an accepted write into the model's shadows
     function void shadow_write(logic [11:0] addr, logic [31:0] data);
-      int address;
-      int profile;
-      int phase;
       case (addr)
         A_EVENTS: begin
           if (data[0])
@@ -570,45 +638,29 @@ package tr_bench_env_pkg;
         A_COEF_SEL: coef_sel = data & 32'h11F;
         default: ;
       endcase
-      if (addr >= A_COEF) begin
-        address = (addr - A_COEF) / 4;
-        profile = address / 128;
-        phase = address % 128;
-        if (coef_sel[8]) begin
-          for (int k = 0; k < MACROS; k++) begin
-            model.sram[k][address] = data;
-            model.sram_known[k][address] = 1;
-          end
-          if (phase == 0) begin
-            model.table_ok[profile] = 0;
-            next_phase[profile] = 1;
-          end
-          else if (phase == next_phase[profile]) begin
-            next_phase[profile]++;
-            if (phase == 127)
-              model.table_ok[profile] = 1;
-          end
-          else begin
-            model.table_ok[profile] = 0;
-            next_phase[profile] = -1;
-          end
-        end
-        else begin
-          model.sram[coef_sel[4:0]][address] = data;
-          model.sram_known[coef_sel[4:0]][address] = 1;
-          model.table_ok[profile] = 0;
-          next_phase[profile] = -1;
-        end
+      if (is_low(addr) && TWO_HALVES) begin
+        staged_valid = 1;
+        staged_address = word_of(addr);
+        staged_low = data;
       end
+      else if (is_low(addr))
+        shadow_word(word_of(addr), {32'h0, data});
+      else if (is_high(addr))
+        shadow_word(word_of(addr), {16'h0, data[15:0], staged_low});
     endfunction
 
+    // Write a register, where a high half must find the low half of its own word staged
     task reg_write(input logic [11:0] addr, input logic [31:0] data);
       logic [31:0] r;
       bit err;
       bit done;
+      bit completes;
+      completes = !is_high(addr) || (staged_valid && staged_address == word_of(addr));
       apb_access(1, addr, data, 4'hF, r, err, done);
       if (!done || err)
         fail($sformatf("write of %08h to %03h ended with %s", data, addr, outcome_name(done, err)));
+      else if (!completes)
+        fail($sformatf("high half %08h to %03h ended OKAY with no low half of word %0d staged", data, addr, word_of(addr)));
       else
         shadow_write(addr, data);
     endtask
@@ -662,6 +714,13 @@ package tr_bench_env_pkg;
         fail($sformatf("%s: ended OKAY, PSLVERR expected", what));
     endtask
 
+    // Expect both halves of a word write to be refused
+    task refused_word(input int address, input logic [63:0] data, input string what);
+      expect_refused(1, coef_address(address, 0), half_of(data, 0), 4'hF, what);
+      if (TWO_HALVES)
+        expect_refused(1, coef_address(address, 1), half_of(data, 1), 4'hF, {what, ", high half"});
+    endtask
+
     // Write PITCH; the integrator takes {h, 8'h00} clamped to its limits
     task pitch_write(input int value);
       longint start;
@@ -690,10 +749,17 @@ package tr_bench_env_pkg;
       reg_write(A_COEF_SEL, macro < 0 ? 32'h100 : macro);
     endtask
 
+    // Write one coefficient word, the low half first where it takes two accesses
+    task write_word(input int address, input logic [63:0] data);
+      reg_write(coef_address(address, 0), half_of(data, 0));
+      if (TWO_HALVES)
+        reg_write(coef_address(address, 1), half_of(data, 1));
+    endtask
+
     task load_table(input int profile, input int first, input int last);
       select_macro(-1);
       for (int phase = first; phase <= last; phase++)
-        reg_write(A_COEF + 4 * (128 * profile + phase), coef_table[128 * profile + phase]);
+        write_word(128 * profile + phase, coef_table[128 * profile + phase]);
     endtask
 
     // Cycles and handshakes
@@ -953,13 +1019,15 @@ package tr_bench_env_pkg;
       vif.sched_wake_req = 0;
       note($sformatf("%s: first eq_valid %0d edges after the registered wake request", what, seen));
       $display("FIGURE wake_cycles %0d", seen);
-      if (seen != 11)
-        fail($sformatf("%s: first valid output %0d edges after the registered wake request, 11 expected", what, seen));
+      if (seen != WAKE_CYCLES)
+        fail($sformatf("%s: first valid output %0d edges after the registered wake request, %0d expected", what, seen,
+                       WAKE_CYCLES));
     endtask
 
     task test_wake();
       logic [31:0] r;
       string sweep;
+      int late;
       start(1);
       note("loading both profiles");
       load_table(0, 0, 127);
@@ -1050,6 +1118,97 @@ package tr_bench_env_pkg;
       note($sformatf("outcomes by delay, E for PSLVERR and O for OKAY: %s", sweep));
       if (sweep.len() == 0 || sweep[0] != "E" || sweep[sweep.len() - 1] != "O")
         fail("the CONTROL sweep does not cover both outcomes");
+
+      // The sweep ends once three wakes in a row came after the completing access was taken
+      note(TWO_HALVES ? "coefficient words against a wake raised in each cycle from the low half to the high half" :
+                        "coefficient writes against a wake raised in each cycle of the write");
+      reg_write(A_CONTROL, 32'h2);
+      stim.symbol_samples = 2.0;
+      sweep = "";
+      late = 0;
+      for (int delay = 0; delay < 250 && late < 3; delay++) begin
+        word_against_wake(delay, $sformatf("coefficient word with a wake %0d cycles in", delay));
+        sweep = {sweep, last_outcome};
+        late = last_outcome == "O" ? late + 1 : 0;
+      end
+      note($sformatf("completing access by delay, E for PSLVERR and O for OKAY: %s", sweep));
+      if (late < 3 || sweep[0] != "E")
+        fail("the coefficient word sweep does not cover both outcomes");
+    endtask
+
+    // A single-macro coefficient word of profile 1 written while a wake is raised `delay` cycles after the first access
+    // begins. The burst runs at profile 0, whose table stays complete. A word whose completing access is refused must
+    // be unchanged, and the wake must not have waited for it.
+    task word_against_wake(input int delay, input string what);
+      localparam int ADDRESS = 128 + 96;
+      logic [31:0] r;
+      logic [63:0] previous;
+      logic [63:0] value;
+      logic [63:0] word;
+      bit err_low;
+      bit done_low;
+      bit err;
+      bit done;
+      int macro;
+      int seen;
+      longint w;
+      macro = delay % MACROS;
+      select_macro(macro);
+      previous = model.sram[macro][ADDRESS];
+      value = (previous ^ 64'h0000_8181_8181_8181) & WORD_MASK;
+      err_low = 0;
+      done_low = 1;
+      seen = -1;
+      model.wake_may_wait = 1;
+      fork
+        begin
+          if (TWO_HALVES)
+            apb_access(1, coef_address(ADDRESS, 0), half_of(value, 0), 4'hF, r, err_low, done_low);
+          apb_access(1, coef_address(ADDRESS, TWO_HALVES), half_of(value, TWO_HALVES), 4'hF, r, err, done);
+        end
+        begin
+          // Raise the request at a falling edge of clk_dsp, where the bench samples it as the design does
+          @(posedge vif.apb_psel);
+          @(negedge vif.clk_dsp);
+          cycles(delay);
+          vif.sched_wake_req = 1;
+          w = edge_no + 1;
+          for (int i = 0; i < 45; i++) begin
+            @(negedge vif.clk_dsp);
+            if (vif.sched_wake_ack === 1'b1)
+              vif.sched_wake_req = 0;
+            if (seen < 0 && vif.eq_valid != 0)
+              seen = int'(edge_no - w);
+          end
+          vif.sched_wake_req = 0;
+        end
+      join
+      wait_ack(1, 0, 8, what);
+      sleep_now(what);
+      wait_model(edge_no);
+      model.wake_may_wait = 0;
+      last_outcome = err ? "E" : "O";
+      if (!done || !done_low)
+        fail($sformatf("%s: no pready", what));
+      if (seen < 0 || seen > 32)
+        fail($sformatf("%s: first valid output %0d cycles after the registered wake request, limit 32", what, seen));
+      note($sformatf("%s: low half %s, completing access %s, first valid output after %0d cycles, the wake waited %0d",
+                     what, outcome_name(done_low, err_low), outcome_name(done, err), seen, model.wake_waited));
+      read_selected(ADDRESS, word);
+      if (done && !err) begin
+        if (err_low)
+          fail($sformatf("%s: the high half ended OKAY after a refused low half", what));
+        if (word !== value)
+          fail($sformatf("%s: the write ended OKAY, but the word reads %012h, %012h written", what, word, value));
+        shadow_word(ADDRESS, value);
+      end
+      else begin
+        if (word !== previous)
+          fail($sformatf("%s: the completing access was refused, but the word reads %012h, %012h before", what, word,
+                         previous));
+        if (model.wake_waited != 0)
+          fail($sformatf("%s: the completing access was refused, but the wake waited %0d cycles", what, model.wake_waited));
+      end
     endtask
 
     // A CONTROL write that toggles PROFILE, with a wake raised `delay` cycles after its setup phase.
@@ -1101,22 +1260,39 @@ package tr_bench_env_pkg;
       expect_read(A_CONTROL, done && !err ? target : previous, 32'h3, what);
     endtask
 
-    task read_word(input int macro, input int address, output logic [31:0] data);
-      select_macro(macro);
-      reg_read(A_COEF + 4 * address, data);
+    // Read a word of the selected macro, both halves where it takes two
+    task read_selected(input int address, output logic [63:0] data);
+      logic [31:0] low;
+      logic [31:0] high;
+      reg_read(coef_address(address, 0), low);
+      high = '0;
+      if (TWO_HALVES) begin
+        reg_read(coef_address(address, 1), high);
+        if (high[31:16] !== 16'h0)
+          fail($sformatf("high half of word %0d reads %08h, bits 31:16 must read 0", address, high));
+      end
+      data = {high, low};
     endtask
 
-    task expect_word(input int macro, input int address, input logic [31:0] value, input string what);
-      logic [31:0] r;
+    task read_word(input int macro, input int address, output logic [63:0] data);
+      select_macro(macro);
+      read_selected(address, data);
+    endtask
+
+    task expect_word(input int macro, input int address, input logic [63:0] value, input string what);
+      logic [63:0] r;
       read_word(macro, address, r);
-      if (r !== value)
-        fail($sformatf("%s: macro %0d word %0d reads %08h, expected %08h", what, macro, address, r, value));
+      if (r !== (value & WORD_MASK))
+        fail($sformatf("%s: macro %0d word %0d reads %012h, expected %012h", what, macro, address, r, value & WORD_MASK));
     endtask
 
     // Wake raised while a coefficient access is in flight; the access may end either way
+    // With two halves the wake meets the completing high-half write, or a read of either half.
     task wake_during_access(input bit write, input int address, input int delay, input string what);
       logic [31:0] r;
-      logic [31:0] saved [MACROS];
+      logic [31:0] expected;
+      bit high;
+      logic [63:0] saved [MACROS];
       bit saved_known [MACROS];
       bit saved_ok;
       int saved_next;
@@ -1130,12 +1306,15 @@ package tr_bench_env_pkg;
       end
       saved_ok = model.table_ok[profile];
       saved_next = next_phase[profile];
+      high = TWO_HALVES && (write || (delay / 3) % 2 == 1);
+      if (write && TWO_HALVES)
+        reg_write(coef_address(address, 0), half_of(coef_table[address], 0));
       model.wake_may_wait = 1;
       model.table_follows = write;
       if (write)
-        shadow_write(A_COEF + 4 * address, coef_table[address]);
+        shadow_word(address, coef_table[address]);
       fork
-        apb_access(write, A_COEF + 4 * address, coef_table[address], 4'hF, r, err, done);
+        apb_access(write, coef_address(address, high), half_of(coef_table[address], high), 4'hF, r, err, done);
         begin
           @(posedge vif.apb_psel);
           cycles(delay);
@@ -1164,8 +1343,9 @@ package tr_bench_env_pkg;
         end
       end
       else begin
-        if (!write && r !== model.sram[coef_sel[4:0]][address])
-          fail($sformatf("%s: read %08h, expected %08h", what, r, model.sram[coef_sel[4:0]][address]));
+        expected = half_of(model.sram[coef_sel[4:0]][address], high);
+        if (!write && r !== expected)
+          fail($sformatf("%s: read %08h, expected %08h", what, r, expected));
         if (write && !model.table_latched)
           fail($sformatf("%s: the write was served but the wake found the table incomplete", what));
       end
@@ -1250,7 +1430,7 @@ package tr_bench_env_pkg;
       select_macro(-1);
       wake_during_access(1, 255, best < 0 ? 30 : best, "wake during the last write");
       if (!model.table_ok[1])
-        reg_write(A_COEF + 4 * 255, coef_table[255]);
+        write_word(255, coef_table[255]);
       expect_read(A_STATUS, 32'h1C, 32'h1B, "STATUS after the raced load");
 
       note("coefficient access while active");
@@ -1258,8 +1438,10 @@ package tr_bench_env_pkg;
       stim.symbol_samples = 2.0;
       select_macro(-1);
       wake_up("active for refused loads");
-      expect_refused(1, A_COEF + 4 * 5, 32'h12345678, 4'hF, "COEF broadcast write while active");
-      expect_refused(0, A_COEF + 4 * 5, 32'h0, 4'h0, "COEF read while active");
+      refused_word(5, 64'h0000_1234_5678, "COEF broadcast write while active");
+      expect_refused(0, coef_address(5, 0), 32'h0, 4'h0, "COEF read while active");
+      if (TWO_HALVES)
+        expect_refused(0, coef_address(5, 1), 32'h0, 4'h0, "COEF high-half read while active");
       cycles(50);
       sleep_now("after refused loads");
       expect_word(8, 5, coef_table[5], "word after a refused write");
@@ -1270,7 +1452,7 @@ package tr_bench_env_pkg;
       load_table(1, 0, 63);
       wake_up("active during the gap");
       for (int phase = 64; phase < 80; phase++)
-        expect_refused(1, A_COEF + 4 * (128 + phase), coef_table[128 + phase], 4'hF, "COEF write in the gap");
+        refused_word(128 + phase, coef_table[128 + phase], "COEF write in the gap");
       sleep_now("end of the gap");
       load_table(1, 80, 127);
       expect_read(A_STATUS, 32'h08, 32'h1B, "STATUS after a load with a gap");
@@ -1293,21 +1475,21 @@ package tr_bench_env_pkg;
       load_table(1, 0, 127);
       expect_read(A_STATUS, 32'h18, 32'h1B, "STATUS after the reload");
       select_macro(12);
-      reg_write(A_COEF + 4 * (128 + 40), coef_table[128 + 40]);
+      write_word(128 + 40, coef_table[128 + 40]);
       expect_read(A_STATUS, 32'h08, 32'h1B, "STATUS after a single-macro write");
       expect_word(12, 128 + 40, coef_table[128 + 40], "single-macro write");
 
       note("profile 1 load spoiled by a single-macro write of the next phase, then a profile 0 load started, then the rest");
       load_table(1, 0, 39);
       select_macro(12);
-      reg_write(A_COEF + 4 * (128 + 40), coef_table[128 + 40]);
+      write_word(128 + 40, coef_table[128 + 40]);
       load_table(0, 0, 0);
       load_table(1, 40, 127);
       expect_read(A_STATUS, 32'h00, 32'h1B, "STATUS after a load spoiled by a single-macro write");
 
       note("profile 1 load spoiled by a repeated phase, then continued in order");
       load_table(1, 0, 40);
-      reg_write(A_COEF + 4 * (128 + 40), coef_table[128 + 40]);
+      write_word(128 + 40, coef_table[128 + 40]);
       load_table(1, 41, 127);
       expect_read(A_STATUS, 32'h00, 32'h1B, "STATUS after a load spoiled by a repeated phase");
 
@@ -1315,8 +1497,97 @@ package tr_bench_env_pkg;
       load_table(1, 0, 127);
       expect_read(A_STATUS, 32'h10, 32'h1B, "STATUS after the reload");
       select_macro(-1);
-      reg_write(A_COEF + 4 * 7, coef_table[7]);
+      write_word(7, coef_table[7]);
       expect_read(A_STATUS, 32'h10, 32'h1B, "STATUS after an out-of-order write");
+
+      if (TWO_HALVES)
+        staged_halves();
+      else
+        window_above();
+      note("addresses above 0xC00");
+      expect_at_once(12'hC00, 32'h0, "unused address 0xC00");
+      expect_at_once(12'hFFC, 32'h0, "unused address 0xFFC");
+      reg_write(12'hC00 + 12'(4 * 20), 32'hFFFF_FFFF);
+      expect_word(3, 20, coef_table[20], "word after a write to 0xC50");
+    endtask
+
+    // At three taps the addresses of a second half are unused
+    task window_above();
+      note("addresses 0x800 to 0xBFC, unused at this level");
+      expect_at_once(A_COEF_HIGH, 32'h0, "unused address 0x800");
+      expect_at_once(12'hBFC, 32'h0, "unused address 0xBFC");
+      reg_write(coef_address(128 + 33, 1), 32'h00FF_FFFF);
+      expect_word(4, 128 + 33, coef_table[128 + 33], "word after a write to its address plus 0x400");
+      expect_read(A_STATUS, 32'h10, 32'h1B, "STATUS after a write to an unused address");
+    endtask
+
+    // Staged low halves, on single macros of profile 1 and then on a broadcast load
+    task staged_halves();
+      localparam int MACRO = 9;
+      localparam int FIRST = 128 + 50;
+      localparam int SECOND = 128 + 51;
+      logic [63:0] word_x;
+      logic [63:0] word_y;
+      logic [63:0] word_z;
+      logic [31:0] r;
+      word_x = 64'h0000_1122_3344_5566;
+      word_y = 64'h0000_7788_99AA_BBCC;
+      word_z = 64'h0000_DDEE_0F1E_2D3C;
+
+      note("high half with no low half staged");
+      select_macro(MACRO);
+      expect_refused(1, coef_address(FIRST, 1), half_of(word_x, 1), 4'hF, "high half with no low half staged");
+      expect_word(MACRO, FIRST, coef_table[FIRST], "word after a high half alone");
+
+      note("high half of another word");
+      reg_write(coef_address(FIRST, 0), half_of(word_x, 0));
+      expect_refused(1, coef_address(SECOND, 1), half_of(word_y, 1), 4'hF, "high half of another word");
+      expect_refused(1, coef_address(FIRST, 1), half_of(word_x, 1), 4'hF, "high half after a high half of another word");
+      expect_word(MACRO, FIRST, coef_table[FIRST], "staged word after a high half of another word");
+      expect_word(MACRO, SECOND, coef_table[SECOND], "other word after its high half alone");
+
+      note("second low half in place of the first");
+      select_macro(MACRO);
+      reg_write(coef_address(FIRST, 0), half_of(word_x, 0));
+      reg_write(coef_address(SECOND, 0), half_of(word_y, 0));
+      reg_write(coef_address(SECOND, 1), half_of(word_y, 1));
+      expect_refused(1, coef_address(FIRST, 1), half_of(word_x, 1), 4'hF, "high half of a replaced low half");
+      expect_word(MACRO, SECOND, word_y, "word of the second low half");
+      expect_word(MACRO, FIRST, coef_table[FIRST], "word of the replaced low half");
+      reg_write(coef_address(FIRST, 0), half_of(word_x, 0));
+      reg_write(coef_address(FIRST, 0), half_of(word_z, 0));
+      reg_write(coef_address(FIRST, 1), half_of(word_z, 1));
+      expect_word(MACRO, FIRST, word_z, "word after a low half written twice");
+
+      note("other accesses between the two halves");
+      reg_write(coef_address(FIRST, 0), half_of(word_x, 0));
+      reg_read(A_STATUS, r);
+      reg_write(A_QOFFSET, 32'h12);
+      expect_read(A_QOFFSET, 32'h12, 32'h3FF, "QOFFSET between the halves");
+      read_selected(SECOND, word_y);
+      expect_refused(1, A_QOFFSET, 32'h155, 4'h3, "write with PSTRB 3 between the halves");
+      expect_refused(1, A_COEF_SEL, 32'd20, 4'hF, "COEF_SEL index 20 between the halves");
+      expect_refused(1, coef_address(FIRST, 0), half_of(word_y, 0), 4'h7, "low half with PSTRB 7 between the halves");
+      expect_refused(1, coef_address(FIRST, 1), half_of(word_y, 1), 4'h3, "high half with PSTRB 3 between the halves");
+      expect_word(MACRO, FIRST, word_z, "word between its halves");
+      reg_write(coef_address(FIRST, 1), half_of(word_x, 1));
+      expect_word(MACRO, FIRST, word_x, "word after accesses between its halves");
+      expect_word(MACRO - 1, FIRST, coef_table[FIRST], "neighbour macro after single-macro words");
+      reg_write(A_QOFFSET, 32'h0);
+
+      note("high half again after a complete word");
+      select_macro(MACRO);
+      expect_refused(1, coef_address(FIRST, 1), half_of(word_y, 1), 4'hF, "second high half of a complete word");
+      expect_word(MACRO, FIRST, word_x, "word after a second high half");
+
+      note("profile 1 load with a stray low half of phase 0 ahead of phase 127");
+      load_table(1, 0, 126);
+      reg_write(coef_address(128, 0), half_of(word_y, 0));
+      write_word(255, coef_table[255]);
+      expect_read(A_STATUS, 32'h10, 32'h1B, "STATUS after a load with a stray low half");
+      for (int macro = 0; macro < MACROS; macro += 7)
+        expect_word(macro, 128 + 50 + macro, coef_table[128 + 50 + macro], "broadcast word");
+      expect_word(MACRO, 128, coef_table[128], "phase 0 after a stray low half");
     endtask
 
     // Count valid outputs at the ports, and collect the lanes seen
@@ -1358,6 +1629,8 @@ package tr_bench_env_pkg;
         reg_write(A_EVENTS, 32'h2);
         expect_read(A_EVENTS, 0, 32'h3, "EVENTS after clearing");
       end
+      drop_at_edge(24'h066601, 1);
+      drop_at_edge(24'h06659E, 2);
 
       note("bursts at the largest gains, with the integrator at each limit");
       reg_write(A_QOFFSET, 32'h0);
@@ -1368,6 +1641,73 @@ package tr_bench_env_pkg;
         cycles(200);
         sleep_now("burst at the largest gains");
       end
+    endtask
+
+    // Burst whose first dropped strobe lies `below` LSB under the drop threshold
+    // With the loop off the pointer falls by exactly 16 - 10 h per cycle. A wake edge and a negative QOFFSET are chosen
+    // so that the threshold sits on the pointer's residue, and the first tested value under it lands at the given depth.
+    // An odd pitch leaves every residue reachable at one LSB, and an even pitch keeps the pointer even, so two LSB.
+    task drop_at_edge(input int pitch, input int below);
+      longint fall;
+      longint wake_at;
+      int p_wake;
+      int count_wake;
+      int q;
+      int burst;
+      bit found;
+      fall = 16 * ONE - 10 * longint'(pitch);
+      note($sformatf("burst whose first dropped strobe lies %0d LSB under the threshold, pitch %06h", below, pitch));
+      reg_write(A_CONTROL, 32'h0);
+      pitch_write(pitch);
+
+      // Find a wake edge and the QOFFSET for it
+      wait_model(edge_no);
+      found = 0;
+      q = 0;
+      for (int lead = 300; lead < 1500 && !found; lead++) begin
+        wake_at = edge_no + lead;
+        model.predict(int'(wake_at + 1 - model_edge), 1, 0, 1, p_wake, count_wake);
+        for (int trial = -1; trial >= -512 && !found; trial--)
+          if ((longint'(p_wake) - DROP_LIMIT + 256 * trial + below) % fall == 0) begin
+            q = trial;
+            found = 1;
+          end
+      end
+      if (!found) begin
+        fail($sformatf("no wake edge and QOFFSET put a tested pointer %0d LSB under the drop threshold", below));
+        return;
+      end
+      note($sformatf("wake at edge %0d with the pointer at %0d LSB, QOFFSET %0d", wake_at, p_wake, q));
+      reg_write(A_QOFFSET, 32'(q) & 32'h3FF);
+      if (edge_no + 1 >= wake_at) begin
+        fail($sformatf("the QOFFSET write ended at edge %0d, past the planned wake at %0d", edge_no, wake_at));
+        return;
+      end
+      while (edge_no + 1 < wake_at)
+        @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 1;
+      wait_ack(1, 1, 40, "wake for the edge drop");
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 0;
+
+      // Run until the model has seen the first drop
+      model.drops = 0;
+      burst = 0;
+      while (model.drops == 0 && burst < 6000) begin
+        cycles(250);
+        burst += 250;
+      end
+      cycles(100);
+      sleep_now("sleep after the edge drop");
+      wait_model(edge_no);
+      note($sformatf("first drop within %0d cycles, %0d LSB under the threshold, %0d drops", burst, model.first_below,
+                     model.drops));
+      if (model.drops == 0 || model.first_below != below)
+        fail($sformatf("the first drop lay %0d LSB under the threshold, %0d planned", model.first_below, below));
+      expect_read(A_DROPS, model.drops, 32'hFFFF, "DROPS after the edge drop");
+      reg_write(A_DROPS, 0);
+      reg_write(A_EVENTS, 32'h2);
+      reg_write(A_CONTROL, 32'h2);
     endtask
 
     // Drive a partner pointer during a wake and check the alignment decision
@@ -1749,40 +2089,92 @@ package tr_bench_env_pkg;
       join
       expect_reset_values("after rst_dsp_n inside presetn");
       cycles(50);
+      if (TWO_HALVES)
+        resets_between_halves();
+    endtask
+
+    // Each reset and a wake between the two halves of a word end the staged half
+    task resets_between_halves();
+      localparam int MACRO = 7;
+      localparam int ADDRESS = 200;
+      int attempts;
+      select_macro(MACRO);
+      write_word(ADDRESS, coef_table[ADDRESS]);
+
+      note("presetn between the two halves of a coefficient word");
+      reg_write(coef_address(ADDRESS, 0), 32'h1357_9BDF);
+      @(negedge vif.pclk);
+      vif.presetn = 0;
+      repeat (APB_RESET_CYCLES + seed % 3) @(negedge vif.pclk);
+      vif.presetn = 1;
+      expect_refused(1, coef_address(ADDRESS, 1), 32'h0000_2468, 4'hF, "high half after presetn between the halves");
+      expect_word(MACRO, ADDRESS, coef_table[ADDRESS], "word after presetn between its halves");
+
+      note("rst_dsp_n between the two halves of a coefficient word");
+      select_macro(MACRO);
+      reg_write(coef_address(ADDRESS, 0), 32'h1357_9BDF);
+      dsp_reset_at(real'(seed % 10) / 10.0, DSP_RESET_CYCLES);
+      write_until_served(A_COEF_SEL, MACRO, attempts, "COEF_SEL after rst_dsp_n between the halves");
+      expect_refused(1, coef_address(ADDRESS, 1), 32'h0000_2468, 4'hF, "high half after rst_dsp_n between the halves");
+      expect_word(MACRO, ADDRESS, coef_table[ADDRESS], "word after rst_dsp_n between its halves");
+
+      note("wake between the two halves of a coefficient word");
+      select_macro(MACRO);
+      reg_write(coef_address(ADDRESS, 0), 32'h1357_9BDF);
+      wake_up("wake between the halves");
+      cycles(20);
+      sleep_now("wake between the halves");
+      expect_refused(1, coef_address(ADDRESS, 1), 32'h0000_2468, 4'hF, "high half after a wake between the halves");
+      expect_word(MACRO, ADDRESS, coef_table[ADDRESS], "word after a wake between its halves");
     endtask
 
     // rst_dsp_n in each clk_dsp cycle of a coefficient transfer
+    // With two halves the sweep takes turns at the completing high-half write, a low-half read, a low-half write and a
+    // high-half read. After every write a high half follows the reset and must be refused, since the reset ends the
+    // staged half.
     task test_resetsweep();
       logic [31:0] r;
-      logic [31:0] value;
-      logic [31:0] stored;
-      logic [31:0] other;
+      logic [63:0] word;
+      logic [63:0] value;
+      logic [63:0] stored;
+      logic [63:0] other;
       bit err;
       bit done;
       bit write;
+      bit high;
+      bit completing;
+      int kind;
       int attempts;
       longint first;
       int span;
       int served;
       int refused;
+      string label;
       start(1);
       select_macro(0);
-      other = 32'h005A5A5A;
-      reg_write(A_COEF + 4 * 16, other);
+      other = 64'h0000_3C3C_5A5A_5A5A & WORD_MASK;
+      write_word(16, other);
       select_macro(5);
-      stored = 32'h00020304;
-      reg_write(A_COEF + 4 * 16, stored);
+      stored = 64'h0000_0506_0102_0304 & WORD_MASK;
+      write_word(16, stored);
       first = edge_no;
-      reg_write(A_COEF + 4 * 16, stored);
+      reg_write(coef_address(16, 0), half_of(stored, 0));
       span = int'(edge_no - first) + 4;
       note($sformatf("a coefficient write spans %0d clk_dsp cycles", span));
       served = 0;
       refused = 0;
       for (int k = 0; k < span; k++) begin
-        write = k % 2 == 0;
-        value = {8'h00, 8'hA0 + 8'(k), 8'(k * 3), 8'(k * 5)};
+        kind = TWO_HALVES ? k % 4 : 2 * (k % 2);
+        write = kind % 2 == 0;
+        high = TWO_HALVES && (kind == 0 || kind == 3);
+        completing = write && high == TWO_HALVES;
+        label = write ? (high ? "high-half write" : (TWO_HALVES ? "low-half write" : "write")) :
+                        (high ? "high-half read" : (TWO_HALVES ? "low-half read" : "read"));
+        value = {16'h0, 8'hC0 + 8'(k), 8'(k * 7), 8'hA0 + 8'(k), 8'(k * 3), 8'(k * 5)} & WORD_MASK;
+        if (TWO_HALVES && completing)
+          reg_write(coef_address(16, 0), half_of(value, 0));
         fork
-          apb_access(write, A_COEF + 4 * 16, value, 4'hF, r, err, done);
+          apb_access(write, coef_address(16, high), half_of(value, high), 4'hF, r, err, done);
           begin
             @(posedge vif.apb_psel);
             cycles(k);
@@ -1790,33 +2182,41 @@ package tr_bench_env_pkg;
           end
         join
         if (!done)
-          fail($sformatf("reset at cycle %0d of a transfer: no pready", k));
+          fail($sformatf("reset at cycle %0d of a %s: no pready", k, label));
         else if (err) begin
           refused++;
           if (!write && r !== 32'h0)
-            fail($sformatf("reset at cycle %0d: refused read returned %08h", k, r));
+            fail($sformatf("reset at cycle %0d: refused %s returned %08h", k, label, r));
         end
         else begin
           served++;
-          if (!write && r !== stored)
-            fail($sformatf("reset at cycle %0d: read served with %08h, %08h stored", k, r, stored));
+          if (!write && r !== half_of(stored, high))
+            fail($sformatf("reset at cycle %0d: %s served with %08h, %08h stored", k, label, r, half_of(stored, high)));
         end
         write_until_served(A_COEF_SEL, 32'd5, attempts, "COEF_SEL after reset");
-        read_until_served(A_COEF + 4 * 16, r, attempts, "COEF read after reset");
-        if (write && done && !err && r !== value)
-          fail($sformatf("reset at cycle %0d: write served OKAY, then reads %08h, %08h written", k, r, value));
-        if (write && err && r !== value && r !== stored)
-          fail($sformatf("reset at cycle %0d: refused write left %08h", k, r));
-        if (!write && r !== stored)
-          fail($sformatf("reset at cycle %0d: read changed the word to %08h", k, r));
-        stored = r;
-        model.sram[5][16] = r;
+        if (TWO_HALVES && write)
+          expect_refused(1, coef_address(16, 1), 32'h0000_E000 + 32'(k), 4'hF,
+                         $sformatf("high half after a reset at cycle %0d of a %s", k, label));
+        read_until_served(coef_address(16, 0), r, attempts, "COEF read after reset");
+        word = {32'h0, r};
+        if (TWO_HALVES) begin
+          reg_read(coef_address(16, 1), r);
+          word[63:32] = r;
+        end
+        if (completing && done && !err && word !== value)
+          fail($sformatf("reset at cycle %0d: %s served OKAY, then the word reads %012h, %012h written", k, label, word, value));
+        if (completing && err && word !== value && word !== stored)
+          fail($sformatf("reset at cycle %0d: refused %s left %012h", k, label, word));
+        if (!completing && word !== stored)
+          fail($sformatf("reset at cycle %0d: %s (%s) changed the word to %012h", k, label, outcome_name(done, err), word));
+        stored = word;
+        model.sram[5][16] = word;
         model.sram_known[5][16] = 1;
-        read_word(0, 16, r);
-        if (r !== other) begin
-          fail($sformatf("reset at cycle %0d of a %s: macro 0 word 16 changed to %08h (%s)", k, kind_name(write), r,
+        read_word(0, 16, word);
+        if (word !== other) begin
+          fail($sformatf("reset at cycle %0d of a %s: macro 0 word 16 changed to %012h (%s)", k, label, word,
                          outcome_name(done, err)));
-          other = r;
+          other = word;
         end
         select_macro(5);
       end
@@ -1991,7 +2391,8 @@ package tr_bench_env_pkg;
     task run();
       if (!read_table(coef_file))
         return;
-      note($sformatf("test %s, seed %0d, clk_dsp %0.4f ns", test_name, seed, period_dsp));
+      note($sformatf("test %s, seed %0d, clk_dsp %0.4f ns, %0d taps, %0d filter stages", test_name, seed, period_dsp, TAPS,
+                     FILTER_STAGES));
       run_test();
       cycles(LAG + 4);
       foreach (watches[i])
@@ -2002,26 +2403,45 @@ package tr_bench_env_pkg;
         $display("BENCH FAIL: %0d failures in test %s", errors, test_name);
     endtask
 
-    // Read 256 words of eight hex digits, one a line, in address order
+    // Read 256 words of hex digits, one a line, in address order
+    // A comment must give the tap count, so that a table of the other level fails here and not in the filter compare.
     function bit read_table(string path);
       int fd;
       int words;
       int got;
+      int taps;
+      int first;
       string line;
-      logic [31:0] value;
+      logic [63:0] value;
       fd = $fopen(path, "r");
       if (fd == 0) begin
         $display("BENCH FAIL: coefficient table %s not found", path);
         return 0;
       end
       words = 0;
+      taps = 0;
       while (!$feof(fd)) begin
         line = "";
         got = $fgets(line, fd);
-        if (got == 0 || line.len() == 0 || line == "\n" || line.substr(0, 1) == "//")
+        if (got == 0 || line.len() == 0 || line == "\n")
           continue;
+        if (line.substr(0, 1) == "//") begin
+          for (int i = 1; i + 5 < line.len(); i++)
+            if (line.substr(i, i + 5) == " taps,") begin
+              first = i;
+              while (first > 0 && line[first - 1] >= "0" && line[first - 1] <= "9")
+                first--;
+              taps = line.substr(first, i - 1).atoi();
+            end
+          continue;
+        end
         if (words >= 256 || $sscanf(line, "%h", value) != 1) begin
           $display("BENCH FAIL: coefficient table %s: cannot read line '%s'", path, line);
+          $fclose(fd);
+          return 0;
+        end
+        if ((value & ~WORD_MASK) != 0) begin
+          $display("BENCH FAIL: coefficient table %s: word %0d is %0h, wider than %0d bits", path, words, value, WORD_BITS);
           $fclose(fd);
           return 0;
         end
@@ -2029,11 +2449,15 @@ package tr_bench_env_pkg;
         words++;
       end
       $fclose(fd);
+      if (taps != TAPS) begin
+        $display("BENCH FAIL: coefficient table %s is for %0d taps, the bench is at %0d", path, taps, TAPS);
+        return 0;
+      end
       if (words != 256) begin
         $display("BENCH FAIL: coefficient table %s holds %0d words, 256 expected", path, words);
         return 0;
       end
-      note($sformatf("coefficient table %s read", path));
+      note($sformatf("coefficient table %s read, %0d taps", path, taps));
       return 1;
     endfunction
 

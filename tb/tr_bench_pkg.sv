@@ -2,23 +2,57 @@
 
 package tr_bench_pkg;
 
-  localparam int LANES = 10;
+  // Level under test
+  // The build's define sets the tap count and the filter depth, because the bench may not override the parameters of dut.
+`ifdef TR_TAPS
+  localparam int TAPS = `TR_TAPS;
+`else
   localparam int TAPS = 3;
+`endif
+`ifdef TR_FILTER_STAGES
+  localparam int FILTER_STAGES = `TR_FILTER_STAGES;
+`else
+  localparam int FILTER_STAGES = 2;
+`endif
+
+  localparam int LANES = 10;
   localparam int MACROS = 20;
   localparam int FRAC = 18;
   localparam int ONE = 1 << FRAC;
   localparam int H_RESET = 24'h066666;
   localparam int INTEG_RESET = 32'h06666666;
-  localparam int DROP_LIMIT = -3899392;
   localparam int DP_LIMIT = 32767;
   localparam int RING = 64;
 
   localparam longint INTEG_LOW = 64'h06333334;
   localparam longint INTEG_HIGH = 64'h06999999;
 
-  localparam int FIRST_START [LANES] = '{0, 1, 3, 4, 6, 7, 9, 10, 12, 13};
-  localparam int LAST_START [LANES] = '{18, 20, 22, 23, 25, 27, 28, 30, 31, 31};
+  // Taps below and above a strobe, drop threshold and coefficient word
+  localparam int HALF = (TAPS + 1) / 2;
+  localparam int DROP_LIMIT = -((17 - HALF) * ONE - ONE / 8);
+  localparam int WORD_BITS = 8 * TAPS;
+  localparam logic [63:0] WORD_MASK = (64'h1 << WORD_BITS) - 64'h1;
+  localparam bit TWO_HALVES = TAPS > 4;
+
+  // Depths in cycles, one more for each filter stage past the second
+  // EQ_DEPTH, ERROR_DEPTH and LOOP_DEPTH count from the NCO step of a set, WAKE_CYCLES from the edge that registers a wake.
+  localparam int EQ_DEPTH = 4 + FILTER_STAGES;
+  localparam int ERROR_DEPTH = 7 + FILTER_STAGES;
+  localparam int LOOP_DEPTH = 9 + FILTER_STAGES;
+  localparam int WAKE_CYCLES = 9 + FILTER_STAGES;
+
   localparam int WEIGHT [5] = '{0, -61, -38, 38, 61};
+
+  // Selector range of lane k
+  function automatic int first_start(int lane);
+    return (155 * lane) / 100;
+  endfunction
+
+  function automatic int last_start(int lane);
+    int value;
+    value = 17 - HALF + (1650 * (lane + 2) + 625) / 1000;
+    return value < 33 - HALF ? value : 33 - HALF;
+  endfunction
 
   typedef enum int {ASLEEP = 0, WAKING = 1, ACTIVE = 2, DRAIN = 3} state_t;
 
@@ -52,6 +86,7 @@ package tr_bench_pkg;
     int lanes;
     bit skip;
     bit drop;
+    longint below;
     bit aligned;
   } step_t;
 
@@ -73,7 +108,7 @@ package tr_bench_pkg;
     return int'($signed(bits));
   endfunction
 
-  function automatic int coef_of(logic [31:0] word, int index);
+  function automatic int coef_of(logic [63:0] word, int index);
     logic [7:0] bits;
     bits = word[8 * index +: 8];
     return int'($signed(bits));
@@ -96,6 +131,7 @@ package tr_bench_pkg;
     r.lanes = k_last;
     r.skip = 0;
     r.drop = 0;
+    r.below = 0;
     r.aligned = 0;
     if (k_last == 10) begin
       if (asleep) begin
@@ -109,6 +145,7 @@ package tr_bench_pkg;
         r.p_next = c[10 + stride];
         r.taken++;
         r.drop = 1;
+        r.below = DROP_LIMIT - (longint'(c[10]) + (q < 0 ? q * 256 : 0));
       end
     end
     if (align && !r.skip && !r.drop && k_last >= stride && (longint'(own16) - partner16) * 256 > (longint'(stride) * h) / 2) begin
@@ -227,9 +264,10 @@ package tr_bench_pkg;
     int gain_ki [2];
     bit profile_reg;
     bit table_ok [2];
-    logic [31:0] sram [MACROS][256];
+    logic [63:0] sram [MACROS][256];
     bit sram_known [MACROS][256];
     int drops;
+    longint first_below;
     bit event_drop;
     bit event_miss;
 
@@ -310,6 +348,7 @@ package tr_bench_pkg;
       skips = 0;
       min_start = '{99, 99};
       aligned_edges = 0;
+      first_below = 0;
       reset_edges = -3;
       registers_reset();
       core_reset();
@@ -387,15 +426,15 @@ package tr_bench_pkg;
       int y;
       int index;
       logic [95:0] w;
-      logic [31:0] word;
+      logic [63:0] word;
       whole = position >>> FRAC;
       phase = (position >> 11) & 127;
-      start = 16 + whole - (TAPS + 1) / 2 + 1;
+      start = 16 + whole - HALF + 1;
       if (lane == 0 && start < min_start[macro >= 10])
         min_start[macro >= 10] = start;
-      if (start < FIRST_START[lane] || start > LAST_START[lane])
+      if (start < first_start(lane) || start > last_start(lane))
         flag($sformatf("%s edge %0d lane %0d macro %0d: valid strobe at %0d needs start %0d outside %0d..%0d",
-                       name, n, lane, macro, position, start, FIRST_START[lane], LAST_START[lane]));
+                       name, n, lane, macro, position, start, first_start(lane), last_start(lane)));
       if (start < 0)
         start = 0;
       if (start > 48 - TAPS)
@@ -553,6 +592,8 @@ package tr_bench_pkg;
       if (s.aligned)
         aligned_edges++;
       if (s.drop) begin
+        if (drops == 0)
+          first_below = s.below;
         drops++;
         event_drop = 1;
       end
@@ -609,8 +650,8 @@ package tr_bench_pkg;
         if (integ_next > INTEG_HIGH)
           integ_next = INTEG_HIGH;
       end
-      prev = int'((n - 11) % RING);
-      u_valid_next = n >= 11 && set_error_valid[prev];
+      prev = int'((n - LOOP_DEPTH) % RING);
+      u_valid_next = n >= LOOP_DEPTH && set_error_valid[prev];
       u_next = 0;
       if (u_valid_next)
         u_next = 2 * set_error[prev] + ((partner_en && pin_valid) ? pin_error : 0);
@@ -619,14 +660,14 @@ package tr_bench_pkg;
       o.eq_valid = '0;
       o.eq_i = '0;
       o.eq_q = '0;
-      prev = int'((n - 6) % RING);
+      prev = int'((n - EQ_DEPTH) % RING);
       o.eq_valid = set_mask[prev];
       for (int k = 0; k < LANES; k++)
         if (set_mask[prev][k]) begin
           o.eq_i[6 * k +: 6] = set_yi[prev][k][5:0];
           o.eq_q[6 * k +: 6] = set_yq[prev][k][5:0];
         end
-      prev = int'((n - 9) % RING);
+      prev = int'((n - ERROR_DEPTH) % RING);
       o.pout_valid = set_error_valid[prev];
       o.pout_error = set_error_valid[prev] ? set_error[prev][15:0] : p_ring[int'((n - 1) % RING)][23:8];
 
