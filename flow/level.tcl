@@ -12,7 +12,7 @@ switch $::env(LEVEL) {
   leeboard_tr6 {
     set core_sites 4406
     set core_rows 678
-    set strip_depth 18.9
+    set strip_depth 27.0
     set gate_lift 46.0
   }
   default {

@@ -40,6 +40,13 @@ foreach region [$block getRegions] {
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 optimize_mirroring
+
+# Repair setup again on the legal placement
+# Legalization moved cells by up to 13 um in the leeboard_tr6 filter strips and took the Booth products from +31 to -166 ps, so the paths are repaired once more where the cells now stand and legalized again.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20 -skip_last_gasp
+detailed_placement
+optimize_mirroring
 utl::teeStringBegin
 check_placement -verbose
 set placement_messages [utl::teeStringEnd]
