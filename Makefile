@@ -509,6 +509,8 @@ signoff: final
 	$(MAKE) --no-print-directory sleep-power-limit INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
 	$(MAKE) --no-print-directory sleep-power-limit-bad INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
 	$(MAKE) --no-print-directory half-rate-power INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
+	$(MAKE) --no-print-directory sleep-power-level-bad INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
+	$(MAKE) --no-print-directory half-rate-power-table-bad INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: some parts failed"; fi; \
 	exit $$status
 

@@ -487,11 +487,13 @@ port-to-port depths are 5+F cycles from ADC to eq_data (the word in W1) and
      - 11 cycles
    * - Loop latency, ADC to NCO update
      - 15 cycles, measured by tests/loop_latency
-     - 15 cycles, derived from F, not yet measured
+     - 15 cycles, measured by tests/loop_latency
 
-Whether leeboard_tr6 takes a third filter stage is decided at its first
-placement. Its column counts the two stages that it has now, and each stage
-added moves every figure in it by one cycle.
+leeboard_tr6 keeps two filter stages. Its first placement met setup at SS
+with 23.2 ps to spare (ideal clocks, scan flops and clock gates in, 5% OCV,
+27 ps uncertainty), the sum of six products included (runs/tr6_first_pass.rst),
+so no third stage is needed. The wake figure is the sign-off bench's at both
+levels.
 
 Timing error detector
 ---------------------

@@ -9,7 +9,7 @@ INTEGRATION_NETLIST ?= $(FLOW_BUILD)/final.v
 INTEGRATION_SPEF ?= $(FLOW_BUILD)/final.spef
 INTEGRATION_DIR ?= build/$(LEVEL)/integration
 INTEGRATION_OPENROAD := openroad -exit -no_init -threads 2
-SLEEP_ENV = FLOW_HOME=$(FLOW_HOME) SLEEP_NETLIST=$(INTEGRATION_NETLIST) SLEEP_DB=$(INTEGRATION_DB) \
+SLEEP_ENV = FLOW_HOME=$(FLOW_HOME) LEVEL=$(LEVEL) SLEEP_NETLIST=$(INTEGRATION_NETLIST) SLEEP_DB=$(INTEGRATION_DB) \
   SLEEP_SPEF=$(INTEGRATION_SPEF) SLEEP_DIR=$(INTEGRATION_DIR)/sleep
 
 .PHONY: pin-map grid-map partner-slack sleep-power sleep-power-bad half-rate-power full-rate-power \
@@ -44,12 +44,18 @@ sleep-power-bad:
 	grep "so the gate is not closed" $(INTEGRATION_DIR)/sleep/bad.log
 	@echo "the sleep power check failed on open gates, as it must"
 
-# The sleep gap may draw no more than release 1.0.1, which measured 5.361 mW by this method.
-SLEEP_MAX_MW ?= 5.361
+# The sleep gap of leeboard_tr may draw no more than release 1.0.1, which measured 5.361 mW by this method.
+# leeboard_tr6 has no measured release yet, so it has no limit and its figure is reported without a verdict.
+SLEEP_MAX_MW_leeboard_tr := 5.361
+SLEEP_MAX_MW_leeboard_tr6 :=
+SLEEP_MAX_MW ?= $(SLEEP_MAX_MW_$(LEVEL))
 .PHONY: sleep-power-limit sleep-power-limit-bad
 sleep-power-limit:
-	@awk -v max=$(SLEEP_MAX_MW) '/^SLEEP POWER PASS/ { found = 1; if ($$4 + 0 > max) { printf "FAIL sleep gap %.3f mW is above %.3f mW\n", $$4, max; exit 1 } \
-	  printf "PASS sleep gap %.3f mW, at most %.3f mW\n", $$4, max } END { if (!found) { print "FAIL no sleep power figure"; exit 1 } }' \
+	@awk -v max="$(SLEEP_MAX_MW)" -v level=$(LEVEL) '/^SLEEP POWER PASS/ { found = 1; power = $$4 + 0 } \
+	  END { if (!found) { print "FAIL no sleep power figure"; exit 1 } \
+	    if (max == "") { printf "NOT JUDGED sleep gap %.3f mW, no limit is set for %s, so none is judged\n", power, level; exit 0 } \
+	    if (power > max + 0) { printf "FAIL sleep gap %.3f mW is above %.3f mW\n", power, max; exit 1 } \
+	    printf "PASS sleep gap %.3f mW, at most %.3f mW\n", power, max }' \
 	  $(INTEGRATION_DIR)/sleep/power_gap.log
 
 # The same figure against a bound of 1 mW must fail.
@@ -59,6 +65,32 @@ sleep-power-limit-bad:
 	fi
 	grep "^FAIL sleep gap" $(INTEGRATION_DIR)/sleep/limit_bad.log
 	@echo "the sleep gap bound failed at 1 mW, as it must"
+
+# The power checks must refuse a netlist of the other level, and a burst loaded with the other level's table.
+SLEEP_OTHER_LEVEL := $(if $(filter leeboard_tr6,$(LEVEL)),leeboard_tr,leeboard_tr6)
+SLEEP_OTHER_TABLE := $(if $(filter leeboard_tr6,$(LEVEL)),tests/cases/coefficients.hex,tests/cases/coefficients6.hex)
+.PHONY: sleep-power-level-bad half-rate-power-table-bad
+sleep-power-level-bad:
+	@mkdir -p $(INTEGRATION_DIR)/sleep
+	@echo "sleep power of $(SLEEP_OTHER_LEVEL) on the netlist of $(LEVEL)"
+	if $(SLEEP_ENV) LEVEL=$(SLEEP_OTHER_LEVEL) MACRO= SLEEP_DIR=$(INTEGRATION_DIR)/sleep/level_bad \
+	    scripts/sleep_power.sh > $(INTEGRATION_DIR)/sleep/level_bad.log 2>&1; then \
+	  echo "the sleep power check took a netlist of another level"; exit 1; \
+	fi
+	grep "holds no module $(SLEEP_OTHER_LEVEL), so it is not a netlist of level $(SLEEP_OTHER_LEVEL)" \
+	  $(INTEGRATION_DIR)/sleep/level_bad.log
+	@echo "the sleep power check refused the netlist of $(LEVEL) at $(SLEEP_OTHER_LEVEL), as it must"
+
+half-rate-power-table-bad:
+	@mkdir -p $(INTEGRATION_DIR)/sleep/table_bad
+	@echo "half-rate power of $(LEVEL) with the table $(SLEEP_OTHER_TABLE)"
+	if $(SLEEP_ENV) SLEEP_DIR=$(INTEGRATION_DIR)/sleep/table_bad SLEEP_WINDOW=half SLEEP_COEFFICIENTS=$(SLEEP_OTHER_TABLE) \
+	    scripts/sleep_power.sh > $(INTEGRATION_DIR)/sleep/table_bad.log 2>&1; then \
+	  echo "the half-rate power check loaded a table of other taps"; exit 1; \
+	fi
+	grep -E "SLEEP GAP FAIL: $(SLEEP_OTHER_TABLE) has [0-9]+ taps by its title line, the design [0-9]+" \
+	  $(INTEGRATION_DIR)/sleep/table_bad.log
+	@echo "the half-rate power check refused the table of other taps, as it must"
 
 half-rate-power:
 	$(SLEEP_ENV) SLEEP_WINDOW=half scripts/sleep_power.sh

@@ -1,5 +1,12 @@
 // Sleep gap activity bench
 
+`ifndef TR_TOP
+`define TR_TOP leeboard_tr
+`endif
+`ifndef TR_TAPS
+`define TR_TAPS 3
+`endif
+
 `timescale 1ns/100fs
 
 module sleep_gap_tb;
@@ -15,6 +22,7 @@ module sleep_gap_tb;
   localparam int WAKE_TIMEOUT = 64;
   localparam int TABLE_WORDS = 256;
   localparam real RATE_MARGIN = 0.04;
+  localparam int TAPS = `TR_TAPS;
 
   localparam logic [11:0] ADDRESS_STATUS = 12'h004;
   localparam logic [11:0] ADDRESS_CONTROL = 12'h010;
@@ -23,6 +31,7 @@ module sleep_gap_tb;
   localparam logic [11:0] ADDRESS_PITCH = 12'h020;
   localparam logic [11:0] ADDRESS_COEF_SELECT = 12'h028;
   localparam logic [11:0] ADDRESS_COEF = 12'h400;
+  localparam logic [11:0] ADDRESS_COEF_HIGH = 12'h800;
 
   logic         clk_dsp;
   logic         pclk;
@@ -50,7 +59,7 @@ module sleep_gap_tb;
   wire          apb_pready;
   wire          apb_pslverr;
 
-  leeboard_tr dut (
+  `TR_TOP dut (
     .clk_dsp           (clk_dsp),
     .pclk              (pclk),
     .scan_clk          (1'b0),
@@ -199,35 +208,81 @@ module sleep_gap_tb;
     apb_access(1'b1, address, data, ignored);
   endtask
 
+  // Read the tap count from a table's title line
+  function automatic int title_taps(string line);
+    int    first;
+    string count;
+    for (int position = 1; position + 5 < line.len(); position++)
+      if (line.substr(position, position + 5) == " taps,") begin
+        first = position;
+        while (first > 0 && line[first - 1] >= "0" && line[first - 1] <= "9")
+          first--;
+        if (first < position) begin
+          count = line.substr(first, position - 1);
+          return count.atoi();
+        end
+      end
+    return -1;
+  endfunction
+
   // Broadcast both coefficient tables in {profile, phase} order
+  // Words of more than four taps take two accesses. The low half is only staged, and the high half at 0x800 + 4n
+  // writes the word.
   task automatic load_tables();
     int          file;
     int          words;
+    int          wide_words;
+    int          file_taps;
     string       line;
-    logic [31:0] value;
+    logic [63:0] value;
+    logic [63:0] table_words [TABLE_WORDS];
+
+    // Read and check the table
     file = $fopen(coef_file, "r");
     if (file == 0) begin
       $display("SLEEP GAP FAIL: cannot open %0s", coef_file);
       $fatal(1);
     end
-    apb_write(ADDRESS_COEF_SELECT, 32'h100);
     words = 0;
+    wide_words = 0;
+    file_taps = -1;
     while ($fgets(line, file) > 0) begin
-      if (line.len() < 8 || line.substr(0, 1) == "//")
+      if (line.substr(0, 1) == "//") begin
+        if (file_taps < 0)
+          file_taps = title_taps(line);
         continue;
+      end
+      if (line.len() < 8)
+        continue;
+      value = '0;
       if ($sscanf(line, "%h", value) != 1 || words >= TABLE_WORDS) begin
         $display("SLEEP GAP FAIL: unexpected line '%0s' in %0s", line, coef_file);
         $fatal(1);
       end
-      apb_write(ADDRESS_COEF + 4 * words, value);
+      if (value >> (8 * TAPS) != 0)
+        wide_words++;
+      table_words[words] = value;
       words++;
     end
     $fclose(file);
-    if (words != TABLE_WORDS) begin
-      $display("SLEEP GAP FAIL: %0d coefficient words in %0s, expected %0d", words, coef_file, TABLE_WORDS);
+    if (file_taps != TAPS)
+      fail($sformatf("%0s has %0d taps by its title line, the design %0d", coef_file, file_taps, TAPS));
+    if (wide_words != 0)
+      fail($sformatf("%0d words of %0s are wider than %0d taps", wide_words, coef_file, TAPS));
+    if (words != TABLE_WORDS)
+      fail($sformatf("%0d coefficient words in %0s, expected %0d", words, coef_file, TABLE_WORDS));
+    if (failures != 0)
       $fatal(1);
+
+    // Write every word to all macros
+    apb_write(ADDRESS_COEF_SELECT, 32'h100);
+    for (int word = 0; word < TABLE_WORDS; word++) begin
+      apb_write(ADDRESS_COEF + 4 * word, table_words[word][31:0]);
+      if (TAPS > 4)
+        apb_write(ADDRESS_COEF_HIGH + 4 * word, table_words[word][63:32]);
     end
-    $display("%0d coefficient words of %0s broadcast by %0.1f ns", words, coef_file, $realtime);
+    $display("%0d coefficient words of %0s, %0d taps, broadcast in %0s each by %0.1f ns", words, coef_file, TAPS,
+             TAPS > 4 ? "two accesses" : "one access", $realtime);
   endtask
 
   // Program a rate and the tables, then wake the block

@@ -7,6 +7,7 @@ netlist=${SLEEP_NETLIST:?set SLEEP_NETLIST}
 database=${SLEEP_DB:?set SLEEP_DB}
 parasitics=${SLEEP_SPEF:?set SLEEP_SPEF}
 out=${SLEEP_DIR:?set SLEEP_DIR}
+level=${LEVEL:-leeboard_tr}
 window=${SLEEP_WINDOW:-gap}
 threads=${SLEEP_THREADS:-2}
 extra_plusargs=${SLEEP_PLUSARGS:-}
@@ -21,20 +22,53 @@ for tool in iverilog vvp yosys openroad python3 timeout; do
   command -v $tool >/dev/null || fail "$tool not found"
 done
 for file in $netlist $database $parasitics tests/scan_shift/cells.v tests/scan_shift/cell_models.sh \
-    scripts/sleep_gap_tb.sv scripts/vcd_activity.py scripts/sleep_power.tcl; do
+    scripts/sleep_gap_tb.sv scripts/vcd_activity.py scripts/sleep_power.tcl signoff/$level.toml; do
   [ -s $file ] || fail "$file missing or empty"
 done
+
+# Read the level's top, macro, coefficient table and taps
+# The sign-off configuration of the level names its design file. The table is the bench's data file, and the taps
+# are the TAPS parameter of the top's RTL file.
+listing=$(python3 -c 'import json, sys, tomllib
+level = sys.argv[1]
+name = tomllib.load(open(f"signoff/{level}.toml", "rb"))["design"]
+design = json.load(open(name))
+if design["top"] != level:
+    sys.exit(f"{name} describes {design['top']}, not {level}")
+if len(design["macros"]) != 1:
+    sys.exit(f"{name} lists {len(design['macros'])} macros, one expected")
+tables = [path for path in design["bench"]["data"] if path.endswith(".hex")]
+if len(tables) != 1:
+    sys.exit(f"{name} lists {len(tables)} coefficient tables, one expected")
+tops = [path for path in design["files"] if path.endswith(f"/{level}.sv")]
+if len(tops) != 1:
+    sys.exit(f"{name} lists no {level}.sv")
+print(name, design["top"], design["macros"][0], tables[0], tops[0])' "$level") || fail "cannot read the design of $level"
+read -r design_file top macro table top_file <<< "$listing"
+[ -z "${MACRO:-}" ] || [ "$MACRO" = "$macro" ] || fail "MACRO is $MACRO, but $design_file lists $macro for $level"
+export MACRO=$macro
+taps=$(sed -n 's/^ *parameter int TAPS = \([0-9]\+\)$/\1/p' $top_file)
+[ $(wc -w <<< "$taps") -eq 1 ] || fail "cannot read the TAPS parameter of $top_file"
+coefficients=${SLEEP_COEFFICIENTS:-$table}
+
+# Check the netlist against the level
+grep -q "^module $top\b" $netlist || fail "$netlist holds no module $top, so it is not a netlist of level $level"
+macros_used=$(grep -oE '^ *fakeram[A-Za-z0-9_]* ' $netlist | sort | uniq -c | awk '{print $2 " " $1}' | paste -sd' ')
+[ "${macros_used%% *}" = "$macro" ] && [ $(wc -w <<< "$macros_used") -eq 2 ] \
+  || fail "$netlist instantiates '$macros_used', not $macro alone"
+
 case $window in
   gap) plusargs="" ;;
   reset) plusargs="+during_reset" ;;
   half | full)
-    plusargs="+rate=$window +coefficients=tests/cases/coefficients.hex"
-    [ -s tests/cases/coefficients.hex ] || fail "tests/cases/coefficients.hex missing or empty"
+    plusargs="+rate=$window +coefficients=$coefficients"
+    [ -s $coefficients ] || fail "$coefficients missing or empty"
     ;;
   *) fail "SLEEP_WINDOW must be gap, reset, half or full, not $window" ;;
 esac
 plusargs="$plusargs $extra_plusargs"
 mkdir -p $out
+echo "sleep power: level $level from $design_file, $taps taps, $macros_used instances"
 echo "sleep power: $netlist, window $window, output in $out"
 
 # Translate the cells
@@ -50,9 +84,13 @@ if [ $window = half ] || [ $window = full ]; then
   sed -E 's/^(  reg ([A-Za-z0-9_]+);)$/\1\n  initial \2 = $random;/' $out/models/cells_ss.v > $models || fail "random-start models"
   count=$(grep -c 'initial .* = \$random;' $models)
   [ $count -gt 0 ] || fail "no cell state found in $out/models/cells_ss.v"
-  sed -E 's/^  reg \[31:0\] memory \[0:255\];$/&\n  initial begin\n    rd_out = $random;\n    for (int word = 0; word < 256; word++) memory[word] = $random;\n  end/' \
+
+  # Fill the 64-bit SRAM words from two calls, because $random gives 32 bits
+  sed -E -e 's/^  reg \[31:0\] memory \[0:255\];$/&\n  initial begin\n    rd_out = $random;\n    for (int word = 0; word < 256; word++) memory[word] = $random;\n  end/' \
+    -e 's/^  reg \[63:0\] memory \[0:255\];$/&\n  initial begin\n    rd_out = {$random, $random};\n    for (int word = 0; word < 256; word++) memory[word] = {$random, $random};\n  end/' \
     tests/scan_shift/cells.v > $macros || fail "random-start SRAM model"
-  grep -q '^    rd_out = \$random;$' $macros || fail "no SRAM read register found in tests/scan_shift/cells.v"
+  awk -v macro=$macro '$1 == "module" { inside = $2 == macro } inside && /^    rd_out = .*\$random/ { found = 1 }
+    END { exit !found }' $macros || fail "no read register of $macro found in tests/scan_shift/cells.v"
   echo "sleep power: $count cell states, the SRAM read registers and the SRAM words start at random values"
 fi
 
@@ -62,8 +100,8 @@ for cell in $(grep -hoE '^ *[A-Za-z0-9_]+ +[^ ]+ +\( *\) *;' $netlist | awk '{pr
 done > $out/stubs.v
 
 # Build the bench
-echo "sleep power: building with iverilog (log $out/build.log)"
-timeout 1800 iverilog -g2012 -o $out/sleep_gap.vvp -s sleep_gap_tb $models $macros \
+echo "sleep power: building the bench around $top with iverilog (log $out/build.log)"
+timeout 1800 iverilog -g2012 -o $out/sleep_gap.vvp -s sleep_gap_tb -DTR_TOP=$top -DTR_TAPS=$taps $models $macros \
   $out/stubs.v $netlist scripts/sleep_gap_tb.sv > $out/build.log 2>&1 || fail "iverilog, see $out/build.log"
 
 # Simulate the window
