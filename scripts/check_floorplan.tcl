@@ -276,17 +276,23 @@ foreach inst [$block getInsts] {
 puts [format "info  slvt_share  %d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / max($cells, 1)}]]
 
 # Check the lane slots
-# The cells of each lane filter must sit in the slot beside their own macro. Legalization may push a few across the slot edge, so 1% may stray.
+# The cells of each lane filter must sit in its region, the slot beside their own macro and at six taps the strip under or over it. Legalization may push a few across the region's edge, so 1% may stray.
 set outside 0
 set members 0
 foreach region [$block getRegions] {
-  set box [lindex [$region getBoundaries] 0]
+  set boxes [$region getBoundaries]
   foreach inst [concat [$region getRegionInsts] {*}[lmap group [$region getGroups] {$group getInsts}]] {
     incr members
     set area [$inst getBBox]
     set x [expr {([$area xMin] + [$area xMax]) / 2}]
     set y [expr {([$area yMin] + [$area yMax]) / 2}]
-    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+    set inside 0
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
       incr outside
     }
   }
