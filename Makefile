@@ -8,8 +8,8 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= python3
 THREADS := 8
 
-# Level: leeboard_tr (three taps, 256x32 macros) or leeboard_tr6 (six taps, 256x64 macros), each in its own build folder
-LEVEL ?= leeboard_tr
+# Level: leeboard_tr6 (six taps, 256x64 macros), the level in development, or leeboard_tr (three taps, 256x32 macros), each in its own build folder
+LEVEL ?= leeboard_tr6
 ifeq ($(LEVEL),leeboard_tr)
 MACRO := fakeram7_256x32
 else ifeq ($(LEVEL),leeboard_tr6)
