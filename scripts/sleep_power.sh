@@ -16,6 +16,7 @@ fail() {
   echo "SLEEP POWER FAIL: $*"
   exit 1
 }
+source tests/level_design.sh || fail "cannot read tests/level_design.sh"
 
 # Check the tools and inputs
 for tool in iverilog vvp yosys openroad python3 timeout; do
@@ -29,33 +30,17 @@ done
 # Read the level's top, macro, coefficient table and taps
 # The sign-off configuration of the level names its design file. The table is the bench's data file, and the taps
 # are the TAPS parameter of the top's RTL file.
-listing=$(python3 -c 'import json, sys, tomllib
-level = sys.argv[1]
-name = tomllib.load(open(f"signoff/{level}.toml", "rb"))["design"]
-design = json.load(open(name))
-if design["top"] != level:
-    sys.exit(f"{name} describes {design['top']}, not {level}")
-if len(design["macros"]) != 1:
-    sys.exit(f"{name} lists {len(design['macros'])} macros, one expected")
-tables = [path for path in design["bench"]["data"] if path.endswith(".hex")]
-if len(tables) != 1:
-    sys.exit(f"{name} lists {len(tables)} coefficient tables, one expected")
-tops = [path for path in design["files"] if path.endswith(f"/{level}.sv")]
-if len(tops) != 1:
-    sys.exit(f"{name} lists no {level}.sv")
-print(name, design["top"], design["macros"][0], tables[0], tops[0])' "$level") || fail "cannot read the design of $level"
-read -r design_file top macro table top_file <<< "$listing"
-[ -z "${MACRO:-}" ] || [ "$MACRO" = "$macro" ] || fail "MACRO is $MACRO, but $design_file lists $macro for $level"
+read_design top macro coefficients top_file
+top=$(listed top)
+table=$(listed coefficients)
+top_file=$(listed top_file)
 export MACRO=$macro
-taps=$(sed -n 's/^ *parameter int TAPS = \([0-9]\+\)$/\1/p' $top_file)
-[ $(wc -w <<< "$taps") -eq 1 ] || fail "cannot read the TAPS parameter of $top_file"
+read_taps $top_file
 coefficients=${SLEEP_COEFFICIENTS:-$table}
 
 # Check the netlist against the level
-grep -q "^module $top\b" $netlist || fail "$netlist holds no module $top, so it is not a netlist of level $level"
-macros_used=$(grep -oE '^ *fakeram[A-Za-z0-9_]* ' $netlist | sort | uniq -c | awk '{print $2 " " $1}' | paste -sd' ')
-[ "${macros_used%% *}" = "$macro" ] && [ $(wc -w <<< "$macros_used") -eq 2 ] \
-  || fail "$netlist instantiates '$macros_used', not $macro alone"
+netlist_top $netlist
+netlist_macro $netlist
 
 case $window in
   gap) plusargs="" ;;

@@ -10,19 +10,10 @@ fail() {
   echo "CROSSING HOLD FAIL: $*"
   exit 1
 }
+source tests/level_design.sh || fail "cannot read tests/level_design.sh"
 
 usage="usage: run.sh [--level LEVEL] [--out FOLDER] RTL_FOLDER [+PLUSARG ...]; LEVEL leeboard_tr or leeboard_tr6 (default \$LEVEL, else leeboard_tr); with no plusargs every run of the level's design file"
-level=${LEVEL:-leeboard_tr}
-out=""
-while [ "${1:-}" = --level ] || [ "${1:-}" = --out ]; do
-  [ $# -ge 2 ] || fail "$usage"
-  [ "$1" = --level ] && level=$2 || out=$2
-  shift 2
-done
-[ $# -ge 1 ] || fail "$usage"
-rtl=$1
-shift
-[ -d "$rtl" ] || fail "$rtl is not a folder"
+take_bench_arguments "$@"
 out=${out:-build/$level/crossing_hold/$(basename "$rtl")}
 
 # Check for the tools and inputs
@@ -38,48 +29,10 @@ done
 # The sign-off configuration of the level names the design file. Its RTL files and include folders are taken from the
 # folder under test, and the defines of the design and of the bench are passed as the sign-off bench build passes them.
 # Every run starts with APB reads of clk_dsp registers, so every run crosses the clocks and is taken.
-listing=$(python3 -c 'import json, sys, tomllib
-level, rtl = sys.argv[1:3]
-name = tomllib.load(open(f"signoff/{level}.toml", "rb"))["design"]
-design = json.load(open(name))
-if design["top"] != level:
-    sys.exit(f"{name} describes {design['top']}, not {level}")
-def moved(path):
-    return rtl + path.removeprefix("rtl") if path == "rtl" or path.startswith("rtl/") else path
-print("design", name)
-for path in design["files"]:
-    print("rtl", moved(path))
-for path in design["inc"]:
-    print("option", "+incdir+" + moved(path))
-for path in design["bench"]["files"]:
-    print("bench", path)
-for path in design["bench"].get("inc") or []:
-    print("option", "+incdir+" + path)
-for define in (design.get("defines") or []) + (design["bench"].get("defines") or []):
-    print("option", "-D" + define)
-for words in design["bench"]["plusargs"]:
-    print("run", words)
-periods = [clock["period_ns"] for clock in design["clocks"] if clock["port"] == "clk_dsp"]
-print("period", *periods)' "$level" "$rtl") || fail "cannot read the design of $level"
-design_file=$(awk '$1 == "design" {print $2}' <<< "$listing")
-rtl_files=$(awk '$1 == "rtl" {print $2}' <<< "$listing")
-bench_files=$(awk '$1 == "bench" {print $2}' <<< "$listing")
-options=$(awk '$1 == "option" {print $2}' <<< "$listing")
-period=$(awk '$1 == "period" && NF == 2 {print $2}' <<< "$listing")
+read_bench_design
+period=$(awk '$1 == "clock" && $2 == "clk_dsp" {count++; period = $3} END {if (count == 1) print period}' <<< "$listing")
 [ -n "$rtl_files" ] && [ -n "$bench_files" ] && [ -n "$period" ] || fail "$design_file lacks RTL files, bench files or one clk_dsp period"
-for file in $rtl_files $bench_files; do
-  [ -s $file ] || fail "$file missing or empty"
-done
-if [ $# -gt 0 ]; then
-  runs=("$*")
-else
-  mapfile -t runs < <(awk '$1 == "run" {$1 = ""; print substr($0, 2)}' <<< "$listing")
-fi
-[ ${#runs[@]} -gt 0 ] || fail "no run to make"
-top_file=$(awk '$1 == "rtl" {print $2}' <<< "$listing" | grep "/$level.sv$")
-[ -n "$top_file" ] || fail "$design_file lists no $level.sv"
-taps=$(sed -n 's/^ *parameter int TAPS = \([0-9]\+\)$/\1/p' $top_file)
-[ $(wc -w <<< "$taps") -eq 1 ] || fail "cannot read the TAPS parameter of $top_file"
+take_runs_and_taps
 echo "crossing hold: level $level from $design_file, $taps taps, options $(echo $options)"
 
 # Build with the options of the sign-off bench

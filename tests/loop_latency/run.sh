@@ -7,14 +7,11 @@ fail() {
   echo "LOOP LATENCY FAIL: $*"
   exit 1
 }
+source tests/level_design.sh || fail "cannot read tests/level_design.sh"
 
 usage="usage: run.sh [--level LEVEL], with LEVEL leeboard_tr or leeboard_tr6 (default \$LEVEL, else leeboard_tr)"
-level=${LEVEL:-leeboard_tr}
-if [ "${1:-}" = --level ]; then
-  [ $# -ge 2 ] || fail "$usage"
-  level=$2
-  shift 2
-fi
+take_level "$@"
+shift $option_words
 [ $# -eq 0 ] || fail "$usage"
 bound=${BOUND:-20}
 fault=${FAULT:-0}
@@ -29,27 +26,11 @@ done
 
 # Read the level's design description
 # The sign-off configuration of the level names its design file, which gives the top, the RTL and the coefficient table.
-[ -s signoff/$level.toml ] || fail "no signoff/$level.toml for level $level"
-listing=$(python3 -c 'import json, sys, tomllib
-level = sys.argv[1]
-name = tomllib.load(open(f"signoff/{level}.toml", "rb"))["design"]
-design = json.load(open(name))
-if design["top"] != level:
-    sys.exit(f"{name} describes {design['top']}, not {level}")
-print("design", name)
-print("top", design["top"])
-for file in design["files"]:
-    print("rtl", file)
-for folder in design["inc"]:
-    print("inc", folder)
-for define in design.get("defines") or []:
-    print("define", define)
-print("table", design["bench"]["data"][0])' "$level") || fail "cannot read the design of $level"
-design_file=$(awk '$1 == "design" {print $2}' <<< "$listing")
-top=$(awk '$1 == "top" {print $2}' <<< "$listing")
-rtl_files=$(awk '$1 == "rtl" {print $2}' <<< "$listing")
+read_design top rtl inc define table
+top=$(listed top)
+rtl_files=$(listed rtl)
 options=$(awk '$1 == "inc" {print "+incdir+" $2} $1 == "define" {print "-D" $2}' <<< "$listing")
-table=$(awk '$1 == "table" {print $2}' <<< "$listing")
+table=$(listed table)
 for file in $table $rtl_files tests/loop_latency/cells.sv tests/loop_latency/loop_latency_tb.sv; do
   [ -s "$file" ] || fail "$file missing or empty"
 done

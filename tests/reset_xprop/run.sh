@@ -10,14 +10,11 @@ fail() {
   echo "RESET XPROP FAIL: $*"
   exit 1
 }
+source tests/level_design.sh || fail "cannot read tests/level_design.sh"
 
 usage="usage: run.sh [--level LEVEL] NETLIST, or run.sh [--level LEVEL] --rtl [RTL_FOLDER]; LEVEL leeboard_tr or leeboard_tr6 (default \$LEVEL, else leeboard_tr)"
-level=${LEVEL:-leeboard_tr}
-if [ "${1:-}" = --level ]; then
-  [ $# -ge 2 ] || fail "$usage"
-  level=$2
-  shift 2
-fi
+take_level "$@"
+shift $option_words
 [ $# -ge 1 ] || fail "$usage"
 models=build/$level/tests-scan/models
 
@@ -31,23 +28,8 @@ done
 
 # Read the level's design description
 # The sign-off configuration of the level names its design file, which gives the top, the RTL and its include folders.
-[ -s signoff/$level.toml ] || fail "no signoff/$level.toml for level $level"
-listing=$(python3 -c 'import json, sys, tomllib
-level = sys.argv[1]
-name = tomllib.load(open(f"signoff/{level}.toml", "rb"))["design"]
-design = json.load(open(name))
-if design["top"] != level:
-    sys.exit(f"{name} describes {design['top']}, not {level}")
-print("design", name)
-print("top", design["top"])
-for file in design["files"]:
-    print("rtl", file.removeprefix("rtl/"))
-for folder in design["inc"]:
-    print("inc", folder)
-for define in design.get("defines") or []:
-    print("define", define)' "$level") || fail "cannot read the design of $level"
-design_file=$(awk '$1 == "design" {print $2}' <<< "$listing")
-top=$(awk '$1 == "top" {print $2}' <<< "$listing")
+read_design top rtl inc define
+top=$(listed top)
 
 library=()
 if [ "$1" = --rtl ]; then
@@ -55,7 +37,7 @@ if [ "$1" = --rtl ]; then
   [ -d "$rtl" ] || fail "$rtl is not a folder"
   design="RTL of $top in $rtl"
   out=build/$level/reset_xprop_rtl/$(basename "$rtl")
-  files=$(awk -v rtl="$rtl" '$1 == "rtl" {print rtl "/" $2}' <<< "$listing")
+  files=$(listed rtl | awk -v rtl="$rtl" '{sub(/^rtl\//, ""); print rtl "/" $0}')
   [ -n "$files" ] || fail "$design_file lists no RTL files"
   for file in $files; do
     [ -s $file ] || fail "$file missing or empty"
@@ -71,7 +53,7 @@ else
   design="netlist $netlist"
   sources=$netlist
   out=build/$level/tests-scan/reset_xprop/$(basename $netlist .v)
-  grep -q "^module $top\b" $netlist || fail "$netlist holds no module $top, so it is not a netlist of level $level"
+  netlist_top $netlist
 fi
 rm -rf $out
 mkdir -p $out

@@ -7,14 +7,11 @@ fail() {
   echo "SCAN SHIFT FAIL: $*"
   exit 1
 }
+source tests/level_design.sh || fail "cannot read tests/level_design.sh"
 
 usage="usage: run.sh [--level LEVEL] [NETLIST [CHAINS]]; LEVEL leeboard_tr or leeboard_tr6 (default \$LEVEL, else leeboard_tr)"
-level=${LEVEL:-leeboard_tr}
-if [ "${1:-}" = --level ]; then
-  [ $# -ge 2 ] || fail "$usage"
-  level=$2
-  shift 2
-fi
+take_level "$@"
+shift $option_words
 [ $# -le 2 ] || fail "$usage"
 netlist=${1:-build/$level/flow/final.v}
 chain_file=${2:-build/$level/flow/scan_chains.txt}
@@ -34,18 +31,8 @@ done
 
 # Read the level's top and macro
 # The sign-off configuration of the level names its design file. MACRO, when set, must be the macro that it lists.
-[ -s signoff/$level.toml ] || fail "no signoff/$level.toml for level $level"
-listing=$(python3 -c 'import json, sys, tomllib
-level = sys.argv[1]
-name = tomllib.load(open(f"signoff/{level}.toml", "rb"))["design"]
-design = json.load(open(name))
-if design["top"] != level:
-    sys.exit(f"{name} describes {design['top']}, not {level}")
-if len(design["macros"]) != 1:
-    sys.exit(f"{name} lists {len(design['macros'])} macros, one expected")
-print(name, design["top"], design["macros"][0])' "$level") || fail "cannot read the design of $level"
-read -r design_file top macro <<< "$listing"
-[ -z "${MACRO:-}" ] || [ "$MACRO" = "$macro" ] || fail "MACRO is $MACRO, but $design_file lists $macro for $level"
+read_design top macro
+top=$(listed top)
 grep -q "^module $macro (" $here/cells.v || fail "$here/cells.v holds no model of $macro"
 rm -rf $out
 mkdir -p $out
@@ -59,10 +46,8 @@ netlist=$out/input.v
 chain_file=$out/scan_chains.txt
 
 # Check the netlist's top and macros against the level
-grep -q "^module $top\b" $netlist || fail "$source_netlist holds no module $top, so it is not a netlist of level $level"
-macros_used=$(grep -oE '^ *fakeram[A-Za-z0-9_]* ' $netlist | sort | uniq -c | awk '{print $2 " " $1}' | paste -sd' ')
-[ "${macros_used%% *}" = "$macro" ] && [ $(wc -w <<< "$macros_used") -eq 2 ] \
-  || fail "$source_netlist instantiates '$macros_used', not $macro alone"
+netlist_top $netlist $source_netlist
+netlist_macro $netlist $source_netlist
 echo "scan shift: top $top, $macros_used instances"
 
 # Translate the cells
