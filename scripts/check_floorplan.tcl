@@ -277,6 +277,8 @@ puts [format "info  slvt_share  %d of %d cells (%.1f%%)" $slvt $cells [expr {100
 
 # Check the lane slots
 # The cells of each lane filter must sit in its region, the slot beside their own macro and at six taps the strip under or over it. Legalization may push a few across the region's edge, so 1% may stray.
+# Before legalization a cell counts within 2 um of its region, since the global placer spreads the cells of a fence edge over its bins: at six taps 1,311 of 42,060 filter cells stood outside the strips, 998 of them within 2 um, and 108 after legalization.
+set edge [expr {$legalized ? 0 : 2 * $dbu}]
 set outside 0
 set members 0
 foreach region [$block getRegions] {
@@ -288,7 +290,7 @@ foreach region [$block getRegions] {
     set y [expr {([$area yMin] + [$area yMax]) / 2}]
     set inside 0
     foreach box $boxes {
-      if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      if {$x >= [$box xMin] - $edge && $x <= [$box xMax] + $edge && $y >= [$box yMin] - $edge && $y <= [$box yMax] + $edge} {
         set inside 1
       }
     }
