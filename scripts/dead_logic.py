@@ -10,7 +10,7 @@ import time
 import traceback
 
 PHYSICAL_PREFIXES = ("TAPCELL", "FILLER", "DECAP")
-MACRO_PREFIX = "fakeram7_"
+MACRO_PREFIX = ("fakeram7_", "fakeram_")
 FUNCTIONAL_ZERO_PORTS = ("scan_en", "scan_mode")
 SCAN_OUT_PORT = "scan_out"
 SCAN_CLOCK_PORT = "scan_clk"

@@ -49,6 +49,6 @@ reason = "held in pclk from before the request rises until the acknowledge retur
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.response_data", "u_apb.response_error"]
-to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
+to = ["u_apb.apb_prdata", "u_apb.apb_pslverr", "u_apb.apb_staged"]
 reason = "held in clk_dsp from before the acknowledge rises until the request falls, and taken in pclk only on the synchronized acknowledge"
 
