@@ -904,9 +904,39 @@ at most 10 um away, so that the scan wire adds little load to a port path.
 Floorplan
 ---------
 
-This section and the power grid below describe leeboard_tr. leeboard_tr6
-has its own outline, sized by the same rule from its own first synthesis,
-and its own floorplan for the wider macros.
+The outline of each level is sized at its first full-size synthesis so
+that cells and macros fill 52% of a core 1.3 wide to 1 high, and it is
+fixed from the level's RTL freeze. The floorplan check and the layout
+report hold each level to its outline.
+
+.. list-table:: Outline by level
+   :header-rows: 1
+
+   * - Item
+     - leeboard_tr
+     - leeboard_tr6
+   * - Core
+     - 183.924 x 141.480 um (3,406 sites by 524 rows)
+     - 237.924 x 183.060 um (4,406 sites by 678 rows)
+   * - Die
+     - 186.084 x 143.640 um
+     - 240.084 x 185.220 um
+   * - RTL freeze
+     - commit 3fc3512
+     - the RTL of commit afb2a61, declared after the first full pass
+   * - Macro column pitch
+     - 18.4 um, slot about 9 um wide
+     - 23.8 um, slot about 6 um wide
+   * - Filter region
+     - the slot beside the macro
+     - the slot and a 27 um strip of the band under the I macro or over the Q macro
+
+The text below describes leeboard_tr. leeboard_tr6 differs where the table
+says. Its slot holds only the macro's address, read and hold cells, and
+each lane filter stands in its strip, so the I filters form a row along the
+north edge of the band and the Q filters one along its south edge. The
+window and selectors, the timing core and the detector share the middle of
+the band between the two strips.
 
 The core is 1.3 wide to 1 high, sized at the first synthesis so that cells
 and macros fill 52% of it, and it has been fixed since RTL freeze at

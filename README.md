@@ -1,6 +1,6 @@
 # leeboard-TR
 
-![Standard cells by unit, SRAM macros and the M7 reserve](runs/layout.png)
+![leeboard_tr6: standard cells by unit, SRAM macros and the M7 reserve](runs/tr6_layout.png)
 
 leeboard-TR is the timing-recovery block of a coherent-PON ONU DSP, one
 instance per polarization. Every 1.125 GHz cycle it takes 16 I and 16 Q ADC
@@ -8,10 +8,20 @@ samples, interpolates up to ten output samples per tributary with polyphase
 filters fed by 20 coefficient SRAMs, and passes them to the equalizer with a
 lane-valid mask. A reduced-complexity Godard detector, summed with the
 partner polarization's error, steers the NCO through a PI loop, and the block
-sleeps behind regional clock gates between its bursts. It is one flat level,
-`leeboard_tr`, in ASAP7, about 50,000 cells and 20 fakeram7_256x32 macros.
+sleeps behind regional clock gates between its bursts.
 
-**Release 1.1 is commit 8d98d98, signed off.** It recovers power and area
+Two flat levels in ASAP7 are built from the same RTL and scripts, each in
+its own build folder (build/LEVEL/):
+
+| Level | Taps | Macros | Cells at synthesis | Configuration | State |
+|---|---|---|---|---|---|
+| `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98) |
+| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | first full pass to GDS, not signed off |
+
+The picture shows leeboard_tr6 after its first full pass. The leeboard_tr
+picture of release 1.1 is runs/layout.png.
+
+**leeboard_tr: release 1.1 is commit 8d98d98, signed off.** It recovers power and area
 at the outline, pins, pin order, M7 reserve, power grid and clock of
 release 1.0.1, as a drop-in for it, with no change of function and the
 sign-off bench of 1.0.1 unchanged. Its clean-checkout `make signoff
@@ -21,18 +31,68 @@ against 19.24 mW in 1.0.1, 76.72 mW in all, 6,162 um2 of cells against
 7,055 um2, setup +18.2 ps at SS and hold +8.4 ps at FF, with its abstract
 byte for byte that of 1.0.1 and no dead logic.
 
+**leeboard_tr6: first full pass to GDS, not signed off.** Its RTL is
+frozen at the RTL of commit afb2a61 with its outline, die 240.084 x 185.220
+um and core 237.924 x 183.060 um. The first full pass, the flow of commit
+61da40a (runs/tr6_first_pass.rst), reached a routed, filled GDS with setup
++14.3 ps at SS and hold +6.7 ps at FF at sign-off, 68.02 mW and 9,414 um2
+of cells. Its whole `signoff run signoff/leeboard_tr6.toml` ended SIGNOFF
+FAIL on three checks: crossings (a missing entry for the staged-half flag,
+added since), electrical (two output-port buffers at 0.344 and 0.333 ns of
+slew against 0.32 ns, one net at 24.3 fF against 23.04 fF) and record (no
+row yet). The remaining misses stand in signoff/pending with their figures.
+Its closure, hand-off views and release come after.
+
 ## Releases
 
 | Release | Commit | Database | Build and sign-off |
 |---|---|---|---|
 | 1.0 | a8c485b | the flow of that commit | `git checkout a8c485b`, then `make signoff SIGNOFF_FLAGS=--release` (runs/release.rst, 3 h 5 min) |
 | 1.0.1 | 07e6867 | 1.0 after the metal-only scan ECO of eco/ | `git checkout 07e6867`, then `make signoff SIGNOFF_FLAGS=--release`, which builds 1.0, applies the ECO and signs off both configurations (runs/release_1.0.1.rst, 2 h 53 min) |
-| 1.1 | 8d98d98 | the flow of that commit | `make signoff SIGNOFF_FLAGS=--release` on main (runs/release_1.1.rst, 3 h 4 min) |
+| 1.1 | 8d98d98 | the flow of that commit | `git checkout 8d98d98`, then `make signoff SIGNOFF_FLAGS=--release` (runs/release_1.1.rst, 3 h 4 min) |
 
-On main, `make signoff` builds and signs off release 1.1 alone: one
-configuration, `signoff/leeboard_tr.toml`, and the project's own checks on
-the same final database. Each release's views stay in views/1.0, views/1.0.1
-and views/1.1.
+Every release of leeboard_tr is built from its own commit, and each
+release's views stay in views/1.0, views/1.0.1 and views/1.1. The commits
+after 8d98d98 add leeboard_tr6 and move leeboard_tr's build folder to
+build/leeboard_tr/, so main is not the place to rebuild release 1.1.
+
+On main, `make signoff` judges one level, the one that `LEVEL` names, by
+default leeboard_tr6: it builds that level to GDS, runs `signoff run
+signoff/LEVEL.toml` whole and then the project's own checks on the same
+final database. For leeboard_tr6 that is the first full pass below. On
+main, leeboard_tr is judged by `make test`, as CI runs it: its function
+checks (sign-off bench, coverage, mutants, the own simulations) and its
+flow through global placement with the floorplan check and `signoff run
+--early`, side by side with the same checks of leeboard_tr6, so that a
+shared change cannot break it unseen.
+
+## leeboard_tr6 first pass
+
+The figures come from the first full pass of the flow of 61da40a on the RTL
+of afb2a61 (build/leeboard_tr6/flow, `make final LEVEL=leeboard_tr6`, then
+`signoff run signoff/leeboard_tr6.toml` and the own checks on the same final
+database, runs/tr6_first_pass.rst).
+
+| Target | Limit | Result | Run |
+|---|---|---|---|
+| Setup, both modes, every corner | positive | +14.3 ps func at SS (u_apb/request_address[9] to u_nco/drop_varying[17]) | signoff run (slack) |
+| Hold, both modes, every corner | positive | +6.7 ps at FF | signoff run (slack) |
+| Placed timing at SS | no worse than -44 ps | +23.2 ps with two filter stages | make place LEVEL=leeboard_tr6 |
+| Slew and capacitance | Liberty limits | 2 pins over 0.32 ns (0.344 and 0.333 ns), 1 over 23.04 fF (24.3 fF): open | signoff run (electrical) |
+| Clock insertion, skew, trunk, gates | 350, 80, 160 and 25 ps | 308.8, 42.5, 138.8 and 5.3 ps at SS | make clock-report |
+| Skew budget shares | regions 35 ps, port registers 15 ps, leaf means 25 ps, SRAM lead 5 ps | 41.1 and 17.4 ps missed; 14.7 and -14.3 ps met | make clock-report |
+| Gated clk_dsp flops | at least 80% | 88.1% | make clock-report |
+| SLVT share | at most 28% | 7.8% | make layout-report |
+| IR drop | at most 3% per rail | 0.84% | signoff run (ir) |
+| M7 reserve, signal layers | a third free, M1 to M7 | 1,255 of 3,751 tracks reserved, none used | make layout-report, signoff run (routing) |
+| Scan | 16 chains, port registers within 10 um | 16 chains shift, 183 registers, none over | tests/scan_shift, make scan-hops |
+| Throughput, wake, relock | 9.99, 32 and 4,000 cycles | 10.0, 11 and 2,100 | signoff run (bench) |
+| Loop latency | 20 cycles | 15 | tests/loop_latency |
+| Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.1% lines, 98.6% branches; 30 of 30 and 20 of 20 | signoff run (coverage, mutants) |
+| Routing, DRC, LVS, equivalence | clean | 0 router violations; drc, routing, lvs, equiv and rtl pass | signoff run |
+| Power, 9 GBd workload at TT | stated | 68.02 mW (SRAMs 49.96 mW, cells 18.06 mW) | signoff run (power), make power-split |
+| Sleep gap, 4.5 GBd | stated | 5.037 mW, 64.73 mW | make sleep-power, make half-rate-power |
+| Dead logic | none | 0 cells | make dead-logic |
 
 ## Release 1.1 targets
 
@@ -107,12 +167,22 @@ half-rate-power` on run C's and 1.0.1's databases.
 
 ## RTL freeze
 
-The RTL is frozen from commit 3fc3512 with the outline that the 52%
-utilization gave at the first full-size synthesis: die 186.084 x 143.640 um,
-core 183.924 x 141.480 um. Later RTL changes need a reason from a report, a
-review or a failing test. Release 1.1 changes the RTL for the dead logic
-that its record found (review rows P1, doc/design_review.rst), and the
-floorplan keeps the frozen outline whatever the synthesized area.
+Each level's RTL is frozen with the outline that 52% utilization gave at its
+first full-size synthesis, and the floorplan check and the layout report
+hold each level to its outline (flow/level.tcl). Later RTL changes need a
+reason from a report, a review or a failing test.
+
+| Level | Frozen from | Die | Core |
+|---|---|---|---|
+| leeboard_tr | commit 3fc3512 | 186.084 x 143.640 um | 183.924 x 141.480 um |
+| leeboard_tr6 | the RTL of commit afb2a61, declared after its first full pass | 240.084 x 185.220 um | 237.924 x 183.060 um |
+
+The RTL is shared, so a change for one level reaches the other, and both
+levels' benches run in CI. Release 1.1 changed the RTL for the dead logic
+that its record found (review rows P1, doc/design_review.rst). The first
+full pass of leeboard_tr6 called for no RTL change: its placed timing met
+setup with two filter stages (runs/tr6_first_pass.rst). Its outline joins
+its configuration as a die_area_um2 goal of at most 44,469 um2.
 
 ## Using it
 
@@ -123,15 +193,15 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make test` | the test command: model tests, `signoff run --only lock,design,bench,coverage,mutants`, the bench with every regional clock gate watched in sleep (tests/sleep_gates) and with the held crossing buses watched (tests/crossing_hold), each with its failing case, the model-against-RTL cross-check with its check of the NCO sums and its failing copy, the loop-latency simulation, the four-state reset simulation on the RTL, the flow through global placement with the floorplan check and its two failing cases, `signoff run --early` on the placed database, the scan shift simulation on the placed chains, and the dead-logic check's own tests |
-| `make synth floorplan pdn scan global-place place cts global-route route vt-swap eco eco2 final` | the flow stages, each saving a database in build/flow/; `final` also writes final.def, final.v and final.gds |
-| `make signoff` | builds the level to GDS and its views, compares the Liberty models with the block, runs `signoff run signoff/leeboard_tr.toml` whole, then the project's own checks below, and fails if any part fails; `SIGNOFF_FLAGS=--release` makes it the release run |
-| `make views` | the hand-off views in build/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 |
+| `make -k -j3 -Oline test` | the test command, as CI runs it: once, the model tests, the model-against-RTL cross-check with its check of the NCO sums and its failing copy, the bench's own RTL faults (tb/faults) and the dead-logic check's own tests; then for each level in its own make, side by side, `signoff run --only lock,design,bench,coverage,mutants`, the bench with every regional clock gate watched in sleep (tests/sleep_gates) and with the held crossing buses watched (tests/crossing_hold), each with its failing cases, the loop-latency simulation (with a half-written table that must fail at six taps), the four-state reset simulation on the RTL, the flow through global placement with the floorplan check and its two failing cases, `signoff run --early` on the placed database, and the scan shift simulation on the placed chains |
+| `make LEVEL=leeboard_tr6 synth floorplan pdn scan global-place place cts global-route route vt-swap eco eco2 final` | the flow stages of a level (leeboard_tr6 by default, or leeboard_tr), each saving a database in build/LEVEL/flow/; `final` also writes final.def, final.v and final.gds |
+| `make signoff` | builds the level to GDS, runs `signoff run signoff/LEVEL.toml` whole, then the project's own checks below, and fails if any part fails; for leeboard_tr it also writes the views and compares the Liberty models with the block; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make views` | the hand-off views in build/LEVEL/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 |
 | `make views-compare` | the Liberty models against the block's own timing at ADC, partner and equalizer ports (runs/model_comparison.rst) |
 | `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, doc/clock_report.rst from it, and the picture of the clk_dsp tree (`DB=` picks the database) |
 | `make layout-report` | SLVT share, the frozen outline and aspect, M7 reserve use and signal layers; `make layout-report-bad` shows it failing on a core one row lower |
 | `make scan-hops`, `make port-slack` | every output-port register at a chain end or within 10 um of the scan input it drives, and partner output setup slack at SS of at least 170 ps, each with a failing case |
-| `make dead-logic` | the cells of build/flow/final.v that constants, propagated across module boundaries, leave constant or unobserved (scripts/dead_logic.py) |
+| `make dead-logic` | the cells of build/LEVEL/flow/final.v that constants, propagated across module boundaries, leave constant or unobserved (scripts/dead_logic.py) |
 | `make power-split` | power and cell area by unit and class from the sign-off power report, netlist and SPEF (scripts/power_split.py) |
 | `make sleep-power`, `make half-rate-power`, `make full-rate-power` | gate-level power at TT in the sleep gap, at 4.5 GBd with the odd lanes gated and at 9 GBd, with their own gate and lane checks; `make sleep-power-limit` holds the gap to 5.361 mW |
 | `make pin-map grid-map partner-slack layout-picture` | the other figures of doc/integration.rst: pin and strap maps, partner slack and wire budget, and runs/layout.png |
@@ -153,15 +223,42 @@ stage reruns only when the content of its inputs changes.
 
 ## Documents
 
-- doc/specification.rst: the function, arithmetic and cycle timing, floorplan and clocking.
-- doc/interface.rst: ports, registers and the outcome wherever requests meet.
-- doc/integration.rst: placing, connecting, clocking and powering the two instances in the ONU DSP.
-- doc/clock_report.rst: the clock report of the release 1.1 development database at SS and FF against every clock target.
+- doc/specification.rst: the function, arithmetic and cycle timing, floorplan and clocking of both levels.
+- doc/interface.rst: ports, registers and the outcome wherever requests meet, with the two-access coefficient words of leeboard_tr6.
+- doc/integration.rst: placing, connecting, clocking and powering the two instances of leeboard_tr release 1.1 in the ONU DSP.
+- doc/clock_report.rst: the clock report of the leeboard_tr release 1.1 development database at SS and FF against every clock target.
 - doc/design_review.rst: the review findings and the test or run for each.
 - views/1.0, views/1.0.1, views/1.1: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`.
-- runs/: the table of runs and a record of each run that decided something.
+- runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst and runs/tr6_first_pass.rst for leeboard_tr6.
+- signoff/pending: the misses of leeboard_tr6's first full pass, each with its figure.
 
 ## Open items
+
+### leeboard_tr6
+
+- Electrical: two output-port buffers (output7258 and output7266,
+  HB1xp67 after hold repair) drive their ports at 0.344 and 0.333 ns of
+  slew against 0.32 ns at SS, and u_window_q/_11180_/Y loads 24.3 fF
+  against 23.04 fF at FF (signoff/pending). The flow's slew repair only
+  upsizes within a cell family.
+- Clock: the u_gate_window_q and always-on regions spread 41.1 ps at SS
+  against the 35 ps share, and the port registers lie 17.4 ps from their
+  mean against 15 ps (signoff/pending, own rows). Insertion, skew, trunk,
+  gate matching and the gated share meet their targets.
+- The first ECO round's hold buffers on the held request bus took setup
+  from +5.9 to -38.9 ps on its own route, and the second round brought it
+  back to +14.3 ps; the same free-scan_en cause as in release 1.1.
+- The selectors of lanes 0 and 9 span 23 samples, not 24: lane 0's reach is
+  bounded by the drop limit and the largest pointer, lane 9's by the end of
+  W1, and every reachable start is covered (doc/specification.rst).
+- No hand-off views, model comparison, full-rate power window or sleep-gap
+  limit at six taps yet. flow/layout_image.py still reads the 256x32
+  macro's LEF, so the flow's own pictures of leeboard_tr6 draw its macros
+  as empty boxes (runs/tr6_layout.png comes from scripts/layout_picture.py).
+- leeboard_tr6's partner output setup at SS is 159.5 ps, below the 170 ps
+  that release 1.1 of leeboard_tr holds for itself.
+
+### leeboard_tr
 
 - The partner inputs keep 24.1 ps of setup slack at SS in run C (165.7 ps
   in 1.0.1): the timing ECO's hold repair put a 160 ps HB4xp67 on
