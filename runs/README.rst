@@ -189,3 +189,39 @@ own report.
      - router 0 in the route and both ECO rounds; SIGNOFF PASS, 30 checks; every own check passes; final.odb byte for byte run C's
      - 6,162 (signoff)
      - release_1.1.rst
+   * - leeboard_tr6 synthesis, TAPS 6, RTL of afb2a61
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 8,591 (81,585 cells)
+     - tr6_synthesis.rst
+   * - leeboard_tr6 placement, filter strips 18.9 um
+     - detailed placement
+     - -165.7
+     - -2,843.1
+     - not timed
+     - not run
+     - not run
+     - not measured
+     - tr6_first_pass.rst
+   * - leeboard_tr6 placement, filter strips 27 um, setup repaired again after legalization
+     - detailed placement, trial global route
+     - +23.2
+     - 0
+     - not timed
+     - 0
+     - not run
+     - not measured
+     - tr6_first_pass.rst
+   * - leeboard_tr6 first full pass: the flow of 61da40a on the RTL of afb2a61, clock tree to GDS, signoff run whole
+     - GDS, signoff run, own checks
+     - +5.9 after the route, -38.9 after the first ECO round's route, +14.3 final (signoff +14.3)
+     - 0
+     - +6.7 at FF (signoff)
+     - 0
+     - router 0 in the route and both ECO rounds; SIGNOFF FAIL, 26 checks passed, crossings (entry added since), electrical (3 pins) and record (no row) failed; own clock report missed region skew and port-register spread
+     - 9,414 (signoff)
+     - tr6_first_pass.rst
