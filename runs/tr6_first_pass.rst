@@ -208,6 +208,8 @@ Own checks on the final database
      - 64.73 mW, five lanes at 5.0000 samples per cycle
    * - Feed points
      - equal to signoff/leeboard_tr6.power_sources.toml
+   * - Partner slack at SS (make partner-slack)
+     - outputs 159.5 ps, inputs 91.8 ps (partner_in_error[6] through an HB3xp67 input buffer, 86.6 ps, into a port register clocked 49 ps before the mean arrival), equalizer outputs 175.5 ps
 
 What it calls for
 -----------------

@@ -255,8 +255,13 @@ stage reruns only when the content of its inputs changes.
   limit at six taps yet. flow/layout_image.py still reads the 256x32
   macro's LEF, so the flow's own pictures of leeboard_tr6 draw its macros
   as empty boxes (runs/tr6_layout.png comes from scripts/layout_picture.py).
-- leeboard_tr6's partner output setup at SS is 159.5 ps, below the 170 ps
-  that release 1.1 of leeboard_tr holds for itself.
+- Partner ports at SS (`make partner-slack` on the final database): outputs
+  159.5 ps, below the 170 ps that release 1.1 of leeboard_tr holds for
+  itself, and inputs 91.8 ps (release 1.1: 24.1 ps, 1.0.1: 165.7 ps). The
+  input buffer of partner_in_error[6] ended as an HB3xp67 (86.6 ps) after
+  the tree stage's extra input hold margin, and the port register's clock
+  arrives 49 ps before the mean arrival that the port budget counts from,
+  which is the port-register spread above.
 
 ### leeboard_tr
 
