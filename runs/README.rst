@@ -222,6 +222,6 @@ own report.
      - 0
      - +6.7 at FF (signoff)
      - 0
-     - router 0 in the route and both ECO rounds; SIGNOFF FAIL, 26 checks passed, crossings (entry added since), electrical (3 pins) and record (no row) failed; own clock report missed region skew and port-register spread
+     - router 0 in the route and both ECO rounds; SIGNOFF FAIL, 26 checks passed, crossings (entry added since), electrical (3 pins) and record (no row) failed; a second whole run with the entry and --record passed 27 and failed electrical; own clock report missed region skew and port-register spread
      - 9,414 (signoff)
      - tr6_first_pass.rst

@@ -149,8 +149,13 @@ with 26 checks passed and three failed:
   repair only upsizes within a cell family, and HB1xp67 has no larger size.
 * record: runs/signoff.csv had no row for leeboard_tr6.
 
-A second whole run with the crossing entry and `--record` (runs/signoff.csv)
-is reported below it in the README.
+A second whole run on the same database, with the crossing entry and
+`--record`, took 35 minutes and ended SIGNOFF FAIL with 27 checks passed and
+electrical alone failed; it wrote leeboard_tr6's 16 figures into
+runs/signoff.csv, so record was not compared. Its figures equal the first
+run's. In both runs the rtl check noted that 982 of 21,757 compare points,
+the Booth products of the filters among them, rest on 20,000 random cycles
+rather than a full proof.
 
 .. list-table:: Sign-off figures of the first full pass
    :header-rows: 1

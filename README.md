@@ -36,12 +36,14 @@ frozen at the RTL of commit afb2a61 with its outline, die 240.084 x 185.220
 um and core 237.924 x 183.060 um. The first full pass, the flow of commit
 61da40a (runs/tr6_first_pass.rst), reached a routed, filled GDS with setup
 +14.3 ps at SS and hold +6.7 ps at FF at sign-off, 68.02 mW and 9,414 um2
-of cells. Its whole `signoff run signoff/leeboard_tr6.toml` ended SIGNOFF
-FAIL on three checks: crossings (a missing entry for the staged-half flag,
-added since), electrical (two output-port buffers at 0.344 and 0.333 ns of
-slew against 0.32 ns, one net at 24.3 fF against 23.04 fF) and record (no
-row yet). The remaining misses stand in signoff/pending with their figures.
-Its closure, hand-off views and release come after.
+of cells. Its first whole `signoff run signoff/leeboard_tr6.toml` ended
+SIGNOFF FAIL on three checks: crossings (a missing entry for the
+staged-half flag), electrical (two output-port buffers at 0.344 and 0.333 ns
+of slew against 0.32 ns, one net at 24.3 fF against 23.04 fF) and record (no
+row yet). A second whole run on the same database, with the crossing entry
+and `--record` (runs/signoff.csv), passed 27 checks and failed electrical
+alone. That miss and two of the own clock targets stand in signoff/pending
+with their figures. Its closure, hand-off views and release come after.
 
 ## Releases
 
