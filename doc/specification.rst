@@ -43,7 +43,7 @@ table column or a section per level, and everything else holds at both.
      - 48 bits, two APB accesses
    * - Cells at synthesis
      - planned 50,000
-     - about 82,000 with buffers and ties (81,585 at the first full-size synthesis), ceiling 180,000 in the sign-off limits
+     - about 82,000 with buffers and ties (81,585 at the first full-size synthesis), ceiling 164,000 in the sign-off limits (twice the corrected planned size)
    * - Design file
      - design.json
      - design_tr6.json

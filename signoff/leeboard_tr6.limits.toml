@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 180000                 # ceiling: twice the planned 90,000 at six taps
+cells = 164000                 # ceiling: twice the planned 82,000 at six taps
 
 [limits]
 ir_drop_pct = 3
@@ -84,3 +84,7 @@ max = 32
 [[goal]]                       # cycles to relock, worst rate
 figure = "bench_relock_cycles"
 max = 4000
+
+[[goal]]                       # the outline fixed at RTL freeze: die 240.084 x 185.220 um
+figure = "die_area_um2"
+max = 44469

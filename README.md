@@ -183,8 +183,8 @@ The RTL is shared, so a change for one level reaches the other, and both
 levels' benches run in CI. Release 1.1 changed the RTL for the dead logic
 that its record found (review rows P1, doc/design_review.rst). The first
 full pass of leeboard_tr6 called for no RTL change: its placed timing met
-setup with two filter stages (runs/tr6_first_pass.rst). Its outline joins
-its configuration as a die_area_um2 goal of at most 44,469 um2.
+setup with two filter stages (runs/tr6_first_pass.rst). Its outline is a die_area_um2 goal of at most 44,469 um2 in the locked limits
+(signoff/leeboard_tr6.limits.toml).
 
 ## Using it
 
