@@ -4,6 +4,10 @@
 # Scan flops and clock gates come only from their own stages, and DFFHQx4 has no scan twin. The platform also keeps out every gate below x1 to ease congestion, but this block routes with room to spare, so the half-drive gates (xp5, xp67) and hold buffers (HB*xp67) are used. The quarter- and third-drive gates stay out, since they left the NCO and phase adders with 60 to 80 ps slews at SS.
 set dont_use_cells {SDF* ICG* DFFHQx4_ASAP7* *xp25_ASAP7* *xp33_ASAP7*}
 
+# Capacitance margin of every repair_design, in percent
+# The fast corner's input pins are about 11% heavier than the slow corner's, and repair_design left u_window_q/_11180_/Y at 21.9 fF at SS and 24.3 fF at FF against its 23.04 fF limit in the first full pass of leeboard_tr6, with both corners loaded in the timing ECO. A 12% margin keeps such a net under the limit at the fast corner too.
+set repair_cap_margin 12
+
 
 # Read the flow constraints and stop on any name that matches nothing
 proc read_flow_constraints {} {

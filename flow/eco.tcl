@@ -39,7 +39,7 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus LOCKED
   }
 }
-repair_design
+repair_design -cap_margin $repair_cap_margin
 upsize_slew_drivers 3
 
 # Repair setup with margin

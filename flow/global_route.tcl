@@ -26,7 +26,7 @@ global_connect
 # Legalization and the incremental route after the repair took 22 ps from the worst path on the half-drive cells of release 1.1 (11 ps in 1.0.1), so the margin here is 20 ps.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_design
+repair_design -cap_margin $repair_cap_margin
 upsize_slew_drivers 3
 repair_timing -setup -setup_margin 20 -skip_last_gasp
 repair_timing -hold -hold_margin 8

@@ -9,10 +9,43 @@ read_db $build_dir/5_1_global_place.odb
 read_flow_constraints
 set_layers_and_parasitics
 set_dont_use $dont_use_cells
+
+# Give every output port a full-drive buffer at its pin
+# buffer_ports takes the smallest buffer that is not kept out, and with the hold buffers allowed that is HB1xp67, which the placer then pulls towards the port's driver: in the first full pass of leeboard_tr6, 143 of 199 output ports were driven by HB cells (some through a buffer that timing-driven global placement had added), and those of apb_prdata[19] and [26], 90 um from their pins, reached 0.344 and 0.333 ns of slew against the 0.32 ns limit. Each output buffer becomes a BUFx4 beside its pin, where it drives only the 4 fF port load and the pin wire, and the long wire before it is left to repair. The port net is kept from repair, so that no later stage puts a buffer between the buffer and the pin and any hold delay goes ahead of it.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set output_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set output_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set net [$bterm getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 1} {
+    utl::error FLW 141 "output port [$bterm getName] is not driven by a buffer alone"
+  }
+  $driver swapMaster $output_master
+  set pin [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$output_master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$output_master getHeight] / 2}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$output_master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$output_master getHeight], $y))}]
+  $driver setLocation [expr {$x / $site_width * $site_width}] $y
+  $net setDoNotTouch 1
+  incr output_buffers
+}
+puts "$output_buffers output ports buffered by BUFx4_ASAP7_75t_R at their pins"
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
-repair_design
+repair_design -cap_margin $repair_cap_margin
 global_connect
 
 # Repair setup with margin
