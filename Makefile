@@ -125,7 +125,7 @@ $(STAMPS)/place-$(PLACE_HASH): $(STAMPS)/global_place-$(GLOBAL_PLACE_HASH)
 	$(FLOW_ENV) $(OPENROAD) flow/congestion.tcl 2>&1 | tee $(FLOW_BUILD)/logs/congestion.log
 	sed -n '/GRT-0096/,/GRT-0018/p' $(FLOW_BUILD)/logs/congestion.log > $(FLOW_BUILD)/reports/congestion.rpt
 	@test -s $(FLOW_BUILD)/reports/congestion.rpt || { echo "no congestion table in the global route log"; exit 1; }
-	$(PYTHON_EXE) flow/layout_image.py $(FLOW_HOME)/platforms/asap7 $(FLOW_BUILD)/5_place.def $(FLOW_BUILD)/reports/place.png
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_HOME)/platforms/asap7 $(FLOW_BUILD)/5_place.def $(FLOW_BUILD)/reports/place.png $(MACRO)
 	rm -f $(STAMPS)/place-*
 	touch $@
 
@@ -265,7 +265,7 @@ $(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/eco2-$(ECO2_HASH)
 	  --lef-files $(KLAYOUT_DIR)/tech.lef $(CELL_LEFS) $(PLATFORM_DIR)/lef/$(MACRO).lef \
 	  --reference-dir $(FLOW_BUILD)
 	$(call write_gds,$(FLOW_BUILD)/final.def,$(FLOW_BUILD)/final.gds,$(FLOW_BUILD)/logs/gds.log,$(KLAYOUT_DIR)/asap7.lyt)
-	$(PYTHON_EXE) flow/layout_image.py $(FLOW_HOME)/platforms/asap7 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/reports/final.png
+	$(PYTHON_EXE) flow/layout_image.py $(FLOW_HOME)/platforms/asap7 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/reports/final.png $(MACRO)
 	rm -f $(STAMPS)/final-*
 	touch $@
 
@@ -292,25 +292,55 @@ scan-hops-bad: final
 	grep -m 3 " FAIL" $(FLOW_BUILD)/reports/scan_hops_bad.rpt
 	@echo "the scan hop check failed at 1 um, as it must"
 
-# Partner output slack at SS must stay at 170 ps or more, as in release 1.0.1.
-PARTNER_MIN_PS := 170
+# Partner slack limits by level
+# leeboard_tr 1.1 is a drop-in for 1.0.1, so its partner outputs must keep 170 ps at SS, close to 1.0.1's 178.7 ps.
+# leeboard_tr6 replaces no release, and the top budgets the partner wire to the 108.2 ps that the constraints leave when both directions meet their 485 ps outside delay. Its outputs and inputs must therefore keep 0 ps or more, with no earlier report to compare.
+ifeq ($(LEVEL),leeboard_tr)
 PARTNER_REFERENCE := runs/partner_slack_1.0.1.rpt
+PARTNER_OUTPUT_MIN_PS := 170
+PARTNER_INPUT_MIN_PS :=
+else
+PARTNER_REFERENCE :=
+PARTNER_OUTPUT_MIN_PS := 0
+PARTNER_INPUT_MIN_PS := 0
+endif
+PORT_SLACK = $(PYTHON_EXE) scripts/port_slack.py $(if $(PARTNER_REFERENCE),--reference $(PARTNER_REFERENCE)) \
+  --partner-min $(PARTNER_OUTPUT_MIN_PS) $(if $(PARTNER_INPUT_MIN_PS),--partner-input-min $(PARTNER_INPUT_MIN_PS))
+PORT_SLACK_REPORT := $(FLOW_BUILD)/integration/partner_slack.rpt
+PORT_SLACK_BAD := $(FLOW_BUILD)/integration/port_slack_bad
+
 .PHONY: port-slack port-slack-bad
 port-slack: final
 	$(MAKE) --no-print-directory partner-slack INTEGRATION_DB=$(FLOW_BUILD)/final.odb INTEGRATION_SPEF=$(FLOW_BUILD)/final.spef \
 	  INTEGRATION_DIR=$(FLOW_BUILD)/integration > /dev/null
-	$(PYTHON_EXE) scripts/port_slack.py --reference $(PARTNER_REFERENCE) --report $(FLOW_BUILD)/integration/partner_slack.rpt \
-	  --partner-min $(PARTNER_MIN_PS)
+	$(PORT_SLACK) --report $(PORT_SLACK_REPORT)
 
-# Release 1.0's figures, with the long scan hop on partner_out_error[8], must fail.
+# Release 1.0's figures, with the long scan hop on partner_out_error[8], must fail at leeboard_tr.
+# At leeboard_tr6 this build's report must fail with its partner output figure, and then its input figure, set 0.1 ps below the limit.
 port-slack-bad:
+	@mkdir -p $(PORT_SLACK_BAD)
+ifeq ($(LEVEL),leeboard_tr)
 	@echo "port slack check on the figures of release 1.0"
-	if $(PYTHON_EXE) scripts/port_slack.py --reference $(PARTNER_REFERENCE) --report runs/partner_slack_1.0.rpt \
-	    --partner-min $(PARTNER_MIN_PS) > $(BUILD_ROOT)/port_slack_bad.log 2>&1; then \
-	  echo "the port slack check passed release 1.0"; exit 1; \
+	if $(PORT_SLACK) --report runs/partner_slack_1.0.rpt > $(PORT_SLACK_BAD)/release_1.0.log 2>&1; then \
+	  cat $(PORT_SLACK_BAD)/release_1.0.log; echo "the port slack check passed release 1.0"; exit 1; \
 	fi
-	grep "^FAIL partner output slack" $(BUILD_ROOT)/port_slack_bad.log
+	grep "^FAIL partner output slack" $(PORT_SLACK_BAD)/release_1.0.log
 	@echo "the port slack check failed on release 1.0, as it must"
+else
+	@test -s $(PORT_SLACK_REPORT) || { echo "no partner slack report $(PORT_SLACK_REPORT), run make port-slack first"; exit 1; }
+	for side in output input; do \
+	  limit=$$([ $$side = output ] && echo $(PARTNER_OUTPUT_MIN_PS) || echo $(PARTNER_INPUT_MIN_PS)); \
+	  moved=$$(awk -v limit=$$limit 'BEGIN { printf "%.1f", limit - 0.1 }'); \
+	  echo "port slack check with the partner $$side slack set to $$moved ps"; \
+	  sed -E "s/^($$side setup slack +)-?[0-9.]+ ps/\1$$moved ps/" $(PORT_SLACK_REPORT) > $(PORT_SLACK_BAD)/$$side.rpt; \
+	  grep -q "^$$side setup slack .* $$moved ps" $(PORT_SLACK_BAD)/$$side.rpt || { echo "could not set the $$side figure"; exit 1; }; \
+	  if $(PORT_SLACK) --report $(PORT_SLACK_BAD)/$$side.rpt > $(PORT_SLACK_BAD)/$$side.log 2>&1; then \
+	    cat $(PORT_SLACK_BAD)/$$side.log; echo "the port slack check passed a partner $$side slack of $$moved ps"; exit 1; \
+	  fi; \
+	  grep "^FAIL partner $$side slack" $(PORT_SLACK_BAD)/$$side.log; \
+	done
+	@echo "the port slack check failed on both moved figures, as it must"
+endif
 
 # ---------------------------------------------------------------------------
 # Checks
@@ -472,22 +502,18 @@ include tests/crossing_hold/crossing_hold.mk
 views: $(STAMPS)/final-$(FINAL_HASH)
 
 # Every part runs even when an earlier one fails, and the target fails at the end if any did.
-# Hand-off views, their comparison and the partner slack against release 1.0.1 belong to leeboard_tr alone, whose release they serve.
 ifeq ($(LEVEL),leeboard_tr)
 POWER_SOURCES := signoff/power_sources.toml
-HANDOFF := 1
 else
 POWER_SOURCES := signoff/$(LEVEL).power_sources.toml
-HANDOFF :=
 endif
 
 .PHONY: signoff
 signoff: final
 	@status=0; \
-	if [ -n "$(HANDOFF)" ]; then \
-	  $(MAKE) --no-print-directory views || status=1; \
-	  $(MAKE) --no-print-directory views-compare MODEL_RST=$(FLOW_BUILD)/views/model_comparison.rst || status=1; \
-	fi; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory views-compare MODEL_RST=$(FLOW_BUILD)/views/model_comparison.rst || status=1; \
+	$(MAKE) --no-print-directory views-compare-bad || status=1; \
 	grep -v '^#' $(POWER_SOURCES) | cmp - $(FLOW_BUILD)/power_sources.toml || { echo "FAIL the grid's feed points differ from $(POWER_SOURCES)"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
@@ -498,10 +524,8 @@ signoff: final
 	tests/reset_xprop/run.sh --level $(LEVEL) --rtl || status=1; \
 	$(MAKE) --no-print-directory scan-hops || status=1; \
 	$(MAKE) --no-print-directory scan-hops-bad || status=1; \
-	if [ -n "$(HANDOFF)" ]; then \
-	  $(MAKE) --no-print-directory port-slack || status=1; \
-	  $(MAKE) --no-print-directory port-slack-bad || status=1; \
-	fi; \
+	$(MAKE) --no-print-directory port-slack || status=1; \
+	$(MAKE) --no-print-directory port-slack-bad || status=1; \
 	$(MAKE) --no-print-directory dead-logic || status=1; \
 	$(MAKE) --no-print-directory power-split || status=1; \
 	$(MAKE) --no-print-directory power-split-bad || status=1; \

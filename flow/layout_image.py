@@ -8,6 +8,8 @@ import klayout.lay as lay
 platform = sys.argv[1]
 def_file = sys.argv[2]
 image_file = sys.argv[3]
+# The level's macro, whose abstract draws the macro outlines and pins
+macro = sys.argv[4]
 
 # Read the placed DEF over the kit's LEF views
 options = db.LoadLayoutOptions()
@@ -17,7 +19,7 @@ options.lefdef_config.lef_files = [
     f"{platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
     f"{platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef",
-    f"{platform}/lef/fakeram7_256x32.lef",
+    f"{platform}/lef/{macro}.lef",
 ]
 print(f"reading {def_file}")
 view = lay.LayoutView()

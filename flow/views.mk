@@ -44,8 +44,10 @@ views:
 MODEL_INPUTS := adc_data_i[0] adc_data_q[95] partner_in_error[0] partner_in_valid
 MODEL_OUTPUTS := eq_data_i[0] eq_valid[9] partner_out_error[15] partner_out_valid
 MODEL_LIMIT_PS := 3
-# make signoff writes the record into the build folder; make views-compare alone renews the committed one.
-MODEL_RST ?= runs/model_comparison.rst
+# make signoff writes the record into the build folder; make views-compare alone renews the level's committed one.
+MODEL_RST_leeboard_tr := runs/model_comparison.rst
+MODEL_RST_leeboard_tr6 := runs/tr6_model_comparison.rst
+MODEL_RST ?= $(MODEL_RST_$(LEVEL))
 MODEL_COMPARE = $(PYTHON_EXE) scripts/compare_models.py --inputs '$(MODEL_INPUTS)' --outputs '$(MODEL_OUTPUTS)' \
   --sdc $(VIEWS_DIR)/$(LEVEL)_func.sdc --limit $(MODEL_LIMIT_PS) \
   $(foreach corner,slow fast,$(foreach conditions,model signoff,--block $(corner)=$(VIEWS_DIR)/run/block_$(corner)_$(conditions).tsv))
@@ -56,6 +58,7 @@ views-compare: .SHELLFLAGS := -o pipefail -ec
 
 views-compare:
 	@test -f $(VIEWS_DIR)/$(LEVEL)_slow.lib || { echo "no models in $(VIEWS_DIR), run make views first"; exit 1; }
+	@test -n "$(MODEL_RST)" || { echo "no comparison record for $(LEVEL)"; exit 1; }
 	pids=""; \
 	for corner in slow fast; do \
 	  for conditions in model signoff; do \
@@ -108,9 +111,12 @@ views-compare-bad:
 # Copy the hand-off views into the repository
 VIEWS_COMMITTED := $(LEVEL).lef $(LEVEL)_slow.lib $(LEVEL)_fast.lib $(LEVEL)_func.sdc $(LEVEL)_shift.sdc
 # Each release keeps its views in a folder of its own.
-VIEWS_RELEASE ?= views/1.1
+VIEWS_RELEASE_leeboard_tr := views/1.1
+VIEWS_RELEASE_leeboard_tr6 := views/2.0
+VIEWS_RELEASE ?= $(VIEWS_RELEASE_$(LEVEL))
 
 views-update:
+	@test -n "$(VIEWS_RELEASE)" || { echo "no release folder for $(LEVEL)"; exit 1; }
 	@for name in $(VIEWS_COMMITTED); do test -s $(VIEWS_DIR)/$$name || { echo "missing $(VIEWS_DIR)/$$name, run make views first"; exit 1; }; done
 	mkdir -p $(VIEWS_RELEASE)
 	cp $(addprefix $(VIEWS_DIR)/,$(VIEWS_COMMITTED)) $(VIEWS_RELEASE)/

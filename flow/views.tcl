@@ -10,6 +10,9 @@ set views_dir $::env(VIEWS_DIR)
 set run_dir $views_dir/run
 puts "views step $step on $database"
 
+# Both levels read the mode constraints of leeboard_tr
+set project_sdc_prefix $project_root/constraints/leeboard_tr
+
 # Read corner libraries
 # The fast list is the slow one with the process letters swapped, so both follow the flow's list.
 proc read_corner_libraries {corner} {
@@ -58,11 +61,22 @@ proc flatten_sdc {path {constraints_dir ""}} {
 }
 
 # Write a flat mode copy
+# The shared constraints derate every fakeram master. The hand-off copy names the level's own macro instead, so that a top with other SRAMs does not derate them as well, and its title names the level.
 proc write_flat_sdc {mode path} {
   set output [open $path w]
   puts $output "# $::generated_by"
   set blank 0
-  foreach line [flatten_sdc $::project_root/constraints/${::design}_$mode.sdc] {
+  set lines [flatten_sdc ${::project_sdc_prefix}_$mode.sdc]
+  lset lines 0 [regsub {^# leeboard_tr } [lindex $lines 0] "# $::design "]
+  set wildcards 0
+  foreach line $lines {
+    if {[string first {*/fakeram*} $line] >= 0} {
+      set line [string map [list {*/fakeram*} */$::env(MACRO)] $line]
+      incr wildcards
+    }
+    if {[string match {*fakeram\**} $line]} {
+      utl::error FLW 240 "cannot name the macro in this line of the $mode constraints:\n$line"
+    }
     if {[string trim $line] eq ""} {
       incr blank
       continue
@@ -74,6 +88,10 @@ proc write_flat_sdc {mode path} {
     puts $output $line
   }
   close $output
+  if {$wildcards == 0} {
+    utl::error FLW 241 "the $mode constraints derate no fakeram master"
+  }
+  puts "named $::env(MACRO) in $wildcards macro derate lines of the $mode constraints"
 }
 
 # Read an SDC strictly
@@ -464,7 +482,7 @@ switch $step {
         read_checked_sdc $views_dir/${design}_$mode.sdc
       }
       project {
-        read_checked_sdc $project_root/constraints/${design}_$mode.sdc
+        read_checked_sdc ${project_sdc_prefix}_$mode.sdc
       }
       default {
         utl::error FLW 228 "VIEWS_SDC must be flat or project"

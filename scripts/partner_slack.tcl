@@ -13,6 +13,10 @@ foreach path [list $database $parasitics] {
 # Load the slow corner
 source $project_root/flow/libraries.tcl
 read_db $database
+set cell [[ord::get_db_block] getName]
+if {$cell ne $::env(LEVEL)} {
+  utl::error INT 12 "$database holds $cell, not $::env(LEVEL)"
+}
 read_spef $parasitics
 
 # Constrain the functional mode
