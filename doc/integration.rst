@@ -9,7 +9,8 @@ errors over the partner bus on their north edges. Signals use M1 to M7, and
 M8 and M9 carry power only. A third of the M7 tracks over the block are left
 free for the DSP's feedthrough buses. Function and cycle timing are given in
 the leeboard-TR specification, and ports and registers in the leeboard-TR
-interface description.
+interface description. The six-tap level leeboard_tr6 is covered in its own
+section at the end of this guide (`leeboard_tr6`_).
 
 Every figure below names the run that made it. Unless stated otherwise the
 database is build/flow/final.odb of the clean-checkout rebuild
@@ -697,3 +698,216 @@ one read per cycle does not apply there. Half of the gap power is SRAM
 leakage. Most of the rest is on the always-on branch: the clock trunk and
 branch themselves, and the NCO, phase generator and loop filter, since the
 NCO keeps stepping the pointer every cycle while the block sleeps.
+
+leeboard_tr6
+------------
+
+leeboard_tr6 is the six-tap level, a flat hard block in ASAP7 built from the
+RTL, flow scripts and constraints of leeboard_tr with 20 fakeram_256x64
+macros (16.72 x 42 um). Its ports, handshakes and registers are those of
+leeboard_tr except the coefficient window. leeboard_tr6 is not yet signed
+off on main. Its first full pass reached a routed, filled GDS, but the
+sign-off run on that database failed the electrical check, and there are no
+hand-off views yet. The figures of this section come from that pass
+(build/leeboard_tr6/flow/final.odb, sha256 aeaffebcf6519e18) and its run
+record, leeboard_tr6 first full pass.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The cell leeboard_tr6 has a die of 240.084 x 185.220 um and a core of
+237.924 x 183.060 um (4,406 sites by 678 rows), inset by 1.08 um on every
+side. The die height is 686 rows of 0.270 um, so a mirrored instance stays
+on the row grid. The pins have the shapes and layers of leeboard_tr, and
+each port group sits on the same edge at both levels, since one floorplan
+script places both.
+
+.. list-table:: Pins of leeboard_tr6 by edge (build/leeboard_tr6/flow/final.def, first full pass)
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Span (um)
+     - Bit 0 at (um)
+   * - north
+     - partner_in_error[15:0], partner_in_valid, partner_out_error[15:0], partner_out_valid
+     - x 121.116 to 124.284
+     - in name order
+   * - east
+     - eq_data_i[59:0], eq_valid[9:0], eq_data_q[59:0]
+     - y 95.676 to 101.340, 92.508 to 93.372, 82.524 to 88.188
+     - 101.340, 93.372, 88.188
+   * - south
+     - scan_in[15:0], scan_out[15:0]
+     - x 4.092 to 5.532, 158.076 to 159.516
+     - 5.532, 159.516
+   * - south
+     - APB, scheduler, resets, clocks, scan_mode, scan_en
+     - x 84.060 to 84.444 and 113.436 to 122.364, clk_dsp at 120.060
+     - see the pin map
+   * - west
+     - adc_data_i[95:0], adc_data_q[95:0]
+     - y 103.548 to 112.668, 82.428 to 91.548
+     - 112.668, 91.548
+
+The ADC, equalizer and scan buses keep the bit order of leeboard_tr. The ADC
+and equalizer spans lie 20.7 to 26.9 um higher in the taller band, and the
+partner span, clk_dsp and scan_out have moved about 27 um east with the
+die's middle. The partner pins keep their name order, so with Y directly
+north of X and mirrored (MX), as in Placing the two instances, each
+partner_out pin lies 1.632 um from the partner_in pin of the same bit on
+the other instance, for all 17 pairs.
+
+The south cluster is where the levels differ. Only the five APB inputs that
+the block does not read (apb_paddr[1:0], apb_pprot[2:0]) stand apart at
+x 84.060 to 84.444 um. At leeboard_tr the unread apb_pwdata[31:24] stood
+with them, but the low coefficient half of leeboard_tr6 reads all 32 bits.
+The order inside the cluster has changed as well (pclk and scan_en lie east
+of clk_dsp at leeboard_tr6 and west of it at leeboard_tr). Take each cluster
+pin from the pin map of this level, which ``make pin-map LEVEL=leeboard_tr6``
+writes to build/leeboard_tr6/integration/pin_map.tsv.
+
+M7 reserve and power feed
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The M7 reserve and the grid follow the rules of leeboard_tr. Stripe n of the
+reserve covers x = 6.144 n to 6.144 n + 2.016 um over the full height, here
+for n = 0 to 39, and the last stripe holds 7 tracks from x = 239.616 um to
+the east edge. The feed points assume the same bump array, centred on the
+die. The VDD bumps sit at
+x = 7.542 + 50 i and y = 30.110 + 50 j um, and the VSS bumps at
+x = 32.542 + 50 i and y = 5.110 + 50 j um, for i = 0 to 4 and j = 0 to 3.
+Each bump feeds the two M9 straps of its net under it at three points 6 um
+apart, or two near the die edge. ``make pdn LEVEL=leeboard_tr6`` writes the
+points to signoff/leeboard_tr6.power_sources.toml, and ``make signoff``
+compares them with the grid.
+
+.. list-table:: M7 reserve and feed points by level
+   :header-rows: 1
+
+   * - Item
+     - leeboard_tr
+     - leeboard_tr6
+   * - reserved M7 stripes
+     - 31
+     - 40
+   * - reserved M7 tracks, none used by the block
+     - 988 of 2,908 (34.0%)
+     - 1,255 of 3,751 (33.5%)
+   * - feed points per rail, all on M9 (bumps)
+     - 64 (12)
+     - 110 (20)
+
+Coefficient load at six taps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A coefficient word of leeboard_tr6 holds six taps in 48 bits and takes two
+APB writes, the low half first. Load in ASLEEP with BROADCAST set, as for
+leeboard_tr, and write both halves of word n = 128 profile + phase before
+the next phase. Both writes need apb_pstrb 4'hF, and each crosses to clk_dsp.
+
+.. list-table:: Accesses for one word (profile 1, phase 3, so n = 131)
+   :header-rows: 1
+
+   * - Access
+     - Address
+     - apb_pwdata
+     - Outcome
+   * - low half, COEF
+     - 0x400 + 4n (0x60C)
+     - taps 3 to 0, tap i in bits 8i+7:8i
+     - OKAY, the half is staged and no macro is written
+   * - high half, COEF_HIGH
+     - 0x800 + 4n (0xA0C)
+     - tap 5 in 15:8, tap 4 in 7:0, bits 31:16 ignored
+     - OKAY, the word goes into the macros that COEF_SEL selects at this write (all twenty with BROADCAST), bits 63:48 as 0
+
+A read of 0x60C returns taps 3 to 0 of the selected macro, and a read of
+0xA0C returns taps 5 and 4 in bits 15:0 with 0 above. Reads and accesses to
+other registers between the halves leave the staged half in place, and a
+second low-half write replaces it. A high-half write with no low half
+staged, or with the low half of another word, ends with PSLVERR and writes
+nothing. Any high-half write that reaches the clk_dsp side empties the
+staging register whatever its outcome, so after PSLVERR you must write both
+halves again. A refused write leaves the table-complete flags alone, so the
+load goes on with the same phase.
+
+A wake, rst_dsp_n or presetn between the halves discards the staged half,
+and the next high-half write ends with PSLVERR. A low-half write that meets the start of a wake still ends OKAY
+with its half discarded, and no register shows a staged half, so judge each
+word by its high-half response. rst_dsp_n also clears both table-complete
+flags, and the load then starts again at phase 0. Any COEF or COEF_HIGH
+access outside ASLEEP ends with PSLVERR, as does a write with apb_pstrb
+other than 4'hF, which leaves a staged half in place. STATUS counts only
+completing broadcast writes, in phase order as at leeboard_tr. The full list
+of outcomes is in the leeboard-TR interface description (Coefficient words
+at six taps).
+
+Scan chains at six taps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+leeboard_tr6 has the 16 chains and scan ports of leeboard_tr. The lengths
+below are those of the first full pass
+(build/leeboard_tr6/flow/scan_chains.txt). The chains are stitched by
+location and can change slightly with the closure database, so use the list
+of the build whose netlist you test.
+
+.. list-table:: Chain lengths
+   :header-rows: 1
+
+   * - Chains
+     - leeboard_tr6, first full pass
+     - leeboard_tr, release 1.1
+   * - 0 to 2, 4 to 10, 12 to 14
+     - 437
+     - 296
+   * - 3, 11
+     - 436
+     - 297
+   * - 15 (pclk)
+     - 85
+     - 68
+
+The clk_dsp chains other than 3 and 11 have an odd length and return their
+pattern inverted. tests/scan_shift passed a pattern through all 16 chains of
+the final netlist, and each of the 183 output-port registers ends its chain
+or feeds a scan input within 10 um.
+
+Timing and power at the ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+leeboard_tr6 is timed with the constraints of leeboard_tr, so the port
+budgets apply unchanged, and you budget the top to the same 108.2 ps of
+partner wire. The values below are those of the first full pass (final.odb
+sha256 aeaffebcf6519e18), and the release run's figures will replace them
+row by row.
+
+.. list-table:: Port slack and power, first full pass of leeboard_tr6 (final.odb sha256 aeaffebcf6519e18)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - setup slack of partner_out ports at SS
+     - 159.5 ps
+     - make partner-slack LEVEL=leeboard_tr6
+   * - setup slack of partner_in ports at SS
+     - 91.8 ps
+     - same
+   * - setup slack of equalizer outputs at SS
+     - 175.5 ps
+     - same
+   * - power, 9 GBd workload at TT, sign-off convention
+     - 68.02 mW (SRAMs 49.96 mW)
+     - signoff run, power check
+   * - power, 4.5 GBd burst at TT, odd lanes gated
+     - 64.73 mW
+     - make half-rate-power LEVEL=leeboard_tr6
+   * - power, sleep gap at TT
+     - 5.037 mW
+     - make sleep-power LEVEL=leeboard_tr6
+
+The partner outputs keep less than the 170 ps that release 1.1 of leeboard_tr
+holds for itself. The inputs are limited by partner_in_error[6], whose input
+buffer ended as an HB3xp67 (86.6 ps) after the clock tree stage's extra
+input hold margin.

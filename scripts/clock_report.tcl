@@ -200,8 +200,13 @@ if {$routed} {
   set parasitics "extracted from the routing"
 } else {
   puts "estimating parasitics from the placement"
-  estimate_parasitics -placement
   set parasitics "estimated from the placement"
+  # Estimate clock wires on one layer, as the tree stage does, when CLOCK_WIRE_LAYER names it
+  if {[info exists ::env(CLOCK_WIRE_LAYER)] && $::env(CLOCK_WIRE_LAYER) ne ""} {
+    set_wire_rc -clock -layer $::env(CLOCK_WIRE_LAYER)
+    set parasitics "estimated from the placement, clock wires on $::env(CLOCK_WIRE_LAYER)"
+  }
+  estimate_parasitics -placement
 }
 
 # Read the functional constraints on the built tree

@@ -12,11 +12,12 @@ CLOCK_PICTURE ?= runs/clock_tree.png
 layout-report layout-report-bad: NETLIST ?= $(FLOW_BUILD)/1_synth.v
 
 # Both corners always run, so that one failing corner still leaves the other's report.
+# On a database without routing, CLOCK_WIRE_LAYER=M5 estimates the clock wires as the tree stage does.
 clock-report:
 	@mkdir -p $(REPORT_DIR) $(REPORT_LOG_DIR)
 	status=0; \
 	for corner in SS FF; do \
-	  CORNER=$$corner REPORT_DB=$(DB) REPORT_FILE=$(REPORT_DIR)/clock_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
+	  CORNER=$$corner REPORT_DB=$(DB) REPORT_FILE=$(REPORT_DIR)/clock_$$corner.rpt FLOW_HOME=$(FLOW_HOME) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
 	    $(REPORT_OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(REPORT_LOG_DIR)/clock_report_$$corner.log || status=1; \
 	done; \
 	exit $$status
