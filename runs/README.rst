@@ -225,3 +225,12 @@ own report.
      - router 0 in the route and both ECO rounds; SIGNOFF FAIL, 26 checks passed, crossings (entry added since), electrical (3 pins) and record (no row) failed; a second whole run with the entry and --record passed 27 and failed electrical; own clock report missed region skew and port-register spread
      - 9,414 (signoff)
      - tr6_first_pass.rst
+   * - leeboard_tr6 closure: output buffers at the pins, capacitance margin, eight clock tree trials on the first pass's global placement
+     - clock tree, global route
+     - +19.1 after the tree, -0.7 after global route
+     - not measured
+     - +6.1 after the tree, -3.1 after global route (both at FF, flow)
+     - 0
+     - not run
+     - not measured
+     - tr6_closure.rst

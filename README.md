@@ -31,27 +31,28 @@ against 19.24 mW in 1.0.1, 76.72 mW in all, 6,162 um2 of cells against
 7,055 um2, setup +18.2 ps at SS and hold +8.4 ps at FF, with its abstract
 byte for byte that of 1.0.1 and no dead logic.
 
-**leeboard_tr6: first full pass to GDS, not signed off.** Its RTL is
+**leeboard_tr6: closure pass in progress on main, not signed off.** Its RTL is
 frozen at the RTL of commit afb2a61 with its outline, die 240.084 x 185.220
-um and core 237.924 x 183.060 um. The first full pass, the flow of commit
-61da40a (runs/tr6_first_pass.rst), reached a routed, filled GDS with setup
-+14.3 ps at SS and hold +6.7 ps at FF at sign-off, 68.02 mW and 9,414 um2
-of cells. Its first whole `signoff run signoff/leeboard_tr6.toml` ended
-SIGNOFF FAIL on three checks: crossings (a missing entry for the
-staged-half flag), electrical (two output-port buffers at 0.344 and 0.333 ns
-of slew against 0.32 ns, one net at 24.3 fF against 23.04 fF) and record (no
-row yet). A second whole run on the same database, with the crossing entry
-and `--record` (runs/signoff.csv), passed 27 checks and failed electrical
-alone. That miss and two of the own clock targets stand in signoff/pending
-with their figures. Its closure, hand-off views and release come after.
-
-## Releases
-
-| Release | Commit | Database | Build and sign-off |
-|---|---|---|---|
-| 1.0 | a8c485b | the flow of that commit | `git checkout a8c485b`, then `make signoff SIGNOFF_FLAGS=--release` (runs/release.rst, 3 h 5 min) |
-| 1.0.1 | 07e6867 | 1.0 after the metal-only scan ECO of eco/ | `git checkout 07e6867`, then `make signoff SIGNOFF_FLAGS=--release`, which builds 1.0, applies the ECO and signs off both configurations (runs/release_1.0.1.rst, 2 h 53 min) |
-| 1.1 | 8d98d98 | the flow of that commit | `git checkout 8d98d98`, then `make signoff SIGNOFF_FLAGS=--release` (runs/release_1.1.rst, 3 h 4 min) |
+um and core 237.924 x 183.060 um, now a locked die_area_um2 goal. The first
+full pass, the flow of commit 61da40a (runs/tr6_first_pass.rst), reached a
+routed, filled GDS with setup +14.3 ps at SS and hold +6.7 ps at FF at
+sign-off, 68.02 mW and 9,414 um2 of cells. Its whole `signoff run
+signoff/leeboard_tr6.toml`, run twice on that database, failed electrical
+(two output-port buffers at 0.344 and 0.333 ns of slew against 0.32 ns, one
+net at 24.3 fF against 23.04 fF), and its own clock report missed the
+region-skew and port-register shares of the skew budget. The flow on main
+fixes each miss where it was made (runs/tr6_closure.rst): every output port
+gets a BUFx4 at its pin with its port net kept from repair, every
+repair_design keeps a 12% capacitance margin, the clock tree gives the port
+registers runs of their own and balances each leaf's clusters, SRAMs and
+the pclk tree. Judged at placement, that tree reads region skew 27.4 ps,
+port registers 8.1 ps, SRAM lead -1.6 ps and insertion 327.0 ps at SS
+(the first pass's tree: 33.1, 12.9, -16.2 and 303.0 ps by the same
+estimate), and global route ends with no overflow at -0.7 ps of setup and
+-3.1 ps of hold before the detailed route. The routed database, its
+sign-off run, the hand-off views (views/2.0) and release 2.0 come after;
+signoff/pending keeps the first pass's misses until a routed database
+shows them closed.
 
 Every release of leeboard_tr is built from its own commit, and each
 release's views stay in views/1.0, views/1.0.1 and views/1.1. The commits
@@ -61,7 +62,7 @@ build/leeboard_tr/, so main is not the place to rebuild release 1.1.
 On main, `make signoff` judges one level, the one that `LEVEL` names, by
 default leeboard_tr6: it builds that level to GDS, runs `signoff run
 signoff/LEVEL.toml` whole and then the project's own checks on the same
-final database. For leeboard_tr6 that is the first full pass below. On
+final database. For leeboard_tr6 the last whole run is the first full pass below. On
 main, leeboard_tr is judged by `make test`, as CI runs it: its function
 checks (sign-off bench, coverage, mutants, the own simulations) and its
 flow through global placement with the floorplan check and `signoff run
@@ -197,12 +198,12 @@ the `signoff` command, which is the project's sign-off.
 |---|---|
 | `make -k -j3 -Oline test` | the test command, as CI runs it: once, the model tests, the model-against-RTL cross-check with its check of the NCO sums and its failing copy, the bench's own RTL faults (tb/faults) and the dead-logic check's own tests; then for each level in its own make, side by side, `signoff run --only lock,design,bench,coverage,mutants`, the bench with every regional clock gate watched in sleep (tests/sleep_gates) and with the held crossing buses watched (tests/crossing_hold), each with its failing cases, the loop-latency simulation (with a half-written table that must fail at six taps), the four-state reset simulation on the RTL, the flow through global placement with the floorplan check and its two failing cases, `signoff run --early` on the placed database, and the scan shift simulation on the placed chains |
 | `make LEVEL=leeboard_tr6 synth floorplan pdn scan global-place place cts global-route route vt-swap eco eco2 final` | the flow stages of a level (leeboard_tr6 by default, or leeboard_tr), each saving a database in build/LEVEL/flow/; `final` also writes final.def, final.v and final.gds |
-| `make signoff` | builds the level to GDS, runs `signoff run signoff/LEVEL.toml` whole, then the project's own checks below, and fails if any part fails; for leeboard_tr it also writes the views and compares the Liberty models with the block; `SIGNOFF_FLAGS=--release` makes it the release run |
-| `make views` | the hand-off views in build/LEVEL/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 |
-| `make views-compare` | the Liberty models against the block's own timing at ADC, partner and equalizer ports (runs/model_comparison.rst) |
-| `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, doc/clock_report.rst from it, and the picture of the clk_dsp tree (`DB=` picks the database) |
+| `make signoff` | builds the level to GDS, writes its views and compares the Liberty models with the block, runs `signoff run signoff/LEVEL.toml` whole, then the project's own checks below, and fails if any part fails; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make views` | the hand-off views in build/LEVEL/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 (leeboard_tr) or views/2.0 (leeboard_tr6) |
+| `make views-compare` | the Liberty models against the block's own timing at ADC, partner and equalizer ports (runs/model_comparison.rst, runs/tr6_model_comparison.rst), with its failing cases in `make views-compare-bad` |
+| `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, doc/clock_report.rst from it, and the picture of the clk_dsp tree (`DB=` picks the database; `CLOCK_WIRE_LAYER=M5` estimates an unrouted tree's wires as the tree stage does) |
 | `make layout-report` | SLVT share, the frozen outline and aspect, M7 reserve use and signal layers; `make layout-report-bad` shows it failing on a core one row lower |
-| `make scan-hops`, `make port-slack` | every output-port register at a chain end or within 10 um of the scan input it drives, and partner output setup slack at SS of at least 170 ps, each with a failing case |
+| `make scan-hops`, `make port-slack` | every output-port register at a chain end or within 10 um of the scan input it drives, and partner setup slack at SS (outputs at least 170 ps at leeboard_tr, outputs and inputs at least 0 ps at leeboard_tr6, where no earlier release sets a figure), each with a failing case |
 | `make dead-logic` | the cells of build/LEVEL/flow/final.v that constants, propagated across module boundaries, leave constant or unobserved (scripts/dead_logic.py) |
 | `make power-split` | power and cell area by unit and class from the sign-off power report, netlist and SPEF (scripts/power_split.py) |
 | `make sleep-power`, `make half-rate-power`, `make full-rate-power` | gate-level power at TT in the sleep gap, at 4.5 GBd with the odd lanes gated and at 9 GBd, with their own gate and lane checks; `make sleep-power-limit` holds the gap to 5.361 mW |
@@ -227,43 +228,44 @@ stage reruns only when the content of its inputs changes.
 
 - doc/specification.rst: the function, arithmetic and cycle timing, floorplan and clocking of both levels.
 - doc/interface.rst: ports, registers and the outcome wherever requests meet, with the two-access coefficient words of leeboard_tr6.
-- doc/integration.rst: placing, connecting, clocking and powering the two instances of leeboard_tr release 1.1 in the ONU DSP.
+- doc/integration.rst: placing, connecting, clocking and powering the two instances of leeboard_tr release 1.1 in the ONU DSP, and a section on leeboard_tr6 with the first pass's figures.
 - doc/clock_report.rst: the clock report of the leeboard_tr release 1.1 development database at SS and FF against every clock target.
 - doc/design_review.rst: the review findings and the test or run for each.
 - views/1.0, views/1.0.1, views/1.1: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`.
-- runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst and runs/tr6_first_pass.rst for leeboard_tr6.
-- signoff/pending: the misses of leeboard_tr6's first full pass, each with its figure.
+- runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst and runs/tr6_closure.rst for leeboard_tr6.
+- signoff/pending: the misses of leeboard_tr6's first full pass, each with its figure, kept until a routed database of the closure flow is signed off.
 
 ## Open items
 
 ### leeboard_tr6
 
-- Electrical: two output-port buffers (output7258 and output7266,
-  HB1xp67 after hold repair) drive their ports at 0.344 and 0.333 ns of
-  slew against 0.32 ns at SS, and u_window_q/_11180_/Y loads 24.3 fF
-  against 23.04 fF at FF (signoff/pending). The flow's slew repair only
-  upsizes within a cell family.
-- Clock: the u_gate_window_q and always-on regions spread 41.1 ps at SS
-  against the 35 ps share, and the port registers lie 17.4 ps from their
-  mean against 15 ps (signoff/pending, own rows). Insertion, skew, trunk,
-  gate matching and the gated share meet their targets.
-- The first ECO round's hold buffers on the held request bus took setup
-  from +5.9 to -38.9 ps on its own route, and the second round brought it
-  back to +14.3 ps; the same free-scan_en cause as in release 1.1.
+- Electrical (signoff/pending): the first pass's two output-port buffers
+  over the slew limit and the window net over its fast-corner capacitance
+  limit are fixed in the placement stage and in every repair_design of the
+  flow on main, and the slew repair found no violation left after global
+  route. They stay pending until a sign-off run on a routed database passes.
+- Clock (signoff/pending, own rows): the tree on main meets every target at
+  placement by the M5 estimate (region skew 27.4 ps, port registers 8.1 ps
+  at SS). The first pass's route added about 8 ps of region skew in the
+  long regions, so the routed figures may still come close to the 35 and
+  15 ps shares.
+- Hold at the ADC inputs: with the port registers at their mean arrival,
+  from which the input budgets count, the tree stage adds 192 hold buffers
+  on the ADC input nets and 1,054 in all (623 in the first pass). The
+  request bus now takes 34 hold buffers in u_apb instead of 135, since the
+  pclk tree is padded to the clk_dsp target.
 - The selectors of lanes 0 and 9 span 23 samples, not 24: lane 0's reach is
   bounded by the drop limit and the largest pointer, lane 9's by the end of
   W1, and every reachable start is covered (doc/specification.rst).
-- No hand-off views, model comparison, full-rate power window or sleep-gap
-  limit at six taps yet. flow/layout_image.py still reads the 256x32
-  macro's LEF, so the flow's own pictures of leeboard_tr6 draw its macros
-  as empty boxes (runs/tr6_layout.png comes from scripts/layout_picture.py).
-- Partner ports at SS (`make partner-slack` on the final database): outputs
-  159.5 ps, below the 170 ps that release 1.1 of leeboard_tr holds for
-  itself, and inputs 91.8 ps (release 1.1: 24.1 ps, 1.0.1: 165.7 ps). The
-  input buffer of partner_in_error[6] ended as an HB3xp67 (86.6 ps) after
-  the tree stage's extra input hold margin, and the port register's clock
-  arrives 49 ps before the mean arrival that the port budget counts from,
-  which is the port-register spread above.
+- No hand-off views of leeboard_tr6 are committed yet (views/2.0 comes from
+  the routed closure database), no full-rate power window and no sleep-gap
+  limit at six taps; `make sleep-power-limit` reports the gap without a
+  verdict there.
+- Partner ports of the first pass at SS: outputs 159.5 ps, inputs 91.8 ps.
+  The port-slack check holds both at 0 ps or more at six taps, and the
+  model comparison on the first pass's database missed the 3 ps limit at
+  the partner outputs by up to 1.95 ps, since their buffers stood about
+  108 um from their pins; the buffers now stand at the pins.
 
 ### leeboard_tr
 
