@@ -125,5 +125,10 @@ full-rate-power-bad:
 	  $(INTEGRATION_DIR)/sleep/full_bad.log
 	@echo "the full-rate power check failed on gated odd lanes, as it must"
 
+# Each level keeps its own picture
+LAYOUT_PICTURE_leeboard_tr := runs/layout.png
+LAYOUT_PICTURE_leeboard_tr6 := runs/tr6_layout.png
+LAYOUT_PICTURE ?= $(LAYOUT_PICTURE_$(LEVEL))
 layout-picture:
-	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 $(INTEGRATION_DEF) runs/layout.png
+	@test -n "$(LAYOUT_PICTURE)" || { echo "no layout picture named for $(LEVEL)"; exit 1; }
+	$(PYTHON_EXE) scripts/layout_picture.py $(FLOW_HOME)/platforms/asap7 $(INTEGRATION_DEF) $(LAYOUT_PICTURE)
