@@ -8,6 +8,8 @@ REPORT_LOG_DIR ?= $(FLOW_BUILD)/logs
 clock-report clock-doc clock-report-bad layout-report layout-report-bad: DB ?= $(FLOW_BUILD)/final.odb
 clock-picture: DEF ?= $(FLOW_BUILD)/final.def
 CLOCK_DOC ?= doc/clock_report.rst
+CLOCK_DOC_SCRIPT = $(PYTHON_EXE) scripts/clock_doc.py --spec doc/specification.rst
+clock-report-bad: CLOCK_DOC_OTHER = $(filter-out $(LEVEL),leeboard_tr leeboard_tr6)
 CLOCK_PICTURE ?= runs/clock_tree.png
 layout-report layout-report-bad: NETLIST ?= $(FLOW_BUILD)/1_synth.v
 
@@ -38,12 +40,13 @@ layout-report-bad:
 	grep "FAIL  outline" $(REPORT_LOG_DIR)/layout_report_bad.log
 	@echo "layout report failed on the lower core, as it must"
 
-# The document is written only when both corners meet every target.
+# The level's part of the document is written only when both corners meet every target, and the other level's part is kept as it is.
 clock-doc: clock-report
-	$(PYTHON_EXE) scripts/clock_doc.py --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
-	  --spec doc/specification.rst --target $@ --out $(CLOCK_DOC)
+	$(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
+	  --target $@ --out $(CLOCK_DOC)
 
-# The report must fail on the placed database, which has no clock tree, on a tree with one leaf driver shrunk, and on the finished tree judged against a leaf-means limit that it cannot meet, and it must refuse to loosen a limit. The document must refuse a report with a missed target.
+# The report must fail on the placed database, which has no clock tree, on a tree with one leaf driver shrunk, and on the finished tree judged against a leaf-means limit that it cannot meet, and it must refuse to loosen a limit. The document must refuse a report with a missed target and an other level's part that has lost its end comment or both its comments, and leave the file as it was.
+# The damaged cases first write a stand-in part for the other level from this level's reports, so that they need no build of the other level.
 clock-report-bad:
 	@mkdir -p $(REPORT_DIR)/bad $(REPORT_LOG_DIR)
 	@echo "clock report on the placed database"
@@ -61,12 +64,34 @@ clock-report-bad:
 	grep "^FAIL\|CHK-0032" $(REPORT_LOG_DIR)/clock_report_weak.log
 	@echo "clock document from a report with a missed skew target"
 	sed 's/^PASS  skew /FAIL  skew /' $(REPORT_DIR)/clock_SS.rpt > $(REPORT_DIR)/bad/clock_SS_skew.rpt
-	if $(PYTHON_EXE) scripts/clock_doc.py --slow $(REPORT_DIR)/bad/clock_SS_skew.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
-	    --spec doc/specification.rst --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_bad.log; then \
+	cp $(CLOCK_DOC) $(REPORT_DIR)/bad/clock_report.rst
+	if $(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/bad/clock_SS_skew.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
+	    --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_bad.log; then \
 	  echo "clock document accepted a missed target"; exit 1; \
 	fi
 	grep "misses skew" $(REPORT_LOG_DIR)/clock_doc_bad.log
-	test ! -e $(REPORT_DIR)/bad/clock_report.rst
+	cmp $(CLOCK_DOC) $(REPORT_DIR)/bad/clock_report.rst
+	@echo "clock document beside a $(CLOCK_DOC_OTHER) part without its end comment"
+	cp $(CLOCK_DOC) $(REPORT_DIR)/bad/clock_report_stand_in.rst
+	$(CLOCK_DOC_SCRIPT) --level $(CLOCK_DOC_OTHER) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
+	  --target $@ --out $(REPORT_DIR)/bad/clock_report_stand_in.rst > $(REPORT_LOG_DIR)/clock_doc_stand_in.log
+	sed '/^\.\. clock-doc end $(CLOCK_DOC_OTHER)$$/d' $(REPORT_DIR)/bad/clock_report_stand_in.rst > $(REPORT_DIR)/bad/clock_report_no_end.rst
+	cp $(REPORT_DIR)/bad/clock_report_no_end.rst $(REPORT_DIR)/bad/clock_report.rst
+	if $(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
+	    --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_no_end.log; then \
+	  echo "clock document replaced a part beside one without its end comment"; exit 1; \
+	fi
+	grep "the $(CLOCK_DOC_OTHER) part has no end comment" $(REPORT_LOG_DIR)/clock_doc_no_end.log
+	cmp $(REPORT_DIR)/bad/clock_report_no_end.rst $(REPORT_DIR)/bad/clock_report.rst
+	@echo "clock document beside a $(CLOCK_DOC_OTHER) part without its begin and end comments"
+	sed '/^\.\. clock-doc \(begin\|end\) $(CLOCK_DOC_OTHER)$$/d' $(REPORT_DIR)/bad/clock_report_stand_in.rst > $(REPORT_DIR)/bad/clock_report_no_part.rst
+	cp $(REPORT_DIR)/bad/clock_report_no_part.rst $(REPORT_DIR)/bad/clock_report.rst
+	if $(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
+	    --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_no_part.log; then \
+	  echo "clock document replaced a part beside one without its comments"; exit 1; \
+	fi
+	grep "lists a $(CLOCK_DOC_OTHER) part, but its begin and end comments are missing" $(REPORT_LOG_DIR)/clock_doc_no_part.log
+	cmp $(REPORT_DIR)/bad/clock_report_no_part.rst $(REPORT_DIR)/bad/clock_report.rst
 	@echo "clock report on $(DB) with the leaf-means limit tightened to 5 ps"
 	if CLOCK_LIMITS="leaf_means 5" CORNER=SS REPORT_DB=$(DB) REPORT_FILE=$(REPORT_DIR)/bad/leaf_means_SS.rpt FLOW_HOME=$(FLOW_HOME) \
 	    $(REPORT_OPENROAD) scripts/clock_report.tcl > $(REPORT_LOG_DIR)/clock_report_leaf_means.log 2>&1; then \
@@ -75,12 +100,13 @@ clock-report-bad:
 	grep "^FAIL  leaf_means .* <=   5 ps" $(REPORT_LOG_DIR)/clock_report_leaf_means.log
 	grep "CHK-0032" $(REPORT_LOG_DIR)/clock_report_leaf_means.log
 	@echo "clock document from that report"
-	if $(PYTHON_EXE) scripts/clock_doc.py --slow $(REPORT_DIR)/bad/leaf_means_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
-	    --spec doc/specification.rst --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_leaf_means.log; then \
+	cp $(CLOCK_DOC) $(REPORT_DIR)/bad/clock_report.rst
+	if $(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/bad/leaf_means_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
+	    --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_leaf_means.log; then \
 	  echo "clock document accepted a missed leaf-means share"; exit 1; \
 	fi
 	grep "misses leaf_means" $(REPORT_LOG_DIR)/clock_doc_leaf_means.log
-	test ! -e $(REPORT_DIR)/bad/clock_report.rst
+	cmp $(CLOCK_DOC) $(REPORT_DIR)/bad/clock_report.rst
 	@echo "clock report asked to loosen the leaf-means limit"
 	if CLOCK_LIMITS="leaf_means 30" CORNER=SS REPORT_DB=$(DB) REPORT_FILE=$(REPORT_DIR)/bad/loose_SS.rpt FLOW_HOME=$(FLOW_HOME) \
 	    $(REPORT_OPENROAD) scripts/clock_report.tcl > $(REPORT_LOG_DIR)/clock_report_loose.log 2>&1; then \
@@ -88,7 +114,7 @@ clock-report-bad:
 	fi
 	grep "CHK-0036" $(REPORT_LOG_DIR)/clock_report_loose.log
 	test ! -e $(REPORT_DIR)/bad/loose_SS.rpt
-	@echo "all six failed on the bad inputs, as they must"
+	@echo "all eight failed on the bad inputs, as they must"
 
 clock-picture:
 	@mkdir -p $(REPORT_LOG_DIR)
