@@ -185,6 +185,7 @@ $(STAMPS)/vt-$(VT_HASH): $(STAMPS)/route-$(ROUTE_HASH)
 # Timing ECO
 # Repair of slew, setup and hold on the routed, Vt-recovered database, with an incremental route of the changed nets and their neighbours, in two rounds.
 # The first round repairs on the Vt recovery's extraction. Its new cells' wires are only estimated there, and the route of its hold buffers took 7.4 ps of setup from the pclk to clk_dsp bound (+16.9 ps before the route, +9.5 ps after), so the second round repairs again on the extraction of the first round's route, where every wire is known.
+# A round that changes no cell keeps its input database and is not routed: asked to reroute nothing in the closure pass of leeboard_tr6, the router reported 82 M1 to M3 spacing violations on the first round's unchanged wires, which that round's own route had ended with none, and repeated them in every iteration.
 # The route can stop with DRT-1231 on a pin of a net that the round did not touch. Each such pin goes into the round's access-pin list and the route runs again from the same placed database with that pin's whole net rerouted; a pin that comes back, or more than ECO_ROUTE_ATTEMPTS attempts, stops the stage.
 
 ECO_HASH := $(call content_hash,$(VT_HASH),flow/eco.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
@@ -196,6 +197,9 @@ define eco_round
 	$(FLOW_ENV) ECO_IN_DB=$(2) ECO_IN_SPEF=$(3) ECO_PLACED=$(4) ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(7) \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
 	rm -f $(FLOW_BUILD)/$(1)_access_pins.txt $(FLOW_BUILD)/logs/$(1)_route_*.log
+	if grep -q "^ECO: 0 cells new, resized or moved" $(FLOW_BUILD)/logs/$(1).log; then \
+	  echo "$(1) changed no cell, so it keeps its input database"; cp $(2) $(5); exit 0; \
+	fi; \
 	pins=$(FLOW_BUILD)/$(1)_access_pins.txt; \
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	  log=$(FLOW_BUILD)/logs/$(1)_route_$$attempt.log; \

@@ -234,3 +234,12 @@ own report.
      - not run
      - not measured
      - tr6_closure.rst
+   * - leeboard_tr6 closure pass: the flow of 1088926 (tree), route to GDS, second ECO round kept without a route
+     - GDS, own checks, signoff run
+     - -7.9 after the route, +17.5 after the first ECO round's route (final)
+     - not measured
+     - -2.3 after the route, +7.7 after the first ECO round's route (flow, FF)
+     - 0
+     - router 0 in the route and the first ECO round; the second round's unneeded route repeated 82 spacing violations and was stopped; own clock report missed region skew 36.8 ps and port registers 16.7 ps
+     - not measured
+     - tr6_closure.rst

@@ -192,3 +192,108 @@ added 30 buffers and 140 hold buffers, and left -0.7 ps of setup and
 -3.1 ps of hold on the routed estimate, against -11.4 and -3.8 ps in the
 first pass. The slew repair found no violation left, where the first pass
 still had both apb_prdata ports over the limit at this stage.
+
+Detailed route and threshold voltage
+------------------------------------
+
+The router needed eight iterations and 60 minutes at 12 threads (37,543
+violations after the first, 275 after the fourth, none after the eighth),
+with 34.6 GB at its peak. On the extraction of the routed wires setup read
+-7.9 ps and hold -2.3 ps, against +5.9 and -3.5 ps in the first pass. The
+threshold-voltage recovery swapped 20,911 SLVT cells to LVT without moving
+the worst setup path, which took the SLVT share from 33.1% to 7.95%.
+
+Timing ECO
+----------
+
+The first ECO round repaired on the recovery's extraction: 9 slew and
+capacitance buffers, one resized cell and 135 hold buffers (200 in the first
+pass), after which the estimate read +17.5 ps of setup and +8.0 ps of hold,
+with 147 cells new, resized or moved and 1,980 nets to reroute.
+Its route passed at the first attempt, with no DRT-1231 stop (7,360
+violations after the first iteration, none after the fifth). On the
+extraction of that route setup read +17.5 ps and hold +7.7 ps, where the
+first pass's first round had lost 54 ps of setup to -38.9 ps on its hold
+buffers on the request bus. The route took 32 minutes. The second round
+found no setup or hold to repair at its margins of 15 and 4 ps and one net
+inside the 12% capacitance margin, which repair_design left, so it changed
+no cell, and its route only rechecked the wires.
+
+Since the second round changed no cell, the router had nothing to reroute,
+yet it reported 82 M1 to M3 spacing violations on the first round's wires
+(67 on M2) in each of its first four iterations, with the wire length
+unchanged. That route was stopped, and a round that changes no cell now
+keeps its input database without a route (the Makefile's ECO round). The
+final database is the first round's, filled (final.odb sha256
+9586520e880fee3f).
+
+Routed clock and ports
+----------------------
+
+The clock report on the final database (``make clock-report``, extracted
+parasitics) misses two shares of the skew budget by less than 4 ps, where
+the placement estimate had met them with 7 ps to spare:
+
+.. list-table:: Clock targets on the routed database (SS, FF)
+   :header-rows: 1
+
+   * - Target
+     - Limit (ps)
+     - First pass
+     - Closure pass
+   * - insertion
+     - 350
+     - 308.8, 218.4
+     - 338.7, 234.4
+   * - region skew, worst region
+     - 35
+     - 41.1, 39.3
+     - 36.8, 35.3 (always-on, 298.2 to 335.0 ps at SS)
+   * - port registers from their mean
+     - 15
+     - 17.4, 15.7
+     - 16.7, 18.8
+   * - leaf means
+     - 25
+     - 14.7, 11.1
+     - 19.5, 21.1
+   * - SRAM lead
+     - 5
+     - -14.3, -8.8
+     - -2.8, -5.0
+
+The route added 13 ps to the always-on region and 6 ps to window Q against
+the placement estimate, more than the 7 to 8 ps that it added on the first
+pass's tree. The port registers split by leaf: the ADC registers of window
+Q sit 11.7 ps after the port mean on average (u_window_q/port_a[69] +16.7 ps
+at SS), and those of the always-on leaf (u_loop partner registers, u_sleep
+handshakes) 13 to 15 ps before it, while the equalizer registers sit 6 ps
+before it. Each leaf's port runs were aimed at the middle of their own
+leaf's cluster window, which the route then moved differently per leaf.
+
+Partner slack moved the other way from the first pass: inputs 107.3 ps
+(91.8), but outputs 38.4 ps (159.5) and equalizer outputs 166.1 ps (175.5).
+With the output buffer at the pin, the 100 um from a partner register near
+the timing core to the north edge is driven by the register itself, and no
+repair touched that path, since it kept more than its margin. Both partner
+figures keep the 0 ps that the port-slack check holds at six taps, but the
+outputs lost most of the present-slack allowance.
+
+Other checks on the final database: scan hops 183 output-port registers,
+none over 10 um; layout report SLVT 7.9% (6,603 of 83,161 cells), outline
+held, M7 reserve free, no signal above M7.
+
+What this pass leaves
+---------------------
+
+- The two clock shares above, each one attempt after the first pass. The
+  next attempt has to aim each leaf's port runs at the port registers'
+  common mean instead of their own leaf's window, and to hold the
+  always-on and window leaves to the window on routed wires, which a
+  clock ECO on the routed database (pads ahead of the early port runs and
+  clusters) can do without a new tree.
+- The partner output slack: the output buffer belongs at the pin for the
+  port's slew, and the long wire before it needs a driver of its own near
+  the register.
+- Hand-off views, the model comparison, the clock document and the release
+  run of leeboard_tr6 were not run on this database.

@@ -18,7 +18,7 @@ its own build folder (build/LEVEL/):
 | `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98) |
 | `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | first full pass to GDS, not signed off |
 
-The picture shows leeboard_tr6 after its first full pass. The leeboard_tr
+The picture shows leeboard_tr6's closure pass (final.odb sha256 9586520e880fee3f). The leeboard_tr
 picture of release 1.1 is runs/layout.png.
 
 **leeboard_tr: release 1.1 is commit 8d98d98, signed off.** It recovers power and area
@@ -31,28 +31,28 @@ against 19.24 mW in 1.0.1, 76.72 mW in all, 6,162 um2 of cells against
 7,055 um2, setup +18.2 ps at SS and hold +8.4 ps at FF, with its abstract
 byte for byte that of 1.0.1 and no dead logic.
 
-**leeboard_tr6: closure pass in progress on main, not signed off.** Its RTL is
-frozen at the RTL of commit afb2a61 with its outline, die 240.084 x 185.220
-um and core 237.924 x 183.060 um, now a locked die_area_um2 goal. The first
-full pass, the flow of commit 61da40a (runs/tr6_first_pass.rst), reached a
+**leeboard_tr6: closure pass on main, not signed off.** Its RTL is frozen
+at the RTL of commit afb2a61 with its outline, die 240.084 x 185.220 um and
+core 237.924 x 183.060 um, now a locked die_area_um2 goal. The first full
+pass, the flow of commit 61da40a (runs/tr6_first_pass.rst), reached a
 routed, filled GDS with setup +14.3 ps at SS and hold +6.7 ps at FF at
-sign-off, 68.02 mW and 9,414 um2 of cells. Its whole `signoff run
-signoff/leeboard_tr6.toml`, run twice on that database, failed electrical
-(two output-port buffers at 0.344 and 0.333 ns of slew against 0.32 ns, one
-net at 24.3 fF against 23.04 fF), and its own clock report missed the
-region-skew and port-register shares of the skew budget. The flow on main
-fixes each miss where it was made (runs/tr6_closure.rst): every output port
-gets a BUFx4 at its pin with its port net kept from repair, every
-repair_design keeps a 12% capacitance margin, the clock tree gives the port
-registers runs of their own and balances each leaf's clusters, SRAMs and
-the pclk tree. Judged at placement, that tree reads region skew 27.4 ps,
-port registers 8.1 ps, SRAM lead -1.6 ps and insertion 327.0 ps at SS
-(the first pass's tree: 33.1, 12.9, -16.2 and 303.0 ps by the same
-estimate), and global route ends with no overflow at -0.7 ps of setup and
--3.1 ps of hold before the detailed route. The routed database, its
-sign-off run, the hand-off views (views/2.0) and release 2.0 come after;
-signoff/pending keeps the first pass's misses until a routed database
-shows them closed.
+sign-off, and failed electrical (two output-port buffers over the slew
+limit, one net over its fast-corner capacitance limit) and two shares of
+the skew budget in the own clock report. The closure pass (runs/tr6_closure.rst)
+fixes each miss where it was made: every output port gets a BUFx4 at its
+pin with its port net kept from repair, every repair_design keeps a 12%
+capacitance margin, the clock tree gives the port registers runs of their
+own and balances each leaf's clusters, its SRAMs and the pclk tree, and an
+ECO round that changes no cell is no longer routed. Its final database
+(final.odb sha256 9586520e880fee3f) routed clean, with the first ECO
+round at +17.5 ps of setup and +7.7 ps of hold on extracted wires (the
+first pass's round had fallen to -38.9 ps), and the request bus took 34
+hold buffers instead of 135. Its own clock report meets insertion (338.7
+ps), SRAM lead and leaf means, but still misses region skew (36.8 ps at SS
+against 35) and port-register spread (16.7 ps at SS, 18.8 at FF, against
+15), and its partner outputs fell to 38.4 ps of setup slack. The results of
+its whole sign-off run are in the record. The hand-off views (views/2.0)
+and release 2.0 come after those misses are closed.
 
 Every release of leeboard_tr is built from its own commit, and each
 release's views stay in views/1.0, views/1.0.1 and views/1.1. The commits
@@ -239,33 +239,31 @@ stage reruns only when the content of its inputs changes.
 
 ### leeboard_tr6
 
-- Electrical (signoff/pending): the first pass's two output-port buffers
-  over the slew limit and the window net over its fast-corner capacitance
-  limit are fixed in the placement stage and in every repair_design of the
-  flow on main, and the slew repair found no violation left after global
-  route. They stay pending until a sign-off run on a routed database passes.
-- Clock (signoff/pending, own rows): the tree on main meets every target at
-  placement by the M5 estimate (region skew 27.4 ps, port registers 8.1 ps
-  at SS). The first pass's route added about 8 ps of region skew in the
-  long regions, so the routed figures may still come close to the 35 and
-  15 ps shares.
+- Clock (signoff/pending, own rows): on the closure pass's routed database
+  the always-on region spreads 36.8 ps at SS and 35.3 ps at FF against the
+  35 ps share, and the port registers lie up to 16.7 ps (SS) and 18.8 ps
+  (FF) from their mean against 15 ps, since each leaf's port runs were
+  aimed at their own leaf's cluster window (window Q's ADC registers +11.7
+  ps on average, the always-on partner and handshake registers -13 to -15
+  ps). The placement estimate had read 27.4 and 8.1 ps.
+- Partner outputs: 38.4 ps of setup slack at SS on the closure database
+  (159.5 ps in the first pass), since the 100 um from the partner registers
+  to the north edge is now driven by the register itself ahead of the
+  buffer at the pin. The port-slack check holds 0 ps at six taps.
+- Electrical (signoff/pending): fixed in the flow (output buffers at the
+  pins, capacitance margin); the row stays until a whole sign-off run on a
+  closure database passes electrical.
 - Hold at the ADC inputs: with the port registers at their mean arrival,
   from which the input budgets count, the tree stage adds 192 hold buffers
-  on the ADC input nets and 1,054 in all (623 in the first pass). The
-  request bus now takes 34 hold buffers in u_apb instead of 135, since the
-  pclk tree is padded to the clk_dsp target.
+  on the ADC input nets and 1,054 in all (623 in the first pass).
 - The selectors of lanes 0 and 9 span 23 samples, not 24: lane 0's reach is
   bounded by the drop limit and the largest pointer, lane 9's by the end of
   W1, and every reachable start is covered (doc/specification.rst).
-- No hand-off views of leeboard_tr6 are committed yet (views/2.0 comes from
-  the routed closure database), no full-rate power window and no sleep-gap
-  limit at six taps; `make sleep-power-limit` reports the gap without a
-  verdict there.
-- Partner ports of the first pass at SS: outputs 159.5 ps, inputs 91.8 ps.
-  The port-slack check holds both at 0 ps or more at six taps, and the
-  model comparison on the first pass's database missed the 3 ps limit at
-  the partner outputs by up to 1.95 ps, since their buffers stood about
-  108 um from their pins; the buffers now stand at the pins.
+- No hand-off views of leeboard_tr6 are committed yet, no full-rate power
+  window and no sleep-gap limit at six taps; `make sleep-power-limit`
+  reports the gap without a verdict there. The model comparison on the
+  first pass's database missed the 3 ps limit at the partner outputs by up
+  to 1.95 ps.
 
 ### leeboard_tr
 
