@@ -262,8 +262,11 @@ the placement estimate had met them with 7 ps to spare:
      - -14.3, -8.8
      - -2.8, -5.0
 
-The route added 13 ps to the always-on region and 6 ps to window Q against
-the placement estimate, more than the 7 to 8 ps that it added on the first
+In the always-on region the latest clusters are the two fed from one level
+up at the far west end (clkbuf_leaf_0_clock_segment_3_out, 20 flops from
+x 46 to 107 um, 331.6 to 335.0 ps), and the earliest is at the east end
+(clkbuf_leaf_9_clock_segment_3_out, 298.2 ps). The route added 13 ps to the
+always-on region and 6 ps to window Q against the placement estimate, more than the 7 to 8 ps that it added on the first
 pass's tree. The port registers split by leaf: the ADC registers of window
 Q sit 11.7 ps after the port mean on average (u_window_q/port_a[69] +16.7 ps
 at SS), and those of the always-on leaf (u_loop partner registers, u_sleep
@@ -283,6 +286,26 @@ Other checks on the final database: scan hops 183 output-port registers,
 none over 10 um; layout report SLVT 7.9% (6,603 of 83,161 cells), outline
 held, M7 reserve free, no signal above M7.
 
+Sign-off run
+------------
+
+The whole ``signoff run signoff/leeboard_tr6.toml`` on the final database
+(-j 12, 25 minutes) ended SIGNOFF FAIL with 27 checks passed::
+
+  FAIL  electrical   13 of 14 items passed
+        fail pending/*: nothing fails under the pending row leeboard_tr6:electrical: remove the row
+  FAIL  clocks       11 of 13 items passed
+        fail slew/func/TT: 60.229 ps (at most 60), u_phase/candidate[31]$_DFF_P_/CLK; 1 of 6644 pins over
+  SIGNOFF FAIL leeboard_tr6 (not signed off): 27 passed; failed: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Electrical now passes every item, so its pending row has been removed. The
+clocks check finds one flop clock pin 0.23 ps over the 60 ps slew limit at
+TT, in the always-on leaf, which the first pass did not have; it stands in
+signoff/pending. Setup is +17.5 ps func at SS (u_nco/pointer[5]), hold
++3.9 ps (+4.7 ps func at FF, adc_data_q[17] into u_window_q), power
+68.49 mW, cell area 9,429 um2, wire 621,650 um; drc, lvs, equiv, rtl,
+routing, ir, gatesim, slack, corners, goals and record pass.
+
 What this pass leaves
 ---------------------
 
@@ -295,5 +318,9 @@ What this pass leaves
 - The partner output slack: the output buffer belongs at the pin for the
   port's slew, and the long wire before it needs a driver of its own near
   the register.
-- Hand-off views, the model comparison, the clock document and the release
-  run of leeboard_tr6 were not run on this database.
+- The clock-pin slew at u_phase/candidate[31] (60.229 ps at TT): the tree's
+  slew sizing aims at 50 ps at SS on placement parasitics, which left no
+  margin on this cluster's routed wires.
+- Hand-off views, the model comparison, the clock document, the scan shift,
+  reset, dead-logic, power-split and sleep-power checks and the release run
+  of leeboard_tr6 were not run on this database.

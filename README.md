@@ -50,8 +50,10 @@ first pass's round had fallen to -38.9 ps), and the request bus took 34
 hold buffers instead of 135. Its own clock report meets insertion (338.7
 ps), SRAM lead and leaf means, but still misses region skew (36.8 ps at SS
 against 35) and port-register spread (16.7 ps at SS, 18.8 at FF, against
-15), and its partner outputs fell to 38.4 ps of setup slack. The results of
-its whole sign-off run are in the record. The hand-off views (views/2.0)
+15), and its partner outputs fell to 38.4 ps of setup slack. Its whole
+`signoff run` passed 27 checks with electrical now clean (setup +17.5 ps,
+hold +3.9 ps, 68.49 mW), and failed clocks on one clock pin at 60.229 ps of
+slew against 60 ps at TT. The hand-off views (views/2.0)
 and release 2.0 come after those misses are closed.
 
 Every release of leeboard_tr is built from its own commit, and each
@@ -250,9 +252,9 @@ stage reruns only when the content of its inputs changes.
   (159.5 ps in the first pass), since the 100 um from the partner registers
   to the north edge is now driven by the register itself ahead of the
   buffer at the pin. The port-slack check holds 0 ps at six taps.
-- Electrical (signoff/pending): fixed in the flow (output buffers at the
-  pins, capacitance margin); the row stays until a whole sign-off run on a
-  closure database passes electrical.
+- Clock-pin slew (signoff/pending, leeboard_tr6:clocks): one flop of the
+  always-on leaf at 60.229 ps at TT against 60 ps on the closure database.
+  Electrical passes every item there.
 - Hold at the ADC inputs: with the port registers at their mean arrival,
   from which the input budgets count, the tree stage adds 192 hold buffers
   on the ADC input nets and 1,054 in all (623 in the first pass).
