@@ -182,28 +182,21 @@ $(STAMPS)/vt-$(VT_HASH): $(STAMPS)/route-$(ROUTE_HASH)
 	touch $@
 
 # ---------------------------------------------------------------------------
-# Timing ECO
-# Repair of slew, setup and hold on the routed, Vt-recovered database, with an incremental route of the changed nets and their neighbours, in two rounds.
-# The first round repairs on the Vt recovery's extraction. Its new cells' wires are only estimated there, and the route of its hold buffers took 7.4 ps of setup from the pclk to clk_dsp bound (+16.9 ps before the route, +9.5 ps after), so the second round repairs again on the extraction of the first round's route, where every wire is known.
-# A round that changes no cell keeps its input database and is not routed: asked to reroute nothing in the closure pass of leeboard_tr6, the router reported 82 M1 to M3 spacing violations on the first round's unchanged wires, which that round's own route had ended with none, and repeated them in every iteration.
-# The route can stop with DRT-1231 on a pin of a net that the round did not touch. Each such pin goes into the round's access-pin list and the route runs again from the same placed database with that pin's whole net rerouted; a pin that comes back, or more than ECO_ROUTE_ATTEMPTS attempts, stops the stage.
+# Clock ECO
+# The tree is balanced on placement parasitics, and the routed wires move it by several ps. The clock report dumps every clk_dsp sink's arrival and slew at SS and FF on the Vt recovery's database, and flow/clock_eco.tcl chooses pads ahead of early port runs and clusters, takes out pads of late port runs, and moves clock pins of too high slew to a nearer cluster (see its header). Its edits are routed like a timing ECO round and extracted for the first round, which then repairs the timing that they moved. Without an edit the stage keeps the Vt recovery's database and parasitics.
+# The clock report itself fails while the tree misses a target (CHK-0032), which is the case this stage is for; any other failure, or a dump without its closing line, stops it.
 
-ECO_HASH := $(call content_hash,$(VT_HASH),flow/eco.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
-ECO2_HASH := $(call content_hash,$(ECO_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
+CLOCK_ECO_HASH := $(call content_hash,$(VT_HASH),flow/clock_eco.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/eco_extract.tcl scripts/clock_report.tcl flow/corners.tcl $(STAGE_COMMON))
 ECO_ROUTE_ATTEMPTS := 6
 
-# One ECO round: (name, input database, its parasitics, placed database, routed database, setup margin, hold margin)
-define eco_round
-	$(FLOW_ENV) ECO_IN_DB=$(2) ECO_IN_SPEF=$(3) ECO_PLACED=$(4) ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(7) \
-	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
-	rm -f $(FLOW_BUILD)/$(1)_access_pins.txt $(FLOW_BUILD)/logs/$(1)_route_*.log
-	if grep -q "^ECO: 0 cells new, resized or moved" $(FLOW_BUILD)/logs/$(1).log; then \
-	  echo "$(1) changed no cell, so it keeps its input database"; cp $(2) $(5); exit 0; \
-	fi; \
+# Detailed route of an ECO's placed database: (name, placed database, routed database)
+# The route can stop with DRT-1231 on a pin of a net that the round did not touch. Each such pin goes into the round's access-pin list and the route runs again from the same placed database with that pin's whole net rerouted; a pin that comes back, or more than ECO_ROUTE_ATTEMPTS attempts, stops the stage.
+define eco_route_attempts
+	rm -f $(FLOW_BUILD)/$(1)_access_pins.txt $(FLOW_BUILD)/logs/$(1)_route_*.log; \
 	pins=$(FLOW_BUILD)/$(1)_access_pins.txt; \
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	  log=$(FLOW_BUILD)/logs/$(1)_route_$$attempt.log; \
-	  if $(FLOW_ENV) ECO_PLACED=$(4) ECO_OUT=$(5) ECO_PINS=$$pins ECO_DRC=$(FLOW_BUILD)/reports/$(1)_drc.rpt \
+	  if $(FLOW_ENV) ECO_PLACED=$(2) ECO_OUT=$(3) ECO_PINS=$$pins ECO_DRC=$(FLOW_BUILD)/reports/$(1)_drc.rpt \
 	    openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_route.tcl 2>&1 | tee $$log; then \
 	    echo "$(1) route passed at attempt $$attempt"; break; \
 	  fi; \
@@ -216,19 +209,91 @@ define eco_round
 	done
 endef
 
+.PHONY: clock-eco
+clock-eco: $(STAMPS)/clock_eco-$(CLOCK_ECO_HASH)
+
+$(STAMPS)/clock_eco-$(CLOCK_ECO_HASH): $(STAMPS)/vt-$(VT_HASH)
+	rm -f $(FLOW_BUILD)/clock_eco_SS.tsv $(FLOW_BUILD)/clock_eco_FF.tsv
+	for corner in SS FF; do \
+	  CORNER=$$corner REPORT_DB=$(FLOW_BUILD)/7_3_vt.odb REPORT_FILE=$(FLOW_BUILD)/reports/clock_eco_before_$$corner.rpt FLOW_HOME=$(FLOW_HOME) \
+	    CLOCK_DUMP=$(FLOW_BUILD)/clock_eco_$$corner.tsv openroad -exit -no_init -threads 4 scripts/clock_report.tcl \
+	    > $(FLOW_BUILD)/logs/clock_eco_report_$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in SS FF; do \
+	  log=$(FLOW_BUILD)/logs/clock_eco_report_$$corner.log; \
+	  if grep -q "^\[ERROR" $$log && ! grep -q "^\[ERROR CHK-0032\]" $$log; then echo "the clock report at $$corner failed, see $$log"; exit 1; fi; \
+	  grep -q "^end	" $(FLOW_BUILD)/clock_eco_$$corner.tsv || { echo "the clock dump at $$corner is incomplete, see $$log"; exit 1; }; \
+	done
+	$(FLOW_ENV) CLOCK_ECO_IN=$(FLOW_BUILD)/7_3_vt.odb CLOCK_ECO_SS=$(FLOW_BUILD)/clock_eco_SS.tsv CLOCK_ECO_FF=$(FLOW_BUILD)/clock_eco_FF.tsv \
+	  CLOCK_ECO_PLACED=$(FLOW_BUILD)/7_3_clock_placed.odb CLOCK_ECO_REPORT=$(FLOW_BUILD)/reports/clock_eco.rpt \
+	  $(OPENROAD) flow/clock_eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/clock_eco.log
+	if grep -q "^ECO: 0 cells new, resized or moved" $(FLOW_BUILD)/logs/clock_eco.log; then \
+	  echo "the clock ECO changed no cell, so it keeps the Vt recovery's database"; \
+	  cp $(FLOW_BUILD)/7_3_vt.odb $(FLOW_BUILD)/7_3_clock.odb; cp $(FLOW_BUILD)/7_route.spef $(FLOW_BUILD)/7_3_clock.spef; \
+	else \
+	  $(call eco_route_attempts,clock_eco,$(FLOW_BUILD)/7_3_clock_placed.odb,$(FLOW_BUILD)/7_3_clock.odb); \
+	  $(FLOW_ENV) ECO_EXTRACT_DB=$(FLOW_BUILD)/7_3_clock.odb ECO_EXTRACT_SPEF=$(FLOW_BUILD)/7_3_clock.spef \
+	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/clock_eco_extract.log; \
+	fi
+	rm -f $(STAMPS)/clock_eco-*
+	touch $@
+
+# The clock ECO must refuse a dump without its closing line and one written from another database.
+.PHONY: clock-eco-bad
+clock-eco-bad: $(STAMPS)/clock_eco-$(CLOCK_ECO_HASH)
+	@mkdir -p $(FLOW_BUILD)/reports/bad
+	sed '$$d' $(FLOW_BUILD)/clock_eco_SS.tsv > $(FLOW_BUILD)/reports/bad/clock_eco_truncated.tsv
+	sed '1s/(sha256 [0-9a-f]*)/(sha256 0000000000000000)/' $(FLOW_BUILD)/clock_eco_FF.tsv > $(FLOW_BUILD)/reports/bad/clock_eco_other.tsv
+	for case in "truncated clock_eco_truncated.tsv $(FLOW_BUILD)/clock_eco_FF.tsv FLW-0247" \
+	    "other $(FLOW_BUILD)/clock_eco_SS.tsv clock_eco_other.tsv FLW-0243"; do \
+	  set -- $$case; \
+	  ss=$$2; ff=$$3; \
+	  case $$ss in */*) ;; *) ss=$(FLOW_BUILD)/reports/bad/$$ss;; esac; \
+	  case $$ff in */*) ;; *) ff=$(FLOW_BUILD)/reports/bad/$$ff;; esac; \
+	  log=$(FLOW_BUILD)/logs/clock_eco_bad_$$1.log; \
+	  if $(FLOW_ENV) CLOCK_ECO_IN=$(FLOW_BUILD)/7_3_vt.odb CLOCK_ECO_SS=$$ss CLOCK_ECO_FF=$$ff \
+	      CLOCK_ECO_PLACED=$(FLOW_BUILD)/reports/bad/clock_eco_placed.odb CLOCK_ECO_REPORT=$(FLOW_BUILD)/reports/bad/clock_eco.rpt \
+	      $(OPENROAD) flow/clock_eco.tcl > $$log 2>&1; then \
+	    echo "the clock ECO took the $$1 dump"; exit 1; \
+	  fi; \
+	  grep "$$4" $$log; \
+	  echo "the clock ECO refused the $$1 dump, as it must"; \
+	done
+
+# ---------------------------------------------------------------------------
+# Timing ECO
+# Repair of slew, setup and hold on the routed, clock-corrected database, with an incremental route of the changed nets and their neighbours, in two rounds.
+# The first round repairs on the clock ECO's extraction. Its new cells' wires are only estimated there, and the route of its hold buffers took 7.4 ps of setup from the pclk to clk_dsp bound (+16.9 ps before the route, +9.5 ps after), so the second round repairs again on the extraction of the first round's route, where every wire is known.
+# A round that changes no cell keeps its input database and is not routed: asked to reroute nothing in the closure pass of leeboard_tr6, the router reported 82 M1 to M3 spacing violations on the first round's unchanged wires, which that round's own route had ended with none, and repeated them in every iteration.
+
+ECO_HASH := $(call content_hash,$(CLOCK_ECO_HASH),flow/eco.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
+ECO2_HASH := $(call content_hash,$(ECO_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
+
+# One ECO round: (name, input database, its parasitics, placed database, routed database, setup margin, hold margin)
+define eco_round
+	$(FLOW_ENV) ECO_IN_DB=$(2) ECO_IN_SPEF=$(3) ECO_PLACED=$(4) ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(7) \
+	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
+	if grep -q "^ECO: 0 cells new, resized or moved" $(FLOW_BUILD)/logs/$(1).log; then \
+	  echo "$(1) changed no cell, so it keeps its input database"; cp $(2) $(5); exit 0; \
+	fi; \
+	$(call eco_route_attempts,$(1),$(4),$(5))
+endef
+
 .PHONY: eco eco2
 eco: $(STAMPS)/eco-$(ECO_HASH)
 eco2: $(STAMPS)/eco2-$(ECO2_HASH)
 
 # First round: to 10 ps of setup and 8 ps of hold.
-$(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/vt-$(VT_HASH)
-	$(call eco_round,eco,$(FLOW_BUILD)/7_3_vt.odb,$(FLOW_BUILD)/7_route.spef,$(FLOW_BUILD)/7_4_eco_placed.odb,$(FLOW_BUILD)/7_4_eco.odb,10,8)
+$(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/clock_eco-$(CLOCK_ECO_HASH)
+	$(call eco_round,eco,$(FLOW_BUILD)/7_3_clock.odb,$(FLOW_BUILD)/7_3_clock.spef,$(FLOW_BUILD)/7_4_eco_placed.odb,$(FLOW_BUILD)/7_4_eco.odb,10,8)
 	rm -f $(STAMPS)/eco-*
 	touch $@
 
 # Second round: to 15 ps of setup, 5 ps above the goal for the moves of its own route, and 4 ps of hold, the goal, so that it adds hold buffers only where the first round's route left less.
 $(STAMPS)/eco2-$(ECO2_HASH): $(STAMPS)/eco-$(ECO_HASH)
-	$(FLOW_ENV) $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_extract.log
+	$(FLOW_ENV) ECO_EXTRACT_DB=$(FLOW_BUILD)/7_4_eco.odb ECO_EXTRACT_SPEF=$(FLOW_BUILD)/7_4_eco.spef \
+	  $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_extract.log
 	$(call eco_round,eco2,$(FLOW_BUILD)/7_4_eco.odb,$(FLOW_BUILD)/7_4_eco.spef,$(FLOW_BUILD)/7_5_eco_placed.odb,$(FLOW_BUILD)/7_5_eco.odb,15,4)
 	rm -f $(STAMPS)/eco2-*
 	touch $@
@@ -521,6 +586,7 @@ signoff: final
 	grep -v '^#' $(POWER_SOURCES) | cmp - $(FLOW_BUILD)/power_sources.toml || { echo "FAIL the grid's feed points differ from $(POWER_SOURCES)"; status=1; }; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory clock-report || status=1; \
+	$(MAKE) --no-print-directory clock-eco-bad || status=1; \
 	$(MAKE) --no-print-directory layout-report || status=1; \
 	$(MAKE) --no-print-directory layout-report-bad || status=1; \
 	tests/scan_shift/run.sh --level $(LEVEL) $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt || status=1; \
@@ -546,4 +612,4 @@ signoff: final
 .PHONY: stage-hashes
 stage-hashes:
 	@echo synth $(SYNTH_HASH) floorplan $(FLOORPLAN_HASH) pdn $(PDN_HASH) scan $(SCAN_HASH) global_place $(GLOBAL_PLACE_HASH) place $(PLACE_HASH)
-	@echo cts $(CTS_HASH) global_route $(GLOBAL_ROUTE_HASH) route $(ROUTE_HASH) vt $(VT_HASH) eco $(ECO_HASH) eco2 $(ECO2_HASH) final $(FINAL_HASH)
+	@echo cts $(CTS_HASH) global_route $(GLOBAL_ROUTE_HASH) route $(ROUTE_HASH) vt $(VT_HASH) clock_eco $(CLOCK_ECO_HASH) eco $(ECO_HASH) eco2 $(ECO2_HASH) final $(FINAL_HASH)

@@ -6,6 +6,7 @@ set build_dir $::env(BUILD_DIR)
 source $flow_dir/corners.tcl
 source $flow_dir/common.tcl
 source $flow_dir/slew_fix.tcl
+source $flow_dir/eco_reroute.tcl
 
 foreach name {ECO_IN_DB ECO_IN_SPEF ECO_PLACED ECO_SETUP_MARGIN ECO_HOLD_MARGIN} {
   if {![info exists ::env($name)]} {
@@ -64,51 +65,6 @@ foreach inst [$block getInsts] {
 }
 
 # Reroute the nets whose pins changed or moved
-# A new or moved cell also changes the pin access of the cells beside it in its row and the rows above and below, and the router then stops with DRT-1231 on a pin whose net it was not asked to route. The signal nets of those neighbours are rerouted too; their clock nets keep the wires that the tree was timed on.
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set margin [expr {$dbu}]
-set by_row [dict create]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $inst]
-}
-set reroute [dict create]
-proc mark_nets {inst with_clock} {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && ($with_clock || [$net getSigType] ne "CLOCK")} {
-      dict set ::reroute [$net getName] $net
-    }
-  }
-}
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    continue
-  }
-  incr changed_cells
-  mark_nets $inst 1
-  set box [$inst getBBox]
-  for {set y [expr {[$box yMin] - $row_height}]} {$y < [$box yMax] + $row_height} {incr y $row_height} {
-    if {![dict exists $by_row $y]} {
-      continue
-    }
-    foreach entry [dict get $by_row $y] {
-      lassign $entry x0 x1 other
-      if {$x1 >= [$box xMin] - $margin && $x0 <= [$box xMax] + $margin} {
-        mark_nets $other 0
-      }
-    }
-  }
-}
-set touched 0
-foreach net [dict values $reroute] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr touched
-  }
-}
-puts "ECO: $changed_cells cells new, resized or moved; $touched nets to reroute, their neighbours' included"
+eco_reroute before {}
 global_route -end_incremental
 write_db $::env(ECO_PLACED)

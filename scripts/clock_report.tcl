@@ -450,6 +450,53 @@ lassign [spread $port_times] port_low port_high
 emit [format "%d port registers, mean arrival %.1f ps, spread %.1f ps" [dict size $port_registers] $port_mean [expr {$port_high - $port_low}]]
 emit ""
 
+# Write the arrivals for the clock ECO
+# With CLOCK_DUMP set, every sink is written with its region, arrival, clock-pin slew, port-register flag, the tree buffers above it and the worst setup and hold slacks of the paths that it launches and captures, and every tree buffer with the arrival at its output. The file is complete only with its closing line, which gives the counts.
+if {[info exists ::env(CLOCK_DUMP)] && $::env(CLOCK_DUMP) ne ""} {
+  set dump [open $::env(CLOCK_DUMP) w]
+  puts $dump "# clk_dsp sinks and tree buffers at $corner, written by scripts/clock_report.tcl from $database (sha256 $digest)"
+  set dumped_drivers {}
+  foreach sink $sinks time $times {
+    lassign $sink pin name type region drivers
+    set slew [get_property $pin slew_max]
+    if {$slew eq ""} {
+      utl::error CHK 37 "no slew at [get_full_name $pin]"
+    }
+    set chain {}
+    foreach output $drivers {
+      set driver_name [get_full_name [get_cells -of_objects $output]]
+      lappend chain $driver_name
+      if {![dict exists $dumped_drivers $driver_name]} {
+        dict set dumped_drivers $driver_name [arrival $output]
+      }
+    }
+    set is_port [expr {$type eq "flop" && [dict exists $port_registers $name]}]
+    # Worst setup and hold slack of the paths that the sink launches and of those that it captures, at this corner; 1e9 where it has none
+    set slacks [dict create launch_max 1e9 launch_min 1e9 capture_max 1e9 capture_min 1e9]
+    foreach other [get_pins -of_objects [get_cells -of_objects $pin]] {
+      set port [$other liberty_port]
+      if {$port eq "NULL" || [get_property $port is_register_clock]} {
+        continue
+      }
+      set side [expr {[get_property $other direction] eq "output" ? "launch" : "capture"}]
+      foreach kind {max min} {
+        set value [get_property $other slack_$kind]
+        if {$value ne "" && abs($value) < 1e6} {
+          dict set slacks ${side}_$kind [expr {min([dict get $slacks ${side}_$kind], $value)}]
+        }
+      }
+    }
+    puts $dump [join [list sink $name $type $region [format %.3f $time] [format %.3f $slew] $is_port [join $chain ,] \
+      {*}[lmap key {launch_max launch_min capture_max capture_min} {format %.3f [dict get $slacks $key]}]] \t]
+  }
+  dict for {driver_name time} $dumped_drivers {
+    puts $dump [join [list driver $driver_name [format %.3f $time]] \t]
+  }
+  puts $dump [join [list end [llength $sinks] [dict size $dumped_drivers] [dict size $port_registers]] \t]
+  close $dump
+  puts "wrote [llength $sinks] sinks and [dict size $dumped_drivers] tree buffers to $::env(CLOCK_DUMP)"
+}
+
 # Count the gated flops
 set gated 0
 foreach sink $sinks {

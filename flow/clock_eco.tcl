@@ -1,0 +1,664 @@
+# Clock ECO on the routed, Vt-recovered database
+# The Makefile names the input database (CLOCK_ECO_IN), the clock report's dumps of its clk_dsp sinks and tree buffers at SS and FF on that database's extracted wires (CLOCK_ECO_SS, CLOCK_ECO_FF), the placed database to write for the route (CLOCK_ECO_PLACED) and the report of the edits (CLOCK_ECO_REPORT).
+#
+# The tree is built and balanced on placement parasitics, and the routed wires moved it: in the closure pass of leeboard_tr6 the always-on region spread 36.8 ps at SS against the 35 ps share of the skew budget (23.5 ps estimated at the tree), the port registers lay up to 18.8 ps at FF from their mean against 15 ps, and one clock pin, 50 um from the rest of its cluster, reached 60.2 ps of slew at TT against the 60 ps limit. Here the routed arrivals decide three kinds of edit, each small and local:
+#   - a clock pin whose slew at SS is over the slew aim moves to the nearest other cluster of its region;
+#   - port runs move towards the port registers' mean: a delay pad ahead of an early run's driver, or one of a late run's own pads taken out;
+#   - in a region that spreads over the region aim, delay pads go ahead of its earliest clusters.
+# Each edit's effect is predicted from the stage delays of the tree's own pads on the routed wires, at both corners, and the report gives each figure before and after. The route and extraction that follow, and the clock report on the final database, give the real figures.
+
+set flow_dir [file dirname [info script]]
+set build_dir $::env(BUILD_DIR)
+source $flow_dir/corners.tcl
+source $flow_dir/common.tcl
+source $flow_dir/eco_reroute.tcl
+
+foreach name {CLOCK_ECO_IN CLOCK_ECO_SS CLOCK_ECO_FF CLOCK_ECO_PLACED CLOCK_ECO_REPORT} {
+  if {![info exists ::env($name)]} {
+    utl::error FLW 240 "$name is not set"
+  }
+}
+
+# Aims in ps
+# The slew aim at SS: the worst clock pin read 65.4 ps at SS where sign-off read 60.2 ps at TT, and the next worst 57.7 ps, so 60 ps at SS stands for about 55 ps at TT.
+# The port aim and region aim leave 9 ps and 8 ps under the 15 ps and 35 ps shares for the wires of the ECO's own route and the timing repair after it.
+set slew_aim 60.0
+set port_aim 6.0
+set region_aim 27.0
+# Timing floors in ps
+# A pad makes its sinks launch later and capture later: it takes setup from the paths that they launch (at SS) and hold from those that they capture (at FF), and taking a pad out does the reverse. No edit takes a sink's setup slack below the setup floor or its hold slack below the hold floor, or lower than it was where it was already below. The timing ECO after this stage repairs setup to 10 ps and hold to 8 ps.
+set setup_floor 5.0
+set hold_floor -10.0
+# A moved clock pin goes to a cluster within this distance, in um
+set move_reach 25.0
+# Pads that one cluster may get
+set max_cluster_pads 3
+set pad_masters {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
+set corners {SS FF}
+
+read_db $::env(CLOCK_ECO_IN)
+set_layers_and_parasitics
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set digest [string range [lindex [exec sha256sum $::env(CLOCK_ECO_IN)] 0] 0 15]
+
+set report_lines {}
+proc note {line} {
+  lappend ::report_lines $line
+  puts $line
+}
+
+# Read the dumps
+# Both must come from this database, be complete and list the same sinks under the same buffers.
+proc read_dump {path corner} {
+  global sink_time sink_slew sink_slack sink_type sink_region sink_port sink_chain driver_time sink_names digest
+  if {![file exists $path]} {
+    utl::error FLW 241 "missing clock dump $path"
+  }
+  set input [open $path]
+  set lines [split [string trimright [read $input] "\n"] "\n"]
+  close $input
+  if {![regexp "^# clk_dsp sinks and tree buffers at $corner, .* \\(sha256 (\[0-9a-f\]+)\\)\$" [lindex $lines 0] -> dump_digest]} {
+    utl::error FLW 242 "$path is not a clock dump at $corner"
+  }
+  if {$dump_digest ne $digest} {
+    utl::error FLW 243 "$path was written from another database (sha256 $dump_digest, this one $digest)"
+  }
+  set sinks 0
+  set drivers 0
+  set ports 0
+  set ended 0
+  set names {}
+  foreach line [lrange $lines 1 end] {
+    set fields [split [string map {\\ {}} $line] \t]
+    switch -- [lindex $fields 0] {
+      sink {
+        if {[llength $fields] != 12} {
+          utl::error FLW 244 "unparsed line in $path: $line"
+        }
+        lassign $fields - name type region time slew port chain launch_max launch_min capture_max capture_min
+        set sink_time($corner,$name) $time
+        set sink_slew($corner,$name) $slew
+        foreach key {launch_max launch_min capture_max capture_min} {
+          set sink_slack($corner,$name,$key) [set $key]
+        }
+        set chain [split $chain ,]
+        if {[info exists sink_chain($name)] && ($sink_chain($name) ne $chain || $sink_region($name) ne $region || $sink_port($name) != $port)} {
+          utl::error FLW 245 "the dumps differ on $name"
+        }
+        set sink_type($name) $type
+        set sink_region($name) $region
+        set sink_port($name) $port
+        set sink_chain($name) $chain
+        lappend names $name
+        incr sinks
+        incr ports $port
+      }
+      driver {
+        if {[llength $fields] != 3} {
+          utl::error FLW 244 "unparsed line in $path: $line"
+        }
+        set driver_time($corner,[lindex $fields 1]) [lindex $fields 2]
+        incr drivers
+      }
+      end {
+        if {[lrange $fields 1 end] ne [list $sinks $drivers $ports]} {
+          utl::error FLW 246 "$path ends with counts [lrange $fields 1 end], but holds $sinks sinks, $drivers buffers and $ports port registers"
+        }
+        set ended 1
+      }
+      default {
+        utl::error FLW 244 "unparsed line in $path: $line"
+      }
+    }
+  }
+  if {!$ended} {
+    utl::error FLW 247 "$path has no closing line"
+  }
+  if {[info exists sink_names] && [lsort $sink_names] ne [lsort $names]} {
+    utl::error FLW 245 "the dumps list different sinks"
+  }
+  set sink_names $names
+}
+read_dump $::env(CLOCK_ECO_SS) SS
+read_dump $::env(CLOCK_ECO_FF) FF
+note "clock ECO on $::env(CLOCK_ECO_IN) (sha256 $digest): [llength $sink_names] sinks"
+
+# Database helpers
+proc input_iterm {inst} {
+  set iterm [$inst findITerm A]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 248 "the tree buffer [$inst getName] has no input A"
+  }
+  return $iterm
+}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc net_driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+# The timer's names carry no escapes, the database's may have them before brackets, so names are compared with the escapes taken out.
+foreach inst [$block getInsts] {
+  set inst_by_name([string map {\\ {}} [$inst getName]]) $inst
+}
+proc find_inst {name} {
+  global inst_by_name
+  if {![info exists inst_by_name($name)]} {
+    utl::error FLW 249 "no instance $name in the database"
+  }
+  return $inst_by_name($name)
+}
+proc sink_iterm {name} {
+  set inst [find_inst $name]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      return $iterm
+    }
+  }
+  utl::error FLW 250 "no clock pin on $name"
+}
+proc median {values} {
+  set sorted [lsort -real $values]
+  set n [llength $sorted]
+  return [expr {$n % 2 ? [lindex $sorted [expr {$n / 2}]] : ([lindex $sorted [expr {$n / 2 - 1}]] + [lindex $sorted [expr {$n / 2}]]) / 2.0}]
+}
+
+# Stage delay of a pad
+# Each tree pad that drives one buffer beside it adds its own delay and that of its short wire; the median over the tree's pads of each size, at each corner, is the delay that a new pad of that size adds.
+foreach name $sink_names {
+  set chain $sink_chain($name)
+  for {set i 1} {$i < [llength $chain]} {incr i} {
+    set pad [lindex $chain $i]
+    if {![string match clock_pad_* $pad] || [info exists pad_seen($pad)]} {
+      continue
+    }
+    set pad_seen($pad) 1
+    set parent_of($pad) [lindex $chain [expr {$i - 1}]]
+    set inst [find_inst $pad]
+    if {[llength [net_loads [[$inst findITerm Y] getNet]]] != 1} {
+      continue
+    }
+    set master [[$inst getMaster] getName]
+    foreach corner $corners {
+      lappend pad_samples($master,$corner) [expr {$driver_time($corner,$pad) - $driver_time($corner,[lindex $chain [expr {$i - 1}]])}]
+    }
+  }
+}
+foreach master $pad_masters {
+  foreach corner $corners {
+    if {![info exists pad_samples($master,$corner)] || [llength $pad_samples($master,$corner)] < 3} {
+      utl::error FLW 251 "fewer than three $master pads in the tree to measure a stage delay by"
+    }
+    set pad_delay($master,$corner) [median $pad_samples($master,$corner)]
+  }
+  note [format "pad stage %-20s %5.1f ps at SS, %5.1f ps at FF, median of %d pads" $master $pad_delay($master,SS) $pad_delay($master,FF) [llength $pad_samples($master,SS)]]
+}
+
+# Units
+# A sink's cluster is the buffer that drives it; a port register's run is the clock_segment buffer above it.
+foreach name $sink_names {
+  set cluster_of($name) [lindex $sink_chain($name) end]
+  set run_of($name) ""
+  foreach driver $sink_chain($name) {
+    if {[regexp {^clock_segment_[0-9]+$} $driver]} {
+      set run_of($name) $driver
+    }
+  }
+  dict lappend cluster_sinks $cluster_of($name) $name
+  lappend unit_members($cluster_of($name)) $name
+  if {$run_of($name) ne "" && $run_of($name) ne $cluster_of($name)} {
+    lappend unit_members($run_of($name)) $name
+  }
+}
+
+# Shifts of each unit at each corner, and the time of a sink with them
+foreach corner $corners {
+  set shift_total($corner) [dict create]
+}
+proc unit_shift {unit corner} {
+  global shift_total
+  return [expr {[dict exists $shift_total($corner) $unit] ? [dict get $shift_total($corner) $unit] : 0.0}]
+}
+proc sink_at {name corner} {
+  global sink_time run_of cluster_of
+  set time $sink_time($corner,$name)
+  if {$run_of($name) ne ""} {
+    set time [expr {$time + [unit_shift $run_of($name) $corner]}]
+  }
+  if {$cluster_of($name) ne $run_of($name)} {
+    set time [expr {$time + [unit_shift $cluster_of($name) $corner]}]
+  }
+  return $time
+}
+proc add_shift {unit corner value} {
+  global shift_total
+  dict set shift_total($corner) $unit [expr {[unit_shift $unit $corner] + $value}]
+}
+
+# Whether the sinks of a unit keep their slack floors with the shifts as they stand
+proc unit_timing_ok {unit} {
+  global unit_members sink_time sink_slack setup_floor hold_floor
+  foreach name $unit_members($unit) {
+    set late [expr {[sink_at $name SS] - $sink_time(SS,$name)}]
+    set early [expr {[sink_at $name FF] - $sink_time(FF,$name)}]
+    foreach {corner key sign floor} [list SS launch_max -1 $setup_floor SS capture_max 1 $setup_floor FF launch_min 1 $hold_floor FF capture_min -1 $hold_floor] {
+      set old $sink_slack($corner,$name,$key)
+      if {$old > 1e6} {
+        continue
+      }
+      set shift [expr {$corner eq "SS" ? $late : $early}]
+      set new [expr {$old + $sign * $shift}]
+      if {$new < min($floor, $old) - 1e-6} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+# Figures of the port registers and the regions
+set port_names {}
+foreach name $sink_names {
+  if {$sink_port($name)} {
+    lappend port_names $name
+  }
+}
+proc port_offset {corner} {
+  global port_names
+  set sum 0.0
+  foreach name $port_names {
+    set sum [expr {$sum + [sink_at $name $corner]}]
+  }
+  set mean [expr {$sum / [llength $port_names]}]
+  set worst 0.0
+  foreach name $port_names {
+    set worst [expr {max($worst, abs([sink_at $name $corner] - $mean))}]
+  }
+  return $worst
+}
+proc port_cost {} {
+  return [expr {max([port_offset SS], [port_offset FF])}]
+}
+foreach name $sink_names {
+  dict lappend region_sinks $sink_region($name) $name
+}
+proc region_skew {region corner} {
+  global region_sinks
+  set low 1e9
+  set high -1e9
+  foreach name [dict get $region_sinks $region] {
+    set time [sink_at $name $corner]
+    set low [expr {min($low, $time)}]
+    set high [expr {max($high, $time)}]
+  }
+  return [expr {$high - $low}]
+}
+proc region_cost {region} {
+  return [expr {max([region_skew $region SS], [region_skew $region FF])}]
+}
+proc region_summary {} {
+  global region_sinks sink_type sram_lead_worst
+  set lines {}
+  foreach corner {SS FF} {
+    set means($corner) {}
+    set lead_worst($corner) -1e9
+  }
+  foreach region [lsort -dictionary [dict keys $region_sinks]] {
+    set line [format "  %-24s" $region]
+    foreach corner {SS FF} {
+      set sum 0.0
+      set count 0
+      set srams {}
+      foreach name [dict get $region_sinks $region] {
+        if {$sink_type($name) eq "flop"} {
+          set sum [expr {$sum + [sink_at $name $corner]}]
+          incr count
+        } else {
+          lappend srams [sink_at $name $corner]
+        }
+      }
+      set mean [expr {$sum / $count}]
+      lappend means($corner) $mean
+      foreach time $srams {
+        set lead_worst($corner) [expr {max($lead_worst($corner), $mean - $time)}]
+      }
+      append line [format "  %s skew %5.1f flop mean %6.1f" $corner [region_skew $region $corner] $mean]
+    }
+    lappend lines $line
+  }
+  foreach corner {SS FF} {
+    set values $means($corner)
+    lappend lines [format "  leaf means %s %.1f ps, SRAM lead %s %.1f ps" $corner [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $corner $lead_worst($corner)]
+  }
+  return $lines
+}
+# Port runs by their mean offset at each corner
+proc run_summary {} {
+  global port_names run_of corners
+  foreach corner $corners {
+    set sum 0.0
+    foreach name $port_names {
+      set sum [expr {$sum + [sink_at $name $corner]}]
+    }
+    set mean($corner) [expr {$sum / [llength $port_names]}]
+  }
+  set lines {}
+  set groups [dict create]
+  foreach name $port_names {
+    dict lappend groups [expr {$run_of($name) eq "" ? "(no run)" : $run_of($name)}] $name
+  }
+  foreach run [lsort -dictionary [dict keys $groups]] {
+    set names [dict get $groups $run]
+    set line [format "  %-20s %3d registers" $run [llength $names]]
+    foreach corner $corners {
+      set offsets [lmap name $names {expr {[sink_at $name $corner] - $mean($corner)}}]
+      append line [format "  %s %+6.1f to %+6.1f ps" $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+    lappend lines $line
+  }
+  return $lines
+}
+note "before the ECO: port registers [format %.1f [port_offset SS]] ps at SS and [format %.1f [port_offset FF]] ps at FF from their mean"
+foreach line [run_summary] {
+  note $line
+}
+foreach line [region_summary] {
+  note $line
+}
+
+# Edits, applied after every decision is made
+set edits {}
+
+# Move clock pins of too high slew
+# A sink whose slew at SS is over the aim lies far from the rest of its cluster. It moves to the nearest other cluster of its region within reach, which is not a port run, an SRAM buffer or full (20 sinks); its time is taken as that cluster's mean.
+set cluster_units {}
+dict for {cluster names} $cluster_sinks {
+  set ok 1
+  foreach name $names {
+    if {$sink_port($name) || $sink_type($name) ne "flop"} {
+      set ok 0
+    }
+  }
+  if {$ok} {
+    lappend cluster_units $cluster
+  }
+}
+foreach name $sink_names {
+  if {$sink_slew(SS,$name) <= $slew_aim} {
+    continue
+  }
+  set iterm [sink_iterm $name]
+  lassign [[find_inst $name] getLocation] x y
+  set best ""
+  set best_distance 1e9
+  foreach cluster $cluster_units {
+    if {$cluster eq $cluster_of($name) || $sink_region([lindex [dict get $cluster_sinks $cluster] 0]) ne $sink_region($name)} {
+      continue
+    }
+    if {[llength [dict get $cluster_sinks $cluster]] >= 20} {
+      continue
+    }
+    lassign [[find_inst $cluster] getLocation] cx cy
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+    if {$distance < $best_distance} {
+      set best $cluster
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > $move_reach} {
+    utl::error FLW 252 [format "no cluster within %.0f um for %s, whose clock slew is %.1f ps at SS" $move_reach $name $sink_slew(SS,$name)]
+  }
+  set from $cluster_of($name)
+  foreach corner $corners {
+    set sum 0.0
+    set others [dict get $cluster_sinks $best]
+    foreach other $others {
+      set sum [expr {$sum + $sink_time($corner,$other)}]
+    }
+    set old($corner) $sink_time($corner,$name)
+    set sink_time($corner,$name) [expr {$sum / [llength $others]}]
+  }
+  dict set cluster_sinks $from [lsearch -all -inline -not -exact [dict get $cluster_sinks $from] $name]
+  dict lappend cluster_sinks $best $name
+  set unit_members($from) [lsearch -all -inline -not -exact $unit_members($from) $name]
+  lappend unit_members($best) $name
+  set cluster_of($name) $best
+  lappend edits [list move $name $best]
+  note [format "move %s (slew %.1f ps at SS) from %s to %s, %.1f um away: %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" $name $sink_slew(SS,$name) $from $best $best_distance $old(SS) $sink_time(SS,$name) $old(FF) $sink_time(FF,$name)]
+}
+
+# The pads of a unit's own, between it and the first net that it shares
+proc own_pads {unit} {
+  set pads {}
+  set inst [find_inst $unit]
+  while {1} {
+    set net [[input_iterm $inst] getNet]
+    set driver [net_driver_inst $net]
+    if {$driver eq "" || ![string match clock_pad_* [$driver getName]] || [llength [net_loads $net]] != 1} {
+      break
+    }
+    lappend pads [$driver getName]
+    set inst $driver
+  }
+  return $pads
+}
+proc pad_stage {pad corner} {
+  global driver_time parent_of
+  return [expr {$driver_time($corner,$pad) - $driver_time($corner,$parent_of($pad))}]
+}
+
+# Choose the pads
+# One greedy search over every edit at once, since a port run's pad also moves its region: a pad of either size ahead of a port run's driver or of a cluster, or one of a port run's own pads out. Each step takes the edit that most lowers the sum, over both corners, of the squared excess of each port register over the port aim from the port mean, and of each sink of a region below its region's latest sink less the region aim. A sum, unlike the worst figure alone, still falls when several units share the worst time. The search stops when no edit lowers the sum by 0.5 ps2, or at 80 edits; a cluster takes at most a few pads.
+proc port_cost_sum {} {
+  global port_names port_aim corners
+  set total 0.0
+  foreach corner $corners {
+    set sum 0.0
+    foreach name $port_names {
+      set sum [expr {$sum + [sink_at $name $corner]}]
+    }
+    set mean [expr {$sum / [llength $port_names]}]
+    foreach name $port_names {
+      set excess [expr {abs([sink_at $name $corner] - $mean) - $port_aim}]
+      if {$excess > 0} {
+        set total [expr {$total + $excess * $excess}]
+      }
+    }
+  }
+  return $total
+}
+proc region_cost_sum {region} {
+  global region_sinks region_aim corners
+  set total 0.0
+  foreach corner $corners {
+    set times [lmap name [dict get $region_sinks $region] {sink_at $name $corner}]
+    set floor [expr {[tcl::mathfunc::max {*}$times] - $region_aim}]
+    foreach time $times {
+      if {$time < $floor} {
+        set total [expr {$total + ($floor - $time) * ($floor - $time)}]
+      }
+    }
+  }
+  return $total
+}
+set runs {}
+foreach name $port_names {
+  if {$run_of($name) ne "" && $run_of($name) ni $runs} {
+    lappend runs $run_of($name)
+  }
+}
+foreach run $runs {
+  set removable($run) [own_pads $run]
+}
+foreach name $sink_names {
+  foreach unit [list $run_of($name) $cluster_of($name)] {
+    if {$unit ne "" && (![info exists unit_regions($unit)] || $sink_region($name) ni $unit_regions($unit))} {
+      lappend unit_regions($unit) $sink_region($name)
+    }
+  }
+}
+set units [concat $runs $cluster_units]
+foreach unit $units {
+  set unit_pads($unit) 0
+}
+set port_cost_now [port_cost_sum]
+foreach region [dict keys $region_sinks] {
+  set region_cost_now($region) [region_cost_sum $region]
+}
+for {set step 1} {$step <= 80} {incr step} {
+  set best ""
+  set best_gain -0.5
+  foreach unit $units {
+    set moves {}
+    if {$unit_pads($unit) < $max_cluster_pads} {
+      foreach master $pad_masters {
+        lappend moves [list add $master $pad_delay($master,SS) $pad_delay($master,FF)]
+      }
+    }
+    if {$unit in $runs && [llength $removable($unit)]} {
+      set pad [lindex $removable($unit) 0]
+      lappend moves [list remove $pad [expr {-[pad_stage $pad SS]}] [expr {-[pad_stage $pad FF]}]]
+    }
+    foreach move $moves {
+      lassign $move kind what ss ff
+      add_shift $unit SS $ss
+      add_shift $unit FF $ff
+      if {![unit_timing_ok $unit]} {
+        add_shift $unit SS [expr {-$ss}]
+        add_shift $unit FF [expr {-$ff}]
+        continue
+      }
+      set gain 0.0
+      set trial_port $port_cost_now
+      if {$unit in $runs} {
+        set trial_port [port_cost_sum]
+        set gain [expr {$gain + $trial_port - $port_cost_now}]
+      }
+      set trial_regions {}
+      foreach region $unit_regions($unit) {
+        set value [region_cost_sum $region]
+        dict set trial_regions $region $value
+        set gain [expr {$gain + $value - $region_cost_now($region)}]
+      }
+      add_shift $unit SS [expr {-$ss}]
+      add_shift $unit FF [expr {-$ff}]
+      if {$gain < $best_gain} {
+        set best [list $unit {*}$move]
+        set best_gain $gain
+        set best_port $trial_port
+        set best_regions $trial_regions
+      }
+    }
+  }
+  if {$best eq ""} {
+    break
+  }
+  lassign $best unit kind what ss ff
+  add_shift $unit SS $ss
+  add_shift $unit FF $ff
+  if {$kind eq "remove"} {
+    set removable($unit) [lrange $removable($unit) 1 end]
+  } else {
+    incr unit_pads($unit)
+  }
+  set port_cost_now $best_port
+  dict for {region value} $best_regions {
+    set region_cost_now($region) $value
+  }
+  lappend edits [list $kind $unit $what]
+  note [format "step %d: %s %s at %s (%+.1f ps at SS, %+.1f ps at FF), sum %.1f ps2 lower; port registers %.1f ps from their mean, %s spread %.1f ps" \
+    $step $kind $what $unit $ss $ff [expr {-$best_gain}] [port_cost] [join $unit_regions($unit) ,] [region_cost [lindex $unit_regions($unit) 0]]]
+}
+
+note "predicted after the ECO: port registers [format %.1f [port_offset SS]] ps at SS and [format %.1f [port_offset FF]] ps at FF from their mean"
+foreach line [run_summary] {
+  note $line
+}
+foreach line [region_summary] {
+  note $line
+}
+
+# Apply the edits
+# Fillers go first so that the pads find room; every other cell is locked, so that only the pads move in legalisation.
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+remove_fillers
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set extra_nets {}
+set pad_count 0
+foreach edit $edits {
+  lassign $edit kind unit what
+  switch -- $kind {
+    move {
+      set iterm [sink_iterm $unit]
+      set old_net [$iterm getNet]
+      set new_net [[[find_inst $what] findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $new_net
+      lappend extra_nets $old_net $new_net
+    }
+    add {
+      set inst [find_inst $unit]
+      set input [input_iterm $inst]
+      set net [$input getNet]
+      incr pad_count
+      set pad_net [odb::dbNet_create $block "clock_eco_net_$pad_count"]
+      $pad_net setSigType CLOCK
+      set pad [odb::dbInst_create $block [$db findMaster $what] "clock_eco_pad_$pad_count"]
+      lassign [$inst getLocation] x y
+      $pad setLocation $x $y
+      $pad setPlacementStatus PLACED
+      $input disconnect
+      $input connect $pad_net
+      [$pad findITerm A] connect $net
+      [$pad findITerm Y] connect $pad_net
+      lappend extra_nets $net
+    }
+    remove {
+      set pad [find_inst $what]
+      set in_net [[$pad findITerm A] getNet]
+      set out_net [[$pad findITerm Y] getNet]
+      foreach load [net_loads $out_net] {
+        $load disconnect
+        $load connect $in_net
+      }
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $out_net
+      lappend extra_nets $in_net
+    }
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+set changed [eco_reroute before $extra_nets]
+global_route -end_incremental
+write_db $::env(CLOCK_ECO_PLACED)
+note "[llength $edits] edits, $pad_count pads added"
+
+set output [open $::env(CLOCK_ECO_REPORT) w]
+puts $output [join $report_lines \n]
+close $output
