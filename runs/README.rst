@@ -243,3 +243,12 @@ own report.
      - router 0 in the route and the first ECO round; the second round's unneeded route repeated 82 spacing violations and was stopped; own clock report missed region skew 36.8 ps and port registers 16.7 ps
      - not measured
      - tr6_closure.rst
+   * - leeboard_tr6 clock ECO pass: the flow of de22ec7 from the closure pass's Vt recovery, clock ECO routed, two timing ECO rounds, signoff run whole
+     - GDS, signoff run, own clock report
+     - -7.9 after the clock ECO's route, +3.5 after the first round's route, +3.6 final (signoff +3.6)
+     - not measured
+     - -8.4 after the clock ECO's route, +7.7 after the first round's route (flow, FF); +6.9 (signoff)
+     - 0
+     - router 0 in all three routes (the clock ECO's second attempt, after DRT-1231); SIGNOFF FAIL, 28 passed, clocks failed only on its stale pending row (removed; --only clocks then passed); own clock report met region skew (30.8 ps) and missed leaf means (25.9 ps at SS) and port registers (15.0 ps at FF)
+     - 9,443 (signoff)
+     - tr6_clock_eco.rst

@@ -1,0 +1,146 @@
+leeboard_tr6 clock ECO pass
+===========================
+
+The closure pass (runs/tr6_closure.rst) built its clock tree on placement
+parasitics, and the routed wires moved it: its own clock report on the
+final database read 36.8 ps of region skew in the always-on region
+(35.3 ps at FF) against the 35 ps share of the skew budget, port registers
+up to 16.7 ps at SS and 18.8 ps at FF from their mean against 15 ps, and
+sign-off's clocks check failed on one clock pin, u_phase/candidate[31], at
+60.229 ps of slew against 60 ps at TT. At the tree the same figures read
+27.4 ps, 8.1 ps and 54.5 ps: each miss came from the route, so this pass
+corrects the tree on the routed database, where the wires are known,
+instead of building it again.
+
+Cause of each miss
+------------------
+
+The clock report was run on the Vt recovery's database (7_3_vt.odb) with a
+dump of every clk_dsp sink: its arrival and clock-pin slew at SS and FF,
+its region, whether it is a port register, the tree buffers above it and
+the worst setup and hold slack of the paths that it launches and captures.
+Its figures equal those of the closure pass's final database (region skew
+36.8/35.3 ps, port registers 16.7/18.7 ps), since the timing ECO rounds
+did not touch the tree.
+
+- Clock-pin slew: u_phase/candidate[31] (65.4 ps at SS) hangs on
+  clkbuf_leaf_3_clock_segment_3_out, a BUFx24 whose other 18 sinks lie at
+  x = 97 to 123 um; this flop lies at x = 36 um, 72 um from its driver.
+  The next worst clock pin in the block reads 57.7 ps at SS. The cluster
+  clkbuf_leaf_37_clock_segment_3_out, with 5 sinks, stands 5.3 um from it.
+- Port registers, by port run (offset from the port mean at SS / FF):
+  clock_segment_1 (19 partner registers in u_loop) -15.3 / -18.7 ps,
+  clock_segment_2 (19) -7.9 / -15.5 ps, clock_segment_13 to 15 (98
+  equalizer registers) about -9 / -3 ps, clock_segment_4 and 5 (64 window
+  Q ADC registers) +15 to +16.7 / +10.4 to +11.7 ps, the others within
+  5 ps. The window Q runs each have two pads of their own; the partner runs
+  are early at FF by more than at SS because their delay is mostly cells,
+  while the window and equalizer runs end 100 um or more from their branch
+  buffers and their delay is mostly wire, which is the same at both
+  corners.
+- Region skew: in the always-on region the clusters east of x = 150 um
+  (clkbuf_leaf_9, 10, 23 and 25 to 28) arrive at 298 to 304 ps at SS and
+  the refed cluster clkbuf_leaf_0 at 332 to 335 ps.
+
+The edits
+---------
+
+flow/clock_eco.tcl reads both dumps, checks that they come from its input
+database and are complete, and decides three kinds of edit by arithmetic on
+the routed arrivals, before it touches the database:
+
+- a clock pin over 60 ps of slew at SS moves to the nearest other flop
+  cluster of its region within 25 um;
+- a delay pad (BUFx4 or BUFx2, SLVT) goes ahead of a port run's driver or
+  of a flop cluster, or one of a port run's own pads comes out, in one
+  greedy search that lowers the sum over both corners of each port
+  register's squared excess over 6 ps from the port mean and each region
+  sink's squared lag behind its region's latest sink less 27 ps;
+- no edit takes a sink's setup slack below 5 ps at SS or its hold slack
+  below -10 ps at FF (or lower than it was, where it was already below):
+  the timing ECO rounds after the stage repair both.
+
+A new pad's delay is the median stage delay of the tree's own pads of the
+same size that drive one buffer beside them, on the routed wires: BUFx4
+22.2 ps at SS and 14.1 ps at FF (51 pads), BUFx2 23.4 and 15.8 ps (6
+pads).
+
+
+On the closure pass's database the search took 20 edits: the far clock pin
+moved to clkbuf_leaf_37_clock_segment_3_out, one pad ahead of
+clock_segment_1, one of each window Q run's own pads out (clock_pad_58 and
+59, 16.0 ps at SS and 9.9 ps at FF each), pads ahead of 12 east and middle
+always-on clusters, two in lane 6 and two in the window Q region
+(reports/clock_eco.rpt of the build). It left clock_segment_2 alone, since
+a pad there (+22 ps at SS, +14 ps at FF) would put its registers 16 ps late
+at SS to bring them to 0 at FF. Its prediction: port registers 10.7 ps at
+SS and 14.5 ps at FF from their mean, always-on region 32.9 and 31.2 ps,
+leaf means 19.8 and 19.5 ps.
+
+Run and figures
+---------------
+
+Flow of de22ec7 on the stages of the closure pass up to the Vt recovery
+(their stamps unchanged), build/leeboard_tr6/flow, ``make final
+LEVEL=leeboard_tr6``; then ``signoff run signoff/leeboard_tr6.toml`` whole
+and the clock report on the final database (final.odb sha256
+abff7242b526b432).
+
+- Clock ECO route: the first attempt stopped on DRT-1231 at
+  u_window_i/word_2[16]/SI, a pin that the ECO did not touch; the second,
+  with that net rerouted whole, routed clean in 29 minutes. Its extraction
+  read setup -7.9 ps and hold -8.4 ps (flow constraints, both corners),
+  against -7.9 and -2.3 ps before: the pads cost hold where flops now
+  capture later.
+- Clock report on that database (7_3_clock.odb), before any timing ECO:
+  every target met at both corners: region skew 30.9 ps at SS (window Q)
+  and 28.0 ps at FF, port registers 8.8 and 14.9 ps, leaf means 21.9 and
+  18.8 ps, SRAM lead -2.8 and -4.9 ps, insertion 337.8 ps. The always-on
+  region read 28.4 ps against the predicted 32.9 ps: its earliest sink
+  arrived at 306.9 ps where the prediction had clkbuf_leaf_27's at
+  302.3 ps (the setup floor kept that cluster unpadded, since its
+  u_nco/pointer[5] launches the path of 17.5 ps). The prediction adds
+  stage delays only and does not model the loads that the moved pin and
+  the pads change on shared nets; that cause was not measured.
+- First timing ECO round: 250 hold buffers (the closure pass's took 135),
+  9 buffers for slew and capacitance, 9 threshold-voltage swaps, route at
+  the first attempt in 38 minutes, extraction +3.5 ps setup and +7.7 ps
+  hold. Second round: one swap, 6 pin swaps and 2 buffers, +15.5 ps
+  before its route, which took 30 minutes; the final report read +3.6 ps
+  setup and +7.8 ps hold.
+- Sign-off (whole run, -j 8, 23 minutes): SIGNOFF FAIL with 28 checks
+  passed. Clocks failed only on the pending row of the closure pass's
+  clock-pin slew, since nothing failed under it any more; that row was
+  removed, and ``signoff run signoff/leeboard_tr6.toml --only clocks``
+  (its own --out) then passed 13 of 13 items. The worst clock pin reads
+  46.3 ps of slew at TT (was 60.229 ps), port skew 18.6 ps at SS against
+  44.4 ps (was 29.0 ps). Setup +3.6 ps at SS (u_nco/pointer[1] to
+  u_phase/candidate[12], launched by a padded cluster), hold +6.9 ps,
+  output setup +17.7 ps (partner_out_error[6]: the pad ahead of
+  clock_segment_1 clocks the partner registers 21.7 ps later), power
+  68.55 mW, cell area 9,442.6 um2, wire 621,760 um.
+- Clock report on the final database: at SS every target but leaf means,
+  25.9 ps against 25 (region skew 30.8 ps, port registers 8.6 ps); at FF
+  every target but port registers, 15.0 ps against 15 (region skew
+  28.2 ps, leaf means 19.3 ps). Between the clock ECO's database and the
+  final one no clock tree cell changed (the lists of tree buffers, pads and gates, with masters and places, compared equal),
+  yet lane 9's mean flop arrival fell from 299.7 to 295.3 ps at SS: the
+  timing ECO rounds' routes moved the wires of its tree. With the always-on
+  mean raised from 312.1 to 321.2 ps by the pads, that took the leaf means
+  over their limit.
+- ``make clock-eco-bad``: the stage refused a dump without its closing line
+  (FLW-0247) and one written from another database (FLW-0243).
+
+Next version
+------------
+
+Two limits of the first version showed: a pad's steps of 22 ps at SS and
+14 ps at FF cannot bring clock_segment_2 within the port aim at both
+corners, and the cost had no term for the regions' mean arrivals. The
+clock ECO of 6896acf also resizes a port run's own pads (BUFx4 to BUFx2
+adds 1.2 ps at SS and 1.7 ps at FF; to BUFx6f, -1.1 and +0.7 ps), offers
+BUFx3 and BUFx6f pads, can pad a region's leaf driver, and adds the
+squared excess of the leaf means over 20 ps to its cost. On the same
+dumps it chooses 29 edits and predicts port registers 8.3 ps at SS and
+11.6 ps at FF, always-on 32.9 and 31.2 ps and leaf means 19.7 and
+19.4 ps. That flow has not yet been routed.
