@@ -677,17 +677,8 @@ for {set step 1} {$step <= 80} {incr step} {
 summary "predicted after the ECO"
 
 # Apply the edits
-# Fillers go first so that the pads find room; every other cell is locked, so that only the pads move in legalisation.
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-remove_fillers
-global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
+# Every cell that an edit leaves alone stays where it is.
+eco_begin before
 set extra_nets {}
 set pad_count 0
 foreach edit $edits {
@@ -736,12 +727,7 @@ foreach edit $edits {
     }
   }
 }
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+eco_legalize before
 set changed [eco_reroute before $extra_nets]
 global_route -end_incremental
 write_db $::env(CLOCK_ECO_PLACED)

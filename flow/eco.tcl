@@ -26,20 +26,10 @@ set dbu [$block getDbUnitsPerMicron]
 read_spef $::env(ECO_IN_SPEF)
 puts "before the ECO: setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
 
-# Remember every cell and its place
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+# Open the database for edits
+eco_begin before
 
 # Repair on the routed wires
-# Fillers go first so that new and resized cells find room, and unchanged cells are locked so that only those move.
-remove_fillers
-global_route -start_incremental
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
 repair_design -cap_margin $repair_cap_margin
 upsize_slew_drivers 3
 
@@ -48,21 +38,7 @@ upsize_slew_drivers 3
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 puts "after the repair: setup WNS [format %.1f [sta::worst_slack -max]] ps, hold WNS [format %.1f [sta::worst_slack -min]] ps"
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
-    continue
-  }
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
+eco_legalize before
 
 # Reroute the nets whose pins changed or moved
 eco_reroute before {}

@@ -1,3 +1,43 @@
+# Shared steps of an ECO on a routed database: open it for edits, legalize the edited cells, and take the wires off the nets that the edits changed
+
+# Open the database for edits
+# Each cell's master and place go into the caller's array before_name. Fillers go first so that new and resized cells find room, and every placed cell is locked, so that only the cells that an edit adds or resizes move in legalisation.
+proc eco_begin {before_name} {
+  upvar $before_name before
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+}
+
+# Legalize the new and resized cells, then unlock every cell
+proc eco_legalize {before_name} {
+  upvar $before_name before
+  set block [ord::get_db_block]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
 # Take the wires off the nets that an ECO changed, for an incremental route
 # before_name names the caller's array of each cell's master and location before the ECO; extra_nets are nets whose pins changed without a cell of theirs changing, such as the input net of a removed buffer.
 # A new or moved cell also changes the pin access of the cells beside it in its row and the rows above and below, and the router then stops with DRT-1231 on a pin whose net it was not asked to route. The signal nets of those neighbours are rerouted too; their clock nets keep the wires that the tree was timed on.
