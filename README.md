@@ -63,7 +63,7 @@ nothing left under it, and passed once the row was removed (`--only
 clocks`). Setup fell to +3.6 ps at SS, hold is +6.9 ps, power 68.55 mW.
 The own clock report now meets region skew and misses leaf means at SS
 (25.9 ps against 25) and port registers at FF (15.0 ps against 15). Main's
-clock ECO (6896acf) has been changed since for those two and is not yet
+clock ECO (e2e1448) has been changed since for those two and is not yet
 routed. The hand-off views (views/2.0) and release 2.0 come after those
 misses are closed.
 
@@ -259,7 +259,7 @@ stage reruns only when the content of its inputs changes.
   mean by 9.1 ps, and the timing ECO rounds' routes moved lane 9's 4.4 ps
   earlier) and port registers at FF (15.0 ps against 15: clock_segment_2's
   partner registers, whose clock delay is mostly cells, run early at FF).
-  Main's clock ECO (6896acf) adds a leaf-means aim and pad resizing and
+  Main's clock ECO (e2e1448) adds a leaf-means aim and pad resizing and
   predicts 19.7 ps and 11.6 ps on the same routed arrivals; it has not been
   routed yet.
 - Setup margin: +3.6 ps at SS at sign-off on the clock ECO pass (the
