@@ -143,9 +143,11 @@ BUFx3 and BUFx6f pads, can pad a region's leaf driver, and adds the
 squared excess of the leaf means over 20 ps to its cost. On the same
 dumps it chooses 29 edits and predicts port registers 8.3 ps at SS and
 11.6 ps at FF, always-on 32.9 and 31.2 ps and leaf means 19.7 and
-19.4 ps. Its first route, on the same machine as other runs, was ended
-by the kernel's out-of-memory killer 4 minutes in (the router holds about
-33 GB). e2e1448 then made the clock ECO unlock the pads that it resizes
+19.4 ps. Its first two routes were ended by the kernel's out-of-memory
+killer a few minutes in (the router holds about 33 GB, and other runs
+were holding the rest of the machine's 47 GB; the second time it was a
+report target whose make rebuilt the stale clock ECO stage in the main
+build folder beside it). e2e1448 then made the clock ECO unlock the pads that it resizes
 before legalisation, as the timing rounds do, since a locked BUFx6f in place
 of a BUFx4 would have overlapped its neighbour; its edits stayed the same.
 That flow has not yet been routed.
