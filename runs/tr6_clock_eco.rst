@@ -131,23 +131,37 @@ abff7242b526b432).
 - ``make clock-eco-bad``: the stage refused a dump without its closing line
   (FLW-0247) and one written from another database (FLW-0243).
 
-Next version
-------------
+Second version, tried and taken back
+------------------------------------
 
 Two limits of the first version showed: a pad's steps of 22 ps at SS and
 14 ps at FF cannot bring clock_segment_2 within the port aim at both
 corners, and the cost had no term for the regions' mean arrivals. The
-clock ECO of 6896acf also resizes a port run's own pads (BUFx4 to BUFx2
-adds 1.2 ps at SS and 1.7 ps at FF; to BUFx6f, -1.1 and +0.7 ps), offers
-BUFx3 and BUFx6f pads, can pad a region's leaf driver, and adds the
-squared excess of the leaf means over 20 ps to its cost. On the same
-dumps it chooses 29 edits and predicts port registers 8.3 ps at SS and
-11.6 ps at FF, always-on 32.9 and 31.2 ps and leaf means 19.7 and
-19.4 ps. Its first two routes were ended by the kernel's out-of-memory
-killer a few minutes in (the router holds about 33 GB, and other runs
-were holding the rest of the machine's 47 GB; the second time it was a
-report target whose make rebuilt the stale clock ECO stage in the main
-build folder beside it). e2e1448 then made the clock ECO unlock the pads that it resizes
-before legalisation, as the timing rounds do, since a locked BUFx6f in place
-of a BUFx4 would have overlapped its neighbour; its edits stayed the same.
-That flow has not yet been routed.
+version of 6896acf also resized a port run's own pads (from the median
+stage delays, BUFx4 to BUFx2 adds 1.2 ps at SS and 1.7 ps at FF; to
+BUFx6f, -1.1 and +0.7 ps), offered BUFx3 and BUFx6f pads, could pad a
+region's leaf driver, and added the squared excess of the leaf means over
+20 ps to its cost; e2e1448 made it unlock the pads that it resizes before
+legalisation. On the same dumps it chose 29 edits and predicted port
+registers 8.3 ps at SS and 11.6 ps at FF, always-on 32.9 and 31.2 ps and
+leaf means 19.7 and 19.4 ps.
+
+Its first two routes were ended by the kernel's out-of-memory killer a few
+minutes in (the router holds about 33 GB, and other runs were holding the
+rest of the machine's 47 GB; the second time it was a report target whose
+make rebuilt the stale clock ECO stage in the main build folder beside
+it). The third routed clean at its second attempt (DRT-1231 on the same
+untouched pin as before). The clock report on that database, before any
+timing ECO, read worse than the first version's and far from the
+prediction: port registers 18.0 ps at SS and 17.2 ps at FF, always-on
+region 35.8 ps at FF, leaf means 20.0 and 19.1 ps. By port run, SS
+offsets against the predicted ones: clock_segment_5 +17.2 to +18.0 ps
+(predicted +1.2 to +2.0), clock_segment_8 -17.4 to -15.7 (+1.4 to +3.1),
+clock_segment_12 +8.4 to +11.2 (+1.2 to +4.0), clock_segment_1 -6.8 to
+-4.7 (+6.2 to +8.3). Errors of 15 to 19 ps on runs that the search
+touched by 1 or 2 ps point to edits that did not land where they were
+meant, not to the stage-delay model; the cause was not found in this
+session. The timing ECO rounds of that run were stopped, and main's clock
+ECO went back to the first version's search (with the shared open and
+legalize procedures), which on the same dumps makes the first version's
+20 edits, 17 changed cells and 410 rerouted nets.

@@ -62,9 +62,10 @@ run`; clocks failed there only because the closure pass's pending row had
 nothing left under it, and passed once the row was removed (`--only
 clocks`). Setup fell to +3.6 ps at SS, hold is +6.9 ps, power 68.55 mW.
 The own clock report now meets region skew and misses leaf means at SS
-(25.9 ps against 25) and port registers at FF (15.0 ps against 15). Main's
-clock ECO (e2e1448) has been changed since for those two and is not yet
-routed. The hand-off views (views/2.0) and release 2.0 come after those
+(25.9 ps against 25) and port registers at FF (15.0 ps against 15). A
+second version of the clock ECO for those two routed worse than it
+predicted and was taken back; main's clock ECO makes the first version's
+edits. The hand-off views (views/2.0) and release 2.0 come after those
 misses are closed.
 
 Every release of leeboard_tr is built from its own commit, and each
@@ -259,9 +260,10 @@ stage reruns only when the content of its inputs changes.
   mean by 9.1 ps, and the timing ECO rounds' routes moved lane 9's 4.4 ps
   earlier) and port registers at FF (15.0 ps against 15: clock_segment_2's
   partner registers, whose clock delay is mostly cells, run early at FF).
-  Main's clock ECO (e2e1448) adds a leaf-means aim and pad resizing and
-  predicts 19.7 ps and 11.6 ps on the same routed arrivals; it has not been
-  routed yet.
+  A second version (pad resizing, a leaf-means term) predicted 11.6 ps and
+  19.7 ps but routed to port registers 18.0/17.2 ps with region skew
+  35.8 ps at FF, errors that point to edits landing where they were not
+  meant; it was taken back, and the cause is open (runs/tr6_clock_eco.rst).
 - Setup margin: +3.6 ps at SS at sign-off on the clock ECO pass (the
   closure pass had +17.5 ps): u_nco/pointer[1], in a padded always-on
   cluster, launches 22 ps later, and the first timing ECO round's 250 hold
