@@ -158,10 +158,80 @@ region 35.8 ps at FF, leaf means 20.0 and 19.1 ps. By port run, SS
 offsets against the predicted ones: clock_segment_5 +17.2 to +18.0 ps
 (predicted +1.2 to +2.0), clock_segment_8 -17.4 to -15.7 (+1.4 to +3.1),
 clock_segment_12 +8.4 to +11.2 (+1.2 to +4.0), clock_segment_1 -6.8 to
--4.7 (+6.2 to +8.3). Errors of 15 to 19 ps on runs that the search
-touched by 1 or 2 ps point to edits that did not land where they were
-meant, not to the stage-delay model; the cause was not found in this
-session. The timing ECO rounds of that run were stopped, and main's clock
-ECO went back to the first version's search (with the shared open and
-legalize procedures), which on the same dumps makes the first version's
-20 edits, 17 changed cells and 410 rerouted nets.
+-4.7 (+6.2 to +8.3). The timing ECO rounds of that run were stopped, and
+main's clock ECO went back to the first version's search (with the shared
+open and legalize procedures), which on the same dumps makes the first
+version's 20 edits, 17 changed cells and 410 rerouted nets.
+
+The cause was found afterwards, from the second version's databases: the
+edits landed as chosen, and the resizes did not move their runs as the
+model said. The tree walk of each port run on its placed database
+(clock_pad_1 and clock_pad_55 now BUFx2, clock_pad_2, clock_pad_57,
+clock_pad_19, clock_pad_21 and clock_pad_38 now BUFx6f, clock_pad_58 and
+clock_pad_59 gone) matches the 29 steps, and the clock report's dump of
+its routed database (``CLOCK_DUMP``, at SS) gives each pad's output
+arrival against the closure database's:
+
+.. list-table:: Resized pads, output arrival at SS in ps
+   :header-rows: 1
+
+   * - Pad
+     - Resize
+     - Model
+     - Closure database
+     - Second version, routed
+   * - clock_pad_38 (clock_segment_8)
+     - BUFx4 to BUFx6f
+     - -1.1
+     - 273.6
+     - 247.9 (-25.7)
+   * - clock_pad_19 (clock_segment_6)
+     - BUFx4 to BUFx6f
+     - -1.1
+     - 274.7
+     - 264.9 (-9.8)
+   * - clock_pad_21 (clock_segment_4)
+     - BUFx4 to BUFx6f
+     - -1.1
+     - 274.2
+     - 265.7 (-8.5)
+   * - clock_pad_2 (clock_segment_1)
+     - BUFx4 to BUFx6f
+     - -1.1
+     - 226.8
+     - 220.1 (-6.7)
+   * - clock_pad_1 (clock_segment_2)
+     - BUFx4 to BUFx2
+     - +1.2
+     - 227.9
+     - 222.9 (-5.0)
+
+Each of these pads sits beside its run's driver at the end of a long wire
+from its port branch (40 to 70 ps of the stage), so its delay follows the
+wire's slew into it and its input load on that wire, not the median of
+pads that drive a buffer beside them: a smaller pad loads the wire less and
+is earlier, a larger one is faster at the same slew. The runs moved 5 to
+26 ps earlier where the model said about 1 ps, and their mean with them:
+the 360 port registers' mean arrival fell from 322.0 to 312.8 ps at SS, so
+the runs that nothing touched (clock_segment_12 to clock_segment_15) read
+about 9 ps later against it. A resize on a routed tree needs its own
+timing on the routed parasitics before it is chosen; the median stage
+delays serve only for a pad added beside a buffer and for a pad taken
+out, which the first version uses and whose routed figures matched.
+
+With the resizes taken out (and only BUFx4 and BUFx2 pads), the second
+version's search on the same dumps was run without its route, to see what
+the leaf-means term alone would choose. At its leaf aim of 20 ps it makes
+the first version's 20 edits but one (a BUFx2 for a BUFx4 at one lane 6
+cluster) and predicts leaf means 19.8 ps at SS: the first version's edits
+already meet that aim by the model, and the 25.9 ps at sign-off is the
+model's error on the routed clock ECO database (21.9 ps read against 19.8)
+plus the timing ECO's routes (lane 9 -4.4 ps). At an aim of 14 ps it
+makes 43 edits (40 pads, 23 of them ahead of lane clusters), predicts
+leaf means 14.0 ps at SS and 14.1 ps at FF, and raises the SRAM lead from
+-2.8 to +2.5 ps at SS against its 5 ps share, with port registers at
+14.5 ps at FF as before. Neither was routed. Port registers at FF stay out
+of reach of any pad: clock_segment_2 reads 7.8 ps later at SS than at FF
+against the mean, and every pad adds about 8 ps more at SS than at FF, so
+that run needs wire delay (equal at both corners) in place of one of its
+pads' cell delay.

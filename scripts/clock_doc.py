@@ -4,6 +4,7 @@ import argparse
 import os
 import re
 import sys
+import textwrap
 
 
 class ReportError(Exception):
@@ -64,7 +65,7 @@ JUDGEMENT = re.compile(rf"(PASS|FAIL)\s+(\w+)\s+({NUMBER})\s+(ps|%)\s+(?:<=|>=)\
 PORT_SUMMARY = re.compile(rf"(\d+) port registers, mean arrival ({NUMBER}) ps, spread ({NUMBER}) ps$")
 
 
-def read_report(path, corner):
+def read_report(path, corner, missed=()):
     print(f"reading {path}")
     if not os.path.isfile(path):
         raise ReportError(f"missing report {path}")
@@ -126,9 +127,24 @@ def read_report(path, corner):
     if report["header"]["corner"] != corner:
         raise ReportError(f"{path} is at {report['header']['corner']}, not {corner}")
     failed = [label for label, target in report["targets"].items() if target["status"] == "FAIL"]
-    if failed:
-        raise ReportError(f"{path} misses {', '.join(failed)}")
+    unlisted = [label for label in failed if label not in missed]
+    if unlisted:
+        raise ReportError(f"{path} misses {', '.join(unlisted)}")
     return report
+
+
+# A listed miss must be missed at one corner at least, so that the list cannot outlive the miss.
+def check_missed(reports, missed):
+    for label in missed:
+        if label not in FIGURE_NAMES:
+            raise ReportError(f"the listed miss {label} is not a target of the report")
+        if all(report["targets"][label]["status"] == "PASS" for report in reports):
+            raise ReportError(f"{label} is listed as missed but is met at both corners")
+
+
+def result(slow_target, fast_target):
+    corners = [corner for corner, target in (("SS", slow_target), ("FF", fast_target)) if target["status"] == "FAIL"]
+    return f"missed at {' and '.join(corners)}" if corners else "met"
 
 
 # Find the clocking section of the specification
@@ -196,7 +212,7 @@ def port_group(name):
     return re.sub(r"\[\d+\]", "", name.split("$")[0])
 
 
-def level_part(reports, quotes, level, target_name):
+def level_part(reports, quotes, level, target_name, missed=()):
     slow, fast = reports
     header = slow["header"]
     command = f"make {target_name} LEVEL={level}"
@@ -220,6 +236,13 @@ def level_part(reports, quotes, level, target_name):
             "   those of a routed database.",
             "",
         ]
+
+    missed_names = [FIGURE_NAMES[label].lower() for label in FIGURE_NAMES if label in missed]
+    if missed_names:
+        text = (f"This database misses {len(missed_names)} of the targets below: {'; '.join(missed_names)}. "
+                f"They are open items of {level}, listed in signoff/pending with their cause, "
+                "and the level is not signed off while they stand.")
+        lines += [".. warning::", ""] + textwrap.wrap(text, 76, initial_indent="   ", subsequent_indent="   ") + [""]
 
     lines += heading("Run", "-")
     lines += table("", ["Item", "Value"], [
@@ -246,7 +269,7 @@ def level_part(reports, quotes, level, target_name):
     rows = []
     for label, name in FIGURE_NAMES.items():
         slow_target, fast_target = slow["targets"][label], fast["targets"][label]
-        rows.append([name, limit(label, slow_target), value(slow_target), value(fast_target), "met"])
+        rows.append([name, limit(label, slow_target), value(slow_target), value(fast_target), result(slow_target, fast_target)])
     lines += table("", ["Figure", "Target", "SS", "FF", "Result"], rows, widths=[40, 18, 12, 12, 18])
     sentences = {}
     for label, sentence in quotes.items():
@@ -463,8 +486,10 @@ def compose(parts):
         "You write a level's part with ``make clock-doc LEVEL=leeboard_tr`` or",
         "``make clock-doc LEVEL=leeboard_tr6``. The command replaces that level's part",
         "and keeps the other level's part as it is, byte for byte. It fails and leaves",
-        "the file unchanged when a report misses a target or cannot be read, or when",
-        "the other level's part cannot be found between its begin and end comments.",
+        "the file unchanged when a report misses a target that signoff/pending does not",
+        "list as open for that level, when a listed miss is met at both corners, when",
+        "a report cannot be read, or when the other level's part cannot be found",
+        "between its begin and end comments.",
         "",
     ]
     lines += table("Parts of this report", ["Level", "Taps", "Database", "Parasitics"], rows,
@@ -505,19 +530,22 @@ def main():
     parser.add_argument("--spec", required=True)
     parser.add_argument("--target", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--missed", default="", help="comma-separated targets that the level lists as open")
     arguments = parser.parse_args()
+    missed = [label for label in arguments.missed.split(",") if label]
 
     try:
         parts = read_document(arguments.out)
         kept = {level: part for level, part in parts.items() if level != arguments.level}
-        reports = [read_report(arguments.slow, "SS"), read_report(arguments.fast, "FF")]
+        reports = [read_report(arguments.slow, "SS", missed), read_report(arguments.fast, "FF", missed)]
+        check_missed(reports, missed)
         for key in ("database", "digest", "commit"):
             if reports[0]["header"][key] != reports[1]["header"][key]:
                 raise ReportError(f"the corner reports differ in {key}")
         print(f"parasitics {reports[0]['header']['parasitics']}")
         print("checking the limits against the specification")
         quotes = quote_targets(reports, clock_section(arguments.spec))
-        parts[arguments.level] = level_part(reports, quotes, arguments.level, arguments.target)
+        parts[arguments.level] = level_part(reports, quotes, arguments.level, arguments.target, missed)
         write_document(parts, arguments.level, kept, arguments.out)
     except (ReportError, OSError) as error:
         print(f"clock document not written: {error}", file=sys.stderr)

@@ -31,6 +31,7 @@ UNITS = [
     ("buffers, resets", "#a8a8a8", lambda name: True),
 ]
 MACRO_COLOR = "#4a4a4a"
+MACRO_BODY_COLOR = "#d4d4d4"
 RESERVE_COLOR = "#ebe2c6"
 PIN_COLOR = "#000000"
 PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
@@ -47,6 +48,7 @@ def color(text):
 
 # Read the DEF over the kit's LEF views
 # Wires, vias and supply shapes are left out, so only the cells, macros, pins and the M7 reserve are drawn.
+# The M7 reserve is drawn over the macros' bodies and under the standard cells.
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.read_lef_with_def = False
@@ -82,6 +84,46 @@ for path in cell_lefs:
         sizes[name] = db.DBox(0, 0, float(width), float(height)).to_itype(source.dbu)
 if macro not in sizes or len(sizes) < 100:
     fail(f"read the sizes of only {len(sizes)} masters from the LEFs")
+
+# Take the macro's obstructions and signal pins from its own abstract
+# Each macro is drawn as its LEF draws it: the obstruction over its body and its signal pins, each marked 1 um into the body, so that the picture shows which edge of each instance faces the logic. Supply pins are left out.
+with open(f"{platform}/lef/{macro}.lef") as lef:
+    macro_text = lef.read()
+macro_body = re.search(rf"^MACRO\s+{re.escape(macro)}\s.*?^END\s+{re.escape(macro)}\s*$", macro_text, re.M | re.S)
+if macro_body is None:
+    fail(f"no MACRO {macro} in its LEF")
+macro_body = macro_body.group(0)
+obstruction = re.search(r"^\s*OBS\s*$(.*?)^\s*END\s*$", macro_body, re.M | re.S)
+if obstruction is None:
+    fail(f"the LEF of {macro} has no obstruction")
+rect_pattern = re.compile(r"RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*;")
+macro_obstruction = db.Region()
+for rect in rect_pattern.findall(obstruction.group(1)):
+    macro_obstruction.insert(db.DBox(*map(float, rect)).to_itype(source.dbu))
+macro_obstruction.merge()
+macro_size = sizes[macro]
+macro_pins = db.Region()
+mark = int(round(1.0 / source.dbu))
+pin_count = 0
+for name, body in re.findall(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", macro_body, re.M | re.S):
+    if re.search(r"USE\s+(POWER|GROUND)\s*;", body):
+        continue
+    pin_count += 1
+    for rect in rect_pattern.findall(body):
+        box = db.DBox(*map(float, rect)).to_itype(source.dbu)
+        # Mark the pin from the edge that it touches, 1 um inwards
+        if box.left <= macro_size.left:
+            box = db.Box(box.left, box.bottom, box.left + mark, box.top)
+        elif box.right >= macro_size.right:
+            box = db.Box(box.right - mark, box.bottom, box.right, box.top)
+        elif box.bottom <= macro_size.bottom:
+            box = db.Box(box.left, box.bottom, box.right, box.bottom + mark)
+        elif box.top >= macro_size.top:
+            box = db.Box(box.left, box.top - mark, box.right, box.top)
+        macro_pins.insert(box)
+if pin_count < 10 or macro_obstruction.is_empty():
+    fail(f"read {pin_count} signal pins and {macro_obstruction.count()} obstruction shapes from the LEF of {macro}")
+print(f"{macro}: {pin_count} signal pins and the obstruction of its abstract")
 outline_layer = source.find_layer(db.LayerInfo("OUTLINE"))
 if outline_layer is None:
     fail("the DEF gave no cell outlines")
@@ -89,6 +131,8 @@ if outline_layer is None:
 # Sort the instances by unit
 regions = {name: db.Region() for name, _, _ in UNITS}
 macros = db.Region()
+macro_bodies = db.Region()
+macro_pin_marks = db.Region()
 counts = {name: 0 for name, _, _ in UNITS}
 for instance in top.each_inst():
     master = instance.cell.name
@@ -96,7 +140,11 @@ for instance in top.each_inst():
         continue
     box = sizes[master].transformed(instance.trans)
     if master.startswith("fakeram"):
+        if master != macro:
+            fail(f"an instance of {master}, where the level's macro is {macro}")
         macros.insert(box)
+        macro_bodies.insert(macro_obstruction.transformed(instance.trans))
+        macro_pin_marks.insert(macro_pins.transformed(instance.trans))
         continue
     name = str(instance.property(1) or "").replace("\\", "")
     if not name:
@@ -151,10 +199,12 @@ def add_layer(name, fill, frame, dither, region=None, shapes=()):
 
 
 add_layer("die", "#ffffff", "#000000", 1, shapes=[die.to_itype(picture.dbu)])
+add_layer("macros", MACRO_BODY_COLOR, MACRO_BODY_COLOR, 0, region=macro_bodies)
 add_layer("M7 reserve", RESERVE_COLOR, RESERVE_COLOR, 0, region=reserve)
 for unit, fill, _ in UNITS:
     add_layer(unit, fill, fill, 0, region=regions[unit].merged())
-add_layer("macros", "#ffffff", MACRO_COLOR, 1, region=macros)
+add_layer("macro outlines", "#ffffff", MACRO_COLOR, 1, region=macros)
+add_layer("macro pins", MACRO_COLOR, MACRO_COLOR, 0, region=macro_pin_marks)
 
 # Mark each pin by a short tick outside the die edge
 # Pins are a fraction of a pixel wide at this scale, so each one is drawn 2 um long and 0.3 um wide.
@@ -180,7 +230,7 @@ add_layer("pins", PIN_COLOR, PIN_COLOR, 0, shapes=ticks)
 legend_x = die.right + 8.0
 step = 7.0
 entries = [(unit, fill, 0) for unit, fill, _ in UNITS]
-entries += [("SRAM macros", MACRO_COLOR, 1), ("M7 reserve", RESERVE_COLOR, 0)]
+entries += [("SRAM macros", MACRO_BODY_COLOR, 0), ("SRAM pins", MACRO_COLOR, 0), ("M7 reserve", RESERVE_COLOR, 0)]
 top_y = die.top - 4.0
 text_layer = picture.layer(100, 0, "legend text")
 styles.append((text_layer, "#000000", "#000000", 0))

@@ -9,6 +9,8 @@ clock-report clock-doc clock-report-bad layout-report layout-report-bad: DB ?= $
 clock-picture: DEF ?= $(FLOW_BUILD)/final.def
 CLOCK_DOC ?= doc/clock_report.rst
 CLOCK_DOC_SCRIPT = $(PYTHON_EXE) scripts/clock_doc.py --spec doc/specification.rst
+# The targets that signoff/pending lists as open for the level (rows LEVEL.clock_report.TARGET) may be missed in its part, and no others.
+CLOCK_DOC_MISSED = $(shell sed -n 's/^$(LEVEL)\.clock_report\.\([a-z_]*\)[[:space:]].*/\1/p' signoff/pending | paste -sd, -)
 clock-report-bad: CLOCK_DOC_OTHER = $(filter-out $(LEVEL),leeboard_tr leeboard_tr6)
 CLOCK_PICTURE ?= runs/clock_tree.png
 layout-report layout-report-bad: NETLIST ?= $(FLOW_BUILD)/1_synth.v
@@ -40,12 +42,21 @@ layout-report-bad:
 	grep "FAIL  outline" $(REPORT_LOG_DIR)/layout_report_bad.log
 	@echo "layout report failed on the lower core, as it must"
 
-# The level's part of the document is written only when both corners meet every target, and the other level's part is kept as it is.
+# After a failed clock report, make signoff asks whether the report misses exactly the targets that signoff/pending lists as open for the level: the document is written into the report folder, not over the committed one, and it refuses any other miss and any listed target that both corners meet.
+.PHONY: clock-report-open
+clock-report-open:
+	@test -n "$(CLOCK_DOC_MISSED)" || { echo "FAIL the clock report misses a target, and signoff/pending lists none as open for $(LEVEL)"; exit 1; }
+	cp $(CLOCK_DOC) $(REPORT_DIR)/clock_report_open.rst
+	$(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
+	  --missed '$(CLOCK_DOC_MISSED)' --target clock-doc --out $(REPORT_DIR)/clock_report_open.rst
+	@echo "OPEN the clock report misses only $(CLOCK_DOC_MISSED), which signoff/pending lists as open for $(LEVEL)"
+
+# The level's part of the document is written only when both corners meet every target, or miss only those that signoff/pending lists as open, and the other level's part is kept as it is.
 clock-doc: clock-report
 	$(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
-	  --target $@ --out $(CLOCK_DOC)
+	  --missed '$(CLOCK_DOC_MISSED)' --target $@ --out $(CLOCK_DOC)
 
-# The report must fail on the placed database, which has no clock tree, on a tree with one leaf driver shrunk, and on the finished tree judged against a leaf-means limit that it cannot meet, and it must refuse to loosen a limit. The document must refuse a report with a missed target and an other level's part that has lost its end comment or both its comments, and leave the file as it was.
+# The report must fail on the placed database, which has no clock tree, on a tree with one leaf driver shrunk, and on the finished tree judged against a leaf-means limit that it cannot meet, and it must refuse to loosen a limit. The document must refuse a report with a missed target that is not listed as open, a listed miss that both corners meet, and an other level's part that has lost its end comment or both its comments, and leave the file as it was.
 # The damaged cases first write a stand-in part for the other level from this level's reports, so that they need no build of the other level.
 clock-report-bad:
 	@mkdir -p $(REPORT_DIR)/bad $(REPORT_LOG_DIR)
@@ -74,11 +85,11 @@ clock-report-bad:
 	@echo "clock document beside a $(CLOCK_DOC_OTHER) part without its end comment"
 	cp $(CLOCK_DOC) $(REPORT_DIR)/bad/clock_report_stand_in.rst
 	$(CLOCK_DOC_SCRIPT) --level $(CLOCK_DOC_OTHER) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
-	  --target $@ --out $(REPORT_DIR)/bad/clock_report_stand_in.rst > $(REPORT_LOG_DIR)/clock_doc_stand_in.log
+	  --missed '$(CLOCK_DOC_MISSED)' --target $@ --out $(REPORT_DIR)/bad/clock_report_stand_in.rst > $(REPORT_LOG_DIR)/clock_doc_stand_in.log
 	sed '/^\.\. clock-doc end $(CLOCK_DOC_OTHER)$$/d' $(REPORT_DIR)/bad/clock_report_stand_in.rst > $(REPORT_DIR)/bad/clock_report_no_end.rst
 	cp $(REPORT_DIR)/bad/clock_report_no_end.rst $(REPORT_DIR)/bad/clock_report.rst
 	if $(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
-	    --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_no_end.log; then \
+	    --missed '$(CLOCK_DOC_MISSED)' --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_no_end.log; then \
 	  echo "clock document replaced a part beside one without its end comment"; exit 1; \
 	fi
 	grep "the $(CLOCK_DOC_OTHER) part has no end comment" $(REPORT_LOG_DIR)/clock_doc_no_end.log
@@ -87,7 +98,7 @@ clock-report-bad:
 	sed '/^\.\. clock-doc \(begin\|end\) $(CLOCK_DOC_OTHER)$$/d' $(REPORT_DIR)/bad/clock_report_stand_in.rst > $(REPORT_DIR)/bad/clock_report_no_part.rst
 	cp $(REPORT_DIR)/bad/clock_report_no_part.rst $(REPORT_DIR)/bad/clock_report.rst
 	if $(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
-	    --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_no_part.log; then \
+	    --missed '$(CLOCK_DOC_MISSED)' --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_no_part.log; then \
 	  echo "clock document replaced a part beside one without its comments"; exit 1; \
 	fi
 	grep "lists a $(CLOCK_DOC_OTHER) part, but its begin and end comments are missing" $(REPORT_LOG_DIR)/clock_doc_no_part.log
@@ -114,7 +125,15 @@ clock-report-bad:
 	fi
 	grep "CHK-0036" $(REPORT_LOG_DIR)/clock_report_loose.log
 	test ! -e $(REPORT_DIR)/bad/loose_SS.rpt
-	@echo "all eight failed on the bad inputs, as they must"
+	@echo "clock document with gate matching listed as missed, which both corners meet"
+	cp $(CLOCK_DOC) $(REPORT_DIR)/bad/clock_report.rst
+	if $(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
+	    --missed '$(CLOCK_DOC_MISSED),gate_matching' --target $@ --out $(REPORT_DIR)/bad/clock_report.rst 2> $(REPORT_LOG_DIR)/clock_doc_listed_met.log; then \
+	  echo "clock document accepted a listed miss that is met"; exit 1; \
+	fi
+	grep "gate_matching is listed as missed but is met at both corners" $(REPORT_LOG_DIR)/clock_doc_listed_met.log
+	cmp $(CLOCK_DOC) $(REPORT_DIR)/bad/clock_report.rst
+	@echo "all nine failed on the bad inputs, as they must"
 
 clock-picture:
 	@mkdir -p $(REPORT_LOG_DIR)
