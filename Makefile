@@ -577,35 +577,51 @@ else
 POWER_SOURCES := signoff/$(LEVEL).power_sources.toml
 endif
 
-.PHONY: signoff
+.PHONY: signoff signoff-run signoff-layout-checks signoff-simulation-checks
+# After the views, the sign-off run and two groups of own checks run side by side (make -j3, each group's output shown when it ends), and the power split, which reads the sign-off run's power table, follows them.
 signoff: final
 	@status=0; \
 	$(MAKE) --no-print-directory views || status=1; \
 	$(MAKE) --no-print-directory views-compare MODEL_RST=$(FLOW_BUILD)/views/model_comparison.rst || status=1; \
 	$(MAKE) --no-print-directory views-compare-bad || status=1; \
 	grep -v '^#' $(POWER_SOURCES) | cmp - $(FLOW_BUILD)/power_sources.toml || { echo "FAIL the grid's feed points differ from $(POWER_SOURCES)"; status=1; }; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k -j3 -Otarget signoff-run signoff-layout-checks signoff-simulation-checks || status=1; \
+	$(MAKE) --no-print-directory power-split || status=1; \
+	$(MAKE) --no-print-directory power-split-bad || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff: some parts failed"; fi; \
+	exit $$status
+
+signoff-run:
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+# The checks that read the final database in OpenROAD
+signoff-layout-checks:
+	@status=0; \
 	$(MAKE) --no-print-directory clock-report || $(MAKE) --no-print-directory clock-report-open || status=1; \
 	$(MAKE) --no-print-directory clock-eco-bad || status=1; \
 	$(MAKE) --no-print-directory layout-report || status=1; \
 	$(MAKE) --no-print-directory layout-report-bad || status=1; \
-	tests/scan_shift/run.sh --level $(LEVEL) $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt || status=1; \
-	tests/reset_xprop/run.sh --level $(LEVEL) $(FLOW_BUILD)/final.v || status=1; \
-	tests/reset_xprop/run.sh --level $(LEVEL) --rtl || status=1; \
 	$(MAKE) --no-print-directory scan-hops || status=1; \
 	$(MAKE) --no-print-directory scan-hops-bad || status=1; \
 	$(MAKE) --no-print-directory port-slack || status=1; \
 	$(MAKE) --no-print-directory port-slack-bad || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff-layout-checks: some parts failed"; fi; \
+	exit $$status
+
+# The checks that simulate the final netlist or the RTL
+signoff-simulation-checks:
+	@status=0; \
+	tests/scan_shift/run.sh --level $(LEVEL) $(FLOW_BUILD)/final.v $(FLOW_BUILD)/scan_chains.txt || status=1; \
+	tests/reset_xprop/run.sh --level $(LEVEL) $(FLOW_BUILD)/final.v || status=1; \
+	tests/reset_xprop/run.sh --level $(LEVEL) --rtl || status=1; \
 	$(MAKE) --no-print-directory dead-logic || status=1; \
-	$(MAKE) --no-print-directory power-split || status=1; \
-	$(MAKE) --no-print-directory power-split-bad || status=1; \
 	$(MAKE) --no-print-directory sleep-power INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
 	$(MAKE) --no-print-directory sleep-power-limit INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
 	$(MAKE) --no-print-directory sleep-power-limit-bad INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
 	$(MAKE) --no-print-directory half-rate-power INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
 	$(MAKE) --no-print-directory sleep-power-level-bad INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
 	$(MAKE) --no-print-directory half-rate-power-table-bad INTEGRATION_DIR=$(FLOW_BUILD)/integration || status=1; \
-	if [ $$status -ne 0 ]; then echo "make signoff: some parts failed"; fi; \
+	if [ $$status -ne 0 ]; then echo "make signoff-simulation-checks: some parts failed"; fi; \
 	exit $$status
 
 # Print the stage hashes
