@@ -705,12 +705,18 @@ leeboard_tr6
 leeboard_tr6 is the six-tap level, a flat hard block in ASAP7 built from the
 RTL, flow scripts and constraints of leeboard_tr with 20 fakeram_256x64
 macros (16.72 x 42 um). Its ports, handshakes and registers are those of
-leeboard_tr except the coefficient window. leeboard_tr6 is not yet signed
-off on main. Its first full pass reached a routed, filled GDS, but the
-sign-off run on that database failed the electrical check, and there are no
-hand-off views yet. The figures of this section come from that pass
-(build/leeboard_tr6/flow/final.odb, sha256 aeaffebcf6519e18) and its run
-record, leeboard_tr6 first full pass.
+leeboard_tr except the coefficient window. Release 2.0 hands it off. The
+figures of this section come from the development build of the release 2.0
+flow (build/leeboard_tr6/flow/final.odb, sha256 abff7242b526b432, record
+leeboard_tr6 release candidate), whose ``make signoff`` gave SIGNOFF PASS
+with every own check passing except two shares of the skew budget in the
+project's own clock report (port registers 15.0 ps at FF and the regions'
+mean arrivals 25.9 ps at SS, against 15 and 25 ps). Those two are open, so
+leeboard_tr6 is not signed off. The release run, ``make signoff
+LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release`` on a clean checkout, has not
+been made yet; where its database differs from this one, its record gives
+the new figures. Pins, chains and the grid come from the floorplan and
+placement stages, which a clean clone rebuilt byte for byte.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~
@@ -722,7 +728,7 @@ on the row grid. The pins have the shapes and layers of leeboard_tr, and
 each port group sits on the same edge at both levels, since one floorplan
 script places both.
 
-.. list-table:: Pins of leeboard_tr6 by edge (build/leeboard_tr6/flow/final.def, first full pass)
+.. list-table:: Pins of leeboard_tr6 by edge (``make pin-map LEVEL=leeboard_tr6`` on the release candidate database, as in the first full pass)
    :header-rows: 1
 
    * - Edge
@@ -847,16 +853,16 @@ Scan chains at six taps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 leeboard_tr6 has the 16 chains and scan ports of leeboard_tr. The lengths
-below are those of the first full pass
-(build/leeboard_tr6/flow/scan_chains.txt). The chains are stitched by
-location and can change slightly with the closure database, so use the list
-of the build whose netlist you test.
+below are those of the release candidate
+(build/leeboard_tr6/flow/scan_chains.txt), the same as in the first full
+pass. The chains are stitched by location at placement, so use the list of
+the build whose netlist you test.
 
 .. list-table:: Chain lengths
    :header-rows: 1
 
    * - Chains
-     - leeboard_tr6, first full pass
+     - leeboard_tr6, release candidate
      - leeboard_tr, release 1.1
    * - 0 to 2, 4 to 10, 12 to 14
      - 437
@@ -869,45 +875,75 @@ of the build whose netlist you test.
      - 68
 
 The clk_dsp chains other than 3 and 11 have an odd length and return their
-pattern inverted. tests/scan_shift passed a pattern through all 16 chains of
-the final netlist, and each of the 183 output-port registers ends its chain
-or feeds a scan input within 10 um.
+pattern inverted. On the release candidate, tests/scan_shift passed a
+pattern through all 16 chains of the final netlist in 938 cycles, and
+``make scan-hops`` found each of the 183 output-port registers at its
+chain's end or feeding a scan input within 10 um.
 
 Timing and power at the ports
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 leeboard_tr6 is timed with the constraints of leeboard_tr, so the port
 budgets apply unchanged, and you budget the top to the same 108.2 ps of
-partner wire. The values below are those of the first full pass (final.odb
-sha256 aeaffebcf6519e18), and the release run's figures will replace them
-row by row.
+partner wire. The partner and equalizer figures come from ``make
+port-slack LEVEL=leeboard_tr6`` (partner_slack.rpt), the 9 GBd figure from
+the sign-off power check and ``make power-split`` (runs/tr6_power_split.rst),
+and the 4.5 GBd and sleep-gap figures from the gate-level method of
+leeboard_tr (``make half-rate-power``, ``make sleep-power``), all on the
+release candidate database.
 
-.. list-table:: Port slack and power, first full pass of leeboard_tr6 (final.odb sha256 aeaffebcf6519e18)
+.. list-table:: Port slack and power of leeboard_tr6 (final.odb sha256 abff7242b526b432)
    :header-rows: 1
 
    * - Figure
-     - Value
-     - Run
+     - Release candidate
+     - First full pass
    * - setup slack of partner_out ports at SS
+     - 17.7 ps
      - 159.5 ps
-     - make partner-slack LEVEL=leeboard_tr6
    * - setup slack of partner_in ports at SS
+     - 109.0 ps
      - 91.8 ps
-     - same
    * - setup slack of equalizer outputs at SS
+     - 167.2 ps
      - 175.5 ps
-     - same
+   * - partner wire budget with the present slack
+     - 234.9 ps
+     - not recorded
    * - power, 9 GBd workload at TT, sign-off convention
-     - 68.02 mW (SRAMs 49.96 mW)
-     - signoff run, power check
-   * - power, 4.5 GBd burst at TT, odd lanes gated
+     - 68.55 mW (standard cells 18.59 mW, SRAMs 49.96 mW)
+     - 68.02 mW
+   * - power, 4.5 GBd burst at TT, odd lanes gated, gate-level method
+     - 65.66 mW (standard cells 32.81 mW, SRAMs 32.84 mW)
      - 64.73 mW
-     - make half-rate-power LEVEL=leeboard_tr6
    * - power, sleep gap at TT
+     - 5.261 mW, 2.706 mW of it leakage
      - 5.037 mW
-     - make sleep-power LEVEL=leeboard_tr6
 
-The partner outputs keep less than the 170 ps that release 1.1 of leeboard_tr
-holds for itself. The inputs are limited by partner_in_error[6], whose input
-buffer ended as an HB3xp67 (86.6 ps) after the clock tree stage's extra
-input hold margin.
+The partner outputs keep 17.7 ps of setup slack at SS, far less than the
+170 ps that release 1.1 of leeboard_tr holds for itself: each
+partner_out register drives the 100 um to the north edge itself, ahead of
+the BUFx4 at the pin, and the clock ECO clocks those registers 21.7 ps
+later than the closure pass did. Budget the partner wire from the 108.2 ps
+of the SDC, not from the present slack. The 4.5 and 9 GBd windows drive
+random full-scale ADC words and compare releases, not traffic, and the two
+methods differ, so the two power rows do not subtract. The specification
+sets no sleep-gap bound at six taps, so ``make sleep-power-limit`` reports
+the gap without a verdict.
+
+Hand-off views of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+views/2.0 holds the abstract (cell leeboard_tr6), the Liberty models at SS
+and FF in the functional mode, and the constraints of the func and shift
+modes, written by ``make views LEVEL=leeboard_tr6`` from the release
+candidate database. signoff/leeboard_tr6.toml holds each of them as a
+[[rebuilt]] view, so the release run must rebuild them equal (the rebuilt
+check passed 5 of 5 on the release candidate build). ``make views`` also
+writes the netlist, the GDS and one SPEF for each corner into
+build/leeboard_tr6/flow/views; they are not committed, so take them from
+the build of the release commit. Each model is written in a session with
+its own corner alone, so the fast model carries the fast clock to output.
+The model comparison (``make views-compare``) timed the block at eight ports
+at both corners under the models' conditions and under sign-off's, and
+every difference was within 3 ps (largest 0.38 ps, at partner_out_valid).

@@ -252,3 +252,21 @@ own report.
      - router 0 in all three routes (the clock ECO's second attempt, after DRT-1231); SIGNOFF FAIL, 28 passed, clocks failed only on its stale pending row (removed; --only clocks then passed); own clock report met region skew (30.8 ps) and missed leaf means (25.9 ps at SS) and port registers (15.0 ps at FF)
      - 9,443 (signoff)
      - tr6_clock_eco.rst
+   * - leeboard_tr6 release candidate: main's flow from the closure pass's Vt recovery (clock ECO, two timing ECO rounds), make signoff --record; a clean clone rebuilt synthesis to global route
+     - GDS, views/2.0, make signoff whole
+     - +3.6 final (signoff +3.6)
+     - not measured
+     - +6.9 (signoff)
+     - 0
+     - router 0; final.odb byte for byte the clock ECO pass's; SIGNOFF PASS, 28 checks; own checks pass but port registers (15.0 ps at FF) and leaf means (25.9 ps at SS), both listed open; rebuilt 5 of 5
+     - 9,443 (signoff)
+     - tr6_release_candidate.rst
+   * - leeboard_tr6 clock ECO with a leaf-means aim of 17 ps (search of the second version without resizes), trial from the same Vt recovery
+     - see its record
+     - see its record
+     - not measured
+     - see its record
+     - 0
+     - see its record
+     - see its record
+     - tr6_release_candidate.rst

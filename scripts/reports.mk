@@ -19,6 +19,7 @@ layout-report layout-report-bad: NETLIST ?= $(FLOW_BUILD)/1_synth.v
 # On a database without routing, CLOCK_WIRE_LAYER=M5 estimates the clock wires as the tree stage does.
 clock-report:
 	@mkdir -p $(REPORT_DIR) $(REPORT_LOG_DIR)
+	rm -f $(REPORT_DIR)/clock_SS.rpt $(REPORT_DIR)/clock_FF.rpt
 	status=0; \
 	for corner in SS FF; do \
 	  CORNER=$$corner REPORT_DB=$(DB) REPORT_FILE=$(REPORT_DIR)/clock_$$corner.rpt FLOW_HOME=$(FLOW_HOME) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
@@ -52,7 +53,9 @@ clock-report-open:
 	@echo "OPEN the clock report misses only $(CLOCK_DOC_MISSED), which signoff/pending lists as open for $(LEVEL)"
 
 # The level's part of the document is written only when both corners meet every target, or miss only those that signoff/pending lists as open, and the other level's part is kept as it is.
-clock-doc: clock-report
+# The report removes its old files first, so a report that stopped leaves none for the document to read.
+clock-doc:
+	$(MAKE) --no-print-directory clock-report || echo "the clock report missed a target or stopped; the document takes only the misses that signoff/pending lists"
 	$(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
 	  --missed '$(CLOCK_DOC_MISSED)' --target $@ --out $(CLOCK_DOC)
 

@@ -1,0 +1,122 @@
+leeboard_tr6 release candidate
+==============================
+
+This is the development build of main's flow for release 2.0, the database
+from which views/2.0, the [[rebuilt]] entries, runs/signoff.csv and the
+release candidate's figures in the README, the clock report and the
+integration notes were taken. It is not the release run: that is ``make
+signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release`` on a clean checkout
+with build/ a link to an empty folder, and it has not been made.
+
+Build
+-----
+
+The build folder build/leeboard_tr6/flow held every stage of the closure
+pass through the Vt recovery (stage hashes synth 2b050962855844e1 to vt
+83d1992528c8d70c, all equal to main's) and a clock ECO database of the
+second version, taken back in 71cf2d1. ``make final LEVEL=leeboard_tr6`` at
+71cf2d1 therefore reran the clock ECO (hash bfecb187f3c6ff75), both timing
+ECO rounds and the final stage:
+
+.. list-table:: Stages from the Vt recovery (12 route threads, 8 elsewhere)
+   :header-rows: 1
+
+   * - Stage
+     - Wall time
+     - Result
+   * - clock ECO
+     - 53 min (17:02 to 17:55 UTC)
+     - the first version's 20 edits (17 pads, one clock pin moved, two
+       pads out), 410 nets rerouted; the route stopped at its first attempt
+       with DRT-1231 on u_window_i/word_2[16]/SI, a pin that the stage did
+       not touch, and passed at the second with that net rerouted (23 and
+       24 minutes)
+   * - first timing ECO round
+     - 32 min
+     - -7.9 / -8.4 ps on the clock ECO's extraction, repaired to +10.1 /
+       +8.0 ps, 269 cells new, resized or moved, route clean at the first
+       attempt; +3.5 / +7.7 ps on its extraction
+   * - second round
+     - 30 min
+     - repaired to +15.5 ps of setup with 3 cells changed, 49 nets
+       rerouted, route clean
+   * - final
+     - 3 min
+     - final.odb sha256 abff7242b526b432
+
+The final database is byte for byte that of the clock ECO pass
+(runs/tr6_clock_eco.rst), which the flow of de22ec7 made from the same Vt
+recovery: the shared open, legalize and reroute procedures of e2e1448 and
+the return to the first search in 71cf2d1 changed no edit, no order and
+no route.
+
+Front stages from an empty folder
+---------------------------------
+
+A clean clone of 71cf2d1, with build/ a link to an empty folder, ran
+``make global-route LEVEL=leeboard_tr6`` beside the build above (17:22 to
+17:55 UTC, 33 minutes, slowed by the routes that shared the machine).
+2_floorplan.odb, 3_pdn.odb, 4_scan.odb, 5_1_global_place.odb,
+5_place.odb, 6_1_tree.odb, 6_cts.odb and 7_1_global_route.odb were each
+byte for byte the development build's (equal sha256), and 1_synth.v
+differed only in the checkout's folder in its source attributes. The
+detailed route and the stages after it were not rerun from that clone.
+Adding the times above and the closure pass's detailed route (64 minutes)
+and Vt recovery (9 minutes), a release run reaches the final database in
+about 3 h 45 min.
+
+make signoff
+------------
+
+``make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--record`` ran on that
+database with the Makefile of 2c9a62f (uncommitted at the time, committed
+unchanged there), 19:02 to 19:35 UTC, 33 minutes, exit status 0:
+
+- Views in 8 minutes, each read back. The model comparison at eight ports,
+  both corners, under model and sign-off conditions: every difference
+  within 3 ps, the largest 0.38 ps (partner_out_valid, clock to output at
+  SS); both bad models failed it. The feed points equal
+  signoff/leeboard_tr6.power_sources.toml.
+- ``signoff run signoff/leeboard_tr6.toml -j 8 --record`` beside the two
+  groups of own checks: SIGNOFF PASS, 28 passed, not applicable frozen,
+  antenna, rebuilt (no entry yet when it read the configuration), levels,
+  faults and record (written by --record). Its longest check, routing,
+  ended after 1,463 s. Setup +3.6 ps (func, SS), hold +6.9 ps (FF), worst
+  clock-pin slew 46.3 ps at TT, IR drop 0.84%, power 68.547 mW (SRAMs
+  49.958 mW), cell area 9,442.6 um2, wire 621,762 um, 0 router and 0 DRC
+  violations.
+- Layout group: the clock report missed port registers at FF (15.0 ps
+  against 15) and leaf means at SS (25.9 ps against 25), exactly the two
+  rows of signoff/pending, so ``make clock-report-open`` counted them open;
+  every other clock target met (region skew 30.8 / 28.2 ps, insertion
+  337.8 / 234.4 ps, SRAM lead -2.8 / -5.0 ps, gated share 88.1%). The clock
+  ECO refused its two bad dumps. Layout report: SLVT 8.0%, outline as
+  frozen, 1,255 of 3,751 M7 tracks reserved and none used, no signal above
+  M7; it failed on the lower core. Scan hops: 183 registers, 0 over 10 um,
+  and the check failed at 1 um. Port slack: partner outputs 17.7 ps,
+  inputs 109.0 ps, equalizer outputs 167.2 ps, each at least 0 ps, and the
+  check failed on both figures moved 0.1 ps below.
+- Simulation group: scan shift through all 16 chains of the final netlist
+  (938 cycles), reset simulation of the final netlist and of the RTL, dead
+  logic 0 cells, sleep gap 5.261 mW (no bound at six taps, so not judged;
+  the bound check failed at 1 mW), 4.5 GBd 65.656 mW (cells 32.812 mW,
+  SRAMs 32.844 mW), and the level and table bad cases refused.
+- Power split after the sign-off run (runs/tr6_power_split.rst): the
+  standard cells' 18.589 mW and 9,442.6 um2 equal the sign-off figures;
+  the short table failed it.
+
+After the run, ``make views-update LEVEL=leeboard_tr6`` copied the five
+committed views to views/2.0, five [[rebuilt]] entries went into
+signoff/leeboard_tr6.toml, and ``signoff run --only rebuilt`` (its own
+--out) passed 5 of 5. ``make clock-report-bad`` passed its nine bad cases,
+the new one among them (a listed miss that both corners meet is refused).
+``make clock-doc`` wrote the leeboard_tr6 part of doc/clock_report.rst from
+a clock report on a clean clone of 2c9a62f over the same build folder.
+
+Open
+----
+
+- The two clock rows of signoff/pending stay open; leeboard_tr6 is not
+  signed off.
+- No clean checkout has run the detailed route and the later stages at
+  this commit, so the release run is the first to show that they repeat.

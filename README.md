@@ -16,10 +16,25 @@ its own build folder (build/LEVEL/):
 | Level | Taps | Macros | Cells at synthesis | Configuration | State |
 |---|---|---|---|---|---|
 | `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98) |
-| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | first full pass to GDS, not signed off |
+| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0 candidate on main, not signed off: two shares of the skew budget open |
 
-The picture shows leeboard_tr6's closure pass (final.odb sha256 9586520e880fee3f). The leeboard_tr
-picture of release 1.1 is runs/layout.png.
+The picture shows leeboard_tr6's release candidate database (final.odb
+sha256 abff7242b526b432), its SRAMs drawn from their own abstract with the
+signal pins on the edge that faces the lanes (`make layout-picture
+LEVEL=leeboard_tr6`). The leeboard_tr picture of release 1.1 is
+runs/layout.png.
+
+## Releases
+
+| Release | Level | Commit | Build it with | State |
+|---|---|---|---|---|
+| 1.0 | leeboard_tr | a8c485b | `make signoff` on a clean checkout of that commit | signed off (runs/release.rst) |
+| 1.0.1 | leeboard_tr | 07e6867 | `make signoff-scan-eco` on a clean checkout of that commit | signed off (runs/release_1.0.1.rst) |
+| 1.1 | leeboard_tr | 8d98d98 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit | signed off (runs/release_1.1.rst) |
+| 2.0 | leeboard_tr6 | main (the candidate below) | `make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release` on a clean checkout, build/ a link to an empty folder | candidate: its release run has not been made; two own clock targets open, so not signed off |
+
+Each release's views stay in views/1.0, views/1.0.1, views/1.1 and
+views/2.0.
 
 **leeboard_tr: release 1.1 is commit 8d98d98, signed off.** It recovers power and area
 at the outline, pins, pin order, M7 reserve, power grid and clock of
@@ -31,85 +46,82 @@ against 19.24 mW in 1.0.1, 76.72 mW in all, 6,162 um2 of cells against
 7,055 um2, setup +18.2 ps at SS and hold +8.4 ps at FF, with its abstract
 byte for byte that of 1.0.1 and no dead logic.
 
-**leeboard_tr6: closure pass on main, not signed off.** Its RTL is frozen
-at the RTL of commit afb2a61 with its outline, die 240.084 x 185.220 um and
-core 237.924 x 183.060 um, now a locked die_area_um2 goal. The first full
-pass, the flow of commit 61da40a (runs/tr6_first_pass.rst), reached a
-routed, filled GDS with setup +14.3 ps at SS and hold +6.7 ps at FF at
-sign-off, and failed electrical (two output-port buffers over the slew
-limit, one net over its fast-corner capacitance limit) and two shares of
-the skew budget in the own clock report. The closure pass (runs/tr6_closure.rst)
-fixes each miss where it was made: every output port gets a BUFx4 at its
-pin with its port net kept from repair, every repair_design keeps a 12%
-capacitance margin, the clock tree gives the port registers runs of their
-own and balances each leaf's clusters, its SRAMs and the pclk tree, and an
-ECO round that changes no cell is no longer routed. Its final database
-(final.odb sha256 9586520e880fee3f) routed clean, with the first ECO
-round at +17.5 ps of setup and +7.7 ps of hold on extracted wires (the
-first pass's round had fallen to -38.9 ps), and the request bus took 34
-hold buffers instead of 135. Its own clock report meets insertion (338.7
-ps), SRAM lead and leaf means, but still misses region skew (36.8 ps at SS
-against 35) and port-register spread (16.7 ps at SS, 18.8 at FF, against
-15), and its partner outputs fell to 38.4 ps of setup slack. Its whole
-`signoff run` passed 27 checks with electrical now clean (setup +17.5 ps,
-hold +3.9 ps, 68.49 mW), and failed clocks on one clock pin at 60.229 ps of
-slew against 60 ps at TT. A clock ECO stage now corrects the routed tree
-from its routed arrivals (runs/tr6_clock_eco.rst): on the closure pass's
-routed database, with the flow of de22ec7, it moved that pin to a near
-cluster and padded early port runs and clusters. Its final database
-(final.odb sha256 abff7242b526b432) passed 28 checks in a whole `signoff
-run`; clocks failed there only because the closure pass's pending row had
-nothing left under it, and passed once the row was removed (`--only
-clocks`). Setup fell to +3.6 ps at SS, hold is +6.9 ps, power 68.55 mW.
-The own clock report now meets region skew and misses leaf means at SS
-(25.9 ps against 25) and port registers at FF (15.0 ps against 15). A
-second version of the clock ECO for those two routed worse than it
-predicted and was taken back; main's clock ECO makes the first version's
-edits. The hand-off views (views/2.0) and release 2.0 come after those
-misses are closed.
+**leeboard_tr6: release 2.0 candidate on main, not signed off.** Its RTL
+is frozen at the RTL of commit afb2a61 with its outline, die 240.084 x
+185.220 um and core 237.924 x 183.060 um, a locked die_area_um2 goal. The
+first full pass (runs/tr6_first_pass.rst) reached a routed GDS and failed
+electrical and two skew-budget shares; the closure pass
+(runs/tr6_closure.rst) fixed electrical where it was made (a BUFx4 at every
+output pin, a capacitance margin in every repair) and rebuilt the tree; a
+clock ECO stage (runs/tr6_clock_eco.rst) then corrects the routed tree from
+its routed arrivals. The development build of main's flow, the release
+candidate (runs/tr6_release_candidate.rst), ran `make signoff
+LEVEL=leeboard_tr6` on its final database (sha256 abff7242b526b432): SIGNOFF
+PASS with 28 checks passed (setup +3.6 ps at SS, hold +6.9 ps at FF, 68.55
+mW, 9,442.6 um2 of cells), the Liberty models within 0.38 ps of the block,
+and every own check passing but two shares of the skew budget in the own
+clock report: port registers 15.0 ps at FF (against 15) and the spread of
+the regions' mean arrivals 25.9 ps at SS (against 25). Both are open in
+signoff/pending after three attempts at the port registers (the closure
+pass's tree, the clock ECO, and a second clock ECO with pad resizes, whose
+cause of failure is now known), so leeboard_tr6 is not signed off. views/2.0
+holds that database's views under [[rebuilt]]. Release 2.0's clean-checkout
+release run has not been made; it builds in about 3 h 45 min to the final
+database and 35 min more for the views and checks, and must rebuild the
+same database for views/2.0 to hold (a clean clone rebuilt every stage
+through global route byte for byte).
 
-Every release of leeboard_tr is built from its own commit, and each
-release's views stay in views/1.0, views/1.0.1 and views/1.1. The commits
+Every release of leeboard_tr is built from its own commit. The commits
 after 8d98d98 add leeboard_tr6 and move leeboard_tr's build folder to
 build/leeboard_tr/, so main is not the place to rebuild release 1.1.
 
 On main, `make signoff` judges one level, the one that `LEVEL` names, by
-default leeboard_tr6: it builds that level to GDS, runs `signoff run
-signoff/LEVEL.toml` whole and then the project's own checks on the same
-final database. For leeboard_tr6 the last whole run is the first full pass below. On
+default leeboard_tr6: it builds that level to GDS, writes and compares its
+views, and then runs `signoff run signoff/LEVEL.toml` whole beside two
+groups of the project's own checks on the same final database. For
+leeboard_tr6 the last whole run is the release candidate's below. On
 main, leeboard_tr is judged by `make test`, as CI runs it: its function
 checks (sign-off bench, coverage, mutants, the own simulations) and its
 flow through global placement with the floorplan check and `signoff run
 --early`, side by side with the same checks of leeboard_tr6, so that a
 shared change cannot break it unseen.
 
-## leeboard_tr6 first pass
+## leeboard_tr6 release candidate targets
 
-The figures come from the first full pass of the flow of 61da40a on the RTL
-of afb2a61 (build/leeboard_tr6/flow, `make final LEVEL=leeboard_tr6`, then
-`signoff run signoff/leeboard_tr6.toml` and the own checks on the same final
-database, runs/tr6_first_pass.rst).
+The figures come from the release candidate, the development build of
+main's flow (build/leeboard_tr6/flow, final.odb sha256 abff7242b526b432;
+`make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--record` on that database,
+runs/tr6_release_candidate.rst). Release 2.0's release run will replace
+them; it has not been made. The first full pass's figures are in
+runs/tr6_first_pass.rst.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, both modes, every corner | positive | +14.3 ps func at SS (u_apb/request_address[9] to u_nco/drop_varying[17]) | signoff run (slack) |
-| Hold, both modes, every corner | positive | +6.7 ps at FF | signoff run (slack) |
-| Placed timing at SS | no worse than -44 ps | +23.2 ps with two filter stages | make place LEVEL=leeboard_tr6 |
-| Slew and capacitance | Liberty limits | 2 pins over 0.32 ns (0.344 and 0.333 ns), 1 over 23.04 fF (24.3 fF): open | signoff run (electrical) |
-| Clock insertion, skew, trunk, gates | 350, 80, 160 and 25 ps | 308.8, 42.5, 138.8 and 5.3 ps at SS | make clock-report |
-| Skew budget shares | regions 35 ps, port registers 15 ps, leaf means 25 ps, SRAM lead 5 ps | 41.1 and 17.4 ps missed; 14.7 and -14.3 ps met | make clock-report |
-| Gated clk_dsp flops | at least 80% | 88.1% | make clock-report |
-| SLVT share | at most 28% | 7.8% | make layout-report |
+| Setup, both modes, every corner | positive | +3.6 ps func at SS | signoff run (slack) |
+| Hold, both modes, every corner | positive | +6.9 ps at FF | signoff run (slack) |
+| Slew and capacitance | Liberty limits | clean | signoff run (electrical) |
+| Clock-pin slew, port skew | 60 ps at TT; the port budgets | 46.3 ps; 24.1 ps | signoff run (clocks) |
+| Clock insertion, skew, trunk, gates | 350, 80, 160 and 25 ps | 337.8, 48.5, 141.0 and 5.0 ps at SS; 234.4, 40.6, 96.0 and 4.4 ps at FF | make clock-report |
+| Skew budget: regions, SRAM lead | 35 ps within a region, 5 ps | 30.8 and -2.8 ps at SS; 28.2 and -5.0 ps at FF | make clock-report |
+| Skew budget: port registers | within 15 ps of their mean at SS and FF | 8.6 ps at SS; **15.0 ps at FF, open** | make clock-report, signoff/pending |
+| Skew budget: regions' mean arrivals | 25 ps | **25.9 ps at SS, open**; 19.3 ps at FF | make clock-report, signoff/pending |
+| Gated clk_dsp flops | at least 80% | 88.1% (5,773 of 6,555) | make clock-report |
+| SLVT share | at most 28% | 8.0% | make layout-report |
+| Outline | die_area_um2 at most 44,469 um2 | 44,468.4 um2, core as frozen | signoff run (goals), make layout-report |
 | IR drop | at most 3% per rail | 0.84% | signoff run (ir) |
-| M7 reserve, signal layers | a third free, M1 to M7 | 1,255 of 3,751 tracks reserved, none used | make layout-report, signoff run (routing) |
-| Scan | 16 chains, port registers within 10 um | 16 chains shift, 183 registers, none over | tests/scan_shift, make scan-hops |
+| M7 reserve, signal layers | a third free, M1 to M7 | 1,255 of 3,751 tracks reserved, none used; no signal above M7 | make layout-report, signoff run (routing) |
+| Scan | 16 chains, port registers within 10 um | 16 chains shift (938 cycles), 183 registers, none over | tests/scan_shift, make scan-hops |
+| Reset | no unknown control output after reset | passes on the final netlist and the RTL | tests/reset_xprop |
+| Partner and equalizer ports | at least 0 ps at six taps | outputs 17.7 ps, inputs 109.0 ps; equalizer 167.2 ps | make port-slack |
 | Throughput, wake, relock | 9.99, 32 and 4,000 cycles | 10.0, 11 and 2,100 | signoff run (bench) |
-| Loop latency | 20 cycles | 15 | tests/loop_latency |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.1% lines, 98.6% branches; 30 of 30 and 20 of 20 | signoff run (coverage, mutants) |
 | Routing, DRC, LVS, equivalence | clean | 0 router violations; drc, routing, lvs, equiv and rtl pass | signoff run |
-| Power, 9 GBd workload at TT | stated | 68.02 mW (SRAMs 49.96 mW, cells 18.06 mW) | signoff run (power), make power-split |
-| Sleep gap, 4.5 GBd | stated | 5.037 mW, 64.73 mW | make sleep-power, make half-rate-power |
+| Power, 9 GBd workload at TT | stated | 68.55 mW (SRAMs 49.96 mW, cells 18.59 mW) | signoff run (power), make power-split (runs/tr6_power_split.rst) |
+| Sleep gap, 4.5 GBd | stated, no bound at six taps | 5.261 mW, 65.66 mW | make sleep-power, make half-rate-power |
 | Dead logic | none | 0 cells | make dead-logic |
+| Liberty models against the block | 3 ps | every difference within 3 ps (largest 0.38 ps) | make views-compare |
+| Views | held by [[rebuilt]] | views/2.0, 5 of 5 equal | signoff run --only rebuilt |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; own checks pass but the two open rows | make signoff |
 
 ## Release 1.1 targets
 
@@ -212,10 +224,10 @@ the `signoff` command, which is the project's sign-off.
 |---|---|
 | `make -k -j3 -Oline test` | the test command, as CI runs it: once, the model tests, the model-against-RTL cross-check with its check of the NCO sums and its failing copy, the bench's own RTL faults (tb/faults) and the dead-logic check's own tests; then for each level in its own make, side by side, `signoff run --only lock,design,bench,coverage,mutants`, the bench with every regional clock gate watched in sleep (tests/sleep_gates) and with the held crossing buses watched (tests/crossing_hold), each with its failing cases, the loop-latency simulation (with a half-written table that must fail at six taps), the four-state reset simulation on the RTL, the flow through global placement with the floorplan check and its two failing cases, `signoff run --early` on the placed database, and the scan shift simulation on the placed chains |
 | `make LEVEL=leeboard_tr6 synth floorplan pdn scan global-place place cts global-route route vt-swap clock-eco eco eco2 final` | the flow stages of a level (leeboard_tr6 by default, or leeboard_tr), each saving a database in build/LEVEL/flow/; `clock-eco` corrects the routed clock tree from the clock report's routed arrivals (flow/clock_eco.tcl), with its failing cases in `make clock-eco-bad`; `final` also writes final.def, final.v and final.gds |
-| `make signoff` | builds the level to GDS, writes its views and compares the Liberty models with the block, runs `signoff run signoff/LEVEL.toml` whole, then the project's own checks below, and fails if any part fails; `SIGNOFF_FLAGS=--release` makes it the release run |
+| `make signoff` | builds the level to GDS, writes its views and compares the Liberty models with the block, then runs `signoff run signoff/LEVEL.toml` whole beside two groups of the project's own checks below (`make -j3`), then the power split, and fails if any part fails; a clock report that misses only the targets that signoff/pending lists for the level counts as open (`make clock-report-open`), not failed; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make views` | the hand-off views in build/LEVEL/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 (leeboard_tr) or views/2.0 (leeboard_tr6) |
 | `make views-compare` | the Liberty models against the block's own timing at ADC, partner and equalizer ports (runs/model_comparison.rst, runs/tr6_model_comparison.rst), with its failing cases in `make views-compare-bad` |
-| `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, doc/clock_report.rst from it, and the picture of the clk_dsp tree (`DB=` picks the database; `CLOCK_WIRE_LAYER=M5` estimates an unrouted tree's wires as the tree stage does) |
+| `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, the level's part of doc/clock_report.rst from it (written only if it misses no target but those that signoff/pending lists for the level), and the picture of the clk_dsp tree (`DB=` picks the database; `CLOCK_WIRE_LAYER=M5` estimates an unrouted tree's wires as the tree stage does); `make clock-report-bad` shows the report and the document failing on nine bad inputs |
 | `make layout-report` | SLVT share, the frozen outline and aspect, M7 reserve use and signal layers; `make layout-report-bad` shows it failing on a core one row lower |
 | `make scan-hops`, `make port-slack` | every output-port register at a chain end or within 10 um of the scan input it drives, and partner setup slack at SS (outputs at least 170 ps at leeboard_tr, outputs and inputs at least 0 ps at leeboard_tr6, where no earlier release sets a figure), each with a failing case |
 | `make dead-logic` | the cells of build/LEVEL/flow/final.v that constants, propagated across module boundaries, leave constant or unobserved (scripts/dead_logic.py) |
@@ -242,48 +254,61 @@ stage reruns only when the content of its inputs changes.
 
 - doc/specification.rst: the function, arithmetic and cycle timing, floorplan and clocking of both levels.
 - doc/interface.rst: ports, registers and the outcome wherever requests meet, with the two-access coefficient words of leeboard_tr6.
-- doc/integration.rst: placing, connecting, clocking and powering the two instances of leeboard_tr release 1.1 in the ONU DSP, and a section on leeboard_tr6 with the first pass's figures.
-- doc/clock_report.rst: the clock report of the leeboard_tr release 1.1 development database at SS and FF against every clock target.
+- doc/integration.rst: placing, connecting, clocking and powering the two instances of leeboard_tr release 1.1 in the ONU DSP, and a section on leeboard_tr6 with the release candidate's figures and views/2.0.
+- doc/clock_report.rst: the clock report of each level at SS and FF against every clock target: leeboard_tr's release 1.1 development database and leeboard_tr6's release candidate, whose part names its two open targets.
 - doc/design_review.rst: the review findings and the test or run for each.
-- views/1.0, views/1.0.1, views/1.1: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`.
-- runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst and runs/tr6_clock_eco.rst for leeboard_tr6.
-- signoff/pending: the misses of leeboard_tr6's own clock report on its latest routed database, each with its figure.
+- views/1.0, views/1.0.1, views/1.1, views/2.0: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`.
+- runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst, runs/tr6_clock_eco.rst and runs/tr6_release_candidate.rst for leeboard_tr6.
+- signoff/pending: the misses of leeboard_tr6's own clock report on its release candidate, each with its figure and cause; `make signoff` and `make clock-doc` accept exactly those misses and no other.
 
 ## Open items
 
 ### leeboard_tr6
 
-- Clock (signoff/pending, own rows): the clock ECO pass (runs/tr6_clock_eco.rst,
-  final.odb sha256 abff7242b526b432) closed region skew (30.8 ps at SS,
-  28.2 ps at FF) and the clock-pin slew, but its own clock report misses
-  leaf means at SS (25.9 ps against 25: the pads raised the always-on
-  mean by 9.1 ps, and the timing ECO rounds' routes moved lane 9's 4.4 ps
-  earlier) and port registers at FF (15.0 ps against 15: clock_segment_2's
-  partner registers, whose clock delay is mostly cells, run early at FF).
-  A second version (pad resizing, a leaf-means term) predicted 11.6 ps and
-  19.7 ps but routed to port registers 18.0/17.2 ps with region skew
-  35.8 ps at FF, errors that point to edits landing where they were not
-  meant; it was taken back, and the cause is open (runs/tr6_clock_eco.rst).
-- Setup margin: +3.6 ps at SS at sign-off on the clock ECO pass (the
-  closure pass had +17.5 ps): u_nco/pointer[1], in a padded always-on
-  cluster, launches 22 ps later, and the first timing ECO round's 250 hold
-  buffers (135 in the closure pass) took setup back from the repair.
-- Partner outputs: 17.7 ps of setup slack at SS on the clock ECO pass (38.4 ps
-  on the closure pass, 159.5 ps in the first pass): the 100 um from the
-  partner registers to the north edge is driven by the register itself
-  ahead of the buffer at the pin, and the clock ECO clocks those registers
-  21.7 ps later. The port-slack check holds 0 ps at six taps.
+- Release 2.0's release run has not been made: views/2.0, the [[rebuilt]]
+  entries, runs/signoff.csv and the figures above come from the release
+  candidate's development build (runs/tr6_release_candidate.rst). The clean
+  checkout must rebuild the same database for views/2.0 to hold; a clean
+  clone rebuilt every stage through global route byte for byte, and the
+  candidate's rebuild from the Vt recovery repeated the clock ECO pass's
+  final database byte for byte, but no clean checkout has yet run the whole
+  flow at this commit.
+- Own clock report (signoff/pending, own rows): port registers 15.0 ps at FF
+  against 15 (clock_segment_2's partner registers, whose clock delay is
+  mostly cells, run 7.8 ps earlier at FF than at SS against the mean, and
+  any pad adds about 8 ps more at SS than at FF, so only wire delay in place
+  of a pad's cell delay would move them), and the regions' mean arrivals
+  25.9 ps at SS against 25 (the clock ECO's pads raised the always-on mean
+  by 9.1 ps, and the timing ECO rounds' routes moved lane 9's 4.4 ps
+  earlier). Attempts at the port registers: the closure pass's tree
+  (16.7/18.8 ps), the clock ECO (8.6/15.0 ps), and a second clock ECO with
+  pad resizes, whose runs routed 5 to 26 ps earlier than its median-delay
+  model said (17.2 ps at FF; runs/tr6_clock_eco.rst). The clock ECO's
+  search with a leaf-means aim of 17 ps predicts 16.4 ps for the regions'
+  mean arrivals with 24 pads; it has not been routed through the timing
+  ECO on main.
+- Setup margin: +3.6 ps at SS at sign-off (the closure pass had +17.5 ps):
+  u_nco/pointer[1], in a padded always-on cluster, launches 22 ps later,
+  and the first timing ECO round's hold buffers took setup back from the
+  repair.
+- Partner outputs: 17.7 ps of setup slack at SS (38.4 ps on the closure
+  pass, 159.5 ps in the first pass): the 100 um from the partner registers
+  to the north edge is driven by the register itself ahead of the buffer
+  at the pin, and the clock ECO clocks those registers 21.7 ps later. The
+  port-slack check holds 0 ps at six taps.
 - Hold at the ADC inputs: with the port registers at their mean arrival,
   from which the input budgets count, the tree stage adds 192 hold buffers
   on the ADC input nets and 1,054 in all (623 in the first pass).
 - The selectors of lanes 0 and 9 span 23 samples, not 24: lane 0's reach is
   bounded by the drop limit and the largest pointer, lane 9's by the end of
   W1, and every reachable start is covered (doc/specification.rst).
-- No hand-off views of leeboard_tr6 are committed yet, no full-rate power
-  window and no sleep-gap limit at six taps; `make sleep-power-limit`
-  reports the gap without a verdict there. The model comparison on the
-  first pass's database missed the 3 ps limit at the partner outputs by up
-  to 1.95 ps.
+- No full-rate power window and no sleep-gap bound at six taps; `make
+  sleep-power-limit` reports the gap without a verdict there.
+- The clock ECO stage is in the shared Makefile, so main's leeboard_tr flow
+  has it too; it has not run at that level (release 1.1 builds from
+  8d98d98).
+- The clock ECO's pad removal repeats the shape of the one in flow/cts.tcl
+  (7 lines), left because changing cts.tcl reruns the flow from the tree.
 
 ### leeboard_tr
 
