@@ -28,8 +28,8 @@ runs/layout.png.
 
 | Release | Level | Commit | Build it with | State |
 |---|---|---|---|---|
-| 1.0 | leeboard_tr | a8c485b | `make signoff` on a clean checkout of that commit | signed off (runs/release.rst) |
-| 1.0.1 | leeboard_tr | 07e6867 | `make signoff-scan-eco` on a clean checkout of that commit | signed off (runs/release_1.0.1.rst) |
+| 1.0 | leeboard_tr | a8c485b | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit | signed off (runs/release.rst) |
+| 1.0.1 | leeboard_tr | 07e6867 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit (builds 1.0, then its scan ECO) | signed off (runs/release_1.0.1.rst) |
 | 1.1 | leeboard_tr | 8d98d98 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit | signed off (runs/release_1.1.rst) |
 | 2.0 | leeboard_tr6 | main (the candidate below) | `make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release` on a clean checkout, build/ a link to an empty folder | candidate: its release run has not been made; two own clock targets open, so not signed off |
 
