@@ -120,3 +120,34 @@ Open
   signed off.
 - No clean checkout has run the detailed route and the later stages at
   this commit, so the release run is the first to show that they repeat.
+
+Trial: leaf-means aim of 17 ps
+------------------------------
+
+The second version's search with its resizes taken out, BUFx4 and BUFx2
+pads only and a leaf-means aim of 17 ps (the aim that ``Second version``
+in runs/tr6_clock_eco.rst left at 20 ps) ran as a trial in its own clone
+and build folder, from the same Vt recovery and the same dumps (byte for
+byte equal), with the flow's thread counts. It is not main's flow. A copy
+of that script with its comments brought up to date and its dead resize
+branches removed wrote a placed database byte for byte equal to the
+trial's (sha256 08cc13146065dd48).
+
+- Clock ECO: 27 edits (24 pads, 11 of them ahead of lane clusters, the
+  pin move, two pads out), 528 nets rerouted; predicted port registers
+  10.7 / 14.5 ps and leaf means 16.4 / 16.9 ps at SS / FF, SRAM lead -1.9 /
+  -3.7 ps. The route passed at its second attempt (DRT-1231 on the same
+  untouched pin as main's).
+- Clock report on the clock ECO's routed database: leaf means 17.9 / 17.8
+  ps, region skew 32.9 / 28.8 ps, port registers 8.8 / 14.9 ps, SRAM lead
+  -2.8 / -5.0 ps, every target met.
+- First timing ECO round: -7.9 / -10.7 ps on the clock ECO's extraction,
+  repaired with 372 cells new, resized or moved (main's 269); its route
+  stopped once with DRT-1231 on
+  g_lane[9].u_lane/u_filter_i/product_m1[61]/SI, a net that the round did
+  not touch, and passed at the second attempt. On its extraction: setup
+  +10.3 ps, hold +6.1 ps (main's +3.5 / +7.7).
+- Clock report on that round's routed database: leaf means 17.8 ps at SS
+  and 18.5 ps at FF (met, against main's 25.9 ps at SS after both rounds),
+  region skew 32.9 / 28.8 ps, SRAM lead -2.8 / -5.0 ps, port registers
+  8.3 ps at SS and 15.3 ps at FF (missed, as on main).

@@ -283,10 +283,12 @@ stage reruns only when the content of its inputs changes.
   earlier). Attempts at the port registers: the closure pass's tree
   (16.7/18.8 ps), the clock ECO (8.6/15.0 ps), and a second clock ECO with
   pad resizes, whose runs routed 5 to 26 ps earlier than its median-delay
-  model said (17.2 ps at FF; runs/tr6_clock_eco.rst). The clock ECO's
-  search with a leaf-means aim of 17 ps predicts 16.4 ps for the regions'
-  mean arrivals with 24 pads; it has not been routed through the timing
-  ECO on main.
+  model said (17.2 ps at FF; runs/tr6_clock_eco.rst). A trial of the
+  clock ECO's search with a leaf-means aim of 17 ps and no resizes (24
+  pads; runs/tr6_release_candidate.rst, not main's flow) read leaf means
+  17.8 ps at SS and 18.5 ps at FF after the first timing ECO round's
+  route, with setup +10.3 ps there (main's +3.5 ps), and still missed port
+  registers (15.3 ps at FF).
 - Setup margin: +3.6 ps at SS at sign-off (the closure pass had +17.5 ps):
   u_nco/pointer[1], in a padded always-on cluster, launches 22 ps later,
   and the first timing ECO round's hold buffers took setup back from the
