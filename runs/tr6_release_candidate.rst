@@ -151,3 +151,17 @@ trial's (sha256 08cc13146065dd48).
   and 18.5 ps at FF (met, against main's 25.9 ps at SS after both rounds),
   region skew 32.9 / 28.8 ps, SRAM lead -2.8 / -5.0 ps, port registers
   8.3 ps at SS and 15.3 ps at FF (missed, as on main).
+- Second round: +10.3 / +6.1 ps, repaired to +16.4 ps with 10 cells
+  changed, 175 nets rerouted, route clean. Final database sha256
+  3619e3155a5b108e: setup +8.7 ps, hold +4.3 ps with the flow
+  constraints.
+- Clock report on the final database: every target met at both corners,
+  port registers 9.2 ps at SS and 14.5 ps at FF, leaf means 18.5 / 18.7
+  ps, region skew 33.1 / 28.8 ps, SRAM lead -2.8 / -5.0 ps, insertion
+  335.1 / 234.3 ps, skew 46.8 / 40.8 ps, gated share 88.1%.
+
+This is the fourth attempt at the port registers and the first at which
+both open rows of signoff/pending are met on a final database. It is not
+main's flow, and its views, sign-off figures and own checks are not those
+of views/2.0 and the README; ``make signoff LEVEL=leeboard_tr6
+SIGNOFF_FLAGS=--record`` was started on its build folder to judge it.

@@ -287,8 +287,11 @@ stage reruns only when the content of its inputs changes.
   clock ECO's search with a leaf-means aim of 17 ps and no resizes (24
   pads; runs/tr6_release_candidate.rst, not main's flow) read leaf means
   17.8 ps at SS and 18.5 ps at FF after the first timing ECO round's
-  route, with setup +10.3 ps there (main's +3.5 ps), and still missed port
-  registers (15.3 ps at FF).
+  route, with setup +10.3 ps there (main's +3.5 ps), and on its final
+  database (sha256 3619e3155a5b108e) met every clock target at both
+  corners, port registers 14.5 ps at FF and leaf means 18.5 ps at SS among
+  them. Its sign-off run and own checks had not ended when this was
+  written, so it is not main's flow yet.
 - Setup margin: +3.6 ps at SS at sign-off (the closure pass had +17.5 ps):
   u_nco/pointer[1], in a padded always-on cluster, launches 22 ps later,
   and the first timing ECO round's hold buffers took setup back from the
