@@ -163,5 +163,16 @@ trial's (sha256 08cc13146065dd48).
 This is the fourth attempt at the port registers and the first at which
 both open rows of signoff/pending are met on a final database. It is not
 main's flow, and its views, sign-off figures and own checks are not those
-of views/2.0 and the README; ``make signoff LEVEL=leeboard_tr6
-SIGNOFF_FLAGS=--record`` was started on its build folder to judge it.
+of views/2.0 and the README. ``make signoff LEVEL=leeboard_tr6
+SIGNOFF_FLAGS=--record`` on its build folder (22:14 to 22:45 UTC) ended
+SIGNOFF FAIL with 27 checks passed and one failed, rebuilt, since
+views/2.0 holds main's views: its abstract and both constraint files were
+equal, and its Liberty models differed (789 entries at SS, 702 at FF, pin
+capacitances among them). Setup +8.7 ps at SS, hold +3.2 ps at FF,
+68.579 mW, 9,453.4 um2 of cells, 0 router and 0 DRC violations, clock-pin
+slew 46.3 ps at TT; model comparison every difference within 3 ps. Every
+own check passed, the clock report with every target met: scan shift
+through 16 chains, reset simulation, scan hops 0 of 183 over 10 um, dead
+logic 0 cells, partner outputs 56.0 ps and inputs 109.6 ps of setup slack
+(main's 17.7 and 109.0 ps), equalizer outputs 167.2 ps, SLVT 8.0%, sleep
+gap 5.280 mW, 4.5 GBd 65.692 mW.

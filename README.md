@@ -290,8 +290,10 @@ stage reruns only when the content of its inputs changes.
   route, with setup +10.3 ps there (main's +3.5 ps), and on its final
   database (sha256 3619e3155a5b108e) met every clock target at both
   corners, port registers 14.5 ps at FF and leaf means 18.5 ps at SS among
-  them. Its sign-off run and own checks had not ended when this was
-  written, so it is not main's flow yet.
+  them; its `make signoff` passed every check but rebuilt (its Liberty
+  models are not views/2.0's) with setup +8.7 ps, hold +3.2 ps and partner
+  outputs at 56.0 ps. It is not main's flow yet: adopting it means its
+  script, views and figures on main before the release run.
 - Setup margin: +3.6 ps at SS at sign-off (the closure pass had +17.5 ps):
   u_nco/pointer[1], in a padded always-on cluster, launches 22 ps later,
   and the first timing ECO round's hold buffers took setup back from the
