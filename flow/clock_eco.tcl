@@ -1,11 +1,12 @@
 # Clock ECO on the routed, Vt-recovered database
 # The Makefile names the input database (CLOCK_ECO_IN), the clock report's dumps of its clk_dsp sinks and tree buffers at SS and FF on that database's extracted wires (CLOCK_ECO_SS, CLOCK_ECO_FF), the placed database to write for the route (CLOCK_ECO_PLACED) and the report of the edits (CLOCK_ECO_REPORT).
 #
-# The tree is built and balanced on placement parasitics, and the routed wires moved it: in the closure pass of leeboard_tr6 the always-on region spread 36.8 ps at SS against the 35 ps share of the skew budget (23.5 ps estimated at the tree), the port registers lay up to 18.8 ps at FF from their mean against 15 ps, and one clock pin, 50 um from the rest of its cluster, reached 60.2 ps of slew at TT against the 60 ps limit. Here the routed arrivals decide three kinds of edit, each small and local:
+# The tree is built and balanced on placement parasitics, and the routed wires moved it: in the closure pass of leeboard_tr6 the always-on region spread 36.8 ps at SS against the 35 ps share of the skew budget (23.5 ps estimated at the tree), the port registers lay up to 18.8 ps at FF from their mean against 15 ps, and one clock pin, 50 um from the rest of its cluster, reached 60.2 ps of slew at TT against the 60 ps limit. Here the routed arrivals decide four kinds of edit, each small and local:
 #   - a clock pin whose slew at SS is over the slew aim moves to the nearest other cluster of its region;
 #   - port runs move towards the port registers' mean: a delay pad ahead of an early run's driver, or one of a late run's own pads taken out;
-#   - in a region that spreads over the region aim, delay pads go ahead of its earliest clusters.
-# Each edit's effect is predicted from the stage delays of the tree's own pads on the routed wires, at both corners, and the report gives each figure before and after. The route and extraction that follow, and the clock report on the final database, give the real figures.
+#   - in a region that spreads over the region aim, delay pads go ahead of its earliest clusters;
+#   - where the regions' mean arrivals spread over the leaf aim, delay pads go ahead of an early region's leaf driver.
+# Each edit's effect is predicted from the stage delays of the tree's own pads on the routed wires, at both corners, and the report gives each figure before and after. No pad is resized: the tree's port-run pads sit at the end of long wires from their branch, so a resized pad's delay follows its input slew and its load on that wire, and such resizes routed 5 to 26 ps away from the median stage delays. The route and extraction that follow, and the clock report on the final database, give the real figures.
 
 set flow_dir [file dirname [info script]]
 set build_dir $::env(BUILD_DIR)
@@ -25,13 +26,15 @@ foreach name {CLOCK_ECO_IN CLOCK_ECO_SS CLOCK_ECO_FF CLOCK_ECO_PLACED CLOCK_ECO_
 set slew_aim 60.0
 set port_aim 6.0
 set region_aim 27.0
+# The leaf aim leaves 8 ps under the 25 ps limit on the spread of the regions' mean flop arrivals: on the closure database the edits of a 20 ps aim predicted 19.8 ps, their route read 21.9 ps, and the timing ECO's routes then moved lane 9's mean 4.4 ps earlier, to 25.9 ps.
+set leaf_aim 17.0
 # Timing floors in ps
 # A pad makes its sinks launch later and capture later: it takes setup from the paths that they launch (at SS) and hold from those that they capture (at FF), and taking a pad out does the reverse. No edit takes a sink's setup slack below the setup floor or its hold slack below the hold floor, or lower than it was where it was already below. The timing ECO after this stage repairs setup to 10 ps and hold to 8 ps.
 set setup_floor 5.0
 set hold_floor -10.0
 # A moved clock pin goes to a cluster within this distance, in um
 set move_reach 25.0
-# Pads that one cluster may get
+# Pads that one unit may get
 set max_cluster_pads 3
 set pad_masters {BUFx4_ASAP7_75t_SL BUFx2_ASAP7_75t_SL}
 set corners {SS FF}
@@ -208,49 +211,236 @@ foreach master $pad_masters {
   note [format "pad stage %-20s %5.1f ps at SS, %5.1f ps at FF, median of %d pads" $master $pad_delay($master,SS) $pad_delay($master,FF) [llength $pad_samples($master,SS)]]
 }
 
-# Units
-# A sink's cluster is the buffer that drives it; a port register's run is the clock_segment buffer above it.
+# Times of the sinks
+# base is each sink's routed time, cur its time with the edits chosen so far; a trial edit of one unit adds its shift to that unit's sinks alone (trial_in).
+foreach corner $corners {
+  foreach name $sink_names {
+    set cur($corner,$name) $sink_time($corner,$name)
+  }
+}
+array set trial_in {}
+set trial_shift(SS) 0.0
+set trial_shift(FF) 0.0
+proc sink_at {name corner} {
+  global cur trial_in trial_shift
+  if {[info exists trial_in($name)]} {
+    return [expr {$cur($corner,$name) + $trial_shift($corner)}]
+  }
+  return $cur($corner,$name)
+}
+
+# Figures of the port registers, regions and leaves
+set port_names {}
 foreach name $sink_names {
-  set cluster_of($name) [lindex $sink_chain($name) end]
-  set run_of($name) ""
-  foreach driver $sink_chain($name) {
-    if {[regexp {^clock_segment_[0-9]+$} $driver]} {
-      set run_of($name) $driver
+  if {$sink_port($name)} {
+    lappend port_names $name
+  }
+}
+foreach name $sink_names {
+  dict lappend region_sinks $sink_region($name) $name
+}
+set regions [lsort -dictionary [dict keys $region_sinks]]
+proc port_offset {corner} {
+  global port_names
+  set sum 0.0
+  foreach name $port_names {
+    set sum [expr {$sum + [sink_at $name $corner]}]
+  }
+  set mean [expr {$sum / [llength $port_names]}]
+  set worst 0.0
+  foreach name $port_names {
+    set worst [expr {max($worst, abs([sink_at $name $corner] - $mean))}]
+  }
+  return $worst
+}
+proc region_skew {region corner} {
+  global region_sinks
+  set times [lmap name [dict get $region_sinks $region] {sink_at $name $corner}]
+  return [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+}
+proc region_flop_mean {region corner} {
+  global region_sinks sink_type
+  set sum 0.0
+  set count 0
+  foreach name [dict get $region_sinks $region] {
+    if {$sink_type($name) eq "flop"} {
+      set sum [expr {$sum + [sink_at $name $corner]}]
+      incr count
     }
   }
-  dict lappend cluster_sinks $cluster_of($name) $name
-  lappend unit_members($cluster_of($name)) $name
-  if {$run_of($name) ne "" && $run_of($name) ne $cluster_of($name)} {
-    lappend unit_members($run_of($name)) $name
+  return [expr {$sum / $count}]
+}
+proc region_summary {} {
+  global region_sinks sink_type regions corners
+  set lines {}
+  foreach corner $corners {
+    set means($corner) {}
+    set lead_worst($corner) -1e9
   }
+  foreach region $regions {
+    set line [format "  %-24s" $region]
+    foreach corner $corners {
+      set mean [region_flop_mean $region $corner]
+      lappend means($corner) $mean
+      foreach name [dict get $region_sinks $region] {
+        if {$sink_type($name) ne "flop"} {
+          set lead_worst($corner) [expr {max($lead_worst($corner), $mean - [sink_at $name $corner])}]
+        }
+      }
+      append line [format "  %s skew %5.1f flop mean %6.1f" $corner [region_skew $region $corner] $mean]
+    }
+    lappend lines $line
+  }
+  foreach corner $corners {
+    set values $means($corner)
+    lappend lines [format "  leaf means %s %.1f ps, SRAM lead %s %.1f ps" $corner [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $corner $lead_worst($corner)]
+  }
+  return $lines
+}
+# Port runs by their offsets from the port mean at each corner
+proc run_summary {} {
+  global port_names sink_chain corners
+  foreach corner $corners {
+    set sum 0.0
+    foreach name $port_names {
+      set sum [expr {$sum + [sink_at $name $corner]}]
+    }
+    set mean($corner) [expr {$sum / [llength $port_names]}]
+  }
+  set groups [dict create]
+  foreach name $port_names {
+    set run "(no run)"
+    foreach driver $sink_chain($name) {
+      if {[regexp {^clock_segment_[0-9]+$} $driver]} {
+        set run $driver
+      }
+    }
+    dict lappend groups $run $name
+  }
+  set lines {}
+  foreach run [lsort -dictionary [dict keys $groups]] {
+    set names [dict get $groups $run]
+    set line [format "  %-20s %3d registers" $run [llength $names]]
+    foreach corner $corners {
+      set offsets [lmap name $names {expr {[sink_at $name $corner] - $mean($corner)}}]
+      append line [format "  %s %+6.1f to %+6.1f ps" $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
+    }
+    lappend lines $line
+  }
+  return $lines
+}
+proc summary {when} {
+  note "$when: port registers [format %.1f [port_offset SS]] ps at SS and [format %.1f [port_offset FF]] ps at FF from their mean"
+  foreach line [run_summary] {
+    note $line
+  }
+  foreach line [region_summary] {
+    note $line
+  }
+}
+summary "before the ECO"
+
+# Edits, applied after every decision is made
+set edits {}
+
+# Move clock pins of too high slew
+# A sink whose slew at SS is over the aim lies far from the rest of its cluster. It moves to the nearest other cluster of its region within reach that drives flops alone, none of them a port register, and has fewer than 20 sinks; its time is taken as that cluster's mean, and its tree as that cluster's.
+foreach name $sink_names {
+  dict lappend cluster_sinks [lindex $sink_chain($name) end] $name
+}
+set flop_clusters {}
+dict for {cluster names} $cluster_sinks {
+  set ok 1
+  foreach name $names {
+    if {$sink_port($name) || $sink_type($name) ne "flop"} {
+      set ok 0
+    }
+  }
+  if {$ok} {
+    lappend flop_clusters $cluster
+  }
+}
+foreach name $sink_names {
+  if {$sink_slew(SS,$name) <= $slew_aim} {
+    continue
+  }
+  lassign [[find_inst $name] getLocation] x y
+  set from [lindex $sink_chain($name) end]
+  set best ""
+  set best_distance 1e9
+  foreach cluster $flop_clusters {
+    set others [dict get $cluster_sinks $cluster]
+    if {$cluster eq $from || $sink_region([lindex $others 0]) ne $sink_region($name) || [llength $others] >= 20} {
+      continue
+    }
+    lassign [[find_inst $cluster] getLocation] cx cy
+    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
+    if {$distance < $best_distance} {
+      set best $cluster
+      set best_distance $distance
+    }
+  }
+  if {$best eq "" || $best_distance > $move_reach} {
+    utl::error FLW 252 [format "no cluster within %.0f um for %s, whose clock slew is %.1f ps at SS" $move_reach $name $sink_slew(SS,$name)]
+  }
+  set others [dict get $cluster_sinks $best]
+  foreach corner $corners {
+    set sum 0.0
+    foreach other $others {
+      set sum [expr {$sum + $sink_time($corner,$other)}]
+    }
+    set old($corner) $sink_time($corner,$name)
+    set sink_time($corner,$name) [expr {$sum / [llength $others]}]
+    set cur($corner,$name) $sink_time($corner,$name)
+  }
+  set sink_chain($name) $sink_chain([lindex $others 0])
+  dict set cluster_sinks $from [lsearch -all -inline -not -exact [dict get $cluster_sinks $from] $name]
+  dict lappend cluster_sinks $best $name
+  lappend edits [list move $name $best]
+  note [format "move %s (slew %.1f ps at SS) from %s to %s, %.1f um away: %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" $name $sink_slew(SS,$name) $from $best $best_distance $old(SS) $sink_time(SS,$name) $old(FF) $sink_time(FF,$name)]
 }
 
-# Shifts of each unit at each corner, and the time of a sink with them
-foreach corner $corners {
-  set shift_total($corner) [dict create]
-}
-proc unit_shift {unit corner} {
-  global shift_total
-  return [expr {[dict exists $shift_total($corner) $unit] ? [dict get $shift_total($corner) $unit] : 0.0}]
-}
-proc sink_at {name corner} {
-  global sink_time run_of cluster_of
-  set time $sink_time($corner,$name)
-  if {$run_of($name) ne ""} {
-    set time [expr {$time + [unit_shift $run_of($name) $corner]}]
+# Units
+# Three kinds of tree buffer take edits: a port run's driver (clock_segment), a cluster buffer that drives flops alone, none of them a port register, and a leaf driver (clock_leaf_driver) whose tree lies in one region. A unit's members are the sinks below it.
+foreach name $sink_names {
+  foreach driver $sink_chain($name) {
+    lappend members_of($driver) $name
   }
-  if {$cluster_of($name) ne $run_of($name)} {
-    set time [expr {$time + [unit_shift $cluster_of($name) $corner]}]
-  }
-  return $time
 }
-proc add_shift {unit corner value} {
-  global shift_total
-  dict set shift_total($corner) $unit [expr {[unit_shift $unit $corner] + $value}]
+set runs {}
+set leaf_units {}
+foreach driver [lsort -dictionary [array names members_of]] {
+  if {[regexp {^clock_segment_[0-9]+$} $driver]} {
+    set port_members 0
+    foreach name $members_of($driver) {
+      incr port_members $sink_port($name)
+    }
+    if {$port_members} {
+      lappend runs $driver
+    }
+  } elseif {[regexp {^clock_leaf_driver_[0-9]+$} $driver]} {
+    set unit_region_set [lsort -unique [lmap name $members_of($driver) {set sink_region($name)}]]
+    if {[llength $unit_region_set] == 1} {
+      lappend leaf_units $driver
+    }
+  }
+}
+set units [concat $runs $flop_clusters $leaf_units]
+foreach unit $units {
+  set unit_members($unit) $members_of($unit)
+  set unit_regions($unit) [lsort -unique [lmap name $unit_members($unit) {set sink_region($name)}]]
+  set unit_has_port($unit) 0
+  foreach name $unit_members($unit) {
+    if {$sink_port($name)} {
+      set unit_has_port($unit) 1
+    }
+  }
+  set unit_pads($unit) 0
 }
 
-# Whether the sinks of a unit keep their slack floors with the shifts as they stand
-proc unit_timing_ok {unit} {
+# Whether the sinks of the trial unit keep their slack floors
+# A pad makes its sinks launch later and capture later: it takes setup from the paths that they launch (at SS) and hold from those that they capture (at FF), and taking a pad out does the reverse.
+proc trial_timing_ok {unit} {
   global unit_members sink_time sink_slack setup_floor hold_floor
   foreach name $unit_members($unit) {
     set late [expr {[sink_at $name SS] - $sink_time(SS,$name)}]
@@ -270,177 +460,6 @@ proc unit_timing_ok {unit} {
   return 1
 }
 
-# Figures of the port registers and the regions
-set port_names {}
-foreach name $sink_names {
-  if {$sink_port($name)} {
-    lappend port_names $name
-  }
-}
-proc port_offset {corner} {
-  global port_names
-  set sum 0.0
-  foreach name $port_names {
-    set sum [expr {$sum + [sink_at $name $corner]}]
-  }
-  set mean [expr {$sum / [llength $port_names]}]
-  set worst 0.0
-  foreach name $port_names {
-    set worst [expr {max($worst, abs([sink_at $name $corner] - $mean))}]
-  }
-  return $worst
-}
-proc port_cost {} {
-  return [expr {max([port_offset SS], [port_offset FF])}]
-}
-foreach name $sink_names {
-  dict lappend region_sinks $sink_region($name) $name
-}
-proc region_skew {region corner} {
-  global region_sinks
-  set low 1e9
-  set high -1e9
-  foreach name [dict get $region_sinks $region] {
-    set time [sink_at $name $corner]
-    set low [expr {min($low, $time)}]
-    set high [expr {max($high, $time)}]
-  }
-  return [expr {$high - $low}]
-}
-proc region_cost {region} {
-  return [expr {max([region_skew $region SS], [region_skew $region FF])}]
-}
-proc region_summary {} {
-  global region_sinks sink_type sram_lead_worst
-  set lines {}
-  foreach corner {SS FF} {
-    set means($corner) {}
-    set lead_worst($corner) -1e9
-  }
-  foreach region [lsort -dictionary [dict keys $region_sinks]] {
-    set line [format "  %-24s" $region]
-    foreach corner {SS FF} {
-      set sum 0.0
-      set count 0
-      set srams {}
-      foreach name [dict get $region_sinks $region] {
-        if {$sink_type($name) eq "flop"} {
-          set sum [expr {$sum + [sink_at $name $corner]}]
-          incr count
-        } else {
-          lappend srams [sink_at $name $corner]
-        }
-      }
-      set mean [expr {$sum / $count}]
-      lappend means($corner) $mean
-      foreach time $srams {
-        set lead_worst($corner) [expr {max($lead_worst($corner), $mean - $time)}]
-      }
-      append line [format "  %s skew %5.1f flop mean %6.1f" $corner [region_skew $region $corner] $mean]
-    }
-    lappend lines $line
-  }
-  foreach corner {SS FF} {
-    set values $means($corner)
-    lappend lines [format "  leaf means %s %.1f ps, SRAM lead %s %.1f ps" $corner [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $corner $lead_worst($corner)]
-  }
-  return $lines
-}
-# Port runs by their mean offset at each corner
-proc run_summary {} {
-  global port_names run_of corners
-  foreach corner $corners {
-    set sum 0.0
-    foreach name $port_names {
-      set sum [expr {$sum + [sink_at $name $corner]}]
-    }
-    set mean($corner) [expr {$sum / [llength $port_names]}]
-  }
-  set lines {}
-  set groups [dict create]
-  foreach name $port_names {
-    dict lappend groups [expr {$run_of($name) eq "" ? "(no run)" : $run_of($name)}] $name
-  }
-  foreach run [lsort -dictionary [dict keys $groups]] {
-    set names [dict get $groups $run]
-    set line [format "  %-20s %3d registers" $run [llength $names]]
-    foreach corner $corners {
-      set offsets [lmap name $names {expr {[sink_at $name $corner] - $mean($corner)}}]
-      append line [format "  %s %+6.1f to %+6.1f ps" $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
-    }
-    lappend lines $line
-  }
-  return $lines
-}
-note "before the ECO: port registers [format %.1f [port_offset SS]] ps at SS and [format %.1f [port_offset FF]] ps at FF from their mean"
-foreach line [run_summary] {
-  note $line
-}
-foreach line [region_summary] {
-  note $line
-}
-
-# Edits, applied after every decision is made
-set edits {}
-
-# Move clock pins of too high slew
-# A sink whose slew at SS is over the aim lies far from the rest of its cluster. It moves to the nearest other cluster of its region within reach, which is not a port run, an SRAM buffer or full (20 sinks); its time is taken as that cluster's mean.
-set cluster_units {}
-dict for {cluster names} $cluster_sinks {
-  set ok 1
-  foreach name $names {
-    if {$sink_port($name) || $sink_type($name) ne "flop"} {
-      set ok 0
-    }
-  }
-  if {$ok} {
-    lappend cluster_units $cluster
-  }
-}
-foreach name $sink_names {
-  if {$sink_slew(SS,$name) <= $slew_aim} {
-    continue
-  }
-  set iterm [sink_iterm $name]
-  lassign [[find_inst $name] getLocation] x y
-  set best ""
-  set best_distance 1e9
-  foreach cluster $cluster_units {
-    if {$cluster eq $cluster_of($name) || $sink_region([lindex [dict get $cluster_sinks $cluster] 0]) ne $sink_region($name)} {
-      continue
-    }
-    if {[llength [dict get $cluster_sinks $cluster]] >= 20} {
-      continue
-    }
-    lassign [[find_inst $cluster] getLocation] cx cy
-    set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($dbu)}]
-    if {$distance < $best_distance} {
-      set best $cluster
-      set best_distance $distance
-    }
-  }
-  if {$best eq "" || $best_distance > $move_reach} {
-    utl::error FLW 252 [format "no cluster within %.0f um for %s, whose clock slew is %.1f ps at SS" $move_reach $name $sink_slew(SS,$name)]
-  }
-  set from $cluster_of($name)
-  foreach corner $corners {
-    set sum 0.0
-    set others [dict get $cluster_sinks $best]
-    foreach other $others {
-      set sum [expr {$sum + $sink_time($corner,$other)}]
-    }
-    set old($corner) $sink_time($corner,$name)
-    set sink_time($corner,$name) [expr {$sum / [llength $others]}]
-  }
-  dict set cluster_sinks $from [lsearch -all -inline -not -exact [dict get $cluster_sinks $from] $name]
-  dict lappend cluster_sinks $best $name
-  set unit_members($from) [lsearch -all -inline -not -exact $unit_members($from) $name]
-  lappend unit_members($best) $name
-  set cluster_of($name) $best
-  lappend edits [list move $name $best]
-  note [format "move %s (slew %.1f ps at SS) from %s to %s, %.1f um away: %.1f to %.1f ps at SS, %.1f to %.1f ps at FF" $name $sink_slew(SS,$name) $from $best $best_distance $old(SS) $sink_time(SS,$name) $old(FF) $sink_time(FF,$name)]
-}
-
 # The pads of a unit's own, between it and the first net that it shares
 proc own_pads {unit} {
   set pads {}
@@ -451,7 +470,7 @@ proc own_pads {unit} {
     if {$driver eq "" || ![string match clock_pad_* [$driver getName]] || [llength [net_loads $net]] != 1} {
       break
     }
-    lappend pads [$driver getName]
+    lappend pads [string map {\\ {}} [$driver getName]]
     set inst $driver
   }
   return $pads
@@ -460,20 +479,20 @@ proc pad_stage {pad corner} {
   global driver_time parent_of
   return [expr {$driver_time($corner,$pad) - $driver_time($corner,$parent_of($pad))}]
 }
+foreach run $runs {
+  set removable($run) [own_pads $run]
+}
 
-# Choose the pads
-# One greedy search over every edit at once, since a port run's pad also moves its region: a pad of either size ahead of a port run's driver or of a cluster, or one of a port run's own pads out. Each step takes the edit that most lowers the sum, over both corners, of the squared excess of each port register over the port aim from the port mean, and of each sink of a region below its region's latest sink less the region aim. A sum, unlike the worst figure alone, still falls when several units share the worst time. The search stops when no edit lowers the sum by 0.5 ps2, or at 80 edits; a cluster takes at most a few pads.
+# Cost terms
+# The sum, over both corners, of each port register's squared excess over the port aim from the port mean, of each region sink's squared lag behind its region's latest sink less the region aim, and of the squared excess of the spread of the regions' flop means over the leaf aim, weighed as much as 100 sinks. A sum, unlike the worst figure alone, still falls when several units share the worst time.
 proc port_cost_sum {} {
   global port_names port_aim corners
   set total 0.0
   foreach corner $corners {
-    set sum 0.0
-    foreach name $port_names {
-      set sum [expr {$sum + [sink_at $name $corner]}]
-    }
-    set mean [expr {$sum / [llength $port_names]}]
-    foreach name $port_names {
-      set excess [expr {abs([sink_at $name $corner] - $mean) - $port_aim}]
+    set times [lmap name $port_names {sink_at $name $corner}]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    foreach time $times {
+      set excess [expr {abs($time - $mean) - $port_aim}]
       if {$excess > 0} {
         set total [expr {$total + $excess * $excess}]
       }
@@ -495,30 +514,71 @@ proc region_cost_sum {region} {
   }
   return $total
 }
-set runs {}
-foreach name $port_names {
-  if {$run_of($name) ne "" && $run_of($name) ni $runs} {
-    lappend runs $run_of($name)
+# The flop means of the regions are kept as sums, and a trial moves a region's sum by its shift times the unit's flops there.
+foreach region $regions {
+  set region_flops($region) 0
+  foreach corner $corners {
+    set region_sum($corner,$region) 0.0
   }
-}
-foreach run $runs {
-  set removable($run) [own_pads $run]
-}
-foreach name $sink_names {
-  foreach unit [list $run_of($name) $cluster_of($name)] {
-    if {$unit ne "" && (![info exists unit_regions($unit)] || $sink_region($name) ni $unit_regions($unit))} {
-      lappend unit_regions($unit) $sink_region($name)
+  foreach name [dict get $region_sinks $region] {
+    if {$sink_type($name) eq "flop"} {
+      incr region_flops($region)
+      foreach corner $corners {
+        set region_sum($corner,$region) [expr {$region_sum($corner,$region) + $cur($corner,$name)}]
+      }
     }
   }
 }
-set units [concat $runs $cluster_units]
 foreach unit $units {
-  set unit_pads($unit) 0
+  set unit_region_flops($unit) [dict create]
+  foreach name $unit_members($unit) {
+    if {$sink_type($name) eq "flop"} {
+      dict incr unit_region_flops($unit) $sink_region($name)
+    }
+  }
+}
+proc leaf_cost {unit} {
+  global regions region_sum region_flops unit_region_flops trial_shift corners leaf_aim
+  set total 0.0
+  foreach corner $corners {
+    set means {}
+    foreach region $regions {
+      set sum $region_sum($corner,$region)
+      if {$unit ne "" && [dict exists $unit_region_flops($unit) $region]} {
+        set sum [expr {$sum + $trial_shift($corner) * [dict get $unit_region_flops($unit) $region]}]
+      }
+      lappend means [expr {$sum / $region_flops($region)}]
+    }
+    set excess [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means] - $leaf_aim}]
+    if {$excess > 0} {
+      set total [expr {$total + 100.0 * $excess * $excess}]
+    }
+  }
+  return $total
+}
+
+# Choose the edits
+# One greedy search over every edit at once, since a port run's pad also moves its region and a leaf's pad moves its port runs: a pad of either measured size ahead of a unit, or, for a port run, its nearest own pad out. Each step takes the edit that most lowers the cost and keeps the slack floors; the search stops when no edit lowers it by 0.5 ps2, or at 80 edits. A unit takes at most a few pads.
+proc set_trial {unit ss ff} {
+  global trial_in trial_shift unit_members
+  array unset trial_in
+  foreach name $unit_members($unit) {
+    set trial_in($name) 1
+  }
+  set trial_shift(SS) $ss
+  set trial_shift(FF) $ff
+}
+proc clear_trial {} {
+  global trial_in trial_shift
+  array unset trial_in
+  set trial_shift(SS) 0.0
+  set trial_shift(FF) 0.0
 }
 set port_cost_now [port_cost_sum]
-foreach region [dict keys $region_sinks] {
+foreach region $regions {
   set region_cost_now($region) [region_cost_sum $region]
 }
+set leaf_cost_now [leaf_cost ""]
 for {set step 1} {$step <= 80} {incr step} {
   set best ""
   set best_gain -0.5
@@ -535,62 +595,67 @@ for {set step 1} {$step <= 80} {incr step} {
     }
     foreach move $moves {
       lassign $move kind what ss ff
-      add_shift $unit SS $ss
-      add_shift $unit FF $ff
-      if {![unit_timing_ok $unit]} {
-        add_shift $unit SS [expr {-$ss}]
-        add_shift $unit FF [expr {-$ff}]
+      set_trial $unit $ss $ff
+      if {![trial_timing_ok $unit]} {
         continue
       }
-      set gain 0.0
       set trial_port $port_cost_now
-      if {$unit in $runs} {
+      if {$unit_has_port($unit)} {
         set trial_port [port_cost_sum]
-        set gain [expr {$gain + $trial_port - $port_cost_now}]
       }
+      set gain [expr {$trial_port - $port_cost_now}]
       set trial_regions {}
       foreach region $unit_regions($unit) {
         set value [region_cost_sum $region]
         dict set trial_regions $region $value
         set gain [expr {$gain + $value - $region_cost_now($region)}]
       }
-      add_shift $unit SS [expr {-$ss}]
-      add_shift $unit FF [expr {-$ff}]
+      set trial_leaf [leaf_cost $unit]
+      set gain [expr {$gain + $trial_leaf - $leaf_cost_now}]
       if {$gain < $best_gain} {
         set best [list $unit {*}$move]
         set best_gain $gain
         set best_port $trial_port
         set best_regions $trial_regions
+        set best_leaf $trial_leaf
       }
     }
   }
+  clear_trial
   if {$best eq ""} {
     break
   }
   lassign $best unit kind what ss ff
-  add_shift $unit SS $ss
-  add_shift $unit FF $ff
-  if {$kind eq "remove"} {
-    set removable($unit) [lrange $removable($unit) 1 end]
-  } else {
-    incr unit_pads($unit)
+  foreach name $unit_members($unit) {
+    foreach corner $corners value [list $ss $ff] {
+      set cur($corner,$name) [expr {$cur($corner,$name) + $value}]
+    }
+  }
+  foreach {region count} $unit_region_flops($unit) {
+    foreach corner $corners value [list $ss $ff] {
+      set region_sum($corner,$region) [expr {$region_sum($corner,$region) + $value * $count}]
+    }
+  }
+  switch -- $kind {
+    remove {
+      set removable($unit) [lrange $removable($unit) 1 end]
+    }
+    add {
+      incr unit_pads($unit)
+    }
   }
   set port_cost_now $best_port
   dict for {region value} $best_regions {
     set region_cost_now($region) $value
   }
+  set leaf_cost_now $best_leaf
   lappend edits [list $kind $unit $what]
-  note [format "step %d: %s %s at %s (%+.1f ps at SS, %+.1f ps at FF), sum %.1f ps2 lower; port registers %.1f ps from their mean, %s spread %.1f ps" \
-    $step $kind $what $unit $ss $ff [expr {-$best_gain}] [port_cost] [join $unit_regions($unit) ,] [region_cost [lindex $unit_regions($unit) 0]]]
+  note [format "step %d: %s %s at %s (%+.1f ps at SS, %+.1f ps at FF), cost %.1f ps2 lower; port registers %.1f ps from their mean, %s spread %.1f ps" \
+    $step $kind [join $what " to "] $unit $ss $ff [expr {-$best_gain}] [expr {max([port_offset SS], [port_offset FF])}] [join $unit_regions($unit) ,] \
+    [expr {max([region_skew [lindex $unit_regions($unit) 0] SS], [region_skew [lindex $unit_regions($unit) 0] FF])}]]
 }
 
-note "predicted after the ECO: port registers [format %.1f [port_offset SS]] ps at SS and [format %.1f [port_offset FF]] ps at FF from their mean"
-foreach line [run_summary] {
-  note $line
-}
-foreach line [region_summary] {
-  note $line
-}
+summary "predicted after the ECO"
 
 # Apply the edits
 # Every cell that an edit leaves alone stays where it is.
