@@ -706,16 +706,16 @@ leeboard_tr6 is the six-tap level, a flat hard block in ASAP7 built from the
 RTL, flow scripts and constraints of leeboard_tr with 20 fakeram_256x64
 macros (16.72 x 42 um). Its ports, handshakes and registers are those of
 leeboard_tr except the coefficient window. Release 2.0 hands it off. The
-figures of this section come from the development build of the release 2.0
-flow (build/leeboard_tr6/flow/final.odb, sha256 abff7242b526b432, record
-leeboard_tr6 release candidate), whose ``make signoff`` gave SIGNOFF PASS
-with every own check passing except two shares of the skew budget in the
-project's own clock report (port registers 15.0 ps at FF and the regions'
-mean arrivals 25.9 ps at SS, against 15 and 25 ps). Those two are open, so
-leeboard_tr6 is not signed off. The release run, ``make signoff
-LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release`` on a clean checkout, has not
-been made yet; where its database differs from this one, its record gives
-the new figures. Pins, chains and the grid come from the floorplan and
+figures of this section come from the build of the release 2.0 flow with
+the clock ECO's leaf-means aim of 17 ps (build/leeboard_tr6/flow/final.odb,
+sha256 3619e3155a5b108e, record leeboard_tr6 release candidate, section
+Trial), on which every target of the project's own clock report is met at
+both corners. Its ``make signoff`` passed every check and every own check
+but rebuilt, which compared its models with the views of the earlier
+candidate; views/2.0 now holds this database's views. The release run,
+``make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release`` on a clean
+checkout, has not been made yet; where its database differs from this one,
+its record gives the new figures. Pins, chains and the grid come from the floorplan and
 placement stages, which a clean clone rebuilt byte for byte.
 
 Outline and pins
@@ -728,7 +728,7 @@ on the row grid. The pins have the shapes and layers of leeboard_tr, and
 each port group sits on the same edge at both levels, since one floorplan
 script places both.
 
-.. list-table:: Pins of leeboard_tr6 by edge (``make pin-map LEVEL=leeboard_tr6`` on the release candidate database, as in the first full pass)
+.. list-table:: Pins of leeboard_tr6 by edge (``make pin-map LEVEL=leeboard_tr6`` on the earlier release candidate database, sha256 abff7242b526b432, as in the first full pass; the floorplan places the pins)
    :header-rows: 1
 
    * - Edge
@@ -853,7 +853,7 @@ Scan chains at six taps
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 leeboard_tr6 has the 16 chains and scan ports of leeboard_tr. The lengths
-below are those of the release candidate
+below are those of the release 2.0 flow
 (build/leeboard_tr6/flow/scan_chains.txt), the same as in the first full
 pass. The chains are stitched by location at placement, so use the list of
 the build whose netlist you test.
@@ -862,7 +862,7 @@ the build whose netlist you test.
    :header-rows: 1
 
    * - Chains
-     - leeboard_tr6, release candidate
+     - leeboard_tr6, release 2.0 flow
      - leeboard_tr, release 1.1
    * - 0 to 2, 4 to 10, 12 to 14
      - 437
@@ -875,7 +875,7 @@ the build whose netlist you test.
      - 68
 
 The clk_dsp chains other than 3 and 11 have an odd length and return their
-pattern inverted. On the release candidate, tests/scan_shift passed a
+pattern inverted. On the database above, tests/scan_shift passed a
 pattern through all 16 chains of the final netlist in 938 cycles, and
 ``make scan-hops`` found each of the 183 output-port registers at its
 chain's end or feeding a scan input within 10 um.
@@ -890,41 +890,40 @@ port-slack LEVEL=leeboard_tr6`` (partner_slack.rpt), the 9 GBd figure from
 the sign-off power check and ``make power-split`` (runs/tr6_power_split.rst),
 and the 4.5 GBd and sleep-gap figures from the gate-level method of
 leeboard_tr (``make half-rate-power``, ``make sleep-power``), all on the
-release candidate database.
+database above.
 
-.. list-table:: Port slack and power of leeboard_tr6 (final.odb sha256 abff7242b526b432)
+.. list-table:: Port slack and power of leeboard_tr6 (final.odb sha256 3619e3155a5b108e)
    :header-rows: 1
 
    * - Figure
-     - Release candidate
+     - Release 2.0 flow
      - First full pass
    * - setup slack of partner_out ports at SS
-     - 17.7 ps
+     - 56.0 ps
      - 159.5 ps
    * - setup slack of partner_in ports at SS
-     - 109.0 ps
+     - 109.6 ps
      - 91.8 ps
    * - setup slack of equalizer outputs at SS
      - 167.2 ps
      - 175.5 ps
    * - partner wire budget with the present slack
-     - 234.9 ps
+     - 273.8 ps
      - not recorded
    * - power, 9 GBd workload at TT, sign-off convention
-     - 68.55 mW (standard cells 18.59 mW, SRAMs 49.96 mW)
+     - 68.58 mW (standard cells 18.62 mW, SRAMs 49.96 mW)
      - 68.02 mW
    * - power, 4.5 GBd burst at TT, odd lanes gated, gate-level method
-     - 65.66 mW (standard cells 32.81 mW, SRAMs 32.84 mW)
+     - 65.69 mW (standard cells 32.85 mW, SRAMs 32.84 mW)
      - 64.73 mW
    * - power, sleep gap at TT
-     - 5.261 mW, 2.706 mW of it leakage
+     - 5.280 mW, 2.706 mW of it leakage
      - 5.037 mW
 
-The partner outputs keep 17.7 ps of setup slack at SS, far less than the
+The partner outputs keep 56.0 ps of setup slack at SS, far less than the
 170 ps that release 1.1 of leeboard_tr holds for itself: each
 partner_out register drives the 100 um to the north edge itself, ahead of
-the BUFx4 at the pin, and the clock ECO clocks those registers 21.7 ps
-later than the closure pass did. Budget the partner wire from the 108.2 ps
+the BUFx4 at the pin. Budget the partner wire from the 108.2 ps
 of the SDC, not from the present slack. The 4.5 and 9 GBd windows drive
 random full-scale ADC words and compare releases, not traffic, and the two
 methods differ, so the two power rows do not subtract. The specification
@@ -936,10 +935,9 @@ Hand-off views of release 2.0
 
 views/2.0 holds the abstract (cell leeboard_tr6), the Liberty models at SS
 and FF in the functional mode, and the constraints of the func and shift
-modes, written by ``make views LEVEL=leeboard_tr6`` from the release
-candidate database. signoff/leeboard_tr6.toml holds each of them as a
-[[rebuilt]] view, so the release run must rebuild them equal (the rebuilt
-check passed 5 of 5 on the release candidate build). ``make views`` also
+modes, written by ``make views LEVEL=leeboard_tr6`` from the database
+above. signoff/leeboard_tr6.toml holds each of them as a [[rebuilt]] view,
+so the release run must rebuild them equal. ``make views`` also
 writes the netlist, the GDS and one SPEF for each corner into
 build/leeboard_tr6/flow/views; they are not committed, so take them from
 the build of the release commit. Each model is written in a session with

@@ -261,12 +261,12 @@ own report.
      - router 0; final.odb byte for byte the clock ECO pass's; SIGNOFF PASS, 28 checks; own checks pass but port registers (15.0 ps at FF) and leaf means (25.9 ps at SS), both listed open; rebuilt 5 of 5
      - 9,443 (signoff)
      - tr6_release_candidate.rst
-   * - leeboard_tr6 clock ECO with a leaf-means aim of 17 ps (search of the second version without resizes), trial from the same Vt recovery
-     - see its record
-     - see its record
+   * - leeboard_tr6 clock ECO with a leaf-means aim of 17 ps (search of the second version without resizes), trial from the same Vt recovery, make signoff --record; adopted as main's flow at c6a0da8
+     - GDS, views, make signoff whole
+     - +10.3 after the first round's route, +8.7 final (signoff +8.7)
      - not measured
-     - see its record
+     - +6.1 after the first round's route, +4.3 final (flow, FF); +3.2 (signoff)
      - 0
-     - see its record
-     - see its record
+     - router 0 in all three routes (DRT-1231 retries in the clock ECO's and the first round's); SIGNOFF FAIL, 27 passed, rebuilt failed against the first version's views/2.0 (replaced); every own check passes, the clock report with every target met (port registers 9.2/14.5 ps, leaf means 18.5/18.7 ps)
+     - 9,453 (signoff)
      - tr6_release_candidate.rst

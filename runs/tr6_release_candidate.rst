@@ -176,3 +176,14 @@ through 16 chains, reset simulation, scan hops 0 of 183 over 10 um, dead
 logic 0 cells, partner outputs 56.0 ps and inputs 109.6 ps of setup slack
 (main's 17.7 and 109.0 ps), equalizer outputs 167.2 ps, SLVT 8.0%, sleep
 gap 5.280 mW, 4.5 GBd 65.692 mW.
+
+Adoption
+--------
+
+Commit c6a0da8 made the trial main's flow: the cleaned copy of its script
+became flow/clock_eco.tcl, the two Liberty models that ``make views``
+wrote on the trial's build went to views/2.0 (its abstract and constraint
+files were already equal to the committed ones), the trial's recorded figures to the leeboard_tr6
+rows of runs/signoff.csv, and both clock rows left signoff/pending, which
+now holds no row. The figures of the README and of doc/integration.rst
+are the trial's until the release run gives its own.

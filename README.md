@@ -16,10 +16,10 @@ its own build folder (build/LEVEL/):
 | Level | Taps | Macros | Cells at synthesis | Configuration | State |
 |---|---|---|---|---|---|
 | `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98) |
-| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0 candidate on main, not signed off: two shares of the skew budget open |
+| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0 on main: every target met on its development build, release run not yet made |
 
-The picture shows leeboard_tr6's release candidate database (final.odb
-sha256 abff7242b526b432), its SRAMs drawn from their own abstract with the
+The picture shows leeboard_tr6's release 2.0 database (final.odb
+sha256 3619e3155a5b108e), its SRAMs drawn from their own abstract with the
 signal pins on the edge that faces the lanes (`make layout-picture
 LEVEL=leeboard_tr6`). The leeboard_tr picture of release 1.1 is
 runs/layout.png.
@@ -31,7 +31,7 @@ runs/layout.png.
 | 1.0 | leeboard_tr | a8c485b | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit | signed off (runs/release.rst) |
 | 1.0.1 | leeboard_tr | 07e6867 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit (builds 1.0, then its scan ECO) | signed off (runs/release_1.0.1.rst) |
 | 1.1 | leeboard_tr | 8d98d98 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit | signed off (runs/release_1.1.rst) |
-| 2.0 | leeboard_tr6 | main (the candidate below) | `make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release` on a clean checkout, build/ a link to an empty folder | candidate: its release run has not been made; two own clock targets open, so not signed off |
+| 2.0 | leeboard_tr6 | main (c6a0da8 or later) | `make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release` on a clean checkout, build/ a link to an empty folder | every target met on the development build; its release run has not been made, so not yet signed off |
 
 Each release's views stay in views/1.0, views/1.0.1, views/1.1 and
 views/2.0.
@@ -46,7 +46,7 @@ against 19.24 mW in 1.0.1, 76.72 mW in all, 6,162 um2 of cells against
 7,055 um2, setup +18.2 ps at SS and hold +8.4 ps at FF, with its abstract
 byte for byte that of 1.0.1 and no dead logic.
 
-**leeboard_tr6: release 2.0 candidate on main, not signed off.** Its RTL
+**leeboard_tr6: release 2.0 on main, release run not yet made.** Its RTL
 is frozen at the RTL of commit afb2a61 with its outline, die 240.084 x
 185.220 um and core 237.924 x 183.060 um, a locked die_area_um2 goal. The
 first full pass (runs/tr6_first_pass.rst) reached a routed GDS and failed
@@ -54,22 +54,24 @@ electrical and two skew-budget shares; the closure pass
 (runs/tr6_closure.rst) fixed electrical where it was made (a BUFx4 at every
 output pin, a capacitance margin in every repair) and rebuilt the tree; a
 clock ECO stage (runs/tr6_clock_eco.rst) then corrects the routed tree from
-its routed arrivals. The development build of main's flow, the release
-candidate (runs/tr6_release_candidate.rst), ran `make signoff
-LEVEL=leeboard_tr6` on its final database (sha256 abff7242b526b432): SIGNOFF
-PASS with 28 checks passed (setup +3.6 ps at SS, hold +6.9 ps at FF, 68.55
-mW, 9,442.6 um2 of cells), the Liberty models within 0.38 ps of the block,
-and every own check passing but two shares of the skew budget in the own
-clock report: port registers 15.0 ps at FF (against 15) and the spread of
-the regions' mean arrivals 25.9 ps at SS (against 25). Both are open in
-signoff/pending after three attempts at the port registers (the closure
-pass's tree, the clock ECO, and a second clock ECO with pad resizes, whose
-cause of failure is now known), so leeboard_tr6 is not signed off. views/2.0
-holds that database's views under [[rebuilt]]. Release 2.0's clean-checkout
-release run has not been made; it builds in about 3 h 45 min to the final
-database and 35 min more for the views and checks, and must rebuild the
-same database for views/2.0 to hold (a clean clone rebuilt every stage
-through global route byte for byte).
+its routed arrivals. Its first version left the port registers at 15.0 ps
+at FF and the regions' mean arrivals at 25.9 ps at SS, and a second, with
+pad resizes, missed the port registers by more. The clock ECO of main now
+searches with BUFx4 and BUFx2 pads only, no resizes, and a leaf-means aim
+of 17 ps. Its development build (runs/tr6_release_candidate.rst, section
+Trial; final.odb sha256 3619e3155a5b108e) meets every target of the own
+clock report at both corners (port registers 9.2/14.5 ps, leaf means
+18.5/18.7 ps at SS/FF), and its `make signoff LEVEL=leeboard_tr6
+SIGNOFF_FLAGS=--record` passed 27 checks and every own check, with setup
++8.7 ps at SS, hold +3.2 ps at FF, 68.58 mW and 9,453.4 um2 of cells; it
+failed only rebuilt, since views/2.0 then held the first version's views.
+views/2.0 and runs/signoff.csv now hold that build's views and figures,
+and signoff/pending holds no row. Release 2.0's clean-checkout release run
+has not been made; it builds in about 3 h 45 min to the final database and
+35 min more for the views and checks, and must rebuild the same database
+for views/2.0 to hold (a clean clone rebuilt every stage through global
+route byte for byte, and the clock ECO script of main wrote a placed
+database byte for byte equal to the trial's).
 
 Every release of leeboard_tr is built from its own commit. The commits
 after 8d98d98 add leeboard_tr6 and move leeboard_tr's build folder to
@@ -79,32 +81,31 @@ On main, `make signoff` judges one level, the one that `LEVEL` names, by
 default leeboard_tr6: it builds that level to GDS, writes and compares its
 views, and then runs `signoff run signoff/LEVEL.toml` whole beside two
 groups of the project's own checks on the same final database. For
-leeboard_tr6 the last whole run is the release candidate's below. On
+leeboard_tr6 the last whole run is the development build's below. On
 main, leeboard_tr is judged by `make test`, as CI runs it: its function
 checks (sign-off bench, coverage, mutants, the own simulations) and its
 flow through global placement with the floorplan check and `signoff run
 --early`, side by side with the same checks of leeboard_tr6, so that a
 shared change cannot break it unseen.
 
-## leeboard_tr6 release candidate targets
+## leeboard_tr6 release 2.0 targets
 
-The figures come from the release candidate, the development build of
-main's flow (build/leeboard_tr6/flow, final.odb sha256 abff7242b526b432;
-`make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--record` on that database,
-runs/tr6_release_candidate.rst). Release 2.0's release run will replace
-them; it has not been made. The first full pass's figures are in
-runs/tr6_first_pass.rst.
+The figures come from the development build of the release 2.0 flow
+(final.odb sha256 3619e3155a5b108e; `make signoff LEVEL=leeboard_tr6
+SIGNOFF_FLAGS=--record` on that database, runs/tr6_release_candidate.rst,
+section Trial). Release 2.0's release run will replace them; it has not
+been made. The first full pass's figures are in runs/tr6_first_pass.rst.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, both modes, every corner | positive | +3.6 ps func at SS | signoff run (slack) |
-| Hold, both modes, every corner | positive | +6.9 ps at FF | signoff run (slack) |
+| Setup, both modes, every corner | positive | +8.7 ps func at SS | signoff run (slack) |
+| Hold, both modes, every corner | positive | +3.2 ps at FF | signoff run (slack) |
 | Slew and capacitance | Liberty limits | clean | signoff run (electrical) |
 | Clock-pin slew, port skew | 60 ps at TT; the port budgets | 46.3 ps; 24.1 ps | signoff run (clocks) |
-| Clock insertion, skew, trunk, gates | 350, 80, 160 and 25 ps | 337.8, 48.5, 141.0 and 5.0 ps at SS; 234.4, 40.6, 96.0 and 4.4 ps at FF | make clock-report |
-| Skew budget: regions, SRAM lead | 35 ps within a region, 5 ps | 30.8 and -2.8 ps at SS; 28.2 and -5.0 ps at FF | make clock-report |
-| Skew budget: port registers | within 15 ps of their mean at SS and FF | 8.6 ps at SS; **15.0 ps at FF, open** | make clock-report, signoff/pending |
-| Skew budget: regions' mean arrivals | 25 ps | **25.9 ps at SS, open**; 19.3 ps at FF | make clock-report, signoff/pending |
+| Clock insertion, skew, trunk, gates | 350, 80, 160 and 25 ps | 335.1, 46.8, 140.8 and 5.0 ps at SS; 234.3, 40.8, 95.9 and 4.4 ps at FF | make clock-report |
+| Skew budget: regions, SRAM lead | 35 ps within a region, 5 ps | 33.1 and -2.8 ps at SS; 28.8 and -5.0 ps at FF | make clock-report |
+| Skew budget: port registers | within 15 ps of their mean at SS and FF | 9.2 ps at SS, 14.5 ps at FF | make clock-report |
+| Skew budget: regions' mean arrivals | 25 ps | 18.5 ps at SS, 18.7 ps at FF | make clock-report |
 | Gated clk_dsp flops | at least 80% | 88.1% (5,773 of 6,555) | make clock-report |
 | SLVT share | at most 28% | 8.0% | make layout-report |
 | Outline | die_area_um2 at most 44,469 um2 | 44,468.4 um2, core as frozen | signoff run (goals), make layout-report |
@@ -112,16 +113,16 @@ runs/tr6_first_pass.rst.
 | M7 reserve, signal layers | a third free, M1 to M7 | 1,255 of 3,751 tracks reserved, none used; no signal above M7 | make layout-report, signoff run (routing) |
 | Scan | 16 chains, port registers within 10 um | 16 chains shift (938 cycles), 183 registers, none over | tests/scan_shift, make scan-hops |
 | Reset | no unknown control output after reset | passes on the final netlist and the RTL | tests/reset_xprop |
-| Partner and equalizer ports | at least 0 ps at six taps | outputs 17.7 ps, inputs 109.0 ps; equalizer 167.2 ps | make port-slack |
+| Partner and equalizer ports | at least 0 ps at six taps | outputs 56.0 ps, inputs 109.6 ps; equalizer 167.2 ps | make port-slack |
 | Throughput, wake, relock | 9.99, 32 and 4,000 cycles | 10.0, 11 and 2,100 | signoff run (bench) |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.1% lines, 98.6% branches; 30 of 30 and 20 of 20 | signoff run (coverage, mutants) |
 | Routing, DRC, LVS, equivalence | clean | 0 router violations; drc, routing, lvs, equiv and rtl pass | signoff run |
-| Power, 9 GBd workload at TT | stated | 68.55 mW (SRAMs 49.96 mW, cells 18.59 mW) | signoff run (power), make power-split (runs/tr6_power_split.rst) |
-| Sleep gap, 4.5 GBd | stated, no bound at six taps | 5.261 mW, 65.66 mW | make sleep-power, make half-rate-power |
+| Power, 9 GBd workload at TT | stated | 68.58 mW (SRAMs 49.96 mW, cells 18.62 mW) | signoff run (power), make power-split |
+| Sleep gap, 4.5 GBd | stated, no bound at six taps | 5.280 mW, 65.69 mW | make sleep-power, make half-rate-power |
 | Dead logic | none | 0 cells | make dead-logic |
 | Liberty models against the block | 3 ps | every difference within 3 ps (largest 0.38 ps) | make views-compare |
-| Views | held by [[rebuilt]] | views/2.0, 5 of 5 equal | signoff run --only rebuilt |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks; own checks pass but the two open rows | make signoff |
+| Views | held by [[rebuilt]] | views/2.0 copied from this build | signoff run --only rebuilt |
+| Sign-off | SIGNOFF PASS | 27 checks passed; rebuilt failed against the earlier views/2.0, since replaced; every own check passes | make signoff |
 
 ## Release 1.1 targets
 
@@ -254,55 +255,37 @@ stage reruns only when the content of its inputs changes.
 
 - doc/specification.rst: the function, arithmetic and cycle timing, floorplan and clocking of both levels.
 - doc/interface.rst: ports, registers and the outcome wherever requests meet, with the two-access coefficient words of leeboard_tr6.
-- doc/integration.rst: placing, connecting, clocking and powering the two instances of leeboard_tr release 1.1 in the ONU DSP, and a section on leeboard_tr6 with the release candidate's figures and views/2.0.
+- doc/integration.rst: placing, connecting, clocking and powering the two instances of leeboard_tr release 1.1 in the ONU DSP, and a section on leeboard_tr6 with the release 2.0 flow's figures and views/2.0.
 - doc/clock_report.rst: the clock report of each level at SS and FF against every clock target: leeboard_tr's release 1.1 development database and leeboard_tr6's release candidate, whose part names its two open targets.
 - doc/design_review.rst: the review findings and the test or run for each.
 - views/1.0, views/1.0.1, views/1.1, views/2.0: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`.
 - runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst, runs/tr6_clock_eco.rst and runs/tr6_release_candidate.rst for leeboard_tr6.
-- signoff/pending: the misses of leeboard_tr6's own clock report on its release candidate, each with its figure and cause; `make signoff` and `make clock-doc` accept exactly those misses and no other.
+- signoff/pending: the open items of the specification's limits, each with its figure and cause; it holds no row on main. `make signoff` and `make clock-doc` accept exactly the own clock report misses that it lists for the level and no other.
 
 ## Open items
 
 ### leeboard_tr6
 
 - Release 2.0's release run has not been made: views/2.0, the [[rebuilt]]
-  entries, runs/signoff.csv and the figures above come from the release
-  candidate's development build (runs/tr6_release_candidate.rst). The clean
-  checkout must rebuild the same database for views/2.0 to hold; a clean
-  clone rebuilt every stage through global route byte for byte, and the
-  candidate's rebuild from the Vt recovery repeated the clock ECO pass's
-  final database byte for byte, but no clean checkout has yet run the whole
-  flow at this commit.
-- Own clock report (signoff/pending, own rows): port registers 15.0 ps at FF
-  against 15 (clock_segment_2's partner registers, whose clock delay is
-  mostly cells, run 7.8 ps earlier at FF than at SS against the mean, and
-  any pad adds about 8 ps more at SS than at FF, so only wire delay in place
-  of a pad's cell delay would move them), and the regions' mean arrivals
-  25.9 ps at SS against 25 (the clock ECO's pads raised the always-on mean
-  by 9.1 ps, and the timing ECO rounds' routes moved lane 9's 4.4 ps
-  earlier). Attempts at the port registers: the closure pass's tree
-  (16.7/18.8 ps), the clock ECO (8.6/15.0 ps), and a second clock ECO with
-  pad resizes, whose runs routed 5 to 26 ps earlier than its median-delay
-  model said (17.2 ps at FF; runs/tr6_clock_eco.rst). A trial of the
-  clock ECO's search with a leaf-means aim of 17 ps and no resizes (24
-  pads; runs/tr6_release_candidate.rst, not main's flow) read leaf means
-  17.8 ps at SS and 18.5 ps at FF after the first timing ECO round's
-  route, with setup +10.3 ps there (main's +3.5 ps), and on its final
-  database (sha256 3619e3155a5b108e) met every clock target at both
-  corners, port registers 14.5 ps at FF and leaf means 18.5 ps at SS among
-  them; its `make signoff` passed every check but rebuilt (its Liberty
-  models are not views/2.0's) with setup +8.7 ps, hold +3.2 ps and partner
-  outputs at 56.0 ps. It is not main's flow yet: adopting it means its
-  script, views and figures on main before the release run.
-- Setup margin: +3.6 ps at SS at sign-off (the closure pass had +17.5 ps):
-  u_nco/pointer[1], in a padded always-on cluster, launches 22 ps later,
-  and the first timing ECO round's hold buffers took setup back from the
-  repair.
-- Partner outputs: 17.7 ps of setup slack at SS (38.4 ps on the closure
-  pass, 159.5 ps in the first pass): the 100 um from the partner registers
-  to the north edge is driven by the register itself ahead of the buffer
-  at the pin, and the clock ECO clocks those registers 21.7 ps later. The
-  port-slack check holds 0 ps at six taps.
+  entries, runs/signoff.csv and the figures above come from the
+  development build (runs/tr6_release_candidate.rst, section Trial). The
+  clean checkout must rebuild the same database for views/2.0 to hold; a
+  clean clone rebuilt every stage through global route byte for byte, and
+  the clock ECO script of main wrote the trial's placed database byte for
+  byte, but no clean checkout has yet run the whole flow at this commit.
+- Port registers at FF: 14.5 ps against 15 ps, 0.5 ps of margin. The
+  partner registers of clock_segment_2, whose clock delay is mostly cells,
+  run earlier at FF than at SS against the mean, and any pad adds about
+  8 ps more at SS than at FF; the first timing ECO round's route had them
+  at 15.3 ps, and the second round's moved them back.
+- Hold margin +3.2 ps at FF at sign-off (+4.3 ps with the flow
+  constraints; the first clock ECO version's build had +6.9 ps), on the
+  path from lane 9's filter register sample_out[1] to the output register
+  eq_data_q[55]. Its cause has not been traced.
+- Partner outputs: 56.0 ps of setup slack at SS (159.5 ps in the first
+  pass): the 100 um from the partner registers to the north edge is driven
+  by the register itself ahead of the buffer at the pin. The port-slack
+  check holds 0 ps at six taps.
 - Hold at the ADC inputs: with the port registers at their mean arrival,
   from which the input budgets count, the tree stage adds 192 hold buffers
   on the ADC input nets and 1,054 in all (623 in the first pass).
