@@ -706,16 +706,12 @@ leeboard_tr6 is the six-tap level, a flat hard block in ASAP7 built from the
 RTL, flow scripts and constraints of leeboard_tr with 20 fakeram_256x64
 macros (16.72 x 42 um). Its ports, handshakes and registers are those of
 leeboard_tr except the coefficient window. Release 2.0 hands it off. The
-figures of this section come from the build of the release 2.0 flow with
-the clock ECO's leaf-means aim of 17 ps (build/leeboard_tr6/flow/final.odb,
-sha256 3619e3155a5b108e, record leeboard_tr6 release candidate, section
-Trial), on which every target of the project's own clock report is met at
-both corners. Its ``make signoff`` passed every check and every own check
-but rebuilt, which compared its models with the views of the earlier
-candidate; views/2.0 now holds this database's views. The release run,
-``make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release`` on a clean
-checkout, has not been made yet; where its database differs from this one,
-its record gives the new figures. Pins, chains and the grid come from the floorplan and
+figures of this section come from the release run of release 2.0, ``make
+signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release`` on a clean checkout of
+commit c6a0da8 (build/leeboard_tr6/flow/final.odb, sha256
+3619e3155a5b108e, record release 2.0 run), which gave SIGNOFF PASS with
+every own check passing, every target of the project's own clock report
+met at both corners among them. Pins, chains and the grid come from the floorplan and
 placement stages, which a clean clone rebuilt byte for byte.
 
 Outline and pins
@@ -854,7 +850,7 @@ Scan chains at six taps
 
 leeboard_tr6 has the 16 chains and scan ports of leeboard_tr. The lengths
 below are those of the release 2.0 flow
-(build/leeboard_tr6/flow/scan_chains.txt), the same as in the first full
+(build/leeboard_tr6/flow/scan_chains.txt) of the release run, the same as in the first full
 pass. The chains are stitched by location at placement, so use the list of
 the build whose netlist you test.
 

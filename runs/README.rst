@@ -270,3 +270,12 @@ own report.
      - router 0 in all three routes (DRT-1231 retries in the clock ECO's and the first round's); SIGNOFF FAIL, 27 passed, rebuilt failed against the first version's views/2.0 (replaced); every own check passes, the clock report with every target met (port registers 9.2/14.5 ps, leaf means 18.5/18.7 ps)
      - 9,453 (signoff)
      - tr6_release_candidate.rst
+   * - release 2.0: clean clone of c6a0da8, make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release, 5 h 13 min
+     - GDS, views, signoff run, own checks
+     - +8.7 (signoff)
+     - 0
+     - +3.2 at FF (signoff)
+     - 0
+     - router 0 in all four routes (DRT-1231 retries in the clock ECO's and the first round's); SIGNOFF PASS, 29 checks; every own check passes, every clock target met; all 21 databases byte for byte the trial's
+     - 9,453 (signoff)
+     - release_2.0.rst

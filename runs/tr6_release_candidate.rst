@@ -185,5 +185,7 @@ became flow/clock_eco.tcl, the two Liberty models that ``make views``
 wrote on the trial's build went to views/2.0 (its abstract and constraint
 files were already equal to the committed ones), the trial's recorded figures to the leeboard_tr6
 rows of runs/signoff.csv, and both clock rows left signoff/pending, which
-now holds no row. The figures of the README and of doc/integration.rst
-are the trial's until the release run gives its own.
+now holds no row. The release run of c6a0da8 (runs/release_2.0.rst)
+rebuilt all 21 databases of the trial's build folder byte for byte and
+gave SIGNOFF PASS with every own check passing; the README and
+doc/integration.rst give its figures.

@@ -16,7 +16,7 @@ its own build folder (build/LEVEL/):
 | Level | Taps | Macros | Cells at synthesis | Configuration | State |
 |---|---|---|---|---|---|
 | `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98) |
-| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0 on main: every target met on its development build, release run not yet made |
+| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8) |
 
 The picture shows leeboard_tr6's release 2.0 database (final.odb
 sha256 3619e3155a5b108e), its SRAMs drawn from their own abstract with the
@@ -31,7 +31,7 @@ runs/layout.png.
 | 1.0 | leeboard_tr | a8c485b | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit | signed off (runs/release.rst) |
 | 1.0.1 | leeboard_tr | 07e6867 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit (builds 1.0, then its scan ECO) | signed off (runs/release_1.0.1.rst) |
 | 1.1 | leeboard_tr | 8d98d98 | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout of that commit | signed off (runs/release_1.1.rst) |
-| 2.0 | leeboard_tr6 | main (c6a0da8 or later) | `make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release` on a clean checkout, build/ a link to an empty folder | every target met on the development build; its release run has not been made, so not yet signed off |
+| 2.0 | leeboard_tr6 | c6a0da8 | `make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release` on a clean checkout of that commit, build/ a link to an empty folder | signed off (runs/release_2.0.rst) |
 
 Each release's views stay in views/1.0, views/1.0.1, views/1.1 and
 views/2.0.
@@ -46,7 +46,7 @@ against 19.24 mW in 1.0.1, 76.72 mW in all, 6,162 um2 of cells against
 7,055 um2, setup +18.2 ps at SS and hold +8.4 ps at FF, with its abstract
 byte for byte that of 1.0.1 and no dead logic.
 
-**leeboard_tr6: release 2.0 on main, release run not yet made.** Its RTL
+**leeboard_tr6: release 2.0 is commit c6a0da8, signed off.** Its RTL
 is frozen at the RTL of commit afb2a61 with its outline, die 240.084 x
 185.220 um and core 237.924 x 183.060 um, a locked die_area_um2 goal. The
 first full pass (runs/tr6_first_pass.rst) reached a routed GDS and failed
@@ -56,22 +56,18 @@ output pin, a capacitance margin in every repair) and rebuilt the tree; a
 clock ECO stage (runs/tr6_clock_eco.rst) then corrects the routed tree from
 its routed arrivals. Its first version left the port registers at 15.0 ps
 at FF and the regions' mean arrivals at 25.9 ps at SS, and a second, with
-pad resizes, missed the port registers by more. The clock ECO of main now
-searches with BUFx4 and BUFx2 pads only, no resizes, and a leaf-means aim
-of 17 ps. Its development build (runs/tr6_release_candidate.rst, section
-Trial; final.odb sha256 3619e3155a5b108e) meets every target of the own
-clock report at both corners (port registers 9.2/14.5 ps, leaf means
-18.5/18.7 ps at SS/FF), and its `make signoff LEVEL=leeboard_tr6
-SIGNOFF_FLAGS=--record` passed 27 checks and every own check, with setup
-+8.7 ps at SS, hold +3.2 ps at FF, 68.58 mW and 9,453.4 um2 of cells; it
-failed only rebuilt, since views/2.0 then held the first version's views.
-views/2.0 and runs/signoff.csv now hold that build's views and figures,
-and signoff/pending holds no row. Release 2.0's clean-checkout release run
-has not been made; it builds in about 3 h 45 min to the final database and
-35 min more for the views and checks, and must rebuild the same database
-for views/2.0 to hold (a clean clone rebuilt every stage through global
-route byte for byte, and the clock ECO script of main wrote a placed
-database byte for byte equal to the trial's).
+pad resizes, missed the port registers by more. The clock ECO of release
+2.0 searches with BUFx4 and BUFx2 pads only, no resizes, and a leaf-means
+aim of 17 ps (runs/tr6_release_candidate.rst, sections Trial and
+Adoption). Its clean-checkout `make signoff LEVEL=leeboard_tr6
+SIGNOFF_FLAGS=--release` (runs/release_2.0.rst) took 5 h 13 min and gave
+SIGNOFF PASS with every own check passing, every target of the own clock
+report met at both corners (port registers 9.2/14.5 ps, leaf means
+18.5/18.7 ps at SS/FF), setup +8.7 ps at SS, hold +3.2 ps at FF, 68.58 mW
+and 9,453.4 um2 of cells. All 21 databases of its build folder, final.odb
+among them (sha256 3619e3155a5b108e), were byte for byte the development build's from
+which views/2.0 and runs/signoff.csv were taken, and the rebuilt check
+found views/2.0 equal.
 
 Every release of leeboard_tr is built from its own commit. The commits
 after 8d98d98 add leeboard_tr6 and move leeboard_tr's build folder to
@@ -81,7 +77,7 @@ On main, `make signoff` judges one level, the one that `LEVEL` names, by
 default leeboard_tr6: it builds that level to GDS, writes and compares its
 views, and then runs `signoff run signoff/LEVEL.toml` whole beside two
 groups of the project's own checks on the same final database. For
-leeboard_tr6 the last whole run is the development build's below. On
+leeboard_tr6 the last whole run is release 2.0's release run below. On
 main, leeboard_tr is judged by `make test`, as CI runs it: its function
 checks (sign-off bench, coverage, mutants, the own simulations) and its
 flow through global placement with the floorplan check and `signoff run
@@ -90,11 +86,11 @@ shared change cannot break it unseen.
 
 ## leeboard_tr6 release 2.0 targets
 
-The figures come from the development build of the release 2.0 flow
-(final.odb sha256 3619e3155a5b108e; `make signoff LEVEL=leeboard_tr6
-SIGNOFF_FLAGS=--record` on that database, runs/tr6_release_candidate.rst,
-section Trial). Release 2.0's release run will replace them; it has not
-been made. The first full pass's figures are in runs/tr6_first_pass.rst.
+The figures are those of the release run of c6a0da8 (runs/release_2.0.rst,
+clean checkout, `make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release`),
+whose final database (sha256 3619e3155a5b108e) is byte for byte that of
+the development build (runs/tr6_release_candidate.rst, section Trial). The
+first full pass's figures are in runs/tr6_first_pass.rst.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
@@ -121,8 +117,8 @@ been made. The first full pass's figures are in runs/tr6_first_pass.rst.
 | Sleep gap, 4.5 GBd | stated, no bound at six taps | 5.280 mW, 65.69 mW | make sleep-power, make half-rate-power |
 | Dead logic | none | 0 cells | make dead-logic |
 | Liberty models against the block | 3 ps | every difference within 3 ps (largest 0.38 ps) | make views-compare |
-| Views | held by [[rebuilt]] | views/2.0 copied from this build | signoff run --only rebuilt |
-| Sign-off | SIGNOFF PASS | 27 checks passed; rebuilt failed against the earlier views/2.0, since replaced; every own check passes | make signoff |
+| Views | held by [[rebuilt]] | views/2.0, 5 of 5 equal | signoff run (rebuilt) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, every own check passing | make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release |
 
 ## Release 1.1 targets
 
@@ -256,23 +252,19 @@ stage reruns only when the content of its inputs changes.
 - doc/specification.rst: the function, arithmetic and cycle timing, floorplan and clocking of both levels.
 - doc/interface.rst: ports, registers and the outcome wherever requests meet, with the two-access coefficient words of leeboard_tr6.
 - doc/integration.rst: placing, connecting, clocking and powering the two instances of leeboard_tr release 1.1 in the ONU DSP, and a section on leeboard_tr6 with the release 2.0 flow's figures and views/2.0.
-- doc/clock_report.rst: the clock report of each level at SS and FF against every clock target: leeboard_tr's release 1.1 development database and leeboard_tr6's release candidate, whose part names its two open targets.
+- doc/clock_report.rst: the clock report of each level at SS and FF against every clock target: leeboard_tr's release 1.1 development database and leeboard_tr6's release 2.0 database from its release run.
 - doc/design_review.rst: the review findings and the test or run for each.
 - views/1.0, views/1.0.1, views/1.1, views/2.0: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`.
-- runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst, runs/tr6_clock_eco.rst and runs/tr6_release_candidate.rst for leeboard_tr6.
+- runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst, runs/tr6_clock_eco.rst, runs/tr6_release_candidate.rst and runs/release_2.0.rst for leeboard_tr6.
 - signoff/pending: the open items of the specification's limits, each with its figure and cause; it holds no row on main. `make signoff` and `make clock-doc` accept exactly the own clock report misses that it lists for the level and no other.
 
 ## Open items
 
 ### leeboard_tr6
 
-- Release 2.0's release run has not been made: views/2.0, the [[rebuilt]]
-  entries, runs/signoff.csv and the figures above come from the
-  development build (runs/tr6_release_candidate.rst, section Trial). The
-  clean checkout must rebuild the same database for views/2.0 to hold; a
-  clean clone rebuilt every stage through global route byte for byte, and
-  the clock ECO script of main wrote the trial's placed database byte for
-  byte, but no clean checkout has yet run the whole flow at this commit.
+- Each release is built from its own commit: release 2.0 from c6a0da8.
+  The commits after it change documents and records only, until a later
+  one says otherwise.
 - Port registers at FF: 14.5 ps against 15 ps, 0.5 ps of margin. The
   partner registers of clock_segment_2, whose clock delay is mostly cells,
   run earlier at FF than at SS against the mean, and any pad adds about
