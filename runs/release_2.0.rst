@@ -85,7 +85,7 @@ The last line of the sign-off run inside ``make signoff``::
 
 lock is not applicable because the clone has no locked limits beside it;
 ``signoff lock`` in the working copy passed at this commit. The record
-check passed on 18 of 18 figures of runs/signoff.csv, and the rebuilt
+check passed 18 of 18 items (each of its 16 figures equal to runs/signoff.csv), and the rebuilt
 check found the committed views/2.0 (LEF, Liberty at SS and FF, func and
 shift SDC) equal to the ones built here. The goals passed (4 of 4).
 Figures: setup +8.7 ps func at SS, hold +3.2 ps at FF (on
