@@ -84,7 +84,8 @@ The last line of the sign-off run inside ``make signoff``::
     antenna, levels, faults
 
 lock is not applicable because the clone has no locked limits beside it;
-``signoff lock`` in the working copy passed at this commit. The record
+``signoff lock`` passed in main's working copy before and after the
+run, with no locked file changed in between. The record
 check passed 18 of 18 items (each of its 16 figures equal to runs/signoff.csv), and the rebuilt
 check found the committed views/2.0 (LEF, Liberty at SS and FF, func and
 shift SDC) equal to the ones built here. The goals passed (4 of 4).
