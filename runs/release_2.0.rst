@@ -134,14 +134,14 @@ All passed in the same ``make signoff``, on build/leeboard_tr6/flow/final.odb:
 
 After the run, ``make clock-doc LEVEL=leeboard_tr6`` in the same clone
 wrote the leeboard_tr6 part of doc/clock_report.rst from a new clock
-report on this final database, which main took over.
+report on this final database, which main took over. ``make
+clock-report-bad LEVEL=leeboard_tr6``, which ``make signoff`` does not
+run, then ran from main at 3a0200c over the same build folder: all nine
+bad cases failed, as they must.
 
 Not checked
 -----------
 
-- ``make clock-report-bad`` (nine bad cases) is not part of ``make
-  signoff`` and did not run on this build; it last ran on the first clock
-  ECO version's build (runs/tr6_release_candidate.rst).
 - No ATPG ran on the netlist; the chains are checked by the shift
   simulation only.
 - The sleep-gate and held-bus watches run on the RTL in ``make test``, not
