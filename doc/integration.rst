@@ -478,7 +478,7 @@ Resets, scan and test controls
      - Release
    * - rst_dsp_n
      - 64 clk_dsp cycles (56.9 ns) with clk_dsp and pclk running
-     - two clk_dsp flops, then two more pclk flops for the APB side's reset flag
+     - two clk_dsp flops; for the APB flag, a two-flop pclk synchronizer and two more pclk flops
    * - presetn
      - 4 pclk cycles with pclk running
      - two pclk flops

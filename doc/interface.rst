@@ -48,7 +48,7 @@ the pin, on the rising edge of clk_dsp.
      - out
      - 16
      - clk_dsp
-     - own cycle error when partner_out_valid is high, else pointer bits 23:8
+     - own cycle error when partner_out_valid is high, else a state word (leeboard-TR specification, Partner exchange)
    * - north
      - partner_out_valid
      - out
@@ -115,8 +115,8 @@ Burst scheduler handshake
 
 Both requests are levels with four-phase handshakes. Raise sched_wake_req to
 start a burst and hold it until sched_wake_ack is high, then drop it. The
-acknowledge falls in the cycle after the request falls. Sleep works the same
-way with sched_sleep_req and sched_sleep_ack. sched_wake_ack rises 4 cycles
+acknowledge falls at the edge after the one that registers the request low. Sleep works the same
+way with sched_sleep_req and sched_sleep_ack. sched_wake_ack rises 15 cycles
 after the edge that registers the wake request. The first eq_valid follows
 that edge by the wake depth given for each level in the leeboard-TR
 specification (Pipeline and latency), which is within 32 cycles at both
@@ -164,9 +164,11 @@ register between the instances: the partner_out registers are the only
 registers on the way, and the pipeline counts them. An
 instance adds the partner's error only in cycles where its own error and
 partner_in_valid are both high and CONTROL.PARTNER_EN is set. With
-partner_in_valid low, partner_in_error is read as the partner's pointer in
-the alignment cycle after a wake and ignored otherwise. A partner in reset or
-asleep therefore changes nothing but that one comparison.
+partner_in_valid low, partner_in_error is read as a state word in wake
+cycles 3 and 9 and ignored otherwise. Set PARTNER_EN and the same GAIN0,
+GAIN1 and PITCH in both instances, and wake both at the same edge, so that
+they hold one timing state and carry the same instants in the same lanes.
+A partner in reset or asleep changes nothing in the own state.
 
 APB
 ---
@@ -183,16 +185,16 @@ the clocks, typically 6 to 8 pclk cycles. apb_pprot is ignored.
 
    * - Case
      - Outcome
-   * - write with apb_pstrb other than 4'hF
+   * - write with apb_pstrb other than 4'hF, at any address
      - PSLVERR, nothing written
    * - access to an unused address
      - read 0, write ignored, OKAY
    * - access to a clk_dsp register while the dsp-reset flag is set, or pending when it becomes set
-     - PSLVERR, read data 0, nothing written
+     - PSLVERR and read data 0, or the access's own answer if that answer was already crossing back. A write may have been performed.
    * - access in the first pclk cycle after the flag clears
      - performed normally
    * - access during presetn
-     - not accepted, apb_pready low
+     - not accepted, apb_pready low from the first pclk edge after presetn falls
    * - read-only register written
      - write ignored, OKAY
 
@@ -275,7 +277,7 @@ Addresses are byte addresses. Unused bits read 0.
      - RW
      - clk_dsp
      - 0x100
-     - [4:0] macro 0 to 19 (0 to 9 the I macros of lanes 0 to 9, 10 to 19 the Q macros), [8] BROADCAST; an index above 19 ends with PSLVERR
+     - [4:0] macro 0 to 19 (0 to 9 the I macros of lanes 0 to 9, 10 to 19 the Q macros), [8] BROADCAST; an index above 19 ends with PSLVERR and writes nothing, BROADCAST included
    * - 0x400 to 0x7FC
      - COEF
      - RW
@@ -293,7 +295,7 @@ GAIN0 resets to 0x0705 (KP 5, KI 7) and GAIN1 to 0x0703 (KP 3, KI 7), the
 gains with which the reference model relocks within 4,000 cycles at both
 rates. EVENTS and DROPS change one edge after the NCO step that drops a
 strobe, and a flag or count raised at the same edge as a clearing write wins
-over the clear. TABLE_MISS is set at edge w+2 of a wake.
+over the clear (DROPS then reads 1). TABLE_MISS is set at edge w+2 of a wake.
 
 A COEF write goes to all twenty macros when COEF_SEL.BROADCAST is set, else to
 the macro that COEF_SEL selects. A COEF read always comes from the selected
@@ -357,8 +359,10 @@ the word in the selected macro and never touches a staged half.
    * - any COEF or COEF_HIGH access, read or write, outside ASLEEP
      - PSLVERR, nothing done
 
-A wake that starts while a low-half write is in flight discards that half
-even when the write ends OKAY. After PSLVERR on a high-half write, write
+Every high-half write reaches the clk_dsp side except one with apb_pstrb
+other than 4'hF or one ended by the dsp-reset flag. A wake that starts while
+a low-half write is in flight discards that half even when the write ends
+OKAY. After PSLVERR on a high-half write, write
 both halves of the word again.
 
 The table-complete bits of STATUS count the completing broadcast writes in

@@ -118,7 +118,7 @@ Number formats
    * - Pointer p, positions t
      - 24-bit two's complement, 18 fraction bits (range -32 to 32 samples)
    * - Pitch h
-     - 24 bits, 18 fraction bits, held between 1.55 and 1.65
+     - 24-bit unsigned, 18 fraction bits, held between 1.55 and 1.65
    * - Frequency integrator
      - 32 bits, 26 fraction bits, h is its upper 24 bits
    * - Q offset q
@@ -244,7 +244,8 @@ Strobes, pointer and rates
 --------------------------
 
 The NCO holds the pointer p, the position of lane 0's strobe relative to the
-start of W1. Lane k's strobe is at t_k = p + k h. The stride is σ = 1 at
+start of W1. Lane k's strobe is at t_k = p + k h. The stride σ is that of
+the profile latched at the last wake (STATUS[2]), in every state: σ = 1 at
 profile 0 and σ = 2 at profile 1, so the strobe spacing is s = σ h. The lanes
 that may carry a strobe are L = {0, ..., 9} at profile 0 and
 L = {0, 2, 4, 6, 8} at profile 1.
@@ -264,29 +265,32 @@ proportional step of the loop filter (below) and h the current pitch:
 3. The next pointer is p_next = c_K.
 4. Backlog and renormalization. If K = 10, then:
 
-   * while the controller is in ASLEEP, if c_10 < 0, the next pointer is
+   * in a step whose set is not marked valid (ASLEEP, WAKING, DRAIN, or a
+     burst whose table is incomplete), if c_10 < 0, the next pointer is
      c_(10+σ) instead and one more strobe is counted as taken (a skipped
-     strobe). Repeated every cycle, this brings p into [0, s) within a few
-     cycles of sleep, so backlog builds only within a burst.
-   * otherwise, if c_10 + min(0, q) is below the drop threshold D (table
-     below), the next pointer is c_(10+σ), one more strobe is counted as
-     taken (a dropped strobe), and the drop counter advances.
+     strobe). Repeated every cycle, this brings p into [0, s) before DRAIN
+     ends, so backlog builds only within a burst and every burst starts with
+     p in [0, s).
+   * in a step whose set is marked valid, if c_10 is below the drop threshold
+     D (table below), the next pointer is c_(10+σ), one more strobe is
+     counted as taken (a dropped strobe), and the drop counter advances.
 
-5. Partner alignment. In the alignment cycle (below), if own minus partner
-   pointer exceeds s/2, the next pointer is c_(K-σ) instead of c_K, only the
-   lanes below K-σ carry strobes, and one strobe fewer is counted as taken.
-   A drop or renormalization takes precedence over alignment.
+5. Partner shift. In the shift step of a wake (Partner exchange), every
+   candidate also includes the partner shift τ, c_k = p + dp + τ + k h - 16,
+   and the count advances by the count shift as well. τ and the count shift
+   are 0 in every other step.
 
 The strobe count modulo 5 advances by the number of strobes taken, including
-skipped and dropped ones and the alignment correction. The count registered
+skipped and dropped ones, and by the count shift. The count registered
 with a strobe set is the count of lane 0's strobe before the advance, and
 lane k's strobe has count (count + k / σ) mod 5. The count is kept in the
 always-on NCO, so it keeps step through sleep, skips and drops.
 
-The drop threshold is D = -(17 - ceil(TAPS/2)) + 1/8 sample. With dp limited
-to ±1/8 sample, it keeps the lower of the I and Q positions of lane 0 in
-every set at or above the overflow limit P = D - 1/8, so the lowest tap of
-every valid lane, at either Q offset sign, stays at or above window index 0.
+The drop threshold is D = -(17 - ceil(TAPS/2)) + 5/8 sample. With dp limited
+to ±1/8 sample and the Q offset to ±1/2 sample, it keeps the I and Q
+positions of lane 0 in every valid set at or above the overflow limit
+P = D - 5/8, so the lowest tap of every valid lane stays at or above window
+index 0 whatever QOFFSET holds.
 
 .. list-table:: Overflow limit
    :header-rows: 1
@@ -297,15 +301,15 @@ every valid lane, at either Q offset sign, stays at or above window index 0.
    * - Overflow limit P, lower of the I and Q positions
      - -15.0
      - -14.0
-   * - Drop threshold D on c_10 + min(0, q)
-     - -14.875
-     - -13.875
+   * - Drop threshold D on c_10
+     - -14.375
+     - -13.375
 
-The next pointer always stays below s, and the pointer that a set uses
-(with its dp) stays in [P, s + 0.125). Since h stays in [1.55, 1.65], c_7
-is always negative, so K is 8, 9 or 10 and a partner alignment always has
-K >= σ. The drop test of the step at edge n uses QOFFSET as it stands after
-edge n-1, and the Q positions of that set use QOFFSET after edge n.
+The next pointer always stays below s, and the pointer that a valid set
+uses (with its dp) stays in [P + 1/2, s + 0.125). Since h stays in
+[1.55, 1.65] and τ lies in (-s, 0], c_7 is always negative, so K is 8, 9 or
+10. The drop test does not read QOFFSET, so a QOFFSET write can land at any
+edge.
 
 A strobe is valid when its lane carries a strobe and the controller marks the
 set valid (state ACTIVE and the table of the latched profile complete). The
@@ -319,9 +323,9 @@ When the OLT's symbols run faster than the ADC's nominal rate, h falls below
 W0 absorbs 15 samples of backlog at leeboard_tr and 14 at leeboard_tr6,
 whose selectors reach one sample further back. At a residual frequency
 offset of 20 ppm the backlog grows by 16 x 20e-6 = 3.2e-4 samples per cycle.
-A burst starts with p in [0, s). From p = 0 at the most negative Q offset
-(-0.5) it can build -D - 0.5 samples of backlog before its first drop,
-which is W0 less 1/8 sample for dp and half a sample for the Q offset.
+A burst starts with p in [0, s). From p = 0 it can build -D samples of
+backlog before its first drop, which is W0 less 1/8 sample for dp and half
+a sample for the Q offset.
 
 .. list-table:: Burst length at 20 ppm
    :header-rows: 1
@@ -339,9 +343,7 @@ which is W0 less 1/8 sample for dp and half a sample for the Q offset.
      - 41,800
      - 37.2 us
 
-These lengths are derived, not simulated. A burst whose wake took the
-partner alignment starts up to half a spacing lower (0.8 sample at 9 GBd,
-1.6 at 4.5 GBd), which shortens it by up to 2,500 or 5,000 cycles.
+These lengths are derived, not simulated.
 
 When the symbols run slower, h exceeds 1.6, the tenth strobe falls past the
 end of W1 in some cycles, and those cycles carry nine valid lanes. The loop
@@ -483,8 +485,8 @@ port-to-port depths are 5+F cycles from ADC to eq_data (the word in W1) and
      - 10 cycles
      - 10 cycles
    * - Wake request registered to first eq_valid
-     - 11 cycles
-     - 11 cycles
+     - 22 cycles
+     - 22 cycles
    * - Loop latency, ADC to NCO update
      - 15 cycles, measured by tests/loop_latency
      - 15 cycles, measured by tests/loop_latency
@@ -519,7 +521,7 @@ The loop filter updates only on a valid own error. The own error is delayed
 one cycle to meet the partner's registered error. With PARTNER_EN set and
 partner_in_valid high in that cycle, the sum is
 
-   u = 2 e_own + e_partner
+   u = e_own + e_partner
 
 and otherwise u = 2 e_own (18 bits). With shifts kp and ki from the gain
 register of the latched profile (0 turns a path off):
@@ -529,8 +531,9 @@ register of the latched profile (0 turns a path off):
   0x06999999 (the nearest values inside 1.55 and 1.65)
 
 Cycles without a valid own error give dp = 0 and hold the integrator, so the
-integrator holds through sleep. The own error counts twice the partner's, so
-a phase difference between X and Y decays. The reference model gives the
+integrator holds through sleep. Both errors have the same weight, so two
+instances that hold one state (Partner exchange) make the same update. The
+reference model gives the
 gain values in the register reset values. A PITCH write sets the integrator
 to {h, 8'h00}, clamped to the same limits, because the NCO's lane selection
 and the integrator's width rely on h staying in range. Only the integrator's
@@ -545,34 +548,88 @@ half as large a part of a symbol. The gains are therefore set per profile.
 Note that the detector at 1.25 samples per symbol has self-noise, so the
 locked timing wanders by 0.03 to 0.065 symbol RMS in the reference model at
 these gains, with 500-set windows up to about 0.09 symbol. After a one-sided
-reset at 4.5 GBd the difference between X and Y falls to a few hundredths of
-a symbol within 4,000 cycles but takes longer to vanish, because the reset
-instance restarts at the nominal pitch.
+reset, the reset instance takes its partner's state at the first wake that
+both take at the same edge, and from that wake on lane k of X and lane k of
+Y sample the same instant in every set.
+
+The relock limit of 4,000 cycles is measured by the sign-off bench (tests
+relock9 and relock45), and the relock figure is the larger of the two. Each
+runs one instance from reset with its partner input mirrored from its own
+output, at the reset gains and the reset pitch of 1.6, in one burst of
+6,000 cycles. The signal is QPSK with raised-cosine pulses of roll-off 0.2
+at ±15.8 LSB per tributary, with no noise beyond the 6-bit rounding. The
+symbols run 40 ppm slow at 9 GBd and 20 ppm slow at 4.5 GBd, so the whole
+offset is the frequency step since the last lock, and the first strobes
+lie 0.45 symbol from lock. The bench takes the phase of the count-0
+strobes in blocks of 100 cycles. The loop counts as locked from the first
+block after which every span of 5 blocks, for the next 16 spans or to the
+end of the burst, has an RMS phase below 0.1 symbol, and the relock figure
+is the cycles from the wake to that block. A 64-set window is too short a
+criterion at roll-off 0.2, because the locked phase averaged over 64 sets
+wanders by more than 1/8 symbol over thousands of cycles.
 
 Partner exchange
 ----------------
 
-partner_out_error carries the own error with partner_out_valid high. While it
-is low, the bus carries bits 23:8 of the pointer, one cycle old. The partner
-does the same, so each instance can compare the two pointers of the same
-edge.
+Two instances joined at the partner bus, with PARTNER_EN set in both, hold
+one timing state: the pointer, the strobe count and the integrator. Each
+wake that both take at the same edge copies the state of one instance into
+the other. From then on both make the same NCO steps and loop updates, so
+lane k of X and lane k of Y carry the same instant and count in every set.
+They stay together until one of them sleeps, is reset, misses its table or
+takes a PITCH or GAIN write that the other does not take, and the next wake
+that both take at the same edge brings them together again. A wake that
+only one instance takes leaves both states as they are.
 
-The alignment cycle is the first NCO step that marks strobes valid after a
-wake. In it, with PARTNER_EN set and the partner input not valid, the NCO
-compares its own pointer with the received partner pointer of the same edge.
-The partner input register after edge n-1 holds the partner's pointer after
-edge n-3, so the own pointer after edge n-3 is used, both as bits 23:8. If
-256 times own minus partner exceeds floor(σh/2), the NCO takes one strobe
-fewer: the next pointer is c_(K-σ), and only the lanes below K-σ carry
-strobes in this set, so that no strobe is output twice. Its lane-0 strobe
-thus moves one spacing earlier, into W0. The
-partner sees the opposite sign and does nothing. Without this, two instances
-that went to sleep at p = +0.001 and p = -0.001 would be renormalized to
-0.001 and 1.599 and stay one output sample apart for the whole burst.
+partner_out_error carries the own error with partner_out_valid high. While
+it is low, it carries a state word, with its type in bits 15:14 and its
+content in bits 13:0. Wake cycle j is the cycle after edge w+1+j, the
+(j+1)th cycle in WAKING (Sleep, wake and loads).
 
-Note that the comparison is three cycles old. If one pointer crosses the end of
-a spacing in those three cycles, the lane assignment differs for the few
-cycles until the other crosses too, as it does during a burst.
+.. list-table:: State words
+   :header-rows: 1
+
+   * - Type
+     - Content
+     - Registered at the end of
+   * - 0
+     - integrator bits 23:10
+     - every cycle not named below
+   * - 1
+     - integrator bits 9:0, trained flag, 3'b000
+     - wake cycle 1
+   * - 2
+     - bits 23:10 of the pointer in wake cycle 6
+     - wake cycle 6
+   * - 3
+     - bits 9:0 of that pointer, its count, 1'b0
+     - wake cycle 7
+
+The trained flag is set by the first valid own error after rst_dsp_n. With
+PARTNER_EN set, an instance takes its partner's state in three steps:
+
+1. In wake cycle 3 it holds the partner's words of wake cycles 0 and 1. If
+   they are of types 0 and 1 and partner_in_valid was low for both, the
+   partner woke at the same edge. If the partner's key, its trained flag
+   above its integrator, is higher than the own key, the instance takes the
+   partner's integrator and trained flag at the end of wake cycle 3. From
+   wake cycle 5 on both NCOs use the same pitch, so their strobe trains keep
+   a fixed distance.
+2. In wake cycle 9 it holds the partner's words of types 2 and 3, which give
+   the partner's pointer p_P and count c_P of wake cycle 6, and its own p_O
+   and c_O of that cycle. It follows the partner if it took the partner's
+   integrator in step 1, or if both keys were equal and {p_P, c_P} is higher
+   than {p_O, c_O}. The follower sets the partner shift τ = p_P - p_O and
+   the count shift (c_P - c_O) mod 5. If τ > 0, it takes one spacing off
+   τ and 1 off the count shift. Both pointers lie in [0, s), so τ lies in
+   (-s, 0].
+3. The NCO step at the end of wake cycle 11 adds τ and the count shift
+   (Strobes, pointer and rates), so the follower moves onto its partner's
+   strobe train and count. The steps of wake cycles 12 and 13 renormalize,
+   and both pointers are then the same value in [0, s).
+
+Note that an instance whose partner does not wake at the same edge sees
+other word types in wake cycle 3 or 9, and keeps its own state.
 
 Sleep, wake and loads
 ---------------------
@@ -593,7 +650,7 @@ The burst and sleep controller has four states.
    * - WAKING
      - open
      - computed, not valid
-     - after 3 cycles
+     - after 14 cycles
    * - ACTIVE
      - open
      - valid if the table is complete
@@ -615,11 +672,15 @@ sched_wake_req high with sched_sleep_req low, in ASLEEP. The sequence is:
      - state WAKING, profile latched, gate enables set, table checked
    * - w+2
      - gated registers clocked, A takes the first fresh word
-   * - w+4
-     - state ACTIVE, sched_wake_ack high
    * - w+5
-     - first valid strobe set (window fresh after w+5), alignment cycle
-   * - w+9+F
+     - integrator taken from the partner (Partner exchange)
+   * - w+13
+     - partner shift step
+   * - w+15
+     - state ACTIVE, sched_wake_ack high
+   * - w+16
+     - first valid strobe set
+   * - w+20+F
      - first eq_valid at the port
 
 The first valid output therefore follows the registered wake request by
@@ -639,7 +700,8 @@ A request acts only while the other request is low. With both high, the
 controller stays in its state and acknowledges the one that matches it
 (sleep in ASLEEP, wake in ACTIVE). WAKING and DRAIN always run to the end.
 Each acknowledge stays high while its request stays high in the matching
-state and falls the cycle after the request falls. The profile is latched at
+state and falls at the edge after the one that registers the request low.
+The profile is latched at
 each wake and the odd lanes' gates stay closed through a 4.5 GBd burst.
 
 A wake whose latched profile has an incomplete table marks no strobe valid
@@ -665,7 +727,9 @@ for that access, which takes at most 8 cycles.
 
 Each profile has a table-complete flag. A broadcast write of phase 0 clears
 it and starts a new load. Each following broadcast write must be of the next
-phase. The write of phase 127 in order sets the flag. A write out of order,
+phase of the same profile, and writes to the other profile may come between.
+The write of phase 127 in order sets the flag. After phase 127, any broadcast
+write of that profile but phase 0 is out of order. A write out of order,
 or any write to a single macro, clears the flag of its profile and spoils the
 load until the next broadcast write of phase 0. A refused write changes
 nothing.
@@ -768,8 +832,9 @@ when the acknowledge is low.
      - nothing
 
 No port accepts a transfer while the logic behind it is in reset: the
-acknowledges, eq_valid and partner_out_valid are low during rst_dsp_n, and
-pready is low during presetn.
+acknowledges, eq_valid and partner_out_valid are low from the second clk_dsp
+edge after rst_dsp_n falls, and pready is low from the first pclk edge after
+presetn falls.
 
 Clocks and modes
 ----------------

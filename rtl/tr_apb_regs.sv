@@ -30,7 +30,6 @@ module tr_apb_regs #(
   output logic                        control_profile,
   output logic                        partner_enable,
   output logic [9:0]                  q_offset,
-  output logic [9:0]                  q_offset_next,
   output logic [1:0][4:0]             gain_proportional,
   output logic [1:0][4:0]             gain_integral,
   output logic                        pitch_load,
@@ -418,10 +417,6 @@ module tr_apb_regs #(
   assign write_pitch = act && request_write && request_address == ADDRESS_PITCH && !write_error;
   assign write_coef_select = act && request_write && request_address == ADDRESS_COEF_SELECT && !write_error;
 
-  // Hand on QOFFSET as it stands after this edge
-  // The NCO builds its drop constant one cycle ahead, so it needs the value that a write is about to store.
-  assign q_offset_next = write_qoffset ? request_data[9:0] : q_offset;
-
   assign pitch_load = write_pitch;
   assign pitch_value = request_data[23:0];
 
@@ -429,15 +424,20 @@ module tr_apb_regs #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      response_error <= 1'b0;
-    end else if (act) begin
+    end else if (act || (access_coef && access_step == STEP_COEF_DONE)) begin
       acknowledge <= 1'b1;
-      response_error <= write_error;
-    end else if (access_coef && access_step == STEP_COEF_DONE) begin
-      acknowledge <= 1'b1;
-      response_error <= 1'b0;
     end else if (!request_seen) begin
       acknowledge <= 1'b0;
+    end
+  end
+
+  // Leave the response flag without reset, like the read data
+  // An acknowledge can still be in the pclk synchronizer when rst_dsp_n falls, and the access then ends with this flag.
+  always_ff @(posedge clk) begin
+    if (act) begin
+      response_error <= write_error;
+    end else if (access_coef && access_step == STEP_COEF_DONE) begin
+      response_error <= 1'b0;
     end
   end
 

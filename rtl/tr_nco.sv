@@ -8,15 +8,10 @@ module tr_nco #(
   input  logic             rst_n,
   input  logic [15:0]      pitch_low,
   input  logic [15:0]      step,
-  input  logic [9:0]       q_offset,
+  input  logic [20:0]      shift,
+  input  logic [2:0]       count_shift,
   input  logic             profile,
-  input  logic             asleep,
   input  logic             mark_valid,
-  input  logic             align,
-  input  logic             partner_enable,
-  input  logic [15:0]      partner_pointer,
-  input  logic             partner_valid,
-  input  logic [15:0]      own_pointer,
   output logic [23:0]      pointer,
   output logic [9:0][15:0] lane_position,
   output logic [9:0]       lane_strobe,
@@ -25,11 +20,11 @@ module tr_nco #(
 );
 
   localparam int CANDIDATES = 13;
-  localparam int FIRST_LOOP = 6;
+  localparam int FIRST_LOOP = 8;
   localparam logic [23:0] WINDOW_OFFSET = 24'h400000;
-  // Drop below the lowest pointer whose lowest tap, with its dp, stays in W0
+  // Drop below the lowest pointer whose lowest tap, with dp and the most negative Q offset, stays in W0
   localparam int HALF = (TAPS + 1) / 2;
-  localparam logic [23:0] DROP_MARGIN = 24'((17 - HALF) * 24'h040000 - 24'h008000);
+  localparam logic [23:0] DROP_MARGIN = 24'((17 - HALF) * 24'h040000 - 24'h028000);
 
   // Range of the precomputed sums
   // The pitch's top byte is fixed and the step is a 16-bit signed value, so every sum below spans a known interval. Its bits above the highest bit that differs across the interval never change and are not registered.
@@ -37,14 +32,13 @@ module tr_nco #(
   localparam longint PITCH_HIGHEST = PITCH_LOWEST + 65535;
   localparam longint STEP_LOWEST = -32768;
   localparam longint STEP_HIGHEST = 32767;
-  localparam longint Q_LOWEST = -131072;
+  localparam longint SHIFT_LOWEST = -1048576;
 
   logic [23:0]                 pitch;
   logic [CANDIDATES-1:0][23:0] candidate;
   logic [23:0]                 drop_candidate;
-  logic [15:0]                 align_threshold;
   logic [23:0]                 step_extended;
-  logic [23:0]                 q_negative;
+  logic [23:0]                 shift_extended;
   logic [23:0]                 pointer_loop_n;
   logic [CANDIDATES-1:0][23:0] sum;
   logic [23:0]                 drop_sum;
@@ -53,9 +47,7 @@ module tr_nco #(
   logic                        stop_9;
   logic                        keep_10;
   logic                        drop_event;
-  logic signed [17:0]          pointer_difference;
-  logic                        align_request;
-  logic                        align_take;
+  logic [2:0]                  count_shift_held;
   logic [3:0]                  first_idle;
   logic [CANDIDATES-1:FIRST_LOOP][2:0]  count_after;
   logic [CANDIDATES-1:FIRST_LOOP][26:0] choice;
@@ -86,6 +78,9 @@ module tr_nco #(
   function automatic logic [2:0] modulo5(input logic [4:0] value);
     logic [4:0] rest;
     rest = value;
+    if (rest >= 5'd20) begin
+      rest = rest - 5'd20;
+    end
     if (rest >= 5'd10) begin
       rest = rest - 5'd10;
     end
@@ -96,33 +91,32 @@ module tr_nco #(
   endfunction
 
   // Precompute candidates and thresholds
-  // q_offset is QOFFSET as it will be after this edge, so that the step at the next edge tests the q held then.
+  // The partner shift is zero except in the one shift step of a wake, which marks no strobe valid.
   assign pitch = {PITCH_TOP, pitch_low};
   assign step_extended = {{8{step[15]}}, step};
-  assign q_negative = q_offset[9] ? {{6{1'b1}}, q_offset, 8'h00} : 24'h000000;
+  assign shift_extended = {{3{shift[20]}}, shift};
 
   for (genvar k = 0; k < CANDIDATES; k++) begin : g_candidate
-    localparam longint LOWEST = k * PITCH_LOWEST + STEP_LOWEST - longint'(WINDOW_OFFSET);
+    localparam longint LOWEST = k * PITCH_LOWEST + STEP_LOWEST + SHIFT_LOWEST - longint'(WINDOW_OFFSET);
     localparam int WIDTH = varying_bits(LOWEST, k * PITCH_HIGHEST + STEP_HIGHEST - longint'(WINDOW_OFFSET));
     logic [WIDTH-1:0] varying;
 
     always_ff @(posedge clk) begin
-      varying <= WIDTH'(24'(k) * pitch + step_extended - WINDOW_OFFSET);
+      varying <= WIDTH'(24'(k) * pitch + step_extended + shift_extended - WINDOW_OFFSET);
     end
 
     assign candidate[k] = fixed_bits(LOWEST, WIDTH) | 24'(varying);
   end
 
   // Drop candidate
-  // q_negative is 0 or lies between -2^17 and -2^8.
-  localparam longint DROP_LOWEST = 10 * PITCH_LOWEST + STEP_LOWEST - longint'(WINDOW_OFFSET) + longint'(DROP_MARGIN) + Q_LOWEST;
+  localparam longint DROP_LOWEST = 10 * PITCH_LOWEST + STEP_LOWEST - longint'(WINDOW_OFFSET) + longint'(DROP_MARGIN);
   localparam int DROP_WIDTH = varying_bits(DROP_LOWEST,
     10 * PITCH_HIGHEST + STEP_HIGHEST - longint'(WINDOW_OFFSET) + longint'(DROP_MARGIN));
   logic [DROP_WIDTH-1:0] drop_varying;
 
   always_ff @(posedge clk) begin
-    drop_varying <= DROP_WIDTH'(24'(10) * pitch + step_extended - WINDOW_OFFSET + DROP_MARGIN + q_negative);
-    align_threshold <= profile ? pitch[23:8] : {1'b0, pitch[23:9]};
+    drop_varying <= DROP_WIDTH'(24'(10) * pitch + step_extended - WINDOW_OFFSET + DROP_MARGIN);
+    count_shift_held <= count_shift;
   end
 
   assign drop_candidate = fixed_bits(DROP_LOWEST, DROP_WIDTH) | 24'(drop_varying);
@@ -138,38 +132,25 @@ module tr_nco #(
   assign drop_negative = signed'(drop_sum) < 0;
 
   // Find the first strobe past W1
+  // A step whose set is not valid renormalizes instead of dropping, so p is back in [0, s) before any burst starts.
   assign stop_8 = !sum[8][23];
   assign stop_9 = !profile && !sum[9][23];
-  assign keep_10 = asleep ? !sum[10][23] : !drop_negative;
-  assign drop_event = !stop_8 && !stop_9 && !asleep && drop_negative;
-
-  // Compare with the partner pointer
-  assign pointer_difference = 18'(signed'(own_pointer)) - 18'(signed'(partner_pointer));
-  assign align_request = align && partner_enable && !partner_valid && (pointer_difference > signed'({2'b00, align_threshold}));
+  assign keep_10 = mark_valid ? !drop_negative : !sum[10][23];
+  assign drop_event = !stop_8 && !stop_9 && mark_valid && drop_negative;
 
   // Pair each candidate with its count
   always_comb begin
     for (int k = FIRST_LOOP; k < CANDIDATES; k++) begin
-      count_after[k] = modulo5(5'(count) + (profile ? 5'(k / 2) : 5'(k)));
+      count_after[k] = modulo5(5'(count) + 5'(count_shift_held) + (profile ? 5'(k / 2) : 5'(k)));
       choice[k] = {count_after[k], sum[k]};
     end
   end
 
-  // Take one spacing back when aligning
+  // Order the leaves
   always_comb begin
-    if (!align_request) begin
-      leaf[0] = choice[8];
-      leaf[1] = choice[9];
-      leaf[2] = choice[10];
-    end else if (profile) begin
-      leaf[0] = choice[6];
-      leaf[1] = choice[8];
-      leaf[2] = choice[8];
-    end else begin
-      leaf[0] = choice[7];
-      leaf[1] = choice[8];
-      leaf[2] = choice[9];
-    end
+    leaf[0] = choice[8];
+    leaf[1] = choice[9];
+    leaf[2] = choice[10];
     leaf[3] = profile ? choice[12] : choice[11];
   end
 
@@ -211,9 +192,7 @@ module tr_nco #(
     end
   end
 
-  // Mark the lanes below K, or one spacing fewer when aligning
-  assign align_take = align_request && (stop_8 || stop_9 || keep_10);
-
+  // Mark the lanes below K
   always_comb begin
     if (stop_8) begin
       first_idle = 4'd8;
@@ -221,9 +200,6 @@ module tr_nco #(
       first_idle = 4'd9;
     end else begin
       first_idle = 4'd10;
-    end
-    if (align_take) begin
-      first_idle = first_idle - (profile ? 4'd2 : 4'd1);
     end
   end
 

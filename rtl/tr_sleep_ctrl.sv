@@ -16,7 +16,8 @@ module tr_sleep_ctrl (
   output logic       profile,
   output logic       asleep,
   output logic       mark_valid,
-  output logic       align,
+  output logic       waking,
+  output logic [3:0] wake_cycle,
   output logic       table_miss,
   output logic       accept,
   output logic       enable_window_i,
@@ -31,7 +32,8 @@ module tr_sleep_ctrl (
   localparam logic [1:0] WAKING = 2'd1;
   localparam logic [1:0] ACTIVE = 2'd2;
   localparam logic [1:0] DRAIN = 2'd3;
-  localparam logic [3:0] WAKING_LAST = 4'd2;
+  // WAKING covers the partner state exchange of the Partner exchange section and two renormalizing steps after its shift
+  localparam logic [3:0] WAKING_LAST = 4'd13;
   localparam logic [3:0] DRAIN_LAST = 4'd15;
 
   logic       wake_request;
@@ -95,19 +97,19 @@ module tr_sleep_ctrl (
       profile <= 1'b0;
       table_ready <= 1'b0;
       table_miss <= 1'b0;
-      align <= 1'b0;
     end else begin
       state <= state_next;
       timer <= (state_next == state) ? timer + 4'd1 : 4'd0;
       profile <= profile_next;
       table_ready <= wake_start ? table_complete[control_profile] : table_ready;
       table_miss <= wake_start && !table_complete[control_profile];
-      align <= (state == WAKING) && (state_next == ACTIVE) && table_ready;
     end
   end
 
   assign asleep = state == ASLEEP;
   assign mark_valid = (state == ACTIVE) && table_ready;
+  assign waking = state == WAKING;
+  assign wake_cycle = timer;
 
   // Acknowledge in the matching state
   always_ff @(posedge clk) begin

@@ -38,9 +38,8 @@
   logic set_profile;
   logic [15:0] step;
   logic [15:0] pitch_low;
-  logic [15:0] partner_pointer;
-  logic partner_valid;
-  logic [15:0] own_pointer;
+  logic [20:0] shift;
+  logic [2:0] count_shift;
   logic [15:0] error;
   logic error_valid;
 
@@ -49,7 +48,8 @@
   logic profile;
   logic asleep;
   logic mark_valid;
-  logic align;
+  logic waking;
+  logic [3:0] wake_cycle;
   logic table_miss;
   logic accept;
 
@@ -57,7 +57,6 @@
   logic control_profile;
   logic partner_enable;
   logic [9:0] q_offset;
-  logic [9:0] q_offset_next;
   logic [1:0][4:0] gain_proportional;
   logic [1:0][4:0] gain_integral;
   logic pitch_load;
@@ -148,15 +147,10 @@
     .rst_n           (rst_n),
     .pitch_low       (pitch_low),
     .step            (step),
-    .q_offset        (q_offset_next),
+    .shift           (shift),
+    .count_shift     (count_shift),
     .profile         (profile),
-    .asleep          (asleep),
     .mark_valid      (mark_valid),
-    .align           (align),
-    .partner_enable  (partner_enable),
-    .partner_pointer (partner_pointer),
-    .partner_valid   (partner_valid),
-    .own_pointer     (own_pointer),
     .pointer         (pointer),
     .lane_position   (lane_position),
     .lane_strobe     (lane_strobe),
@@ -190,7 +184,10 @@
     .rst_n             (rst_n),
     .error             (error),
     .error_valid       (error_valid),
-    .pointer           (pointer[23:8]),
+    .pointer           (pointer),
+    .count             (strobe_count),
+    .waking            (waking),
+    .wake_cycle        (wake_cycle),
     .partner_in_error  (partner_in_error),
     .partner_in_valid  (partner_in_valid),
     .partner_enable    (partner_enable),
@@ -203,9 +200,8 @@
     .partner_out_valid (partner_out_valid),
     .step              (step),
     .pitch_low         (pitch_low),
-    .partner_pointer   (partner_pointer),
-    .partner_valid     (partner_valid),
-    .own_delayed       (own_pointer)
+    .shift             (shift),
+    .count_shift       (count_shift)
   );
 
   // Controller and register file
@@ -225,7 +221,8 @@
     .profile         (profile),
     .asleep          (asleep),
     .mark_valid      (mark_valid),
-    .align           (align),
+    .waking          (waking),
+    .wake_cycle      (wake_cycle),
     .table_miss      (table_miss),
     .accept          (accept),
     .enable_window_i (enable_window_i),
@@ -266,7 +263,6 @@
     .control_profile   (control_profile),
     .partner_enable    (partner_enable),
     .q_offset          (q_offset),
-    .q_offset_next     (q_offset_next),
     .gain_proportional (gain_proportional),
     .gain_integral     (gain_integral),
     .pitch_load        (pitch_load),

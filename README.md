@@ -90,12 +90,14 @@ The figures are those of the release run of c6a0da8 (runs/release_2.0.rst,
 clean checkout, `make signoff LEVEL=leeboard_tr6 SIGNOFF_FLAGS=--release`),
 whose final database (sha256 3619e3155a5b108e) is byte for byte that of
 the development build (runs/tr6_release_candidate.rst, section Trial). The
-first full pass's figures are in runs/tr6_first_pass.rst.
+first full pass's figures are in runs/tr6_first_pass.rst. The SRAM has a
+typical view only, so the SRAM timing in the setup and hold rows, the power
+rows and the IR drop are estimates (marked est.).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, both modes, every corner | positive | +8.7 ps func at SS | signoff run (slack) |
-| Hold, both modes, every corner | positive | +3.2 ps at FF | signoff run (slack) |
+| Setup, both modes, every corner | positive | +8.7 ps func at SS (SRAM paths est.) | signoff run (slack) |
+| Hold, both modes, every corner | positive | +3.2 ps at FF (SRAM paths est.) | signoff run (slack) |
 | Slew and capacitance | Liberty limits | clean | signoff run (electrical) |
 | Clock-pin slew, port skew | 60 ps at TT; the port budgets | 46.3 ps; 24.1 ps | signoff run (clocks) |
 | Clock insertion, skew, trunk, gates | 350, 80, 160 and 25 ps | 335.1, 46.8, 140.8 and 5.0 ps at SS; 234.3, 40.8, 95.9 and 4.4 ps at FF | make clock-report |
@@ -105,16 +107,17 @@ first full pass's figures are in runs/tr6_first_pass.rst.
 | Gated clk_dsp flops | at least 80% | 88.1% (5,773 of 6,555) | make clock-report |
 | SLVT share | at most 28% | 8.0% | make layout-report |
 | Outline | die_area_um2 at most 44,469 um2 | 44,468.4 um2, core as frozen | signoff run (goals), make layout-report |
-| IR drop | at most 3% per rail | 0.84% | signoff run (ir) |
+| IR drop | at most 3% per rail | 0.84% (est.) | signoff run (ir) |
 | M7 reserve, signal layers | a third free, M1 to M7 | 1,255 of 3,751 tracks reserved, none used; no signal above M7 | make layout-report, signoff run (routing) |
 | Scan | 16 chains, port registers within 10 um | 16 chains shift (938 cycles), 183 registers, none over | tests/scan_shift, make scan-hops |
 | Reset | no unknown control output after reset | passes on the final netlist and the RTL | tests/reset_xprop |
 | Partner and equalizer ports | at least 0 ps at six taps | outputs 56.0 ps, inputs 109.6 ps; equalizer 167.2 ps | make port-slack |
 | Throughput, wake, relock | 9.99, 32 and 4,000 cycles | 10.0, 11 and 2,100 | signoff run (bench) |
+| Loop latency | 20 cycles | 15 | tests/loop_latency |
 | Coverage, mutants | 90%; 26 of 30 and 14 of 20 | 99.1% lines, 98.6% branches; 30 of 30 and 20 of 20 | signoff run (coverage, mutants) |
 | Routing, DRC, LVS, equivalence | clean | 0 router violations; drc, routing, lvs, equiv and rtl pass | signoff run |
-| Power, 9 GBd workload at TT | stated | 68.58 mW (SRAMs 49.96 mW, cells 18.62 mW) | signoff run (power), make power-split |
-| Sleep gap, 4.5 GBd | stated, no bound at six taps | 5.280 mW, 65.69 mW | make sleep-power, make half-rate-power |
+| Power, 9 GBd workload at TT | stated | 68.58 mW est. (SRAMs 49.96 mW, cells 18.62 mW) | signoff run (power), make power-split |
+| Sleep gap, 4.5 GBd | stated, no bound at six taps | 5.280 mW, 65.69 mW (est.) | make sleep-power, make half-rate-power |
 | Dead logic | none | 0 cells | make dead-logic |
 | Liberty models against the block | 3 ps | every difference within 3 ps (largest 0.38 ps) | make views-compare |
 | Views | held by [[rebuilt]] | views/2.0, 5 of 5 equal | signoff run (rebuilt) |
