@@ -521,9 +521,10 @@ The loop filter updates only on a valid own error. The own error is delayed
 one cycle to meet the partner's registered error. With PARTNER_EN set and
 partner_in_valid high in that cycle, the sum is
 
-   u = e_own + e_partner
+   u = e_own + e_partner in a paired burst, else u = 2 e_own + e_partner
 
-and otherwise u = 2 e_own (18 bits). With shifts kp and ki from the gain
+and otherwise u = 2 e_own (18 bits). A burst is paired when its wake
+completed the partner exchange (Partner exchange). With shifts kp and ki from the gain
 register of the latched profile (0 turns a path off):
 
 * dp = (16 u) >> kp, saturated to ±32767 (1/8 sample), applied once
@@ -531,8 +532,10 @@ register of the latched profile (0 turns a path off):
   0x06999999 (the nearest values inside 1.55 and 1.65)
 
 Cycles without a valid own error give dp = 0 and hold the integrator, so the
-integrator holds through sleep. Both errors have the same weight, so two
-instances that hold one state (Partner exchange) make the same update. The
+integrator holds through sleep. In a paired burst both errors have the same
+weight, so the two instances, which hold one state, make the same update.
+Outside it the own error counts twice the partner's, so the phase
+difference of two instances that woke at different edges decays. The
 reference model gives the
 gain values in the register reset values. A PITCH write sets the integrator
 to {h, 8'h00}, clamped to the same limits, because the NCO's lane selection
@@ -619,7 +622,8 @@ PARTNER_EN set, an instance takes its partner's state in three steps:
    the partner's pointer p_P and count c_P of wake cycle 6, and its own p_O
    and c_O of that cycle. It follows the partner if it took the partner's
    integrator in step 1, or if both keys were equal and {p_P, c_P} is higher
-   than {p_O, c_O}. The follower sets the partner shift τ = p_P - p_O and
+   than {p_O, c_O}. The burst is paired if these words were of types 2 and
+   3 and partner_in_valid was low for both. The follower sets the partner shift τ = p_P - p_O and
    the count shift (c_P - c_O) mod 5. If τ > 0, it takes one spacing off
    τ and 1 off the count shift. Both pointers lie in [0, s), so τ lies in
    (-s, 0].

@@ -63,8 +63,10 @@ module tr_loop_filter #(
   logic [23:0]        partner_snapshot;
   logic [2:0]         partner_count;
   logic               take_pointer;
+  logic               paired;
   logic [24:0]        spacing;
   logic signed [24:0] pointer_difference;
+  logic signed [24:0] pointer_back;
   logic [2:0]         count_difference;
   logic signed [24:0] shift_next;
   logic [2:0]         count_shift_next;
@@ -149,19 +151,20 @@ module tr_loop_filter #(
   end
 
   // Measure the partner's strobe train against the own one
-  // Both pointers lie in [0, s), so one spacing back brings a positive difference into (-s, 0] and keeps every candidate below lane 8.
+  // Both pointers lie in [0, s), so taking one spacing off a positive difference leaves the shift in (-s, 0], where c_7 stays negative.
   assign partner_snapshot = {partner_earlier[13:0], partner_word[13:4]};
   assign partner_count = partner_word[3:1];
   assign take_pointer = pointer_pair && (follow || (follow_tie && {partner_snapshot, partner_count} > {snapshot_pointer, snapshot_count}));
   assign spacing = profile ? {PITCH_TOP, integrator[23:8], 1'b0} : {1'b0, PITCH_TOP, integrator[23:8]};
   assign pointer_difference = 25'(signed'(partner_snapshot)) - 25'(signed'(snapshot_pointer));
+  assign pointer_back = 25'(signed'(partner_snapshot)) - 25'(signed'(snapshot_pointer)) - signed'(spacing);
   assign count_difference = (partner_count >= snapshot_count) ? partner_count - snapshot_count : partner_count + 3'd5 - snapshot_count;
 
   always_comb begin
     shift_next = pointer_difference;
     count_shift_next = count_difference;
     if (pointer_difference > 0) begin
-      shift_next = pointer_difference - signed'(spacing);
+      shift_next = pointer_back;
       count_shift_next = (count_difference == 3'd0) ? 3'd4 : count_difference - 3'd1;
     end
   end
@@ -177,10 +180,27 @@ module tr_loop_filter #(
     end
   end
 
-  // L1 own and partner error at equal weight, or the own error twice, shifted by the gains with 16 u on the proportional path
-  // Equal weights give both instances the same update, so a pair that holds one state keeps it.
-  assign sum = (partner_enable && partner_valid) ? 18'(signed'(own_delayed)) + 18'(signed'(partner_word))
-                                                 : 18'(signed'(own_delayed)) * 18'sd2;
+  // Note a burst whose wake completed the exchange
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      paired <= 1'b0;
+    end else if (waking && wake_cycle == TAKE_POINTER) begin
+      paired <= pointer_pair;
+    end
+  end
+
+  // L1 sum, shifted by the gains with 16 u on the proportional path
+  // A paired burst weighs both errors equally, so both instances make the same update and keep one state. Otherwise the
+  // own error counts twice, so that the phase difference of two instances that woke apart decays.
+  always_comb begin
+    if (!partner_enable || !partner_valid) begin
+      sum = 18'(signed'(own_delayed)) * 18'sd2;
+    end else if (paired) begin
+      sum = 18'(signed'(own_delayed)) + 18'(signed'(partner_word));
+    end else begin
+      sum = 18'(signed'(own_delayed)) * 18'sd2 + 18'(signed'(partner_word));
+    end
+  end
   assign shift_proportional = gain_proportional[profile];
   assign shift_integral = gain_integral[profile];
 

@@ -32,7 +32,7 @@ module tr_sleep_ctrl (
   localparam logic [1:0] WAKING = 2'd1;
   localparam logic [1:0] ACTIVE = 2'd2;
   localparam logic [1:0] DRAIN = 2'd3;
-  // WAKING covers the partner state exchange of the Partner exchange section and two renormalizing steps after its shift
+  // Leave WAKING room for the partner state exchange and two renormalizing steps after its shift
   localparam logic [3:0] WAKING_LAST = 4'd13;
   localparam logic [3:0] DRAIN_LAST = 4'd15;
 

@@ -60,5 +60,5 @@ reason = "held in pclk from before the request rises until the acknowledge retur
 scheme = "qualified"
 from = ["u_apb.response_data", "u_apb.response_error"]
 to = ["u_apb.apb_prdata", "u_apb.apb_pslverr"]
-reason = "held in clk_dsp from before the acknowledge rises until the request falls, and taken in pclk only on the synchronized acknowledge"
+reason = "held in clk_dsp from before the acknowledge rises until the request falls, without reset so that rst_dsp_n cannot change them while the acknowledge crosses, and taken in pclk only on the synchronized acknowledge"
 
