@@ -35,14 +35,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
-      "+test=relock9",
-      "+test=relock45",
+      "+test=relock9,pairrelock",
+      "+test=relock45,pairreset",
       "+test=wake",
       "+test=loads",
-      "+test=backlog",
+      "+test=backlog,qoffsetdrop",
       "+test=partner",
-      "+test=sleepskip",
-      "+test=resets +seed=1",
+      "+test=sleepskip,drainwake",
+      "+test=resets,refusedreset +seed=1",
       "+test=resets +seed=2",
       "+test=resetsweep",
       "+test=clocks"

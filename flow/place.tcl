@@ -87,6 +87,10 @@ if {[regexp {ERROR|violat} $placement_messages]} {
   utl::error FLW 140 "detailed placement left illegal cells"
 }
 check_macros
+
+# Connect the supply pins of the buffers that repair added
+# Rebuffering in repair_timing leaves its new cells off the grid nets (894 pins at six taps after the partner exchange was added).
+global_connect
 check_supply_pins
 
 # Report timing at SS

@@ -20,11 +20,22 @@ WAKING = 1
 ACTIVE = 2
 DRAIN = 3
 STATE_NAMES = ("ASLEEP", "WAKING", "ACTIVE", "DRAIN")
-WAKING_CYCLES = 3
+WAKING_CYCLES = 14
 DRAIN_CYCLES = 16
 
 EVENT_TABLE_MISS = 1
 EVENT_DROP = 2
+
+# Partner state words
+WORD_PITCH_HIGH = 0
+WORD_PITCH_LOW = 1
+WORD_POINTER_HIGH = 2
+WORD_POINTER_LOW = 3
+PITCH_CYCLE = 1
+POINTER_CYCLE = 6
+TAKE_PITCH_CYCLE = 3
+TAKE_POINTER_CYCLE = 9
+SHIFT_CYCLE = 11
 
 # KP and KI shifts by profile, chosen for relock within 4,000 cycles
 GAIN_RESET = ((5, 7), (3, 7))
@@ -73,8 +84,17 @@ def selector_span(lane, taps=TAPS):
 
 
 def drop_threshold(taps=TAPS):
-    # Keep the lowest tap of lane 0, with its dp, inside W0
-    return -((17 - half_taps(taps)) * ONE - ONE // 8)
+    # Keep the lowest tap of lane 0 inside W0 at the most negative dp and Q offset
+    return -((17 - half_taps(taps)) * ONE - 5 * ONE // 8)
+
+
+def state_word(kind, content):
+    return signed((kind << 14) | (content & 0x3FFF), 16)
+
+
+def word_fields(word):
+    word &= 0xFFFF
+    return word >> 14, word & 0x3FFF
 
 
 def two_halves(taps):
@@ -97,7 +117,7 @@ DROP_THRESHOLD = drop_threshold(TAPS)
 
 
 class StrobeSet:
-    __slots__ = ("valid", "carried", "positions", "count", "profile", "taken", "skipped", "dropped", "aligned")
+    __slots__ = ("valid", "carried", "positions", "count", "profile", "taken", "skipped", "dropped", "shifted")
 
     def __init__(self):
         self.valid = False
@@ -108,7 +128,7 @@ class StrobeSet:
         self.taken = 0
         self.skipped = False
         self.dropped = False
-        self.aligned = False
+        self.shifted = False
 
     def lane_count(self, k):
         stride = 2 if self.profile else 1
@@ -172,7 +192,6 @@ class LeeboardTR:
         self.timer = 0
         self.profile = 0
         self.table_ok = False
-        self.alignment_pending = False
         self.wake_ack = 0
         self.sleep_ack = 0
 
@@ -188,7 +207,6 @@ class LeeboardTR:
         self.staged = None
 
         self.pointer = 0
-        self.pointer_delay = [0, 0]
         self.count = 0
         self.candidate_dp = 0
         self.candidate_pitch = INTEGRATOR_RESET >> 8
@@ -212,6 +230,17 @@ class LeeboardTR:
         self.loop_sum = (0, 0)
         self.dp = 0
         self.integrator = INTEGRATOR_RESET
+
+        # Partner exchange
+        self.trained = False
+        self.partner_earlier = (0, 0)
+        self.pointer_sample = (0, 0)
+        self.same_edge = False
+        self.took_pitch = False
+        self.keys_equal = False
+        self.paired = False
+        self.shift = 0
+        self.count_shift = 0
 
     # Register file, clk_dsp side
     @property
@@ -338,10 +367,15 @@ class LeeboardTR:
             self.taps[macro][address & 0xFF] = decoded
 
     # NCO step, stage P0 and P1
+    def shift_step(self):
+        return self.state == WAKING and self.timer == SHIFT_CYCLE
+
     def nco_step(self):
         stride = 2 if self.profile else 1
         pitch = self.candidate_pitch
-        base = self.pointer + self.candidate_dp - 16 * ONE
+        shifted = self.shift_step()
+        shift = self.shift if shifted else 0
+        base = self.pointer + self.candidate_dp + shift - 16 * ONE
         candidates = [wrap24(base + k * pitch) for k in range(CANDIDATES)]
 
         first = 10
@@ -351,28 +385,20 @@ class LeeboardTR:
                 break
 
         strobes = StrobeSet()
+        strobes.valid = self.state == ACTIVE and self.table_ok
+        strobes.shifted = shifted
         index = first
         if first == 10:
-            if self.state == ASLEEP:
+            if not strobes.valid:
                 if candidates[10] < 0:
                     index = 10 + stride
                     strobes.skipped = True
-            elif candidates[10] + min(0, self.qoffset_value << 8) < self.drop_threshold:
+            elif candidates[10] < self.drop_threshold:
                 index = 10 + stride
                 strobes.dropped = True
 
-        strobes.valid = self.state == ACTIVE and self.table_ok
-        alignment = strobes.valid and self.alignment_pending
-        moved = strobes.skipped or strobes.dropped
-        if alignment and not moved and (self.control & 0x2) and not self.partner_in_valid:
-            own = signed(self.pointer_delay[1] >> 8, 16)
-            difference = own - self.partner_in_error
-            if difference * 256 > (stride * pitch) >> 1 and index >= stride:
-                index -= stride
-                strobes.aligned = True
-
         carried = 0
-        for k in range(0, min(first, index), stride):
+        for k in range(0, first, stride):
             carried |= 1 << k
         strobes.carried = carried
         strobes.positions = [candidates[k] + 16 * ONE for k in range(LANES)]
@@ -381,8 +407,8 @@ class LeeboardTR:
         strobes.taken = index // stride
 
         next_pointer = candidates[index]
-        next_count = (self.count + index // stride) % 5
-        return strobes, next_pointer, next_count, alignment
+        next_count = (self.count + index // stride + (self.count_shift if shifted else 0)) % 5
+        return strobes, next_pointer, next_count
 
     # Lane phase generator, stage P2
     def phase_step(self):
@@ -429,6 +455,77 @@ class LeeboardTR:
             out.y_q[k] = saturate((acc + 32) >> 6, -32, 31)
         return out
 
+    # Partner exchange
+    def outgoing_word(self):
+        cycle = self.timer if self.state == WAKING else None
+        low = self.integrator & POINTER_MASK
+        if cycle == PITCH_CYCLE:
+            return state_word(WORD_PITCH_LOW, ((low & 0x3FF) << 4) | (int(self.trained) << 3))
+        if cycle == POINTER_CYCLE:
+            return state_word(WORD_POINTER_HIGH, (self.pointer & POINTER_MASK) >> 10)
+        if cycle == POINTER_CYCLE + 1:
+            pointer, count = self.pointer_sample
+            return state_word(WORD_POINTER_LOW, ((pointer & 0x3FF) << 4) | (count << 1))
+        return state_word(WORD_PITCH_HIGH, low >> 10)
+
+    def exchange_step(self, integrator):
+        """Return the exchange registers after the edge, with the integrator and trained flag."""
+        registers = {
+            "trained": self.trained or bool(self.error[1]),
+            "integrator": integrator,
+            "pointer_sample": self.pointer_sample,
+            "same_edge": self.same_edge,
+            "took_pitch": self.took_pitch,
+            "keys_equal": self.keys_equal,
+            "paired": self.paired,
+            "shift": self.shift,
+            "count_shift": self.count_shift,
+        }
+        if self.state != WAKING:
+            return registers
+        cycle = self.timer
+        earlier_kind, earlier = word_fields(self.partner_earlier[0])
+        later_kind, later = word_fields(self.partner_in_error)
+        idle = (self.control & 0x2) and not self.partner_earlier[1] and not self.partner_in_valid
+
+        # Record the own pointer and count of the pointer cycle
+        if cycle == POINTER_CYCLE:
+            registers["pointer_sample"] = (self.pointer, self.count)
+
+        # Step 1, integrator and trained flag
+        if cycle == TAKE_PITCH_CYCLE:
+            same_edge = bool(idle) and (earlier_kind, later_kind) == (WORD_PITCH_HIGH, WORD_PITCH_LOW)
+            partner_trained = (later >> 3) & 1
+            partner_low = (earlier << 10) | (later >> 4)
+            partner_key = (partner_trained << 24) | partner_low
+            own_key = (int(self.trained) << 24) | (self.integrator & POINTER_MASK)
+            took = same_edge and partner_key > own_key
+            registers["same_edge"] = same_edge
+            registers["took_pitch"] = took
+            registers["keys_equal"] = same_edge and partner_key == own_key
+            if took:
+                registers["integrator"] = (INTEGRATOR_RESET & ~POINTER_MASK) | partner_low
+                registers["trained"] = bool(partner_trained)
+
+        # Step 2, pairing, partner shift and count shift
+        if cycle == TAKE_POINTER_CYCLE:
+            paired = bool(idle) and (earlier_kind, later_kind) == (WORD_POINTER_HIGH, WORD_POINTER_LOW)
+            shift = 0
+            count_shift = 0
+            if self.same_edge and paired:
+                partner = (signed((earlier << 10) | (later >> 4), 24), (later >> 1) & 0x7)
+                own = self.pointer_sample
+                if self.took_pitch or (self.keys_equal and partner > own):
+                    shift = wrap24(partner[0] - own[0])
+                    count_shift = (partner[1] - own[1]) % 5
+                    if shift > 0:
+                        shift -= (2 if self.profile else 1) * (self.integrator >> 8)
+                        count_shift = (count_shift - 1) % 5
+            registers["paired"] = paired
+            registers["shift"] = shift
+            registers["count_shift"] = count_shift
+        return registers
+
     # Controller
     def controller_step(self):
         state = self.state
@@ -467,7 +564,7 @@ class LeeboardTR:
             self.staged = None
 
         # Timing core
-        strobes, next_pointer, next_count, alignment = self.nco_step()
+        strobes, next_pointer, next_count = self.nco_step()
         state, timer, latch = self.controller_step()
 
         # Loop filter, stages L1 and L2, then the NCO's candidate registers
@@ -483,16 +580,18 @@ class LeeboardTR:
             dp = 0
             integrator = self.integrator
         own, own_valid = self.own_delayed
-        partner = self.partner_in_error if (self.control & 0x2) and self.partner_in_valid else 0
-        loop_sum = (2 * own + partner, own_valid)
+        if not (self.control & 0x2 and self.partner_in_valid):
+            loop_sum = (2 * own, own_valid)
+        elif self.paired:
+            loop_sum = (own + self.partner_in_error, own_valid)
+        else:
+            loop_sum = (2 * own + self.partner_in_error, own_valid)
+        exchange = self.exchange_step(integrator)
 
         # Partner registers, stage X
         error, error_valid = self.error
         own_delayed = (self.partner_out_error, self.partner_out_valid)
-        if error_valid:
-            partner_out_error = error
-        else:
-            partner_out_error = signed(self.pointer >> 8, 16)
+        partner_out_error = error if error_valid else self.outgoing_word()
 
         # Detector, stages T1 to T3
         total, total_valid = self.lane_sum
@@ -523,16 +622,14 @@ class LeeboardTR:
 
         # Commit the edge
         old_state = self.state
-        self.pointer_delay = [self.pointer, self.pointer_delay[0]]
         self.pointer = next_pointer
         self.count = next_count
-        if alignment:
-            self.alignment_pending = False
         self.strobes = strobes
         self.candidate_dp = candidate_dp
         self.candidate_pitch = candidate_pitch
         self.dp = dp
-        self.integrator = integrator
+        for name, value in exchange.items():
+            setattr(self, name, value)
         self.loop_sum = loop_sum
         self.own_delayed = own_delayed
         self.partner_out_error = partner_out_error
@@ -556,13 +653,13 @@ class LeeboardTR:
         if latch:
             self.profile = self.control & 0x1
             self.table_ok = self.complete[self.profile]
-            self.alignment_pending = True
         self.state = state
         self.timer = timer
         self.wake_ack = 1 if state == ACTIVE and self.wake_request else 0
         self.sleep_ack = 1 if state == ASLEEP and self.sleep_request else 0
         self.wake_request = 1 if inputs.get("sched_wake_req") else 0
         self.sleep_request = 1 if inputs.get("sched_sleep_req") else 0
+        self.partner_earlier = (self.partner_in_error, self.partner_in_valid)
         self.partner_in_error = signed(int(inputs.get("partner_in_error", 0)), 16)
         self.partner_in_valid = 1 if inputs.get("partner_in_valid") else 0
 
@@ -596,6 +693,7 @@ class LeeboardTR:
             "p": self.pointer,
             "h": self.pitch,
             "integrator": self.integrator,
+            "trained": int(self.trained),
             "count": self.count,
             "state": self.state,
             "dp": self.dp,

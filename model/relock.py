@@ -201,10 +201,43 @@ def case_common(profile, gains, cycles):
 
 
 # One-sided partner reset
+def state_of(instance):
+    tr = instance.model
+    return tr.pointer, tr.count, tr.integrator
+
+
+def shared_state(first, second, follower, start, stop):
+    """Run two partners through a common wake.
+
+    Returns the follower's exchange (integrator taken, partner shift, count
+    shift), the edge of the first valid set, and the edges after it whose
+    pointer, count or integrator differ between the two.
+    """
+    differing = []
+    seen_valid = []
+    taken = []
+
+    def check(n):
+        tr = follower.model
+        if tr.state == model.WAKING and tr.timer == model.SHIFT_CYCLE:
+            taken.append((tr.took_pitch, tr.shift, tr.count_shift))
+        if n == start:
+            return
+        if not seen_valid and first.model.strobes.valid and second.model.strobes.valid:
+            seen_valid.append(n - 1)
+        if seen_valid and state_of(first) != state_of(second):
+            differing.append(n - 1)
+
+    run([first, second], start, stop, hook=check)
+    check(stop)
+    return (taken[0] if taken else None), (seen_valid[0] if seen_valid else None), differing
+
+
 def partner_reset(profile, gains, cycles, phase):
     samples_per_symbol = 2 if profile == 0 else 4
     reset_edge = WAKE_EDGE + 4000
-    wake_edge = reset_edge + 40
+    sleep_edge = reset_edge + 40
+    wake_edge = sleep_edge + 60
     length = wake_edge + cycles + 16
     first = Instance("X", profile, True, source.Signal(length, samples_per_symbol, 0.2, phase, 20, seed=51), gains)
     second = Instance("Y", profile, True, source.Signal(length, samples_per_symbol, 0.2, phase, 20, seed=52), gains)
@@ -214,32 +247,45 @@ def partner_reset(profile, gains, cycles, phase):
     second.reset = 16
     run([first, second], reset_edge, reset_edge + 16)
     second.load()
-    run([first, second], reset_edge + 16, wake_edge)
-    second.wake = 6
-    run([first, second], wake_edge, length - 16)
-
-    # Compare the two instances set by set
-    x_errors = dict(zip(first.cycles, first.errors))
-    common = [(n, x_errors[n], e) for n, e in zip(second.cycles, second.errors) if n in x_errors and n >= wake_edge]
-    difference = []
-    for start in range(0, cycles, 500):
-        values = [(x - y + 0.5) % 1 - 0.5 for n, x, y in common if wake_edge + start <= n < wake_edge + start + 500]
-        if values:
-            difference.append(np.mean(values))
-    return lock_time(second, wake_edge), lock_time(first, wake_edge), difference
+    run([first, second], reset_edge + 16, sleep_edge)
+    first.sleep = 6
+    run([first, second], sleep_edge, wake_edge)
+    before = (state_of(first), state_of(second), first.model.trained, second.model.trained)
+    first.wake = second.wake = 6
+    taken, first_valid, differing = shared_state(first, second, second, wake_edge, length - 16)
+    return {
+        "before": before,
+        "taken": taken,
+        "first_valid": first_valid,
+        "differing": differing,
+        "second": lock_time(second, wake_edge),
+        "first": lock_time(first, wake_edge),
+        "wake_edge": wake_edge,
+    }
 
 
 def case_partner_reset(profile, gains, cycles):
     rate = "9 GBd" if profile == 0 else "4.5 GBd"
-    print("one-sided reset at %s, +20 ppm: Y reset for 16 cycles while X runs, then reloaded and woken" % rate, flush=True)
+    print("one-sided reset at %s, +20 ppm: Y reset for 16 cycles while X runs, X sleeps, both wake at one edge" % rate, flush=True)
     second_results = []
     first_results = []
+    passed = True
     for phase in (0.1, 0.3, 0.5, 0.7, 0.9):
-        second, first, difference = partner_reset(profile, gains, cycles, phase)
-        second_results.append(second)
-        first_results.append(first)
-        print("  signal phase %.1f, X - Y by 500 cycles after Y's wake %s" % (phase, " ".join("%+.3f" % d for d in difference)), flush=True)
-    return report("Y relock after its wake", second_results) & report("X through Y's relock", first_results)
+        result = partner_reset(profile, gains, cycles, phase)
+        second_results.append(result["second"])
+        first_results.append(result["first"])
+        (x_state, y_state, x_trained, y_trained) = result["before"]
+        took, shift, count_shift = result["taken"] or (False, 0, 0)
+        edges = len(result["differing"])
+        print("  signal phase %.1f: before the wake X p %+.4f count %d h 0x%06x trained %d, Y p %+.4f count %d h 0x%06x trained %d"
+              % (phase, x_state[0] / ONE, x_state[1], x_state[2] >> 8, x_trained, y_state[0] / ONE, y_state[1], y_state[2] >> 8, y_trained))
+        print("    Y took X's integrator %s, partner shift %+.4f sample, count shift %d, first valid set at wake + %s, edges with X and Y apart after it %d"
+              % ("yes" if took else "no", shift / ONE, count_shift,
+                 "none" if result["first_valid"] is None else result["first_valid"] - result["wake_edge"], edges), flush=True)
+        passed &= took and result["first_valid"] is not None and edges == 0
+    held = report("Y relock after the common wake", second_results) & report("X through the common wake", first_results)
+    print("  X and Y hold one pointer, count and integrator from the first valid set on: %s" % ("PASS" if passed else "FAIL"), flush=True)
+    return passed and held
 
 
 # Sleep gap with renormalization
@@ -275,9 +321,9 @@ def case_sleep_gap(gains):
     return passed
 
 
-# Wake alignment of two instances
-def case_alignment(gains):
-    print("wake alignment at 9 GBd: X at p = +0.001 and Y at p = -0.001 when they fall asleep", flush=True)
+# Two partners that fall asleep one spacing apart
+def case_wake_exchange(gains):
+    print("wake exchange at 9 GBd: X at p = +0.001 and Y at p = -0.001 when they fall asleep, both wake at one edge", flush=True)
     passed = True
     for partner in (True, False):
         signal = source.Signal(400, 2, 0.2, 0.0, 0, seed=71)
@@ -286,25 +332,26 @@ def case_alignment(gains):
         run([first, second], 0, 2)
         for instance, pointer in ((first, 0.001), (second, -0.001)):
             instance.model.pointer = int(round(pointer * ONE))
-            instance.model.pointer_delay = [instance.model.pointer] * 2
             instance.model.count = 0
         run([first, second], 2, 22)
         asleep = (first.model.pointer / ONE, second.model.pointer / ONE)
         first.wake = second.wake = 6
-        run([first, second], 22, 200)
+        taken, first_valid, differing = shared_state(first, second, first, 22, 200)
 
         x_sets = dict(zip(first.cycles, first.starts))
         offsets = [abs(start - x_sets[n]) for n, start in zip(second.cycles, second.starts) if n in x_sets]
         lanes_first = (first.lanes[0], second.lanes[0])
-        worst = max(offsets[1:])
-        aligned = worst < 0.01
+        worst = max(offsets)
+        _, shift, count_shift = taken
         label = "PARTNER_EN set" if partner else "PARTNER_EN clear"
-        print("  %s: pointers asleep X %.4f Y %.4f, first set lanes X %d Y %d, worst lane-0 offset after it %.4f sample"
-              % (label, asleep[0], asleep[1], lanes_first[0], lanes_first[1], worst))
+        print("  %s: pointers asleep X %.4f Y %.4f, X partner shift %+.4f sample and count shift %d, first set lanes X %d Y %d,"
+              " worst lane-0 offset %.4f sample, first valid set at wake + %d, edges apart after it %d"
+              % (label, asleep[0], asleep[1], shift / ONE, count_shift, lanes_first[0], lanes_first[1], worst,
+                 first_valid - 22, len(differing)))
         if partner:
-            passed &= aligned and lanes_first == (10, 9)
+            passed &= worst == 0 and not differing and first_valid is not None and shift < 0
         else:
-            passed &= not aligned
+            passed &= worst > 1.5 and shift == 0
     print("  %s" % ("PASS" if passed else "FAIL"), flush=True)
     return passed
 
@@ -333,7 +380,7 @@ def main():
         "reset0": lambda: case_partner_reset(0, gains, arguments.cycles),
         "reset1": lambda: case_partner_reset(1, gains, arguments.cycles),
         "sleep": lambda: case_sleep_gap(gains),
-        "align": lambda: case_alignment(gains),
+        "align": lambda: case_wake_exchange(gains),
     }
     failed = []
     for name, case in cases.items():

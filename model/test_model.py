@@ -16,10 +16,10 @@ ONE = model.ONE
 NOMINAL = model.INTEGRATOR_RESET >> 8
 
 
-def loaded(profile=0, partner=False):
+def loaded(profile=0):
     tr = model.LeeboardTR()
     writes = [("COEF", address, word) for address, word in enumerate(coefficients.table_words())]
-    writes.append(("CONTROL", profile | (0x2 if partner else 0)))
+    writes.append(("CONTROL", profile))
     tr.step({}, writes)
     return tr
 
@@ -51,7 +51,7 @@ def wake(tr, edges, inputs=None):
 # NCO step
 def test_ten_lanes():
     tr = active(pointer=fraction(0.5))
-    strobes, pointer, count, _ = tr.nco_step()
+    strobes, pointer, count = tr.nco_step()
     assert strobes.carried == 0x3FF
     assert strobes.taken == 10
     assert pointer == fraction(0.5) + 10 * NOMINAL - 16 * ONE
@@ -61,7 +61,7 @@ def test_ten_lanes():
 def test_nine_lanes_at_high_pitch():
     pitch = fraction(1.65)
     tr = active(pitch=pitch, pointer=fraction(1.5))
-    strobes, pointer, count, _ = tr.nco_step()
+    strobes, pointer, count = tr.nco_step()
     assert strobes.carried == 0x1FF
     assert strobes.taken == 9
     assert pointer == fraction(1.5) + 9 * pitch - 16 * ONE
@@ -70,28 +70,30 @@ def test_nine_lanes_at_high_pitch():
 
 def test_slow_profile_lanes():
     tr = active(profile=1, pointer=fraction(1.0))
-    strobes, pointer, count, _ = tr.nco_step()
+    strobes, pointer, count = tr.nco_step()
     assert strobes.carried == 0b0101010101
     assert strobes.taken == 5
     assert [strobes.lane_count(k) for k in (0, 2, 4, 6, 8)] == [0, 1, 2, 3, 4]
 
 
-def test_drop_at_threshold_with_most_negative_q():
-    for offset, dropped in ((0, False), (-1, True)):
-        tr = active()
-        tr.qoffset = 0x200
-        tr.pointer = model.DROP_THRESHOLD + 512 * 256 - (10 * NOMINAL - 16 * ONE) + offset
-        strobes, pointer, count, _ = tr.nco_step()
-        assert strobes.dropped == dropped
-        assert strobes.carried == 0x3FF
-        assert count == (1 if dropped else 0)
-        expected = tr.pointer + (11 if dropped else 10) * NOMINAL - 16 * ONE
-        assert pointer == expected
-        tr.step({})
-        assert tr.drops == 0
-        tr.step({})
-        assert tr.drops == (1 if dropped else 0)
-        assert tr.events == (model.EVENT_DROP if dropped else 0)
+def test_drop_threshold_ignores_qoffset():
+    assert model.DROP_THRESHOLD == -(14 * ONE + 3 * ONE // 8)
+    for qoffset in (0, 0x200, 0x1FF):
+        for offset, dropped in ((0, False), (-1, True)):
+            tr = active()
+            tr.qoffset = qoffset
+            tr.pointer = model.DROP_THRESHOLD - (10 * NOMINAL - 16 * ONE) + offset
+            strobes, pointer, count = tr.nco_step()
+            assert strobes.dropped == dropped, (qoffset, offset)
+            assert not strobes.skipped
+            assert strobes.carried == 0x3FF
+            assert count == (1 if dropped else 0)
+            assert pointer == tr.pointer + (11 if dropped else 10) * NOMINAL - 16 * ONE
+            tr.step({})
+            assert tr.drops == 0
+            tr.step({})
+            assert tr.drops == (1 if dropped else 0)
+            assert tr.events == (model.EVENT_DROP if dropped else 0)
 
 
 def test_renormalization_while_asleep():
@@ -110,54 +112,35 @@ def test_renormalization_while_asleep():
     assert taken == 8 * 10 + 4
 
 
-def test_alignment_takes_one_strobe_fewer():
+def test_renormalization_in_every_step_not_valid():
+    # Take c_10 half a sample below zero, above the drop threshold
+    pointer = fraction(-0.5) - (10 * NOMINAL - 16 * ONE)
     cases = (
-        (fraction(1.599), fraction(0.001), 0, True),
-        (fraction(0.001), fraction(1.599), 0, False),
-        (fraction(1.599), fraction(0.001), 1, False),
+        (model.WAKING, True, True),
+        (model.DRAIN, True, True),
+        (model.ACTIVE, False, True),
+        (model.ACTIVE, True, False),
     )
-    for own, partner, partner_valid, aligned in cases:
-        tr = active(pointer=own)
-        tr.control = 0x2
-        tr.alignment_pending = True
-        tr.pointer_delay = [own, own]
-        tr.partner_in_error = partner >> 8
-        tr.partner_in_valid = partner_valid
-        strobes, pointer, count, alignment = tr.nco_step()
-        assert alignment
-        assert strobes.aligned == aligned
-        lanes = 9 if aligned else 10
-        assert strobes.carried == (1 << lanes) - 1
-        assert count == lanes % 5
-        assert pointer == own + lanes * NOMINAL - 16 * ONE
+    for state, table_ok, skipped in cases:
+        tr = active(pointer=pointer)
+        tr.state = state
+        tr.table_ok = table_ok
+        strobes, next_pointer, count = tr.nco_step()
+        assert strobes.skipped == skipped, (state, table_ok)
+        assert not strobes.dropped
+        assert strobes.valid == (not skipped)
+        assert next_pointer == pointer + (11 if skipped else 10) * NOMINAL - 16 * ONE
+        assert count == (1 if skipped else 0)
 
-
-def test_drop_takes_precedence_over_alignment():
-    tr = active()
-    tr.control = 0x2
-    tr.alignment_pending = True
-    tr.pointer = model.DROP_THRESHOLD - (10 * NOMINAL - 16 * ONE) - 1
-    tr.pointer_delay = [fraction(1.599)] * 2
-    tr.partner_in_error = fraction(0.001) >> 8
-    strobes, pointer, count, alignment = tr.nco_step()
-    assert alignment
-    assert strobes.dropped and not strobes.aligned
-    assert strobes.carried == 0x3FF
-    assert count == 1
-    assert pointer == tr.pointer + 11 * NOMINAL - 16 * ONE
-
-
-def test_alignment_only_once():
-    tr = active(pointer=fraction(1.599))
-    tr.control = 0x2
-    tr.alignment_pending = True
-    tr.pointer_delay = [fraction(1.599)] * 2
-    tr.step({})
-    assert tr.strobes.aligned
-    assert not tr.alignment_pending
-    tr.pointer_delay = [fraction(1.599)] * 2
-    tr.step({})
-    assert not tr.strobes.aligned
+    # Bring a backlog into [0, s) within the 16 steps of DRAIN
+    tr = active(pointer=fraction(-14.0))
+    tr.step({"sched_sleep_req": 1})
+    while tr.state != model.DRAIN:
+        tr.step({})
+    for _ in range(model.DRAIN_CYCLES):
+        tr.step({})
+    assert tr.state == model.ASLEEP
+    assert 0 <= tr.pointer < NOMINAL
 
 
 # Filter
@@ -308,18 +291,151 @@ def test_loop_filter_rounding_and_saturation():
 
 
 def test_partner_weight():
-    tr = loaded(partner=True)
-    tr.own_delayed = (100, 1)
-    tr.partner_in_error = -30
-    tr.partner_in_valid = 1
-    tr.step({})
-    assert tr.loop_sum == (170, 1)
-    tr.control = 0
-    tr.own_delayed = (100, 1)
-    tr.partner_in_error = -30
-    tr.partner_in_valid = 1
-    tr.step({})
-    assert tr.loop_sum == (200, 1)
+    cases = ((0x2, 1, True, 70), (0x2, 1, False, 170), (0x2, 0, True, 200), (0x0, 1, True, 200), (0x0, 1, False, 200))
+    for control, partner_valid, paired, expected in cases:
+        tr = loaded()
+        tr.control = control
+        tr.paired = paired
+        tr.own_delayed = (100, 1)
+        tr.partner_in_error = -30
+        tr.partner_in_valid = partner_valid
+        tr.step({})
+        assert tr.loop_sum == (expected, 1), (control, partner_valid, paired)
+
+
+# Partner exchange
+NEVER = 1 << 30
+
+
+def kind(word):
+    return (word & 0xFFFF) >> 14
+
+
+def content(word):
+    return word & 0x3FFF
+
+
+def joined(first, second, edges, first_wake=0, second_wake=0, signal=None):
+    """Step two partners; each raises its wake request at the edge given. Return the states after every edge."""
+    outputs = [first.outputs(), second.outputs()]
+    history = []
+    for n in range(edges):
+        inputs = []
+        for me, other, wake_edge in ((0, 1, first_wake), (1, 0, second_wake)):
+            step_inputs = {
+                "sched_wake_req": 1 if wake_edge <= n < wake_edge + 6 else 0,
+                "partner_in_error": outputs[other]["partner_out_error"],
+                "partner_in_valid": outputs[other]["partner_out_valid"],
+            }
+            if signal is not None:
+                step_inputs["adc_i"], step_inputs["adc_q"] = signal[me].word(n)
+            inputs.append(step_inputs)
+        outputs = [first.step(inputs[0]), second.step(inputs[1])]
+        history.append([dict(out, valid=tr.strobes.valid) for out, tr in zip(outputs, (first, second))])
+    return history
+
+
+def partner(pointer, integrator=model.INTEGRATOR_RESET, trained=False, count=0, control=0x2):
+    tr = loaded()
+    tr.control = control
+    tr.pointer = pointer
+    tr.count = count
+    tr.integrator = integrator
+    tr.candidate_pitch = integrator >> 8
+    tr.trained = trained
+    return tr
+
+
+def test_state_words_by_wake_cycle():
+    tr = partner(fraction(0.3), integrator=0x06990123, trained=True, count=2)
+    tr.step({"sched_wake_req": 1})
+    history = []
+    for _ in range(20):
+        out = tr.step({"sched_wake_req": 1})
+        history.append((out["partner_out_error"], tr.pointer, tr.count))
+
+    # history[i] holds the word registered at edge w+1+i, which ends wake cycle i-1
+    words = {i - 1: word for i, (word, _, _) in enumerate(history)}
+    pointer_cycle = history[6][1:]
+    low = 0x990123
+    assert words[1] == model.signed((1 << 14) | ((low & 0x3FF) << 4) | (1 << 3), 16)
+    assert words[6] == model.signed((2 << 14) | ((pointer_cycle[0] & 0xFFFFFF) >> 10), 16)
+    assert words[7] == model.signed((3 << 14) | ((pointer_cycle[0] & 0x3FF) << 4) | (pointer_cycle[1] << 1), 16)
+    assert history[5][1] != pointer_cycle[0] != history[7][1]
+    for cycle, word in words.items():
+        if cycle not in (1, 6, 7):
+            assert kind(word) == 0 and content(word) == low >> 10, cycle
+
+
+def test_untrained_instance_takes_integrator_pointer_and_count():
+    first = partner(fraction(0.25), integrator=0x06600000, trained=True, count=3)
+    second = partner(fraction(1.1), count=1)
+    solo = copy.deepcopy(first)
+    history = joined(first, second, 80)
+    joined(solo, partner(fraction(1.1)), 80, second_wake=NEVER)
+
+    # Take the integrator and trained flag at the end of wake cycle 3, edge w+5
+    assert history[4][1]["integrator"] == model.INTEGRATOR_RESET and history[4][1]["trained"] == 0
+    assert history[5][1]["integrator"] == 0x06600000 and history[5][1]["trained"] == 1
+
+    # Shift at w+13, and share one state from w+15 on
+    assert (history[12][0]["p"], history[12][0]["count"]) != (history[12][1]["p"], history[12][1]["count"])
+    assert second.shift < 0 and second.count_shift == 2
+    assert first.paired and second.paired
+    for n in range(15, 80):
+        x, y = history[n]
+        assert (x["p"], x["count"], x["integrator"]) == (y["p"], y["count"], y["integrator"]), n
+    assert not history[15][0]["valid"] and history[16][0]["valid"] and history[16][1]["valid"]
+
+    # The leader keeps its own state
+    assert (first.pointer, first.count, first.integrator) == (solo.pointer, solo.count, solo.integrator)
+
+
+def test_equal_keys_follow_the_higher_pointer():
+    for control, shared in ((0x2, True), (0x0, False)):
+        first = partner(fraction(0.2), count=1, control=control)
+        second = partner(fraction(0.9), count=0, control=control)
+        history = joined(first, second, 40)
+        assert second.shift == 0
+        assert (first.shift < 0) == shared
+        same = [(x["p"], x["count"]) == (y["p"], y["count"]) for x, y in history[15:]]
+        assert all(same) if shared else not any(same)
+
+    # Take one spacing and one count off a positive shift
+    first = partner(fraction(0.9), count=2)
+    second = partner(fraction(0.9), count=3)
+    joined(first, second, 40)
+    assert first.shift == 0 and first.count_shift == 1
+    first = partner(fraction(0.2), count=2)
+    second = partner(fraction(0.9), count=2)
+    joined(first, second, 40)
+    assert first.count_shift == 4 and -NOMINAL < first.shift <= 0
+
+
+def test_partner_waking_at_another_edge_changes_nothing():
+    for own_wake, partner_wake in ((0, 1), (1, 0)):
+        leader = partner(fraction(0.25), integrator=0x06700000, trained=True)
+        own = partner(fraction(1.1))
+        own.paired = True
+        solo = copy.deepcopy(own)
+        joined(leader, own, 60, first_wake=partner_wake, second_wake=own_wake)
+        joined(partner(0), solo, 60, first_wake=NEVER, second_wake=own_wake)
+        assert not own.same_edge and not own.paired and own.shift == 0
+        assert (own.pointer, own.count, own.integrator, own.trained) == (solo.pointer, solo.count, solo.integrator, solo.trained)
+
+
+def test_partners_share_loop_updates():
+    from model import signal as source
+    signal = (source.Signal(400, 2, 0.2, 0.3, 0, seed=5), source.Signal(400, 2, 0.2, 0.3, 0, seed=6))
+    first = partner(fraction(0.25), integrator=0x06680000, trained=True)
+    second = partner(fraction(1.1))
+    history = joined(first, second, 400, signal=signal)
+    errors = [n for n, (x, y) in enumerate(history) if x["partner_out_valid"] and x["error"] != y["error"]]
+    moved = [n for n, (x, _) in enumerate(history) if x["dp"]]
+    assert errors and moved
+    for n in range(15, 400):
+        x, y = history[n]
+        assert (x["p"], x["count"], x["integrator"], x["dp"]) == (y["p"], y["count"], y["integrator"], y["dp"]), n
 
 
 # Table-complete flag
@@ -351,7 +467,7 @@ def test_table_out_of_order_and_single_macro_clear():
 
 def test_refused_writes_change_nothing():
     tr = loaded()
-    wake(tr, 10)
+    wake(tr, 20)
     assert tr.state == model.ACTIVE
     out = tr.step({}, [("COEF", 0, 0x12), ("CONTROL", 1), ("PITCH", 0x060000), ("COEF_SEL", 20)])
     assert out["pslverr"] == [True, True, True, True]
@@ -364,14 +480,14 @@ def test_refused_writes_change_nothing():
 def test_wake_timeline():
     tr = loaded()
     tr.step({"sched_wake_req": 1})
-    history = [tr.step({"sched_wake_req": 1}) for _ in range(14)]
+    history = [tr.step({"sched_wake_req": 1}) for _ in range(30)]
     acks = [n + 1 for n, out in enumerate(history) if out["sched_wake_ack"]]
     valid = [n + 1 for n, out in enumerate(history) if out["eq_valid"]]
     errors = [n + 1 for n, out in enumerate(history) if out["partner_out_valid"]]
-    assert acks[0] == 4
-    assert valid[0] == 11
-    assert errors[0] == 14
-    assert [out["state"] for out in history[:4]] == [model.WAKING] * 3 + [model.ACTIVE]
+    assert acks[0] == 15
+    assert valid[0] == 22
+    assert errors[0] == 25
+    assert [out["state"] for out in history[:15]] == [model.WAKING] * 14 + [model.ACTIVE]
 
 
 def test_sleep_timeline():
@@ -598,24 +714,24 @@ def test_six_tap_filter_sum():
 
 
 def test_six_tap_drop_limit():
-    assert model.drop_threshold(SIX) == -(13 * ONE + 7 * ONE // 8)
-    assert model.drop_threshold(3) == model.DROP_THRESHOLD == -(14 * ONE + 7 * ONE // 8)
+    assert model.drop_threshold(SIX) == -(13 * ONE + 3 * ONE // 8)
+    assert model.drop_threshold(3) == model.DROP_THRESHOLD == -(14 * ONE + 3 * ONE // 8)
     for qoffset, offset, dropped in ((0, 0, False), (0, -1, True), (0x200, 0, False), (0x200, -1, True)):
         tr = loaded6()
         tr.state = model.ACTIVE
         tr.table_ok = True
         tr.candidate_pitch = NOMINAL
         tr.qoffset = qoffset
-        q = min(0, tr.qoffset_value << 8)
-        tr.pointer = model.drop_threshold(SIX) - q - (10 * NOMINAL - 16 * ONE) + offset
-        strobes, pointer, count, _ = tr.nco_step()
+        tr.pointer = model.drop_threshold(SIX) - (10 * NOMINAL - 16 * ONE) + offset
+        strobes, pointer, count = tr.nco_step()
         assert strobes.dropped == dropped
         assert pointer == tr.pointer + (11 if dropped else 10) * NOMINAL - 16 * ONE
 
-    # Keep lane 0's lowest tap in W0 at the lowest kept pointer less the most negative dp
-    lowest = model.drop_threshold(SIX) - model.DP_LIMIT
-    assert lowest > -14 * ONE
-    assert 16 + math.floor(lowest / ONE) - 2 == 0
+    # Keep lane 0's lowest Q tap in W0 at the lowest kept pointer less the most negative dp and Q offset
+    for taps in (3, SIX):
+        lowest = model.drop_threshold(taps) - model.DP_LIMIT - ONE // 2
+        assert lowest > -(17 - model.half_taps(taps)) * ONE
+        assert 16 + math.floor(lowest / ONE) - model.half_taps(taps) + 1 == 0
 
 
 def test_two_access_load():
@@ -700,7 +816,7 @@ def test_two_access_discard_at_wake_and_resets():
     # Wake, fall asleep again, and find the staged half gone
     tr = loaded6()
     tr.step({}, [("COEF", 7, 0x12345678)])
-    wake(tr, 12)
+    wake(tr, 20)
     assert tr.state == model.ACTIVE and tr.staged is None
     assert tr.step({}, [("COEF", 7, 0x40), ("COEF_HIGH", 7, 0), ("STATUS", 0)])["pslverr"] == [True, True, False]
     assert tr.coefficient_read(7) == (0, True) and tr.coefficient_read(7, high=True) == (0, True)
@@ -745,9 +861,9 @@ def test_two_access_three_tap_map_unchanged():
 def test_six_tap_wake_timeline():
     tr = loaded6()
     tr.step({"sched_wake_req": 1}, [("COEF", 0, 0x40)])
-    history = [tr.step({"sched_wake_req": 1}) for _ in range(14)]
+    history = [tr.step({"sched_wake_req": 1}) for _ in range(30)]
     valid = [n + 1 for n, out in enumerate(history) if out["eq_valid"]]
-    assert valid[0] == 11
+    assert valid[0] == 22
     assert tr.sram[0][0] == coefficients.table_words(SIX)[0]
 
 

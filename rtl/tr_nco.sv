@@ -75,12 +75,11 @@ module tr_nco #(
     return 24'(lowest) & ~24'((longint'(1) << width) - 1);
   endfunction
 
+  // Reduce a count sum modulo 5
+  // Every sum that the selection can take stays below 20 (count and count shift at most 4 each, at most 11 strobes), so two steps cover it.
   function automatic logic [2:0] modulo5(input logic [4:0] value);
     logic [4:0] rest;
     rest = value;
-    if (rest >= 5'd20) begin
-      rest = rest - 5'd20;
-    end
     if (rest >= 5'd10) begin
       rest = rest - 5'd10;
     end

@@ -13,7 +13,7 @@ package tr_bench_env_pkg;
   endclass
 
   class Bench;
-    localparam int LAG = 16;
+    localparam int LAG = 24;
     localparam int HISTORY = 64;
     localparam int WINDOW = 100;
     localparam int APB_TIMEOUT = 200;
@@ -39,9 +39,11 @@ package tr_bench_env_pkg;
     localparam logic [11:0] A_COEF = 12'h400;
     localparam logic [11:0] A_COEF_HIGH = 12'h800;
 
-    typedef enum int {PIN_MIRROR, PIN_DRIVEN, PIN_EMULATED} partner_mode_t;
+    typedef enum int {PIN_MIRROR, PIN_DRIVEN, PIN_SCRIPTED, PIN_EMULATED, PIN_PAIR} partner_mode_t;
 
     virtual tr_bench_if vif;
+    virtual tr_bench_if pair_vif;
+    bit has_pair = 0;
 
     // Run settings
     string test_name = "workload";
@@ -65,6 +67,7 @@ package tr_bench_env_pkg;
     bit partner_wake = 0;
     bit partner_sleep = 0;
     bit partner_rst_n = 1;
+    bit pair_apb = 0;
 
     int errors = 0;
     BenchWatch watches [$];
@@ -75,10 +78,23 @@ package tr_bench_env_pkg;
     longint first_low_edge = -1;
     longint reset_fall_edge = -1;
 
-    // Stop on the first few failures, keep counting the rest
+    // Print the first few failures, keep counting the rest
+    // The checks of the tests and the comparison with the model print up to 30 each, so that a flood of differences at the
+    // ports leaves a test's own verdicts in view.
+    int check_errors = 0;
+    int compare_errors = 0;
+
     function void fail(string text);
       errors++;
-      if (errors <= 30)
+      check_errors++;
+      if (check_errors <= 30)
+        $display("BENCH FAIL: %s", text);
+    endfunction
+
+    function void compare_fail(string text);
+      errors++;
+      compare_errors++;
+      if (compare_errors <= 30)
         $display("BENCH FAIL: %s", text);
     endfunction
 
@@ -286,30 +302,30 @@ package tr_bench_env_pkg;
       if (!want.known)
         return;
       if (want.wake_ack !== seen.wake_ack)
-        fail($sformatf("%s: sched_wake_ack expected %0d, seen %0d", where, want.wake_ack, seen.wake_ack));
+        compare_fail($sformatf("%s: sched_wake_ack expected %0d, seen %0d", where, want.wake_ack, seen.wake_ack));
       if (want.sleep_ack !== seen.sleep_ack)
-        fail($sformatf("%s: sched_sleep_ack expected %0d, seen %0d", where, want.sleep_ack, seen.sleep_ack));
+        compare_fail($sformatf("%s: sched_sleep_ack expected %0d, seen %0d", where, want.sleep_ack, seen.sleep_ack));
       if (!want.eq_known)
         return;
       if (want.eq_valid !== seen.eq_valid)
-        fail($sformatf("%s: eq_valid expected %03h, seen %03h", where, want.eq_valid, seen.eq_valid));
+        compare_fail($sformatf("%s: eq_valid expected %03h, seen %03h", where, want.eq_valid, seen.eq_valid));
       for (int k = 0; k < LANES; k++)
         if (want.eq_valid[k] && seen.eq_valid[k]) begin
           if (want.eq_i[6 * k +: 6] !== seen.eq_i[6 * k +: 6])
-            fail($sformatf("%s: eq_data_i lane %0d expected %0d, seen %0d", where, k,
-                           $signed(want.eq_i[6 * k +: 6]), $signed(seen.eq_i[6 * k +: 6])));
+            compare_fail($sformatf("%s: eq_data_i lane %0d expected %0d, seen %0d", where, k,
+                                   $signed(want.eq_i[6 * k +: 6]), $signed(seen.eq_i[6 * k +: 6])));
           if (want.eq_q[6 * k +: 6] !== seen.eq_q[6 * k +: 6])
-            fail($sformatf("%s: eq_data_q lane %0d expected %0d, seen %0d", where, k,
-                           $signed(want.eq_q[6 * k +: 6]), $signed(seen.eq_q[6 * k +: 6])));
+            compare_fail($sformatf("%s: eq_data_q lane %0d expected %0d, seen %0d", where, k,
+                                   $signed(want.eq_q[6 * k +: 6]), $signed(seen.eq_q[6 * k +: 6])));
         end
       if (want.pout_valid !== seen.pout_valid)
-        fail($sformatf("%s: partner_out_valid expected %0d, seen %0d", where, want.pout_valid, seen.pout_valid));
+        compare_fail($sformatf("%s: partner_out_valid expected %0d, seen %0d", where, want.pout_valid, seen.pout_valid));
       else if (want.pout_valid && want.pout_error !== seen.pout_error)
-        fail($sformatf("%s: partner_out_error (detector error) expected %0d, seen %0d", where,
-                       $signed(want.pout_error), $signed(seen.pout_error)));
+        compare_fail($sformatf("%s: partner_out_error (detector error) expected %0d, seen %0d", where,
+                               $signed(want.pout_error), $signed(seen.pout_error)));
       else if (!want.pout_valid && want.pointer_known && want.pout_error !== seen.pout_error)
-        fail($sformatf("%s: partner_out_error (pointer 23:8) expected %04h, seen %04h", where,
-                       want.pout_error, seen.pout_error));
+        compare_fail($sformatf("%s: partner_out_error (state word) expected %04h, seen %04h", where,
+                               want.pout_error, seen.pout_error));
     endfunction
 
     // Record, step the partner, and step the model LAG edges behind.
@@ -318,8 +334,8 @@ package tr_bench_env_pkg;
       edge_in_t in;
       edge_in_t pin;
       edge_out_t want;
+      edge_out_t none;
       longint m;
-      int observed;
 
       edge_no++;
 
@@ -369,7 +385,7 @@ package tr_bench_env_pkg;
           partner_sync1 = 0;
           partner_sync2 = 0;
         end
-        partner_out = partner.step(edge_no, pin, 0, 0, 0, 0);
+        partner_out = partner.step(edge_no, pin, 0, none, 0, 0, none);
         if (partner_meter_on)
           partner_feed(edge_no, partner_out);
       end
@@ -377,14 +393,16 @@ package tr_bench_env_pkg;
       // Checking model
       m = edge_no - LAG;
       if (m >= 1) begin
-        observed = int'($signed(hout[int'((m + 1) % HISTORY)].pout_error));
-        want = model.step(m, hin[int'(m % HISTORY)], !hout[int'((m + 1) % HISTORY)].pout_valid, observed,
-                          hout[int'((m + 3) % HISTORY)].wake_ack, hout[int'((m + WAKE_CYCLES - 1) % HISTORY)].eq_valid);
+        want = model.step(m, hin[int'(m % HISTORY)], 1, hout[int'((m + 1) % HISTORY)],
+                          hout[int'((m + WAKING_LAST + 1) % HISTORY)].wake_ack,
+                          hout[int'((m + WAKE_CYCLES - 1) % HISTORY)].eq_valid, hout[int'((m + EQ_DEPTH) % HISTORY)]);
         if (model.problems > 0) begin
-          fail($sformatf("model: %s", model.problem));
+          compare_fail($sformatf("model: %s", model.problem));
           model.problems = 0;
         end
         compare(m, want, hout[int'(m % HISTORY)]);
+        if (partner_mode == PIN_EMULATED && in_pair(m))
+          pair_sets_compare(m);
         if (reset_fall_edge >= 0 && m > reset_fall_edge && first_low_edge < 0) begin
           if (!hout[int'(m % HISTORY)].pout_valid && hout[int'(m % HISTORY)].eq_valid == 0 &&
               !hout[int'(m % HISTORY)].wake_ack && !hout[int'(m % HISTORY)].sleep_ack)
@@ -395,6 +413,73 @@ package tr_bench_env_pkg;
         model_edge = m;
       end
     endfunction
+
+    // Pair checks between the design and its partner, from a common wake to the end of that burst
+    // The ports are compared in real time. With the emulated partner the two models' strobe sets are compared as well,
+    // where the design's model has been checked against the ports.
+    longint pair_from = -1;
+    longint pair_to = -1;
+    int pair_sets = 0;
+    int pair_lanes = 0;
+    int pair_mismatches = 0;
+
+    function bit in_pair(longint e);
+      return pair_from >= 0 && e >= pair_from && (pair_to < 0 || e <= pair_to);
+    endfunction
+
+    function void pair_fail(string text);
+      pair_mismatches++;
+      if (pair_mismatches <= 10)
+        fail(text);
+    endfunction
+
+    function void pair_ports_compare();
+      bit [9:0] other;
+      other = partner_mode == PIN_PAIR ? pair_vif.eq_valid : partner_out.eq_valid;
+      if (vif.eq_valid !== other)
+        pair_fail($sformatf("pair edge %0d: eq_valid of the design %03h, of its partner %03h", edge_no, vif.eq_valid, other));
+    endfunction
+
+    function void pair_sets_compare(longint m);
+      int i;
+      i = int'(m % RING);
+      if (model.set_mask[i] == 0 && partner.set_mask[i] == 0)
+        return;
+      pair_sets++;
+      if (model.set_mask[i] != partner.set_mask[i]) begin
+        pair_fail($sformatf("pair set %0d: lanes %03h in the design, %03h in the partner", m, model.set_mask[i],
+                            partner.set_mask[i]));
+        return;
+      end
+      for (int k = 0; k < LANES; k++)
+        if (model.set_mask[i][k]) begin
+          pair_lanes++;
+          if (model.set_pos[i][k] != partner.set_pos[i][k] || model.set_count[i][k] != partner.set_count[i][k])
+            pair_fail($sformatf("pair set %0d lane %0d: the design samples at %0.4f with count %0d, the partner at %0.4f with count %0d",
+                                m, k, model.set_pos[i][k], model.set_count[i][k], partner.set_pos[i][k],
+                                partner.set_count[i][k]));
+        end
+    endfunction
+
+    function void pair_open(longint from);
+      pair_from = from;
+      pair_to = -1;
+      pair_sets = 0;
+      pair_lanes = 0;
+      pair_mismatches = 0;
+    endfunction
+
+    // Close the window after the drain, once the lagging model has passed it
+    task pair_close();
+      pair_to = edge_no + DRAIN_LAST + 2;
+      wait_model(pair_to);
+      note($sformatf("pair from edge %0d to %0d: %0d strobe sets and %0d lanes compared, %0d differences", pair_from,
+                     pair_to, pair_sets, pair_lanes, pair_mismatches));
+      if (partner_mode == PIN_EMULATED && pair_sets == 0)
+        fail("pair: no strobe set compared");
+      pair_from = -1;
+      pair_to = -1;
+    endtask
 
     function void partner_feed(longint n, edge_out_t o);
       int set_index;
@@ -427,6 +512,9 @@ package tr_bench_env_pkg;
       hout[int'(edge_no % HISTORY)].sleep_ack = vif.sched_sleep_ack;
       count_outputs();
       check_quiet();
+      catch_pointer_words();
+      if (in_pair(edge_no))
+        pair_ports_compare();
 
       if (adc_held) begin
         vif.adc_data_i = adc_held_i;
@@ -445,11 +533,64 @@ package tr_bench_env_pkg;
           vif.partner_in_error = drive_pin_error;
           vif.partner_in_valid = drive_pin_valid;
         end
+        PIN_SCRIPTED: begin
+          vif.partner_in_error = scripted_word(edge_no);
+          vif.partner_in_valid = drive_pin_valid;
+        end
         PIN_EMULATED: begin
           vif.partner_in_error = partner_out.pout_error;
           vif.partner_in_valid = partner_out.pout_valid;
         end
+        PIN_PAIR: begin
+          vif.partner_in_error = pair_vif.partner_out_error;
+          vif.partner_in_valid = pair_vif.partner_out_valid;
+        end
       endcase
+
+      // Second instance, where a wrapping bench provides one
+      // Its resets and requests are taken from partner_rst_n, partner_wake and partner_sleep by the wrapping bench, like
+      // the design's own after this edge, because a test may change them after this function has run.
+      if (has_pair) begin
+        pair_vif.adc_data_i = adc_held ? adc_held_i : stim.word(edge_no + 1, 2);
+        pair_vif.adc_data_q = adc_held ? adc_held_q : stim.word(edge_no + 1, 3);
+        pair_vif.partner_in_error = vif.partner_out_error;
+        pair_vif.partner_in_valid = vif.partner_out_valid;
+      end
+    endfunction
+
+    // Scripted partner words of a wake that starts WAKING after edge script_start
+    // The partner registers the word of wake cycle j at edge script_start + 1 + j, and the design samples it one edge later.
+    longint script_start = -100;
+    logic [23:0] script_integ = 24'h666600;
+    bit script_trained = 0;
+    logic [23:0] script_pointer = '0;
+    logic [2:0] script_count = '0;
+
+    function logic [15:0] scripted_word(longint e);
+      case (e - script_start - 1)
+        SEND_INTEGRATOR_LOW: return {2'd1, script_integ[9:0], script_trained, 3'b000};
+        SEND_POINTER_HIGH: return {2'd2, script_pointer[23:10]};
+        SEND_POINTER_LOW: return {2'd3, script_pointer[9:0], script_count, 1'b0};
+        default: return {2'd0, script_integ[23:10]};
+      endcase
+    endfunction
+
+    // Pointer words at the port, a word of type 2 followed by one of type 3
+    longint words_edge = -1;
+    int words_pointer = 0;
+    int words_count = 0;
+    logic [15:0] word_before = '0;
+    bit word_before_state = 0;
+
+    function void catch_pointer_words();
+      if (!vif.partner_out_valid && word_before_state && word_before[15:14] == 2'd2 && vif.partner_out_error[15:14] == 2'd3)
+      begin
+        words_pointer = int'($signed({word_before[13:0], vif.partner_out_error[13:4]}));
+        words_count = vif.partner_out_error[3:1];
+        words_edge = edge_no;
+      end
+      word_before = vif.partner_out_error;
+      word_before_state = !vif.partner_out_valid;
     endfunction
 
     // Count the pclk edges since presetn rose
@@ -722,22 +863,33 @@ package tr_bench_env_pkg;
     endtask
 
     // Write PITCH; the integrator takes {h, 8'h00} clamped to its limits
+    // The model finds the edge from the integrator word on partner_out_error. A write that leaves the word and h as they
+    // were changes only integrator bits that no step uses before the next loop update, so it is applied once done.
     task pitch_write(input int value);
       longint start;
       longint integ;
+      bit visible;
       integ = longint'(value) << 8;
       if (integ < INTEG_LOW)
         integ = INTEG_LOW;
       if (integ > INTEG_HIGH)
         integ = INTEG_HIGH;
+      wait_model(edge_no);
+      visible = integ[23:10] != model.integ[23:10];
+      if (!visible && (integ >> 8) != (model.integ >> 8))
+        fail($sformatf("PITCH write of %06h: h changes, but not the integrator word that shows the edge", value));
       model.pitch_integ = integ;
       model.pitch_value = int'(integ >> 8);
-      model.pitch_pending = 1;
+      model.pitch_pending = visible;
       start = edge_no;
       reg_write(A_PITCH, value);
       wait_model(edge_no + 4);
-      if (model.pitch_pending) begin
-        fail($sformatf("PITCH write of %06h: pointer steps never changed (edges %0d..%0d)", value, start, edge_no));
+      if (!visible) begin
+        model.integ = integ;
+        note($sformatf("PITCH %06h leaves h and the integrator word, applied after the write", value));
+      end
+      else if (model.pitch_pending) begin
+        fail($sformatf("PITCH write of %06h: the integrator word never changed (edges %0d..%0d)", value, start, edge_no));
         model.pitch_pending = 0;
         model.integ = integ;
       end
@@ -824,8 +976,8 @@ package tr_bench_env_pkg;
       int asleep_steps;
       real position;
       asleep_steps = int'(wake_at + 1 - model_edge);
-      model.predict(asleep_steps, model.stride(), 3, stride_next, p_next, count_next);
-      position = 16.0 * real'(wake_at + 4) + real'(p_next) / ONE;
+      model.predict(asleep_steps, model.stride(), WAKING_LAST + 1, stride_next, p_next, count_next);
+      position = 16.0 * real'(wake_at + WAKING_LAST + 2) + real'(p_next) / ONE;
       stim.tau = position - stim.symbol_samples * (0.8 * count_next + phase);
       stim.tau = stim.tau - stim.symbol_samples * $floor(stim.tau / stim.symbol_samples);
     endfunction
@@ -977,7 +1129,7 @@ package tr_bench_env_pkg;
       @(negedge vif.clk_dsp);
       vif.sched_wake_req = 1;
       w = edge_no + 1;
-      r = w + 4 + offset;
+      r = w + WAKING_LAST + 2 + offset;
       guard = 0;
       while (1) begin
         @(negedge vif.clk_dsp);
@@ -1102,7 +1254,7 @@ package tr_bench_env_pkg;
       wait_ack(0, 1, 24, "sleep with wake pending");
       @(negedge vif.clk_dsp);
       vif.sched_sleep_req = 0;
-      wait_ack(1, 1, 12, "wake after drain");
+      wait_ack(1, 1, WAKING_LAST + 8, "wake after drain");
       @(negedge vif.clk_dsp);
       vif.sched_wake_req = 0;
       cycles(100);
@@ -1644,48 +1796,48 @@ package tr_bench_env_pkg;
     endtask
 
     // Burst whose first dropped strobe lies `below` LSB under the drop threshold
-    // With the loop off the pointer falls by exactly 16 - 10 h per cycle. A wake edge and a negative QOFFSET are chosen
-    // so that the threshold sits on the pointer's residue, and the first tested value under it lands at the given depth.
-    // An odd pitch leaves every residue reachable at one LSB, and an even pitch keeps the pointer even, so two LSB.
+    // With the loop off the pointer falls by exactly 16 - 10 h per cycle. The pointer words of a scripted partner with
+    // the higher key place the burst's first pointer on the residue that puts a tested value `below` LSB under the
+    // threshold. The partner's integrator differs from the own one below h, so that the pitch stays as written.
     task drop_at_edge(input int pitch, input int below);
       longint fall;
-      longint wake_at;
-      int p_wake;
-      int count_wake;
-      int q;
+      int target;
+      int partner_p;
+      int p_out;
+      int follows;
       int burst;
-      bit found;
+      step_t s;
       fall = 16 * ONE - 10 * longint'(pitch);
       note($sformatf("burst whose first dropped strobe lies %0d LSB under the threshold, pitch %06h", below, pitch));
-      reg_write(A_CONTROL, 32'h0);
+      reg_write(A_CONTROL, 32'h2);
       pitch_write(pitch);
 
-      // Find a wake edge and the QOFFSET for it
+      // Find the partner pointer of wake cycle 6 that the renormalizing steps up to the first valid set bring there
+      target = DROP_LIMIT - below;
+      while (target < 0)
+        target += int'(fall);
+      partner_p = int'((longint'(target) + SNAPSHOT_STEPS * fall) % pitch);
+      p_out = partner_p;
+      for (int i = 0; i < SNAPSHOT_STEPS; i++) begin
+        s = nco_step(p_out, 0, pitch, 1, 0, 0);
+        p_out = s.p_next;
+      end
+      if (p_out != target) begin
+        fail($sformatf("partner pointer %0d gives %0d at the first valid set, %0d planned", partner_p, p_out, target));
+        return;
+      end
+      note($sformatf("partner pointer %0d LSB in wake cycle 6, first valid pointer %0d LSB", partner_p, target));
       wait_model(edge_no);
-      found = 0;
-      q = 0;
-      for (int lead = 300; lead < 1500 && !found; lead++) begin
-        wake_at = edge_no + lead;
-        model.predict(int'(wake_at + 1 - model_edge), 1, 0, 1, p_wake, count_wake);
-        for (int trial = -1; trial >= -512 && !found; trial--)
-          if ((longint'(p_wake) - DROP_LIMIT + 256 * trial + below) % fall == 0) begin
-            q = trial;
-            found = 1;
-          end
-      end
-      if (!found) begin
-        fail($sformatf("no wake edge and QOFFSET put a tested pointer %0d LSB under the drop threshold", below));
-        return;
-      end
-      note($sformatf("wake at edge %0d with the pointer at %0d LSB, QOFFSET %0d", wake_at, p_wake, q));
-      reg_write(A_QOFFSET, 32'(q) & 32'h3FF);
-      if (edge_no + 1 >= wake_at) begin
-        fail($sformatf("the QOFFSET write ended at edge %0d, past the planned wake at %0d", edge_no, wake_at));
-        return;
-      end
-      while (edge_no + 1 < wake_at)
-        @(negedge vif.clk_dsp);
+      script_integ = {pitch[15:0], 8'h01};
+      script_trained = 1;
+      script_pointer = 24'(partner_p);
+      script_count = 3'd0;
+      drive_pin_valid = 0;
+      partner_mode = PIN_SCRIPTED;
+      follows = model.pointer_follows;
+      @(negedge vif.clk_dsp);
       vif.sched_wake_req = 1;
+      script_start = edge_no + 2;
       wait_ack(1, 1, 40, "wake for the edge drop");
       @(negedge vif.clk_dsp);
       vif.sched_wake_req = 0;
@@ -1700,55 +1852,102 @@ package tr_bench_env_pkg;
       cycles(100);
       sleep_now("sleep after the edge drop");
       wait_model(edge_no);
-      note($sformatf("first drop within %0d cycles, %0d LSB under the threshold, %0d drops", burst, model.first_below,
-                     model.drops));
+      partner_mode = PIN_MIRROR;
+      note($sformatf("first drop within %0d cycles, %0d LSB under the threshold, %0d drops, first valid pointer %0d",
+                     burst, model.first_below, model.drops, model.first_valid_pointer));
+      if (model.pointer_follows != follows + 1)
+        fail("the wake did not take the scripted partner's pointer");
+      else if (model.first_valid_pointer != target)
+        fail($sformatf("the burst started at pointer %0d, %0d planned", model.first_valid_pointer, target));
       if (model.drops == 0 || model.first_below != below)
         fail($sformatf("the first drop lay %0d LSB under the threshold, %0d planned", model.first_below, below));
       expect_read(A_DROPS, model.drops, 32'hFFFF, "DROPS after the edge drop");
       reg_write(A_DROPS, 0);
       reg_write(A_EVENTS, 32'h2);
-      reg_write(A_CONTROL, 32'h2);
     endtask
 
-    // Drive a partner pointer during a wake and check the alignment decision
-    task wake_alignment(input int difference, input bit enable, input bit profile, input string what);
+    // Wake against scripted partner words, then check the decisions and the pointer of the first valid set
+    // The partner's key is the own key plus key_step, with the trained flag set where trained_partner is 1. Its pointer
+    // in wake cycle 6 is the own one plus pointer_step, folded into [0, s), and its count the own one plus count_step.
+    // offset moves the partner's wake, and a partner_in_valid held high makes every word an error.
+    task exchange_case(input bit enable, input bit profile, input int offset, input bit valid_high, input bit trained_partner,
+                       input int key_step, input int pointer_step, input int count_step, input string what);
       longint w;
-      int own;
-      bit expected;
-      int aligned_before;
+      int spacing;
+      int own_p;
+      int own_count;
+      int partner_p;
+      int partner_count;
+      int p_out;
+      int count_out;
+      int takes;
+      int follows;
+      logic [24:0] own_key;
+      logic [24:0] partner_key;
+      bit paired;
+      bit take;
+      bit follow;
+      step_t s;
       reg_write(A_CONTROL, {30'b0, enable, profile});
-      partner_mode = PIN_DRIVEN;
-      drive_pin_valid = 0;
-      aligned_before = model.aligned_edges;
+      drive_pin_valid = valid_high;
+      partner_mode = PIN_SCRIPTED;
+      wait_model(edge_no);
+      takes = model.integrator_takes;
+      follows = model.pointer_follows;
+
+      // Predict the own pointer and count of wake cycle 6 for a request registered at the next edge
       @(negedge vif.clk_dsp);
-      vif.sched_wake_req = 1;
       w = edge_no + 1;
-      while (edge_no < w + 3)
-        @(negedge vif.clk_dsp);
-      own = int'($signed(vif.partner_out_error));
-      drive_pin_error = 16'(own - difference);
-      vif.partner_in_error = drive_pin_error;
-      expected = enable && longint'(difference) * 512 > longint'(profile ? 2 : 1) * model.h_now();
-      wait_ack(1, 1, 8, what);
+      model.predict(int'(w + 1 - model_edge), model.stride(), SEND_POINTER_HIGH, profile ? 2 : 1, own_p, own_count);
+      own_key = {model.trained, model.integ[23:0]};
+      partner_key = own_key + 25'(key_step);
+      if (trained_partner)
+        partner_key[24] = 1'b1;
+      spacing = (profile ? 2 : 1) * int'({8'h06, partner_key[23:8]});
+      partner_p = ((own_p + pointer_step) % spacing + spacing) % spacing;
+      partner_count = ((own_count + count_step) % 5 + 5) % 5;
+      script_integ = partner_key[23:0];
+      script_trained = partner_key[24];
+      script_pointer = 24'(partner_p);
+      script_count = 3'(partner_count);
+      script_start = w + 1 + offset;
+      vif.sched_wake_req = 1;
+      wait_ack(1, 1, 40, what);
       @(negedge vif.clk_dsp);
       vif.sched_wake_req = 0;
-      cycles(30);
-      wait_model(w + 8);
-      note($sformatf("%s: own pointer %0d, partner %0d, half spacing %0d, moved %0d", what, own, own - difference,
-                     (profile ? 2 : 1) * model.h_now() / 512, model.aligned_edges - aligned_before));
-      if ((model.aligned_edges - aligned_before) != int'(expected))
-        fail($sformatf("%s: alignment %0d expected", what, expected));
+      cycles(40);
       sleep_now(what);
-      cycles(20);
+      wait_model(edge_no);
+      partner_mode = PIN_MIRROR;
+
+      // Expected decisions and the pointer that the first valid set uses
+      paired = enable && !valid_high && offset == 0;
+      take = paired && partner_key > own_key;
+      follow = take || (paired && partner_key == own_key &&
+                        {24'(partner_p), 3'(partner_count)} > {24'(own_p), 3'(own_count)});
+      p_out = follow ? partner_p : own_p;
+      for (int i = 0; i < SNAPSHOT_STEPS; i++) begin
+        s = nco_step(p_out, 0, int'({8'h06, take ? partner_key[23:8] : own_key[23:8]}), profile ? 2 : 1, 0, 0);
+        p_out = s.p_next;
+      end
+      note($sformatf("%s: own pointer %0d count %0d, partner %0d count %0d, integrator taken %0d, pointer followed %0d, shift %0d, first valid pointer %0d",
+                     what, own_p, own_count, partner_p, partner_count, model.integrator_takes - takes,
+                     model.pointer_follows - follows, follow ? model.last_shift : 0, model.first_valid_pointer));
+      if (model.integrator_takes - takes != int'(take))
+        fail($sformatf("%s: integrator taken %0d times, %0d expected", what, model.integrator_takes - takes, take));
+      if (model.pointer_follows - follows != int'(follow))
+        fail($sformatf("%s: pointer followed %0d times, %0d expected", what, model.pointer_follows - follows, follow));
+      if (model.first_valid_pointer != p_out)
+        fail($sformatf("%s: first valid set at pointer %0d, %0d expected", what, model.first_valid_pointer, p_out));
+      if (follow && (model.last_shift > 0 || model.last_shift <= -spacing))
+        fail($sformatf("%s: partner shift %0d outside (-s, 0]", what, model.last_shift));
     endtask
 
     task test_partner();
-      int half;
-      int lock;
+      int takes;
       start(1);
       load_table(0, 0, 127);
-      partner.take_tables(model);
-      partner.table_ok[0] = 1;
+      load_table(1, 0, 127);
 
       note("partner_in_valid low through a burst");
       partner_mode = PIN_DRIVEN;
@@ -1765,20 +1964,22 @@ package tr_bench_env_pkg;
       if (lock_window(0) != 0 || worst_span(0) > HOLD_PHASE)
         fail("burst without partner loses lock");
 
-      note("wake alignment against a driven partner pointer");
-      half = model.h_now() / 512;
-      wake_alignment(half + 1, 1, 0, "own ahead by one step more than half a spacing");
-      wake_alignment(half, 1, 0, "own ahead by half a spacing");
-      wake_alignment(-half - 24, 1, 0, "own behind");
-      wake_alignment(half + 24, 0, 0, "PARTNER_EN clear");
-      wake_alignment(half + 300, 1, 0, "own ahead by far");
-      note("wake alignment at 4.5 GBd, where the spacing is two pitches");
-      load_table(1, 0, 127);
-      partner.take_tables(model);
-      partner.table_ok[0] = 1;
+      note("partner exchange against scripted words");
+      exchange_case(1, 0, 0, 0, 1, 1, 700, 2, "trained partner with the higher integrator");
+      exchange_case(1, 0, 0, 0, 0, 0, 5000, 1, "equal keys, partner pointer higher");
+      exchange_case(1, 0, 0, 0, 0, 0, -5000, 4, "equal keys, partner pointer lower");
+      exchange_case(1, 0, 0, 0, 0, 0, 0, 1, "equal keys and pointers, partner count higher");
+      exchange_case(1, 0, 0, 0, 0, -1, 9000, 3, "partner key lower");
+      exchange_case(0, 0, 0, 0, 1, 4096, 9000, 3, "PARTNER_EN clear");
+      exchange_case(1, 0, 1, 0, 1, 4096, 9000, 3, "partner woke one cycle later");
+      exchange_case(1, 0, -1, 0, 1, 4096, 9000, 3, "partner woke one cycle earlier");
+      exchange_case(1, 0, 0, 1, 1, 4096, 9000, 3, "partner_in_valid high");
+      exchange_case(1, 0, 0, 0, 0, 1 << 10, -20000, 0, "partner integrator higher in bits 23:10 alone");
+      note("partner exchange at 4.5 GBd, where the spacing is two pitches");
       stim.symbol_samples = 4.0;
-      wake_alignment(2 * half + 1, 1, 1, "4.5 GBd, own ahead by one step more than half a spacing");
-      wake_alignment(2 * half, 1, 1, "4.5 GBd, own ahead by half a spacing");
+      exchange_case(1, 1, 0, 0, 1, 3, 300000, 4, "4.5 GBd, trained partner ahead");
+      exchange_case(1, 1, 0, 0, 1, 3, -300000, 1, "4.5 GBd, trained partner behind");
+      exchange_case(1, 1, 0, 0, 0, 0, 1, 0, "4.5 GBd, equal keys, partner pointer one LSB higher");
       stim.symbol_samples = 2.0;
       reg_write(A_CONTROL, 32'h2);
 
@@ -1790,60 +1991,79 @@ package tr_bench_env_pkg;
       partner_rst_n = 1;
       partner.take_tables(model);
       cycles(40);
-      partner.table_ok[0] = 1;
       place_stimulus(edge_no + 1, 0.1, 1);
       meter_reset();
       meter_on = 1;
       partner_window_phase.delete();
       partner_meter_on = 1;
-      @(negedge vif.clk_dsp);
-      partner_wake = 1;
-      vif.sched_wake_req = 1;
-      wait_ack(1, 1, 40, "pair wake");
-      @(negedge vif.clk_dsp);
-      vif.sched_wake_req = 0;
-      partner_wake = 0;
+      wake_pair("pair wake");
       cycles(1500);
 
-      note("one-sided partner reset");
-      @(negedge vif.clk_dsp);
-      partner_rst_n = 0;
-      partner_fell = 1;
-      cycles(16);
-      partner_rst_n = 1;
-      cycles(4);
-      partner.take_tables(model);
-      partner.table_ok[0] = 1;
-      cycles(100);
-      partner_wake = 1;
-      cycles(8);
-      partner_wake = 0;
-      for (int i = 0; i < 5; i++) begin
-        cycles(1000);
-        note($sformatf("cycle %0d after the partner's wake", (i + 1) * 1000));
-      end
-
-      note("one-sided partner sleep");
+      note("one-sided partner sleep and a wake of the partner alone");
       partner_sleep = 1;
       cycles(24);
       partner_sleep = 0;
       cycles(300);
       partner_wake = 1;
-      cycles(8);
+      cycles(16);
       partner_wake = 0;
-      cycles(600);
-      sleep_now("pair sleep");
+      cycles(1000);
+      sleep_pair("pair sleep");
+
+      note("one-sided partner reset while both sleep, then a common wake");
+      @(negedge vif.clk_dsp);
+      partner_rst_n = 0;
+      partner_fell = 1;
+      cycles(DSP_RESET_CYCLES);
+      partner_rst_n = 1;
+      cycles(4);
+      partner.take_tables(model);
+      cycles(100);
       wait_model(edge_no);
+      takes = partner.integrator_takes;
+      wake_pair("pair wake after the partner's reset");
+      pair_open(wake_edge);
+      for (int i = 0; i < 2; i++) begin
+        cycles(1000);
+        note($sformatf("cycle %0d after the common wake", (i + 1) * 1000));
+      end
+      sleep_pair("last pair sleep");
+      pair_close();
       meter_on = 0;
       partner_meter_on = 0;
       meter_print("dut");
       for (int i = 0; i < partner_window_phase.size(); i += 5)
         $display("  partner block %0d: mean phase %0.3f", i, partner_window_phase[i]);
       if (worst_span(0) > HOLD_PHASE)
-        fail($sformatf("dut loses lock while the partner resets, block phase %0.3f", worst_span(0)));
-      for (int i = 56; i < partner_window_phase.size(); i++)
-        if (magnitude(partner_window_phase[i]) > 0.1)
-          fail($sformatf("emulated partner still %0.3f symbol off in block %0d", partner_window_phase[i], i));
+        fail($sformatf("dut loses lock beside its partner, block phase %0.3f", worst_span(0)));
+      if (partner.integrator_takes != takes + 1)
+        fail("the reset partner did not take the design's integrator at the common wake");
+      partner_mode = PIN_MIRROR;
+    endtask
+
+    // Wake or sleep the design and its partner at the same edge
+    task wake_pair(input string what);
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 1;
+      partner_wake = 1;
+      wake_edge = edge_no + 1;
+      wait_ack(1, 1, 40, what);
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 0;
+      partner_wake = 0;
+      wait_ack(1, 0, 8, what);
+    endtask
+
+    task sleep_pair(input string what);
+      @(negedge vif.clk_dsp);
+      vif.sched_sleep_req = 1;
+      partner_sleep = 1;
+      sleep_edge = edge_no + 1;
+      wait_ack(0, 1, 40, what);
+      @(negedge vif.clk_dsp);
+      vif.sched_sleep_req = 0;
+      partner_sleep = 0;
+      wait_ack(0, 0, 8, what);
     endtask
 
     task test_sleepskip();
@@ -2225,6 +2445,310 @@ package tr_bench_env_pkg;
       expect_word(0, 16, other, "other macro after the sweep");
     endtask
 
+    // Refused accesses with rst_dsp_n falling while the answer crosses back
+    // Each access starts in ACTIVE, where the first five kinds are refused, and rst_dsp_n falls 20 to 40 ns after its
+    // setup edge. The bursts run without tables, since the state alone decides the refusal. A served read must end with
+    // PSLVERR and data 0, or OKAY with the value it read.
+    task test_refused_reset();
+      localparam int OFFSETS = 12;
+      localparam logic [31:0] Q_MARK = 32'h155;
+      string kinds [7] = '{"CONTROL write", "PITCH write", "COEF read", "COEF write", "COEF_SEL index 20", "STATUS read",
+                           "QOFFSET read"};
+      logic [11:0] addresses [7] = '{A_CONTROL, A_PITCH, A_COEF, A_COEF, A_COEF_SEL, A_STATUS, A_QOFFSET};
+      bit writes [7] = '{1, 1, 0, 1, 1, 0, 0};
+      logic [31:0] data [7] = '{32'h1, 32'h063400, 32'h0, 32'h0102_0304, 32'd20, 32'h0, 32'h0};
+      logic [31:0] served [7] = '{32'h0, 32'h0, 32'h0, 32'h0, 32'h0, 32'h2, Q_MARK};
+      logic [31:0] r;
+      bit err;
+      bit done;
+      real offset;
+      int attempts;
+      string outcomes;
+      start(1);
+      note("refused and served accesses with rst_dsp_n falling 20 to 40 ns after the setup edge");
+      for (int kind = 0; kind < 7; kind++) begin
+        outcomes = "";
+        for (int i = 0; i < OFFSETS; i++) begin
+          offset = 20.0 + 20.0 * real'(i) / real'(OFFSETS - 1);
+          wake_up($sformatf("%s, offset %0.1f ns", kinds[kind], offset));
+          if (kind == 6)
+            reg_write(A_QOFFSET, Q_MARK);
+          fork
+            apb_access(writes[kind], addresses[kind], data[kind], 4'hF, r, err, done);
+            begin
+              @(posedge vif.apb_psel);
+              @(posedge vif.pclk);
+              #(offset);
+              vif.rst_dsp_n = 0;
+              partner_rst_n = 0;
+            end
+          join
+          cycles(DSP_RESET_CYCLES);
+          @(negedge vif.clk_dsp);
+          vif.rst_dsp_n = 1;
+          partner_rst_n = 1;
+          coef_sel = 32'h100;
+          next_phase = '{-1, -1};
+          outcomes = {outcomes, !done ? "-" : err ? "E" : "O"};
+          if (!done)
+            fail($sformatf("%s with rst_dsp_n falling %0.1f ns after the setup edge: no pready", kinds[kind], offset));
+          else if (kind < 5 && !err)
+            fail($sformatf("%s in ACTIVE with rst_dsp_n falling %0.1f ns after the setup edge: ended OKAY, PSLVERR expected",
+                           kinds[kind], offset));
+          else if (err && r !== 32'h0)
+            fail($sformatf("%s with rst_dsp_n falling %0.1f ns after the setup edge: PSLVERR with read data %08h, 0 expected",
+                           kinds[kind], offset, r));
+          else if (!err && !writes[kind] && r !== served[kind])
+            fail($sformatf("%s with rst_dsp_n falling %0.1f ns after the setup edge: served with %08h, %08h expected",
+                           kinds[kind], offset, r, served[kind]));
+          read_until_served(A_STATUS, r, attempts, "STATUS after the reset");
+          if ((r & 32'h1F) !== 32'h0)
+            fail($sformatf("STATUS %08h after the reset, 0 expected", r));
+        end
+        note($sformatf("%s by offset from 20 to 40 ns, E for PSLVERR and O for OKAY: %s", kinds[kind], outcomes));
+      end
+    endtask
+
+    // QOFFSET write during a burst; the model finds the edge that it lands at from the Q samples
+    int q_writes = 0;
+
+    task qoffset_live(input logic [9:0] value);
+      logic [31:0] r;
+      bit err;
+      bit done;
+      int entry;
+      model.q_queue.push_back(int'($signed(value)));
+      model.q_deadline.push_back(64'h7FFF_FFFF_FFFF_FFFF);
+      entry = q_writes;
+      q_writes++;
+      apb_access(1, A_QOFFSET, {22'h0, value}, 4'hF, r, err, done);
+      if (!done || err)
+        fail($sformatf("QOFFSET write of %03h during a burst ended with %s", value, outcome_name(done, err)));
+      if (entry - model.q_taken >= 0 && entry - model.q_taken < model.q_deadline.size())
+        model.q_deadline[entry - model.q_taken] = edge_no;
+    endtask
+
+    // QOFFSET toggled between -0.5 and 0 while the pointer sits at the drop threshold
+    task test_qoffset_drop();
+      int first_taken;
+      start(0);
+      load_table(0, 0, 127);
+      reg_write(A_CONTROL, 32'h0);
+      reg_write(A_QOFFSET, 32'h0);
+      pitch_write(24'h063333);
+      model.min_start = '{99, 99};
+      model.lowest_pointer = 99 * ONE;
+      wait_model(edge_no);
+      first_taken = model.q_taken;
+      q_writes = model.q_taken;
+      model.drops = 0;
+      wake_up("burst at the drop threshold");
+      cycles(200);
+      note("QOFFSET between -0.5 and 0, with 0 to 9 cycles after each write");
+      for (int i = 0; i < 60; i++) begin
+        qoffset_live(10'h200);
+        cycles((seed * 7 + i * 3) % 10);
+        qoffset_live(10'h000);
+        cycles((seed * 5 + i * 7) % 10);
+      end
+      cycles(100);
+      sleep_now("sleep after the QOFFSET writes");
+      wait_model(edge_no);
+      note($sformatf("%0d QOFFSET writes, %0d placed by the Q samples, %0d drops, lowest valid pointer %0.3f, lowest lane 0 start I %0d Q %0d",
+                     model.q_taken - first_taken, model.q_landings, model.drops, real'(model.lowest_pointer) / ONE,
+                     model.min_start[0], model.min_start[1]));
+      if (model.q_taken - first_taken != 120)
+        fail($sformatf("the model took %0d of 120 QOFFSET writes", model.q_taken - first_taken));
+      if (model.q_landings < 60)
+        fail($sformatf("only %0d QOFFSET writes were placed by the Q samples", model.q_landings));
+      if (model.drops < 100)
+        fail($sformatf("only %0d strobes dropped, the pointer did not sit at the threshold", model.drops));
+      if (model.lowest_pointer < OVERFLOW_LIMIT + ONE / 2)
+        fail($sformatf("a valid set used pointer %0.3f, below P + 1/2", real'(model.lowest_pointer) / ONE));
+      if (model.min_start[1] != 0)
+        fail($sformatf("lane 0 Q reached start %0d, the test must reach window index 0", model.min_start[1]));
+      expect_read(A_DROPS, model.drops, 32'hFFFF, "DROPS after the QOFFSET writes");
+      reg_write(A_QOFFSET, 32'h0);
+    endtask
+
+    // Pointer of wake cycle 6, as the last state words of types 2 and 3 after edge `from` showed it at the port
+    function bit pointer_words(longint from, output int pointer, output int count_value);
+      pointer = words_pointer;
+      count_value = words_count;
+      return words_edge > from;
+    endfunction
+
+    // Wake raised during DRAIN after a burst held at the drop threshold
+    // The sleep request falls at the edge that shows the sleep acknowledge, and the wake request stays high until its own.
+    task drain_wake(input bit profile, input bit enable, input int partner, input string what);
+      longint from;
+      int pointer;
+      int count_value;
+      int spacing;
+      int follows;
+      reg_write(A_CONTROL, {30'b0, enable, profile});
+      stim.symbol_samples = profile ? 4.0 : 2.0;
+      wake_up({what, ", first burst"});
+      cycles(200);
+      wait_model(edge_no);
+      if (model.drops == 0)
+        fail($sformatf("%s: no strobe dropped before the sleep", what));
+      note($sformatf("%s: pointer %0.3f samples, %0d drops, sleep with a wake raised in DRAIN", what,
+                     real'(model.p) / ONE, model.drops));
+
+      // Scripted partner words for the second wake
+      spacing = (profile ? 2 : 1) * model.h_now();
+      follows = model.pointer_follows;
+      drive_pin_valid = 0;
+      script_integ = model.integ[23:0] + 24'd1;
+      script_trained = 1;
+      script_count = 3'd2;
+      if (partner != -1) begin
+        partner_mode = PIN_SCRIPTED;
+        script_pointer = 24'(partner < 0 ? 0 : partner);
+      end
+      @(negedge vif.clk_dsp);
+      vif.sched_sleep_req = 1;
+      cycles(4);
+      vif.sched_wake_req = 1;
+      while (vif.sched_sleep_ack !== 1'b1)
+        @(negedge vif.clk_dsp);
+      vif.sched_sleep_req = 0;
+      from = edge_no;
+
+      // The controller registers the wake alone at the next edge and starts WAKING one edge later
+      script_start = edge_no + 2 + (partner == -2 ? 1 : 0);
+      wait_ack(1, 1, 40, what);
+      @(negedge vif.clk_dsp);
+      vif.sched_wake_req = 0;
+      cycles(100);
+      sleep_now(what);
+      wait_model(edge_no);
+      partner_mode = PIN_MIRROR;
+      note($sformatf("%s: second burst from pointer %0.3f samples, lowest valid pointer %0.3f, partner pointer taken %0d",
+                     what, real'(model.first_valid_pointer) / ONE, real'(model.lowest_pointer) / ONE,
+                     model.pointer_follows - follows));
+      if (pointer_words(from, pointer, count_value))
+        note($sformatf("%s: pointer words of wake cycle 6 show %0.3f samples, count %0d", what, real'(pointer) / ONE,
+                       count_value));
+      if (!pointer_words(from, pointer, count_value))
+        fail($sformatf("%s: no pointer words of types 2 and 3 in the wake after DRAIN", what));
+      else if (pointer < 0 || pointer >= spacing)
+        fail($sformatf("%s: the pointer words show %0.3f samples in wake cycle 6, outside [0, %0.3f)", what,
+                       real'(pointer) / ONE, real'(spacing) / ONE));
+      if (model.first_valid_pointer < 0 || model.first_valid_pointer >= spacing)
+        fail($sformatf("%s: the burst starts at pointer %0.3f samples, outside [0, %0.3f)", what,
+                       real'(model.first_valid_pointer) / ONE, real'(spacing) / ONE));
+      if (model.lowest_pointer < OVERFLOW_LIMIT + ONE / 2)
+        fail($sformatf("%s: a valid set used pointer %0.3f, below P + 1/2", what, real'(model.lowest_pointer) / ONE));
+      if ((model.pointer_follows - follows) != int'(partner >= 0 && enable))
+        fail($sformatf("%s: partner pointer taken %0d times, %0d expected", what, model.pointer_follows - follows,
+                       partner >= 0 && enable));
+      model.lowest_pointer = 99 * ONE;
+    endtask
+
+    task test_drain_wake();
+      start(0);
+      load_table(0, 0, 127);
+      load_table(1, 0, 127);
+      pitch_write(24'h063334);
+      model.lowest_pointer = 99 * ONE;
+      note("wake raised in DRAIN, PARTNER_EN clear");
+      drain_wake(0, 0, -1, "9 GBd");
+      drain_wake(1, 0, -1, "4.5 GBd");
+      note("wake raised in DRAIN with PARTNER_EN set");
+      drain_wake(0, 1, -2, "9 GBd, partner words one cycle late");
+      drain_wake(0, 1, 0, "9 GBd, partner pointer 0 with the higher key");
+      drain_wake(1, 1, 1, "4.5 GBd, partner pointer one LSB with the higher key");
+      drain_wake(1, 1, 2 * 24'h063334 - 1, "4.5 GBd, partner pointer one LSB below a spacing");
+      expect_read(A_EVENTS, 32'h2, 32'h3, "EVENTS after the bursts at the threshold");
+    endtask
+
+    // Assert rst_dsp_n on the design alone, with its partner running on
+    task one_sided_reset(input string what);
+      note($sformatf("%s: rst_dsp_n on the design alone", what));
+      @(negedge vif.clk_dsp);
+      vif.rst_dsp_n = 0;
+      cycles(DSP_RESET_CYCLES + 4);
+      @(negedge vif.clk_dsp);
+      vif.rst_dsp_n = 1;
+      coef_sel = 32'h100;
+      next_phase = '{-1, -1};
+      repeat (8) @(negedge vif.pclk);
+    endtask
+
+    // Partner for the pair tests: a second instance where a wrapping bench provides one, else the emulated model
+    // Wait one cycle first, since a wrapping bench joins at time 0.
+    task pair_setup(input bit profile, input string what);
+      @(negedge vif.clk_dsp);
+      partner_mode = has_pair ? PIN_PAIR : PIN_EMULATED;
+      pair_apb = 1;
+      note($sformatf("%s: the partner is %s", what, partner_mode == PIN_PAIR ? "a second instance" : "the emulated model"));
+      start(1);
+      load_table(profile, 0, 127);
+      reg_write(A_CONTROL, {30'b0, 1'b1, profile});
+      partner.take_tables(model);
+      partner.profile_reg = profile;
+      partner.partner_en = 1;
+    endtask
+
+    // Burst of the pair with the pair checks open
+    task pair_burst(input int length, input string what);
+      wake_pair(what);
+      pair_open(wake_edge);
+      cycles(length);
+      sleep_pair(what);
+      pair_close();
+    endtask
+
+    // Two instances joined at the partner bus; the design alone is reset between two bursts, then both wake together
+    task test_pair_reset();
+      int takes;
+      int follows;
+      stim.symbol_samples = 4.0 / (1.0 + 10e-6);
+      stim.beta = 0.35;
+      stim.amplitude = 11.0;
+      stim.noise = 1.0;
+      stim.build();
+      pair_setup(1, "one-sided reset");
+      place_stimulus(edge_no + 1, 0.0, 2);
+      pair_burst(3000, "first pair burst");
+      one_sided_reset("between the bursts");
+      pair_apb = 0;
+      note("tables and CONTROL reloaded in the design alone");
+      load_table(1, 0, 127);
+      reg_write(A_CONTROL, 32'h3);
+      pair_apb = 1;
+      wait_model(edge_no);
+      takes = model.integrator_takes;
+      follows = model.pointer_follows;
+      pair_burst(4000, "pair burst after the one-sided reset");
+      note($sformatf("the design took its partner's integrator %0d times and its pointer %0d times, shift %0.4f samples, count shift %0d",
+                     model.integrator_takes - takes, model.pointer_follows - follows, real'(model.last_shift) / ONE,
+                     model.last_count_shift));
+      if (model.integrator_takes - takes != 1 || model.pointer_follows - follows != 1)
+        fail("the reset design did not take its partner's state at the common wake");
+      partner_mode = PIN_MIRROR;
+    endtask
+
+    // Relock bursts of the pair, with the symbol timing moved to a new phase in each sleep gap
+    task test_pair_relock();
+      int gap;
+      stim.symbol_samples = 2.0 * (1.0 + 16e-6);
+      stim.beta = 0.2;
+      stim.noise = 1.0;
+      stim.build();
+      pair_setup(0, "relock bursts");
+      for (int burst = 0; burst < 4; burst++) begin
+        pair_burst(3000, $sformatf("relock burst %0d", burst));
+        gap = 200 + (seed * 131 + burst * 97) % 300;
+        stim.tau += stim.symbol_samples * real'((seed * 37 + burst * 53) % 100) / 100.0;
+        note($sformatf("sleep gap of %0d cycles, symbol timing moved to tau %0.3f samples", gap, stim.tau));
+        cycles(gap);
+      end
+      partner_mode = PIN_MIRROR;
+    endtask
+
     // Clock control, and ADC words held in place of the stimulus
     bit func_clocks_held = 0;
     bit scan_clock_on = 0;
@@ -2461,21 +2985,69 @@ package tr_bench_env_pkg;
       return 1;
     endfunction
 
+    // Put the bench back to its defaults ahead of each test of a list
+    function void prepare();
+      partner_mode = PIN_MIRROR;
+      drive_pin_valid = 0;
+      drive_pin_error = '0;
+      partner_wake = 0;
+      partner_sleep = 0;
+      pair_apb = 0;
+      script_start = -100;
+      meter_on = 0;
+      partner_meter_on = 0;
+      count_valid = 0;
+      quiet_on = 0;
+      adc_held = 0;
+      staged_valid = 0;
+      coef_sel = 32'h100;
+      next_phase = '{-1, -1};
+      stim.symbol_samples = 2.0;
+      stim.tau = 0.0;
+      stim.amplitude = 15.8;
+      stim.beta = 0.2;
+      stim.noise = 0.0;
+      stim.build();
+      model.wake_may_wait = 0;
+      model.table_follows = 0;
+      model.profile_follows = 0;
+    endfunction
+
+    // Run each test of a comma-separated list in turn
     task run_test();
-      case (test_name)
-        "workload": test_workload();
-        "relock9": relock(0, rate_ppm < 0.0 ? 40.0 : rate_ppm, relock_phase, 6000, preset);
-        "relock45": relock(1, rate_ppm < 0.0 ? 20.0 : rate_ppm, relock_phase, 6000, preset);
-        "wake": test_wake();
-        "loads": test_loads();
-        "backlog": test_backlog();
-        "partner": test_partner();
-        "sleepskip": test_sleepskip();
-        "resets": test_resets();
-        "resetsweep": test_resetsweep();
-        "clocks": test_clocks();
-        default: fail($sformatf("unknown test %s", test_name));
-      endcase
+      string names [$];
+      int first;
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          names.push_back(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
+      foreach (names[i]) begin
+        if (i > 0) begin
+          note($sformatf("next test: %s", names[i]));
+          prepare();
+        end
+        case (names[i])
+          "workload": test_workload();
+          "relock9": relock(0, rate_ppm < 0.0 ? 40.0 : rate_ppm, relock_phase, 6000, preset);
+          "relock45": relock(1, rate_ppm < 0.0 ? 20.0 : rate_ppm, relock_phase, 6000, preset);
+          "wake": test_wake();
+          "loads": test_loads();
+          "backlog": test_backlog();
+          "partner": test_partner();
+          "sleepskip": test_sleepskip();
+          "resets": test_resets();
+          "resetsweep": test_resetsweep();
+          "clocks": test_clocks();
+          "refusedreset": test_refused_reset();
+          "qoffsetdrop": test_qoffset_drop();
+          "drainwake": test_drain_wake();
+          "pairreset": test_pair_reset();
+          "pairrelock": test_pair_relock();
+          default: fail($sformatf("unknown test %s", names[i]));
+        endcase
+      end
     endtask
 
   endclass

@@ -27,9 +27,10 @@ package tr_bench_pkg;
   localparam longint INTEG_LOW = 64'h06333334;
   localparam longint INTEG_HIGH = 64'h06999999;
 
-  // Taps below and above a strobe, drop threshold and coefficient word
+  // Taps below and above a strobe, drop threshold, overflow limit and coefficient word
   localparam int HALF = (TAPS + 1) / 2;
-  localparam int DROP_LIMIT = -((17 - HALF) * ONE - ONE / 8);
+  localparam int DROP_LIMIT = -((17 - HALF) * ONE - 5 * ONE / 8);
+  localparam int OVERFLOW_LIMIT = -(17 - HALF) * ONE;
   localparam int WORD_BITS = 8 * TAPS;
   localparam logic [63:0] WORD_MASK = (64'h1 << WORD_BITS) - 64'h1;
   localparam bit TWO_HALVES = TAPS > 4;
@@ -39,7 +40,20 @@ package tr_bench_pkg;
   localparam int EQ_DEPTH = 4 + FILTER_STAGES;
   localparam int ERROR_DEPTH = 7 + FILTER_STAGES;
   localparam int LOOP_DEPTH = 9 + FILTER_STAGES;
-  localparam int WAKE_CYCLES = 9 + FILTER_STAGES;
+  localparam int WAKE_CYCLES = 20 + FILTER_STAGES;
+
+  // Controller counts and the wake cycles of the partner exchange
+  localparam int WAKING_LAST = 13;
+  localparam int DRAIN_LAST = 15;
+  localparam int SEND_INTEGRATOR_LOW = 1;
+  localparam int TAKE_INTEGRATOR = 3;
+  localparam int SEND_POINTER_HIGH = 6;
+  localparam int SEND_POINTER_LOW = 7;
+  localparam int TAKE_POINTER = 9;
+  localparam int SHIFT_STEP = 11;
+
+  // NCO steps from the pointer that the pointer words carry to the pointer of the first valid set
+  localparam int SNAPSHOT_STEPS = WAKING_LAST + 1 - SEND_POINTER_HIGH;
 
   localparam int WEIGHT [5] = '{0, -61, -38, 38, 61};
 
@@ -87,7 +101,6 @@ package tr_bench_pkg;
     bit skip;
     bit drop;
     longint below;
-    bit aligned;
   } step_t;
 
   function automatic int wrap24(longint v);
@@ -115,13 +128,14 @@ package tr_bench_pkg;
   endfunction
 
   // NCO step
-  function automatic step_t nco_step(int p, int dp, int h, int stride, bit asleep, int q,
-                                     bit align, int own16, int partner16);
+  // A set that is not marked valid renormalizes, a valid one drops below the threshold. shift is the partner shift, zero
+  // outside the shift step of a wake.
+  function automatic step_t nco_step(int p, int dp, int h, int stride, bit valid, int shift);
     int c [13];
     int k_last;
     step_t r;
     for (int k = 0; k <= 12; k++)
-      c[k] = wrap24(longint'(p) + dp + longint'(k) * h - 16 * ONE);
+      c[k] = wrap24(longint'(p) + dp + shift + longint'(k) * h - 16 * ONE);
     k_last = 10;
     for (int k = 0; k < 10; k += stride)
       if (c[k] >= 0 && k_last == 10)
@@ -132,27 +146,20 @@ package tr_bench_pkg;
     r.skip = 0;
     r.drop = 0;
     r.below = 0;
-    r.aligned = 0;
     if (k_last == 10) begin
-      if (asleep) begin
+      if (!valid) begin
         if (c[10] < 0) begin
           r.p_next = c[10 + stride];
           r.taken++;
           r.skip = 1;
         end
       end
-      else if (longint'(c[10]) + (q < 0 ? q * 256 : 0) < DROP_LIMIT) begin
+      else if (c[10] < DROP_LIMIT) begin
         r.p_next = c[10 + stride];
         r.taken++;
         r.drop = 1;
-        r.below = DROP_LIMIT - (longint'(c[10]) + (q < 0 ? q * 256 : 0));
+        r.below = DROP_LIMIT - longint'(c[10]);
       end
-    end
-    if (align && !r.skip && !r.drop && k_last >= stride && (longint'(own16) - partner16) * 256 > (longint'(stride) * h) / 2) begin
-      r.p_next = c[k_last - stride];
-      r.taken--;
-      r.lanes = k_last - stride;
-      r.aligned = 1;
     end
     return r;
   endfunction
@@ -163,6 +170,7 @@ package tr_bench_pkg;
     real tau;
     real amplitude;
     real beta;
+    real noise;
     int seed;
     real pulse [];
     localparam int SPAN = 8;
@@ -175,6 +183,7 @@ package tr_bench_pkg;
       // Put the 0.999 quantile of the samples at full scale
       amplitude = 15.8;
       beta = 0.2;
+      noise = 0.0;
       build();
     endfunction
 
@@ -198,13 +207,29 @@ package tr_bench_pkg;
       end
     endfunction
 
-    function bit symbol_bit(longint j, int stream);
+    function longint unsigned mix(longint j, int stream);
       longint unsigned z;
       z = longint'(j) * 64'h9E3779B97F4A7C15 + longint'(seed) * 64'hBF58476D1CE4E5B9 + longint'(stream) * 64'h94D049BB133111EB;
       z = (z ^ (z >> 30)) * 64'hBF58476D1CE4E5B9;
       z = (z ^ (z >> 27)) * 64'h94D049BB133111EB;
-      z = z ^ (z >> 31);
+      return z ^ (z >> 31);
+    endfunction
+
+    function bit symbol_bit(longint j, int stream);
+      longint unsigned z;
+      z = mix(j, stream);
       return z[17];
+    endfunction
+
+    // Gaussian noise of unit variance for sample i, by Box-Muller from two hashed uniforms
+    function real gaussian(longint i, int stream);
+      longint unsigned z;
+      real u1;
+      real u2;
+      z = mix(i, stream + 16);
+      u1 = (real'(z[63:32]) + 1.0) / 4294967297.0;
+      u2 = real'(z[31:0]) / 4294967296.0;
+      return $sqrt(-2.0 * $ln(u1)) * $cos(2.0 * 3.141592653589793 * u2);
     endfunction
 
     function real level(longint j, int stream);
@@ -224,6 +249,8 @@ package tr_bench_pkg;
         if (index >= 0 && index <= 2 * SPAN * STEPS)
           x += level(j, stream) * pulse[index];
       end
+      if (noise > 0.0)
+        x += noise * gaussian(i, stream);
       index = int'($floor(x + 0.5));
       if (index > 31)
         index = 31;
@@ -281,7 +308,6 @@ package tr_bench_pkg;
     bit sleep_ack;
     bit prof;
     bit table_latched;
-    bit align_armed;
     bit gate_open;
     int wake_wait;
     int wake_waited;
@@ -299,14 +325,33 @@ package tr_bench_pkg;
     bit u_valid;
     int u;
     bit pin_valid;
-    int pin_error;
+    logic [15:0] pin_word;
+    bit pin_earlier_valid;
+    logic [15:0] pin_earlier;
     int reset_edges;
 
-    // A PITCH write lands at an edge that only the pointer shows, so the model tries both pitches
+    // Partner exchange
+    bit trained;
+    bit follow;
+    bit follow_tie;
+    bit paired;
+    int snap_p;
+    int snap_count;
+    int held_shift;
+    int held_count_shift;
+
+    // A PITCH write lands at an edge that only the integrator word shows, so the model waits for that word
     bit pitch_pending;
     int pitch_value;
     longint pitch_integ;
     int pitch_applied_edge;
+
+    // A QOFFSET write in a burst lands at an edge that only the Q samples show, so the model tries the next value at each
+    // valid set. Once the edge after which the bench saw the write end has passed, the value stands.
+    int q_queue [$];
+    longint q_deadline [$];
+    int q_landings;
+    int q_taken;
 
     // Window words after each edge
     logic [95:0] a_i [3];
@@ -322,11 +367,18 @@ package tr_bench_pkg;
     bit set_error_valid [RING];
     real set_pos [RING][LANES];
     int set_count [RING][LANES];
+    int set_pointer [RING];
 
     // Statistics
     int skips;
     int min_start [2];
-    int aligned_edges;
+    int lowest_pointer;
+    int integrator_takes;
+    int pointer_follows;
+    int last_shift;
+    int last_count_shift;
+    longint first_valid_edge;
+    int first_valid_pointer;
 
     // Problems the model itself finds
     string problem;
@@ -345,9 +397,17 @@ package tr_bench_pkg;
       table_follows = 0;
       profile_follows = 0;
       pitch_pending = 0;
+      q_landings = 0;
+      q_taken = 0;
       skips = 0;
       min_start = '{99, 99};
-      aligned_edges = 0;
+      lowest_pointer = 99 * ONE;
+      integrator_takes = 0;
+      pointer_follows = 0;
+      last_shift = 0;
+      last_count_shift = 0;
+      first_valid_edge = -1;
+      first_valid_pointer = 0;
       first_below = 0;
       reset_edges = -3;
       registers_reset();
@@ -356,6 +416,9 @@ package tr_bench_pkg;
 
     function void registers_reset();
       q = 0;
+      q_taken += q_queue.size();
+      q_queue.delete();
+      q_deadline.delete();
       partner_en = 1;
       gain_kp = reset_kp;
       gain_ki = reset_ki;
@@ -376,7 +439,6 @@ package tr_bench_pkg;
       sleep_ack = 0;
       prof = 0;
       table_latched = 0;
-      align_armed = 0;
       gate_open = 1;
       wake_wait = 0;
       p = 0;
@@ -388,7 +450,17 @@ package tr_bench_pkg;
       u_valid = 0;
       u = 0;
       pin_valid = 0;
-      pin_error = 0;
+      pin_word = '0;
+      pin_earlier_valid = 0;
+      pin_earlier = '0;
+      trained = 0;
+      follow = 0;
+      follow_tie = 0;
+      paired = 0;
+      snap_p = 0;
+      snap_count = 0;
+      held_shift = 0;
+      held_count_shift = 0;
       for (int k = 0; k < 3; k++) begin
         a_i[k] = '0;
         a_q[k] = '0;
@@ -416,8 +488,13 @@ package tr_bench_pkg;
       return int'(integ >> 8);
     endfunction
 
-    // Lane filter output
-    function int filter(int position, int macro, int lane, bit profile, longint n);
+    // Wake cycle of the current state, or -1 outside WAKING
+    function int wake_cycle();
+      return st == WAKING ? st_count : -1;
+    endfunction
+
+    // Lane filter output; quiet leaves the statistics and problems alone
+    function int filter(int position, int macro, int lane, bit profile, longint n, bit quiet = 0);
       int whole;
       int phase;
       int start;
@@ -430,9 +507,9 @@ package tr_bench_pkg;
       whole = position >>> FRAC;
       phase = (position >> 11) & 127;
       start = 16 + whole - HALF + 1;
-      if (lane == 0 && start < min_start[macro >= 10])
+      if (!quiet && lane == 0 && start < min_start[macro >= 10])
         min_start[macro >= 10] = start;
-      if (start < first_start(lane) || start > last_start(lane))
+      if (!quiet && (start < first_start(lane) || start > last_start(lane)))
         flag($sformatf("%s edge %0d lane %0d macro %0d: valid strobe at %0d needs start %0d outside %0d..%0d",
                        name, n, lane, macro, position, start, first_start(lane), last_start(lane)));
       if (start < 0)
@@ -440,7 +517,7 @@ package tr_bench_pkg;
       if (start > 48 - TAPS)
         start = 48 - TAPS;
       address = profile * 128 + phase;
-      if (!sram_known[macro][address])
+      if (!quiet && !sram_known[macro][address])
         flag($sformatf("%s edge %0d: valid strobe reads unloaded word %0d of macro %0d", name, n, address, macro));
       word = sram[macro][address];
       acc = 0;
@@ -457,16 +534,69 @@ package tr_bench_pkg;
       return y;
     endfunction
 
+    // State word registered at the end of this cycle while the own error is not valid
+    function logic [15:0] state_word();
+      case (wake_cycle())
+        SEND_INTEGRATOR_LOW: return {2'd1, integ[9:0], trained, 3'b000};
+        SEND_POINTER_HIGH: return {2'd2, 14'(p >>> 10)};
+        SEND_POINTER_LOW: return {2'd3, 10'(snap_p), 3'(snap_count), 1'b0};
+        default: return {2'd0, integ[23:10]};
+      endcase
+    endfunction
+
+    // Take the partner's integrator in wake cycle 3 if its key is higher, and judge a tie
+    function void take_integrator(ref longint integ_next, ref bit trained_next);
+      bit matched;
+      logic [24:0] own_key;
+      logic [24:0] partner_key;
+      matched = partner_en && !pin_valid && !pin_earlier_valid && pin_earlier[15:14] == 2'd0 && pin_word[15:14] == 2'd1;
+      own_key = {trained, integ[23:0]};
+      partner_key = {pin_word[3], pin_earlier[13:0], pin_word[13:4]};
+      follow = matched && partner_key > own_key;
+      follow_tie = matched && partner_key == own_key;
+      if (follow) begin
+        integ_next = {8'h06, partner_key[23:0]};
+        trained_next = partner_key[24];
+        integrator_takes++;
+      end
+    endfunction
+
+    // Set the partner shift in wake cycle 9 from the pointer words, and mark a burst whose wake completed the exchange
+    function void take_pointer();
+      logic [23:0] partner_pointer;
+      logic [2:0] partner_count;
+      int shift;
+      int count_shift;
+      paired = partner_en && !pin_valid && !pin_earlier_valid && pin_earlier[15:14] == 2'd2 && pin_word[15:14] == 2'd3;
+      partner_pointer = {pin_earlier[13:0], pin_word[13:4]};
+      partner_count = pin_word[3:1];
+      held_shift = 0;
+      held_count_shift = 0;
+      if (paired && (follow || (follow_tie && {partner_pointer, partner_count} > {24'(snap_p), 3'(snap_count)}))) begin
+        shift = int'($signed(partner_pointer)) - snap_p;
+        count_shift = (int'(partner_count) - snap_count + 5) % 5;
+        if (shift > 0) begin
+          shift -= stride() * h_now();
+          count_shift = (count_shift + 4) % 5;
+        end
+        held_shift = shift;
+        held_count_shift = count_shift;
+        last_shift = shift;
+        last_count_shift = count_shift;
+        pointer_follows++;
+      end
+    endfunction
+
     // One clk_dsp edge: inputs sampled at edge n, outputs after edge n
-    function edge_out_t step(longint n, edge_in_t in, bit observed_valid, int observed_pointer, bit ack_ahead,
-                             bit [9:0] lanes_ahead);
+    // With look set, word_seen holds the ports after edge n+1, ack_ahead the wake acknowledge 14 edges on, lanes_ahead
+    // the first valid lanes of a burst and eq_ahead the ports that carry this set's samples.
+    function edge_out_t step(longint n, edge_in_t in, bit look, edge_out_t word_seen, bit ack_ahead, bit [9:0] lanes_ahead,
+                             edge_out_t eq_ahead);
       edge_out_t o;
       step_t s;
       state_t st_next;
       int st_count_next;
       bit valid_set;
-      bit align;
-      int own16;
       int idx;
       int prev;
       int c;
@@ -477,11 +607,17 @@ package tr_bench_pkg;
       bit u_valid_next;
       int lf_dp_next;
       longint integ_next;
+      bit trained_next;
       int cand_dp_next;
       int cand_h_next;
-      bit fresh_next;
-      int shifted;
-      step_t alt;
+      int shift;
+      int count_shift;
+      int wake_at;
+      logic [15:0] word;
+      bit old_match;
+      bit new_match;
+      int y_old;
+      int y_new;
 
       idx = int'(n % RING);
       o.known = started;
@@ -513,6 +649,10 @@ package tr_bench_pkg;
         return o;
       end
 
+      // State word of this cycle, from the registers before the edge
+      word = state_word();
+      wake_at = wake_cycle();
+
       // Controller
       st_next = st;
       st_count_next = st_count;
@@ -531,7 +671,7 @@ package tr_bench_pkg;
           end
         end
         WAKING: begin
-          if (st_count == 2)
+          if (st_count == WAKING_LAST)
             st_next = ACTIVE;
           else
             st_count_next = st_count + 1;
@@ -543,7 +683,7 @@ package tr_bench_pkg;
           end
         end
         DRAIN: begin
-          if (st_count == 15)
+          if (st_count == DRAIN_LAST)
             st_next = ASLEEP;
           else
             st_count_next = st_count + 1;
@@ -551,7 +691,6 @@ package tr_bench_pkg;
       endcase
 
       // Window words, clocked while the gate was open
-      fresh_next = gate_open;
       if (gate_open) begin
         a_i[0] = a_i[1];
         a_q[0] = a_q[1];
@@ -569,28 +708,25 @@ package tr_bench_pkg;
         a_fresh[2] = 0;
       end
 
+      // Partner shift of this step
+      shift = 0;
+      count_shift = 0;
+      if (wake_at == SHIFT_STEP) begin
+        shift = held_shift;
+        count_shift = held_count_shift;
+        held_shift = 0;
+        held_count_shift = 0;
+      end
+      if (wake_at == SEND_POINTER_HIGH) begin
+        snap_p = p;
+        snap_count = count;
+      end
+
       // NCO step
       valid_set = (st == ACTIVE) && table_latched;
-      align = valid_set && align_armed && partner_en && !pin_valid;
-      prev = int'((n - 3) % RING);
-      own16 = p_ring[prev] >>> 8;
-      s = nco_step(p, cand_dp, cand_h, stride(), st == ASLEEP, q, align, own16, pin_error);
-      if (pitch_pending && observed_valid) begin
-        alt = nco_step(p, cand_dp, pitch_value, stride(), st == ASLEEP, q, align, own16, pin_error);
-        if ((s.p_next >>> 8) != observed_pointer && (alt.p_next >>> 8) == observed_pointer) begin
-          s = alt;
-          cand_h = pitch_value;
-          integ = pitch_integ;
-          pitch_pending = 0;
-          pitch_applied_edge = int'(n);
-        end
-      end
-      if (valid_set)
-        align_armed = 0;
+      s = nco_step(p, cand_dp, cand_h, stride(), valid_set, shift);
       if (s.skip)
         skips++;
-      if (s.aligned)
-        aligned_edges++;
       if (s.drop) begin
         if (drops == 0)
           first_below = s.below;
@@ -598,26 +734,59 @@ package tr_bench_pkg;
         event_drop = 1;
       end
 
+      // Q offset of this set, where a write is on its way
+      while (q_queue.size() > 0 && n > q_deadline[0]) begin
+        q = q_queue.pop_front();
+        void'(q_deadline.pop_front());
+        q_taken++;
+      end
+      if (q_queue.size() > 0 && look && valid_set && s.lanes > 0) begin
+        old_match = 1;
+        new_match = 1;
+        for (int k = 0; k < LANES; k += stride())
+          if (k < s.lanes && eq_ahead.eq_valid[k]) begin
+            position = wrap24(longint'(p) + cand_dp + shift + longint'(k) * cand_h);
+            y_old = filter(wrap24(longint'(position) + q * 256), 10 + k, k, prof, n, 1);
+            y_new = filter(wrap24(longint'(position) + q_queue[0] * 256), 10 + k, k, prof, n, 1);
+            if (6'(y_old) !== eq_ahead.eq_q[6 * k +: 6])
+              old_match = 0;
+            if (6'(y_new) !== eq_ahead.eq_q[6 * k +: 6])
+              new_match = 0;
+          end
+        if (new_match && !old_match) begin
+          q = q_queue.pop_front();
+          void'(q_deadline.pop_front());
+          q_taken++;
+          q_landings++;
+        end
+      end
+
       // Strobe set n
       set_mask[idx] = '0;
       set_error_valid[idx] = 0;
+      set_pointer[idx] = wrap24(longint'(p) + cand_dp + shift);
       sum = 0;
       for (int k = 0; k < LANES; k += stride()) begin
         if (k < s.lanes && valid_set) begin
           if (!a_fresh[0] || !a_fresh[1] || !a_fresh[2])
             flag($sformatf("%s edge %0d: valid set over a stale window word", name, n));
           set_mask[idx][k] = 1;
-          position = wrap24(longint'(p) + cand_dp + longint'(k) * cand_h);
+          position = wrap24(longint'(p) + cand_dp + shift + longint'(k) * cand_h);
           set_pos[idx][k] = 16.0 * real'(n - 1) + real'(position) / ONE;
           set_yi[idx][k] = filter(position, k, k, prof, n);
-          shifted = wrap24(longint'(position) + q * 256);
-          set_yq[idx][k] = filter(shifted, 10 + k, k, prof, n);
+          set_yq[idx][k] = filter(wrap24(longint'(position) + q * 256), 10 + k, k, prof, n);
           c = (count + k / stride()) % 5;
           set_count[idx][k] = c;
           sum += longint'(set_yi[idx][k] * set_yi[idx][k] + set_yq[idx][k] * set_yq[idx][k]) * WEIGHT[c];
         end
       end
       if (set_mask[idx] != 0) begin
+        if (first_valid_edge < 0) begin
+          first_valid_edge = n;
+          first_valid_pointer = set_pointer[idx];
+        end
+        if (set_pointer[idx] < lowest_pointer)
+          lowest_pointer = set_pointer[idx];
         e = int'(sum >>> 5);
         if (e > 32767)
           e = 32767;
@@ -626,16 +795,16 @@ package tr_bench_pkg;
         set_error[idx] = e;
         set_error_valid[idx] = 1;
       end
-      count = (count + s.taken) % 5;
-      if (count < 0)
-        count += 5;
+      count = (count + s.taken + count_shift) % 5;
 
       // Loop filter, L1 then L2, and the candidate registers
       cand_dp_next = lf_dp;
       cand_h_next = int'(integ >> 8);
       lf_dp_next = 0;
       integ_next = integ;
+      trained_next = trained;
       if (u_valid) begin
+        trained_next = 1;
         if (gain_kp[prof] != 0) begin
           lf_dp_next = (16 * u) >>> gain_kp[prof];
           if (lf_dp_next > DP_LIMIT)
@@ -650,11 +819,24 @@ package tr_bench_pkg;
         if (integ_next > INTEG_HIGH)
           integ_next = INTEG_HIGH;
       end
+      if (wake_at == TAKE_INTEGRATOR)
+        take_integrator(integ_next, trained_next);
+      if (wake_at == TAKE_POINTER)
+        take_pointer();
+      if (pitch_pending && look && !word_seen.pout_valid && word_seen.pout_error[15:14] == 2'd0 &&
+          word_seen.pout_error[13:0] == pitch_integ[23:10] && integ_next[23:10] != pitch_integ[23:10]) begin
+        integ_next = pitch_integ;
+        pitch_pending = 0;
+        pitch_applied_edge = int'(n);
+      end
       prev = int'((n - LOOP_DEPTH) % RING);
       u_valid_next = n >= LOOP_DEPTH && set_error_valid[prev];
       u_next = 0;
-      if (u_valid_next)
-        u_next = 2 * set_error[prev] + ((partner_en && pin_valid) ? pin_error : 0);
+      if (u_valid_next) begin
+        u_next = 2 * set_error[prev];
+        if (partner_en && pin_valid)
+          u_next = (paired ? set_error[prev] : 2 * set_error[prev]) + int'($signed(pin_word));
+      end
 
       // Outputs after edge n
       o.eq_valid = '0;
@@ -669,7 +851,7 @@ package tr_bench_pkg;
         end
       prev = int'((n - ERROR_DEPTH) % RING);
       o.pout_valid = set_error_valid[prev];
-      o.pout_error = set_error_valid[prev] ? set_error[prev][15:0] : p_ring[int'((n - 1) % RING)][23:8];
+      o.pout_error = set_error_valid[prev] ? set_error[prev][15:0] : word;
 
       // Commit
       p = s.p_next;
@@ -678,10 +860,13 @@ package tr_bench_pkg;
       u_valid = u_valid_next;
       lf_dp = lf_dp_next;
       integ = integ_next;
+      trained = trained_next;
       cand_dp = cand_dp_next;
       cand_h = cand_h_next;
+      pin_earlier = pin_word;
+      pin_earlier_valid = pin_valid;
       pin_valid = in.pin_valid;
-      pin_error = int'($signed(in.pin_error));
+      pin_word = in.pin_error;
       if (st == ASLEEP && st_next == WAKING) begin
         prof = profile_reg;
 
@@ -689,9 +874,9 @@ package tr_bench_pkg;
         if (profile_follows && lanes_ahead != 0)
           prof = (lanes_ahead & 10'h2AA) == 0;
         table_latched = table_follows ? lanes_ahead != 0 : table_ok[prof];
-        align_armed = 1;
         wake_waited = wake_wait;
         wake_wait = 0;
+        first_valid_edge = -1;
         if (!table_latched)
           event_miss = 1;
       end
@@ -718,17 +903,14 @@ package tr_bench_pkg;
       table_ok[1] = other.table_ok[1];
     endfunction
 
-    // Pointer and count after quiet steps, asleep first
+    // Pointer and count after quiet steps, each renormalizing since no set is valid
     function void predict(int steps_asleep, int stride_asleep, int steps_other, int stride_other,
                           output int p_out, output int count_out);
       step_t s;
       p_out = p;
       count_out = count;
       for (int i = 0; i < steps_asleep + steps_other; i++) begin
-        if (i < steps_asleep)
-          s = nco_step(p_out, 0, int'(integ >> 8), stride_asleep, 1, q, 0, 0, 0);
-        else
-          s = nco_step(p_out, 0, int'(integ >> 8), stride_other, 0, q, 0, 0, 0);
+        s = nco_step(p_out, 0, int'(integ >> 8), i < steps_asleep ? stride_asleep : stride_other, 0, 0);
         p_out = s.p_next;
         count_out = (count_out + s.taken) % 5;
       end

@@ -20,6 +20,9 @@ REGISTERS = ("CONTROL", "QOFFSET", "GAIN0", "GAIN1", "COEF_SEL", "PITCH")
 FIELDS = ("eq_valid", "eq_i", "eq_q", "partner_out_error", "partner_out_valid", "sched_wake_ack",
           "sched_sleep_ack", "p", "count", "dp", "integrator", "state", "error", "drops", "events")
 MINIMUM_EDGES = 2000
+WAKES = 3
+SLEEPS = 2
+NEAR_DROP = 2
 
 
 class TraceError(Exception):
@@ -194,10 +197,13 @@ def main():
     counts = {"COEF": 0}
     active = 0
     valid_lanes = 0
+    coverage = Coverage()
     for edge, (inputs, writes, seen) in enumerate(edges):
         for write in writes:
             counts[write[0]] = counts.get(write[0], 0) + 1
+        coverage.before(tr, edge, writes)
         out = tr.step(inputs, writes)
+        coverage.after(tr, edge)
         if any(out["pslverr"]):
             first.setdefault("register write", (edge, "accepted", "refused by the model: %s" % (writes,)))
             totals["register write"] = totals.get("register write", 0) + 1
@@ -216,10 +222,11 @@ def main():
     summary = ["edges compared %d of %d, ACTIVE edges %d, valid output samples %d, COEF writes %d, other writes %s"
                % (edge + 1, len(edges), active, valid_lanes, counts.pop("COEF"),
                   " ".join("%s %d" % item for item in sorted(counts.items())) or "none")]
+    summary += coverage.lines()
     summary += ["MISMATCH " + line for line in lines]
     for name, (edge, want, got) in sorted(first.items(), key=lambda item: item[1][0]):
         summary.append("MISMATCH edge %d %s: expected %s, seen %s (%d edges differ)" % (edge, name, want, got, totals[name]))
-    missing = counts_missing(edges)
+    missing = ", ".join(item for item in (counts_missing(edges), coverage.missing()) if item)
     if missing:
         summary.append("MISMATCH the scenario is incomplete: %s" % missing)
     passed = not lines and not first and not missing
@@ -246,9 +253,78 @@ def counts_missing(edges):
     missing = []
     if coef != 256:
         missing.append("%d COEF writes instead of 256" % coef)
-    if wakes != 2 or sleeps != 1:
-        missing.append("%d wakes and %d sleeps instead of 2 and 1" % (wakes, sleeps))
+    if wakes != WAKES or sleeps != SLEEPS:
+        missing.append("%d wakes and %d sleeps instead of %d and %d" % (wakes, sleeps, WAKES, SLEEPS))
     return ", ".join(missing)
+
+
+class Coverage:
+    """Paths of the scenario that the model took, counted during the replay."""
+
+    def __init__(self):
+        self.wakes = []
+        self.drops = []
+        self.qoffset_writes = []
+        self.paired_sums = 0
+        self.unpaired_sums = 0
+        self.own_only = 0
+        self.raw_shift = 0
+
+    def before(self, tr, edge, writes):
+        self.qoffset_writes += [edge for write in writes if write[0] == "QOFFSET"]
+        if tr.own_delayed[1] and tr.control & 0x2:
+            if tr.partner_in_valid and tr.paired:
+                self.paired_sums += 1
+            elif tr.partner_in_valid:
+                self.unpaired_sums += 1
+            else:
+                self.own_only += 1
+        if tr.state == model.WAKING and tr.timer == model.TAKE_POINTER_CYCLE:
+            earlier = tr.partner_earlier[0] & 0x3FFF
+            later = tr.partner_in_error & 0x3FFF
+            self.raw_shift = model.wrap24(model.signed((earlier << 10) | (later >> 4), 24) - tr.pointer_sample[0])
+
+    def after(self, tr, edge):
+        if tr.strobes.dropped:
+            self.drops.append(edge)
+        if tr.strobes.shifted:
+            follow = tr.took_pitch or tr.shift != 0 or tr.count_shift != 0
+            self.wakes.append({
+                "edge": edge,
+                "same_edge": tr.same_edge,
+                "took": tr.took_pitch,
+                "paired": tr.paired,
+                "follow": follow,
+                "spacing": follow and self.raw_shift > 0,
+                "count_shift": tr.count_shift,
+            })
+
+    def near_drops(self):
+        drops = set(self.drops)
+        return sum(1 for edge in self.qoffset_writes if any(edge + d in drops for d in range(-NEAR_DROP, NEAR_DROP + 1)))
+
+    def lines(self):
+        found = ["wake %d at shift edge %d: partner at the same edge %s, paired %s, integrator taken %s, follows %s, spacing taken off %s, count shift %d"
+                 % (n + 1, wake["edge"], wake["same_edge"], wake["paired"], wake["took"], wake["follow"], wake["spacing"], wake["count_shift"])
+                 for n, wake in enumerate(self.wakes)]
+        found.append("drops %d, QOFFSET writes %d, of them within %d edges of a drop %d" % (len(self.drops), len(self.qoffset_writes), NEAR_DROP, self.near_drops()))
+        found.append("loop sums with the partner's error in a paired burst %d, in a burst not paired %d, without the partner's error %d"
+                     % (self.paired_sums, self.unpaired_sums, self.own_only))
+        return found
+
+    def missing(self):
+        wanted = (
+            ("integrator taken from the partner", any(w["took"] for w in self.wakes)),
+            ("follow with a spacing taken off", any(w["follow"] and w["spacing"] for w in self.wakes)),
+            ("follow without one", any(w["follow"] and not w["spacing"] for w in self.wakes)),
+            ("wake without the partner", any(not w["same_edge"] for w in self.wakes)),
+            ("nonzero count shift", any(w["follow"] and w["count_shift"] for w in self.wakes)),
+            ("QOFFSET write next to a drop", self.near_drops() > 0),
+            ("loop sum with the partner's error in a paired burst", self.paired_sums > 0),
+            ("loop sum with the partner's error in a burst not paired", self.unpaired_sums > 0),
+            ("loop sum without the partner's error", self.own_only > 0),
+        )
+        return ", ".join("no %s" % label for label, seen in wanted if not seen)
 
 
 if __name__ == "__main__":

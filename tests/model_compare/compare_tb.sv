@@ -63,15 +63,15 @@ module compare_tb;
   string coefficient_file;
   string trace_file;
   int burst_first = 3000;
-  int burst_second = 1500;
+  int burst_second = 5000;
+  int burst_third = 1000;
+  int qoffset_start = 700;
   int gain0 = 32'h0705;
   int gain1 = 32'h0703;
   int qoffset_first = 32'h3C0;
   int qoffset_second = 32'h3A0;
   int pitch_first = 32'h0666A5;
   int pitch_second = 32'h0663F1;
-  int offset_first = 900;
-  int offset_second = 1700;
 
   logic [191:0] segment_first [SEGMENT_WORDS];
   logic [191:0] segment_second [SEGMENT_WORDS];
@@ -81,9 +81,11 @@ module compare_tb;
   int edge_index = -1;
   int segment = 0;
   int segment_base = 0;
-  int partner_offset = 0;
+  int partner_plan = 0;
+  int partner_errors = 0;
   bit init_done = 1'b0;
   bit sleep_done = 1'b0;
+  bit qoffset_sweep = 1'b0;
   bit finished = 1'b0;
   int pitch_pending = -1;
   int coef_pending = -1;
@@ -105,6 +107,7 @@ module compare_tb;
     end
     void'($value$plusargs("burst_first=%d", burst_first));
     void'($value$plusargs("burst_second=%d", burst_second));
+    void'($value$plusargs("burst_third=%d", burst_third));
     void'($value$plusargs("gain0=%h", gain0));
     void'($value$plusargs("gain1=%h", gain1));
     // Mark the last entries so that a short file shows
@@ -166,7 +169,8 @@ module compare_tb;
     apb_penable = 1'b0;
   endtask
 
-  // Load, set up, and reconfigure in the sleep gap
+  // Load, set up, reconfigure in the sleep gap, and sweep QOFFSET while strobes drop
+  // The sweep alternates the two extreme Q offsets, so that writes land next to drop edges at the offset that sets the drop threshold.
   initial begin
     wait (rst_dsp_n && presetn);
     repeat (12) @(posedge pclk);
@@ -186,6 +190,12 @@ module compare_tb;
     apb_write(ADDRESS_QOFFSET, qoffset_second);
     apb_write(ADDRESS_PITCH, pitch_second);
     sleep_done = 1'b0;
+    wait (qoffset_sweep);
+    $display("compare_tb: QOFFSET sweep from edge %0d", edge_index);
+    for (int n = 0; qoffset_sweep; n++) begin
+      apb_write(ADDRESS_QOFFSET, n[0] ? 32'h1FF : 32'h200);
+    end
+    $display("compare_tb: QOFFSET sweep ends at edge %0d", edge_index);
   end
 
   // Scheduler requests
@@ -212,8 +222,8 @@ module compare_tb;
   initial begin
     wait (init_done);
     repeat (SETTLE_CYCLES) @(negedge clk_dsp);
-    partner_offset = offset_first;
-    $display("compare_tb: first wake at edge %0d", edge_index);
+    partner_plan = 0;
+    $display("compare_tb: first wake at edge %0d, partner wakes at the same edge with a higher key", edge_index);
     handshake(1'b1);
     repeat (burst_first) @(negedge clk_dsp);
     $display("compare_tb: sleep at edge %0d", edge_index);
@@ -224,10 +234,20 @@ module compare_tb;
     segment = 1;
     segment_base = edge_index;
     repeat (SETTLE_CYCLES) @(negedge clk_dsp);
-    partner_offset = offset_second;
-    $display("compare_tb: second wake at edge %0d", edge_index);
+    partner_plan = 1;
+    $display("compare_tb: second wake at edge %0d, partner wakes at the same edge with an equal key", edge_index);
     handshake(1'b1);
-    repeat (burst_second) @(negedge clk_dsp);
+    repeat (qoffset_start) @(negedge clk_dsp);
+    qoffset_sweep = 1'b1;
+    repeat (burst_second - qoffset_start) @(negedge clk_dsp);
+    qoffset_sweep = 1'b0;
+    $display("compare_tb: sleep at edge %0d", edge_index);
+    handshake(1'b0);
+    repeat (SETTLE_CYCLES) @(negedge clk_dsp);
+    partner_plan = 2;
+    $display("compare_tb: third wake at edge %0d, partner wakes one edge later", edge_index);
+    handshake(1'b1);
+    repeat (burst_third) @(negedge clk_dsp);
     finished = 1'b1;
   end
 
@@ -247,17 +267,18 @@ module compare_tb;
   end
 
   // Check the NCO's precomputed sums against their formulas
-  // The NCO registers only the bits of each sum that the pitch and step ranges let vary, so every sum must still equal its full 24-bit formula.
+  // The NCO registers only the bits of each sum that the pitch, step and shift ranges let vary, so every sum must still equal its full 24-bit formula.
   logic [12:0][23:0] expected_candidate;
   logic [23:0]       expected_drop;
   logic              sums_known = 1'b0;
 
   always @(posedge clk_dsp) begin
     for (int k = 0; k < 13; k++) begin
-      expected_candidate[k] <= 24'(k) * dut.u_nco.pitch + dut.u_nco.step_extended - dut.u_nco.WINDOW_OFFSET;
+      expected_candidate[k] <= 24'(k) * dut.u_nco.pitch + dut.u_nco.step_extended + dut.u_nco.shift_extended
+                               - dut.u_nco.WINDOW_OFFSET;
     end
     expected_drop <= 24'(10) * dut.u_nco.pitch + dut.u_nco.step_extended - dut.u_nco.WINDOW_OFFSET
-                     + dut.u_nco.DROP_MARGIN + dut.u_nco.q_negative;
+                     + dut.u_nco.DROP_MARGIN;
     sums_known <= 1'b1;
   end
 
@@ -303,6 +324,27 @@ module compare_tb;
   logic driven_sleep = 1'b0;
   logic [15:0] driven_partner_error = '0;
   logic driven_partner_valid = 1'b0;
+  logic [15:0] earlier_partner_word = '0;
+
+  // Give the partner's state word for the own word of the same wake cycle
+  // Plan 0 raises the partner's key with its trained flag and moves its integrator and pointer, plan 1 copies the key and puts the
+  // partner's pointer just below one spacing, and plan 2 answers one edge late, as a partner that woke at the next edge.
+  function automatic logic [15:0] partner_word(input logic [15:0] own, input logic [15:0] earlier);
+    logic [15:0] word;
+    logic [23:0] spacing;
+    word = (partner_plan == 2) ? earlier : own;
+    spacing = 24'({dut.u_loop.PITCH_TOP, dut.u_loop.pitch_low}) << dut.u_sleep.profile;
+    case (word[15:14])
+      2'd0: if (partner_plan != 1) word[13:0] = word[13:0] + ((word[13:0] < 14'h1999) ? 14'h0040 : -14'h0040);
+      2'd1: if (partner_plan != 1) word[3] = 1'b1;
+      2'd2: word[13:0] = (partner_plan == 1) ? 14'(spacing[23:10] - 14'd1) : 14'd0;
+      default: begin
+        word[13:4] = '0;
+        if (partner_plan == 0) word[3:1] = (word[3:1] + 3'd2) % 3'd5;
+      end
+    endcase
+    return word;
+  endfunction
 
   // Write one trace line per edge, then drive the next inputs
   always @(negedge clk_dsp) begin
@@ -363,8 +405,17 @@ module compare_tb;
     end
     adc_data_i = word[95:0];
     adc_data_q = word[191:96];
-    partner_in_valid = partner_out_valid;
-    partner_in_error = partner_out_valid ? partner_out_error : partner_out_error - 16'(partner_offset);
+
+    // Send three quarters of the own error as the partner's, and leave every 16th error without one
+    if (partner_out_valid) begin
+      partner_errors++;
+      partner_in_valid = (partner_errors % 16) != 0;
+      partner_in_error = partner_out_error - 16'($signed(partner_out_error) >>> 2);
+    end else begin
+      partner_in_valid = 1'b0;
+      partner_in_error = partner_word(partner_out_error, earlier_partner_word);
+    end
+    earlier_partner_word = partner_out_error;
     driven_i = adc_data_i;
     driven_q = adc_data_q;
     driven_partner_error = partner_in_error;
