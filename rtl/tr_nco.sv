@@ -39,6 +39,7 @@ module tr_nco #(
   logic [23:0]                 drop_candidate;
   logic [23:0]                 step_extended;
   logic [23:0]                 shift_extended;
+  logic [23:0]                 move_extended;
   logic [23:0]                 pointer_loop_n;
   logic [CANDIDATES-1:0][23:0] sum;
   logic [23:0]                 drop_sum;
@@ -89,19 +90,28 @@ module tr_nco #(
     return rest[2:0];
   endfunction
 
-  // Precompute candidates and thresholds
-  // The partner shift is zero except in the one shift step of a wake, which marks no strobe valid.
+  // Merge dp and the partner shift
+  // The shift is nonzero only in the one shift step of a wake, where no error is valid and dp is 0, so an OR takes the
+  // place of a third adder operand on the path from the integrator into the candidates.
   assign pitch = {PITCH_TOP, pitch_low};
   assign step_extended = {{8{step[15]}}, step};
   assign shift_extended = {{3{shift[20]}}, shift};
+  assign move_extended = step_extended | shift_extended;
 
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (step == '0 || shift == '0) else $error("tr_nco: dp and partner shift in the same step");
+    end
+  end
+
+  // Precompute candidates and thresholds
   for (genvar k = 0; k < CANDIDATES; k++) begin : g_candidate
-    localparam longint LOWEST = k * PITCH_LOWEST + STEP_LOWEST + SHIFT_LOWEST - longint'(WINDOW_OFFSET);
+    localparam longint LOWEST = k * PITCH_LOWEST + SHIFT_LOWEST - longint'(WINDOW_OFFSET);
     localparam int WIDTH = varying_bits(LOWEST, k * PITCH_HIGHEST + STEP_HIGHEST - longint'(WINDOW_OFFSET));
     logic [WIDTH-1:0] varying;
 
     always_ff @(posedge clk) begin
-      varying <= WIDTH'(24'(k) * pitch + step_extended + shift_extended - WINDOW_OFFSET);
+      varying <= WIDTH'(24'(k) * pitch + move_extended - WINDOW_OFFSET);
     end
 
     assign candidate[k] = fixed_bits(LOWEST, WIDTH) | 24'(varying);
