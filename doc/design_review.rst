@@ -62,8 +62,8 @@ First review
    * - R8
      - With equal weights the two instances' phase difference is never corrected.
      - serious
-     - The own error counts twice the partner's, and PARTNER_EN can remove the partner.
-     - test=partner, model one-sided reset case
+     - Outside a paired burst the own error counts twice the partner's, and PARTNER_EN can remove the partner. A paired burst starts with one state in both instances (S2), and equal weights keep it.
+     - test=partner, test=pairreset, model one-sided reset case
    * - R9
      - An APB access during rst_dsp_n alone waits for an acknowledge that never comes.
      - serious
@@ -135,13 +135,13 @@ Second review
    * - S2
      - X and Y sleep at p = +0.001 and -0.001. Renormalization moves Y to 1.599, and the two streams stay one output sample apart for the whole burst.
      - serious
-     - While its error is not valid an instance sends its pointer on the partner bus. In the first valid cycle after a wake, the instance whose pointer is more than half a spacing ahead takes one strobe fewer.
-     - test=partner, model alignment case
+     - While its error is not valid an instance sends state words on the partner bus. At a wake that both take at the same edge, the instance with the lower key takes its partner's integrator, then its strobe train and count, so both carry the same instants in the same lanes with one count.
+     - test=partner, test=pairreset, test=pairrelock, tb/pair.sh (two instances), model alignment case
    * - S3
      - rst_dsp_n falls just before a pclk edge while a write waits for its acknowledge, and the asynchronously set flag changes the APB outputs at that edge.
      - serious
-     - The flag passes through two more pclk flops before the APB logic uses it. The clk_dsp side acts only on a rising request, with its edge detector reset high, so a request left high across the reset is never performed.
-     - test=resets
+     - The flag passes through two more pclk flops before the APB logic uses it. The clk_dsp side acts only on a rising request, with its edge detector reset high, so a request left high across the reset is never performed. Its response flag has no reset, so an acknowledge still crossing brings the access's own answer.
+     - test=resets, test=refusedreset
    * - S4
      - A load that lost words to PSLVERR in mid-load, or a load of one macro, can still set the table-complete flag.
      - serious

@@ -118,7 +118,8 @@ Note these points when you read them:
   ``at_mean_arrival``. The port delays count from the mean clock arrival at
   the block's registers, so a top-level tool that reads these files needs
   that script, or you replace the reference pins by the insertion delays of
-  the table in the section on clocks.
+  the table in the section on clocks (leeboard_tr) or in Clocks at six
+  taps (leeboard_tr6).
 * fakeram7_256x32 has no layout in the kit, so its 20 instances are empty
   cells in final.gds. You merge the SRAM layout at the top.
 * The SRAM has a typical view only. Its delays are derated by 10% (0.90
@@ -844,6 +845,32 @@ other than 4'hF, which leaves a staged half in place. STATUS counts only
 completing broadcast writes, in phase order as at leeboard_tr. The full list
 of outcomes is in the leeboard-TR interface description (Coefficient words
 at six taps).
+
+Clocks at six taps
+~~~~~~~~~~~~~~~~~~
+
+Balance each clock port of leeboard_tr6 to the insertion delays below, not
+to those of leeboard_tr, whose port registers see the clock about 60 ps
+earlier at SS and 46 ps earlier at FF.
+
+.. list-table:: Insertion delay of leeboard_tr6 from the clock port, mean over the registers (release 2.0 database)
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+     - Registers
+     - Run
+   * - clk_dsp, all flops and SRAMs
+     - 311.6 ps (288.3 to 335.1)
+     - 210.5 ps (193.5 to 234.3)
+     - 6,555 flops, 20 SRAMs
+     - make clock-doc (doc/clock_report.rst)
+   * - clk_dsp, port registers only
+     - 320.3 ps
+     - 221.3 ps
+     - 360
+     - same
 
 Scan chains at six taps
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -707,6 +707,7 @@ foreach edit $edits {
 eco_legalize before
 set changed [eco_reroute before $extra_nets]
 global_route -end_incremental
+route_clock_nets_on_clock_layers
 write_db $::env(CLOCK_ECO_PLACED)
 note "[llength $edits] edits, $pad_count pads added"
 

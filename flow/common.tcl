@@ -20,10 +20,35 @@ proc read_flow_constraints {} {
   }
 }
 
+# Routing layers
+# Signals may use M1 only for pin access. Clock nets are routed on M4 to M7, where the wires are wider and the tree's estimate was made.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
 # Set the routing layers and wire parasitics
 proc set_layers_and_parasitics {} {
   source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_routing_layers -signal M2-M7 -clock M2-M7
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Route the clock nets that have no wires again, on the clock layers
+# The global router holds only the clock nets that drive no register clock pin to the -clock range and routes the leaf nets with the signals, so each clock net still to be detail-routed is routed once more on its own with the signal range narrowed to the clock layers. This restarts the router for those nets alone, which do not see the other nets' use of M4 to M7, so it must follow the stage's last use of its global routes.
+proc route_clock_nets_on_clock_layers {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] eq "NULL"} {
+      grt::add_net_to_route $net
+      incr count
+    }
+  }
+  if {$count == 0} {
+    puts "no clock net to route on $::clock_layers"
+    return
+  }
+  set_routing_layers -signal $::clock_layers -clock $::clock_layers
+  global_route -verbose
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  puts "clock nets routed on $::clock_layers: $count"
 }
 
 # Stop on endpoints that no constraint reaches

@@ -43,4 +43,5 @@ eco_legalize before
 # Reroute the nets whose pins changed or moved
 eco_reroute before {}
 global_route -end_incremental
+route_clock_nets_on_clock_layers
 write_db $::env(ECO_PLACED)

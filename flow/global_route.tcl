@@ -12,9 +12,7 @@ read_flow_constraints
 set_layers_and_parasitics
 set_dont_use $dont_use_cells
 
-# Set the routing layers
-# Clock nets stay on M4 and above, where the wires are wider and the tree's estimate was made. Signals may use M2 to M7, and M1 only for pin access.
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Reserve part of each layer's capacity
 set_global_routing_layer_adjustment M2-M7 0.25
 
 # Route
@@ -45,6 +43,9 @@ estimate_parasitics -global_routing
 report_setup $build_dir/reports/global_route_paths.rpt
 puts "hold WNS [format %.1f [sta::worst_slack -min]] ps"
 report_checks -path_delay min -group_path_count 10 -digits 1 > $build_dir/reports/global_route_hold_paths.rpt
+
+# Route the leaf clock nets on the clock layers
+route_clock_nets_on_clock_layers
 
 write_db $build_dir/7_1_global_route.odb
 write_guides $build_dir/7_1_global_route.guide

@@ -11,6 +11,7 @@ read_flow_constraints
 set_layers_and_parasitics
 
 # Route
+# The router keeps no layer range of its own for clock nets and can run a clock wire on M2 or M3 outside the net's guides. The clock report measures the clock wire on each layer of the final database.
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
   -output_maze $build_dir/logs/route_maze.log \

@@ -279,3 +279,21 @@ own report.
      - router 0 in all four routes (DRT-1231 retries in the clock ECO's and the first round's); SIGNOFF PASS, 29 checks; every own check passes, every clock target met; all 21 databases byte for byte the trial's
      - 9,453 (signoff)
      - release_2.0.rst
+   * - repairs after release 2.0, first version (dp and shift as two operands), make LEVEL=leeboard_tr6 global-route
+     - global route
+     - -23.4 (u_nco/g_candidate[6].varying[21])
+     - not recorded
+     - -1.8
+     - 0
+     -
+     - not recorded
+     - tr6_repairs_trial.rst
+   * - repairs after release 2.0, second version (dp and shift merged by an OR)
+     - global route
+     - -12.9 (u_ted/power[34])
+     - not recorded
+     - +2.4
+     - 0
+     -
+     - not recorded
+     - tr6_repairs_trial.rst

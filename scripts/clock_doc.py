@@ -38,6 +38,7 @@ SPEC_WORDING = {
     "sram_lead": "{limit} ps of SRAM lead",
     "port_registers": "within ±{limit} ps at SS and FF",
     "gated_share": "At least {limit}% of the clk_dsp flops sit behind a regional gate",
+    "clock_layers": "Clock nets are routed on M4 to M7",
 }
 
 FIGURE_NAMES = {
@@ -50,6 +51,7 @@ FIGURE_NAMES = {
     "sram_lead": "SRAM lead on its lane's flops, largest",
     "port_registers": "Port registers, farthest from their mean",
     "gated_share": "Flops behind a regional gate",
+    "clock_layers": "Clock wire below M4, beside pin access",
 }
 
 HEADER_KEYS = ("database", "digest", "commit", "tool", "corner", "parasitics", "arrivals")
@@ -60,9 +62,13 @@ TABLES = {
     "region": re.compile(rf"(\S+)\s+(\d+)\s+(\d+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})\s+(pass|FAIL|-)$"),
     "sram": re.compile(rf"(\S+)\s+(\S+)\s+({NUMBER})\s+({NUMBER})\s+({NUMBER})$"),
     "port register": re.compile(rf"(\S+)\s+(in|out|in, out)\s+({NUMBER})\s+({NUMBER})$"),
+    "layer": re.compile(rf"(\S+)\s+({NUMBER})\s+({NUMBER}|-)\s+({NUMBER}|-)\s+(pass|FAIL|-)$"),
 }
-JUDGEMENT = re.compile(rf"(PASS|FAIL)\s+(\w+)\s+({NUMBER})\s+(ps|%)\s+(?:<=|>=)\s+({NUMBER})\s+(?:ps|%)\s+(.*)$")
+JUDGEMENT = re.compile(rf"(PASS|FAIL)\s+(\w+)\s+({NUMBER})\s+(ps|%|um)\s+(?:<=|>=)\s+({NUMBER})\s+(?:ps|%|um)\s+(.*)$")
 PORT_SUMMARY = re.compile(rf"(\d+) port registers, mean arrival ({NUMBER}) ps, spread ({NUMBER}) ps$")
+LAYER_SUMMARY = re.compile(rf"(\d+) clock nets, (\d+) with shapes below M4 away from pins, (\d+) vias or patches there, "
+                           rf"(\d+) without wires, pin access reach ({NUMBER}) um$")
+UNITS = {"ps": " ps", "%": "%", "um": " um"}
 
 
 def read_report(path, corner, missed=()):
@@ -111,6 +117,8 @@ def read_report(path, corner, missed=()):
         elif section == "port register" and PORT_SUMMARY.match(line):
             count, mean, spread = PORT_SUMMARY.match(line).groups()
             report["port summary"] = (int(count), float(mean), float(spread))
+        elif section == "layer" and LAYER_SUMMARY.match(line):
+            report["layer summary"] = LAYER_SUMMARY.match(line).groups()
         else:
             match = TABLES[section].match(line)
             if not match:
@@ -122,6 +130,8 @@ def read_report(path, corner, missed=()):
     missing += [label for label in FIGURE_NAMES if label not in report["targets"]]
     if "port summary" not in report:
         missing.append("port register summary")
+    if "layer summary" not in report:
+        missing.append("clock layer summary")
     if missing:
         raise ReportError(f"{path} lacks {', '.join(missing)}")
     if report["header"]["corner"] != corner:
@@ -195,12 +205,11 @@ def literal(name):
 
 
 def value(target):
-    unit = " ps" if target["unit"] == "ps" else "%"
-    return f"{target['value']:.1f}{unit}"
+    return f"{target['value']:.1f}{UNITS[target['unit']]}"
 
 
 def limit(label, target):
-    unit = " ps" if target["unit"] == "ps" else "%"
+    unit = UNITS[target["unit"]]
     if label == "gated_share":
         return f"at least {target['limit']:g}{unit}"
     if label == "port_registers":
@@ -237,7 +246,7 @@ def level_part(reports, quotes, level, target_name, missed=()):
             "",
         ]
 
-    missed_names = [FIGURE_NAMES[label].lower() for label in FIGURE_NAMES if label in missed]
+    missed_names = [FIGURE_NAMES[label][0].lower() + FIGURE_NAMES[label][1:] for label in FIGURE_NAMES if label in missed]
     if missed_names:
         text = (f"This database misses {len(missed_names)} of the targets below: {'; '.join(missed_names)}. "
                 f"They are open items of {level}, listed in signoff/pending with their cause, "
@@ -376,6 +385,31 @@ def level_part(reports, quotes, level, target_name, missed=()):
         ["SRAM clock pins behind a regional gate", f"{gated_srams} of {srams['all']}"],
     ], widths=[60, 40])
 
+    lines += heading("Clock wire by layer", "-")
+    if slow["layer"] != fast["layer"] or slow["layer summary"] != fast["layer summary"]:
+        raise ReportError("the corners measure different clock wires")
+    nets, off_nets, off_shapes, unrouted, reach = slow["layer summary"]
+    slow_layers = slow["targets"]["clock_layers"]
+    lines += [
+        f"The table gives the routed length on each layer of the {nets} clock nets, every",
+        "net from the clk_dsp, pclk and scan_clk ports down to the register clock",
+        "pins. Clock nets must be routed on M4 to M7. The standard cell pins are on M1,",
+        "so each clock net climbs through M2 and M3 beside its pins, and a shape below M4 that",
+        f"lies within one global-route cell ({float(reach):g} um) of a pin of its own net is",
+        "counted as pin access. Any other wire, via or patch below M4 misses the",
+        "target. Wire above M7 is left to the sign-off check of the top layer.",
+        "",
+    ]
+    rows = [[row[0], row[1]] + [cell if cell != "-" else "n/a" for cell in row[2:4]] for row in slow["layer"]]
+    lines += table("Clock wire by layer in um", ["Layer", "Clock wire", "Pin access", "Elsewhere"], rows,
+                   widths=[16, 28, 28, 28])
+    lines += [
+        f"Result: {result(slow_layers, fast['targets']['clock_layers'])}. The shapes below M4 away from pins belong to",
+        f"{off_nets} clock nets, and {off_shapes} of them are vias or patches. Clock nets without",
+        f"wires: {unrouted}.",
+        "",
+    ]
+
     notes = sorted(set(slow["notes"] + fast["notes"]))
     if notes:
         lines += heading("Notes", "-")
@@ -476,7 +510,8 @@ def compose(parts):
     lines += [
         "This report gives the clk_dsp tree of each level of leeboard-TR as",
         "``scripts/clock_report.tcl`` measures it at the slow (SS) and fast (FF)",
-        "corners in the func mode. Both levels are held to the clock targets of the",
+        "corners in the func mode, and the wire of every clock net on each routing",
+        "layer. Both levels are held to the clock targets of the",
         "leeboard-TR specification, section Clocks and modes. Each level has a part",
         "of its own, which names the cell, the database, the corners and the",
         "parasitics that its figures were taken with. Check the parasitics before you",

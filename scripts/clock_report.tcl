@@ -25,6 +25,7 @@ array set limit {
   leaf_means 25
   port_registers 15
   gated_share 80
+  clock_layers 0
 }
 
 # Tighten limits from CLOCK_LIMITS
@@ -73,6 +74,7 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform_dir/lib/NLDM/$::env(MACRO).lib
 read_db $database
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 set macro_cells {}
 foreach lib [[ord::get_db] getLibs] {
@@ -176,8 +178,7 @@ if {$tree_buffers == 0} {
   utl::error CHK 26 "no built clock tree in $database: clk_dsp passes no buffer, so its clocks are ideal"
 }
 
-# Annotate parasitics
-source $platform_dir/setRC.tcl
+# Find out whether the database is routed
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
@@ -185,6 +186,144 @@ foreach net [$block getNets] {
     break
   }
 }
+
+# Collect the clock nets
+# Every net from the clk_dsp, pclk and scan_clk ports down to the register clock pins counts: the port nets, and the nets behind the input buffers, the scan clock muxes, the tree buffers and the regional gates. A data pin of a clocked cell ends the trace.
+puts "tracing the clock nets of clk_dsp, pclk and scan_clk"
+set clock_ports {clk_dsp pclk scan_clk}
+set clock_nets [dict create]
+set queue {}
+foreach port_name $clock_ports {
+  set bterm [$block findBTerm $port_name]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    utl::error CHK 38 "no net on the clock port $port_name"
+  }
+  lappend queue [get_nets [[$bterm getNet] getName]]
+}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set db_net [sta::sta_to_db_net $net]
+  if {[dict exists $clock_nets [$db_net getName]]} {
+    continue
+  }
+  dict set clock_nets [$db_net getName] $db_net
+  foreach pin [get_pins -of_objects $net] {
+    if {[get_property $pin direction] ne "input"} {
+      continue
+    }
+    set port [$pin liberty_port]
+    if {$port eq "NULL" || [get_property $port is_register_clock]} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    if {[cell_kind [get_lib_cells -of_objects $inst]] eq "clocked" && ![get_property $port is_clock]} {
+      continue
+    }
+    foreach output [get_pins -of_objects $inst -filter "direction == output"] {
+      set output_net [get_nets -quiet -of_objects $output]
+      if {$output_net ni {"" NULL}} {
+        lappend queue $output_net
+      }
+    }
+  }
+}
+
+# Measure the clock wire on each layer
+# Clock nets are routed on M4 to M7. The standard cell pins are on M1, so the router must climb through M2 and M3 beside each of them: a shape below M4 that lies within one global-route cell of a pin of its own net is pin access, as the global router, routing a net on M4 to M7, puts its guides below M4 only in the cells of its pins. Any other wire, via or patch below M4 fails. Wire above M7 is left to the sign-off check of the top layer.
+# The wires are read before the extraction, which splits their shapes differently.
+set routing_layers {}
+set low_layers {}
+foreach layer [[[ord::get_db] getTech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing_layers [$layer getName]
+    if {[$layer getRoutingLevel] < 4} {
+      lappend low_layers [$layer getName]
+    }
+    set layer_length([$layer getName]) 0
+    set access_length([$layer getName]) 0
+    set off_length([$layer getName]) 0
+    set off_count([$layer getName]) 0
+  }
+}
+set off_shapes 0
+set unrouted 0
+set off_nets [dict create]
+set reach 0
+if {$routed} {
+  set grid [$block getGCellGrid]
+  if {$grid eq "NULL" || [llength [$grid getGridX]] < 2} {
+    utl::error CHK 39 "no global-route cell grid in $database to size the pin access by"
+  }
+  set reach [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
+}
+puts "measuring the wires of [dict size $clock_nets] clock nets"
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+dict for {name net} $clock_nets {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr unrouted
+      if {$routed} {
+        puts "clock net without wire: $name"
+      }
+    }
+    continue
+  }
+  set windows {}
+  foreach term [concat [$net getITerms] [$net getBTerms]] {
+    set box [$term getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+  }
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      set length 0
+      # Take a via by its lower layer, so that one from M3 up to M4 counts below M4
+      if {[$shape isVia]} {
+        set via [$shape getTechVia]
+        if {$via eq "NULL"} {
+          set via [$shape getVia]
+        }
+        set layer [[$via getBottomLayer] getName]
+      } else {
+        # Take a segment's length from its box, which holds the width once across and half of it at each end
+        set length [expr {abs([$shape getDX] - [$shape getDY])}]
+        set layer [[$shape getTechLayer] getName]
+        incr layer_length($layer) $length
+      }
+      if {$layer ni $low_layers} {
+        continue
+      }
+      set inside 0
+      foreach window $windows {
+        lassign $window x0 y0 x1 y1
+        if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+          set inside 1
+          break
+        }
+      }
+      if {$inside} {
+        incr access_length($layer) $length
+      } else {
+        incr off_length($layer) $length
+        incr off_count($layer)
+        dict incr off_nets $name $length
+        if {$length == 0} {
+          incr off_shapes
+        }
+      }
+    }
+  }
+}
+foreach {name length} [lrange [lsort -integer -decreasing -stride 2 -index 1 $off_nets] 0 39] {
+  puts "below M4 away from pins: [format %.3f [expr {$length / double($dbu)}]] um of $name"
+}
+
+# Annotate parasitics
+source $platform_dir/setRC.tcl
 if {$routed} {
   puts "extracting parasitics from the routing"
   define_process_corner -ext_model_index 0 X
@@ -275,12 +414,13 @@ proc emit {line} {
 }
 
 # Record a figure against its limit
-proc judge {label value relation unit detail} {
+# A figure with faults beside it fails whatever its value.
+proc judge {label value relation unit detail {faults 0}} {
   global failures limit
   if {$relation eq "<="} {
-    set ok [expr {$value <= $limit($label)}]
+    set ok [expr {$value <= $limit($label) && $faults == 0}]
   } else {
-    set ok [expr {$value >= $limit($label)}]
+    set ok [expr {$value >= $limit($label) && $faults == 0}]
   }
   if {!$ok} {
     incr failures
@@ -506,6 +646,24 @@ foreach sink $sinks {
 }
 set gated_share [expr {100.0 * $gated / $flops}]
 
+# Tabulate the clock wire by layer
+emit [format "%-6s %10s %14s %13s %6s" layer clock_um pin_access_um off_layer_um status]
+set off_total 0
+foreach layer $routing_layers {
+  set total [expr {$layer_length($layer) / double($dbu)}]
+  if {$layer ni $low_layers} {
+    emit [format "%-6s %10.1f %14s %13s %6s" $layer $total - - -]
+    continue
+  }
+  set off_total [expr {$off_total + $off_length($layer)}]
+  emit [format "%-6s %10.1f %14.1f %13.1f %6s" $layer $total [expr {$access_length($layer) / double($dbu)}] \
+    [expr {$off_length($layer) / double($dbu)}] [expr {$off_count($layer) == 0 ? "pass" : "FAIL"}]]
+}
+set off_total [expr {$off_total / double($dbu)}]
+emit [format "%d clock nets, %d with shapes below M4 away from pins, %d vias or patches there, %d without wires, pin access reach %.3f um" \
+  [dict size $clock_nets] [dict size $off_nets] $off_shapes $unrouted [expr {$reach / double($dbu)}]]
+emit ""
+
 # Judge the targets
 emit "targets at $corner"
 judge insertion $insertion <= ps "latest of $flops flops and $srams SRAMs"
@@ -517,6 +675,12 @@ judge leaf_means $leaf_means <= ps "between the mean flop arrivals of [llength $
 judge sram_lead [tcl::mathfunc::max {*}$leads] <= ps "largest over [llength $leads] SRAMs"
 judge port_registers $port_offset <= ps "farthest of [dict size $port_registers] from their mean"
 judge gated_share $gated_share >= % "$gated of $flops flops"
+if {!$routed} {
+  judge clock_layers 0.0 <= um "not measured, since the database has no routing" 1
+} else {
+  judge clock_layers $off_total <= um "[format %.3f $off_total] um below M4 beside pin access, on [dict size $off_nets] of [dict size $clock_nets] clock nets" \
+    [expr {$off_shapes + $unrouted}]
+}
 
 # Write the report
 file mkdir [file dirname $report_file]

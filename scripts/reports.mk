@@ -16,7 +16,7 @@ CLOCK_PICTURE ?= runs/clock_tree.png
 layout-report layout-report-bad: NETLIST ?= $(FLOW_BUILD)/1_synth.v
 
 # Both corners always run, so that one failing corner still leaves the other's report.
-# On a database without routing, CLOCK_WIRE_LAYER=M5 estimates the clock wires as the tree stage does.
+# On a database without routing, CLOCK_WIRE_LAYER=M5 estimates the clock wires as the tree stage does, and the clock layer target fails, since there is no wire to measure.
 clock-report:
 	@mkdir -p $(REPORT_DIR) $(REPORT_LOG_DIR)
 	rm -f $(REPORT_DIR)/clock_SS.rpt $(REPORT_DIR)/clock_FF.rpt
@@ -59,7 +59,7 @@ clock-doc:
 	$(CLOCK_DOC_SCRIPT) --level $(LEVEL) --slow $(REPORT_DIR)/clock_SS.rpt --fast $(REPORT_DIR)/clock_FF.rpt \
 	  --missed '$(CLOCK_DOC_MISSED)' --target $@ --out $(CLOCK_DOC)
 
-# The report must fail on the placed database, which has no clock tree, on a tree with one leaf driver shrunk, and on the finished tree judged against a leaf-means limit that it cannot meet, and it must refuse to loosen a limit. The document must refuse a report with a missed target that is not listed as open, a listed miss that both corners meet, and an other level's part that has lost its end comment or both its comments, and leave the file as it was.
+# The report must fail on the placed database, which has no clock tree, on a tree with one leaf driver shrunk, on a copy of the database with 2 um of M3 added to a leaf clock net, where it must count those 2 um, and on the finished tree judged against a leaf-means limit that it cannot meet, and it must refuse to loosen a limit. The document must refuse a report with a missed target that is not listed as open, a listed miss that both corners meet, and an other level's part that has lost its end comment or both its comments, and leave the file as it was.
 # The damaged cases first write a stand-in part for the other level from this level's reports, so that they need no build of the other level.
 clock-report-bad:
 	@mkdir -p $(REPORT_DIR)/bad $(REPORT_LOG_DIR)
@@ -76,6 +76,18 @@ clock-report-bad:
 	  echo "clock report passed a tree with a weak leaf driver"; exit 1; \
 	fi
 	grep "^FAIL\|CHK-0032" $(REPORT_LOG_DIR)/clock_report_weak.log
+	@echo "clock report on a copy of $(DB) with 2 um of M3 on a leaf clock net"
+	CLOCK_SOURCE=$(DB) CLOCK_TARGET=$(REPORT_DIR)/bad/low_clock_wire.odb $(REPORT_OPENROAD) scripts/lower_clock_wire.tcl
+	if CORNER=SS REPORT_DB=$(REPORT_DIR)/bad/low_clock_wire.odb REPORT_FILE=$(REPORT_DIR)/bad/low_clock_wire_SS.rpt FLOW_HOME=$(FLOW_HOME) \
+	    $(REPORT_OPENROAD) scripts/clock_report.tcl > $(REPORT_LOG_DIR)/clock_report_low_wire.log 2>&1; then \
+	  echo "clock report passed a clock wire on M3"; exit 1; \
+	fi
+	grep "^FAIL  clock_layers" $(REPORT_LOG_DIR)/clock_report_low_wire.log
+	grep "CHK-0032" $(REPORT_LOG_DIR)/clock_report_low_wire.log
+	good=$$(sed -n 's/^.*  clock_layers .*  \([0-9.]*\) um below M4 .*/\1/p' $(REPORT_DIR)/clock_SS.rpt); \
+	bad=$$(sed -n 's/^.*  clock_layers .*  \([0-9.]*\) um below M4 .*/\1/p' $(REPORT_DIR)/bad/low_clock_wire_SS.rpt); \
+	echo "clock wire below M4 beside pin access: $$good um on $(DB), $$bad um on the copy"; \
+	awk -v good="$$good" -v bad="$$bad" 'BEGIN { exit !(good != "" && bad != "" && bad >= good + 1.99) }'
 	@echo "clock document from a report with a missed skew target"
 	sed 's/^PASS  skew /FAIL  skew /' $(REPORT_DIR)/clock_SS.rpt > $(REPORT_DIR)/bad/clock_SS_skew.rpt
 	cp $(CLOCK_DOC) $(REPORT_DIR)/bad/clock_report.rst
@@ -136,7 +148,7 @@ clock-report-bad:
 	fi
 	grep "gate_matching is listed as missed but is met at both corners" $(REPORT_LOG_DIR)/clock_doc_listed_met.log
 	cmp $(CLOCK_DOC) $(REPORT_DIR)/bad/clock_report.rst
-	@echo "all nine failed on the bad inputs, as they must"
+	@echo "all ten failed on the bad inputs, as they must"
 
 clock-picture:
 	@mkdir -p $(REPORT_LOG_DIR)

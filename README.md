@@ -15,8 +15,12 @@ its own build folder (build/LEVEL/):
 
 | Level | Taps | Macros | Cells at synthesis | Configuration | State |
 |---|---|---|---|---|---|
-| `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98) |
-| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8) |
+| `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98); main's RTL not laid out |
+| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8); main's RTL not laid out |
+
+Main carries four RTL repairs that neither release has (Repairs after
+release 2.0 below), so neither level on main is signed off. Build a
+release from its own commit.
 
 The picture shows leeboard_tr6's release 2.0 database (final.odb
 sha256 3619e3155a5b108e), its SRAMs drawn from their own abstract with the
@@ -194,6 +198,28 @@ half-rate-power` on run C's and 1.0.1's databases.
 - The 1.0.1 scan ECO (eco/, signoff/leeboard_tr_scan_eco.toml) is built
   only from 07e6867; the 1.0 views moved to views/1.0.
 
+## Repairs after release 2.0
+
+The RTL of both levels on main differs from that of releases 1.1 and 2.0
+in four repairs, each with a bench test that fails on the released RTL
+and passes on main's:
+
+| Fault in releases 1.1 and 2.0 | Repair on main | Test |
+|---|---|---|
+| A refused clk_dsp access ends OKAY when rst_dsp_n falls while its acknowledge crosses back | the response flag has no reset, like the read data | test=refusedreset |
+| QOFFSET lowered in a burst at the drop threshold gives valid Q samples from a clamped window start | the drop threshold assumes the most negative Q offset and no longer reads QOFFSET | test=qoffsetdrop, tb/pair.sh |
+| A wake raised during DRAIN starts with the last burst's backlog, and the alignment can take a set below the overflow limit | every step without a valid set renormalizes, and the alignment is gone | test=drainwake, tb/pair.sh |
+| X and Y can settle on different strobes and counts and stay so | a wake that both instances take at the same edge copies one state into the other, and the burst then weighs both errors equally | test=pairreset, test=pairrelock, tb/pair.sh |
+
+WAKING now lasts 14 cycles, so the first eq_valid follows the registered
+wake request by 22 cycles (limit 32). The sign-off bench on main's RTL
+measures relock in 1,900 cycles at leeboard_tr and 2,900 at leeboard_tr6
+(limit 4,000), and the loop latency stays 15 cycles. Every stage that
+routes clock nets now asks for M4 to M7 and routes the clock nets once
+more there, and the clock report gives the clock wire length per layer and
+fails on clock wire below M4 away from pin access. No layout of main's RTL
+has been signed off yet.
+
 ## RTL freeze
 
 Each level's RTL is frozen with the outline that 52% utilization gave at its
@@ -227,7 +253,7 @@ the `signoff` command, which is the project's sign-off.
 | `make signoff` | builds the level to GDS, writes its views and compares the Liberty models with the block, then runs `signoff run signoff/LEVEL.toml` whole beside two groups of the project's own checks below (`make -j3`), then the power split, and fails if any part fails; a clock report that misses only the targets that signoff/pending lists for the level counts as open (`make clock-report-open`), not failed; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make views` | the hand-off views in build/LEVEL/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 (leeboard_tr) or views/2.0 (leeboard_tr6) |
 | `make views-compare` | the Liberty models against the block's own timing at ADC, partner and equalizer ports (runs/model_comparison.rst, runs/tr6_model_comparison.rst), with its failing cases in `make views-compare-bad` |
-| `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, the level's part of doc/clock_report.rst from it (written only if it misses no target but those that signoff/pending lists for the level), and the picture of the clk_dsp tree (`DB=` picks the database; `CLOCK_WIRE_LAYER=M5` estimates an unrouted tree's wires as the tree stage does); `make clock-report-bad` shows the report and the document failing on nine bad inputs |
+| `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, the level's part of doc/clock_report.rst from it (written only if it misses no target but those that signoff/pending lists for the level), and the picture of the clk_dsp tree (`DB=` picks the database; `CLOCK_WIRE_LAYER=M5` estimates an unrouted tree's wires as the tree stage does); `make clock-report-bad` shows the report and the document failing on ten bad inputs, one of them a copy of the database with 2 um of M3 on a leaf clock net |
 | `make layout-report` | SLVT share, the frozen outline and aspect, M7 reserve use and signal layers; `make layout-report-bad` shows it failing on a core one row lower |
 | `make scan-hops`, `make port-slack` | every output-port register at a chain end or within 10 um of the scan input it drives, and partner setup slack at SS (outputs at least 170 ps at leeboard_tr, outputs and inputs at least 0 ps at leeboard_tr6, where no earlier release sets a figure), each with a failing case |
 | `make dead-logic` | the cells of build/LEVEL/flow/final.v that constants, propagated across module boundaries, leave constant or unobserved (scripts/dead_logic.py) |
@@ -259,7 +285,7 @@ stage reruns only when the content of its inputs changes.
 - doc/design_review.rst: the review findings and the test or run for each.
 - views/1.0, views/1.0.1, views/1.1, views/2.0: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`.
 - runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst, runs/tr6_clock_eco.rst, runs/tr6_release_candidate.rst and runs/release_2.0.rst for leeboard_tr6.
-- signoff/pending: the open items of the specification's limits, each with its figure and cause; it holds no row on main. `make signoff` and `make clock-doc` accept exactly the own clock report misses that it lists for the level and no other.
+- signoff/pending: the open items of the specification's limits, each with its figure and cause; on main it holds leeboard_tr6's clock wire below M4. `make signoff` and `make clock-doc` accept exactly the own clock report misses that it lists for the level and no other.
 
 ## Open items
 
@@ -332,8 +358,14 @@ stage reruns only when the content of its inputs changes.
   configuration, which main no longer signs off, beside release 1.1's.
 - 1_synth.v carries the checkout's folder in its source attributes, so two
   checkouts give netlists that differ in those comments only.
-- The trunk is routed on the clock layers M4 to M7, not held to M5 and M6,
-  since the global router has one layer range for all clock nets.
+- OpenROAD's global router applies the clock layer range only to clock
+  nets that drive no register clock pin, and its detailed router has none
+  and can leave its guides. The flow therefore routes every clock net once
+  more on M4 to M7 after global route and after each ECO reroute, and the
+  clock report fails on clock wire below M4 away from pin access. On the
+  detailed route of the release 2.0 flow (before this step existed),
+  8,612 um of clock wire lay on M2 and M3 away from pin access, in 441 of
+  628 clock nets (signoff/pending). leeboard_tr was not measured.
 - The slot-mouth soft blockages are lifted during global placement, because
   the placer counts them against each slot fence (GPL-0301), and restored
   for legalization.
