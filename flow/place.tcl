@@ -17,6 +17,7 @@ set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set output_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
 set output_buffers 0
+set tied_outputs 0
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] ne "SIGNAL"} {
     continue
@@ -28,20 +29,26 @@ foreach bterm [$block getBTerms] {
       set driver [$iterm getInst]
     }
   }
-  if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 1} {
-    utl::error FLW 141 "output port [$bterm getName] is not driven by a buffer alone"
+  if {$driver ne "" && [regexp {^TIE(LO|HI)} [[$driver getMaster] getName]] && [llength [$net getITerms]] == 1} {
+    # A constant output (leeboard_tr's read data bits above its coefficient width) keeps its tie cell, placed at the pin like a buffer
+    set master [$driver getMaster]
+    incr tied_outputs
+  } elseif {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]] || [llength [$net getITerms]] != 1} {
+    utl::error FLW 141 "output port [$bterm getName] is not driven by a buffer or tie cell alone"
+  } else {
+    $driver swapMaster $output_master
+    set master $output_master
+    incr output_buffers
   }
-  $driver swapMaster $output_master
   set pin [[lindex [$bterm getBPins] 0] getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$output_master getWidth] / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$output_master getHeight] / 2}]
-  set x [expr {max([$core xMin], min([$core xMax] - [$output_master getWidth], $x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - [$output_master getHeight], $y))}]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2 - [$master getHeight] / 2}]
+  set x [expr {max([$core xMin], min([$core xMax] - [$master getWidth], $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - [$master getHeight], $y))}]
   $driver setLocation [expr {$x / $site_width * $site_width}] $y
   $net setDoNotTouch 1
-  incr output_buffers
 }
-puts "$output_buffers output ports buffered by BUFx4_ASAP7_75t_R at their pins"
+puts "$output_buffers output ports buffered by BUFx4_ASAP7_75t_R at their pins, $tied_outputs tied to a constant by a tie cell at their pins"
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout
