@@ -12,7 +12,7 @@ fail() {
 }
 source tests/level_design.sh || fail "cannot read tests/level_design.sh"
 
-usage="usage: pair.sh [--level LEVEL] [--out FOLDER] RTL_FOLDER [+PLUSARG ...]; LEVEL leeboard_tr or leeboard_tr6 (default \$LEVEL, else leeboard_tr); with no plusargs the pair, QOFFSET and DRAIN tests, one run each"
+usage="usage: pair.sh [--level LEVEL] [--out FOLDER] RTL_FOLDER [+PLUSARG ...]; LEVEL leeboard_tr or leeboard_tr6 (default \$LEVEL, else leeboard_tr); with no plusargs the pair tests at their full lengths and the QOFFSET and DRAIN tests, one run each"
 take_bench_arguments "$@"
 out=${out:-build/$level/pair/$(basename "$rtl")}
 
@@ -34,7 +34,7 @@ done
 if [ ${#plusargs[@]} -gt 0 ]; then
   runs=("${plusargs[*]}")
 else
-  runs=("+test=pairreset" "+test=pairrelock" "+test=qoffsetdrop" "+test=drainwake")
+  runs=("+test=pairreset +pair_full" "+test=pairrelock +pair_full" "+test=qoffsetdrop" "+test=drainwake")
 fi
 echo "pair bench: level $level from $design_file, options $(echo $options)"
 

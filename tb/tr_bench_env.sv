@@ -51,6 +51,11 @@ package tr_bench_env_pkg;
     real relock_phase = -0.45;
     int preset = 0;
     int seed = 1;
+    // Pair burst lengths: short in the sign-off bench, the full lengths of the pair cases with +pair_full
+    int pair_first = 3000;
+    int pair_second = 4000;
+    int relock_bursts = 4;
+    int relock_length = 3000;
     real period_dsp = 0.8888;
     real period_apb = 10.0;
     real period_scan = 10.0;
@@ -2712,7 +2717,7 @@ package tr_bench_env_pkg;
       stim.build();
       pair_setup(1, "one-sided reset");
       place_stimulus(edge_no + 1, 0.0, 2);
-      pair_burst(3000, "first pair burst");
+      pair_burst(pair_first, "first pair burst");
       one_sided_reset("between the bursts");
       pair_apb = 0;
       note("tables and CONTROL reloaded in the design alone");
@@ -2722,7 +2727,7 @@ package tr_bench_env_pkg;
       wait_model(edge_no);
       takes = model.integrator_takes;
       follows = model.pointer_follows;
-      pair_burst(4000, "pair burst after the one-sided reset");
+      pair_burst(pair_second, "pair burst after the one-sided reset");
       note($sformatf("the design took its partner's integrator %0d times and its pointer %0d times, shift %0.4f samples, count shift %0d",
                      model.integrator_takes - takes, model.pointer_follows - follows, real'(model.last_shift) / ONE,
                      model.last_count_shift));
@@ -2739,8 +2744,8 @@ package tr_bench_env_pkg;
       stim.noise = 1.0;
       stim.build();
       pair_setup(0, "relock bursts");
-      for (int burst = 0; burst < 4; burst++) begin
-        pair_burst(3000, $sformatf("relock burst %0d", burst));
+      for (int burst = 0; burst < relock_bursts; burst++) begin
+        pair_burst(relock_length, $sformatf("relock burst %0d", burst));
         gap = 200 + (seed * 131 + burst * 97) % 300;
         stim.tau += stim.symbol_samples * real'((seed * 37 + burst * 53) % 100) / 100.0;
         note($sformatf("sleep gap of %0d cycles, symbol timing moved to tau %0.3f samples", gap, stim.tau));
@@ -2907,6 +2912,12 @@ package tr_bench_env_pkg;
       void'($value$plusargs("phase=%f", relock_phase));
       void'($value$plusargs("preset=%d", preset));
       void'($value$plusargs("period_ns=%f", period_dsp));
+      if ($test$plusargs("pair_full")) begin
+        pair_first = 6000;
+        pair_second = 8000;
+        relock_bursts = 8;
+        relock_length = 6000;
+      end
       model = new("dut");
       partner = new("partner");
       stim = new(seed);

@@ -106,6 +106,6 @@ expect_caught drop_margin_without_q "clamped" +test=qoffsetdrop
 build pointer_not_followed design.json pointer_not_followed.patch pair
 expect_caught pointer_not_followed "X and Y differ" +test=pairreset
 build clean_pair design_tr6.json "" pair
-expect_passed clean_pair +test=pairreset
-expect_passed clean_pair +test=pairrelock
+expect_passed clean_pair +test=pairreset +pair_full
+expect_passed clean_pair +test=pairrelock +pair_full
 echo "BENCH FAULTS PASS: $caught faults caught, $passed clean pair runs passed"
