@@ -209,7 +209,15 @@ and passes on main's:
 | A refused clk_dsp access ends OKAY when rst_dsp_n falls while its acknowledge crosses back | the response flag has no reset, like the read data | test=refusedreset |
 | QOFFSET lowered in a burst at the drop threshold gives valid Q samples from a clamped window start | the drop threshold assumes the most negative Q offset and no longer reads QOFFSET | test=qoffsetdrop, tb/pair.sh |
 | A wake raised during DRAIN starts with the last burst's backlog, and the alignment can take a set below the overflow limit | every step without a valid set renormalizes, and the alignment is gone | test=drainwake, tb/pair.sh |
-| X and Y can settle on different strobes and counts and stay so | a wake that both instances take at the same edge copies one state into the other, and the burst then weighs both errors equally | test=pairreset, test=pairrelock, tb/pair.sh |
+| X and Y can settle on different strobes and counts and stay so | a wake that both instances take at the same edge copies one state into the other, and the burst then weighs both errors equally | test=pairreset, test=pairrelock, tb/pair.sh, tb/faults |
+
+In the sign-off bench, whose partner is the bench's own model of a
+second instance, test=pairreset runs 3,000 cycles before the one-sided reset and 4,000
+after it, and test=pairrelock four bursts of 3,000 cycles. tb/pair.sh and
+the clean pair runs of tb/faults (in `make test`) join a second RTL
+instance at the partner bus and run the full lengths (+pair_full): 6,000
+and 8,000 cycles, and eight bursts of 6,000; there X and Y were compared in
+14,006 and 48,024 sets and none differed.
 
 WAKING now lasts 14 cycles, so the first eq_valid follows the registered
 wake request by 22 cycles (limit 32). The sign-off bench on main's RTL
