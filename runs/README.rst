@@ -297,3 +297,12 @@ own report.
      -
      - not recorded
      - tr6_repairs_trial.rst
+   * - leeboard_tr, main's RTL with the repairs after release 2.0, make LEVEL=leeboard_tr global-route
+     - global route
+     - +10.0
+     - 0
+     - +6.8
+     - 0
+     -
+     - not recorded
+     - tr_repairs_trial.rst
