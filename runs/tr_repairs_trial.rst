@@ -11,7 +11,7 @@ after `make test`), whose flow scripts are those of main at commit 883d666.
    :header-rows: 1
 
    * - Stage
-     - Release 1.1 (run C of power_area.rst)
+     - Release 1.1 (run C, runs/power_area.rst)
      - Main's RTL
    * - tree, WNS and hold
      - +4.2 ps, hold not recorded
