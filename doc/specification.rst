@@ -565,9 +565,10 @@ symbols run 40 ppm slow at 9 GBd and 20 ppm slow at 4.5 GBd, so the whole
 offset is the frequency step since the last lock, and the first strobes
 lie 0.45 symbol from lock. The bench takes the phase of the count-0
 strobes in blocks of 100 cycles. The loop counts as locked from the first
-block after which every span of 5 blocks, for the next 16 spans or to the
-end of the burst, has an RMS phase below 0.1 symbol, and the relock figure
-is the cycles from the wake to that block. A 64-set window is too short a
+block at which the spans of 5 blocks starting at it and at each of the next
+15 blocks, as far as they end within the burst, all have an RMS phase below
+0.1 symbol, the phase taken from the symbol centre and not from the locked
+mean. The relock figure is the cycles from the wake to that block. A 64-set window is too short a
 criterion at roll-off 0.2, because the locked phase averaged over 64 sets
 wanders by more than 1/8 symbol over thousands of cycles.
 
