@@ -42,6 +42,7 @@ eco_legalize before
 
 # Reroute the nets whose pins changed or moved
 eco_reroute before {}
-global_route -end_incremental
+# The incremental global route counts every routed wire around the rerouted nets against its cells' capacity, so a round among dense wires can end with an overflow that the detailed router, which works on the tracks themselves, clears: the second round of leeboard_tr6 on main's RTL ended with one track over on M3 in one cell. The overflow is reported here, and the ECO route must still end with no violation (flow/eco_route.tcl).
+global_route -end_incremental -allow_congestion
 route_clock_nets_on_clock_layers
 write_db $::env(ECO_PLACED)
