@@ -306,3 +306,12 @@ own report.
      -
      - not recorded
      - tr_repairs_trial.rst
+   * - leeboard_tr6, main's layout with the repairs after release 2.0, make signoff LEVEL=leeboard_tr6 (development build at f5108f5)
+     - sign-off: SIGNOFF PASS at the second run, after the first failed the record on release 2.0's figures; dead logic failed, 1 cell
+     - +10.9 (sign-off +10.9)
+     - 0
+     - +6.7 (sign-off +3.2, shift)
+     - 0
+     - 0
+     - 9,618
+     - tr6_repairs_layout.rst
