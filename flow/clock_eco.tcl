@@ -706,7 +706,8 @@ foreach edit $edits {
 }
 eco_legalize before
 set changed [eco_reroute before $extra_nets]
-global_route -end_incremental
+# An overflow of the incremental global route among dense wires is reported and left to the detailed router, as in the timing ECO rounds (flow/eco.tcl); the ECO route must still end with no violation.
+global_route -end_incremental -allow_congestion
 route_clock_nets_on_clock_layers
 write_db $::env(CLOCK_ECO_PLACED)
 note "[llength $edits] edits, $pad_count pads added"

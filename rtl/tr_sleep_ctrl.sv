@@ -14,7 +14,6 @@ module tr_sleep_ctrl (
   output logic       sched_sleep_ack,
   output logic [1:0] state,
   output logic       profile,
-  output logic       asleep,
   output logic       mark_valid,
   output logic       waking,
   output logic [3:0] wake_cycle,
@@ -106,7 +105,6 @@ module tr_sleep_ctrl (
     end
   end
 
-  assign asleep = state == ASLEEP;
   assign mark_valid = (state == ACTIVE) && table_ready;
   assign waking = state == WAKING;
   assign wake_cycle = timer;

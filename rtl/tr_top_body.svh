@@ -46,7 +46,6 @@
   // Controller
   logic [1:0] state;
   logic profile;
-  logic asleep;
   logic mark_valid;
   logic waking;
   logic [3:0] wake_cycle;
@@ -219,7 +218,6 @@
     .sched_sleep_ack (sched_sleep_ack),
     .state           (state),
     .profile         (profile),
-    .asleep          (asleep),
     .mark_valid      (mark_valid),
     .waking          (waking),
     .wake_cycle      (wake_cycle),

@@ -205,7 +205,7 @@ module tr_sleep_gates_tb;
   // Sample u_sleep on the root clock after the scan mux
   always @(posedge bench.dut.clk)
     if (watch != null)
-      watch.root_rise(bench.dut.u_sleep.asleep, bench.dut.u_sleep.rst_n, bench.dut.scan_en, bench.dut.u_sleep.loader_lanes,
+      watch.root_rise(bench.dut.u_sleep.state == 2'd0, bench.dut.u_sleep.rst_n, bench.dut.scan_en, bench.dut.u_sleep.loader_lanes,
                       bench.dut.u_sleep.loader_clock);
 
   // Judge the gate edges at each falling edge
