@@ -88,8 +88,9 @@ set candidates [lsort -real -decreasing -index 2 [lmap entry $candidates {expr {
 puts "SLVT candidates with 150 ps of slack or more: [llength $candidates]"
 
 # Swap in batches while setup holds its margin
-# Each batch takes the cells with the most slack, and a batch that costs the worst setup slack more than 1 ps, or makes hold fail, is undone and ends the recovery. The recovery must not spend the setup margin that repair built before routing.
+# Each batch takes the cells with the most slack, and a batch that costs the worst setup slack more than 1 ps, or the worst hold slack more than 1 ps below the lower of zero and its value before the swap, is undone and ends the recovery. The recovery must not spend the setup margin that repair built before routing. A swapped cell itself has at least 50 ps of hold slack, but its new input capacitance moves the delay of side paths through its drivers by fractions of a picosecond; where hold already fails before the swap, on paths that the timing ECO rounds repair, such a shift must not end the recovery.
 set margin [expr {$start_setup - 1.0}]
+set hold_floor [expr {min(0.0, $start_hold - 1.0)}]
 set batch 500
 set swapped 0
 for {set first 0} {$first < [llength $candidates]} {incr first $batch} {
@@ -101,16 +102,16 @@ for {set first 0} {$first < [llength $candidates]} {incr first $batch} {
   }
   set setup [sta::worst_slack -max]
   set hold [sta::worst_slack -min]
-  if {$setup < $margin || $hold < min(0.0, $start_hold)} {
+  if {$setup < $margin || $hold < $hold_floor} {
     foreach entry $group {
       set inst [lindex $entry 0]
       $inst swapMaster $original($inst)
     }
-    puts [format "batch at %d undone: setup WNS would be %.1f ps, hold WNS %.1f ps" $first $setup $hold]
+    puts [format "batch at %d undone: setup WNS would be %.2f ps, hold WNS %.2f ps" $first $setup $hold]
     break
   }
   incr swapped [llength $group]
-  puts [format "swapped %d cells, setup WNS %.1f ps, SLVT share %.2f%%" $swapped $setup [slvt_share]]
+  puts [format "swapped %d cells, setup WNS %.2f ps, hold WNS %.2f ps, SLVT share %.2f%%" $swapped $setup $hold [slvt_share]]
 }
 puts [format "after the swap: setup WNS %.1f ps, hold WNS %.1f ps, SLVT share %.2f%%" [sta::worst_slack -max] [sta::worst_slack -min] [slvt_share]]
 
