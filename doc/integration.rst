@@ -856,7 +856,7 @@ earlier at SS and 56 ps earlier at FF. They are those of main's layout
 Release 2.0's database gave 311.6 and 210.5 ps for clk_dsp over all sinks
 (make clock-doc), and its pclk and scan_clk figures were not kept.
 
-.. list-table:: Insertion delay of leeboard_tr6 from the clock port, mean over the registers (main's layout, final.odb sha256 1deb83f6e338dde4)
+.. list-table:: Insertion delay of leeboard_tr6 from the clock port, mean over the registers (main's layout, final.odb sha256 e03dbdd902eeb01c)
    :header-rows: 1
 
    * - Clock
@@ -865,28 +865,28 @@ Release 2.0's database gave 311.6 and 210.5 ps for clk_dsp over all sinks
      - Registers
      - Run
    * - clk_dsp, all flops and SRAMs
-     - 324.6 ps (304.8 to 349.5)
-     - 221.5 ps (205.6 to 244.5)
+     - 326.1 ps (301.2 to 346.1)
+     - 223.0 ps (207.2 to 242.8)
      - 6,656 flops, 20 SRAMs
      - sign-off clocks figures (report.json); range from make clock-report (doc/clock_report.rst)
    * - clk_dsp, port registers only
-     - 331.6 ps
-     - 231.6 ps
+     - 332.9 ps
+     - 233.3 ps
      - 360
      - make clock-report
    * - pclk
-     - 298.6 ps
-     - 186.9 ps
+     - 308.7 ps
+     - 192.5 ps
      - pclk registers
      - sign-off clocks figures (report.json)
    * - scan_clk, shift mode
-     - 335.7 ps
-     - 225.0 ps
+     - 336.3 ps
+     - 226.2 ps
      - every scan flop
      - same
 
-At TT the sign-off measured 257.5 ps for clk_dsp, 226.3 ps for pclk and
-263.9 ps for scan_clk. The pclk tree is padded towards the clk_dsp target,
+At TT the sign-off measured 259.0 ps for clk_dsp, 233.9 ps for pclk and
+264.8 ps for scan_clk. The pclk tree is padded towards the clk_dsp target,
 since both trees run on scan_clk in capture.
 
 Scan chains at six taps
@@ -974,9 +974,10 @@ Main's layout
 ~~~~~~~~~~~~~
 
 Main's RTL, with the repairs made after release 2.0, has its own layout
-from main's flow: ``make signoff LEVEL=leeboard_tr6`` in a development
-build at commit f5108f5 (final.odb sha256 1deb83f6e338dde4, record
-runs/tr6_repairs_layout.rst). It has the outline, pins, grid and feed
+from main's flow: main's flow and the parts of ``make signoff
+LEVEL=leeboard_tr6`` after its views, in a development build at commit
+0877361 (final.odb sha256 e03dbdd902eeb01c, record
+runs/tr6_main_layout.rst). It has the outline, pins, grid and feed
 points of release 2.0, and views/2.1 holds its abstract, Liberty models and
 constraints, held by the [[rebuilt]] entries. It has had no release run.
 
@@ -987,26 +988,26 @@ constraints, held by the [[rebuilt]] entries. It has had no release run.
      - Main's layout
      - Release 2.0
    * - chain lengths (scan_chains.txt)
-     - 423 to 464 on clk_dsp (443 or 444 but chain 13 at 464 and chain 14 at 423), 85 on pclk; 992 shift cycles
+     - 443 and 444 on clk_dsp, 85 on pclk; 952 shift cycles
      - 436 and 437, 85; 938 cycles
    * - setup slack of partner_out and partner_in ports at SS
-     - 93.2 ps and 82.3 ps
+     - 29.6 ps and 88.3 ps
      - 56.0 ps and 109.6 ps
    * - setup slack of equalizer outputs at SS
-     - 198.0 ps
+     - 210.9 ps
      - 167.2 ps
    * - partner wire budget with the present slack
-     - 283.6 ps
+     - 226.0 ps
      - 273.8 ps
    * - power, 9 GBd workload at TT, sign-off convention
-     - 69.00 mW (SRAMs 49.94 mW)
+     - 68.83 mW (SRAMs 49.93 mW)
      - 68.58 mW
    * - power, 4.5 GBd burst and sleep gap at TT, gate-level method
-     - 66.68 mW and 5.587 mW
+     - 66.38 mW and 5.544 mW
      - 65.69 mW and 5.280 mW
 
 The Liberty models of views/2.1 were compared with the block as for
-release 2.0, and every difference was within 3 ps (largest 0.38 ps).
+release 2.0, and every difference was within 3 ps (largest 0.40 ps).
 
 Hand-off views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

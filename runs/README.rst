@@ -315,3 +315,12 @@ own report.
      - 0
      - 9,618
      - tr6_repairs_layout.rst
+   * - leeboard_tr6, main's layout without the asleep output, make LEVEL=leeboard_tr6 final and the parts of make signoff after its views (development build at 0877361)
+     - sign-off: SIGNOFF PASS; clock report open on port registers at FF (15.2 ps) and clock wire below M4
+     - +15.4 (sign-off +15.4)
+     - 0
+     - +5.1 (sign-off +6.9, shift)
+     - 0
+     - 0
+     - 9,601
+     - tr6_main_layout.rst

@@ -121,7 +121,8 @@ after the csv change, since it changes none of their inputs.
 Views
 -----
 
-views/2.1 holds the abstract, Liberty models at SS and FF and the func and
+views/2.1 held the abstract, Liberty models at SS and FF and the func and
 shift constraints of this database, written by ``make views`` (each model
-in a session of its own corner). signoff/leeboard_tr6.toml holds them as
-[[rebuilt]] entries.
+in a session of its own corner), as [[rebuilt]] entries of
+signoff/leeboard_tr6.toml at commit 649a6a7. It now holds those of the
+layout that replaced this one (runs/tr6_main_layout.rst).

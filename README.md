@@ -16,16 +16,17 @@ its own build folder (build/LEVEL/):
 | Level | Taps | Macros | Cells at synthesis | Configuration | State |
 |---|---|---|---|---|---|
 | `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98); main's RTL not laid out |
-| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8); main's layout: `signoff run` PASS in a development build at f5108f5, own dead-logic check fails, no release run |
+| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8); main's layout: `signoff run` PASS in a development build at 0877361, own clock report open on two targets, no release run |
 
 Main carries four RTL repairs that neither release has (Repairs after
 release 2.0 below). At leeboard_tr6 main's RTL has a layout of its own
-(views/2.1), which `signoff run` passes but the project's dead-logic check
-fails on one unloaded inverter, so it is not signed off; at leeboard_tr
+(views/2.1), which `signoff run` passes, but the project's clock report
+misses two targets that signoff/pending lists (port registers at FF by
+0.2 ps, and clock wire below M4), so it is not signed off; at leeboard_tr
 main's RTL is not laid out. Build a release from its own commit.
 
 The picture shows leeboard_tr6's layout of main's RTL (final.odb
-sha256 1deb83f6e338dde4, runs/tr6_repairs_layout.rst), its SRAMs drawn from their own abstract with the
+sha256 e03dbdd902eeb01c, runs/tr6_main_layout.rst), its SRAMs drawn from their own abstract with the
 signal pins on the edge that faces the lanes (`make layout-picture
 LEVEL=leeboard_tr6`). The leeboard_tr picture of release 1.1 is
 runs/layout.png.
@@ -227,45 +228,49 @@ measures relock in 1,900 cycles at leeboard_tr and 2,900 at leeboard_tr6
 (limit 4,000), and the loop latency stays 15 cycles. Every stage that
 routes clock nets now asks for M4 to M7 and routes the clock nets once
 more there, and the clock report gives the clock wire length per layer and
-fails on clock wire below M4 away from pin access.
+fails on clock wire below M4 away from pin access. The sleep controller
+has no asleep output, since the NCO's renormalization no longer reads it.
+The Vt recovery undoes a batch of swaps only if it costs the worst hold
+slack more than 1 ps below the lower of zero and its value before the
+swap, so a routed database that fails hold, as the timing ECO rounds then
+repair, is still recovered.
 
 ## leeboard_tr6 on main: the repaired layout
 
-Main's RTL was taken through main's flow to GDS and through `make signoff
-LEVEL=leeboard_tr6` in a development build at f5108f5 (final.odb sha256
-1deb83f6e338dde4, runs/tr6_repairs_layout.rst); views/2.1 holds its views.
-Its second timing ECO round first stopped on an overflow of one track in
-its incremental global route, which the ECO rounds now leave to the
-detailed router; the first round's database was kept across that change
-(the record says why), so a clean build reruns it. `signoff run` gave 29
-passing checks and failed only the record, since runs/signoff.csv held
-release 2.0's figures; the csv now holds this build's, and the whole
-`signoff run` again on the same database gave SIGNOFF PASS with 30
-checks. The own checks pass except two:
+Main's RTL was taken through main's flow to GDS at leeboard_tr6 in a
+development build at 0877361 (final.odb sha256 e03dbdd902eeb01c,
+runs/tr6_main_layout.rst), and views/2.1 holds its views. The parts of
+`make signoff` after its views ran on it one by one, the sign-off run
+beside the own checks: `signoff run` gave SIGNOFF PASS with 30 checks passing (frozen, antenna, levels and faults not applicable), its record 18 of 18 against the figures of the layout before, each within 2%; runs/signoff.csv now holds this run's figures. The own checks
+pass but the clock report, which misses two targets, both listed in
+signoff/pending, so it counts as open:
 
-- dead logic: one inverter (0.0437 um2) drives u_sleep's asleep output,
-  which nothing reads since the renormalization repair, while the port is
-  still connected in the top. Removing it is an RTL change and needs
-  another layout.
-- clock wire below M4 away from pin access: 548.8 um in 351 of 638 clock
-  nets (8,612 um in release 2.0's flow), listed in signoff/pending.
+- port registers at FF: the farthest of the 360 lies 15.2 ps from their
+  mean against 15 ps (12.0 ps at SS). u_loop's partner registers, behind
+  clock_segment_2, run 10.3 to 15.2 ps early at FF but within 6.0 ps of
+  the mean at SS, and a pad of the clock ECO adds 13 to 14 ps at FF and
+  21 to 22 ps at SS there; the clock ECO predicted 15.4 ps. The layout
+  before this one (final.odb 1deb83f6e338dde4, runs/tr6_repairs_layout.rst)
+  met it with 13.0 ps.
+- clock wire below M4 away from pin access: 564.7 um in 352 of 642 clock
+  nets (8,612 um in release 2.0's flow).
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, both modes, every corner | positive | +10.9 ps func at SS (SRAM paths est.) | signoff run (slack) |
-| Hold, both modes, every corner | positive | +3.2 ps shift at FF, +8.0 ps func at FF | signoff run (slack) |
-| Clock insertion, skew, trunk, gates | 350, 80, 160 and 25 ps | 349.5, 44.7, 150.6 and 4.7 ps at SS; 244.5, 38.9, 105.0 and 3.8 ps at FF | make clock-report |
-| Skew budget: regions, leaf means, SRAM lead, port registers | 35, 25, 5 and 15 ps | 29.1, 17.5, -2.7 and 11.4 ps at SS; 26.3, 17.0, -3.8 and 13.0 ps at FF | make clock-report |
-| Clock nets on M4 to M7 | no clock wire below M4 away from pins | 548.8 um (open) | make clock-report |
-| Gated clk_dsp flops, SLVT share | 80%, 28% | 86.7%, 11.6% | make clock-report, make layout-report |
-| Partner and equalizer ports | at least 0 ps | outputs 93.2 ps, inputs 82.3 ps; equalizer 198.0 ps | make port-slack |
+| Setup, both modes, every corner | positive | +15.4 ps func at SS (SRAM paths est.) | signoff run (slack) |
+| Hold, both modes, every corner | positive | +6.9 ps shift and func at FF | signoff run (slack) |
+| Clock insertion, skew, trunk, gates | 350, 80, 160 and 25 ps | 346.1, 44.9, 153.9 and 4.6 ps at SS; 242.8, 35.6, 108.0 and 3.9 ps at FF | make clock-report |
+| Skew budget: regions, leaf means, SRAM lead, port registers | 35, 25, 5 and 15 ps | 29.0, 22.4, -0.7 and 12.0 ps at SS; 24.1, 16.1, -2.7 and 15.2 ps at FF (open) | make clock-report |
+| Clock nets on M4 to M7 | no clock wire below M4 away from pins | 564.7 um (open) | make clock-report |
+| Gated clk_dsp flops, SLVT share | 80%, 28% | 86.7%, 11.1% | make clock-report, make layout-report |
+| Partner and equalizer ports | at least 0 ps | outputs 29.6 ps, inputs 88.3 ps; equalizer 210.9 ps | make port-slack |
 | Throughput, wake, relock | 9.99, 32 and 4,000 cycles | 10.0, 22 and 2,900 | signoff run (bench) |
-| Power, 9 GBd workload at TT | stated | 69.00 mW est. (SRAMs 49.94 mW, cells 19.06 mW) | signoff run (power), make power-split |
-| Scan | 16 chains, port registers within 10 um | 16 chains shift (992 cycles), 183 registers, none over | tests/scan_shift, make scan-hops |
-| Dead logic | none | 1 cell (open) | make dead-logic |
-| Liberty models against the block | 3 ps | largest 0.38 ps | make views-compare |
+| Power, 9 GBd workload at TT | stated | 68.83 mW est. (SRAMs 49.93 mW, cells 18.90 mW) | signoff run (power), make power-split |
+| Scan | 16 chains, port registers within 10 um | 16 chains shift (952 cycles), 183 registers, none over | tests/scan_shift, make scan-hops |
+| Dead logic | none | 0 cells | make dead-logic |
+| Liberty models against the block | 3 ps | largest 0.40 ps | make views-compare |
 | Views | held by [[rebuilt]] | views/2.1, 5 of 5 equal | signoff run (rebuilt) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; own checks pass but dead logic and clock wire below M4 | make signoff-run LEVEL=leeboard_tr6 after make signoff |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; own checks pass but the clock report, open on port registers at FF and clock wire below M4 | the parts of make signoff after make views |
 
 ## RTL freeze
 
@@ -328,11 +333,11 @@ stage reruns only when the content of its inputs changes.
 - doc/specification.rst: the function, arithmetic and cycle timing, floorplan and clocking of both levels.
 - doc/interface.rst: ports, registers and the outcome wherever requests meet, with the two-access coefficient words of leeboard_tr6.
 - doc/integration.rst: placing, connecting, clocking and powering the two instances of leeboard_tr release 1.1 in the ONU DSP, and a section on leeboard_tr6 with the release 2.0 flow's figures and views/2.0, its clock insertion delays (clk_dsp, pclk, scan_clk) and the differing figures of main's layout (views/2.1).
-- doc/clock_report.rst: the clock report of each level at SS and FF against every clock target: leeboard_tr's release 1.1 development database and leeboard_tr6's layout of main's RTL (runs/tr6_repairs_layout.rst).
+- doc/clock_report.rst: the clock report of each level at SS and FF against every clock target: leeboard_tr's release 1.1 development database and leeboard_tr6's layout of main's RTL (runs/tr6_main_layout.rst).
 - doc/design_review.rst: the review findings and the test or run for each.
 - views/1.0, views/1.0.1, views/1.1, views/2.0: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`; views/2.1: those of leeboard_tr6's layout of main's RTL, which has had no release run.
-- runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst, runs/tr6_clock_eco.rst, runs/tr6_release_candidate.rst, runs/release_2.0.rst and runs/tr6_repairs_layout.rst for leeboard_tr6.
-- signoff/pending: the open items of the specification's limits, each with its figure and cause; on main it holds leeboard_tr6's clock wire below M4 (548.8 um on main's layout). `make signoff` and `make clock-doc` accept exactly the own clock report misses that it lists for the level and no other.
+- runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst, runs/tr6_clock_eco.rst, runs/tr6_release_candidate.rst, runs/release_2.0.rst, runs/tr6_repairs_layout.rst and runs/tr6_main_layout.rst for leeboard_tr6.
+- signoff/pending: the open items of the specification's limits, each with its figure and cause; on main it holds leeboard_tr6's port registers at FF (15.2 ps) and clock wire below M4 (564.7 um), both on main's layout. `make signoff` and `make clock-doc` accept exactly the own clock report misses that it lists for the level and no other.
 
 ## Open items
 
@@ -342,20 +347,24 @@ stage reruns only when the content of its inputs changes.
   Main's RTL and flow differ from it (Repairs after release 2.0), and the
   items below on port registers, hold margin and partner outputs are
   release 2.0's.
-- Main's layout (runs/tr6_repairs_layout.rst) is not signed off: the
-  dead-logic check finds u_sleep's unloaded asleep output, and 548.8 um of
-  clock wire lies below M4 away from pin access (signoff/pending). It has
-  had no release run.
-- Main's layout keeps 0.5 ps of the 350 ps insertion target at SS (349.5
-  ps, latest sink) and 2.0 ps of the port-register target at FF (13.0 ps).
-- Its scan chains are less even than release 2.0's: chain 13 holds 464
-  flops and chain 14 423 (443 or 444 elsewhere), so a shift takes 992
-  cycles instead of 938. The cause was not traced.
-- The ECO rounds leave an overflow of their incremental global route to
-  the detailed router; the clock ECO's incremental global route still
-  stops on one. In main's layout the first timing round's database was
-  kept across that change, by hand, and not rebuilt.
-- Port registers at FF: 14.5 ps against 15 ps, 0.5 ps of margin. The
+- Main's layout (runs/tr6_main_layout.rst) is not signed off: its port
+  registers lie up to 15.2 ps from their mean at FF against 15 ps, and
+  564.7 um of clock wire lies below M4 away from pin access (both in
+  signoff/pending). It has had no release run.
+- Main's layout keeps 3.9 ps of the 350 ps insertion target at SS (346.1
+  ps, latest sink) and 6.1 ps of the trunk target (153.9 ps).
+- Main's layout has partner outputs at 29.6 ps of setup slack at SS (93.2
+  ps in the layout before it): its second timing round mended
+  partner_out_error[6], at -39.4 ps on the first round's route, with one
+  Vt swap.
+- The clock ECO and the timing ECO rounds leave an overflow of their
+  incremental global route to the detailed router, which must still end
+  clean; main's layout had none in any of them.
+- The second timing round's route of main's layout found 62 violations
+  before it changed anything, where only one cell had changed its Vt since
+  the first round's clean route; it ended clean, and the cause was not
+  traced.
+- Port registers at FF in release 2.0: 14.5 ps against 15 ps, 0.5 ps of margin. The
   partner registers of clock_segment_2, whose clock delay is mostly cells,
   run earlier at FF than at SS against the mean, and any pad adds about
   8 ps more at SS than at FF; the first timing ECO round's route had them
@@ -426,8 +435,8 @@ stage reruns only when the content of its inputs changes.
   clock report fails on clock wire below M4 away from pin access. On the
   detailed route of the release 2.0 flow (before this step existed),
   8,612 um of clock wire lay on M2 and M3 away from pin access, in 441 of
-  628 clock nets; on main's leeboard_tr6 layout, with the step, 548.8 um
-  in 351 of 638 (signoff/pending). leeboard_tr was not measured.
+  628 clock nets; on main's leeboard_tr6 layout, with the step, 564.7 um
+  in 352 of 642 (signoff/pending). leeboard_tr was not measured.
 - The slot-mouth soft blockages are lifted during global placement, because
   the placer counts them against each slot fence (GPL-0301), and restored
   for legalization.
