@@ -974,10 +974,11 @@ Main's layout
 ~~~~~~~~~~~~~
 
 Main's RTL, with the repairs made after release 2.0, has its own layout
-from main's flow: main's flow and the parts of ``make signoff
-LEVEL=leeboard_tr6`` after its views, in a development build at commit
-0877361 (final.odb sha256 e03dbdd902eeb01c, record
-runs/tr6_main_layout.rst). It has the outline, pins, grid and feed
+from main's flow, checked by the parts of ``make signoff
+LEVEL=leeboard_tr6`` after its views in a development build at commit
+0877361: ``signoff run`` passes, and the own clock report is open on two
+targets, port registers at FF (15.2 ps against 15 ps) and clock wire below
+M4 (final.odb sha256 e03dbdd902eeb01c, record runs/tr6_main_layout.rst). It has the outline, pins, grid and feed
 points of release 2.0, and views/2.1 holds its abstract, Liberty models and
 constraints, held by the [[rebuilt]] entries. It has had no release run.
 
