@@ -850,8 +850,8 @@ Clocks at six taps
 ~~~~~~~~~~~~~~~~~~
 
 Balance each clock port of leeboard_tr6 to the insertion delays below, not
-to those of leeboard_tr, whose port registers see the clock about 73 ps
-earlier at SS and 56 ps earlier at FF. They are those of main's layout
+to those of leeboard_tr (Clocks), whose port registers see the clock
+earlier. They are those of main's layout
 (Main's layout below), which carries the repairs made after release 2.0.
 Release 2.0's database gave 311.6 and 210.5 ps for clk_dsp over all sinks
 (make clock-doc), and its pclk and scan_clk figures were not kept.
