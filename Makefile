@@ -460,7 +460,8 @@ LEVELS := leeboard_tr leeboard_tr6
 .PHONY: test test-common test-level test-model test-bench test-compare test-latency test-xprop test-early
 test: test-common $(addprefix test-level-,$(LEVELS))
 test-common: test-model test-compare test-compare-bad test-dead-logic test-bench-faults
-test-level: test-bench test-latency $(if $(filter leeboard_tr6,$(LEVEL)),test-latency-bad) test-xprop ci-place test-early test-scan \
+test-level: test-bench test-latency $(if $(filter leeboard_tr6,$(LEVEL)),test-latency-bad) test-relock $(if $(filter leeboard_tr,$(LEVEL)),test-relock-bad) \
+  test-xprop ci-place test-early test-scan \
   test-sleep-gates test-sleep-gates-bad test-sleep-gates-level-bad test-crossing-hold test-crossing-hold-bad test-crossing-hold-level-bad
 
 test-level-%:
@@ -514,6 +515,25 @@ test-latency-bad:
 	fi
 	grep -m 1 "macro words differ" $(LATENCY_BAD)/run.log
 	@echo "the loop latency bench failed on the half-written table, as it must"
+
+# Relock over many symbol sequences, judged on the worst burst; it must fail on the loop sum without the paired weight.
+RELOCK_BAD := $(BUILD_ROOT)/relock-tail-bad
+.PHONY: test-relock test-relock-bad
+test-relock:
+	@echo "relock of $(LEVEL) over many symbol sequences"
+	tests/relock_tail/run.sh --level $(LEVEL) --out $(BUILD_ROOT)/relock_tail rtl
+
+test-relock-bad:
+	@echo "relock of $(LEVEL) with the loop sum of two thirds of the gain"
+	rm -rf $(RELOCK_BAD)
+	mkdir -p $(RELOCK_BAD)
+	cp -r rtl tb $(RELOCK_BAD)/
+	patch -s -p1 -d $(RELOCK_BAD) < tests/relock_tail/loop_gain_two_thirds.patch
+	if RELOCK_TB=$(RELOCK_BAD)/tb tests/relock_tail/run.sh --level $(LEVEL) --out $(RELOCK_BAD)/work $(RELOCK_BAD)/rtl > $(RELOCK_BAD)/run.log 2>&1; then \
+	  echo "the relock test passed a loop sum with two thirds of the gain"; exit 1; \
+	fi
+	grep -m 1 "^miss: .*: relock after [0-9]*$$" $(RELOCK_BAD)/run.log
+	@echo "the relock test failed on the loop sum with two thirds of the gain, as it must"
 
 test-xprop:
 	@echo "four-state reset simulation on the RTL of $(LEVEL)"

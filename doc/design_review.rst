@@ -38,7 +38,7 @@ First review
      - Weighting the detector by lane number gives wrong symbol phases at 4.5 GBd and after a nine-lane cycle, and the loop never locks.
      - serious
      - A strobe count modulo 5 is kept in the NCO and travels with each strobe set.
-     - test=relock_9g, test=relock_4g5, model relock cases
+     - test=relock9, test=relock45, tests/relock_tail, model relock cases
    * - R4
      - With p = -15.0 and a Q offset of -0.25, Q lane 0 reads window index -1.
      - serious
@@ -93,7 +93,7 @@ First review
      - The selectors are too narrow for the slow rate, the Q offset and the loop step.
      - minor
      - Each lane's selector is sized from its own range (22 to 24 samples).
-     - test=backlog, test=relock_4g5
+     - test=backlog, test=relock45
    * - R15
      - The throughput figure alone cannot show dropped strobes.
      - minor

@@ -252,7 +252,7 @@ Addresses are byte addresses. Unused bits read 0.
      - GAIN0
      - RW
      - clk_dsp
-     - 0x0705
+     - 0x0605
      - [4:0] KP shift, [12:8] KI shift for profile 0; 0 turns the path off
    * - 0x01C
      - GAIN1
@@ -291,9 +291,9 @@ Addresses are byte addresses. Unused bits read 0.
      - unknown
      - leeboard_tr6: the high half of the word at 0x800 + 4 x (128 profile + phase), word bits 47:32 (taps 4 and 5) in [15:0]. leeboard_tr: unused address
 
-GAIN0 resets to 0x0705 (KP 5, KI 7) and GAIN1 to 0x0703 (KP 3, KI 7), the
-gains with which the reference model relocks within 4,000 cycles at both
-rates. EVENTS and DROPS change one edge after the NCO step that drops a
+GAIN0 resets to 0x0605 (KP 5, KI 6) and GAIN1 to 0x0703 (KP 3, KI 7), the
+gains with which every burst of the relock measurement (Specification, Loop
+filter) relocks within 4,000 cycles at both rates. EVENTS and DROPS change one edge after the NCO step that drops a
 strobe, and a flag or count raised at the same edge as a clearing write wins
 over the clear (DROPS then reads 1). TABLE_MISS is set at edge w+2 of a wake.
 

@@ -521,9 +521,9 @@ The loop filter updates only on a valid own error. The own error is delayed
 one cycle to meet the partner's registered error. With PARTNER_EN set and
 partner_in_valid high in that cycle, the sum is
 
-   u = e_own + e_partner in a paired burst, else u = 2 e_own + e_partner
+   u = s + (s >> 1) with s = e_own + e_partner in a paired burst, else u = 2 e_own + e_partner
 
-and otherwise u = 2 e_own (18 bits). A burst is paired when its wake
+and otherwise u = 3 e_own (18 bits). A burst is paired when its wake
 completed the partner exchange (Partner exchange). With shifts kp and ki from the gain
 register of the latched profile (0 turns a path off):
 
@@ -532,8 +532,10 @@ register of the latched profile (0 turns a path off):
   0x06999999 (the nearest values inside 1.55 and 1.65)
 
 Cycles without a valid own error give dp = 0 and hold the integrator, so the
-integrator holds through sleep. In a paired burst both errors have the same
-weight, so the two instances, which hold one state, make the same update.
+integrator holds through sleep. Where both errors are alike, each sum is
+about 3 e, the loop gain that the reset gains are set for. In a paired burst
+both errors have the same weight, so the two instances, which hold one
+state, make the same update.
 Outside it the own error counts twice the partner's, so the phase
 difference of two instances that woke at different edges decays. The
 reference model gives the
@@ -555,11 +557,15 @@ reset, the reset instance takes its partner's state at the first wake that
 both take at the same edge, and from that wake on lane k of X and lane k of
 Y sample the same instant in every set.
 
-The relock limit of 4,000 cycles is measured by the sign-off bench (tests
-relock9 and relock45), and the relock figure is the larger of the two. Each
-runs one instance from reset with its partner input mirrored from its own
-output, at the reset gains and the reset pitch of 1.6, in one burst of
-6,000 cycles. The signal is QPSK with raised-cosine pulses of roll-off 0.2
+The relock limit of 4,000 cycles bounds every burst of the relock
+measurement. The sign-off bench runs one burst at each rate (tests relock9
+and relock45), and the relock test (tests/relock_tail) runs those tests with
+150 symbol sequences at each rate, each with the first strobes before and
+after the symbol centre; the relock figure is the worst of its bursts. Each
+burst runs one instance from reset with its partner input mirrored from its
+own output, with the reference model's coefficient tables
+(tests/cases/coefficients.hex at three taps, tests/cases/coefficients6.hex
+at six), at the reset gains and the reset pitch of 1.6, for 6,000 cycles. The signal is QPSK with raised-cosine pulses of roll-off 0.2
 at ±15.8 LSB per tributary, with no noise beyond the 6-bit rounding. The
 symbols run 40 ppm slow at 9 GBd and 20 ppm slow at 4.5 GBd, so the whole
 offset is the frequency step since the last lock, and the first strobes

@@ -38,7 +38,7 @@ TAKE_POINTER_CYCLE = 9
 SHIFT_CYCLE = 11
 
 # KP and KI shifts by profile, chosen for relock within 4,000 cycles
-GAIN_RESET = ((5, 7), (3, 7))
+GAIN_RESET = ((5, 6), (3, 7))
 CONTROL_RESET = 0x2
 COEF_SEL_RESET = 0x100
 
@@ -581,9 +581,10 @@ class LeeboardTR:
             integrator = self.integrator
         own, own_valid = self.own_delayed
         if not (self.control & 0x2 and self.partner_in_valid):
-            loop_sum = (2 * own, own_valid)
+            loop_sum = (3 * own, own_valid)
         elif self.paired:
-            loop_sum = (own + self.partner_in_error, own_valid)
+            pair_sum = own + self.partner_in_error
+            loop_sum = (pair_sum + (pair_sum >> 1), own_valid)
         else:
             loop_sum = (2 * own + self.partner_in_error, own_valid)
         exchange = self.exchange_step(integrator)

@@ -290,17 +290,19 @@ def test_loop_filter_rounding_and_saturation():
     assert tr.integrator == model.INTEGRATOR_MIN
 
 
+# Each sum gives 3 e where both errors are e; a paired sum s + (s >> 1) rounds toward minus infinity
 def test_partner_weight():
-    cases = ((0x2, 1, True, 70), (0x2, 1, False, 170), (0x2, 0, True, 200), (0x0, 1, True, 200), (0x0, 1, False, 200))
-    for control, partner_valid, paired, expected in cases:
+    cases = ((0x2, 1, True, 100, -30, 105), (0x2, 1, True, -101, 0, -152), (0x2, 1, False, 100, -30, 170),
+             (0x2, 0, True, 100, -30, 300), (0x0, 1, True, 100, -30, 300), (0x0, 1, False, 100, -30, 300))
+    for control, partner_valid, paired, own, partner, expected in cases:
         tr = loaded()
         tr.control = control
         tr.paired = paired
-        tr.own_delayed = (100, 1)
-        tr.partner_in_error = -30
+        tr.own_delayed = (own, 1)
+        tr.partner_in_error = partner
         tr.partner_in_valid = partner_valid
         tr.step({})
-        assert tr.loop_sum == (expected, 1), (control, partner_valid, paired)
+        assert tr.loop_sum == (expected, 1), (control, partner_valid, paired, own)
 
 
 # Partner exchange

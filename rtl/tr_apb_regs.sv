@@ -45,7 +45,7 @@ module tr_apb_regs #(
 );
 
   localparam logic [1:0][4:0] KP_DEFAULT = {5'd3, 5'd5};
-  localparam logic [1:0][4:0] KI_DEFAULT = {5'd7, 5'd7};
+  localparam logic [1:0][4:0] KI_DEFAULT = {5'd7, 5'd6};
 
   localparam logic [31:0] ID_VALUE = 32'h5452_0001;
   localparam logic [9:0] ADDRESS_ID = 10'h000;

@@ -71,6 +71,7 @@ module tr_loop_filter #(
   logic signed [24:0] shift_next;
   logic [2:0]         count_shift_next;
   logic signed [17:0] sum;
+  logic signed [17:0] pair_sum;
   logic [4:0]         shift_proportional;
   logic [4:0]         shift_integral;
   logic signed [21:0] proportional;
@@ -190,13 +191,15 @@ module tr_loop_filter #(
   end
 
   // L1 sum, shifted by the gains with 16 u on the proportional path
-  // A paired burst weighs both errors equally, so both instances make the same update and keep one state. Otherwise the
-  // own error counts twice, so that the phase difference of two instances that woke apart decays.
+  // Each branch gives about 3 e where both errors are alike, the loop gain that the reset gains are set for. A paired
+  // burst weighs both errors equally, so both instances make the same update and keep one state. Otherwise the own
+  // error counts twice the partner's, so that the phase difference of two instances that woke apart decays.
+  assign pair_sum = 18'(signed'(own_delayed)) + 18'(signed'(partner_word));
   always_comb begin
     if (!partner_enable || !partner_valid) begin
-      sum = 18'(signed'(own_delayed)) * 18'sd2;
+      sum = 18'(signed'(own_delayed)) * 18'sd3;
     end else if (paired) begin
-      sum = 18'(signed'(own_delayed)) + 18'(signed'(partner_word));
+      sum = pair_sum + (pair_sum >>> 1);
     end else begin
       sum = 18'(signed'(own_delayed)) * 18'sd2 + 18'(signed'(partner_word));
     end

@@ -295,7 +295,7 @@ module sleep_gap_tb;
     // Write the rate profile, its loop gains and the nominal pitch
     // CONTROL keeps PARTNER_EN at its reset value, as in a dual-polarization receiver.
     apb_write(ADDRESS_CONTROL, programmed_profile ? 32'h3 : 32'h2);
-    apb_write(programmed_profile ? ADDRESS_GAIN1 : ADDRESS_GAIN0, programmed_profile ? 32'h0703 : 32'h0705);
+    apb_write(programmed_profile ? ADDRESS_GAIN1 : ADDRESS_GAIN0, programmed_profile ? 32'h0703 : 32'h0605);
     apb_write(ADDRESS_PITCH, 32'h066666);
 
     // Confirm both tables complete while asleep

@@ -1524,7 +1524,7 @@ package tr_bench_env_pkg;
       expect_read(A_DROPS, 32'h0, 32'hFFFF, "DROPS after reset");
       expect_read(A_CONTROL, 32'h2, 32'h3, "CONTROL after reset");
       expect_read(A_QOFFSET, 32'h0, 32'h3FF, "QOFFSET after reset");
-      expect_read(A_GAIN0, 32'h0705, 32'h1F1F, "GAIN0 after reset");
+      expect_read(A_GAIN0, 32'h0605, 32'h1F1F, "GAIN0 after reset");
       expect_read(A_GAIN1, 32'h0703, 32'h1F1F, "GAIN1 after reset");
       expect_read(A_PITCH, 32'h066666, 32'hFFFFFF, "PITCH after reset");
       expect_read(A_COEF_SEL, 32'h100, 32'h11F, "COEF_SEL after reset");

@@ -286,7 +286,7 @@ package tr_bench_pkg;
     int q;
     bit partner_en;
     int reset_kp [2] = '{5, 3};
-    int reset_ki [2] = '{7, 7};
+    int reset_ki [2] = '{6, 7};
     int gain_kp [2];
     int gain_ki [2];
     bit profile_reg;
@@ -833,9 +833,11 @@ package tr_bench_pkg;
       u_valid_next = n >= LOOP_DEPTH && set_error_valid[prev];
       u_next = 0;
       if (u_valid_next) begin
-        u_next = 2 * set_error[prev];
-        if (partner_en && pin_valid)
-          u_next = (paired ? set_error[prev] : 2 * set_error[prev]) + int'($signed(pin_word));
+        u_next = 3 * set_error[prev];
+        if (partner_en && pin_valid && paired)
+          u_next = (set_error[prev] + int'($signed(pin_word))) + ((set_error[prev] + int'($signed(pin_word))) >>> 1);
+        else if (partner_en && pin_valid)
+          u_next = 2 * set_error[prev] + int'($signed(pin_word));
       end
 
       // Outputs after edge n

@@ -204,8 +204,8 @@ half-rate-power` on run C's and 1.0.1's databases.
 ## Repairs after release 2.0
 
 The RTL of both levels on main differs from that of releases 1.1 and 2.0
-in four repairs, each with a bench test that fails on the released RTL
-and passes on main's:
+in five repairs, each with a test that fails on the RTL before it and
+passes on main's:
 
 | Fault in releases 1.1 and 2.0 | Repair on main | Test |
 |---|---|---|
@@ -213,6 +213,7 @@ and passes on main's:
 | QOFFSET lowered in a burst at the drop threshold gives valid Q samples from a clamped window start | the drop threshold assumes the most negative Q offset and no longer reads QOFFSET | test=qoffsetdrop, tb/pair.sh |
 | A wake raised during DRAIN starts with the last burst's backlog, and the alignment can take a set below the overflow limit | every step without a valid set renormalizes, and the alignment is gone | test=drainwake, tb/pair.sh |
 | X and Y can settle on different strobes and counts and stay so | a wake that both instances take at the same edge copies one state into the other, and the burst then weighs both errors equally | test=pairreset, test=pairrelock, tb/pair.sh, tb/faults |
+| With the paired sum e_own + e_partner, the loop had two thirds of the gain that the reset gains were set for, and some bursts relocked after 4,000 cycles | each loop sum gives about 3 e for alike errors (s + (s >> 1) with s = e_own + e_partner in a paired burst, 3 e_own without the partner), and GAIN0 resets to KI 6 | tests/relock_tail (`make test-relock`, `make test-relock-bad`) |
 
 In the sign-off bench, whose partner is the bench's own model of a
 second instance, test=pairreset runs 3,000 cycles before the one-sided reset and 4,000
@@ -223,9 +224,11 @@ and 8,000 cycles, and eight bursts of 6,000; there X and Y were compared in
 14,006 and 48,024 sets and none differed.
 
 WAKING now lasts 14 cycles, so the first eq_valid follows the registered
-wake request by 22 cycles (limit 32). The sign-off bench on main's RTL
-measures relock in 1,900 cycles at leeboard_tr and 2,900 at leeboard_tr6
-(limit 4,000), and the loop latency stays 15 cycles. Every stage that
+wake request by 22 cycles (limit 32). Over 600 bursts a level (150 symbol
+sequences at each rate, from both sides of the symbol centre), the worst
+relock on main's RTL is 3,700 cycles at leeboard_tr and 2,900 at
+leeboard_tr6 (limit 4,000; runs/relock_tail.rst), and the loop latency
+stays 15 cycles. Every stage that
 routes clock nets now asks for M4 to M7 and routes the clock nets once
 more there, and the clock report gives the clock wire length per layer and
 fails on clock wire below M4 away from pin access. The sleep controller
