@@ -303,7 +303,7 @@ the `signoff` command, which is the project's sign-off.
 
 | Command | What it does |
 |---|---|
-| `make -k -j3 -Oline test` | the test command, as CI runs it: once, the model tests, the model-against-RTL cross-check with its check of the NCO sums and its failing copy, the bench's own RTL faults (tb/faults) and the dead-logic check's own tests; then for each level in its own make, side by side, `signoff run --only lock,design,bench,coverage,mutants`, the bench with every regional clock gate watched in sleep (tests/sleep_gates) and with the held crossing buses watched (tests/crossing_hold), each with its failing cases, the loop-latency simulation (with a half-written table that must fail at six taps), the four-state reset simulation on the RTL, the flow through placement with the floorplan check on the legalized database and its two failing cases, `signoff run --early` on the placed database, and the scan shift simulation on the placed chains |
+| `make -k -j3 -Oline test` | the test command, as CI runs it: once, the model tests, the model-against-RTL cross-check with its check of the NCO sums and its failing copy, the bench's own RTL faults (tb/faults) and the dead-logic check's own tests; then for each level in its own make, side by side, `signoff run --only lock,design,bench,coverage,mutants`, the bench with every regional clock gate watched in sleep (tests/sleep_gates) and with the held crossing buses watched (tests/crossing_hold), each with its failing cases, the relock test over 150 symbol sequences at each rate and side (tests/relock_tail, with its failing case at leeboard_tr), the loop-latency simulation (with a half-written table that must fail at six taps), the four-state reset simulation on the RTL, the flow through placement with the floorplan check on the legalized database and its two failing cases, `signoff run --early` on the placed database, and the scan shift simulation on the placed chains |
 | `make LEVEL=leeboard_tr6 synth floorplan pdn scan global-place place cts global-route route vt-swap clock-eco eco eco2 final` | the flow stages of a level (leeboard_tr6 by default, or leeboard_tr), each saving a database in build/LEVEL/flow/; `clock-eco` corrects the routed clock tree from the clock report's routed arrivals (flow/clock_eco.tcl), with its failing cases in `make clock-eco-bad`; `final` also writes final.def, final.v and final.gds |
 | `make signoff` | builds the level to GDS, writes its views and compares the Liberty models with the block, then runs `signoff run signoff/LEVEL.toml` whole beside two groups of the project's own checks below (`make -j3`), then the power split, and fails if any part fails; a clock report that misses only the targets that signoff/pending lists for the level counts as open (`make clock-report-open`), not failed; `SIGNOFF_FLAGS=--release` makes it the release run |
 | `make views` | the hand-off views in build/LEVEL/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 (leeboard_tr) or views/2.1 (leeboard_tr6; views/2.0 is release 2.0's) |
