@@ -16,16 +16,18 @@ its own build folder (build/LEVEL/):
 | Level | Taps | Macros | Cells at synthesis | Configuration | State |
 |---|---|---|---|---|---|
 | `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98); main's RTL not laid out |
-| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8); main's layout: `signoff run` PASS in a development build at 0877361, own clock report open on two targets, no release run |
+| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8); layout of the RTL at 0877361, before the loop-gain repair: `signoff run` PASS in a development build, own clock report open on two targets, no release run; main's RTL since then not laid out |
 
-Main carries four RTL repairs that neither release has (Repairs after
-release 2.0 below). At leeboard_tr6 main's RTL has a layout of its own
-(views/2.1), which `signoff run` passes, but the project's clock report
-misses two targets that signoff/pending lists (port registers at FF by
-0.2 ps, and clock wire below M4), so it is not signed off; at leeboard_tr
-main's RTL is not laid out. Build a release from its own commit.
+Main carries five RTL repairs that neither release has (Repairs after
+release 2.0 below). At leeboard_tr6 the RTL of commit 0877361, with the
+first four, has a layout of its own (views/2.1), which `signoff run`
+passes, but the project's clock report misses two targets that
+signoff/pending lists (port registers at FF by 0.2 ps, and clock wire
+below M4), so it is not signed off. The fifth repair, the loop gain,
+changed the RTL after that layout, and main's RTL since then is laid out
+at neither level. Build a release from its own commit.
 
-The picture shows leeboard_tr6's layout of main's RTL (final.odb
+The picture shows leeboard_tr6's layout of the RTL at 0877361 (final.odb
 sha256 e03dbdd902eeb01c, runs/tr6_main_layout.rst), its SRAMs drawn from their own abstract with the
 signal pins on the edge that faces the lanes (`make layout-picture
 LEVEL=leeboard_tr6`). The leeboard_tr picture of release 1.1 is
@@ -240,7 +242,9 @@ repair, is still recovered.
 
 ## leeboard_tr6 on main: the repaired layout
 
-Main's RTL was taken through main's flow to GDS at leeboard_tr6 in a
+The RTL at 0877361, before the loop-gain repair (its GAIN0 reset 0x0705
+and loop sums of about 2 e in a paired burst), was taken through main's
+flow to GDS at leeboard_tr6 in a
 development build at 0877361 (final.odb sha256 e03dbdd902eeb01c,
 runs/tr6_main_layout.rst), and views/2.1 holds its views. The parts of
 `make signoff` after its views ran on it one by one, the sign-off run
