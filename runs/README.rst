@@ -324,3 +324,12 @@ own report.
      - 0
      - 9,601
      - tr6_main_layout.rst
+   * - leeboard_tr6, main's RTL with the loop-gain repair, make LEVEL=leeboard_tr6 final (development build at 1c23d15), ended by the end of the working session in the clock ECO's route
+     - clock ECO (its route not ended)
+     - +3.7 at global route; -73.8 routed, before the timing ECO
+     - not recorded
+     - -2.3 at global route; -7.8 routed
+     - 0
+     - 0 after detailed route
+     - not recorded
+     - tr6_loop_gain_layout.rst
