@@ -39,7 +39,8 @@ gains changed (runs/relock_tail.rst).
      - not ended
      - port registers 18.8 / 22.6 ps from their mean at SS / FF before,
        9.0 / 14.0 ps predicted; 16 edits, 13 pads added, 3 pads taken out
-       of port runs (clock_segment_4 to 6); its route was running
+       of port runs (clock_segment_4 to 6); its detailed route was still
+       running when the run was ended at 20:12
 
 The routed setup misses before the Vt recovery, read with report_checks
 on 7_route.odb and its SPEF (flow constraints, SS): u_apb/response_data[11]
