@@ -189,11 +189,14 @@ $(STAMPS)/vt-$(VT_HASH): $(STAMPS)/route-$(ROUTE_HASH)
 CLOCK_ECO_HASH := $(call content_hash,$(VT_HASH),flow/clock_eco.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/eco_extract.tcl scripts/clock_report.tcl flow/corners.tcl $(STAGE_COMMON))
 ECO_ROUTE_ATTEMPTS := 6
 
-# Detailed route of an ECO's placed database: (name, placed database, routed database)
-# The route can stop with DRT-1231 on a pin of a net that the round did not touch. Each such pin goes into the round's access-pin list and the route runs again from the same placed database with that pin's whole net rerouted; a pin that comes back, or more than ECO_ROUTE_ATTEMPTS attempts, stops the stage.
+# Detailed route of an ECO's placed database: (name, placed database, routed database, stage hash)
+# The route can stop with DRT-1231 on a pin of a net that the round did not touch. Each such pin goes into the round's access-pin list and the route runs again from the same placed database with that pin's whole net rerouted; a pin that comes back, or more than ECO_ROUTE_ATTEMPTS attempts in one run of the stage, stops the stage.
+# The list is named by the stage's hash and kept when the stage starts again with the same inputs, since the placed database and the pins that the router then stops on are the same, and each attempt takes about an hour at leeboard_tr6. A list of other inputs is removed.
 define eco_route_attempts
-	rm -f $(FLOW_BUILD)/$(1)_access_pins.txt $(FLOW_BUILD)/logs/$(1)_route_*.log; \
-	pins=$(FLOW_BUILD)/$(1)_access_pins.txt; \
+	pins=$(FLOW_BUILD)/$(1)_access_pins-$(4).txt; \
+	find $(FLOW_BUILD) -maxdepth 1 -name '$(1)_access_pins*.txt' ! -name '$(1)_access_pins-$(4).txt' -delete; \
+	rm -f $(FLOW_BUILD)/logs/$(1)_route_*.log; \
+	if test -s $$pins; then echo "$(1) route: the nets of $$(wc -l < $$pins) pins listed by an earlier run with the same inputs are rerouted whole"; fi; \
 	for attempt in $$(seq 1 $(ECO_ROUTE_ATTEMPTS)); do \
 	  log=$(FLOW_BUILD)/logs/$(1)_route_$$attempt.log; \
 	  if $(FLOW_ENV) ECO_PLACED=$(2) ECO_OUT=$(3) ECO_PINS=$$pins ECO_DRC=$(FLOW_BUILD)/reports/$(1)_drc.rpt \
@@ -232,7 +235,7 @@ $(STAMPS)/clock_eco-$(CLOCK_ECO_HASH): $(STAMPS)/vt-$(VT_HASH)
 	  echo "the clock ECO changed no cell, so it keeps the Vt recovery's database"; \
 	  cp $(FLOW_BUILD)/7_3_vt.odb $(FLOW_BUILD)/7_3_clock.odb; cp $(FLOW_BUILD)/7_route.spef $(FLOW_BUILD)/7_3_clock.spef; \
 	else \
-	  $(call eco_route_attempts,clock_eco,$(FLOW_BUILD)/7_3_clock_placed.odb,$(FLOW_BUILD)/7_3_clock.odb); \
+	  $(call eco_route_attempts,clock_eco,$(FLOW_BUILD)/7_3_clock_placed.odb,$(FLOW_BUILD)/7_3_clock.odb,$(CLOCK_ECO_HASH)); \
 	  $(FLOW_ENV) ECO_EXTRACT_DB=$(FLOW_BUILD)/7_3_clock.odb ECO_EXTRACT_SPEF=$(FLOW_BUILD)/7_3_clock.spef \
 	    $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/clock_eco_extract.log; \
 	fi
@@ -270,14 +273,14 @@ clock-eco-bad: $(STAMPS)/clock_eco-$(CLOCK_ECO_HASH)
 ECO_HASH := $(call content_hash,$(CLOCK_ECO_HASH),flow/eco.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
 ECO2_HASH := $(call content_hash,$(ECO_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
 
-# One ECO round: (name, input database, its parasitics, placed database, routed database, setup margin, hold margin)
+# One ECO round: (name, input database, its parasitics, placed database, routed database, setup margin, hold margin, stage hash)
 define eco_round
 	$(FLOW_ENV) ECO_IN_DB=$(2) ECO_IN_SPEF=$(3) ECO_PLACED=$(4) ECO_SETUP_MARGIN=$(6) ECO_HOLD_MARGIN=$(7) \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1).log
 	if grep -q "^ECO: 0 cells new, resized or moved" $(FLOW_BUILD)/logs/$(1).log; then \
 	  echo "$(1) changed no cell, so it keeps its input database"; cp $(2) $(5); exit 0; \
 	fi; \
-	$(call eco_route_attempts,$(1),$(4),$(5))
+	$(call eco_route_attempts,$(1),$(4),$(5),$(8))
 endef
 
 .PHONY: eco eco2
@@ -286,7 +289,7 @@ eco2: $(STAMPS)/eco2-$(ECO2_HASH)
 
 # First round: to 10 ps of setup and 8 ps of hold.
 $(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/clock_eco-$(CLOCK_ECO_HASH)
-	$(call eco_round,eco,$(FLOW_BUILD)/7_3_clock.odb,$(FLOW_BUILD)/7_3_clock.spef,$(FLOW_BUILD)/7_4_eco_placed.odb,$(FLOW_BUILD)/7_4_eco.odb,10,8)
+	$(call eco_round,eco,$(FLOW_BUILD)/7_3_clock.odb,$(FLOW_BUILD)/7_3_clock.spef,$(FLOW_BUILD)/7_4_eco_placed.odb,$(FLOW_BUILD)/7_4_eco.odb,10,8,$(ECO_HASH))
 	rm -f $(STAMPS)/eco-*
 	touch $@
 
@@ -294,7 +297,7 @@ $(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/clock_eco-$(CLOCK_ECO_HASH)
 $(STAMPS)/eco2-$(ECO2_HASH): $(STAMPS)/eco-$(ECO_HASH)
 	$(FLOW_ENV) ECO_EXTRACT_DB=$(FLOW_BUILD)/7_4_eco.odb ECO_EXTRACT_SPEF=$(FLOW_BUILD)/7_4_eco.spef \
 	  $(OPENROAD) flow/eco_extract.tcl 2>&1 | tee $(FLOW_BUILD)/logs/eco_extract.log
-	$(call eco_round,eco2,$(FLOW_BUILD)/7_4_eco.odb,$(FLOW_BUILD)/7_4_eco.spef,$(FLOW_BUILD)/7_5_eco_placed.odb,$(FLOW_BUILD)/7_5_eco.odb,15,4)
+	$(call eco_round,eco2,$(FLOW_BUILD)/7_4_eco.odb,$(FLOW_BUILD)/7_4_eco.spef,$(FLOW_BUILD)/7_5_eco_placed.odb,$(FLOW_BUILD)/7_5_eco.odb,15,4,$(ECO2_HASH))
 	rm -f $(STAMPS)/eco2-*
 	touch $@
 
