@@ -324,12 +324,21 @@ own report.
      - 0
      - 9,601
      - tr6_main_layout.rst
-   * - leeboard_tr6, main's RTL with the loop-gain repair, make LEVEL=leeboard_tr6 final (development build at 1c23d15), ended by the end of the working session in the clock ECO's route
-     - clock ECO (its route not ended)
-     - +3.7 at global route; -73.8 routed, before the timing ECO
+   * - leeboard_tr6, main's RTL with the loop-gain repair, make LEVEL=leeboard_tr6 final (development build at 1c23d15; started again from the clock ECO)
+     - second timing ECO round's route
+     - +3.7 at global route; -73.8 routed; +9.9 on the first timing round's extraction
      - not recorded
-     - -2.3 at global route; -7.8 routed
+     - -2.3 at global route; -12.7 after the clock ECO; +3.3 on the first timing round's extraction
      - 0
-     - 0 after detailed route
+     - 0 after detailed route, clock ECO and first timing round
      - not recorded
      - tr6_loop_gain_layout.rst
+   * - leeboard_tr, main's RTL with the loop-gain repair, make LEVEL=leeboard_tr global-route (development build at 1c23d15)
+     - global route
+     - +8.9
+     - 0
+     - +5.9
+     - 0
+     - not run
+     - not recorded (53,096 cells at synthesis)
+     - tr_main_global_route.rst
