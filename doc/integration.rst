@@ -851,12 +851,15 @@ Clocks at six taps
 
 Balance each clock port of leeboard_tr6 to the insertion delays below, not
 to those of leeboard_tr (Clocks), whose port registers see the clock
-earlier. They are those of main's layout
-(Main's layout below), which carries the repairs made after release 2.0.
+earlier. They are those of the layout of the RTL at commit 0877361
+(final.odb sha256 e03dbdd902eeb01c), the layout before main's; main's
+layout (Main's layout below) was not measured this way, and its clock
+report gives the 360 port registers a mean arrival of 326.8 ps at SS and
+229.2 ps at FF (doc/clock_report.rst).
 Release 2.0's database gave 311.6 and 210.5 ps for clk_dsp over all sinks
 (make clock-doc), and its pclk and scan_clk figures were not kept.
 
-.. list-table:: Insertion delay of leeboard_tr6 from the clock port, mean over the registers (main's layout, final.odb sha256 e03dbdd902eeb01c)
+.. list-table:: Insertion delay of leeboard_tr6 from the clock port, mean over the registers (layout of the RTL at 0877361, final.odb sha256 e03dbdd902eeb01c)
    :header-rows: 1
 
    * - Clock
@@ -975,10 +978,10 @@ Main's layout
 
 Main's RTL, with the repairs made after release 2.0, has its own layout
 from main's flow, checked by the parts of ``make signoff
-LEVEL=leeboard_tr6`` after its views in a development build at commit
-0877361: ``signoff run`` passes, and the own clock report is open on two
-targets, port registers at FF (15.2 ps against 15 ps) and clock wire below
-M4 (final.odb sha256 e03dbdd902eeb01c, record runs/tr6_main_layout.rst). It has the outline, pins, grid and feed
+LEVEL=leeboard_tr6`` after its final database in a development build of
+commit 1c23d15: ``signoff run`` passes, and the own clock report is open on
+one target, clock wire below M4 (final.odb sha256 cca06c933e21e242, record
+runs/tr6_loop_gain_layout.rst). It has the outline, pins, grid and feed
 points of release 2.0, and views/2.1 holds its abstract, Liberty models and
 constraints, held by the [[rebuilt]] entries. It has had no release run.
 
@@ -992,23 +995,23 @@ constraints, held by the [[rebuilt]] entries. It has had no release run.
      - 443 and 444 on clk_dsp, 85 on pclk; 952 shift cycles
      - 436 and 437, 85; 938 cycles
    * - setup slack of partner_out and partner_in ports at SS
-     - 29.6 ps and 88.3 ps
+     - 86.4 ps and 83.1 ps
      - 56.0 ps and 109.6 ps
    * - setup slack of equalizer outputs at SS
-     - 210.9 ps
+     - 188.7 ps
      - 167.2 ps
    * - partner wire budget with the present slack
-     - 226.0 ps
+     - 277.6 ps
      - 273.8 ps
    * - power, 9 GBd workload at TT, sign-off convention
-     - 68.83 mW (SRAMs 49.93 mW)
+     - 69.15 mW
      - 68.58 mW
    * - power, 4.5 GBd burst and sleep gap at TT, gate-level method
-     - 66.38 mW and 5.544 mW
+     - 66.89 mW and 5.640 mW
      - 65.69 mW and 5.280 mW
 
 The Liberty models of views/2.1 were compared with the block as for
-release 2.0, and every difference was within 3 ps (largest 0.40 ps).
+release 2.0, and every difference was within 3 ps (largest 0.38 ps).
 
 Hand-off views of release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -324,14 +324,14 @@ own report.
      - 0
      - 9,601
      - tr6_main_layout.rst
-   * - leeboard_tr6, main's RTL with the loop-gain repair, make LEVEL=leeboard_tr6 final (development build at 1c23d15; started again from the clock ECO)
-     - second timing ECO round's route
-     - +3.7 at global route; -73.8 routed; +9.9 on the first timing round's extraction
-     - not recorded
-     - -2.3 at global route; -12.7 after the clock ECO; +3.3 on the first timing round's extraction
+   * - leeboard_tr6, main's RTL with the loop-gain repair, make LEVEL=leeboard_tr6 final (development build at 1c23d15; started again from the clock ECO) and the parts of make signoff after the final database
+     - sign-off: SIGNOFF PASS (record written, not compared); clock report open on clock wire below M4
+     - +13.3 (sign-off +13.3)
      - 0
-     - 0 after detailed route, clock ECO and first timing round
-     - not recorded
+     - +7.0 (sign-off +8.6)
+     - 0
+     - 0
+     - 9,677 (sign-off cell area)
      - tr6_loop_gain_layout.rst
    * - leeboard_tr, main's RTL with the loop-gain repair, make LEVEL=leeboard_tr global-route (development build at 1c23d15)
      - global route

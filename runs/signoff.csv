@@ -32,19 +32,19 @@ leeboard_tr-scan_eco,setup_slack_ns,0.012922
 leeboard_tr-scan_eco,synth_cells,53534
 leeboard_tr-scan_eco,timed_endpoints,20000
 leeboard_tr-scan_eco,wire_length_um,358946
-leeboard_tr6,bench_relock_cycles,2900
+leeboard_tr6,bench_relock_cycles,2000
 leeboard_tr6,bench_samples_per_cycle,10
 leeboard_tr6,bench_wake_cycles,22
-leeboard_tr6,cell_area_um2,9601.38
+leeboard_tr6,cell_area_um2,9676.94
 leeboard_tr6,core_area_um2,43554.4
 leeboard_tr6,die_area_um2,44468.4
 leeboard_tr6,excepted_endpoints,1564
 leeboard_tr6,exceptions,20
-leeboard_tr6,hold_slack_ns,0.006911
+leeboard_tr6,hold_slack_ns,0.00863
 leeboard_tr6,max_delays_ns,10.8888
 leeboard_tr6,period_ns,0.8888
-leeboard_tr6,power_mw,68.8301
-leeboard_tr6,setup_slack_ns,0.015423
-leeboard_tr6,synth_cells,83255
+leeboard_tr6,power_mw,69.1534
+leeboard_tr6,setup_slack_ns,0.013253
+leeboard_tr6,synth_cells,83724
 leeboard_tr6,timed_endpoints,29722
-leeboard_tr6,wire_length_um,634529
+leeboard_tr6,wire_length_um,642607

@@ -57,9 +57,13 @@ commit before was stopped in the tree stage when the reset gains changed
        attempt in 1 h 14 min (15,016, 1,942, 1,225, 89, 5, 5, 0); +9.9 /
        +3.3 ps on its extraction
    * - second round
-     - route running at 01:58
+     - 02:43 (1 h 1 min)
      - repaired to +15.9 / +7.0 ps, 5 cells new, resized or moved, 151
-       nets rerouted
+       nets rerouted; route clean at its first attempt (1,224, 172, 4, 0)
+   * - final
+     - 02:49
+     - WNS +13.3 ps, TNS 0, hold +7.0 ps; final.odb sha256
+       cca06c933e21e242
 
 The routed setup misses before the Vt recovery, read with report_checks
 on 7_route.odb and its SPEF (flow constraints, SS): u_apb/response_data[11]
@@ -69,15 +73,64 @@ decode), and u_window_q/start_p2[22] at -8.8 ps; the next endpoint had
 +6.4 ps. These are the paths that the timing ECO rounds after the clock
 ECO repair; at global route the same design had +3.7 ps.
 
-What this run shows so far: with the loop-gain repair, leeboard_tr6 routes
+Sign-off
+--------
+
+The parts of ``make signoff LEVEL=leeboard_tr6`` after the final database
+ran one by one from a script in the development build: ``make views``
+(02:49 to 03:04) beside ``make -k -j2 signoff-layout-checks
+signoff-simulation-checks``; ``make views-update
+VIEWS_RELEASE=views/2.1`` (the Liberty models changed; the abstract and
+both SDCs were equal); the feed-point comparison (equal); ``make
+signoff-run SIGNOFF_FLAGS=--record`` (03:04 to 03:44); ``make
+views-compare`` and ``make views-compare-bad``. Before it, ``signoff run
+--only bench --record`` had renewed the three bench figures in
+runs/signoff.csv (relock 2,000 cycles against 2,900 of the loop before).
+
+``signoff run``: SIGNOFF PASS with 29 checks passing (frozen, antenna,
+levels and faults not applicable; record not compared, since --record
+wrote this run's 16 figures to runs/signoff.csv in its place).
+
+* setup +13.3 ps, hold +8.6 ps (sign-off slack figures); drc, lvs,
+  equiv, rtl, routing, gatesim and rebuilt (5 of 5 against the new
+  views/2.1) pass.
+* power 69.15 mW at TT, cell area 9,676.9 um2, 83,724 cells at
+  synthesis, 642,610 um of wire.
+* bench: relock 2,000 cycles, wake 22 cycles, 10 samples a cycle.
+
+Own checks:
+
+* clock report at SS / FF: insertion 340.6 / 236.8 ps, skew 41.8 / 32.9
+  ps, trunk 145.8 / 101.0 ps, gate matching 4.7 / 3.3 ps, region skew
+  28.8 / 28.8 ps, leaf means 17.9 / 16.0 ps, SRAM lead 1.7 / -2.1 ps,
+  port registers 8.3 / 14.6 ps, gated flops 86.7% (5,773 of 6,656): met.
+  Clock wire below M4 away from pin access: 492.4 um (M2 108.1 um, M3
+  384.3 um) in 322 of 625 clock nets, against none: missed, listed in
+  signoff/pending. In ``make signoff-layout-checks`` the open report
+  failed, since signoff/pending still listed the port registers, which
+  both corners now meet; with that row taken out, ``make
+  clock-report-open`` passed on the same reports.
+* layout report: SLVT 11.0% (9,424 of 85,985 cells), outline as frozen,
+  M7 reserve 1,255 of 3,751 tracks and none used, no signal above M7.
+* scan shift: 16 chains of 443 or 444 flops on clk_dsp and 85 on pclk in
+  952 cycles; scan hops: 183 registers, none failing; reset simulation
+  passes on the netlist and the RTL; dead logic: 0 cells.
+* port slack at SS: partner outputs 86.4 ps, inputs 83.1 ps, equalizer
+  188.7 ps; wire budget with the present slack 277.6 ps.
+* sleep gap 5.640 mW and 4.5 GBd burst 66.889 mW at TT (no limit at six
+  taps).
+* model comparison: every difference within 3 ps (largest 0.38 ps).
+* the failing cases of the clock ECO, layout report, scan hops, port
+  slack, sleep-gap bound and model comparison failed as they must.
+
+What this run shows: with the loop-gain repair, leeboard_tr6 routes
 globally without overflow at +3.7 ps setup and -2.3 ps hold (the layout of
-runs/tr6_main_layout.rst had -18.6 and +5.5 ps there), detailed routing
-ends clean, the clock ECO's route ends clean once the nets of two
-untouched flops are rerouted whole, and the first timing round takes the
-routed -74.0 ps to +9.9 ps with hold +3.3 ps on its own extraction. Each
-router pass over the whole die took 23 to 32 minutes here, against about
-half that in the run of runs/tr6_main_layout.rst; the cause was not
-traced (the flow's files were the same; in the second start no other
-job shared cores 0 to 11, and the first start's detailed route, 1 h 54
-min against 55 min, was not watched for other jobs). Whether the final database meets every
-target is not known until its sign-off run.
+runs/tr6_main_layout.rst had -18.6 and +5.5 ps there), and after the clock
+ECO and two timing rounds ``signoff run`` passes, the port registers lie
+within 15 ps of their mean at both corners, and only the clock wire below
+M4 stays open. Each router pass over the whole die took 23 to 32 minutes
+here, against about half that in the run of runs/tr6_main_layout.rst;
+the cause was not traced (the flow's files were the same; in the second
+start no other job shared cores 0 to 11, and the first start's detailed
+route, 1 h 54 min against 55 min, was not watched for other jobs). It is
+not a release run.

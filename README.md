@@ -16,22 +16,17 @@ its own build folder (build/LEVEL/):
 | Level | Taps | Macros | Cells at synthesis | Configuration | State |
 |---|---|---|---|---|---|
 | `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98); main's RTL taken to global route only (runs/tr_main_global_route.rst) |
-| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8); layout of the RTL at 0877361, before the loop-gain repair: `signoff run` PASS in a development build, own clock report open on two targets, no release run; main's RTL since then laid out up to the second timing round, not finished (runs/tr6_loop_gain_layout.rst) |
+| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8); main's RTL laid out in a development build (runs/tr6_loop_gain_layout.rst): `signoff run` PASS, own clock report open on clock wire below M4, no release run |
 
 Main carries five RTL repairs that neither release has (Repairs after
-release 2.0 below). At leeboard_tr6 the RTL of commit 0877361, with the
-first four, has a layout of its own (views/2.1), which `signoff run`
-passes, but the project's clock report misses two targets that
-signoff/pending lists (port registers at FF by 0.2 ps, and clock wire
-below M4), so it is not signed off. The fifth repair, the loop gain,
-changed the RTL after that layout, and main's RTL since then has no
-finished layout at either level: leeboard_tr6's run had reached its second
-timing round (runs/tr6_loop_gain_layout.rst), and leeboard_tr's went to
-global route (runs/tr_main_global_route.rst). Build a release from its own
-commit.
+release 2.0 below). At leeboard_tr6 main's RTL, with all five, has a layout
+of its own (views/2.1), which `signoff run` passes, but the project's clock
+report misses one target that signoff/pending lists (clock wire below M4),
+so it is not signed off. At leeboard_tr main's RTL went to global route
+only (runs/tr_main_global_route.rst). Build a release from its own commit.
 
-The picture shows leeboard_tr6's layout of the RTL at 0877361 (final.odb
-sha256 e03dbdd902eeb01c, runs/tr6_main_layout.rst), its SRAMs drawn from their own abstract with the
+The picture shows leeboard_tr6's layout of main's RTL (final.odb
+sha256 cca06c933e21e242, runs/tr6_loop_gain_layout.rst), its SRAMs drawn from their own abstract with the
 signal pins on the edge that faces the lanes (`make layout-picture
 LEVEL=leeboard_tr6`). The leeboard_tr picture of release 1.1 is
 runs/layout.png.
@@ -245,42 +240,39 @@ repair, is still recovered.
 
 ## leeboard_tr6 on main: the repaired layout
 
-The RTL at 0877361, before the loop-gain repair (its GAIN0 reset 0x0705
-and loop sums of about 2 e in a paired burst), was taken through main's
-flow to GDS at leeboard_tr6 in a
-development build at 0877361 (final.odb sha256 e03dbdd902eeb01c,
-runs/tr6_main_layout.rst), and views/2.1 holds its views. The parts of
-`make signoff` after its views ran on it one by one, the sign-off run
-beside the own checks: `signoff run` gave SIGNOFF PASS with 30 checks passing (frozen, antenna, levels and faults not applicable), its record 18 of 18 against the figures of the layout before, each within 2%; runs/signoff.csv now holds this run's figures. The own checks
-pass but the clock report, which misses two targets, both listed in
-signoff/pending, so it counts as open:
-
-- port registers at FF: the farthest of the 360 lies 15.2 ps from their
-  mean against 15 ps (12.0 ps at SS). u_loop's partner registers, behind
-  clock_segment_2, run 10.3 to 15.2 ps early at FF but within 6.0 ps of
-  the mean at SS, and a pad of the clock ECO adds 13 to 14 ps at FF and
-  21 to 22 ps at SS there; the clock ECO predicted 15.4 ps. The layout
-  before this one (final.odb 1deb83f6e338dde4, runs/tr6_repairs_layout.rst)
-  met it with 13.0 ps.
-- clock wire below M4 away from pin access: 564.7 um in 352 of 642 clock
-  nets (8,612 um in release 2.0's flow).
+Main's RTL with all five repairs (commit 1c23d15) was taken through main's
+flow to GDS at leeboard_tr6 in a development build (final.odb sha256
+cca06c933e21e242, runs/tr6_loop_gain_layout.rst), and views/2.1 holds its
+views. The parts of `make signoff` after the final database ran on it one
+by one: `signoff run` gave SIGNOFF PASS with 29 checks passing (frozen,
+antenna, levels and faults not applicable; record not compared, since
+`--record` wrote this run's figures to runs/signoff.csv). The own checks
+pass but the clock report, which misses one target, listed in
+signoff/pending, so it counts as open: 492.4 um of clock wire lies below
+M4 away from pin access, in 322 of 625 clock nets (8,612 um in release
+2.0's flow). It has had no release run.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, both modes, every corner | positive | +15.4 ps func at SS (SRAM paths est.) | signoff run (slack) |
-| Hold, both modes, every corner | positive | +6.9 ps shift and func at FF | signoff run (slack) |
-| Clock insertion, skew, trunk, gates | 350, 80, 160 and 25 ps | 346.1, 44.9, 153.9 and 4.6 ps at SS; 242.8, 35.6, 108.0 and 3.9 ps at FF | make clock-report |
-| Skew budget: regions, leaf means, SRAM lead, port registers | 35, 25, 5 and 15 ps | 29.0, 22.4, -0.7 and 12.0 ps at SS; 24.1, 16.1, -2.7 and 15.2 ps at FF (open) | make clock-report |
-| Clock nets on M4 to M7 | no clock wire below M4 away from pins | 564.7 um (open) | make clock-report |
-| Gated clk_dsp flops, SLVT share | 80%, 28% | 86.7%, 11.1% | make clock-report, make layout-report |
-| Partner and equalizer ports | at least 0 ps | outputs 29.6 ps, inputs 88.3 ps; equalizer 210.9 ps | make port-slack |
-| Throughput, wake, relock | 9.99, 32 and 4,000 cycles | 10.0, 22 and 2,900 | signoff run (bench) |
-| Power, 9 GBd workload at TT | stated | 68.83 mW est. (SRAMs 49.93 mW, cells 18.90 mW) | signoff run (power), make power-split |
+| Setup, both modes, every corner | positive | +13.3 ps | signoff run (slack) |
+| Hold, both modes, every corner | positive | +8.6 ps | signoff run (slack) |
+| Clock insertion, skew, trunk, gates | 350, 80, 160 and 25 ps | 340.6, 41.8, 145.8 and 4.7 ps at SS; 236.8, 32.9, 101.0 and 3.3 ps at FF | make clock-report |
+| Skew budget: regions, leaf means, SRAM lead, port registers | 35, 25, 5 and 15 ps | 28.8, 17.9, 1.7 and 8.3 ps at SS; 28.8, 16.0, -2.1 and 14.6 ps at FF | make clock-report |
+| Clock nets on M4 to M7 | no clock wire below M4 away from pins | 492.4 um (open) | make clock-report |
+| Gated clk_dsp flops, SLVT share | 80%, 28% | 86.7%, 11.0% | make clock-report, make layout-report |
+| Partner and equalizer ports | at least 0 ps | outputs 86.4 ps, inputs 83.1 ps; equalizer 188.7 ps | make port-slack |
+| Throughput, wake, relock | 9.99, 32 and 4,000 cycles | 10.0, 22 and 2,000 in the sign-off bench; worst relock of the relock test 2,900 (runs/relock_tail.rst) | signoff run (bench), make test-relock |
+| Power, 9 GBd workload at TT | stated | 69.15 mW est. | signoff run (power) |
 | Scan | 16 chains, port registers within 10 um | 16 chains shift (952 cycles), 183 registers, none over | tests/scan_shift, make scan-hops |
 | Dead logic | none | 0 cells | make dead-logic |
-| Liberty models against the block | 3 ps | largest 0.40 ps | make views-compare |
+| Liberty models against the block | 3 ps | largest 0.38 ps | make views-compare |
 | Views | held by [[rebuilt]] | views/2.1, 5 of 5 equal | signoff run (rebuilt) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks; own checks pass but the clock report, open on port registers at FF and clock wire below M4 | the parts of make signoff after make views |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; own checks pass but the clock report, open on clock wire below M4 | the parts of make signoff after the final database |
+
+The layout before it, of the RTL at 0877361 without the loop-gain repair
+(final.odb sha256 e03dbdd902eeb01c, runs/tr6_main_layout.rst), also
+passed `signoff run` but missed the port registers at FF (15.2 ps); its
+views are in the history of views/2.1.
 
 ## RTL freeze
 
@@ -343,11 +335,11 @@ stage reruns only when the content of its inputs changes.
 - doc/specification.rst: the function, arithmetic and cycle timing, floorplan and clocking of both levels.
 - doc/interface.rst: ports, registers and the outcome wherever requests meet, with the two-access coefficient words of leeboard_tr6.
 - doc/integration.rst: placing, connecting, clocking and powering the two instances of leeboard_tr release 1.1 in the ONU DSP, and a section on leeboard_tr6 with the release 2.0 flow's figures and views/2.0, its clock insertion delays (clk_dsp, pclk, scan_clk) and the differing figures of main's layout (views/2.1).
-- doc/clock_report.rst: the clock report of each level at SS and FF against every clock target: leeboard_tr's release 1.1 development database and leeboard_tr6's layout of main's RTL (runs/tr6_main_layout.rst).
+- doc/clock_report.rst: the clock report of each level at SS and FF against every clock target: leeboard_tr's release 1.1 development database and leeboard_tr6's layout of main's RTL (runs/tr6_loop_gain_layout.rst).
 - doc/design_review.rst: the review findings and the test or run for each.
 - views/1.0, views/1.0.1, views/1.1, views/2.0: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`; views/2.1: those of leeboard_tr6's layout of main's RTL, which has had no release run.
 - runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst, runs/tr6_clock_eco.rst, runs/tr6_release_candidate.rst, runs/release_2.0.rst, runs/tr6_repairs_layout.rst, runs/tr6_main_layout.rst and runs/tr6_loop_gain_layout.rst for leeboard_tr6; runs/relock_tail.rst for the relock test at both levels; runs/tr_main_global_route.rst for main's RTL at leeboard_tr to global route.
-- signoff/pending: the open items of the specification's limits, each with its figure and cause; on main it holds leeboard_tr6's port registers at FF (15.2 ps) and clock wire below M4 (564.7 um), both on main's layout. `make signoff` and `make clock-doc` accept exactly the own clock report misses that it lists for the level and no other.
+- signoff/pending: the open items of the specification's limits, each with its figure and cause; on main it holds leeboard_tr6's clock wire below M4 (492.4 um) on main's layout. `make signoff` and `make clock-doc` accept exactly the own clock report misses that it lists for the level and no other.
 
 ## Open items
 
@@ -357,36 +349,36 @@ stage reruns only when the content of its inputs changes.
   Main's RTL and flow differ from it (Repairs after release 2.0), and the
   items below on port registers, hold margin and partner outputs are
   release 2.0's.
-- Main's RTL since the loop-gain repair has no finished layout: its run
-  (runs/tr6_loop_gain_layout.rst) has no overflow at global route (+3.7
-  ps setup, -2.3 ps hold), a clean detailed route, a clock ECO routed
-  clean at its third attempt, and +9.9 ps setup and +3.3 ps hold after the
-  first timing round, but no final database, views or sign-off run yet.
-  views/2.1 and the figures below are of the RTL at 0877361. Each router
-  pass over the die took 23 to 32 minutes in that run, about twice as
-  long as in the layout of runs/tr6_main_layout.rst; the cause was not
-  traced.
+- Main's layout (runs/tr6_loop_gain_layout.rst) is not signed off: 492.4
+  um of clock wire lies below M4 away from pin access (signoff/pending).
+  It has had no release run. Each router pass over the die took 23 to 32
+  minutes in its run, about twice as long as in the layout before
+  (runs/tr6_main_layout.rst); the cause was not traced. Its clock ECO's
+  route stopped twice with DRT-1231 on flops outside the ECO's edits
+  before it passed.
+- The insertion delays that doc/integration.rst gives for balancing
+  leeboard_tr6's clock ports are those of the layout before main's
+  (RTL at 0877361); main's layout was not measured over all registers by
+  sign-off for that table, and its port registers' mean arrival is 326.8
+  ps at SS and 229.2 ps at FF by the clock report (332.9 and 233.3 ps in
+  the layout before).
+- Main's layout puts the port registers at FF 14.6 ps from their mean,
+  0.4 ps inside the 15 ps target.
+- Main's layout keeps 9.4 ps of the 350 ps insertion target at SS (340.6
+  ps, latest sink) and 14.2 ps of the trunk target (145.8 ps).
 - An ECO route that stops with DRT-1231 keeps its list of pins under the
   stage's hash, so a stage started again with the same inputs reroutes
   those nets from its first attempt; the list is lost if the stage's
   inputs change.
-- Main's layout (runs/tr6_main_layout.rst) is not signed off: its port
-  registers lie up to 15.2 ps from their mean at FF against 15 ps, and
-  564.7 um of clock wire lies below M4 away from pin access (both in
-  signoff/pending). It has had no release run.
-- Main's layout keeps 3.9 ps of the 350 ps insertion target at SS (346.1
-  ps, latest sink) and 6.1 ps of the trunk target (153.9 ps).
-- Main's layout has partner outputs at 29.6 ps of setup slack at SS (93.2
-  ps in the layout before it): its second timing round mended
-  partner_out_error[6], at -39.4 ps on the first round's route, with one
-  Vt swap.
 - The clock ECO and the timing ECO rounds leave an overflow of their
   incremental global route to the detailed router, which must still end
   clean; main's layout had none in any of them.
-- The second timing round's route of main's layout found 62 violations
-  before it changed anything, where only one cell had changed its Vt since
-  the first round's clean route; it ended clean, and the cause was not
-  traced.
+- The second timing round's route of the layout before main's
+  (runs/tr6_main_layout.rst) found 62 violations before it changed
+  anything, where only one cell had changed its Vt since the first round's
+  clean route; it ended clean, and the cause was not traced. In main's
+  layout that round changed 5 cells and its route began with 1,224
+  violations over its 151 rerouted nets.
 - Port registers at FF in release 2.0: 14.5 ps against 15 ps, 0.5 ps of margin. The
   partner registers of clock_segment_2, whose clock delay is mostly cells,
   run earlier at FF than at SS against the mean, and any pad adds about
