@@ -851,15 +851,14 @@ Clocks at six taps
 
 Balance each clock port of leeboard_tr6 to the insertion delays below, not
 to those of leeboard_tr (Clocks), whose port registers see the clock
-earlier. They are those of the layout of the RTL at commit 0877361
-(final.odb sha256 e03dbdd902eeb01c), the layout before main's; main's
-layout (Main's layout below) was not measured this way, and its clock
-report gives the 360 port registers a mean arrival of 326.8 ps at SS and
-229.2 ps at FF (doc/clock_report.rst).
-Release 2.0's database gave 311.6 and 210.5 ps for clk_dsp over all sinks
-(make clock-doc), and its pclk and scan_clk figures were not kept.
+earlier. They are those of main's layout (Main's layout below, final.odb
+sha256 cca06c933e21e242): the means over all registers come from the
+sign-off clocks figures of its signoff run (report.json), and the ranges and
+port-register means from make clock-doc (doc/clock_report.rst). Release
+2.0's database gave 311.6 and 210.5 ps for clk_dsp over all sinks (make
+clock-doc), and its pclk and scan_clk figures were not kept.
 
-.. list-table:: Insertion delay of leeboard_tr6 from the clock port, mean over the registers (layout of the RTL at 0877361, final.odb sha256 e03dbdd902eeb01c)
+.. list-table:: Insertion delay of leeboard_tr6 from the clock port, mean over the registers (main's layout, final.odb sha256 cca06c933e21e242)
    :header-rows: 1
 
    * - Clock
@@ -868,28 +867,28 @@ Release 2.0's database gave 311.6 and 210.5 ps for clk_dsp over all sinks
      - Registers
      - Run
    * - clk_dsp, all flops and SRAMs
-     - 326.1 ps (301.2 to 346.1)
-     - 223.0 ps (207.2 to 242.8)
+     - 321.6 ps (298.8 to 340.6)
+     - 218.6 ps (203.9 to 236.8)
      - 6,656 flops, 20 SRAMs
-     - sign-off clocks figures (report.json); range from make clock-report (doc/clock_report.rst)
+     - sign-off clocks figures (report.json); range from make clock-doc (latest sink less the skew)
    * - clk_dsp, port registers only
-     - 332.9 ps
-     - 233.3 ps
+     - 326.8 ps
+     - 229.2 ps
      - 360
-     - make clock-report
+     - make clock-doc
    * - pclk
-     - 308.7 ps
-     - 192.5 ps
+     - 298.7 ps
+     - 187.8 ps
      - pclk registers
      - sign-off clocks figures (report.json)
    * - scan_clk, shift mode
-     - 336.3 ps
-     - 226.2 ps
+     - 332.7 ps
+     - 222.1 ps
      - every scan flop
      - same
 
-At TT the sign-off measured 259.0 ps for clk_dsp, 233.9 ps for pclk and
-264.8 ps for scan_clk. The pclk tree is padded towards the clk_dsp target,
+At TT the sign-off measured 254.6 ps for clk_dsp, 226.9 ps for pclk and
+261.0 ps for scan_clk. The pclk tree is padded towards the clk_dsp target,
 since both trees run on scan_clk in capture.
 
 Scan chains at six taps

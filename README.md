@@ -356,12 +356,6 @@ stage reruns only when the content of its inputs changes.
   (runs/tr6_main_layout.rst); the cause was not traced. Its clock ECO's
   route stopped twice with DRT-1231 on flops outside the ECO's edits
   before it passed.
-- The insertion delays that doc/integration.rst gives for balancing
-  leeboard_tr6's clock ports are those of the layout before main's
-  (RTL at 0877361); main's layout was not measured over all registers by
-  sign-off for that table, and its port registers' mean arrival is 326.8
-  ps at SS and 229.2 ps at FF by the clock report (332.9 and 233.3 ps in
-  the layout before).
 - Main's layout puts the port registers at FF 14.6 ps from their mean,
   0.4 ps inside the 15 ps target.
 - Main's layout keeps 9.4 ps of the 350 ps insertion target at SS (340.6
