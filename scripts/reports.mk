@@ -43,6 +43,14 @@ layout-report-bad:
 	grep "FAIL  outline" $(REPORT_LOG_DIR)/layout_report_bad.log
 	@echo "layout report failed on the lower core, as it must"
 
+# Where the clock wire below M4 that the clock report counts lies: one line a segment in the report folder and a summary a layer in the log. It stops on a database whose clock nets have no wire or no guides, such as the placed one.
+.PHONY: clock-low-wire
+clock-low-wire: DB ?= $(FLOW_BUILD)/final.odb
+clock-low-wire:
+	@mkdir -p $(REPORT_DIR) $(REPORT_LOG_DIR)
+	LOW_WIRE_DB=$(DB) LOW_WIRE_FILE=$(REPORT_DIR)/clock_low_wire.tsv \
+	  $(REPORT_OPENROAD) scripts/clock_low_wire.tcl 2>&1 | tee $(REPORT_LOG_DIR)/clock_low_wire.log
+
 # After a failed clock report, make signoff asks whether the report misses exactly the targets that signoff/pending lists as open for the level: the document is written into the report folder, not over the committed one, and it refuses any other miss and any listed target that both corners meet.
 .PHONY: clock-report-open
 clock-report-open:

@@ -308,6 +308,7 @@ the `signoff` command, which is the project's sign-off.
 | `make views` | the hand-off views in build/LEVEL/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 (leeboard_tr) or views/2.1 (leeboard_tr6; views/2.0 is release 2.0's) |
 | `make views-compare` | the Liberty models against the block's own timing at ADC, partner and equalizer ports (runs/model_comparison.rst, runs/tr6_model_comparison.rst), with its failing cases in `make views-compare-bad` |
 | `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, the level's part of doc/clock_report.rst from it (written only if it misses no target but those that signoff/pending lists for the level), and the picture of the clk_dsp tree (`DB=` picks the database; `CLOCK_WIRE_LAYER=M5` estimates an unrouted tree's wires as the tree stage does); `make clock-report-bad` shows the report and the document failing on ten bad inputs, one of them a copy of the database with 2 um of M3 on a leaf clock net |
+| `make clock-low-wire` | where the clock wire below M4 that the clock report counts lies: each segment on M1 to M3 away from pin access, whether it touches a pin of its own net and whether it lies wholly inside its net's own guides, one line a segment in the report folder and a summary a layer in the log; it stops on a database without clock wires or guides, as on the placed one |
 | `make layout-report` | SLVT share, the frozen outline and aspect, M7 reserve use and signal layers; `make layout-report-bad` shows it failing on a core one row lower |
 | `make scan-hops`, `make port-slack` | every output-port register at a chain end or within 10 um of the scan input it drives, and partner setup slack at SS (outputs at least 170 ps at leeboard_tr, outputs and inputs at least 0 ps at leeboard_tr6, where no earlier release sets a figure), each with a failing case |
 | `make dead-logic` | the cells of build/LEVEL/flow/final.v that constants, propagated across module boundaries, leave constant or unobserved (scripts/dead_logic.py) |
@@ -444,8 +445,17 @@ stage reruns only when the content of its inputs changes.
   clock report fails on clock wire below M4 away from pin access. On the
   detailed route of the release 2.0 flow (before this step existed),
   8,612 um of clock wire lay on M2 and M3 away from pin access, in 441 of
-  628 clock nets; on main's leeboard_tr6 layout, with the step, 564.7 um
-  in 352 of 642 (signoff/pending). leeboard_tr was not measured.
+  628 clock nets; on the leeboard_tr6 layout of the RTL at 0877361, with
+  the step, 564.7 um in 352 of 642; on main's leeboard_tr6 layout, 492.4
+  um in 322 of 625 (signoff/pending). `make clock-low-wire` sorts
+  what is left on main's layout: every piece is a short segment (longest
+  1.8 um on M2, 3.9 um on M3), 411.4 um of it touches a pin of its own net
+  and runs on past the one global-route cell (0.570 um) that the report
+  counts as pin access, and only 177.1 um lies wholly inside its net's own
+  guides below M4. The router's guides below M4 are whole global-route
+  cells around each pin, so no guide can hold a clock net tighter to its
+  pins than that, and the router leaves its guides where it finds them
+  blocked.
 - The slot-mouth soft blockages are lifted during global placement, because
   the placer counts them against each slot fence (GPL-0301), and restored
   for legalization.
