@@ -51,6 +51,15 @@ clock-low-wire:
 	LOW_WIRE_DB=$(DB) LOW_WIRE_FILE=$(REPORT_DIR)/clock_low_wire.tsv \
 	  $(REPORT_OPENROAD) scripts/clock_low_wire.tcl 2>&1 | tee $(REPORT_LOG_DIR)/clock_low_wire.log
 
+# The clock nets routed alone from the global-route database (a study of the router's pin access: no stage reads it). CLOCK_ALONE_THREADS sets the router's threads; at leeboard_tr three threads took about two hours.
+.PHONY: clock-alone-route
+CLOCK_ALONE_DIR ?= $(BUILD_ROOT)/clock_alone
+CLOCK_ALONE_THREADS ?= 3
+clock-alone-route:
+	@mkdir -p $(CLOCK_ALONE_DIR)
+	$(FLOW_ENV) CLOCK_ALONE_DIR=$(CLOCK_ALONE_DIR) openroad -exit -no_init -threads $(CLOCK_ALONE_THREADS) scripts/clock_alone_route.tcl 2>&1 | tee $(CLOCK_ALONE_DIR)/route.log
+	$(MAKE) --no-print-directory clock-low-wire DB=$(CLOCK_ALONE_DIR)/clock_alone.odb REPORT_DIR=$(CLOCK_ALONE_DIR) REPORT_LOG_DIR=$(CLOCK_ALONE_DIR)
+
 # After a failed clock report, make signoff asks whether the report misses exactly the targets that signoff/pending lists as open for the level: the document is written into the report folder, not over the committed one, and it refuses any other miss and any listed target that both corners meet.
 .PHONY: clock-report-open
 clock-report-open:
