@@ -111,7 +111,7 @@ views-compare-bad:
 # Copy the hand-off views into the repository
 VIEWS_COMMITTED := $(LEVEL).lef $(LEVEL)_slow.lib $(LEVEL)_fast.lib $(LEVEL)_func.sdc $(LEVEL)_shift.sdc
 # Each release keeps its views in a folder of its own.
-VIEWS_RELEASE_leeboard_tr := views/1.1
+VIEWS_RELEASE_leeboard_tr := views/1.2
 VIEWS_RELEASE_leeboard_tr6 := views/2.1
 VIEWS_RELEASE ?= $(VIEWS_RELEASE_$(LEVEL))
 

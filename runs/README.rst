@@ -342,3 +342,12 @@ own report.
      - not run
      - not recorded (53,096 cells at synthesis)
      - tr_main_global_route.rst
+   * - leeboard_tr, main's RTL, make LEVEL=leeboard_tr final from the global route above and the parts of make signoff after the final database (development build)
+     - sign-off: SIGNOFF PASS (record written, not compared); own checks fail on clock wire below M4 (508.1 um) and partner output slack (96.6 ps against 170)
+     - +18.3 (sign-off +21.9)
+     - 0
+     - +8.0 (sign-off +7.8)
+     - 0
+     - 0
+     - 6,277 (sign-off cell area)
+     - tr_main_layout.rst

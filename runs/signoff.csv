@@ -1,21 +1,21 @@
 name,figure,value
-leeboard_tr,bench_relock_cycles,1300
+leeboard_tr,bench_relock_cycles,1400
 leeboard_tr,bench_samples_per_cycle,10
-leeboard_tr,bench_wake_cycles,11
-leeboard_tr,cell_area_um2,6162.47
-leeboard_tr,cell_power_mw,16.5567
+leeboard_tr,bench_wake_cycles,22
+leeboard_tr,cell_area_um2,6277.11
+leeboard_tr,cell_power_mw,17.1153
 leeboard_tr,core_area_um2,26021.6
 leeboard_tr,die_area_um2,26729.1
-leeboard_tr,excepted_endpoints,1450
+leeboard_tr,excepted_endpoints,1420
 leeboard_tr,exceptions,20
-leeboard_tr,hold_slack_ns,0.008354
+leeboard_tr,hold_slack_ns,0.007811
 leeboard_tr,max_delays_ns,10.8888
 leeboard_tr,period_ns,0.8888
-leeboard_tr,power_mw,76.7184
-leeboard_tr,setup_slack_ns,0.018221
-leeboard_tr,synth_cells,53075
-leeboard_tr,timed_endpoints,19836
-leeboard_tr,wire_length_um,357703
+leeboard_tr,power_mw,77.2659
+leeboard_tr,setup_slack_ns,0.021923
+leeboard_tr,synth_cells,53076
+leeboard_tr,timed_endpoints,20228
+leeboard_tr,wire_length_um,356592
 leeboard_tr-scan_eco,bench_relock_cycles,1300
 leeboard_tr-scan_eco,bench_samples_per_cycle,10
 leeboard_tr-scan_eco,bench_wake_cycles,11

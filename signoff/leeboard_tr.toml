@@ -29,23 +29,23 @@ min = 0.010
 figure = "hold_slack_ns"
 min = 0.004
 
-# Release 1.1 is a drop-in for 1.0.1, so its abstract must equal views/1.0.1/leeboard_tr.lef
+# The hand-off views of main's layout, which make views writes from the final database; as a drop-in for 1.0.1 its abstract must equal views/1.0.1/leeboard_tr.lef
 [[rebuilt]]
-committed = "views/1.1/leeboard_tr.lef"
+committed = "views/1.2/leeboard_tr.lef"
 built = "build/leeboard_tr/flow/views/leeboard_tr.lef"
 
 [[rebuilt]]
-committed = "views/1.1/leeboard_tr_slow.lib"
+committed = "views/1.2/leeboard_tr_slow.lib"
 built = "build/leeboard_tr/flow/views/leeboard_tr_slow.lib"
 
 [[rebuilt]]
-committed = "views/1.1/leeboard_tr_fast.lib"
+committed = "views/1.2/leeboard_tr_fast.lib"
 built = "build/leeboard_tr/flow/views/leeboard_tr_fast.lib"
 
 [[rebuilt]]
-committed = "views/1.1/leeboard_tr_func.sdc"
+committed = "views/1.2/leeboard_tr_func.sdc"
 built = "build/leeboard_tr/flow/views/leeboard_tr_func.sdc"
 
 [[rebuilt]]
-committed = "views/1.1/leeboard_tr_shift.sdc"
+committed = "views/1.2/leeboard_tr_shift.sdc"
 built = "build/leeboard_tr/flow/views/leeboard_tr_shift.sdc"

@@ -15,15 +15,21 @@ its own build folder (build/LEVEL/):
 
 | Level | Taps | Macros | Cells at synthesis | Configuration | State |
 |---|---|---|---|---|---|
-| `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98); main's RTL taken to global route only (runs/tr_main_global_route.rst) |
+| `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98); main's RTL laid out in a development build (runs/tr_main_layout.rst): `signoff run` PASS, own checks open on clock wire below M4 and partner output slack, no release run |
 | `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8); main's RTL laid out in a development build (runs/tr6_loop_gain_layout.rst): `signoff run` PASS, own clock report open on clock wire below M4, no release run |
 
 Main carries five RTL repairs that neither release has (Repairs after
 release 2.0 below). At leeboard_tr6 main's RTL, with all five, has a layout
 of its own (views/2.1), which `signoff run` passes, but the project's clock
 report misses one target that signoff/pending lists (clock wire below M4),
-so it is not signed off. At leeboard_tr main's RTL went to global route
-only (runs/tr_main_global_route.rst). Build a release from its own commit.
+so it is not signed off. At leeboard_tr main's RTL has a layout of its own
+too (views/1.2, final.odb sha256 167b3b7951b398a4, runs/tr_main_layout.rst):
+`signoff run` passes it (setup +21.9 ps, hold +7.8 ps, 77.27 mW, 6,277.1
+um2 of cells) and its abstract equals 1.0.1's, but two own checks miss,
+both listed in signoff/pending: 508.1 um of clock wire below M4, and
+partner output slack of 96.6 ps against the 170 ps that a drop-in for
+1.0.1 keeps. Neither level's layout of main has had a release run. Build a
+release from its own commit.
 
 The picture shows leeboard_tr6's layout of main's RTL (final.odb
 sha256 cca06c933e21e242, runs/tr6_loop_gain_layout.rst), its SRAMs drawn from their own abstract with the
@@ -305,7 +311,7 @@ the `signoff` command, which is the project's sign-off.
 | `make -k -j3 -Oline test` | the test command, as CI runs it: once, the model tests, the model-against-RTL cross-check with its check of the NCO sums and its failing copy, the bench's own RTL faults (tb/faults) and the dead-logic check's own tests; then for each level in its own make, side by side, `signoff run --only lock,design,bench,coverage,mutants`, the bench with every regional clock gate watched in sleep (tests/sleep_gates) and with the held crossing buses watched (tests/crossing_hold), each with its failing cases, the relock test over 150 symbol sequences at each rate and side (tests/relock_tail, with its failing case at leeboard_tr), the loop-latency simulation (with a half-written table that must fail at six taps), the four-state reset simulation on the RTL, the flow through placement with the floorplan check on the legalized database and its two failing cases, `signoff run --early` on the placed database, and the scan shift simulation on the placed chains |
 | `make LEVEL=leeboard_tr6 synth floorplan pdn scan global-place place cts global-route route vt-swap clock-eco eco eco2 final` | the flow stages of a level (leeboard_tr6 by default, or leeboard_tr), each saving a database in build/LEVEL/flow/; `clock-eco` corrects the routed clock tree from the clock report's routed arrivals (flow/clock_eco.tcl), with its failing cases in `make clock-eco-bad`; `final` also writes final.def, final.v and final.gds |
 | `make signoff` | builds the level to GDS, writes its views and compares the Liberty models with the block, then runs `signoff run signoff/LEVEL.toml` whole beside two groups of the project's own checks below (`make -j3`), then the power split, and fails if any part fails; a clock report that misses only the targets that signoff/pending lists for the level counts as open (`make clock-report-open`), not failed; `SIGNOFF_FLAGS=--release` makes it the release run |
-| `make views` | the hand-off views in build/LEVEL/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.1 (leeboard_tr) or views/2.1 (leeboard_tr6; views/2.0 is release 2.0's) |
+| `make views` | the hand-off views in build/LEVEL/flow/views: abstract LEF with the M7 reserve open, Liberty models at SS and FF in functional mode, netlist, SPEF and one SDC per mode, each read back; `make views-update` copies the committed ones to views/1.2 (leeboard_tr; views/1.1 is release 1.1's) or views/2.1 (leeboard_tr6; views/2.0 is release 2.0's) |
 | `make views-compare` | the Liberty models against the block's own timing at ADC, partner and equalizer ports (runs/model_comparison.rst, runs/tr6_model_comparison.rst), with its failing cases in `make views-compare-bad` |
 | `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, the level's part of doc/clock_report.rst from it (written only if it misses no target but those that signoff/pending lists for the level), and the picture of the clk_dsp tree (`DB=` picks the database; `CLOCK_WIRE_LAYER=M5` estimates an unrouted tree's wires as the tree stage does); `make clock-report-bad` shows the report and the document failing on ten bad inputs, one of them a copy of the database with 2 um of M3 on a leaf clock net |
 | `make clock-low-wire` | where the clock wire below M4 that the clock report counts lies: each segment on M1 to M3 away from pin access, whether it touches a pin of its own net and whether it lies wholly inside its net's own guides, one line a segment in the report folder and a summary a layer in the log; it stops on a database without clock wires or guides, as on the placed one |
@@ -338,9 +344,9 @@ stage reruns only when the content of its inputs changes.
 - doc/integration.rst: placing, connecting, clocking and powering the two instances of leeboard_tr release 1.1 in the ONU DSP, and a section on leeboard_tr6 with the release 2.0 flow's figures and views/2.0, its clock insertion delays (clk_dsp, pclk, scan_clk) and the differing figures of main's layout (views/2.1).
 - doc/clock_report.rst: the clock report of each level at SS and FF against every clock target: leeboard_tr's release 1.1 development database and leeboard_tr6's layout of main's RTL (runs/tr6_loop_gain_layout.rst).
 - doc/design_review.rst: the review findings and the test or run for each.
-- views/1.0, views/1.0.1, views/1.1, views/2.0: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`; views/2.1: those of leeboard_tr6's layout of main's RTL, which has had no release run.
+- views/1.0, views/1.0.1, views/1.1, views/2.0: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`; views/2.1 and views/1.2: those of main's layouts of leeboard_tr6 and leeboard_tr, which have had no release run.
 - runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst, runs/tr6_clock_eco.rst, runs/tr6_release_candidate.rst, runs/release_2.0.rst, runs/tr6_repairs_layout.rst, runs/tr6_main_layout.rst and runs/tr6_loop_gain_layout.rst for leeboard_tr6; runs/relock_tail.rst for the relock test at both levels; runs/tr_main_global_route.rst for main's RTL at leeboard_tr to global route.
-- signoff/pending: the open items of the specification's limits, each with its figure and cause; on main it holds leeboard_tr6's clock wire below M4 (492.4 um) on main's layout. `make signoff` and `make clock-doc` accept exactly the own clock report misses that it lists for the level and no other.
+- signoff/pending: the open items of the specification's limits, each with its figure and cause; on main it holds the clock wire below M4 of main's layout at each level (492.4 um at leeboard_tr6, 508.1 um at leeboard_tr) and leeboard_tr's partner output slack (96.6 ps against 170 ps). `make signoff` and `make clock-doc` accept exactly the own clock report misses that it lists for the level and no other.
 
 ## Open items
 
@@ -403,6 +409,15 @@ stage reruns only when the content of its inputs changes.
 
 ### leeboard_tr
 
+- Main's layout (runs/tr_main_layout.rst) passes `signoff run` but misses
+  two own checks, both in signoff/pending: 508.1 um of clock wire below M4
+  away from pin access, and partner output slack of 96.6 ps at SS against
+  the 170 ps that a drop-in for 1.0.1 keeps (worst path from
+  u_loop/partner_out_error[8], whose INVx1 drives 13.7 fF with a 215.6 ps
+  slew; not repaired). It has had no release run; the items below are
+  release 1.1's unless they say otherwise. Its route took 79 minutes
+  against release 1.1's 43, as leeboard_tr6's passes did against the
+  layout before them; the cause was not traced.
 - The partner inputs keep 24.1 ps of setup slack at SS in run C (165.7 ps
   in 1.0.1): the timing ECO's hold repair put a 160 ps HB4xp67 on
   partner_in_error[9]. The port budgets are met, and the wire budget
@@ -435,7 +450,7 @@ stage reruns only when the content of its inputs changes.
 - The timing ECO reroutes the signal nets of every cell beside a changed
   one, since the router otherwise stops with DRT-1231 on a neighbour's pin.
 - runs/signoff.csv still holds the figures of the 1.0.1 scan-ECO
-  configuration, which main no longer signs off, beside release 1.1's.
+  configuration, which main no longer signs off, beside those that the signoff runs of main's two layouts wrote.
 - 1_synth.v carries the checkout's folder in its source attributes, so two
   checkouts give netlists that differ in those comments only.
 - OpenROAD's global router applies the clock layer range only to clock
@@ -447,7 +462,10 @@ stage reruns only when the content of its inputs changes.
   8,612 um of clock wire lay on M2 and M3 away from pin access, in 441 of
   628 clock nets; on the leeboard_tr6 layout of the RTL at 0877361, with
   the step, 564.7 um in 352 of 642; on main's leeboard_tr6 layout, 492.4
-  um in 322 of 625 (signoff/pending). `make clock-low-wire` sorts
+  um in 322 of 625, and on main's leeboard_tr layout 508.1 um in 267 of
+  462 (signoff/pending). Routed alone from leeboard_tr's global route,
+  with no signal wire competing (runs/tr_main_layout.rst), the clock nets
+  still left 485.7 um, so routing them first would not meet the target. `make clock-low-wire` sorts
   what is left on main's layout: every piece is a short segment (longest
   1.8 um on M2, 3.9 um on M3), 411.4 um of it touches a pin of its own net
   and runs on past the one global-route cell (0.570 um) that the report
