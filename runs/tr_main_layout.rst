@@ -120,8 +120,10 @@ access of the clock pins, not from congestion, and routing the clock nets
 first, which this stood for, would remove about 4% of it. This is the
 third approach after routing every clock net again on M4 to M7 after
 global route and after each ECO reroute, and none of the three meets the
-target of none. The committed target was started again at 08:42 on the same three cores to repeat
-the figures; its result is not part of this record.
+target of none. ``make LEVEL=leeboard_tr clock-alone-route``,
+committed afterwards, was then run on the same three cores from 08:42 and
+gave the same figures (460 nets routed clean, M2 117.1 um in 143
+segments, M3 368.6 um in 454).
 
 What this run shows
 -------------------
