@@ -18,6 +18,12 @@ source /opt/signoff/sdc.tcl
 source $constraints_dir/adc.sdc
 source $constraints_dir/equalizer.sdc
 source $constraints_dir/partner.sdc
+
+# Partner output margin of leeboard_tr
+# leeboard_tr keeps the abstract of release 1.0.1, so a layout of it must leave its partner outputs the 170 ps of setup slack at SS, beyond the 485 ps outside delay, that a drop-in for 1.0.1 keeps (README, release 1.1 targets; make port-slack). With only the 485 ps, placement and repair stop at zero slack: main's first layout drove partner_out_error[8] from its register through an INVx1 over 13.7 fF to the port buffer and kept 96.6 ps. The flow therefore asks 185 ps more of these outputs at this level, the limit and 15 ps for the difference between the flow's parasitics and sign-off's; the sign-off modes keep 485 ps.
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) eq "leeboard_tr"} {
+  set_output_delay {*}[at_mean_arrival clk_dsp] -max 670 [get_ports {partner_out_error[*] partner_out_valid}]
+}
 source $constraints_dir/scheduler.sdc
 source $constraints_dir/apb.sdc
 source $constraints_dir/scan.sdc
