@@ -162,19 +162,12 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH): $(STAMPS)/cts-$(CTS_HASH)
 	rm -f $(STAMPS)/global_route-*
 	touch $@
 
-# Clock nets on M4 to M7 (flow/clock_route.tcl): the clock nets are routed first, alone and with the router's range set to M4 to M7; the route then routes every other net beside them, and each clock net that it rerouted below M4 away from pin access is routed again on M4 to M7. Each such route of a database in place: (name, database)
-define clock_reroute
-	$(FLOW_ENV) CLOCK_ROUTE_MODE=again CLOCK_ROUTE_IN=$(2) CLOCK_ROUTE_OUT=$(basename $(2))_clock.odb CLOCK_ROUTE_DRC=$(FLOW_BUILD)/reports/$(1)_clock_drc.rpt \
-	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/clock_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/$(1)_clock_route.log; \
-	mv $(basename $(2))_clock.odb $(2)
-endef
-
+# The clock nets are detail-routed first, alone (flow/clock_route.tcl), and the route then routes every other net beside them.
 $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
-	$(FLOW_ENV) CLOCK_ROUTE_MODE=first CLOCK_ROUTE_IN=$(FLOW_BUILD)/7_1_global_route.odb CLOCK_ROUTE_OUT=$(FLOW_BUILD)/7_2_clock_route.odb \
+	$(FLOW_ENV) CLOCK_ROUTE_IN=$(FLOW_BUILD)/7_1_global_route.odb CLOCK_ROUTE_OUT=$(FLOW_BUILD)/7_2_clock_route.odb \
 	  CLOCK_ROUTE_DRC=$(FLOW_BUILD)/reports/clock_route_drc.rpt \
 	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/clock_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/clock_route.log
 	$(FLOW_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log
-	$(call clock_reroute,route,$(FLOW_BUILD)/7_route.odb)
 	rm -f $(STAMPS)/route-*
 	touch $@
 
@@ -197,7 +190,7 @@ $(STAMPS)/vt-$(VT_HASH): $(STAMPS)/route-$(ROUTE_HASH)
 # The tree is balanced on placement parasitics, and the routed wires move it by several ps. The clock report dumps every clk_dsp sink's arrival and slew at SS and FF on the Vt recovery's database, and flow/clock_eco.tcl chooses pads ahead of early port runs and clusters, takes out pads of late port runs, and moves clock pins of too high slew to a nearer cluster (see its header). Its edits are routed like a timing ECO round and extracted for the first round, which then repairs the timing that they moved. Without an edit the stage keeps the Vt recovery's database and parasitics.
 # The clock report itself fails while the tree misses a target (CHK-0032), which is the case this stage is for; any other failure, or a dump without its closing line, stops it.
 
-CLOCK_ECO_HASH := $(call content_hash,$(VT_HASH),flow/clock_eco.tcl flow/clock_route.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/eco_extract.tcl scripts/clock_report.tcl flow/corners.tcl $(STAGE_COMMON))
+CLOCK_ECO_HASH := $(call content_hash,$(VT_HASH),flow/clock_eco.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/eco_extract.tcl scripts/clock_report.tcl flow/corners.tcl $(STAGE_COMMON))
 ECO_ROUTE_ATTEMPTS := 6
 
 # Detailed route of an ECO's placed database: (name, placed database, routed database, stage hash)
@@ -220,8 +213,7 @@ define eco_route_attempts
 	  test $$attempt -lt $(ECO_ROUTE_ATTEMPTS) || { echo "the $(1) route still stops with DRT-1231 after $$attempt attempts"; exit 1; }; \
 	  printf '%s\n' "$$pin" >> $$pins; \
 	  echo "DRT-1231 on $$pin: its net is rerouted in attempt $$((attempt + 1))"; \
-	done; \
-	$(call clock_reroute,$(1),$(3))
+	done
 endef
 
 .PHONY: clock-eco
@@ -282,8 +274,8 @@ clock-eco-bad: $(STAMPS)/clock_eco-$(CLOCK_ECO_HASH)
 # The first round repairs on the clock ECO's extraction. Its new cells' wires are only estimated there, and the route of its hold buffers took 7.4 ps of setup from the pclk to clk_dsp bound (+16.9 ps before the route, +9.5 ps after), so the second round repairs again on the extraction of the first round's route, where every wire is known.
 # A round that changes no cell keeps its input database and is not routed: asked to reroute nothing in the closure pass of leeboard_tr6, the router reported 82 M1 to M3 spacing violations on the first round's unchanged wires, which that round's own route had ended with none, and repeated them in every iteration.
 
-ECO_HASH := $(call content_hash,$(CLOCK_ECO_HASH),flow/eco.tcl flow/clock_route.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
-ECO2_HASH := $(call content_hash,$(ECO_HASH),flow/eco_extract.tcl flow/clock_route.tcl flow/eco.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
+ECO_HASH := $(call content_hash,$(CLOCK_ECO_HASH),flow/eco.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
+ECO2_HASH := $(call content_hash,$(ECO_HASH),flow/eco_extract.tcl flow/eco.tcl flow/eco_reroute.tcl flow/eco_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
 
 # One ECO round: (name, input database, its parasitics, placed database, routed database, setup margin, hold margin, stage hash)
 define eco_round

@@ -1,24 +1,18 @@
-# Detailed route of the clock nets on M4 to M7
-# Specification, Clocks and modes: clock nets are routed on M4 to M7. The global router keeps them there, but the detailed router has one layer range for every net, and with the signal range it ran clock wire up to 3.9 um long on M2 and M3 beside the clock pins, even with no signal net to compete (make clock-alone-route). So the clock nets are detail-routed in runs of their own with the router's range set to M4 to M7, where M2 and M3 carry only the vias that climb from each pin.
-# A standard cell pin's access point lies on an M2 track, and no M2 track of the platform lies on an M4 track: M2 runs at 45, 81, 117, 153, 189 and 225 nm in each 270 nm row (the seventh, on the row's edge, is under the M2 rail), M4 at 12 nm and every 48 nm from there. The climb from M3 to M4 would then need a short M3 jog, which the range forbids. For these runs M4 gets track patterns at the heights of the M2 tracks, so that each pin can be reached by a stack of vias, and loses them again before the database is written, so that every later route sees the platform's tracks.
-# The router reads its layer range and the tracks once a session, so each run is a session of its own.
-#
-# CLOCK_ROUTE_MODE first: reads the global-route database, takes the guides off every net that is not a clock net for the run and puts them back afterwards, and routes every clock net.
-# CLOCK_ROUTE_MODE again: reads a routed database and reroutes, beside the other nets' wires, each clock net with a wire, via or patch below M4 away from pin access, as the clock report counts it. The router may reroute other nets near a violation too, and those then also keep to M4 to M7 apart from their pins' vias.
-# CLOCK_ROUTE_IN and CLOCK_ROUTE_OUT name the databases and CLOCK_ROUTE_DRC the router's violation report. The run stops if the route leaves a violation, or a clock net below M4 away from pin access.
+# Detailed route of the clock nets, before every other net
+# Specification, Clocks and modes: clock nets are routed on M4 to M7. The global router keeps them there, but the detailed router has one layer range for every net, and with the signal range (M2 to M7) it ran clock wire up to 3.9 um long on M2 and M3 beside the clock pins, even with no signal net to compete (make clock-alone-route left 485.7 um at leeboard_tr). So the clock nets are detail-routed first, in a run of their own, with every other net's guides taken off for the run and the router's range narrowed (it reads the signal range of set_routing_layers); the route stage then routes the other nets beside them, and the router keeps their wires except where it must reroute one near a violation.
+# The range is M3 to M7. With M4 to M7 the router stopped in its first iteration on 39 clock nets (DRT-0255), each at a worker pin on M3 that the range forbade reaching, whatever guides the clock nets were given below M4; M2 then carries only the vias that climb from each pin.
+# A standard cell pin's access point lies on an M2 track, and no M2 track of the platform lies on an M4 track: M2 runs at 45, 81, 117, 153, 189 and 225 nm in each 270 nm row (the seventh, on the row's edge, lies under the M2 rail), M4 at 12 nm and every 48 nm from there. For this run M4 gets track patterns at the heights of the M2 tracks, so that a pin can be reached by a stack of vias, and loses them again before the database is written, so that every later route sees the platform's tracks.
+# The router reads its layer range and the tracks once a session, so this run is a session of its own.
+# CLOCK_ROUTE_IN (the global-route database) and CLOCK_ROUTE_OUT name the databases and CLOCK_ROUTE_DRC the router's violation report. The run stops if the route leaves a violation or a clock net without wire. It prints the clock wire that it leaves below M4 away from pin access, which the clock report judges on the final database.
 
 set flow_dir [file dirname [info script]]
 source $flow_dir/corners.tcl
 source $flow_dir/common.tcl
 
-foreach name {CLOCK_ROUTE_MODE CLOCK_ROUTE_IN CLOCK_ROUTE_OUT CLOCK_ROUTE_DRC} {
+foreach name {CLOCK_ROUTE_IN CLOCK_ROUTE_OUT CLOCK_ROUTE_DRC} {
   if {![info exists ::env($name)]} {
     utl::error FLW 260 "$name is not set"
   }
-}
-set mode $::env(CLOCK_ROUTE_MODE)
-if {$mode ni {first again}} {
-  utl::error FLW 261 "unknown CLOCK_ROUTE_MODE '$mode'"
 }
 read_db $::env(CLOCK_ROUTE_IN)
 set ::clock_tree_built 1
@@ -91,7 +85,7 @@ proc clock_nets_below_m4 {} {
   return $found
 }
 
-# M4 tracks at the heights of the M2 tracks, for these runs only
+# M4 tracks at the heights of the M2 tracks, for this run only
 set m2_grid [$block findTrackGrid [$tech findLayer M2]]
 set m4_layer [$tech findLayer M4]
 set m4_grid [$block findTrackGrid $m4_layer]
@@ -118,57 +112,142 @@ if {$added == 0} {
 }
 puts "M4: $added track patterns added at the M2 tracks' heights for the clock route"
 
-# Choose what the router sees
-set saved_guides {}
-if {$mode eq "first"} {
-  set clock_count 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-      continue
-    }
-    if {[$net getSigType] eq "CLOCK"} {
-      if {[$net getWire] ne "NULL"} {
-        utl::error FLW 264 "clock net [$net getName] already has a wire in $::env(CLOCK_ROUTE_IN)"
-      }
-      incr clock_count
-      continue
-    }
-    set guides {}
-    foreach guide [$net getGuides] {
-      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
-    }
-    if {[llength $guides]} {
-      lappend saved_guides $net $guides
-      $net clearGuides
-    }
+# A net's guides, and a net's guides set from such a list
+proc net_guides {net} {
+  set guides {}
+  foreach guide [$net getGuides] {
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]]
   }
-  puts "routing $clock_count clock nets alone: the guides of [expr {[llength $saved_guides] / 2}] other nets are taken off for the run"
-} else {
-  set below [clock_nets_below_m4]
-  if {[dict size $below] == 0} {
-    puts "no clock net below M4 away from pin access: nothing to reroute"
-  }
-  dict for {name length} $below {
-    set net [$block findNet $name]
-    if {[llength [$net getGuides]] == 0} {
-      utl::error FLW 265 "clock net $name has no global-route guides to reroute it by"
-    }
-    odb::dbWire_destroy [$net getWire]
-    puts "rerouting $name: [format %.3f [expr {$length / double($dbu)}]] um below M4 away from pin access"
-  }
-  puts "rerouting [dict size $below] clock nets on M4 to M7"
+  return $guides
 }
+proc set_net_guides {net guides} {
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested to_term jumper
+    set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
+    $new setIsConnectedToTerm $to_term
+    $new setIsJumper $jumper
+  }
+}
+
+# A clock net's guides for this run
+# The run gives the router no guide below M4 to follow: a clock net keeps its guides on M4 and above, and gains M4 and M5 guides over the cell of each of its pins and the span from there to the nearest of those guides. Its own guides are put back afterwards.
+set gcell_grid [$block getGCellGrid]
+set gcell_x [$gcell_grid getGridX]
+set gcell_y [$gcell_grid getGridY]
+set m5_layer [$tech findLayer M5]
+proc gcell_of {x y} {
+  set i [expr {max(0, [lsearch -integer -sorted -bisect $::gcell_x $x])}]
+  set j [expr {max(0, [lsearch -integer -sorted -bisect $::gcell_y $y])}]
+  set x1 [lindex $::gcell_x [expr {$i + 1}]]
+  set y1 [lindex $::gcell_y [expr {$j + 1}]]
+  if {$x1 eq ""} {
+    set x1 [[[ord::get_db_block] getDieArea] xMax]
+  }
+  if {$y1 eq ""} {
+    set y1 [[[ord::get_db_block] getDieArea] yMax]
+  }
+  return [list [lindex $::gcell_x $i] [lindex $::gcell_y $j] $x1 $y1]
+}
+proc lift_guides {net} {
+  set kept {}
+  set boxes {}
+  foreach guide [net_guides $net] {
+    lassign $guide layer via_layer box congested to_term jumper
+    if {[$layer getRoutingLevel] < 4} {
+      continue
+    }
+    # A guide names the layer that it joins by a via: one that names a layer below M4 names M4 for this run.
+    if {$via_layer ne "NULL" && [$via_layer getType] eq "ROUTING" && [$via_layer getRoutingLevel] < 4} {
+      set via_layer $::m4_layer
+    }
+    lappend kept [list $layer $via_layer $box $congested $to_term $jumper]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  # A net whose guides all lie below M4 (its pins in one cell, or in cells side by side) gets M4 and M5 guides over the cells of its pins.
+  if {[llength $boxes] == 0} {
+    set span {}
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+      set pin [$term getBBox]
+      lassign [gcell_of [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]] cx0 cy0 cx1 cy1
+      if {$span eq ""} {
+        set span [list $cx0 $cy0 $cx1 $cy1]
+      } else {
+        lassign $span sx0 sy0 sx1 sy1
+        set span [list [expr {min($sx0, $cx0)}] [expr {min($sy0, $cy0)}] [expr {max($sx1, $cx1)}] [expr {max($sy1, $cy1)}]]
+      }
+    }
+    if {$span eq ""} {
+      utl::error FLW 269 "clock net [$net getName] has no pin and no guide on M4 or above"
+    }
+    lappend boxes $span
+    lappend kept [list $::m4_layer $::m4_layer [odb::new_Rect {*}$span] 0 0 0]
+    lappend kept [list $::m5_layer $::m4_layer [odb::new_Rect {*}$span] 0 0 0]
+  }
+  set added [dict create]
+  foreach iterm [$net getITerms] {
+    set pin [$iterm getBBox]
+    lassign [gcell_of [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]] cx0 cy0 cx1 cy1
+    # The nearest guide on M4 or M5, by the gap between the boxes
+    set best ""
+    set best_gap ""
+    foreach box $boxes {
+      lassign $box bx0 by0 bx1 by1
+      set gap [expr {max(0, $bx0 - $cx1, $cx0 - $bx1) + max(0, $by0 - $cy1, $cy0 - $by1)}]
+      if {$best_gap eq "" || $gap < $best_gap} {
+        set best_gap $gap
+        set best $box
+      }
+    }
+    lassign $best bx0 by0 bx1 by1
+    # The span joins the pin's cell to the nearest point of that guide
+    set nx [expr {min(max($cx0, $bx0), $bx1 - 1)}]
+    set ny [expr {min(max($cy0, $by0), $by1 - 1)}]
+    lassign [gcell_of $nx $ny] nx0 ny0 nx1 ny1
+    set key [list [expr {min($cx0, $nx0)}] [expr {min($cy0, $ny0)}] [expr {max($cx1, $nx1)}] [expr {max($cy1, $ny1)}]]
+    dict set added $key 1
+  }
+  foreach key [dict keys $added] {
+    lappend kept [list $::m4_layer $::m4_layer [odb::new_Rect {*}$key] 0 0 0]
+    lappend kept [list $::m5_layer $::m4_layer [odb::new_Rect {*}$key] 0 0 0]
+  }
+  set_net_guides $net $kept
+}
+
+# Take the other nets' guides off for the run
+set saved_guides {}
+set clock_count 0
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set guides [net_guides $net]
+  if {[$net getSigType] eq "CLOCK"} {
+    if {[$net getWire] ne "NULL"} {
+      utl::error FLW 264 "clock net [$net getName] already has a wire in $::env(CLOCK_ROUTE_IN)"
+    }
+    incr clock_count
+    lappend saved_guides $net $guides
+    lift_guides $net
+    continue
+  }
+  if {[llength $guides]} {
+    lappend saved_guides $net $guides
+    $net clearGuides
+    incr cleared
+  }
+}
+puts "routing $clock_count clock nets alone: the guides of $cleared other nets are taken off for the run"
 
 # Route
-set violations 0
-if {$mode eq "first" || [dict size $below] > 0} {
-  detailed_route -output_drc $::env(CLOCK_ROUTE_DRC) -droute_end_iter 64 -verbose 1 \
-    -bottom_routing_layer M4 -top_routing_layer M7
-  set violations [detailed_route_num_drvs]
-}
+set_routing_layers -signal M3-M7 -clock $::clock_layers
+detailed_route -output_drc $::env(CLOCK_ROUTE_DRC) -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+set_routing_layers -signal $::signal_layers -clock $::clock_layers
 puts "clock route violations: $violations"
 
-# Put the platform's M4 tracks and the other nets' guides back
+# Put the platform's M4 tracks and the nets' own guides back
 odb::dbTrackGrid_destroy $m4_grid
 set m4_grid [odb::dbTrackGrid_create $block $m4_layer]
 foreach pattern $m4_x {
@@ -178,15 +257,11 @@ foreach pattern $m4_y {
   $m4_grid addGridPatternY {*}$pattern
 }
 foreach {net guides} $saved_guides {
-  foreach guide $guides {
-    lassign $guide layer via_layer box congested to_term jumper
-    set new [odb::dbGuide_create $net $layer $via_layer $box $congested]
-    $new setIsConnectedToTerm $to_term
-    $new setIsJumper $jumper
-  }
+  set_net_guides $net $guides
 }
 
 # Check
+# The clock wire left below M4 away from pin access is printed, not judged here: the clock report judges it on the final database.
 set left [clock_nets_below_m4]
 set unrouted 0
 foreach net [$block getNets] {
@@ -208,7 +283,4 @@ if {$violations > 0} {
 }
 if {$unrouted > 0} {
   utl::error FLW 267 "the clock route left $unrouted clock nets without wire"
-}
-if {[dict size $left] > 0} {
-  utl::error FLW 268 "the clock route left [dict size $left] clock nets below M4 away from pin access"
 }

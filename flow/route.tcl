@@ -11,7 +11,7 @@ read_flow_constraints
 set_layers_and_parasitics
 
 # Route
-# The clock nets are already routed on M4 to M7 (flow/clock_route.tcl), and the router keeps their wires and routes the other nets beside them. It may still reroute a clock net near a violation, with the signal range, so the stage routes each clock net left below M4 away from pin access again on M4 to M7 afterwards.
+# The clock nets are already routed (flow/clock_route.tcl). The router keeps their wires and routes the other nets beside them, but may reroute a clock net near a violation, with the signal range. The clock report measures the clock wire on each layer of the final database.
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
   -output_maze $build_dir/logs/route_maze.log \
