@@ -146,7 +146,7 @@ $(STAMPS)/cts-$(CTS_HASH): $(STAMPS)/place-$(PLACE_HASH)
 # Routing
 
 GLOBAL_ROUTE_HASH := $(call content_hash,$(CTS_HASH),flow/global_route.tcl flow/slew_fix.tcl flow/corners.tcl $(STAGE_COMMON))
-ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH),flow/clock_route.tcl flow/route.tcl $(STAGE_COMMON))
+ROUTE_HASH := $(call content_hash,$(GLOBAL_ROUTE_HASH),flow/route.tcl $(STAGE_COMMON))
 
 # The detailed router takes most of the run and has the machine to itself, so it gets more threads than the other stages.
 ROUTE_THREADS := 12
@@ -162,11 +162,7 @@ $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH): $(STAMPS)/cts-$(CTS_HASH)
 	rm -f $(STAMPS)/global_route-*
 	touch $@
 
-# The clock nets are detail-routed first, alone (flow/clock_route.tcl), and the route then routes every other net beside them.
 $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/global_route-$(GLOBAL_ROUTE_HASH)
-	$(FLOW_ENV) CLOCK_ROUTE_IN=$(FLOW_BUILD)/7_1_global_route.odb CLOCK_ROUTE_OUT=$(FLOW_BUILD)/7_2_clock_route.odb \
-	  CLOCK_ROUTE_DRC=$(FLOW_BUILD)/reports/clock_route_drc.rpt \
-	  openroad -exit -no_init -threads $(ROUTE_THREADS) flow/clock_route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/clock_route.log
 	$(FLOW_ENV) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl 2>&1 | tee $(FLOW_BUILD)/logs/route.log
 	rm -f $(STAMPS)/route-*
 	touch $@

@@ -5,13 +5,13 @@ set build_dir $::env(BUILD_DIR)
 source $flow_dir/corners.tcl
 source $flow_dir/common.tcl
 
-read_db $build_dir/7_2_clock_route.odb
+read_db $build_dir/7_1_global_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_layers_and_parasitics
 
 # Route
-# The clock nets are already routed (flow/clock_route.tcl). The router keeps their wires and routes the other nets beside them, but may reroute a clock net near a violation, with the signal range. The clock report measures the clock wire on each layer of the final database.
+# The router keeps no layer range of its own for clock nets and can run a clock wire on M2 or M3 outside the net's guides. The clock report measures the clock wire on each layer of the final database.
 detailed_route \
   -output_drc $build_dir/reports/route_drc.rpt \
   -output_maze $build_dir/logs/route_maze.log \
