@@ -60,6 +60,15 @@ clock-alone-route:
 	$(FLOW_ENV) CLOCK_ALONE_DIR=$(CLOCK_ALONE_DIR) openroad -exit -no_init -threads $(CLOCK_ALONE_THREADS) scripts/clock_alone_route.tcl 2>&1 | tee $(CLOCK_ALONE_DIR)/route.log
 	$(MAKE) --no-print-directory clock-low-wire DB=$(CLOCK_ALONE_DIR)/clock_alone.odb REPORT_DIR=$(CLOCK_ALONE_DIR) REPORT_LOG_DIR=$(CLOCK_ALONE_DIR)
 
+# The clock nets routed first and alone on M3 to M7, with M4 tracks at the M2 tracks' heights (a study of a route stage that the flow does not use, since routing the other nets beside the result stopped with DRT-0255: runs/tr_clock_route.rst). CLOCK_FIRST_THREADS sets the router's threads; at leeboard_tr twelve threads took 19 minutes.
+.PHONY: clock-first-route
+CLOCK_FIRST_DIR ?= $(BUILD_ROOT)/clock_first
+CLOCK_FIRST_THREADS ?= 12
+clock-first-route:
+	@mkdir -p $(CLOCK_FIRST_DIR)
+	$(FLOW_ENV) CLOCK_FIRST_DIR=$(CLOCK_FIRST_DIR) openroad -exit -no_init -threads $(CLOCK_FIRST_THREADS) scripts/clock_first_route.tcl 2>&1 | tee $(CLOCK_FIRST_DIR)/route.log
+	$(MAKE) --no-print-directory clock-low-wire DB=$(CLOCK_FIRST_DIR)/clock_first.odb REPORT_DIR=$(CLOCK_FIRST_DIR) REPORT_LOG_DIR=$(CLOCK_FIRST_DIR)
+
 # After a failed clock report, make signoff asks whether the report misses exactly the targets that signoff/pending lists as open for the level: the document is written into the report folder, not over the committed one, and it refuses any other miss and any listed target that both corners meet.
 .PHONY: clock-report-open
 clock-report-open:

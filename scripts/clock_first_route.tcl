@@ -1,89 +1,21 @@
-# Detailed route of the clock nets, before every other net
-# Specification, Clocks and modes: clock nets are routed on M4 to M7. The global router keeps them there, but the detailed router has one layer range for every net, and with the signal range (M2 to M7) it ran clock wire up to 3.9 um long on M2 and M3 beside the clock pins, even with no signal net to compete (make clock-alone-route left 485.7 um at leeboard_tr). So the clock nets are detail-routed first, in a run of their own, with every other net's guides taken off for the run and the router's range narrowed (it reads the signal range of set_routing_layers); the route stage then routes the other nets beside them, and the router keeps their wires except where it must reroute one near a violation.
-# The range is M3 to M7. With M4 to M7 the router stopped in its first iteration on 39 clock nets (DRT-0255), each at a worker pin on M3 that the range forbade reaching, whatever guides the clock nets were given below M4; M2 then carries only the vias that climb from each pin.
-# A standard cell pin's access point lies on an M2 track, and no M2 track of the platform lies on an M4 track: M2 runs at 45, 81, 117, 153, 189 and 225 nm in each 270 nm row (the seventh, on the row's edge, lies under the M2 rail), M4 at 12 nm and every 48 nm from there. For this run M4 gets track patterns at the heights of the M2 tracks, so that a pin can be reached by a stack of vias, and loses them again before the database is written, so that every later route sees the platform's tracks.
-# The router reads its layer range and the tracks once a session, so this run is a session of its own.
-# CLOCK_ROUTE_IN (the global-route database) and CLOCK_ROUTE_OUT name the databases and CLOCK_ROUTE_DRC the router's violation report. The run stops if the route leaves a violation or a clock net without wire. It prints the clock wire that it leaves below M4 away from pin access, which the clock report judges on the final database.
+# Detailed route of the clock nets first, on M3 to M7
+# A study of a route stage that the flow does not use (runs/tr_clock_route.rst). Reads the global-route database, takes the guides off every net that is not a clock net, narrows the router's range (it reads the signal range of set_routing_layers) to M3 to M7 and routes the clock nets alone; make clock-low-wire then measures what they leave below M4. No flow stage reads its database.
+# The range is M3 to M7: with M4 to M7 the router stopped in its first iteration on 39 clock nets (DRT-0255), each at a worker pin on M3 that the range forbade reaching, whatever guides the clock nets had below M4. M2 then carries only the vias that climb from each pin.
+# A standard cell pin's access point lies on an M2 track, and no M2 track of the platform lies on an M4 track: M2 runs at 45, 81, 117, 153, 189 and 225 nm in each 270 nm row (the seventh, on the row's edge, lies under the M2 rail), M4 at 12 nm and every 48 nm from there. For this run M4 gets track patterns at the heights of the M2 tracks, so that a pin can be reached by a stack of vias, and loses them again before the database is written.
+# The route stage cannot start from this database: routing every other net beside these clock wires stopped in its fourth iteration (DRT-0255) on a clock net that it had ripped up, since the wire left on M4 at the M2 tracks' heights lies off the platform's tracks, where the router has no grid.
+# The router reads its layer range and the tracks once a session, so this run is a session of its own. It stops if the route leaves a violation or a clock net without wire.
 
-set flow_dir [file dirname [info script]]
-source $flow_dir/corners.tcl
-source $flow_dir/common.tcl
-
-foreach name {CLOCK_ROUTE_IN CLOCK_ROUTE_OUT CLOCK_ROUTE_DRC} {
-  if {![info exists ::env($name)]} {
-    utl::error FLW 260 "$name is not set"
-  }
-}
-read_db $::env(CLOCK_ROUTE_IN)
+set build_dir $::env(BUILD_DIR)
+set out_dir $::env(CLOCK_FIRST_DIR)
+source $::env(PROJECT_ROOT)/flow/corners.tcl
+source $::env(PROJECT_ROOT)/flow/common.tcl
+read_db $build_dir/7_1_global_route.odb
 set ::clock_tree_built 1
 read_flow_constraints
 set_layers_and_parasitics
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
-
-# Clock nets below M4 away from pin access
-# The clock report's rule: a shape on M1 to M3, or a via whose lower layer is one of them, counts as pin access when it lies wholly within one global-route cell of a pin of its own net. Returns each clock net with any other such shape, and its length of wire there in nm.
-proc clock_nets_below_m4 {} {
-  set block [ord::get_db_block]
-  set grid [$block getGCellGrid]
-  if {$grid eq "NULL" || [llength [$grid getGridX]] < 2} {
-    utl::error FLW 262 "no global-route cell grid to size the pin access by"
-  }
-  set reach [expr {[lindex [$grid getGridX] 1] - [lindex [$grid getGridX] 0]}]
-  set low_layers {}
-  foreach layer [[[ord::get_db] getTech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] < 4} {
-      lappend low_layers [$layer getName]
-    }
-  }
-  set found [dict create]
-  set path [odb::dbWirePath]
-  set path_shape [odb::dbWirePathShape]
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
-      continue
-    }
-    set windows {}
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-      set box [$term getBBox]
-      lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
-    }
-    set paths [odb::dbWirePathItr]
-    $paths begin [$net getWire]
-    while {[$paths getNextPath $path]} {
-      while {[$paths getNextShape $path_shape]} {
-        set shape [odb::dbWirePathShape_shape_get $path_shape]
-        set length 0
-        if {[$shape isVia]} {
-          set via [$shape getTechVia]
-          if {$via eq "NULL"} {
-            set via [$shape getVia]
-          }
-          set layer [[$via getBottomLayer] getName]
-        } else {
-          set length [expr {abs([$shape getDX] - [$shape getDY])}]
-          set layer [[$shape getTechLayer] getName]
-        }
-        if {$layer ni $low_layers} {
-          continue
-        }
-        set inside 0
-        foreach window $windows {
-          lassign $window x0 y0 x1 y1
-          if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
-            set inside 1
-            break
-          }
-        }
-        if {!$inside} {
-          dict incr found [$net getName] $length
-        }
-      }
-    }
-  }
-  return $found
-}
 
 # M4 tracks at the heights of the M2 tracks, for this run only
 set m2_grid [$block findTrackGrid [$tech findLayer M2]]
@@ -108,7 +40,7 @@ for {set i 0} {$i < [$m2_grid getNumGridPatternsY]} {incr i} {
   incr added
 }
 if {$added == 0} {
-  utl::error FLW 263 "no M2 track pattern to copy onto M4"
+  utl::error CHK 95 "no M2 track pattern to copy onto M4"
 }
 puts "M4: $added track patterns added at the M2 tracks' heights for the clock route"
 
@@ -178,7 +110,7 @@ proc lift_guides {net} {
       }
     }
     if {$span eq ""} {
-      utl::error FLW 269 "clock net [$net getName] has no pin and no guide on M4 or above"
+      utl::error CHK 96 "clock net [$net getName] has no pin and no guide on M4 or above"
     }
     lappend boxes $span
     lappend kept [list $::m4_layer $::m4_layer [odb::new_Rect {*}$span] 0 0 0]
@@ -225,7 +157,7 @@ foreach net [$block getNets] {
   set guides [net_guides $net]
   if {[$net getSigType] eq "CLOCK"} {
     if {[$net getWire] ne "NULL"} {
-      utl::error FLW 264 "clock net [$net getName] already has a wire in $::env(CLOCK_ROUTE_IN)"
+      utl::error CHK 86 "clock net [$net getName] already has a wire in $build_dir/7_1_global_route.odb"
     }
     incr clock_count
     lappend saved_guides $net $guides
@@ -242,7 +174,7 @@ puts "routing $clock_count clock nets alone: the guides of $cleared other nets a
 
 # Route
 set_routing_layers -signal M3-M7 -clock $::clock_layers
-detailed_route -output_drc $::env(CLOCK_ROUTE_DRC) -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out_dir/route_drc.rpt -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 set_routing_layers -signal $::signal_layers -clock $::clock_layers
 puts "clock route violations: $violations"
@@ -261,8 +193,6 @@ foreach {net guides} $saved_guides {
 }
 
 # Check
-# The clock wire left below M4 away from pin access is printed, not judged here: the clock report judges it on the final database.
-set left [clock_nets_below_m4]
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK" && ![$net isSpecial] && [$net getWire] eq "NULL" \
@@ -271,16 +201,11 @@ foreach net [$block getNets] {
     puts "clock net without wire: [$net getName]"
   }
 }
-set total 0
-dict for {name length} $left {
-  incr total $length
-  puts "still below M4 away from pin access: [format %.3f [expr {$length / double($dbu)}]] um of $name"
-}
-puts "clock route: [dict size $left] clock nets with [format %.3f [expr {$total / double($dbu)}]] um below M4 away from pin access, $unrouted without wire"
-write_db $::env(CLOCK_ROUTE_OUT)
+puts "clock route: $violations violations, $unrouted clock nets without wire"
+write_db $out_dir/clock_first.odb
 if {$violations > 0} {
-  utl::error FLW 266 "the clock route left $violations violations"
+  utl::error CHK 87 "the clock route left $violations violations"
 }
 if {$unrouted > 0} {
-  utl::error FLW 267 "the clock route left $unrouted clock nets without wire"
+  utl::error CHK 88 "the clock route left $unrouted clock nets without wire"
 }
