@@ -351,3 +351,21 @@ own report.
      - 0
      - 6,277 (sign-off cell area)
      - tr_main_layout.rst
+   * - leeboard_tr, main's RTL and flow with the partner output margin, make LEVEL=leeboard_tr global-route (development build at 48c53fb)
+     - global route
+     - +3.2
+     - 0
+     - +6.8
+     - 0
+     - not run
+     - not recorded (53,076 cells at synthesis)
+     - tr_clock_route.rst
+   * - leeboard_tr, the same global route, route stage of 7397373 with the clock nets routed first on M3 to M7
+     - detailed route: stopped in its fourth iteration with DRT-0255 on five clock nets
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 1,626 after the third iteration
+     - not recorded
+     - tr_clock_route.rst

@@ -15,21 +15,24 @@ its own build folder (build/LEVEL/):
 
 | Level | Taps | Macros | Cells at synthesis | Configuration | State |
 |---|---|---|---|---|---|
-| `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98); main's RTL laid out in a development build (runs/tr_main_layout.rst): `signoff run` PASS, own checks open on clock wire below M4 and partner output slack, no release run |
-| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8); main's RTL laid out in a development build (runs/tr6_loop_gain_layout.rst): `signoff run` PASS, own clock report open on clock wire below M4, no release run |
+| `leeboard_tr` | 3 | 20 fakeram7_256x32 | 53,075 | signoff/leeboard_tr.toml, design.json | release 1.1, signed off (8d98d98); main's RTL last laid out with the flow of 95222ba in a development build (runs/tr_main_layout.rst): `signoff run` PASS, own checks open on clock wire below M4 and partner output slack; no layout of main's flow since (runs/tr_clock_route.rst), no release run |
+| `leeboard_tr6` | 6 | 20 fakeram_256x64 | 81,585 | signoff/leeboard_tr6.toml, design_tr6.json | release 2.0, signed off (c6a0da8); main's RTL last laid out with the flow of 1c23d15 in a development build (runs/tr6_loop_gain_layout.rst): `signoff run` PASS, own clock report open on clock wire below M4, no release run |
 
 Main carries five RTL repairs that neither release has (Repairs after
-release 2.0 below). At leeboard_tr6 main's RTL, with all five, has a layout
-of its own (views/2.1), which `signoff run` passes, but the project's clock
-report misses one target that signoff/pending lists (clock wire below M4),
-so it is not signed off. At leeboard_tr main's RTL has a layout of its own
-too (views/1.2, final.odb sha256 167b3b7951b398a4, runs/tr_main_layout.rst):
-`signoff run` passes it (setup +21.9 ps, hold +7.8 ps, 77.27 mW, 6,277.1
-um2 of cells) and its abstract equals 1.0.1's, but two own checks miss,
-both listed in signoff/pending: 508.1 um of clock wire below M4, and
-partner output slack of 96.6 ps against the 170 ps that a drop-in for
-1.0.1 keeps. Neither level's layout of main has had a release run. Build a
-release from its own commit.
+release 2.0 below). Main's last finished layout of each level passes
+`signoff run` but is not signed off, and both open items are listed in
+signoff/pending. At leeboard_tr6 (the flow of commit 1c23d15, final.odb
+sha256 cca06c933e21e242, runs/tr6_loop_gain_layout.rst, views/2.1) the
+clock report misses one target: 492.4 um of clock wire below M4. At
+leeboard_tr (the flow of commit 95222ba, final.odb sha256
+167b3b7951b398a4, runs/tr_main_layout.rst, views/1.2; setup +21.9 ps,
+hold +7.8 ps, 77.27 mW, 6,277.1 um2 of cells, abstract equal to 1.0.1's)
+two own checks miss: 508.1 um of clock wire below M4, and partner output
+slack of 96.6 ps against the 170 ps that a drop-in for 1.0.1 keeps. Main's
+flow now asks leeboard_tr's partner outputs for that margin in its own
+constraints, and no layout of it has finished (runs/tr_clock_route.rst).
+Neither level's layout of main has had a release run. Build a release
+from its own commit.
 
 The picture shows leeboard_tr6's layout of main's RTL (final.odb
 sha256 cca06c933e21e242, runs/tr6_loop_gain_layout.rst), its SRAMs drawn from their own abstract with the
@@ -315,6 +318,7 @@ the `signoff` command, which is the project's sign-off.
 | `make views-compare` | the Liberty models against the block's own timing at ADC, partner and equalizer ports (runs/model_comparison.rst, runs/tr6_model_comparison.rst), with its failing cases in `make views-compare-bad` |
 | `make clock-report`, `make clock-doc`, `make clock-picture` | the clock report at SS and FF with every clock target, the level's part of doc/clock_report.rst from it (written only if it misses no target but those that signoff/pending lists for the level), and the picture of the clk_dsp tree (`DB=` picks the database; `CLOCK_WIRE_LAYER=M5` estimates an unrouted tree's wires as the tree stage does); `make clock-report-bad` shows the report and the document failing on ten bad inputs, one of them a copy of the database with 2 um of M3 on a leaf clock net |
 | `make clock-low-wire` | where the clock wire below M4 that the clock report counts lies: each segment on M1 to M3 away from pin access, whether it touches a pin of its own net and whether it lies wholly inside its net's own guides, one line a segment in the report folder and a summary a layer in the log; it stops on a database without clock wires or guides, as on the placed one |
+| `make clock-alone-route`, `make clock-first-route` | studies of the clock nets' detailed route that no stage reads, each from the level's global-route database and measured by `make clock-low-wire`: the clock nets routed alone with the signal range (485.7 um below M4 at leeboard_tr, runs/tr_main_layout.rst), or first and alone with the router's range at M3 to M7 and M4 tracks added at the M2 tracks' heights (120.4 um, runs/tr_clock_route.rst), from which the route of the other nets stopped with DRT-0255; both run at commit 76e6c91 |
 | `make layout-report` | SLVT share, the frozen outline and aspect, M7 reserve use and signal layers; `make layout-report-bad` shows it failing on a core one row lower |
 | `make scan-hops`, `make port-slack` | every output-port register at a chain end or within 10 um of the scan input it drives, and partner setup slack at SS (outputs at least 170 ps at leeboard_tr, outputs and inputs at least 0 ps at leeboard_tr6, where no earlier release sets a figure), each with a failing case |
 | `make dead-logic` | the cells of build/LEVEL/flow/final.v that constants, propagated across module boundaries, leave constant or unobserved (scripts/dead_logic.py) |
@@ -345,7 +349,7 @@ stage reruns only when the content of its inputs changes.
 - doc/clock_report.rst: the clock report of each level at SS and FF against every clock target: leeboard_tr's release 1.1 development database and leeboard_tr6's layout of main's RTL (runs/tr6_loop_gain_layout.rst).
 - doc/design_review.rst: the review findings and the test or run for each.
 - views/1.0, views/1.0.1, views/1.1, views/2.0: the hand-off abstract, Liberty models and constraints of each release, generated by `make views`; views/2.1 and views/1.2: those of main's layouts of leeboard_tr6 and leeboard_tr, which have had no release run.
-- runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst, runs/tr6_clock_eco.rst, runs/tr6_release_candidate.rst, runs/release_2.0.rst, runs/tr6_repairs_layout.rst, runs/tr6_main_layout.rst and runs/tr6_loop_gain_layout.rst for leeboard_tr6; runs/relock_tail.rst for the relock test at both levels; runs/tr_main_global_route.rst for main's RTL at leeboard_tr to global route.
+- runs/: the table of runs and a record of each run that decided something; runs/tr6_synthesis.rst, runs/tr6_first_pass.rst, runs/tr6_closure.rst, runs/tr6_clock_eco.rst, runs/tr6_release_candidate.rst, runs/release_2.0.rst, runs/tr6_repairs_layout.rst, runs/tr6_main_layout.rst and runs/tr6_loop_gain_layout.rst for leeboard_tr6; runs/relock_tail.rst for the relock test at both levels; runs/tr_main_global_route.rst for main's RTL at leeboard_tr to global route; runs/tr_clock_route.rst for main's flow at leeboard_tr with the partner output margin, to global route, and the clock nets routed first.
 - signoff/pending: the open items of the specification's limits, each with its figure and cause; on main it holds the clock wire below M4 of main's layout at each level (492.4 um at leeboard_tr6, 508.1 um at leeboard_tr) and leeboard_tr's partner output slack (96.6 ps against 170 ps). `make signoff` and `make clock-doc` accept exactly the own clock report misses that it lists for the level and no other.
 
 ## Open items
@@ -409,12 +413,16 @@ stage reruns only when the content of its inputs changes.
 
 ### leeboard_tr
 
-- Main's layout (runs/tr_main_layout.rst) passes `signoff run` but misses
-  two own checks, both in signoff/pending: 508.1 um of clock wire below M4
-  away from pin access, and partner output slack of 96.6 ps at SS against
-  the 170 ps that a drop-in for 1.0.1 keeps (worst path from
-  u_loop/partner_out_error[8], whose INVx1 drives 13.7 fF with a 215.6 ps
-  slew; not repaired). It has had no release run; the items below are
+- Main's last finished layout (the flow of 95222ba, runs/tr_main_layout.rst)
+  passes `signoff run` but misses two own checks, both in signoff/pending:
+  508.1 um of clock wire below M4 away from pin access, and partner output
+  slack of 96.6 ps at SS against the 170 ps that a drop-in for 1.0.1 keeps
+  (worst path from u_loop/partner_out_error[8], whose INVx1 drives 13.7 fF
+  with a 215.6 ps slew). Main's flow constraints now ask these outputs for
+  185 ps beyond their 485 ps outside delay at this level, and at global
+  route the worst keeps 231.8 ps on placement parasitics with the sign-off
+  constraints (runs/tr_clock_route.rst); no layout of that flow has
+  finished, so the miss stands. It has had no release run; the items below are
   release 1.1's unless they say otherwise. Its route took 79 minutes
   against release 1.1's 43, as leeboard_tr6's passes did against the
   layout before them; the cause was not traced.
@@ -465,7 +473,16 @@ stage reruns only when the content of its inputs changes.
   um in 322 of 625, and on main's leeboard_tr layout 508.1 um in 267 of
   462 (signoff/pending). Routed alone from leeboard_tr's global route,
   with no signal wire competing (runs/tr_main_layout.rst), the clock nets
-  still left 485.7 um, so routing them first would not meet the target. `make clock-low-wire` sorts
+  still left 485.7 um, so routing them first would not meet the target. Routed
+  first and alone with the router's range narrowed to M3 to M7 and M4
+  tracks added at the heights of the M2 tracks, so that a pin can be
+  reached by a stack of vias (`make clock-first-route`, the fourth
+  approach), they left 120.4 um on M3 in 145 of 462 nets; with M4 to M7 the
+  router stopped (DRT-0255) at worker pins on M3, and the route of the
+  other nets beside the result stopped with DRT-0255 on clock nets that it
+  had ripped up, whose wire lay off the platform's tracks
+  (runs/tr_clock_route.rst). None of the four approaches meets the target
+  of none, and the flow uses none of the last two. `make clock-low-wire` sorts
   what is left on main's layout: every piece is a short segment (longest
   1.8 um on M2, 3.9 um on M3), 411.4 um of it touches a pin of its own net
   and runs on past the one global-route cell (0.570 um) that the report
