@@ -369,3 +369,12 @@ own report.
      - 1,626 after the third iteration
      - not recorded
      - tr_clock_route.rst
+   * - leeboard_tr, the same global route, make LEVEL=leeboard_tr final at 1d04e4c (development build), to the Vt recovery
+     - Vt recovery (later stages still running)
+     - +2.5
+     - 0
+     - +0.1
+     - 0
+     - 0
+     - not recorded
+     - tr_clock_route.rst

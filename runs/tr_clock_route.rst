@@ -12,6 +12,9 @@ stages to global route are the same in 7397373). The studies of the clock
 route below ran from scratch copies of flow/clock_route.tcl on the
 global-route database, at 12 threads unless they say otherwise, and
 ``make LEVEL=leeboard_tr route`` at commit 7397373 ran from 00:08 UTC.
+``make LEVEL=leeboard_tr final`` at commit 1d04e4c then ran the flow's
+own route stage on the same global route from 02:13, beside a CI trial
+on three other cores.
 
 Global route
 ------------
@@ -112,3 +115,27 @@ which no stage reads.
 A copy of the run without the added M4 tracks (range M3 to M7, three
 threads on three other cores beside the route) had reached a fifth of its
 first iteration after an hour and was stopped; it gave no figure.
+
+The route stage of 1d04e4c
+--------------------------
+
+The flow's route stage, with no clock run ahead of it, on the same global
+route: 0 violations after 55 min (52 min in the router, peak 23.4 GB);
+its first iteration ended with 14,748 violations in 13.8 min, against
+16,606 in 22.3 min beside the clock nets' own wires. The Vt recovery then
+swapped 10,273 cells (SLVT from 29.0% to 10.3%) at setup +2.5 ps and hold
++0.1 ps with the flow constraints.
+
+On the routed database (7_route.odb, before the Vt recovery) and its
+extraction, scripts/partner_slack.tcl gives the partner outputs 224.6 ps
+of setup slack at SS with the sign-off functional constraints (170 ps
+asked; worst path as at global route, u_loop/partner_out_error[15], INVx2
+over 11.5 fF, 34.5 ps, then place9696, 49.1 ps), the partner inputs 9.4 ps
+and the equalizer outputs 194.6 ps. ``make clock-low-wire`` on the same
+database finds 452.0 um of clock wire below M4 away from pin access: M2
+91.3 um in 101 nets (longest 1.3 um), M3 360.7 um in 228 nets (longest
+2.7 um), 379.4 um of it touching a pin of its own net.
+
+The clock ECO, the two timing rounds and the final stage were still
+running when this record was written, so there is no final database, no
+``make port-slack`` and no sign-off run of this flow yet.

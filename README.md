@@ -419,13 +419,15 @@ stage reruns only when the content of its inputs changes.
   slack of 96.6 ps at SS against the 170 ps that a drop-in for 1.0.1 keeps
   (worst path from u_loop/partner_out_error[8], whose INVx1 drives 13.7 fF
   with a 215.6 ps slew). Main's flow constraints now ask these outputs for
-  185 ps beyond their 485 ps outside delay at this level, and at global
-  route the worst keeps 231.8 ps on placement parasitics with the sign-off
-  constraints (runs/tr_clock_route.rst); no layout of that flow has
-  finished, so the miss stands. It has had no release run; the items below are
+  185 ps beyond their 485 ps outside delay at this level; on the routed
+  database of that flow, with the sign-off constraints and its extraction,
+  the worst keeps 224.6 ps and the partner inputs 9.4 ps
+  (runs/tr_clock_route.rst), but no final database of that flow has been
+  made, so the miss stands. It has had no release run; the items below are
   release 1.1's unless they say otherwise. Its route took 79 minutes
   against release 1.1's 43, as leeboard_tr6's passes did against the
-  layout before them; the cause was not traced.
+  layout before them, and the route of main's flow at 1d04e4c took 55; the
+  cause was not traced.
 - The partner inputs keep 24.1 ps of setup slack at SS in run C (165.7 ps
   in 1.0.1): the timing ECO's hold repair put a 160 ps HB4xp67 on
   partner_in_error[9]. The port budgets are met, and the wire budget
