@@ -136,6 +136,8 @@ database finds 452.0 um of clock wire below M4 away from pin access: M2
 91.3 um in 101 nets (longest 1.3 um), M3 360.7 um in 228 nets (longest
 2.7 um), 379.4 um of it touching a pin of its own net.
 
-The clock ECO, the two timing rounds and the final stage were still
-running when this record was written, so there is no final database, no
-``make port-slack`` and no sign-off run of this flow yet.
+The clock ECO followed from 03:13 (3 edits, 3 pads; its route clean at
+the first attempt at about 04:05). Its extraction, the two timing rounds
+and the final stage were still to run when this record was written, so
+there is no final database, no ``make port-slack`` and no sign-off run of
+this flow yet.
